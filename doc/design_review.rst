@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each fault below was shown with its case,
+and the plan was changed where a fix is listed. Bench runs are named by their
+``+test`` argument. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - serious
+     - An asynchronous ``rst_n`` stopped the divider at any point, so a
+       forwarded clock could end in a short pulse. It also cleared the AXI
+       channel state while the fabric, on ``s_axi_aresetn``, still waited for
+       RVALID or BVALID.
+     - The divider is reset synchronously and the divided clocks stop low.
+       The channel state is reset by ``s_axi_aresetn`` only, and a
+       transaction that spans ``rst_n`` completes after release with SLVERR.
+     - ``reset_core``: a read between AR and R and a write between W and B
+       across ``rst_n``; the bench's clock checker sees no short pulse.
+   * - B2
+     - serious
+     - ``rst_sym_n`` alone at full rate: up to 16 accepted photons reached an
+       output stage in reset and were lost.
+     - Acceptance stops at once, and the clk_sym domain enters reset only
+       when every accepted photon has been output.
+     - ``reset_sym``: accepted equals output plus pilot, lost photons 0.
+   * - B3
+     - serious
+     - The histogram SRAMs have no reset. From all ones the first hit wrapped
+       to 0, and a block cut by ``rst_n`` left its counts in the bins.
+     - Every bin is cleared after each ``rst_n`` release before acceptance
+       starts, and photons in that window are dropped.
+     - ``reset_core`` (first block after the clear against the model);
+       gate-level runs from random and all-ones starts.
+   * - B4
+     - serious
+     - Asynchronous ``s_axi_aresetn`` and ``rst_sym_n`` cleared registers
+       that clk_core captures (a pilot write request, a loop result) inside
+       their setup window.
+     - Both single-domain resets are synchronous in their own domain. Only
+       ``rst_n`` reaches registers asynchronously, and only after the clocks
+       have stopped.
+     - ``reset_axi`` (during a pilot write), ``reset_sym`` (in the NCO load
+       cycle); sign-off crossings.
+   * - B5
+     - serious if five hypotheses are built
+     - At five hypotheses a fifth 683 um macro fits neither row within 45%
+       utilization and a 1.25 outline.
+     - Five hypotheses need a third macro row or a wider outline, reviewed
+       before use. The floorplan script takes the macro list from the
+       netlist.
+     - Floorplan through global placement at the chosen count, and the
+       project's floorplan check.
+   * - C1
+     - serious
+     - Insertion delay: trunk 1.0 + tree 1.6 + leaves 0.4 ns reached 3.0 ns
+       before the scan mux, and a divider register with its own tree put the
+       divided clocks near 4.4 ns and 1.0 ns behind clk_core at crossings
+       (limits 3.5 and 0.5 ns).
+     - Divided clocks come from integrated clock gates on local clk_core
+       branches with a registered enable, the scan mux is counted at the pin,
+       and the tree and leaves are held to 1.6 ns.
+     - The project's skew and insertion script at ss and ff after the tree
+       and on the routed database; sign-off clock latency and skew.
+   * - C2
+     - serious
+     - TDC hold: data 0.8 ns after the clk_core pin edge against about 3.0 ns
+       of insertion at the input registers left about -2.2 ns of hold slack
+       at ss.
+     - The pin reference is kept as the requirements state it, and about
+       2.3 ns of minimum delay is placed beside the input registers. Setup
+       keeps about 6 ns.
+     - Sign-off hold and port budgets of ``tdc_*`` at ss and ff.
+   * - A1
+     - minor
+     - Bank swap: an update read from bank A at edge *k* writes at *k* + 2
+       through port 0, which AXI reads of the now readable bank A also use.
+     - Each update carries its bank, and AXI reads of the slot counts wait
+       the two cycles in which the last updates to the old bank are written.
+     - ``bank_swap``: a data photon on slot *k* in the last cycle before a
+       close, back-to-back reads across the swap.
+   * - A2
+     - minor
+     - With one valid vector for both banks, a slot hit in interval 1 and
+       not in interval 3 read its stale count after the third swap.
+     - One valid vector per bank, cleared when the bank starts
+       accumulating.
+     - ``bank_swap``.
+   * - A3
+     - minor
+     - A clk_cfg gain register launched at clk_core edge 3 is captured by
+       clk_sym at edge 5, so the loop filter's multiplies had 22.2 ns, not
+       44.4.
+     - Gains and the Doppler rate are copied into clk_sym shadow registers
+       at a commit, and the discriminator sums are captured in clk_sym before
+       any arithmetic.
+     - Timing at ss; ``workload`` loop latency within 24 cycles.
+   * - A4
+     - minor
+     - An AXI pilot-sequence write to entry *i* while a photon looks up entry
+       *i* is a same-address read and write, undefined in the SRAM.
+     - Pilot-sequence writes are refused with SLVERR unless tracking is off
+       and no photon is in flight.
+     - ``pilot_write``; the SRAM model's collision output stays X and is
+       never used.
+   * - C3
+     - minor
+     - The die was sized before scan, tree and repair cells, so 45.2% at the
+       floorplan became about 47% placed.
+     - The first die is 2,510 x 2,050 um, and the outline is sized again at
+       RTL freeze from the placed design with those cells.
+     - The project's utilization check on the placed and routed design.
+   * - C4
+     - minor
+     - Macro gaps computed from rounded widths fell under 70 um, hist 2's far
+       edge was 53.5 um under the keep-out, and the pilot macro's top
+       overlapped the band.
+     - Positions from the LEF widths plus 70 um, the north row at y 1,260
+       (far edge 73.5 um under the keep-out), read addresses routed to the
+       east edges.
+     - The project's floorplan check of every gap and far-edge channel.
+   * - C5
+     - minor
+     - The estimate gave 5,200 cells per hypothesis where the requirements
+       imply about 3,500.
+     - The hypothesis count is set from trial synthesis cell counts by
+       module.
+     - Synthesis cell counts by module, recorded in runs/.
+
+Second review
+-------------
+
+A second pass over the plan raised five cases. Each is kept here with the
+outcome for the plan as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - serious
+     - With 1 ns slots a symbol lasts 23 clk_core cycles. If the last pilot
+       photon falls early in the last pilot symbol and the next photon comes
+       after the block, a block that closes on a later photon or on a time
+       count applies its correction about 41 cycles after that last photon,
+       against a limit of 24. A run with a photon in every cycle does not
+       show it.
+     - The loop filter computes a provisional correction from the running
+       sums at every clk_sym edge, and the NCO maps every photon at or past
+       the block's end time with it. The close only commits the result, so
+       the loop latency no longer depends on when the block closes.
+     - ``sparse_latency`` and ``workload``.
+   * - D2
+     - serious
+     - The mapper computes ``(t - epoch) * inverse`` and the epoch was
+       re-based once a frame, so a width correction of 1 ppm at 524,288
+       slots after the epoch moved every later photon by 0.52 slot at once.
+     - Every correction also steps the epoch by ``-Δ·ε`` so that the block
+       end keeps its position when the width changes.
+     - ``width_step``.
+   * - D3
+     - serious
+     - An asynchronous ``rst_n`` reached the AXI channel logic and the
+       divider's enables while clk_cfg could still pulse, so a pending
+       response could be lost or repeated and a gate enable could go
+       metastable.
+     - ``rst_n`` is synchronized to clk_core, the divided clocks stop low,
+       and the domain reset follows one cycle later. Release stays
+       synchronous.
+     - ``reset_core``; the bench's clock checker.
+   * - D4
+     - serious
+     - ``s_axi_aresetn`` cleared ``track_hyp`` and the offsets while about
+       seven accepted photons were still in flight, so they were classified
+       and tagged under another hypothesis.
+     - The photon path uses clk_core copies of its configuration, updated
+       only while tracking is off and no photon is in flight. Pilot-sequence
+       writes obey the same condition.
+     - ``reset_axi`` with ``track_hyp`` not 0 and non-zero offsets.
+   * - D5
+     - serious
+     - Correcting the width and its inverse to first order shrinks their
+       product by ε\ :sup:`2` every time. Over an hour of ±1 ppm corrections
+       the re-base misplaces the phase by about 38 slots, outside the
+       histogram window.
+     - After every commit one Newton step refines the inverse from the width
+       in the background, and the refined value enters with the next
+       correction.
+     - The model's long-pass test of the width and inverse product.

@@ -1,0 +1,486 @@
+Interface
+=========
+
+gaggenau_trk sits between the time-to-digital converter (TDC) and the SCPPM
+decoder. It takes one photon timestamp per clk_core cycle, maps it onto the
+transmitter's slot grid, histograms the pilot photons under every slot-width
+hypothesis, tracks slot phase and width with a second-order loop, and passes
+every data photon to the decoder tagged with its symbol, slot and sub-slot.
+This page gives what you can see at the ports and registers. The units inside
+are described in the plan (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 14 56
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 90 MHz (11.111 ns) from the chip PLL. Every other clock is derived
+       from it or from ``scan_clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Block reset, active low, asynchronous at the pin. It is synchronized
+       to clk_core inside, so it acts two to three clk_core cycles after the
+       pin changes. Hold it low for at least 8 clk_core cycles.
+   * - ``tdc_ts``
+     - in
+     - 32
+     - v_tdc
+     - Photon timestamp in units of 10 ps, modulo 2\ :sup:`32`.
+   * - ``tdc_valid``
+     - in
+     - 1
+     - v_tdc
+     - ``tdc_ts`` holds a photon in this cycle. There is no backpressure.
+   * - ``tdc_drop``
+     - in
+     - 4
+     - v_tdc
+     - Number of photons the TDC itself dropped in this cycle. Only counted.
+   * - ``sym_data``
+     - out
+     - 96
+     - sym_clk_out
+     - Four data-photon lanes. Lane *n* is bits 24\ *n*\ +23 to 24\ *n*:
+       symbol (12 bits), slot (8 bits), sub-slot (4 bits), most significant
+       first.
+   * - ``sym_valid``
+     - out
+     - 4
+     - sym_clk_out
+     - Bit *n* qualifies lane *n*.
+   * - ``sym_clk_out``
+     - out
+     - 1
+     -
+     - Forwarded clk_sym, 22.5 MHz. ``sym_data`` and ``sym_valid`` change
+       after each of its rising edges.
+   * - ``rst_sym_n``
+     - in
+     - 1
+     - sym_clk_out
+     - Reset of the clk_sym domain alone, active low, from the decoder.
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     - Forwarded clk_cfg, 45 MHz. The AXI4-Lite fabric is clocked by it.
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - cfg_clk_out
+     - Reset of the clk_cfg domain alone, active low, from the fabric.
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - cfg_clk_out
+     - AXI4-Lite slave: 14-bit ``awaddr`` and ``araddr``, 32-bit data, 4-bit
+       ``wstrb``, 2-bit ``bresp`` and ``rresp``, and the valid and ready
+       signals of the five channels. There are no PROT signals.
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 25 MHz shift clock, used only while ``test_mode`` is 1.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` as the root clock and holds every SRAM
+       deselected. Must be 0 in functional operation.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 shifts the scan chains and holds every clock gate open.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan_clk
+     - Serial data of the eight scan chains.
+
+Clocks
+------
+
+clk_cfg and clk_sym are pulses of clk_core, high for half a clk_core period.
+After ``rst_n`` is released they rise on the first clk_core rising edge and
+then on every second (clk_cfg) or every fourth (clk_sym) clk_core rising edge.
+While the block is in reset both are held low. ``cfg_clk_out`` and
+``sym_clk_out`` carry the same pulses to the fabric and the decoder, so a
+receiver samples on their rising edges and the block launches on the same
+edges.
+
+Photon input and output
+-----------------------
+
+A photon is *accepted* when ``tdc_valid`` is 1 and all of the following hold:
+tracking is enabled, the post-reset histogram clear has finished, and the
+clk_sym domain is neither in reset nor waiting to enter it. Every other photon
+presented with ``tdc_valid`` is counted in ``DROPPED``. Every accepted photon
+is either output once on ``sym_data`` (a data photon) or counted once in every
+hypothesis's histogram or out-of-window count (a pilot photon). None is lost.
+
+Mapping. For every hypothesis *h* the timestamp is mapped to a 60-bit position
+``p = ((tdc_ts - E) mod 2^32) * (M + offset[h]) mod 2^28``, where *E* is the
+integer part of the tracked epoch and *M* the rounded tracked inverse slot
+width (see the plan). The fields are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits of p
+     - Meaning
+   * - sub-slot
+     - 31 to 28
+     - sixteenths of a slot
+   * - slot
+     - 39 to 32
+     - 256 slots per symbol
+   * - symbol
+     - 51 to 40
+     - 4,096 symbols per frame
+
+The tracked hypothesis (``CONTROL.track_hyp``) classifies the photon. Its
+symbol *s* is a pilot symbol when ``s[7:0] < pilot_len``. A frame has 16
+pilot blocks, block *b* holding symbols 256\ *b* to 256\ *b* +
+``pilot_len`` - 1. Pilot photons go to the histograms and the discriminator.
+All others are data photons, tagged with the tracked hypothesis's symbol,
+slot and sub-slot.
+
+Decoder output. Data photons are placed in lanes 0 to 3 in arrival order.
+The photons that reach the packer during the four clk_core cycles that start
+with one clk_sym rising edge form one group, which appears on ``sym_data``
+and ``sym_valid`` after the next clk_sym rising edge and stays for one clk_sym
+period. Lanes fill from 0 upward, so ``sym_valid`` is always 0000, 0001,
+0011, 0111 or 1111. A data photon reaches the output 10 to 13 clk_core cycles
+after it is sampled at the pins.
+
+Register map
+------------
+
+All registers are 32 bits wide at word-aligned addresses. Writes must have
+``wstrb`` = 1111; any other strobe gives SLVERR and changes nothing. Fields
+not listed read as 0 and ignore writes. RW fields read back what was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7472_6B01
+     - Block identifier and version.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_4000
+     - [0] ``track_en``. [6:4] ``track_hyp``, 0 to HYPOTHESES-1 (larger
+       values are taken as 0). [14:8] ``pilot_len``, pilot symbols per block,
+       0 to 64 (larger values are taken as 64).
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``clear_done``: the post-reset histogram clear has finished.
+       [1] ``tracking``: the photon path runs with tracking enabled. [2]
+       ``sym_reset``: the clk_sym domain is in reset or waiting to enter it.
+       [3] ``busy``: accepted photons are in flight. [4] ``t_end_valid``: the
+       block end time is computed. [8+\ *h*] ``overrun[h]``, sticky,
+       cleared by writing 1.
+   * - 0x00C
+     - ``GAINS``
+     - RW
+     - 0x0000_1602
+     - [3:0] ``kp_shift``. [13:8] ``ki_shift``. Taken by the loop filter at a
+       commit.
+   * - 0x010
+     - ``DOPPLER_LO``
+     - RW
+     - 0
+     - Bits 31 to 0 of the predicted Doppler rate *D*, taken at a commit.
+   * - 0x014
+     - ``DOPPLER_HI``
+     - RW
+     - 0
+     - Bits 63 to 32 of *D* (two's complement).
+   * - 0x018
+     - ``COMMIT``
+     - WO
+     -
+     - Any write copies ``GAINS`` and *D* into the loop filter at the next
+       clk_sym edge. Reads 0.
+   * - 0x020
+     - ``EPOCH_INIT``
+     - RW
+     - 0
+     - Epoch (10 ps units) loaded when tracking is enabled.
+   * - 0x024, 0x028
+     - ``WIDTH_INIT_LO``, ``_HI``
+     - RW
+     - 0x6400_0000, 0
+     - Slot width *W* loaded when tracking is enabled, unsigned Q16.24 in
+       10 ps units, 40 bits (HI holds bits 39 to 32 in [7:0]). Reset is 1 ns.
+   * - 0x02C, 0x030
+     - ``INV_INIT_LO``, ``_HI``
+     - RW
+     - 0x5C28_F5C2, 0x28F
+     - Inverse width *I* loaded when tracking is enabled, unsigned, slots per
+       10 ps times 2\ :sup:`48`, 44 bits (HI holds bits 43 to 32 in [11:0]).
+       Reset is the inverse of 1 ns.
+   * - 0x040
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - Accepted photons.
+   * - 0x044
+     - ``DROPPED``
+     - RO
+     - 0
+     - Photons presented with ``tdc_valid`` and not accepted.
+   * - 0x048
+     - ``TDC_DROPPED``
+     - RO
+     - 0
+     - Sum of ``tdc_drop``.
+   * - 0x04C
+     - ``PILOT_COUNT``
+     - RO
+     - 0
+     - Accepted photons classified as pilot.
+   * - 0x050
+     - ``DATA_COUNT``
+     - RO
+     - 0
+     - Accepted photons classified as data.
+   * - 0x060
+     - ``NCO_EPOCH``
+     - RO
+     - 0
+     - Bits 55 to 24 of the tracked epoch *E* (Q32.24).
+   * - 0x064
+     - ``NCO_EPOCH_FRAC``
+     - RO
+     - 0
+     - Bits 23 to 0 of *E*.
+   * - 0x068, 0x06C
+     - ``NCO_WIDTH_LO``, ``_HI``
+     - RO
+     - 0
+     - Tracked slot width *W*.
+   * - 0x070, 0x074
+     - ``NCO_INV_LO``, ``_HI``
+     - RO
+     - 0
+     - Tracked inverse width *I*.
+   * - 0x078
+     - ``NCO_T_END``
+     - RO
+     - 0
+     - End time of the open pilot block (10 ps units).
+   * - 0x07C
+     - ``NCO_BLOCK``
+     - RO
+     - 0
+     - [3:0] index of the open block. [15:8] commits since tracking was
+       enabled, modulo 256.
+   * - 0x080
+     - ``LOOP_ERROR``
+     - RO
+     - 0
+     - Phase error *e* of the last closed block, Q3.12 slots, sign-extended.
+   * - 0x084
+     - ``LOOP_SUMS``
+     - RO
+     - 0
+     - [15:0] early sum, [31:16] late sum of the last closed block.
+   * - 0x088
+     - ``LOOP_BACKGROUND``
+     - RO
+     - 0
+     - [15:0] background sum of the last closed block.
+   * - 0x08C
+     - ``LOOP_RATE``
+     - RO
+     - 0
+     - Width correction ε of the last closed block, Q.40, sign-extended.
+   * - 0x090
+     - ``BANK``
+     - RO
+     - 0
+     - [7:0] bank sequence number, incremented at each swap. [8] index of
+       the readable bank.
+   * - 0x100 + 0x20\ *h*
+     - ``INV_OFFSET[h]``
+     - RW
+     - 0
+     - [27:0] two's-complement offset added to the inverse width of
+       hypothesis *h*. Reads sign-extended.
+   * - 0x104 + 0x20\ *h*
+     - ``PEAK[h]``
+     - RO
+     - 0
+     - [8:0] peak bin of the last drain. [23:16] drains since reset, modulo
+       256.
+   * - 0x108 + 0x20\ *h*
+     - ``PEAK_COUNT[h]``
+     - RO
+     - 0
+     - Count in the peak bin of the last drain.
+   * - 0x10C + 0x20\ *h*
+     - ``TOTAL[h]``
+     - RO
+     - 0
+     - Sum of all 512 bins of the last drain.
+   * - 0x110 + 0x20\ *h*
+     - ``OUT_OF_WINDOW[h]``
+     - RO
+     - 0
+     - Pilot photons of hypothesis *h* not counted in a bin.
+   * - 0x1000 to 0x1FFC
+     - pilot sequence
+     - RW
+     - undefined
+     - Entry *i* = (address - 0x1000) / 4, expected pilot slot in [7:0] for
+       pilot symbol index *i* = 64 *b* + (*s* mod 64).
+   * - 0x2000 to 0x23FC
+     - slot counts
+     - RO
+     - see below
+     - Data photons per slot *k* = (address - 0x2000) / 4 in the readable
+       bank.
+
+Addresses of hypotheses not built (``h >= HYPOTHESES``) and every address not
+listed give SLVERR, and reads from them return 0. Writes to read-only
+registers are ignored and return OKAY. Writes to the slot counts give SLVERR.
+
+Configuration that the photon path uses (``track_hyp``, ``pilot_len``,
+``INV_OFFSET``, the three ``*_INIT`` values) is copied into the clk_core
+domain only while tracking is off in the photon path and no accepted photon is
+in flight. Changing it while tracking has no effect until tracking is turned
+off. Loop gains and the Doppler rate take effect only at a commit.
+
+AXI4-Lite transfers
+-------------------
+
+The slave takes one write and one read at a time, and its ready outputs come
+from registers. ``awready`` is 1 while no write address is held and no write
+response is pending, and ``wready`` likewise for write data. The two channels
+may complete their handshakes at the same edge or at different edges. A
+register write takes effect at the edge at which the later of the two
+handshakes completes, and ``bvalid`` is 1 from that edge until the response
+handshake. ``arready`` is 1 while no read is pending. For a register, the
+address is taken at edge *n*, and ``rvalid`` and ``rdata`` are presented from
+edge *n* + 1 with the register's value just before that edge, so a write that
+took effect at edge *n* is seen. Pilot-sequence and slot-count accesses use
+the memory in the clk_core domain, and their response follows two to four
+clk_cfg edges after the handshake. Reads and writes proceed independently.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two pilot photons hit one histogram bin in consecutive cycles, or two
+       cycles apart
+     - Both are counted. The second photon's increment uses the first one's
+       result, forwarded inside the engine, so the bin gains exactly 2.
+   * - A pilot photon arrives while its engine drains or clears
+     - The photon is counted in ``OUT_OF_WINDOW[h]`` and ``overrun[h]`` is
+       set. The bin is not changed.
+   * - A pilot photon of a block that has already closed
+     - Counted in ``OUT_OF_WINDOW[h]`` of every hypothesis, and in
+       ``PILOT_COUNT``. Not used by the discriminator.
+   * - A data photon on slot *k* in the last cycle before a bank swap, and
+       AXI reads of slot *k* across the swap
+     - The update goes to the bank that was accumulating when the photon
+       reached the packer. AXI reads of the slot counts wait until the last
+       update to that bank has been written (two clk_core cycles) and then
+       read it. Software detects a swap during its readout by reading
+       ``BANK`` before and after.
+   * - A slot that was not hit since its bank started accumulating
+     - Reads 0 once that bank is readable, whatever the SRAM holds.
+   * - A pilot-sequence write while tracking is enabled or photons are in
+       flight
+     - SLVERR, and the entry is unchanged. With tracking off and the path
+       empty the write is made, and the lookup port is idle.
+   * - A pilot-sequence read while tracking
+     - Allowed. It uses the memory's other port.
+   * - ``s_axi_aresetn`` while tracking
+     - The register file and AXI channel state return to reset, so
+       ``track_en`` becomes 0 and acceptance stops at the next clk_core
+       edge. Photons already accepted finish with the configuration under
+       which they were accepted. A memory access already taken by the
+       clk_core domain completes.
+   * - ``rst_n`` while an AXI transaction is accepted and not yet answered
+     - The clocks stop, and the transaction completes after release with
+       SLVERR (read data 0). A response already presented before ``rst_n``
+       is kept and completes normally.
+   * - ``rst_sym_n`` while photons are in flight
+     - Acceptance stops at the next clk_core edge. Every photon already
+       accepted is output. Then the clk_sym domain enters reset:
+       ``sym_valid`` becomes 0 and the loop filter is cleared. Acceptance
+       resumes at the second clk_sym edge after ``rst_sym_n`` returns high.
+   * - A pilot block closes while the clk_sym domain is in reset
+     - The block closes without a correction. The epoch is re-based if due.
+   * - An access in the first cycle after a reset ends
+     - Accepted and answered normally, for each of the three resets.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Synchronized to clk_core (two stages). The divided clocks stop low at
+       the next clk_core edge, and one cycle later every register of the
+       three domains is reset, except the AXI channel state. Photons in
+       flight are discarded and not counted. The SRAM contents are kept,
+       except that every histogram bin is cleared after release (512 clk_core
+       cycles). Photons presented during the clear are dropped. The slot
+       counts read 0 until written, and the pilot sequence must be written
+       again only if the SRAM lost power.
+   * - ``s_axi_aresetn``
+     - Synchronous in clk_cfg. Resets the AXI channel state and the register
+       file. Tracking stops as described above. The loop filter keeps the
+       gains and Doppler rate of the last commit.
+   * - ``rst_sym_n``
+     - Synchronous in clk_sym, delayed until the photons in flight have been
+       output. Resets the loop filter (including its Doppler accumulator) and
+       the decoder output stage. While in reset, the loop filter's gains and
+       Doppler rate follow the last committed values.
+
+Slot counts
+-----------
+
+Every data photon adds 1 to the count of its slot in the accumulating bank.
+The banks swap when a pilot block closes. The bank that stops accumulating
+becomes readable at 0x2000 to 0x23FC, and the other one starts accumulating
+from zero.

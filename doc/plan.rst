@@ -1,0 +1,376 @@
+Design plan
+===========
+
+gaggenau_trk is the pilot-aided PPM slot and Doppler tracker of a deep-space
+optical ground receiver. It is one flat sky130hd block that runs at 90 MHz at
+the slow corner (ss, 1.60 V, 100 C), with clocks divided by 2 and 4 on the
+block, and seven SRAM macros at the default of four slot-width hypotheses.
+This page is the specification of its units, pipeline, arithmetic, clocking,
+resets, modes and floorplan. The ports and registers are in doc/interface.rst.
+
+Signal format
+-------------
+
+The transmitter sends PPM symbols of 256 slots. A frame is 4,096 symbols, so
+2\ :sup:`20` slots. It holds 16 pilot blocks, and block *b* takes symbols
+256\ *b* to 256\ *b* + *L* - 1, where *L* (``pilot_len``, at most 64) is set
+by software. The expected slot of each pilot symbol comes from a sequence of
+1,024 entries, indexed 64\ *b* + (*s* mod 64). The slot width may lie
+between 0.25 ns and 4 ns. Below 0.25 ns the data between blocks is shorter
+than the 1,024 cycles that a drain needs with margin, and above 4 ns the
+28-bit inverse used by the mappers misplaces the end of a frame by more than
+a tenth of a slot.
+
+Photon path
+-----------
+
+The photon path is one pipeline in clk_core. Stage *k* is the register that a
+photon reaches *k* clk_core edges after it is sampled at the pins, so stage 1
+is the input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - ``trk_input``
+     - Sample ``tdc_ts``, ``tdc_valid`` and ``tdc_drop``.
+   * - 2
+     - ``trk_slot_mapper``
+     - Acceptance. Select current or provisional NCO values by the block end
+       time, subtract the epoch, add the hypothesis offset to the inverse.
+   * - 3 to 5
+     - ``trk_slot_mapper``
+     - 32 x 28 unsigned multiply in three stages.
+   * - 6
+     - ``trk_slot_mapper``
+     - Field extraction. This register is the transport to the other units.
+   * - 7
+     - ``trk_pilot``
+     - Classify by the tracked hypothesis, decide a block close. The pilot
+       SRAM takes the lookup address at this edge.
+   * - 8
+     - ``trk_pilot``
+     - Capture the expected pilot slot.
+   * - 9
+     - ``trk_pilot``
+     - Window offset and bin of every hypothesis, discriminator class of the
+       tracked one, data photon to the packer.
+   * - 10
+     - engines, discriminator, packer
+     - Histogram and slot-count SRAMs take the read address. Discriminator
+       sums update. Data photon enters its lane.
+   * - 11
+     - engines, packer
+     - Capture the SRAM read data.
+   * - 12
+     - engines, packer
+     - The incremented count is written (the SRAM takes it at this edge).
+
+Acceptance. A photon in stage 1 is accepted at stage 2 when ``accepting`` is
+1. ``accepting`` is a register updated every edge to
+``tracking & clear_done & !sym_stop``, where ``tracking`` is the clk_core
+copy of ``track_en`` and ``sym_stop`` is 1 while the clk_sym domain is in
+reset or has a reset request.
+
+Mapping. At stage 2, with *t* the stage-1 timestamp:
+
+- ``past = t_end_valid & ((t - T_end) mod 2^32 < 2^31)``
+- ``diff = (t - (past ? Ep_int : E_int)) mod 2^32``
+- ``inverse = ((past ? Mp : M) + offset[h]) mod 2^28``
+
+At stage 5, ``p = diff * inverse`` (60 bits, unsigned). Stage 6 holds
+``sym = p[51:40]``, ``slot = p[39:32]``, ``subslot = p[31:28]``, ``past`` and
+the accepted flag. ``E_int`` is bits 55 to 24 of the epoch *E*, and *M* is
+the inverse *I* rounded to 28 bits, ``(I + 2^15) >> 16`` saturated at
+2\ :sup:`28` - 1. ``Ep_int`` and ``Mp`` are the same for the provisional
+values.
+
+Classification (stage 7), with the tracked hypothesis's fields:
+
+- pilot symbol: ``sym[7:0] < L``
+- in block: pilot symbol, ``sym[11:8]`` equals the open block's index, ``past``
+  is 0, and the block is open
+- data photon: not a pilot symbol
+
+A pilot photon that is not in block is *late*. It is counted in every
+hypothesis's out-of-window count and in ``PILOT_COUNT``, and nothing else.
+
+Window (stage 9). With *e* the expected slot and *s*, *k* the tracked
+hypothesis's symbol and slot, each hypothesis *h* computes the 20-bit offset
+``d = ({sym_h, slot_h} - {s, e}) mod 2^20`` read as two's complement. It is in
+the window when -16 <= *d* <= 15, and its bin is
+``{(d + 16) mod 32, subslot_h}``, so 32 slot offsets by 16 sub-slots. For the
+tracked hypothesis, ``d = k - e``, and the photon is *early* when *d* = 0 and
+``subslot < 8``, *late-half* when *d* = 0 and ``subslot >= 8``, and
+*background* when it is in the window with *d* not 0.
+
+Histogram engine
+----------------
+
+Each hypothesis has a 512 x 32 SRAM and one engine, which clears, accumulates
+and drains.
+
+Accumulate. An in-block pilot photon inside the window adds 1 to its bin by a
+read-modify-write: the read address is taken by port 1 at edge *k* (stage
+10), the data is captured at *k*\ +1, and the new count is written through
+port 0 at *k*\ +2. The count is forwarded from the write of the photon one
+ahead and from the write of the photon two ahead, in that order of priority,
+so back-to-back hits are exact. The read is not made when its address equals
+the address written at the same edge, because the SRAM leaves that read
+undefined. Any other pilot photon goes to ``OUT_OF_WINDOW[h]``.
+
+Drain. When a block closes, the close reaches the engine at stage 10 at edge
+*c*. The drain reads bin *i* at edge *c* + 2 + *i* for *i* = 0 to 511, and
+writes 0 to bin *i* at edge *c* + 3 + *i*. It records the total of all bins,
+the largest count and its bin (the lowest bin on a tie), and at the end
+copies them to ``PEAK``, ``PEAK_COUNT`` and ``TOTAL`` and counts the drain.
+It ends after edge *c* + 514, about 515 cycles of at least 1,024. An in-block
+pilot photon in the window that reaches stage 10 while the engine drains goes
+to ``OUT_OF_WINDOW[h]`` and sets ``overrun[h]``.
+
+Clear. After every release of ``rst_n``, and at the edge at which tracking
+becomes 1 in clk_core, each engine writes 0 to bins 0 to 511 in 512 cycles,
+since the SRAM has no reset and powers up random, and a block cut short by
+turning tracking off may have left counts. A clear that is due while the
+engine drains starts when the drain ends. ``clear_done`` is 1 when every
+engine has finished.
+
+Pilot blocks and the discriminator
+----------------------------------
+
+The open block has index *b* and end time ``T_end``, computed by the NCO.
+It closes at the first of:
+
+- a photon with ``past`` = 1 at stage 6, which closes it at stage 7, and
+- the time count ``now`` passing ``T_end`` + 17,776 (16 clk_core periods in
+  10 ps units), checked at stage 7.
+
+``now`` is a 32-bit register that takes the timestamp of each accepted photon
+at stage 2 and otherwise grows by 1,111 per cycle. The guard of 16 cycles is
+longer than the path from stage 2 to stage 7, so no photon that belongs to
+the block is still in flight when it closes on time.
+
+A close is marked in the pipeline and travels with the photons, so every
+in-block photon reaches stage 10 before it. The discriminator keeps the early
+sum *E*\ :sub:`s`, the late sum *L*\ :sub:`s` and the background sum
+*B*\ :sub:`s` (16 bits each, saturating). When the close mark reaches stage
+10 the sums are copied to the final sums and cleared. The block index then
+advances modulo 16 and the block stays closed until the NCO has committed
+the correction and computed the next ``T_end``.
+
+Tracking start. At the edge at which tracking becomes 1 in clk_core, the
+open block becomes block 0, the sums are cleared and the NCO loads the
+``*_INIT`` values. Acceptance waits for the histogram clear. While tracking
+is 0 the loop filter holds its Doppler accumulator *A* at 0.
+
+The loop filter is offered the final sums while a close is waiting for its
+commit, and the running sums otherwise, with a flag for which, and a close
+sequence number.
+
+Loop filter
+-----------
+
+The loop filter runs in clk_sym. At each clk_sym edge it captures the sums,
+the flag and sequence number, and the NCO's base values (*E*, *W*, the refined
+inverse *I*\ :sub:`ref` and ``Δ = (T_end - E_int) mod 2^32``) into clk_sym
+registers. In the following clk_sym period it computes, all in two's
+complement and with ``>>`` an arithmetic shift that rounds down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value
+     - Definition
+   * - *S*, *D*\ :sub:`el`
+     - *S* = *E*\ :sub:`s` + *L*\ :sub:`s`, *D*\ :sub:`el` =
+       *L*\ :sub:`s` - *E*\ :sub:`s`
+   * - phase error *e*
+     - 0 when *S* = 0. Otherwise ``(D_el << 12) >> n`` with *n* the position
+       of the leading one of *S*. Q3.12 slots, 16 bits.
+   * - phase step δφ
+     - ``e >> kp_shift``, Q3.12 slots
+   * - accumulator *A'*
+     - ``(A + D) mod 2^64``
+   * - aid
+     - ``(A'[63:24] - A[63:24]) mod 2^40``, read as two's complement
+   * - width correction ε
+     - ``((e << 28) >> ki_shift) + aid``, saturated to 24 bits (±2\
+       :sup:`23`), Q.40
+   * - *W'*
+     - ``W + ((W * ε) >> 40)``
+   * - *I'*
+     - ``I_ref - ((I_ref * ε) >> 40)``
+   * - *E'*
+     - ``(E - ((Δ * ε) >> 16) + ((δφ * W) >> 12)) mod 2^56``
+
+The results are registered at the next clk_sym edge together with the flag
+and the sequence number. When a final result for a new sequence number is
+registered, *A* takes *A'*, and ``LOOP_ERROR``, ``LOOP_SUMS``,
+``LOOP_BACKGROUND`` and ``LOOP_RATE`` take *e*, the sums and ε. Gains and
+*D* come from clk_sym shadow registers, loaded at the clk_sym edge after a
+commit and continuously while the domain is in reset. No path from clk_cfg
+ends in this arithmetic, which therefore has a whole clk_sym period.
+
+Sign. Photons late in their slot give *e* > 0. The epoch then moves later by
+δφ slots, and the width grows. The width term moves the epoch by ``-Δε`` so
+that the position of ``T_end`` does not change when the width does, and a
+correction in mid-frame gives no phase step.
+
+Slot NCO
+--------
+
+The NCO keeps the epoch *E* (Q32.24, 10 ps units), the width *W* (Q16.24),
+the inverse *I* (slots per 10 ps times 2\ :sup:`48`, 44 bits), the refined
+inverse *I*\ :sub:`ref`, ``T_end``, the open block index and the provisional
+values *E*\ :sub:`p`, *W*\ :sub:`p`, *I*\ :sub:`p`.
+
+Provisional load. At every clk_core edge after a loop filter result is
+registered, the provisional values take that result. A photon whose timestamp
+is at or past ``T_end`` is mapped with them, so a correction reaches the data
+after the block within the loop budget even when the block ends long after
+its last pilot photon.
+
+Commit. When a final result with a new sequence number is loaded, *E*, *W*
+and *I* take it, ``t_end_valid`` becomes 0 and the block index advances. If
+the clk_sym domain is in reset while a close waits, the NCO commits without a
+correction: *E* and *W* stay and *I* takes *I*\ :sub:`ref`. In both cases,
+when the block that closed was block 0 and it was not the first block after
+tracking started, *E* also grows by ``W << 20`` (one frame), so that
+``t - E_int`` never wraps.
+
+Background. After a commit, and when tracking is enabled (*E*, *W*, *I* then
+take the ``*_INIT`` registers), one shared serial multiplier computes:
+
+- ``P = (W * I) >> 48``, then ``I_ref = (I * (2^25 - P)) >> 24``, one Newton
+  step that keeps *W* and *I* consistent to the last bit whatever the history
+  of first-order corrections;
+- ``T_end = ((E + P_end * W) >> 24) mod 2^32``, with ``P_end = 65,536 b +
+  256 L``, plus 2\ :sup:`20` for block 0 after the first block;
+
+and then sets ``t_end_valid``. This takes about 140 cycles. *I*\ :sub:`ref`
+enters the mapping only through the next correction, so every change to the
+current NCO values happens at a commit.
+
+Loop budget
+-----------
+
+Counted in clk_core edges from the last pilot photon of a block at stage 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Edges
+     - Total
+   * - Mapper and lookup to the discriminator sums (stage 10)
+     - 9
+     - 9
+   * - Wait for the clk_sym edge that captures the sums
+     - 1 to 4
+     - 13
+   * - Loop filter, one clk_sym period
+     - 4
+     - 17
+   * - Provisional load in the NCO
+     - 1
+     - 18
+   * - First mapper stage with the new values
+     - 1
+     - 19
+
+A photon sampled at the pins 15 to 18 edges after the last pilot photon is
+the first to use the final correction. The limit is 24. A close does not
+enter this path.
+
+Packer
+------
+
+The data photon at stage 9 enters a lane at stage 10. At a clk_core edge that
+is also a clk_sym edge the lanes restart, and the photon takes lane 0.
+Otherwise it takes the lowest free lane. At each clk_sym edge the output
+register takes the lanes as they were before the edge. One photon arrives per
+cycle at most and a group lasts four cycles, so every photon gets a lane.
+
+Slot counts use the histogram's read-modify-write, with forwarding, on the
+accumulating 256 x 32 bank. Each bank has a valid vector of 256 bits, cleared
+when the bank starts accumulating, and a count reads as 0 where its bit is
+clear. The accumulating bank swaps at the edge where a close mark reaches
+stage 10. A photon at stage 10 at that edge counts in the new bank, and each
+update carries its bank to its write. AXI reads use port 0 of the readable
+bank and wait during the two cycles after a swap in which the last updates to
+the old bank are written.
+
+Clocks
+------
+
+The divider is in ``trk_clocks``. ``rst_n`` passes a two-stage synchronizer
+to give *r*\ :sub:`0`, then *r*\ :sub:`1` and *r*\ :sub:`2` are delayed copies,
+and:
+
+- phase counter ``p <= r1 ? p + 1 : 0``
+- ``en_cfg <= r1 ? p[0] : r0``
+- ``en_sym <= r1 ? (p == 3) : r0``
+- ``rst_dom_n <= r0 | r2``
+
+The enables drive sky130_fd_sc_hd__sdlclkp gates, whose latches take the
+enable while the clock is low. clk_cfg and clk_sym therefore rise on the
+first clk_core edge after *r*\ :sub:`1` rises and then every second and
+fourth edge. On assertion the last divided pulse comes one edge after
+*r*\ :sub:`1` falls and ``rst_dom_n`` falls one edge later, so no domain is
+reset while its clock pulses and no pulse is short. The gates are replicated
+beside the registers they clock (AXI slave, loop filter, decoder output stage,
+and one for each forwarded clock), so the divided clocks follow clk_core's
+tree and trail it by one gate delay. A divider register with its own tree was
+not used because its clock-to-output and buffer add about 1.4 ns at ss,
+beyond the 3.5 ns insertion and 0.5 ns crossing skew limits.
+
+The root clock mux at the ``clk_core`` pin selects ``scan_clk`` when
+``test_mode`` is 1. The gates' test enable is ``scan_en``.
+
+Resets
+------
+
+``rst_dom_n`` resets every register of the three domains asynchronously,
+except the AXI channel state. Because it comes from a clk_core register that
+changes only after the divided clocks have stopped, its assertion meets no
+clock edge in any domain, and its release is timed as recovery and removal.
+``s_axi_aresetn`` is a synchronous reset in clk_cfg and ``rst_sym_n`` a
+synchronous request in clk_sym, so both reach the other domains as ordinary
+timed paths.
+
+``rst_sym_n`` is captured at a clk_sym edge as a request. The request stops
+acceptance. The clk_sym domain enters reset at the first clk_sym edge at which
+the request is present and no accepted photon is in stages 2 to 10 or in the
+lanes, so every photon already accepted is output first. It leaves reset at
+the clk_sym edge after the request has gone.
+
+The photon path uses clk_core copies of ``track_hyp``, ``pilot_len``, the
+offsets and the ``*_INIT`` values, which follow the register file only while
+tracking is off in clk_core and no photon is in flight. An AXI reset then
+cannot change the mapping of photons already accepted. A ``rst_n`` pulse
+discards photons in flight.
+
+Modes and constraints
+---------------------
+
+``func`` has clk_core, clk_cfg and clk_sym (generated on the gates' outputs),
+the forwarded ``cfg_clk_out`` and ``sym_clk_out`` (generated on the output
+ports), and the virtual v_tdc, with ``test_mode`` and ``scan_en`` at 0 by case
+analysis. ``shift`` has ``scan_clk`` alone with both at 1. The three
+functional clocks are timed as synchronous in both directions, and ``func``
+has no false or multicycle path. The AXI and decoder budgets count from the
+forwarded clock pins. The TDC budget counts from the ``clk_core`` pin: v_tdc
+leads clk_core by 0.4 ns, so the TDC's 1.2 and 5.0 ns become 0.8 and 4.6 ns,
+and the SDC writes them so with v_tdc in phase with clk_core. With about
+3.0 ns of insertion at ss, the TDC inputs need about 2.3 ns of delay for hold,
+as delay cells beside the input registers. The single level is timed flat by
+sign-off.
+
+SRAM timing rests on typical Liberty derated by 10%, and every figure that
+depends on it is an estimate.
