@@ -204,3 +204,139 @@ outcome for the plan as it now stands.
        in the background, and the refined value enters with the next
        correction.
      - The model's long-pass test of the width and inverse product.
+
+Review of the revised plan
+--------------------------
+
+The fixes for D1 to D5 changed the architecture, so the revised plan was
+reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - serious
+     - ``track_en`` written 0, ``EPOCH_INIT`` changed and ``track_en``
+       written 1 within 8 cycles, with photons still in flight: the copies
+       never updated, the NCO loaded the old epoch, and old pilot photons
+       added into the new block's sums while the clear was writing.
+     - Tracking starts only at an edge at which no photon is in flight and
+       none was at the edge before, so the copies hold the new values.
+     - ``reset_axi`` (tracking off and on again under traffic).
+   * - E2
+     - serious
+     - The time count started from 0 after reset while the TDC's time was
+       near 0x9000_0000, so blocks 0 to 2 closed on time before the first
+       photon was accepted.
+     - ``now`` takes the timestamp of every presented photon, and the time
+       count closes a block only after it has taken one since tracking
+       started.
+     - ``smoke`` (timestamps far from 0 at start).
+   * - E3
+     - serious
+     - With ``track_hyp`` = 1 and an offset of +1e-4, ``T_end``, the epoch
+       step and the re-base followed the NCO's width, not the tracked
+       hypothesis's, and each re-base moved the tracked grid by about 105
+       slots.
+     - The offsets act relative to the tracked hypothesis, which is mapped
+       with the NCO's own inverse.
+     - ``reset_axi`` (``track_hyp`` not 0 with offsets).
+   * - E4
+     - serious
+     - The Newton step kept only 24 fractional bits of ``W * I``. At the
+       reset values it moved the inverse by 6e-8, which maps the end of a
+       frame 0.07 slot late.
+     - The product keeps 40 fractional bits (``>> 32`` and ``2^41``).
+     - The model's long-pass test.
+   * - E5
+     - serious
+     - A slot hit at *c* - 2, *c* - 1 and *c*, with the swap at *c*: the read
+       at *c* forwarded the old bank's count into the new bank, which got 43
+       instead of 1.
+     - Forwarding and read suppression compare bank and slot together.
+     - ``bank_swap``.
+   * - E6
+     - serious
+     - An AXI read and write of one pilot entry taken at the same clk_cfg
+       edge reached the SRAM's two ports at the same clk_core edge.
+     - Memory accesses are made one at a time, the write first.
+     - ``pilot_write``.
+   * - E7
+     - serious
+     - ``s_axi_aresetn`` while a pilot read was in clk_core: the old
+       completion was returned as the next read's data.
+     - After an AXI reset the slave takes no new address until the access
+       in progress has completed, and discards its result.
+     - ``reset_axi`` (during a pilot-sequence access).
+   * - E8
+     - serious
+     - A ``rst_sym_n`` pulse of one clk_sym cycle under full traffic was gone
+       before the path was empty, so photons were dropped and the domain
+       never reset.
+     - The request is held until the domain has entered reset.
+     - ``reset_sym`` (short pulse).
+   * - E9
+     - serious
+     - In shift mode a 0 shifted through the reset registers cleared every
+       register of the three domains mid-shift.
+     - The domain reset is held inactive while ``test_mode`` is 1, and its
+       registers stay out of the chains.
+     - The project's scan shift simulation.
+   * - E10
+     - minor
+     - ``WIDTH_INIT`` of 2 ns with the reset ``INV_INIT`` made the first
+       Newton step give an inverse near 0.
+     - Six Newton steps at tracking start converge from any ``INV_INIT``
+       within 50%.
+     - The model's arithmetic tests.
+   * - E11
+     - minor
+     - The re-base did not say which width it used.
+     - The width just committed.
+     - ``workload`` (crosses a frame).
+   * - E12
+     - minor
+     - After a clk_sym reset, photons past the next block's end were mapped
+       with a provisional correction that the reset had discarded.
+     - A provisional-valid flag, cleared at each commit and during the
+       reset.
+     - ``reset_sym``.
+   * - E13
+     - minor
+     - A synchronized ``rst_n`` pulse of one cycle gave a divided pulse on
+       two neighbouring edges.
+     - None in the design. ``rst_n`` must be held low for 8 clk_core cycles,
+       as the interface states.
+     - Not tested: outside the interface's rules.
+   * - E14
+     - minor
+     - The reset cycle counts in the interface were off by one or two edges.
+     - Exact edges given from the synchronizer's first sample.
+     - The bench's clock checker in every run.
+   * - E15
+     - minor
+     - At 0.25 ns slots a block lasts 16.4 us, and reading the 256 slot counts
+       takes at least 17.1 us.
+     - None. The interface states it, and ``BANK`` shows a swap during a
+       readout.
+     - Not tested.
+   * - E16
+     - minor
+     - The plan did not say which registers each reset clears, so after an
+       AXI reset ``ACCEPTED`` could differ from ``PILOT_COUNT`` plus
+       ``DATA_COUNT``.
+     - The counters are reset by ``rst_n`` alone.
+     - ``reset_axi`` (conservation check at the end).
+   * - E17
+     - minor
+     - ``rst_n`` does not reset the AXI channel state, so after power-up a
+       random ``bvalid`` or ``rvalid`` could appear.
+     - ``s_axi_aresetn`` must be 0 for two ``cfg_clk_out`` edges after
+       power-up. A write split by ``rst_n`` has no effect.
+     - Every bench run starts that way; gate-level runs from random states.

@@ -31,9 +31,9 @@ Ports
      - in
      - 1
      - none
-     - Block reset, active low, asynchronous at the pin. It is synchronized
-       to clk_core inside, so it acts two to three clk_core cycles after the
-       pin changes. Hold it low for at least 8 clk_core cycles.
+     - Block reset, active low, asynchronous at the pin. It passes a
+       two-stage synchronizer on clk_core before it acts (see "What each
+       reset does"). Hold it low for at least 8 clk_core cycles.
    * - ``tdc_ts``
      - in
      - 32
@@ -133,9 +133,10 @@ is either output once on ``sym_data`` (a data photon) or counted once in every
 hypothesis's histogram or out-of-window count (a pilot photon). None is lost.
 
 Mapping. For every hypothesis *h* the timestamp is mapped to a 60-bit position
-``p = ((tdc_ts - E) mod 2^32) * (M + offset[h]) mod 2^28``, where *E* is the
-integer part of the tracked epoch and *M* the rounded tracked inverse slot
-width (see the plan). The fields are:
+``p = ((tdc_ts - E) mod 2^32) * ((M + offset[h] - offset[track_hyp]) mod 2^28)``,
+where *E* is the integer part of the tracked epoch and *M* the rounded tracked
+inverse slot width (see the plan). The offsets act relative to the tracked
+hypothesis, so the tracked hypothesis is mapped with *M* itself. The fields are:
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +334,9 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - ``INV_OFFSET[h]``
      - RW
      - 0
-     - [27:0] two's-complement offset added to the inverse width of
-       hypothesis *h*. Reads sign-extended.
+     - [27:0] two's-complement offset of the inverse width of hypothesis
+       *h*. The mapping uses its difference from the tracked hypothesis's
+       offset. Reads sign-extended.
    * - 0x104 + 0x20\ *h*
      - ``PEAK[h]``
      - RO
@@ -429,6 +431,13 @@ Where requests meet
        empty the write is made, and the lookup port is idle.
    * - A pilot-sequence read while tracking
      - Allowed. It uses the memory's other port.
+   * - A pilot-sequence read and write pending together, of any entries
+     - Memory accesses are made one at a time in clk_core, the write first,
+       so a read of the written entry returns the new value.
+   * - ``s_axi_aresetn`` while a memory access is in progress in clk_core
+     - The access completes in clk_core and its result is discarded. The
+       slave takes no new address (``awready`` and ``arready`` stay 0) until
+       it has completed.
    * - ``s_axi_aresetn`` while tracking
      - The register file and AXI channel state return to reset, so
        ``track_en`` becomes 0 and acceptance stops at the next clk_core
@@ -437,13 +446,18 @@ Where requests meet
        clk_core domain completes.
    * - ``rst_n`` while an AXI transaction is accepted and not yet answered
      - The clocks stop, and the transaction completes after release with
-       SLVERR (read data 0). A response already presented before ``rst_n``
-       is kept and completes normally.
+       SLVERR (read data 0). A write of which only the address or only the
+       data was taken before ``rst_n`` takes its other half after release,
+       has no effect and completes with SLVERR. A response already presented
+       before ``rst_n`` is kept and completes normally.
    * - ``rst_sym_n`` while photons are in flight
-     - Acceptance stops at the next clk_core edge. Every photon already
-       accepted is output. Then the clk_sym domain enters reset:
-       ``sym_valid`` becomes 0 and the loop filter is cleared. Acceptance
-       resumes at the second clk_sym edge after ``rst_sym_n`` returns high.
+     - The request is taken at a clk_sym edge and acceptance stops at the
+       next clk_core edge. Every photon already accepted is output. Then the
+       clk_sym domain enters reset: ``sym_valid`` becomes 0 and the loop
+       filter is cleared. The request is held until the domain has entered
+       reset, so a pulse of one clk_sym cycle is enough. Acceptance resumes
+       after the second clk_sym edge at which ``rst_sym_n`` is 1 and the
+       domain is in reset.
    * - A pilot block closes while the clk_sym domain is in reset
      - The block closes without a correction. The epoch is re-based if due.
    * - An access in the first cycle after a reset ends
@@ -459,18 +473,24 @@ What each reset does
    * - Reset
      - Effect
    * - ``rst_n``
-     - Synchronized to clk_core (two stages). The divided clocks stop low at
-       the next clk_core edge, and one cycle later every register of the
-       three domains is reset, except the AXI channel state. Photons in
-       flight are discarded and not counted. The SRAM contents are kept,
+     - Synchronized to clk_core (two stages). If the first stage samples it
+       low at edge *a*, the divided clocks pulse for the last time at edge
+       *a* + 3 at the latest, and after edge *a* + 4 every register of the
+       three domains is reset, except the AXI channel state. If the first
+       stage samples it high at edge *b*, the domains leave reset after edge
+       *b* + 2 and the divided clocks rise at edge *b* + 3. Photons in flight
+       are discarded. The counters are reset by ``rst_n`` alone. The SRAM contents are kept,
        except that every histogram bin is cleared after release (512 clk_core
        cycles). Photons presented during the clear are dropped. The slot
        counts read 0 until written, and the pilot sequence must be written
        again only if the SRAM lost power.
    * - ``s_axi_aresetn``
      - Synchronous in clk_cfg. Resets the AXI channel state and the register
-       file. Tracking stops as described above. The loop filter keeps the
-       gains and Doppler rate of the last commit.
+       file, but not the counters or status kept in the other domains.
+       Tracking stops as described above. The loop filter keeps the gains and
+       Doppler rate of the last commit. After power-up it must be 0 for at
+       least two ``cfg_clk_out`` rising edges, since ``rst_n`` does not reset
+       the channel state.
    * - ``rst_sym_n``
      - Synchronous in clk_sym, delayed until the photons in flight have been
        output. Resets the loop filter (including its Doppler accumulator) and
@@ -483,4 +503,6 @@ Slot counts
 Every data photon adds 1 to the count of its slot in the accumulating bank.
 The banks swap when a pilot block closes. The bank that stops accumulating
 becomes readable at 0x2000 to 0x23FC, and the other one starts accumulating
-from zero.
+from zero. Reading all 256 counts takes at least 768 clk_cfg cycles
+(17 us), so below a slot width of about 0.27 ns a whole bank cannot be read
+between two swaps, and software reads a part of it.

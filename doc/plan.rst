@@ -74,20 +74,24 @@ Acceptance. A photon in stage 1 is accepted at stage 2 when ``accepting`` is
 1. ``accepting`` is a register updated every edge to
 ``tracking & clear_done & !sym_stop``, where ``tracking`` is the clk_core
 copy of ``track_en`` and ``sym_stop`` is 1 while the clk_sym domain is in
-reset or has a reset request.
+reset or has a reset request. A photon is *in flight* from the cycle in which
+it is accepted at stage 1 until its last SRAM write at stage 12, or until it
+leaves the lanes.
 
 Mapping. At stage 2, with *t* the stage-1 timestamp:
 
 - ``past = t_end_valid & ((t - T_end) mod 2^32 < 2^31)``
-- ``diff = (t - (past ? Ep_int : E_int)) mod 2^32``
-- ``inverse = ((past ? Mp : M) + offset[h]) mod 2^28``
+- ``diff = (t - (past & prov_valid ? Ep_int : E_int)) mod 2^32``
+- ``inverse = ((past & prov_valid ? Mp : M) + offset[h] - offset[track_hyp]) mod 2^28``
 
 At stage 5, ``p = diff * inverse`` (60 bits, unsigned). Stage 6 holds
 ``sym = p[51:40]``, ``slot = p[39:32]``, ``subslot = p[31:28]``, ``past`` and
 the accepted flag. ``E_int`` is bits 55 to 24 of the epoch *E*, and *M* is
 the inverse *I* rounded to 28 bits, ``(I + 2^15) >> 16`` saturated at
 2\ :sup:`28` - 1. ``Ep_int`` and ``Mp`` are the same for the provisional
-values.
+values. The offsets are relative to the tracked hypothesis, which is
+therefore mapped with exactly the NCO's inverse, so ``T_end``, the epoch
+step and the re-base all follow the tracked grid.
 
 Classification (stage 7), with the tracked hypothesis's fields:
 
@@ -126,18 +130,23 @@ undefined. Any other pilot photon goes to ``OUT_OF_WINDOW[h]``.
 Drain. When a block closes, the close reaches the engine at stage 10 at edge
 *c*. The drain reads bin *i* at edge *c* + 2 + *i* for *i* = 0 to 511, and
 writes 0 to bin *i* at edge *c* + 3 + *i*. It records the total of all bins,
-the largest count and its bin (the lowest bin on a tie), and at the end
-copies them to ``PEAK``, ``PEAK_COUNT`` and ``TOTAL`` and counts the drain.
-It ends after edge *c* + 514, about 515 cycles of at least 1,024. An in-block
-pilot photon in the window that reaches stage 10 while the engine drains goes
-to ``OUT_OF_WINDOW[h]`` and sets ``overrun[h]``.
+the largest count and its bin (the lowest bin on a tie), and at edge
+*c* + 515 copies them to ``PEAK``, ``PEAK_COUNT`` and ``TOTAL`` and counts
+the drain. That is about 515 cycles of at least 1,024. An in-block pilot
+photon in the window that reaches stage 10 at edges *c* to *c* + 514 goes to
+``OUT_OF_WINDOW[h]`` and sets ``overrun[h]``. A close that reaches an engine
+already draining or clearing is ignored by it.
 
 Clear. After every release of ``rst_n``, and at the edge at which tracking
 becomes 1 in clk_core, each engine writes 0 to bins 0 to 511 in 512 cycles,
 since the SRAM has no reset and powers up random, and a block cut short by
 turning tracking off may have left counts. A clear that is due while the
-engine drains starts when the drain ends. ``clear_done`` is 1 when every
-engine has finished.
+engine drains starts at the drain's last write (edge *c* + 514). A clear
+that starts at edge *s* writes bin *i* at edge *s* + 1 + *i*, and
+``clear_done`` is 0 from edge *s* to edge *s* + 512. A hit that reaches an
+engine while it clears is refused like one during a drain, but acceptance
+waits for ``clear_done``, so none arrives. ``clear_done`` at the top is 1 when
+every engine has finished.
 
 Pilot blocks and the discriminator
 ----------------------------------
@@ -149,10 +158,13 @@ It closes at the first of:
 - the time count ``now`` passing ``T_end`` + 17,776 (16 clk_core periods in
   10 ps units), checked at stage 7.
 
-``now`` is a 32-bit register that takes the timestamp of each accepted photon
-at stage 2 and otherwise grows by 1,111 per cycle. The guard of 16 cycles is
-longer than the path from stage 2 to stage 7, so no photon that belongs to
-the block is still in flight when it closes on time.
+``now`` is a 32-bit register that takes the timestamp of every photon
+presented with ``tdc_valid`` at stage 2, accepted or not, and otherwise grows
+by 1,111 per cycle. The time count closes a block only once ``now`` has taken
+a timestamp since tracking started, because until then it bears no relation
+to the TDC's time. The guard of 16 cycles is longer than the path from stage
+2 to stage 7, so no photon that belongs to the block is still in flight when
+it closes on time.
 
 A close is marked in the pipeline and travels with the photons, so every
 in-block photon reaches stage 10 before it. The discriminator keeps the early
@@ -162,10 +174,15 @@ sum *E*\ :sub:`s`, the late sum *L*\ :sub:`s` and the background sum
 advances modulo 16 and the block stays closed until the NCO has committed
 the correction and computed the next ``T_end``.
 
-Tracking start. At the edge at which tracking becomes 1 in clk_core, the
-open block becomes block 0, the sums are cleared and the NCO loads the
-``*_INIT`` values. Acceptance waits for the histogram clear. While tracking
-is 0 the loop filter holds its Doppler accumulator *A* at 0.
+Tracking start. The clk_core copies of the configuration load at every edge
+at which tracking is 0 and no photon is in flight. Tracking becomes 1 at an
+edge at which ``track_en`` is 1, tracking is 0, no photon is in flight, and
+none was in flight at the edge before, so the copies hold the register
+file's values. At that edge the open block becomes block 0, the sums are
+cleared, the NCO loads the ``*_INIT`` values and every engine starts a clear.
+Acceptance waits for the clear. Tracking becomes 0 at the first edge at which
+``track_en`` is 0. While tracking is 0 the loop filter holds its Doppler
+accumulator *A* at 0.
 
 The loop filter is offered the final sums while a close is waiting for its
 commit, and the running sums otherwise, with a flag for which, and a close
@@ -230,29 +247,35 @@ inverse *I*\ :sub:`ref`, ``T_end``, the open block index and the provisional
 values *E*\ :sub:`p`, *W*\ :sub:`p`, *I*\ :sub:`p`.
 
 Provisional load. At every clk_core edge after a loop filter result is
-registered, the provisional values take that result. A photon whose timestamp
-is at or past ``T_end`` is mapped with them, so a correction reaches the data
-after the block within the loop budget even when the block ends long after
-its last pilot photon.
+registered, the provisional values take that result and ``prov_valid``
+becomes 1. ``prov_valid`` is cleared at every commit and while the clk_sym
+domain is in reset, so a result computed from an older base is never used. A
+photon whose timestamp is at or past ``T_end`` is mapped with the provisional
+values when ``prov_valid`` is 1, so a correction reaches the data after the
+block within the loop budget even when the block ends long after its last
+pilot photon.
 
 Commit. When a final result with a new sequence number is loaded, *E*, *W*
 and *I* take it, ``t_end_valid`` becomes 0 and the block index advances. If
 the clk_sym domain is in reset while a close waits, the NCO commits without a
 correction: *E* and *W* stay and *I* takes *I*\ :sub:`ref`. In both cases,
 when the block that closed was block 0 and it was not the first block after
-tracking started, *E* also grows by ``W << 20`` (one frame), so that
-``t - E_int`` never wraps.
+tracking started, *E* also grows by ``W << 20`` (one frame), with *W* the
+width just committed, so that ``t - E_int`` never wraps.
 
 Background. After a commit, and when tracking is enabled (*E*, *W*, *I* then
 take the ``*_INIT`` registers), one shared serial multiplier computes:
 
-- ``P = (W * I) >> 48``, then ``I_ref = (I * (2^25 - P)) >> 24``, one Newton
-  step that keeps *W* and *I* consistent to the last bit whatever the history
-  of first-order corrections;
+- ``P = (W * I) >> 32``, then ``I_ref = (I * (2^41 - P)) >> 40``, a Newton
+  step that keeps *W* and *I* consistent to within an LSB of *I* whatever
+  the history of first-order corrections. After a commit it runs once. At
+  tracking start it runs six times, each step from the previous result, so
+  an ``INV_INIT`` within 50% of the inverse of ``WIDTH_INIT`` converges;
 - ``T_end = ((E + P_end * W) >> 24) mod 2^32``, with ``P_end = 65,536 b +
   256 L``, plus 2\ :sup:`20` for block 0 after the first block;
 
-and then sets ``t_end_valid``. This takes about 140 cycles. *I*\ :sub:`ref`
+and then sets ``t_end_valid``. This takes a few hundred cycles at most, far
+less than the data between two blocks. *I*\ :sub:`ref`
 enters the mapping only through the next correction, so every change to the
 current NCO values happens at a commit.
 
@@ -299,12 +322,14 @@ cycle at most and a group lasts four cycles, so every photon gets a lane.
 
 Slot counts use the histogram's read-modify-write, with forwarding, on the
 accumulating 256 x 32 bank. Each bank has a valid vector of 256 bits, cleared
-when the bank starts accumulating, and a count reads as 0 where its bit is
-clear. The accumulating bank swaps at the edge where a close mark reaches
-stage 10. A photon at stage 10 at that edge counts in the new bank, and each
-update carries its bank to its write. AXI reads use port 0 of the readable
-bank and wait during the two cycles after a swap in which the last updates to
-the old bank are written.
+when the bank starts accumulating, and a count reads as 0 where its bit was
+clear at the edge of its read (stage 10). The accumulating bank swaps at the
+edge where a close mark reaches stage 10. A photon at stage 10 at that edge
+counts in the new bank, and each update carries its bank to its write.
+Forwarding and read suppression compare bank and slot together, so an update
+to the old bank is never forwarded into the new one. AXI reads use port 0 of
+the readable bank, one at a time, and wait during the two cycles after a swap
+in which the last updates to the old bank are written.
 
 Clocks
 ------
@@ -319,11 +344,13 @@ and:
 - ``rst_dom_n <= r0 | r2``
 
 The enables drive sky130_fd_sc_hd__sdlclkp gates, whose latches take the
-enable while the clock is low. clk_cfg and clk_sym therefore rise on the
-first clk_core edge after *r*\ :sub:`1` rises and then every second and
-fourth edge. On assertion the last divided pulse comes one edge after
-*r*\ :sub:`1` falls and ``rst_dom_n`` falls one edge later, so no domain is
-reset while its clock pulses and no pulse is short. The gates are replicated
+enable while the clock is low. If the synchronizer's first stage samples
+``rst_n`` high at edge *b*, the domains leave reset after edge *b* + 2, and
+clk_cfg and clk_sym rise at edge *b* + 3 and then every second and fourth
+edge. If it samples ``rst_n`` low at edge *a*, the last divided pulse is at
+edge *a* + 3 at the latest and ``rst_dom_n`` falls after edge *a* + 4, so no
+domain is reset while its clock pulses and no pulse is short. The domain
+reset leaves ``trk_clocks`` as ``rst_dom_n | test_mode``. The gates are replicated
 beside the registers they clock (AXI slave, loop filter, decoder output stage,
 and one for each forwarded clock), so the divided clocks follow clk_core's
 tree and trail it by one gate delay. A divider register with its own tree was
@@ -337,18 +364,22 @@ Resets
 ------
 
 ``rst_dom_n`` resets every register of the three domains asynchronously,
-except the AXI channel state. Because it comes from a clk_core register that
+except the AXI channel state. While ``test_mode`` is 1 it is held inactive,
+so that a scan shift through the reset logic cannot clear the chains, and the
+registers that make it are left out of the chains. Because it comes from a clk_core register that
 changes only after the divided clocks have stopped, its assertion meets no
 clock edge in any domain, and its release is timed as recovery and removal.
 ``s_axi_aresetn`` is a synchronous reset in clk_cfg and ``rst_sym_n`` a
 synchronous request in clk_sym, so both reach the other domains as ordinary
 timed paths.
 
-``rst_sym_n`` is captured at a clk_sym edge as a request. The request stops
-acceptance. The clk_sym domain enters reset at the first clk_sym edge at which
-the request is present and no accepted photon is in stages 2 to 10 or in the
-lanes, so every photon already accepted is output first. It leaves reset at
-the clk_sym edge after the request has gone.
+``rst_sym_n`` sets a request at every clk_sym edge at which it is 0. The
+request stops acceptance. The clk_sym domain enters reset at the first clk_sym
+edge at which the request is set and no photon is in flight, so every photon
+already accepted is output first. The request is cleared at a clk_sym edge
+at which ``rst_sym_n`` is 1 and the domain is in reset, and the domain leaves
+reset at the clk_sym edge after that. A pulse of one clk_sym cycle therefore
+still resets the domain.
 
 The photon path uses clk_core copies of ``track_hyp``, ``pilot_len``, the
 offsets and the ``*_INIT`` values, which follow the register file only while
