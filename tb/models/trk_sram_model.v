@@ -1,0 +1,77 @@
+// Dual-port SRAM behaviour
+
+`timescale 1ns/1ps
+
+module trk_sram_model #(
+    parameter ADDR_BITS = 9,
+    parameter DATA_BITS = 32,
+    parameter MASK_BITS = 4
+) (
+    input                      clk0,
+    input                      csb0,
+    input                      web0,
+    input      [MASK_BITS-1:0] wmask0,
+    input      [ADDR_BITS-1:0] addr0,
+    input      [DATA_BITS-1:0] din0,
+    output reg [DATA_BITS-1:0] dout0,
+    input                      clk1,
+    input                      csb1,
+    input      [ADDR_BITS-1:0] addr1,
+    output reg [DATA_BITS-1:0] dout1
+);
+
+    localparam BYTE_BITS = DATA_BITS / MASK_BITS;
+    localparam WORDS     = 1 << ADDR_BITS;
+
+    // Output hold after the rising edge and access time after the falling
+    // edge, in ns, as in the macro's own model
+    localparam HOLD_NS   = 1;
+    localparam ACCESS_NS = 3;
+
+    reg [DATA_BITS-1:0] memory [0:WORDS-1];
+
+    reg                 read0;
+    reg                 write0;
+    reg [MASK_BITS-1:0] mask0;
+    reg [ADDR_BITS-1:0] address0;
+    reg [DATA_BITS-1:0] data0;
+    reg                 read1;
+    reg [ADDR_BITS-1:0] address1;
+
+    integer byte_index;
+
+    // Read and write port
+    always @(posedge clk0 or negedge clk0) begin
+        if (clk0) begin
+            read0    <= !csb0 && web0;
+            write0   <= !csb0 && !web0;
+            mask0    <= wmask0;
+            address0 <= addr0;
+            data0    <= din0;
+            dout0    <= #(HOLD_NS) {DATA_BITS{1'bx}};
+        end else if (write0) begin
+            for (byte_index = 0; byte_index < MASK_BITS; byte_index = byte_index + 1) begin
+                if (mask0[byte_index]) begin
+                    memory[address0][byte_index*BYTE_BITS +: BYTE_BITS] <= data0[byte_index*BYTE_BITS +: BYTE_BITS];
+                end
+            end
+        end else if (read0) begin
+            dout0 <= #(ACCESS_NS) memory[address0];
+        end
+    end
+
+    // Read port; a write to the same address in the same cycle leaves the
+    // read data unknown
+    always @(posedge clk1 or negedge clk1) begin
+        if (clk1) begin
+            read1    <= !csb1;
+            address1 <= addr1;
+            dout1    <= #(HOLD_NS) {DATA_BITS{1'bx}};
+        end else if (read1 && write0 && address1 == address0) begin
+            dout1 <= #(ACCESS_NS) {DATA_BITS{1'bx}};
+        end else if (read1) begin
+            dout1 <= #(ACCESS_NS) memory[address1];
+        end
+    end
+
+endmodule
