@@ -207,7 +207,8 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
        ``sym_reset``: the clk_sym domain is in reset or waiting to enter it.
        [3] ``busy``: accepted photons are in flight. [4] ``t_end_valid``: the
        block end time is computed. [8+\ *h*] ``overrun[h]``, sticky,
-       cleared by writing 1.
+       cleared by writing 1 (at the clk_core edge after the write, where a
+       new overrun at that edge wins).
    * - 0x00C
      - ``GAINS``
      - RW
@@ -394,8 +395,13 @@ handshake. ``arready`` is 1 while no read is pending. For a register, the
 address is taken at edge *n*, and ``rvalid`` and ``rdata`` are presented from
 edge *n* + 1 with the register's value just before that edge, so a write that
 took effect at edge *n* is seen. Pilot-sequence and slot-count accesses use
-the memory in the clk_core domain, and their response follows two to four
-clk_cfg edges after the handshake. Reads and writes proceed independently.
+the memory in the clk_core domain. A pilot-sequence access reaches the SRAM
+one clk_core edge after the handshake and a slot-count read two edges after
+it, and the response comes at the second clk_cfg edge after the handshake,
+or the third when a slot-count read waits for a swap. An access that waits
+behind another one, or behind one left open by an AXI reset, answers later.
+A refused pilot-sequence write answers SLVERR at once. Reads and writes
+proceed independently.
 
 Where requests meet
 -------------------
@@ -495,7 +501,8 @@ What each reset does
      - Synchronous in clk_sym, delayed until the photons in flight have been
        output. Resets the loop filter (including its Doppler accumulator) and
        the decoder output stage. While in reset, the loop filter's gains and
-       Doppler rate follow the last committed values.
+       Doppler rate follow ``GAINS`` and ``DOPPLER_*`` as they stand, so they
+       need no commit after the reset.
 
 Slot counts
 -----------

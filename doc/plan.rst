@@ -72,9 +72,10 @@ is the input register.
 
 Acceptance. A photon in stage 1 is accepted at stage 2 when ``accepting`` is
 1. ``accepting`` is a register updated every edge to
-``tracking & clear_done & !sym_stop``, where ``tracking`` is the clk_core
-copy of ``track_en`` and ``sym_stop`` is 1 while the clk_sym domain is in
-reset or has a reset request. A photon is *in flight* from the cycle in which
+``tracking & clear_done & nco_ready & !sym_stop``, where ``tracking`` is the
+clk_core copy of ``track_en``, ``nco_ready`` is 1 once ``t_end_valid`` has
+been 1 since tracking started, and ``sym_stop`` is 1 while the clk_sym domain
+is in reset or has a reset request. A photon is *in flight* from the cycle in which
 it is accepted at stage 1 until its last SRAM write at stage 12, or until it
 leaves the lanes.
 
@@ -102,6 +103,9 @@ Classification (stage 7), with the tracked hypothesis's fields:
 
 A pilot photon that is not in block is *late*. It is counted in every
 hypothesis's out-of-window count and in ``PILOT_COUNT``, and nothing else.
+``PILOT_COUNT`` and ``DATA_COUNT`` count a photon at its stage-10 edge.
+Classification does not look at tracking, so photons still in flight when
+tracking falls are classified against the open block.
 
 Window (stage 9). With *e* the expected slot and *s*, *k* the tracked
 hypothesis's symbol and slot, each hypothesis *h* computes the 20-bit offset
@@ -180,7 +184,8 @@ edge at which ``track_en`` is 1, tracking is 0, no photon is in flight, and
 none was in flight at the edge before, so the copies hold the register
 file's values. At that edge the open block becomes block 0, the sums are
 cleared, the NCO loads the ``*_INIT`` values and every engine starts a clear.
-Acceptance waits for the clear. Tracking becomes 0 at the first edge at which
+Acceptance waits for the clear and for the first ``T_end``, which the NCO
+writes 593 cycles after the start. Tracking becomes 0 at the first edge at which
 ``track_en`` is 0. While tracking is 0 the loop filter holds its Doppler
 accumulator *A* at 0.
 
@@ -229,8 +234,9 @@ The results are registered at the next clk_sym edge together with the flag
 and the sequence number. When a final result for a new sequence number is
 registered, *A* takes *A'*, and ``LOOP_ERROR``, ``LOOP_SUMS``,
 ``LOOP_BACKGROUND`` and ``LOOP_RATE`` take *e*, the sums and ε. Gains and
-*D* come from clk_sym shadow registers, loaded at the clk_sym edge after a
-commit and continuously while the domain is in reset. No path from clk_cfg
+*D* come from clk_sym shadow registers, loaded at the first clk_sym edge at
+which the register file's commit toggle differs from the loop filter's copy,
+and at every clk_sym edge while the domain is in reset. No path from clk_cfg
 ends in this arithmetic, which therefore has a whole clk_sym period.
 
 Sign. Photons late in their slot give *e* > 0. The epoch then moves later by
@@ -249,7 +255,9 @@ values *E*\ :sub:`p`, *W*\ :sub:`p`, *I*\ :sub:`p`.
 Provisional load. At every clk_core edge after a loop filter result is
 registered, the provisional values take that result and ``prov_valid``
 becomes 1. ``prov_valid`` is cleared at every commit and while the clk_sym
-domain is in reset, so a result computed from an older base is never used. A
+domain is in reset. A result captured before a commit may still load after
+it, but ``past`` needs ``t_end_valid``, which comes 118 cycles later, when
+results from the new base have replaced it. A
 photon whose timestamp is at or past ``T_end`` is mapped with the provisional
 values when ``prov_valid`` is 1, so a correction reaches the data after the
 block within the loop budget even when the block ends long after its last
@@ -274,8 +282,9 @@ take the ``*_INIT`` registers), one shared serial multiplier computes:
 - ``T_end = ((E + P_end * W) >> 24) mod 2^32``, with ``P_end = 65,536 b +
   256 L``, plus 2\ :sup:`20` for block 0 after the first block;
 
-and then sets ``t_end_valid``. This takes a few hundred cycles at most, far
-less than the data between two blocks. *I*\ :sub:`ref`
+and then sets ``t_end_valid``. One Newton step takes 95 cycles on the serial
+multiplier, so ``t_end_valid`` is set 118 cycles after a commit and 593
+cycles after tracking start, far less than the data between two blocks. *I*\ :sub:`ref`
 enters the mapping only through the next correction, so every change to the
 current NCO values happens at a commit.
 

@@ -166,6 +166,7 @@ module gaggenau_trk #(
     // Packer
     logic            sym_stop;
     logic            sym_in_reset;
+    logic            sym_reset_next;
     logic [31:0]     data_count;
     logic [7:0]      bank_seq;
     logic            bank_readable;
@@ -404,7 +405,7 @@ module gaggenau_trk #(
     trk_loop_filter u_loop (
         .clk                (clk_sym_loop),
         .rst_n              (rst_dom_n),
-        .sym_in_reset       (sym_in_reset),
+        .sym_reset          (sym_reset_next),
         .tracking           (tracking),
         .sum_early          (sum_early),
         .sum_late           (sum_late),
@@ -453,6 +454,7 @@ module gaggenau_trk #(
         .sym_valid           (sym_valid),
         .sym_stop            (sym_stop),
         .sym_in_reset        (sym_in_reset),
+        .sym_reset_next      (sym_reset_next),
         .data_count          (data_count),
         .bank_seq            (bank_seq),
         .bank_readable       (bank_readable),

@@ -46,6 +46,7 @@ module trk_input #(
     logic       accepting;
     logic       load_config;
     logic       idle_before;
+    logic       nco_seen;
     logic       nco_ready;
     logic [2:0] track_hyp_next;
     logic [27:0] tracked_offset;
@@ -104,15 +105,19 @@ module trk_input #(
     end
 
     // First block end known since the start
+    // t_end_valid counts in its own cycle too, so that acceptance starts at
+    // the edge after the NCO writes the first block end.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            nco_ready <= 1'b0;
+            nco_seen <= 1'b0;
         end else if (tracking_start) begin
-            nco_ready <= 1'b0;
+            nco_seen <= 1'b0;
         end else if (t_end_valid) begin
-            nco_ready <= 1'b1;
+            nco_seen <= 1'b1;
         end
     end
+
+    assign nco_ready = nco_seen | t_end_valid;
 
     // Copy the configuration while idle
     assign load_config = !tracking & !photon_busy & !in_accept;
@@ -124,7 +129,6 @@ module trk_input #(
         if (!rst_n) begin
             act_track_hyp  <= 3'd0;
             act_pilot_len  <= 7'd0;
-            act_offset     <= '0;
             act_epoch_init <= 32'd0;
             act_width_init <= 40'd0;
             act_inv_init   <= 44'd0;

@@ -3,7 +3,7 @@
 module trk_loop_filter (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        sym_in_reset,
+    input  logic        sym_reset,
     input  logic        tracking,
     input  logic [15:0] sum_early,
     input  logic [15:0] sum_late,
@@ -167,7 +167,7 @@ module trk_loop_filter (
             loop_sum_late       <= '0;
             loop_sum_background <= '0;
             loop_rate           <= '0;
-        end else if (sym_in_reset) begin
+        end else if (sym_reset) begin
             captured            <= 1'b0;
             final_held          <= 1'b0;
             seq_held            <= '0;
@@ -211,7 +211,7 @@ module trk_loop_filter (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_toggle <= 1'b0;
-        end else if (!sym_in_reset && captured) begin
+        end else if (!sym_reset && captured) begin
             loop_toggle <= !loop_toggle;
         end
     end
@@ -225,7 +225,7 @@ module trk_loop_filter (
             ki_shift    <= 6'd22;
             doppler     <= '0;
             toggle_seen <= 1'b0;
-        end else if (sym_in_reset || cfg_commit_toggle != toggle_seen) begin
+        end else if (sym_reset || cfg_commit_toggle != toggle_seen) begin
             kp_shift    <= cfg_kp_shift;
             ki_shift    <= cfg_ki_shift;
             doppler     <= cfg_doppler;

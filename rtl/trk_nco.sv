@@ -136,14 +136,12 @@ module trk_nco (
             block_index   <= '0;
             first_block   <= 1'b1;
             committed_seq <= '0;
-            commit        <= 1'b0;
             commit_count  <= '0;
         end else begin
             epoch   <= epoch_next;
             width   <= width_next;
             inverse <= inverse_next;
             inv_cur <= round_inverse(inverse_next[43:15]);
-            commit  <= commit_now;
             if (tracking_start) begin
                 block_index  <= '0;
                 first_block  <= 1'b1;
@@ -296,6 +294,7 @@ module trk_nco (
         endcase
     end
 
+    assign commit       = commit_now;
     assign epoch_cur    = epoch[55:24];
     assign base_epoch   = epoch;
     assign base_width   = width;

@@ -19,6 +19,7 @@ module trk_packer (
     output logic [3:0]  sym_valid,
     output logic        sym_stop,
     output logic        sym_in_reset,
+    output logic        sym_reset_next,
     output logic [31:0] data_count,
     output logic [7:0]  bank_seq,
     output logic        bank_readable,
@@ -136,16 +137,21 @@ module trk_packer (
     // rst_sym_n is not lost while photons drain.
     assign path_empty = !photon_busy && !data_valid && (lane_valid == 4'b0000);
 
+    // Reset state after the coming clk_sym edge
+    // The loop filter takes it as its reset, so that it is cleared at the
+    // edge at which the domain enters reset and runs at the edge it leaves.
+    assign sym_reset_next = sym_in_reset ? sym_request : (sym_request && path_empty);
+
     always_ff @(posedge clk_sym or negedge rst_n) begin
         if (!rst_n) begin
             sym_request  <= 1'b0;
             sym_in_reset <= 1'b0;
         end else if (sym_in_reset) begin
             sym_request  <= !rst_sym_n;
-            sym_in_reset <= sym_request;
+            sym_in_reset <= sym_reset_next;
         end else begin
             sym_request  <= !rst_sym_n || sym_request;
-            sym_in_reset <= sym_request && path_empty;
+            sym_in_reset <= sym_reset_next;
         end
     end
 
