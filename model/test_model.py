@@ -1,0 +1,284 @@
+# gaggenau_trk model checks
+
+import os
+import random
+import re
+
+import pytest
+
+import trk_model as tm
+
+W_1NS = 100 << 24
+EPS_1PPM = 1099512          # 1e-6 * 2^40
+
+
+def loop(early, late, epoch=0, width=W_1NS, inverse_ref=0, delta=0, accumulator=0,
+         kp=0, ki=63, doppler=0):
+    return tm.loop_filter(early, late, epoch, width, inverse_ref, delta, accumulator,
+                          kp, ki, doppler)
+
+
+# phase error and phase step
+
+@pytest.mark.parametrize('early, late, error', [
+    (0, 0, 0),
+    (10, 23, 1664),         # S = 33, n = 5: (13 << 12) >> 5
+    (16, 0, -4096),         # S = 16, n = 4
+    (0, 9, 4608),           # S = 9, n = 3: (9 << 12) >> 3
+    (3, 2, -1024),          # S = 5, n = 2: -4096 >> 2
+    (5000, 4999, -1),       # -4096 >> 13 rounds down from -0.5
+    (4999, 5000, 0),        # 4096 >> 13 rounds down from 0.5
+])
+def test_phase_error(early, late, error):
+    assert tm.phase_error(early, late) == error
+
+
+def test_phase_step_rounds_down():
+    assert loop(3, 2, kp=3)['step'] == -128
+    assert loop(5000, 4999, kp=2)['step'] == -1
+    assert loop(10, 23, kp=3)['step'] == 208
+
+
+# width correction, accumulator and saturation
+
+def test_rate_from_error():
+    assert loop(10, 23, ki=22)['rate'] == 1664 * 64
+
+
+def test_rate_saturates():
+    assert loop(0, 16, ki=17)['rate'] == (1 << 23) - 1
+    assert loop(16, 0, ki=17)['rate'] == -(1 << 23)
+    assert loop(16, 0, ki=10)['rate'] == -(1 << 23)
+
+
+def test_doppler_aid():
+    out = loop(0, 0, accumulator=(1 << 24) - 1, doppler=1)
+    assert out['accumulator'] == 1 << 24 and out['rate'] == 1
+    out = loop(0, 0, accumulator=tm.MASK64, doppler=1)
+    assert out['accumulator'] == 0 and out['rate'] == 1
+    out = loop(0, 0, accumulator=0, doppler=(-(1 << 40)) & tm.MASK64)
+    assert out['rate'] == -(1 << 16)
+    out = loop(0, 4, ki=30, doppler=3 << 24)
+    assert out['rate'] == (4096 << 28 >> 30) + 3
+
+
+# width, inverse and epoch updates
+
+def test_width_and_inverse_update():
+    out = tm.loop_filter(0, 0, 0, 1 << 32, 1 << 40, 0, 0, 0, 63, 1 << 44)
+    assert out['rate'] == 1 << 20
+    assert out['width'] == (1 << 32) + 4096
+    assert out['inverse'] == (1 << 40) - (1 << 20)
+    out = tm.loop_filter(0, 0, 0, 3, 3, 0, 0, 0, 63, (-(1 << 24)) & tm.MASK64)
+    assert out['rate'] == -1
+    assert out['width'] == 2           # 3 + floor(-3 / 2^40)
+    assert out['inverse'] == 4         # 3 - floor(-3 / 2^40)
+
+
+def test_epoch_update():
+    epoch = 1000 << 24
+    out = tm.loop_filter(0, 4, epoch, W_1NS, 0, 1 << 16, 0, 0, 63, 1 << 44)
+    assert out['epoch'] == epoch - (1 << 20) + W_1NS
+    out = tm.loop_filter(0, 0, 0, W_1NS, 0, 1 << 16, 0, 0, 63, 1 << 44)
+    assert out['epoch'] == (1 << 56) - (1 << 20)
+
+
+def test_block_end_invariance():
+    # the width term keeps T_end where it was, to within the rounding of the products
+    epoch, width, block, pilot_len = 5000 << 24, 25 << 24, 9, 16
+    t_end = tm.block_end(epoch, width, block, pilot_len, False)
+    delta = (t_end - (epoch >> 24)) & tm.MASK32
+    for rate in (-(1 << 23), -12345, 777, (1 << 23) - 1):
+        doppler = (rate << 24) & tm.MASK64
+        out = tm.loop_filter(0, 0, epoch, width, 0, delta, 0, 0, 63, doppler)
+        moved = tm.block_end(out['epoch'], out['width'], block, pilot_len, False)
+        assert abs(moved - t_end) <= 1
+
+
+# mapping functions
+
+def test_round_inverse_saturates():
+    assert tm.round_inverse(0x28F5C28F5C2) == 0x28F5C29
+    assert tm.round_inverse(1 << 44) == tm.MASK28
+
+
+def test_past_and_time_close():
+    assert tm.is_past(100, 100, 1) and not tm.is_past(99, 100, 1)
+    assert not tm.is_past(100, 100, 0)
+    assert tm.is_past(5, tm.MASK32, 1)
+    assert tm.time_passed(100 + tm.TIME_CLOSE_GUARD, 100)
+    assert not tm.time_passed(99 + tm.TIME_CLOSE_GUARD, 100)
+
+
+def test_window_offset_wraps():
+    assert tm.window_offset(0, 3, 0xFFF, 250) == 9
+    assert tm.window_offset(5, 0, 5, 16) == -16
+    assert tm.bin_index(-16, 0) == 0 and tm.bin_index(15, 15) == 511
+    assert tm.bin_index(0, 8) == (16 << 4) | 8
+
+
+# the divider follows the reset synchronizer
+
+def test_divided_clocks_after_release():
+    model = tm.TrkModel()
+    cfg, sym = [], []
+    for cycle in range(40):
+        cfg_edge, sym_edge = model.step(pins=dict(rst_n=int(cycle >= 10), s_axi_aresetn=0))
+        if cfg_edge:
+            cfg.append(cycle)
+        if sym_edge:
+            sym.append(cycle)
+    assert cfg[:4] == [13, 15, 17, 19]
+    assert sym[:3] == [13, 17, 21]
+
+
+def test_divided_clocks_stop_before_domain_reset():
+    model = tm.TrkModel()
+    last = None
+    for cycle in range(60):
+        cfg_edge, _ = model.step(pins=dict(rst_n=int(10 <= cycle < 40), s_axi_aresetn=0))
+        if cfg_edge:
+            last = cycle
+        if cycle == 43:
+            assert model.rst_dom_n == 1
+        if cycle == 44:
+            assert model.rst_dom_n == 0
+    assert last == 43
+
+
+# the inverse refinement against first-order corrections
+
+# distance of the inverse from 2^72 / width, in LSBs of the inverse
+def inverse_error(width, inverse):
+    return ((width * inverse) - (1 << 72)) / width
+
+
+def corrections(steps, seed=7):
+    rng = random.Random(seed)
+    return [EPS_1PPM if rng.random() < 0.5 else -EPS_1PPM for _ in range(steps)]
+
+
+def walk(rates, refine):
+    width = W_1NS
+    inverse = tm.refine_inverse(width, (1 << 72) // width)
+    inverse_ref = tm.refine_inverse(width, inverse)
+    worst = 0.0
+    for rate in rates:
+        base = inverse_ref if refine else inverse
+        width = width + ((width * rate) >> 40)
+        inverse = base - ((base * rate) >> 40)
+        inverse_ref = tm.refine_inverse(width, inverse)
+        worst = max(worst, abs(inverse_error(width, inverse_ref if refine else inverse)))
+    return worst, inverse_error(width, inverse)
+
+
+def test_refinement_holds_width_and_inverse_together():
+    # P keeps 40 fractional bits, so its truncation alone moves I by up to I / 2^40
+    # (2.6 LSB at 1 ns); the final shift adds one more.
+    worst, _ = walk(corrections(1000000), refine=True)
+    bound = ((1 << 72) // W_1NS) / 2.0 ** 40 + 1.0
+    print('with the refinement the inverse stays within %.2f LSB (bound %.2f)' % (worst, bound))
+    assert worst <= bound
+
+
+def test_first_order_corrections_alone_drift():
+    _, final = walk(corrections(1000000), refine=False)
+    print('without the refinement the inverse ends %.0f LSB off' % final)
+    assert abs(final) > 1e5
+
+
+def test_start_refinement_converges_within_half():
+    width = 150 << 24
+    inverse = tm.RESET_INV_INIT
+    for _ in range(tm.START_NEWTON_STEPS):
+        inverse = tm.refine_inverse(width, inverse)
+    assert abs(inverse_error(width, inverse)) <= 1.0
+
+
+def test_start_refinement_fails_at_twice_the_inverse():
+    inverse = tm.refine_inverse(200 << 24, tm.RESET_INV_INIT)
+    assert inverse < 1 << 20
+
+
+# the generator's checks fail on a broken model
+
+def test_conservation_check_catches_a_lost_photon(monkeypatch):
+    import gen_cases
+    original = tm.TrkModel._data_stage10
+    seen = []
+
+    def lossy(self, photon, edge):
+        seen.append(photon)
+        if len(seen) != 5:
+            original(self, photon, edge)
+
+    monkeypatch.setattr(tm.TrkModel, '_data_stage10', lossy)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.case_pilot_write(1)
+
+
+def test_read_check_catches_a_wrong_register(monkeypatch):
+    import gen_cases
+    original = tm.TrkModel._read_register
+    monkeypatch.setattr(tm.TrkModel, '_read_register',
+                        lambda self, addr: original(self, addr) ^ (addr == 0))
+    run = gen_cases.Run('probe', 1, [])
+    run.bring_up()
+    run.read(gen_cases.REG['ID'], expect=tm.ID_VALUE)
+    with pytest.raises(gen_cases.CaseError):
+        run.finish_axi()
+
+
+# case files
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                     'tests', 'cases')
+STIM = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
+                  r'rst_sym_n|test_mode|scan_en) [01]|wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] '
+                  r'[0-3]|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]|mark \w+( [0-9a-f]+)*|end)$')
+EXPECT = re.compile(r'^\d+ (out [1-9a-f] [0-9a-f]{24}|fig \w+ [0-9a-f]+)$')
+
+
+def format_errors(path, pattern):
+    errors = []
+    last = -1
+    with open(path) as f:
+        lines = f.read().splitlines()
+    if not lines or not lines[0].startswith('# generated by model/gen_cases.py'):
+        errors.append('%s: no generator line' % path)
+    for number, line in enumerate(lines, 1):
+        if line.startswith('#'):
+            continue
+        if not pattern.match(line):
+            errors.append('%s:%d: %s' % (path, number, line))
+            continue
+        cycle = int(line.split()[0])
+        if cycle < last:
+            errors.append('%s:%d: cycle goes back' % (path, number))
+        last = cycle
+    return errors
+
+
+def test_case_files_follow_the_format():
+    import gen_cases
+    for name in gen_cases.RUN_NAMES:
+        for file_name, pattern in (('stim.txt', STIM), ('expect.txt', EXPECT)):
+            path = os.path.join(CASES, name, file_name)
+            assert os.path.exists(path), path
+            assert format_errors(path, pattern) == []
+
+
+def test_format_check_catches_a_bad_line(tmp_path):
+    path = tmp_path / 'stim.txt'
+    path.write_text('# generated by model/gen_cases.py\n5 ph 0000abcd 0 d\n4 ph 00001 0 q\n')
+    assert len(format_errors(str(path), STIM)) == 1
+
+
+@pytest.mark.parametrize('name', ['bin_hits', 'pilot_write'])
+def test_committed_cases_match_the_generator(name, tmp_path):
+    import gen_cases
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None))
+    for file_name in ('stim.txt', 'expect.txt'):
+        with open(os.path.join(CASES, name, file_name)) as f:
+            committed = f.read()
+        assert (tmp_path / name / file_name).read_text() == committed
