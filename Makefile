@@ -1,0 +1,68 @@
+# gaggenau_trk build
+
+SHELL := /bin/bash
+CONFIG := signoff/gaggenau_trk.toml
+JOBS ?= 4
+SIGNOFF_RUN = signoff run $(CONFIG) -j $(JOBS)
+CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+
+.PHONY: all rtl-lint synth equiv bench early check flow ci-flow signoff ci-signoff ci clean
+
+all: synth
+
+include tools/synthesis.mk
+
+# Lint the RTL against the kit's cell stubs and the SRAM models
+rtl-lint:
+	verilator --lint-only --timescale 1ns/1ps --top-module gaggenau_trk scripts/lint.vlt \
+	    $(RTL_FILES) tb/models/*.v -v $(CELL_STUBS)
+	@echo "rtl-lint: clean"
+
+# Run the testbench in Verilator as sign-off does
+bench:
+	$(SIGNOFF_RUN) --only design,bench --out build/bench
+
+# Check the constraints on the synthesized netlist
+early: $(NETLIST)
+	$(SIGNOFF_RUN) --early $(NETLIST) --out build/early
+
+# Layout, from the layout include
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+flow: layout-final
+else
+flow ci-flow:
+	@echo "$@: tools/layout.mk is missing, so there is no layout to build or check"
+	@exit 1
+endif
+
+# The project's own checks
+check: rtl-lint synth equiv early
+
+# Whole sign-off run from a clean build
+signoff:
+	rm -rf build/kit build/synth build/equiv
+	$(MAKE) synth equiv flow
+	$(SIGNOFF_RUN)
+
+# Continuous integration
+ci-signoff:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci-signoff
+
+CI_STEPS := rtl-lint ci-signoff synth equiv early ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/kit build/synth build/equiv build/early build/bench build/ci-signoff
