@@ -1,0 +1,61 @@
+# gaggenau_trk layout settings
+
+export DESIGN_NAME = gaggenau_trk
+export DESIGN_NICKNAME = gaggenau_trk
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+export KIT_DIR ?= $(PROJECT_DIR)/build/kit
+export FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/layout/floorplan
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/gaggenau_trk.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM views
+# The run-time copies carry antenna gate areas in the LEF and no 0.04 ns
+# pin slew limit in the Liberty.
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Run
+export NUM_CORES ?= 8
+export OR_SEED = 1
+export SKIP_REPORT_METRICS ?= 1
+
+# Floorplan
+# The die, core, keep-out, macro places, pin edges and trunk sites come from
+# floorplan.py, which reads the netlist's macros.
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_hook.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
+export PLACE_DENSITY ?= 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Clock tree and routing
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.15
