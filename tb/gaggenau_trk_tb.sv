@@ -4,8 +4,13 @@
 
 module gaggenau_trk_tb;
 
-  localparam int hypotheses   = 4;
+  localparam int hypotheses   = 3;
   localparam int axi_timeout  = 200;
+
+  // divided clocks against the edges at which the first rst_n stage samples it
+  localparam int last_pulse_after_assert   = 3;
+  localparam int first_pulse_after_release = 3;
+  localparam int rst_n_low_cycles          = 8;
 
   // clock monitor states
   localparam int clock_unknown = 0;
@@ -181,12 +186,13 @@ module gaggenau_trk_tb;
   int  cfg_pulses     = 0;
   int  sym_pulses     = 0;
 
-  // clock monitor
-  int clock_state    = clock_unknown;
-  int release_cycle  = -1;
-  int assert_cycle   = -1;
-  int first_edge     = -1;
-  int resets_seen    = 0;
+  // clock monitor, with rst_n as the first synchronizer stage samples it
+  int   clock_state    = clock_unknown;
+  int   release_edge   = -1;
+  int   assert_edge    = -1;
+  int   first_edge     = -1;
+  logic rst_n_at_edge  = 1'b0;
+  logic rst_n_before   = 1'b1;
 
   // outputs and photons in flight
   pending_t pending[$];
@@ -208,10 +214,8 @@ module gaggenau_trk_tb;
 
   // register shadows and the copy taken when tracking starts
   logic [31:0] control_shadow = 32'h0000_4000;
-  logic [27:0] offset_shadow [hypotheses];
   int          tracked_hyp    = 0;
   int          tracked_len    = 64;
-  logic [27:0] tracked_offset = '0;
   int          tracking_starts = 0;
   int          tracking_start_cycle = 0;
 
@@ -237,6 +241,18 @@ module gaggenau_trk_tb;
   logic [1:0]  rresp_held    = '0;
   logic [31:0] rdata_held    = '0;
   bit          aresetn_before = 1'b1;
+
+  // AXI response timing, in clk_cfg edges from the handshake to the response
+  localparam int register_write_edges = 0;
+  localparam int register_read_edges  = 1;
+  localparam int memory_first_edges   = 2;
+  localparam int memory_last_edges    = 4;
+  int          disturbed_cycle  = -100;
+  int          register_timed   = 0;
+  int          memory_timed     = 0;
+  int          memory_fastest   = 1000;
+  int          memory_slowest   = -1;
+  int          untimed          = 0;
 
   int errors       = 0;
   int max_messages = 25;
@@ -563,6 +579,7 @@ module gaggenau_trk_tb;
       #(low_ns);
       core_rise_time = $realtime;
       edge_count     = edge_count + 1;
+      rst_n_at_edge  = rst_n;
       clk_core       = 1'b1;
       #(high_ns);
       clk_core       = 1'b0;
@@ -577,23 +594,13 @@ module gaggenau_trk_tb;
   // Inputs and pins
 
   task automatic note_release(int cycle);
-    release_cycle = cycle;
     count_data    = 0;
     count_pilot   = 0;
     count_dropped = 0;
     count_tdc     = 0;
     first_accept  = -1;
     last_accept   = -1;
-    if (clock_state == clock_stop)
-      discard_in_flight();
-    if (clock_state != clock_paused && clock_state != clock_unknown)
-      clock_state = clock_start;
     $display("cycle %0d: rst_n released", cycle);
-  endtask
-
-  task automatic reset_shadows();
-    control_shadow = 32'h0000_4000;
-    foreach (offset_shadow[h]) offset_shadow[h] = '0;
   endtask
 
   task automatic apply_cycle(int cycle);
@@ -609,21 +616,15 @@ module gaggenau_trk_tb;
       case (item.pin)
         pin_rst_n: begin
           if (item.level && !rst_n) begin
-            if (cycle < 8 && resets_seen == 0)
-              fail($sformatf("rst_n is released in cycle %0d, before 8 cycles of reset", cycle));
             note_release(cycle);
           end else if (!item.level && rst_n) begin
-            assert_cycle = cycle;
-            resets_seen++;
-            reset_shadows();
-            if (clock_state == clock_run || clock_state == clock_start)
-              clock_state = clock_stop;
+            control_shadow = 32'h0000_4000;
             $display("cycle %0d: rst_n asserted", cycle);
           end
           rst_n = item.level;
         end
         pin_s_axi_aresetn: begin
-          if (!item.level) reset_shadows();
+          if (!item.level) control_shadow = 32'h0000_4000;
           if (item.level != s_axi_aresetn)
             $display("cycle %0d: s_axi_aresetn %0d", cycle, item.level);
           s_axi_aresetn = item.level;
@@ -642,6 +643,8 @@ module gaggenau_trk_tb;
         clock_state = clock_paused;
       end
     end
+    if (!rst_n || !s_axi_aresetn || test_mode || scan_en)
+      disturbed_cycle = cycle;
 
     while (next_input < inputs.size() && inputs[next_input].cycle <= cycle) begin
       input_line_t item;
@@ -717,7 +720,6 @@ module gaggenau_trk_tb;
 
   // Photons in flight at a reset are lost and the counters restart
   task automatic discard_in_flight();
-    first_edge = -1;
     discarded  = discarded + pending.size();
     if (pending.size() > 0)
       $display("cycle %0d: %0d data photons in flight discarded by the reset",
@@ -726,30 +728,55 @@ module gaggenau_trk_tb;
     output_photons = 0;
   endtask
 
+  // Follow rst_n as the first synchronizer stage samples it. A new assertion
+  // keeps the schedule of the release before it, even where the divided clocks
+  // have not restarted yet, because they may still pulse up to edge a + 3.
+  task automatic follow_rst_n(int cycle);
+    if (rst_n_at_edge === rst_n_before) return;
+    rst_n_before = rst_n_at_edge;
+    if (rst_n_at_edge) begin
+      if (assert_edge >= 0 && cycle - assert_edge < rst_n_low_cycles)
+        fail($sformatf("rst_n is low for %0d cycles, fewer than %0d", cycle - assert_edge,
+                       rst_n_low_cycles));
+      release_edge = cycle;
+      first_edge   = cycle + first_pulse_after_release;
+      if (clock_state != clock_unknown && clock_state != clock_paused)
+        clock_state = clock_start;
+    end else begin
+      assert_edge = cycle;
+      if (clock_state == clock_run || clock_state == clock_start || clock_state == clock_resync)
+        clock_state = clock_stop;
+    end
+  endtask
+
   task automatic check_clocks(int cycle, bit cfg_rose, bit sym_rose);
     bit cfg_due;
     bit sym_due;
-    cfg_due = first_edge >= 0 && ((cycle - first_edge) % 2) == 0;
-    sym_due = first_edge >= 0 && ((cycle - first_edge) % 4) == 0;
+    cfg_due = first_edge >= 0 && cycle >= first_edge && ((cycle - first_edge) % 2) == 0;
+    sym_due = first_edge >= 0 && cycle >= first_edge && ((cycle - first_edge) % 4) == 0;
+
+    // enter reset after the last pulse allowed
+    if (clock_state == clock_stop && cycle > assert_edge + last_pulse_after_assert) begin
+      clock_state = clock_reset;
+      discard_in_flight();
+    end
+
     case (clock_state)
       clock_reset: begin
         if (cfg_rose || sym_rose)
           fail("divided clock pulse while the block is in reset");
       end
       clock_start: begin
-        if (cfg_rose || sym_rose) begin
-          if (!(cfg_rose && sym_rose))
-            fail("cfg_clk_out and sym_clk_out do not start at the same clk_core edge");
-          if (cycle - release_cycle < 1 || cycle - release_cycle > 5)
-            fail($sformatf("divided clocks start %0d cycles after the rst_n release",
-                           cycle - release_cycle));
-          first_edge  = cycle;
+        if (cycle < first_edge && (cfg_rose || sym_rose))
+          fail($sformatf("divided clock pulse %0d cycles after the rst_n release, before the first due at %0d",
+                         cycle - release_edge, first_pulse_after_release));
+        if (cycle == first_edge) begin
+          if (!cfg_rose || !sym_rose)
+            fail($sformatf("cfg_clk_out and sym_clk_out do not both start %0d cycles after the rst_n release",
+                           first_pulse_after_release));
           clock_state = clock_run;
           $display("cycle %0d: divided clocks started, %0d cycles after the rst_n release",
-                   cycle, cycle - release_cycle);
-        end else if (cycle - release_cycle > 5) begin
-          fail("divided clocks did not start after the rst_n release");
-          clock_state = clock_reset;
+                   cycle, cycle - release_edge);
         end
       end
       clock_run: begin
@@ -766,15 +793,15 @@ module gaggenau_trk_tb;
           fail($sformatf("sym_clk_out misses a pulse %0d cycles after its first pulse",
                          cycle - first_edge));
       end
+
+      // pulses up to edge a + 3 are allowed, on the schedule of the last release
       clock_stop: begin
-        if (cfg_rose && !cfg_due)
-          fail("cfg_clk_out pulses off its schedule after rst_n assertion");
-        if (sym_rose && !sym_due)
-          fail("sym_clk_out pulses off its schedule after rst_n assertion");
-        if (cycle >= assert_cycle + 6) begin
-          clock_state = clock_reset;
-          discard_in_flight();
-        end
+        if (first_edge >= 0 && cfg_rose && !cfg_due)
+          fail($sformatf("cfg_clk_out pulses off its schedule %0d cycles after rst_n assertion",
+                         cycle - assert_edge));
+        if (first_edge >= 0 && sym_rose && !sym_due)
+          fail($sformatf("sym_clk_out pulses off its schedule %0d cycles after rst_n assertion",
+                         cycle - assert_edge));
       end
       clock_resync: begin
         if (sym_rose) begin
@@ -790,20 +817,28 @@ module gaggenau_trk_tb;
 
   // Outputs
 
-  // Block 0 re-bases the epoch by one frame at its commit, which can move a
-  // tag by a sub-slot against the provisional epoch used before the commit.
-  // Either epoch is taken there, with the frame length from the inverse.
-  function automatic bit carries_final(logic [31:0] ts, logic [23:0] tags, int index, bit block_zero);
+  // Frames from the epoch to a time, above the symbol field
+  function automatic logic [7:0] frames_after(logic [31:0] ts, logic [31:0] epoch,
+                                              logic [27:0] inverse);
+    logic [31:0] difference;
+    logic [63:0] position;
+    difference = ts - epoch;
+    position   = {32'b0, difference} * {36'b0, inverse};
+    return position[59:52];
+  endfunction
+
+  // A re-based block 0 adds one frame to the epoch at its commit, which can
+  // move a tag by a sub-slot against the provisional epoch used before the
+  // commit. Either epoch is taken there, with the frame length from the inverse.
+  function automatic bit carries_final(logic [31:0] ts, logic [23:0] tags, int index, bit rebased);
     logic [27:0] inverse;
     logic [63:0] frame;
-    inverse = finals[index].inverse + tracked_offset;
+    inverse = finals[index].inverse;
     if (tags === map_tags(ts, finals[index].epoch, inverse)) return 1'b1;
-    if (!block_zero || finals[index].inverse == 0) return 1'b0;
-    frame = (64'd1 << 52) / {36'b0, finals[index].inverse};
-    for (int step = -2; step <= 2; step++) begin
+    if (!rebased || inverse == 0) return 1'b0;
+    frame = (64'd1 << 52) / {36'b0, inverse};
+    for (int step = -2; step <= 2; step++)
       if (tags === map_tags(ts, finals[index].epoch + frame[31:0] + step, inverse)) return 1'b1;
-      if (tags === map_tags(ts, finals[index].epoch - frame[31:0] + step, inverse)) return 1'b1;
-    end
     return 1'b0;
   endfunction
 
@@ -811,6 +846,7 @@ module gaggenau_trk_tb;
     int delta;
     int index;
     int block;
+    bit rebased;
     logic [27:0] inverse;
     logic [23:0] expected;
     logic [23:0] region;
@@ -824,12 +860,17 @@ module gaggenau_trk_tb;
     if (index < 0) return;
 
     // keep photons past the block end and before the next block
-    inverse  = finals[index].inverse + tracked_offset;
+    inverse  = finals[index].inverse;
     expected = map_tags(photon.ts, finals[index].epoch, inverse);
+    rebased  = 1'b0;
     if (finals[index].has_end) begin
       if (photon.ts - finals[index].block_end >= 32'h8000_0000) return;
       region = map_tags(finals[index].block_end, finals[index].epoch, inverse);
       block  = int'(region[23:20]);
+
+      // Only a block 0 that is not the first after tracking starts is re-based.
+      // Its end lies one frame past the epoch that it closes with.
+      rebased = block == 0 && frames_after(finals[index].block_end, finals[index].epoch, inverse) == 8'd1;
     end else begin
       block = last_pilots[last_pilot_cursor].block % 16;
       if (int'(expected[19:12]) < tracked_len) return;
@@ -839,7 +880,7 @@ module gaggenau_trk_tb;
     delta = photon.cycle - last_pilots[last_pilot_cursor].cycle;
     last_pilots[last_pilot_cursor].checked++;
     last_pilots[last_pilot_cursor].last_delta = delta;
-    if (!carries_final(photon.ts, tags, index, block == 0)) begin
+    if (!carries_final(photon.ts, tags, index, rebased)) begin
       last_pilots[last_pilot_cursor].mismatched++;
       last_pilots[last_pilot_cursor].latest_miss = delta;
     end
@@ -857,8 +898,7 @@ module gaggenau_trk_tb;
       fail($sformatf("sym_valid is %b", sym_valid));
     end
 
-    if (active && !sym_rose && sym_valid !== last_valid &&
-        !(clock_state == clock_stop && sym_valid === 4'b0000))
+    if (active && !sym_rose && sym_valid !== last_valid)
       fail("sym_valid changes between clk_sym edges");
     if (active && !sym_rose) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -942,12 +982,19 @@ module gaggenau_trk_tb;
     rdata_early   = s_axi_rdata;
 
     // judge nothing before the reset has acted
+    follow_rst_n(edge_count);
     if (clock_state == clock_unknown && edge_count >= 6) begin
-      clock_state = rst_n ? clock_resync : clock_reset;
+      if (!rst_n_at_edge)
+        clock_state = edge_count > assert_edge + last_pulse_after_assert ? clock_reset : clock_stop;
+      else if (first_edge < 0)
+        clock_state = clock_resync;
+      else
+        clock_state = edge_count <= first_edge ? clock_start : clock_run;
       if (test_mode || scan_en) clock_state = clock_paused;
     end
     if (clock_state == clock_paused && !test_mode && !scan_en) begin
       clock_state = clock_resync;
+      first_edge  = -1;
       $display("cycle %0d: test_mode and scan_en clear, checks resume at the next clk_sym edge",
                edge_count);
     end
@@ -1003,20 +1050,59 @@ module gaggenau_trk_tb;
     while (edge_count < cycle);
     if (cycle >= 0 && edge_count > cycle + 1) begin
       late_starts++;
-      if (late_starts <= 3)
-        $display("cycle %0d: AXI operation due in cycle %0d starts late, the previous one took longer",
-                 edge_count, cycle);
+      fail($sformatf("AXI operation listed at cycle %0d starts at %0d, so the one before it was answered later than the model",
+                     cycle, edge_count));
     end
     #(drive_ns);
   endtask
 
+  // Memory accesses go through clk_core and answer later than registers.
+  // A refused pilot-sequence write makes no access.
+  function automatic bit memory_access(logic [13:0] address, bit write, logic [3:0] strobe,
+                                       logic [1:0] response);
+    if (address[1:0] != 2'b00) return 1'b0;
+    if (address >= 14'h1000 && address <= 14'h1ffc)
+      return !write || (strobe == 4'hf && response == 2'b00);
+    if (address >= 14'h2000 && address <= 14'h23fc)
+      return !write;
+    return 1'b0;
+  endfunction
+
+  // Check the clk_cfg edge after the handshake from which a response is
+  // presented. Leave it open where a reset or test pin acted from four cycles
+  // before the handshake on, because the interface gives no edge there.
+  task automatic check_response(string operation, bit memory, int handshake_cycle,
+                                int presented, int least);
+    int most;
+    if (disturbed_cycle >= handshake_cycle - 4) begin
+      untimed++;
+      return;
+    end
+    if (memory) begin
+      least = memory_first_edges;
+      most  = memory_last_edges;
+      memory_timed++;
+      if (presented < memory_fastest) memory_fastest = presented;
+      if (presented > memory_slowest) memory_slowest = presented;
+    end else begin
+      most = least;
+      register_timed++;
+    end
+    if (presented < least || presented > most)
+      fail($sformatf("%s presents its response %0d clk_cfg edges after the handshake, not %s",
+                     operation, presented, least == most ? $sformatf("%0d", least) :
+                     $sformatf("%0d to %0d", least, most)));
+  endtask
+
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, input int cycle,
+                           input logic [3:0] strobe, input int cycle, input bit memory,
                            output logic [1:0] response, output bit ok);
     bit address_done;
     bit data_done;
     bit both_before;
     int waited;
+    int later_handshake;
+    int first_cycle;
 
     start_edge(cycle);
     s_axi_awaddr  = address;
@@ -1031,6 +1117,8 @@ module gaggenau_trk_tb;
     response      = 2'b00;
     ok            = 1'b0;
     waited        = 0;
+    later_handshake = -1;
+    first_cycle   = -1;
 
     while (!ok && waited < axi_timeout) begin
       next_cfg_edge();
@@ -1042,9 +1130,14 @@ module gaggenau_trk_tb;
       end
       if (s_axi_awvalid && awready_early === 1'b1) address_done = 1'b1;
       if (s_axi_wvalid && wready_early === 1'b1) data_done = 1'b1;
+      if ((address_done || data_done) && first_cycle < 0) first_cycle = edge_count;
+      if (address_done && data_done && !both_before) later_handshake = waited;
       if (bvalid_early === 1'b1) begin
         if (!both_before) begin
           fail($sformatf("write to %04h answered before both handshakes", address));
+        end else begin
+          check_response($sformatf("write to %04h", address), memory, first_cycle,
+                         waited - 1 - later_handshake, register_write_edges);
         end
         ok       = 1'b1;
         response = bresp_early;
@@ -1062,12 +1155,14 @@ module gaggenau_trk_tb;
     write_pending   = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [13:0] address, input int cycle,
+  task automatic axi_read(input logic [13:0] address, input int cycle, input bit memory,
                           output logic [31:0] data, output logic [1:0] response,
                           output bit ok);
     bit address_done;
     bit address_before;
     int waited;
+    int handshake;
+    int handshake_cycle;
 
     start_edge(cycle);
     s_axi_araddr  = address;
@@ -1079,6 +1174,8 @@ module gaggenau_trk_tb;
     response      = 2'b00;
     ok            = 1'b0;
     waited        = 0;
+    handshake     = -1;
+    handshake_cycle = -1;
 
     while (!ok && waited < axi_timeout) begin
       next_cfg_edge();
@@ -1088,10 +1185,18 @@ module gaggenau_trk_tb;
         #(drive_ns);
         continue;
       end
-      if (s_axi_arvalid && arready_early === 1'b1) address_done = 1'b1;
+      if (s_axi_arvalid && arready_early === 1'b1 && !address_done) begin
+        address_done    = 1'b1;
+        handshake       = waited;
+        handshake_cycle = edge_count;
+      end
       if (rvalid_early === 1'b1) begin
-        if (!address_before)
+        if (!address_before) begin
           fail($sformatf("read of %04h answered before the address handshake", address));
+        end else begin
+          check_response($sformatf("read of %04h", address), memory, handshake_cycle,
+                         waited - 1 - handshake, register_read_edges);
+        end
         ok       = 1'b1;
         data     = rdata_early;
         response = rresp_early;
@@ -1111,11 +1216,12 @@ module gaggenau_trk_tb;
   task automatic note_write(logic [13:0] address, logic [31:0] data);
     int hyp;
     if (address == 14'h004) begin
+      hyp = int'(data[6:4]);
+      if (hyp >= hypotheses)
+        $display("cycle %0d: track_hyp %0d is not built and is taken as 0", edge_count, hyp);
       if (data[0] && !control_shadow[0]) begin
-        hyp = int'(data[6:4]);
         tracked_hyp    = hyp < hypotheses ? hyp : 0;
         tracked_len    = int'(data[14:8]) > 64 ? 64 : int'(data[14:8]);
-        tracked_offset = offset_shadow[tracked_hyp];
         tracking_starts++;
         tracking_start_cycle = edge_count;
         $display("cycle %0d: tracking enabled, hypothesis %0d, pilot length %0d",
@@ -1124,9 +1230,6 @@ module gaggenau_trk_tb;
         $display("cycle %0d: tracking disabled", edge_count);
       end
       control_shadow = data;
-    end else if (int'(address) >= 'h100 && int'(address) < 'h100 + 'h20 * hypotheses &&
-                 address[4:0] == 5'h00) begin
-      offset_shadow[(int'(address) - 'h100) / 'h20] = data[27:0];
     end
   endtask
 
@@ -1134,18 +1237,20 @@ module gaggenau_trk_tb;
     logic [31:0] data;
     logic [1:0]  response;
     bit          ok;
+    bit          memory;
     foreach (axi_ops[i]) begin
       axi_line_t item;
       item = axi_ops[i];
+      memory = memory_access(item.address, item.write, item.strobe, item.response);
       if (item.write) begin
-        axi_write(item.address, item.data, item.strobe, item.cycle, response, ok);
+        axi_write(item.address, item.data, item.strobe, item.cycle, memory, response, ok);
         if (ok && response !== item.response)
           fail($sformatf("stim line %0d: write to %04h got bresp %0d, expected %0d",
                          item.line, item.address, response, item.response));
         if (ok && response === 2'b00 && item.strobe == 4'hf)
           note_write(item.address, item.data);
       end else begin
-        axi_read(item.address, item.cycle, data, response, ok);
+        axi_read(item.address, item.cycle, memory, data, response, ok);
         if (ok && response !== item.response)
           fail($sformatf("stim line %0d: read of %04h got rresp %0d, expected %0d",
                          item.line, item.address, response, item.response));
@@ -1161,7 +1266,7 @@ module gaggenau_trk_tb;
                                output logic [31:0] value);
     logic [1:0] response;
     bit         ok;
-    axi_read(address, -1, value, response, ok);
+    axi_read(address, -1, 1'b0, value, response, ok);
     if (ok && response !== 2'b00)
       fail($sformatf("read of %s returned rresp %0d", name, response));
     if (!ok || $isunknown(value)) begin
@@ -1264,8 +1369,6 @@ module gaggenau_trk_tb;
     logic [31:0] data_count;
     real        window_ns;
 
-    foreach (offset_shadow[h]) offset_shadow[h] = '0;
-
     // read the options
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -1365,6 +1468,8 @@ module gaggenau_trk_tb;
              edge_count, cfg_pulses, sym_pulses, tracking_starts);
     $display("summary: %0d data photons output, %0d discarded by reset, %0d AXI operations",
              output_photons, discarded, axi_done);
+    $display("summary: %0d register and %0d memory responses timed, memory %0d to %0d edges after the handshake, %0d left untimed by a reset",
+             register_timed, memory_timed, memory_fastest, memory_slowest, untimed);
     if (late_starts > 0)
       $display("summary: %0d AXI operations started after their cycle", late_starts);
     if (other_marks > 0)
