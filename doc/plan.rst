@@ -359,10 +359,14 @@ clk_cfg and clk_sym rise at edge *b* + 3 and then every second and fourth
 edge. If it samples ``rst_n`` low at edge *a*, the last divided pulse is at
 edge *a* + 3 at the latest and ``rst_dom_n`` falls after edge *a* + 4, so no
 domain is reset while its clock pulses and no pulse is short. The domain
-reset leaves ``trk_clocks`` as ``rst_dom_n | test_mode``. The gates are replicated
-beside the registers they clock (AXI slave, loop filter, decoder output stage,
-and one for each forwarded clock), so the divided clocks follow clk_core's
-tree and trail it by one gate delay. A divider register with its own tree was
+reset leaves ``trk_clocks`` as ``rst_dom_n | test_mode``. There is one gate
+for each group of registers it clocks (AXI slave, loop filter, decoder output
+stage) and one for each forwarded clock. The five gates stand beside the
+clock trunk's last buffer, fed from the trunk by a buffer of their own, and
+each drives its own tree. The divided clocks therefore start where the
+clk_core tree starts and trail it by one gate delay. Gates placed beside
+their registers, at leaves of the clk_core tree, put the divided clocks
+1.5 to 2 ns behind clk_core. A divider register with its own tree was
 not used because its clock-to-output and buffer add about 1.4 ns at ss,
 beyond the 3.5 ns insertion and 0.5 ns crossing skew limits.
 
@@ -395,6 +399,90 @@ offsets and the ``*_INIT`` values, which follow the register file only while
 tracking is off in clk_core and no photon is in flight. An AXI reset then
 cannot change the mapping of photons already accepted. A ``rst_n`` pulse
 discards photons in flight.
+
+Floorplan
+---------
+
+At three hypotheses the block is placed on a die of 2,330 x 1,920 um. The PLL
+keep-out of 300 x 300 um takes its northeast corner (x 2,030 to 2,330, y 1,620
+to 1,920), and no cell, wire or row may enter it. The core is inset 10 um from
+every die edge and rounded to the placement sites (0.46 x 2.72 um), so it spans
+x 10.12 to 2,319.78 um and y 10.88 to 1,909.44 um. That is 4.385 mm2, of which
+the keep-out covers 0.084 mm2, which leaves 4.301 mm2 for cells, taps and
+macros.
+
+The six SRAMs stand in two rows with their read-data edges facing the central
+band. Every macro keeps a 70 um channel to its neighbours, the die edges and
+the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Row
+     - Lower edge y (um)
+     - Orientation
+     - Macros west to east (x of lower-left, um)
+   * - south
+     - 230
+     - R0
+     - pilot 70, count bank 0 1,230.44, count bank 1 1,780.22
+   * - north
+     - 1,120
+     - MX
+     - hist 0 70, hist 1 823.1, hist 2 1,576.2
+
+The pilot SRAM sits at the west end of the south row, beside the TDC pins and
+the mappers whose results address it. The two count banks sit side by side at
+the east end, beside the decoder pins that the packer drives. The 705 um
+between the pilot SRAM and bank 0 is left open for the AXI slave and the
+register file, above their pins. At four hypotheses the fourth histogram SRAM
+joins the pilot SRAM in the west, and a fifth hypothesis needs a third row.
+
+The width is set by the north row. Three 683.1 um macros and four channels
+make 2,329.3 um, so the die is 2,330 um wide.
+
+The height is set by the utilization. The smallest die that holds both rows is
+1,700 um high: the 230 um south band, the rows of 446.46 and 416.54 um, a
+central band of 230 um, one channel and the keep-out. From there the height
+grows in 10 um steps until cells, taps and macros fill at most 45% of the core
+less the keep-out. At 1,920 um the estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Area (mm2)
+   * - Macros
+     - 1.438
+   * - Standard cells, 34,299 of them, each flop at its scan twin's size
+     - 0.402
+   * - Timing repair in global placement, a tenth of the cells
+     - 0.040
+   * - Taps, one for every 28 um of row
+     - 0.047
+   * - Total, 44.8% of 4.301 mm2
+     - 1.927
+
+The outline ratio is then 2,330 / 1,920 = 1.21, inside the allowed 1 to 1.25.
+After global placement you should read 44.7%. The floorplan check fails a
+placed design whose utilization lies outside 43% to 45%. When the netlist
+changes, you regenerate the floorplan from it and the height follows the new
+cell area.
+
+The south row stands on the 230 um south band, which carries the SRAM write
+ports and the AXI pins. The north row hangs one channel below the keep-out, so
+its top may reach 1,550 um and its lower edge would lie at 1,130 um. It is
+moved down one 10 um step to 1,120 um, because at 1,130 um a met5 strap of the
+power grid runs across the ends of the met4 stripes at the SRAM halo and loses
+its vias there. The central band between the rows is then 443.5 um high.
+
+clk_core enters on the north edge at x 2,000 um, 30 um west of the keep-out. A
+clkbuf_16 beside the root mux and three more, 536 um apart, carry the clock
+west along the north band, down the channel between hist 1 and hist 2
+(x 1,506.2 to 1,576.2 um) and on to the distribution point at (1,400, 898) um
+in the middle of the central band. The trunk is 1,608 um long.
 
 Modes and constraints
 ---------------------

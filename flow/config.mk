@@ -56,6 +56,14 @@ export PLACE_DENSITY ?= 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
-# Clock tree and routing
+# Clock tree
+# The tree's own repair is skipped, because the constraints must be read
+# again first, with the tree built, for the port budgets.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_hook.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 0.4
+
+# Repair margins
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.15

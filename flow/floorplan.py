@@ -9,23 +9,30 @@ import sys
 from pathlib import Path
 
 # Die and keep-out
-DIE_WIDTH = 2510.0
-DIE_HEIGHT = 2050.0
 KEEPOUT_SIZE = 300.0
 CORE_MARGIN = 10.0
-OUTLINE_RATIO_MIN = 1.0
+OUTLINE_RATIO = (1.0, 1.25)
 
 # Macro rows
-# Every macro keeps one channel from its neighbours, the core's west edge and
-# the keep-out. The south band below the first row carries the write ports and
+# Every macro keeps one channel from its neighbours, the core's edges and the
+# keep-out. The south band below the first row carries the write ports and
 # the AXI pins.
+#
+# Each row packs its west group from the west edge and its east group from
+# the east edge. In the south row the pilot SRAM sits in the west, beside the
+# TDC pins and the mappers whose stage 6 results address it. The two count
+# banks sit side by side in the east, beside the decoder pins that the packer
+# drives, and the stretch between the groups is left to the AXI slave and
+# register file under their pins. A fourth histogram SRAM joins the pilot in
+# the west group. The north row holds the first three histogram SRAMs, and a
+# fifth or later hypothesis needs a third row.
 CHANNEL = 70.0
 SOUTH_BAND = 230.0
 ROW_GRID = 10.0
 ROWS = [
-    {"name": "south", "orient": "R0", "slots": ["pilot", "hist3", "bank0", "bank1"]},
-    {"name": "north", "orient": "MX", "slots": ["hist0", "hist1", "hist2"]},
-    {"name": "third", "orient": "MX", "slots": ["hist4", "hist5", "hist6"]},
+    {"name": "south", "orient": "R0", "west": ["pilot", "hist3"], "east": ["bank0", "bank1"]},
+    {"name": "north", "orient": "MX", "west": ["hist0", "hist1", "hist2"], "east": []},
+    {"name": "third", "orient": "MX", "west": ["hist4", "hist5", "hist6"], "east": []},
 ]
 MACRO_ROLES = {
     "sky130_sram_2kbyte_1rw1r_32x512_8": "hist",
@@ -33,10 +40,21 @@ MACRO_ROLES = {
     "sky130_sram_1kbyte_1rw1r_32x256_8": "bank",
 }
 
-# Utilization estimate
+# Power straps
+# The met5 straps of pdn.tcl, and the halo at which the cell grid's met4
+# stripes stop short of an SRAM. A strap that runs across the end of those
+# stripes leaves them without vias, so the hanging rows are moved down until
+# their edges clear every strap by a margin.
+STRAP_PITCH = 27.2
+STRAP_OFFSET = 13.6
+STRAP_WIDTH = 1.6
+STRAP_MARGIN = 1.0
+GRID_HALO = 2.0
+
+# Utilization
 # Taps stand every 28 um along each row (tapcell -distance 14, in alternate
-# rows), and the tree, timing repair and hold buffers add about a tenth to
-# the cells after the scan swap.
+# rows). Timing repair in global placement adds about a tenth to the cells
+# after the scan swap (7.9% at three hypotheses).
 UTILIZATION_TARGET = 0.45
 TAP_PITCH = 28.0
 REPAIR_GROWTH = 0.10
@@ -132,54 +150,91 @@ def snap(value, pitch, origin=0.0, up=False):
     return round(origin + steps * pitch, 4)
 
 
-def place_rows(slots, sizes):
+def plan_rows(slots, sizes):
     unplaced = set(slots)
     rows = []
     for row in ROWS:
-        present = [slot for slot in row["slots"] if slot in slots]
-        unplaced -= set(present)
-        if present:
-            rows.append({"name": row["name"], "orient": row["orient"], "slots": present})
+        groups = {side: [slot for slot in row[side] if slot in slots] for side in ("west", "east")}
+        unplaced -= set(groups["west"] + groups["east"])
+        if groups["west"] or groups["east"]:
+            rows.append({"name": row["name"], "orient": row["orient"], **groups})
     if unplaced:
         sys.exit(f"error: no row for macros {sorted(unplaced)}")
 
-    # Pack each row west to east, one channel apart
     macros = []
     for row in rows:
-        x = CHANNEL
-        height = 0.0
         row["macros"] = []
-        for slot in row["slots"]:
-            instance, master = slots[slot]
-            width, macro_height = sizes[master]
-            row["macros"].append({"slot": slot, "instance": instance, "master": master,
-                                  "x": round(x, 4), "width": width, "height": macro_height,
-                                  "orient": row["orient"]})
-            x += width + CHANNEL
-            height = max(height, macro_height)
-        row["height"] = height
-        row["east"] = round(x - CHANNEL, 4)
+        for side in ("west", "east"):
+            for slot in row[side]:
+                instance, master = slots[slot]
+                width, height = sizes[master]
+                row["macros"].append({"slot": slot, "side": side, "instance": instance, "master": master,
+                                      "width": width, "height": height, "orient": row["orient"]})
+        row["height"] = max(m["height"] for m in row["macros"])
+        row["span"] = sum(m["width"] for m in row["macros"]) + CHANNEL * (len(row["macros"]) + 1)
         macros += row["macros"]
     return rows, macros
 
 
-def stack_rows(rows):
-    # Rows above the south one hang from the keep-out, one channel below it,
-    # and each further row adds its height and a band to the die.
+def place_columns(rows, die_width):
+    # Pack the west group from the west edge and the east group from the east
+    # edge, one channel apart
+    for row in rows:
+        west = [m for m in row["macros"] if m["side"] == "west"]
+        east = [m for m in row["macros"] if m["side"] == "east"]
+        x = CHANNEL
+        for macro in west:
+            macro["x"] = round(x, 4)
+            x += macro["width"] + CHANNEL
+        x = die_width - CHANNEL
+        for macro in reversed(east):
+            x -= macro["width"]
+            macro["x"] = round(x, 4)
+            x -= CHANNEL
+        row["macros"].sort(key=lambda m: m["x"])
+        row["east"] = round(max(m["x"] + m["width"] for m in row["macros"]), 4)
+
+
+def crosses_strap(row, core_y):
+    for macro in row["macros"]:
+        for edge in (row["y"] - GRID_HALO, row["y"] + macro["height"] + GRID_HALO):
+            k = round((edge - core_y - STRAP_OFFSET) / STRAP_PITCH)
+            if abs(edge - (core_y + STRAP_OFFSET + k * STRAP_PITCH)) < STRAP_WIDTH / 2 + STRAP_MARGIN:
+                return True
+    return False
+
+
+def stack_rows(rows, die_height, core_y):
+    # The south row stands on the south band. Rows above it hang from the
+    # keep-out, one channel below it, each a band below the one above.
     south, upper = rows[0], rows[1:]
     south["y"] = SOUTH_BAND
-    extra = sum(SOUTH_BAND + row["height"] for row in upper[1:])
-    die_height = snap(DIE_HEIGHT + extra, ROW_GRID, up=True)
     top = die_height - KEEPOUT_SIZE - CHANNEL
     for row in reversed(upper):
         row["y"] = snap(top - row["height"], ROW_GRID)
+        while crosses_strap(row, core_y):
+            row["y"] -= ROW_GRID
         top = row["y"] - SOUTH_BAND
-    if upper and upper[0]["y"] - (south["y"] + south["height"]) < CHANNEL:
-        sys.exit("error: no central band left between the rows")
     for row in rows:
         for macro in row["macros"]:
             macro["y"] = row["y"]
-    return die_height
+    if upper:
+        return upper[0]["y"] - (south["y"] + south["height"])
+    return die_height - KEEPOUT_SIZE - (south["y"] + south["height"])
+
+
+def lowest_height(rows):
+    # South band, rows with a band between each, one channel and the keep-out
+    height = SOUTH_BAND + sum(row["height"] for row in rows) + SOUTH_BAND * (len(rows) - 1)
+    return snap(height + CHANNEL + KEEPOUT_SIZE, ROW_GRID, up=True)
+
+
+def outline(width, height, site):
+    die = [0.0, 0.0, width, height]
+    core = [snap(CORE_MARGIN, site[0], up=True), snap(CORE_MARGIN, site[1], up=True)]
+    core += [snap(width - CORE_MARGIN, site[0], core[0]), snap(height - CORE_MARGIN, site[1], core[1])]
+    keepout = [width - KEEPOUT_SIZE, height - KEEPOUT_SIZE, width, height]
+    return die, core, keepout
 
 
 def trunk_path(rows, die, core, site):
@@ -207,12 +262,13 @@ def trunk_path(rows, die, core, site):
     central_y = (south["y"] + south["height"] + above) / 2
     path += [(path[-1][0], central_y), (DISTRIBUTION_X, central_y)]
 
-    # Space the buffers evenly along the path, the last at its end
+    # Put the first buffer beside the mux, which is too weak for a long wire,
+    # then space the rest evenly along the path, the last at its end
     lengths = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:])]
     total = sum(lengths)
     count = math.ceil(total / TRUNK_SPAN_MAX)
     step = total / count
-    buffers = []
+    buffers = [mux]
     for k in range(1, count + 1):
         target = step * k
         for (a, b), length in zip(zip(path, path[1:]), lengths):
@@ -285,7 +341,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", required=True)
-    parser.add_argument("--cell-lef", help="cell LEF, to estimate the utilization")
+    parser.add_argument("--cell-lef", required=True, help="cell LEF, for the cell area")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -300,22 +356,38 @@ def main():
     slots = read_macro_instances(args.netlist)
     if not slots:
         sys.exit(f"error: no SRAM macro in {args.netlist}")
-    print("macros: " + ", ".join(f"{slot} {slots[slot][0]}" for slot in sorted(slots, key=natural_key)))
-    rows, macros = place_rows(slots, sizes)
-    die_height = stack_rows(rows)
+    print("macros: " + ", ".join(f"{slot} {slots[slot][0]}" for slot in sorted(slots, key=natural_key)), flush=True)
+    rows, macros = plan_rows(slots, sizes)
 
-    # Size the die and core
-    widest = max(row["east"] for row in rows) + CHANNEL
-    die_width = max(DIE_WIDTH, snap(widest, ROW_GRID, up=True), snap(die_height * OUTLINE_RATIO_MIN, ROW_GRID, up=True))
-    die = [0.0, 0.0, die_width, die_height]
-    core = [snap(CORE_MARGIN, site[0], up=True), snap(CORE_MARGIN, site[1], up=True)]
-    core += [snap(die_width - CORE_MARGIN, site[0], core[0]), snap(die_height - CORE_MARGIN, site[1], core[1])]
-    keepout = [die_width - KEEPOUT_SIZE, die_height - KEEPOUT_SIZE, die_width, die_height]
-    for row in rows:
-        if row is not rows[0] and row["y"] + row["height"] + CHANNEL > keepout[1] + 1e-6:
-            sys.exit(f"error: {row['name']} row reaches into the keep-out channel")
-        if row["east"] + CHANNEL > die_width + 1e-6:
-            sys.exit(f"error: {row['name']} row is wider than the die")
+    # Read the cells, with each flop at its scan twin's size
+    count, area, scan, tap_area = read_cell_area(args.netlist, args.cell_lef)
+    cell_area = area + scan
+    macro_area = sum(m["width"] * m["height"] for m in macros)
+    print("%d cells, %.3f mm2 with scan flops, macros %.3f mm2" % (count, cell_area / 1e6, macro_area / 1e6), flush=True)
+
+    # Take the widest row for the width, then the lowest height at which the
+    # estimate meets the utilization target
+    die_width = snap(max(row["span"] for row in rows), ROW_GRID, up=True)
+    die_height = lowest_height(rows)
+    while True:
+        die, core, keepout = outline(die_width, die_height, site)
+        utilization = estimate_utilization(core, keepout, macros, cell_area, tap_area, site)
+        if utilization <= UTILIZATION_TARGET:
+            break
+        die_height += ROW_GRID
+    if die_width / die_height < OUTLINE_RATIO[0]:
+        die_width = snap(die_height * OUTLINE_RATIO[0], ROW_GRID, up=True)
+        die, core, keepout = outline(die_width, die_height, site)
+        utilization = estimate_utilization(core, keepout, macros, cell_area, tap_area, site)
+    if die_width / die_height > OUTLINE_RATIO[1]:
+        sys.exit("error: a die %g um wide and %g um high is wider than %g:1"
+                 % (die_width, die_height, OUTLINE_RATIO[1]))
+
+    # Place the macros
+    place_columns(rows, die_width)
+    band = stack_rows(rows, die_height, core[1])
+    if band < CHANNEL:
+        sys.exit("error: no central band left between the rows")
 
     # Channels between neighbouring macros
     channels = []
@@ -326,7 +398,9 @@ def main():
 
     trunk = trunk_path(rows, die, core, site)
     figures = {"die": die, "core": core, "keepout": keepout, "channel": CHANNEL, "channels": channels,
-               "site": site, "outline_ratio": round(die_width / die_height, 4)}
+               "site": site, "outline_ratio": round(die_width / die_height, 4), "central_band": round(band, 2),
+               "cells": count, "cell_area": round(cell_area, 1), "macro_area": round(macro_area, 1),
+               "utilization_estimate": round(utilization, 4)}
     write_outputs(Path(args.out), figures, rows, macros, layers, trunk)
 
     # Report
@@ -336,22 +410,9 @@ def main():
     for row in rows:
         print("%s row at y %g (%s): %s" % (row["name"], row["y"], row["orient"],
                                            ", ".join("%s x %g" % (m["slot"], m["x"]) for m in row["macros"])))
+    print("central band %g um" % band)
     print("clock trunk %g um, %d buffers %g um apart" % (trunk["length"], len(trunk["buffers"]), trunk["spacing"]))
-
-    # Estimate the utilization, and the die height that would meet the target
-    if args.cell_lef:
-        count, area, scan, tap_area = read_cell_area(args.netlist, args.cell_lef)
-        cell_area = area + scan
-        utilization = estimate_utilization(core, keepout, macros, cell_area, tap_area, site)
-        print("%d cells, %.3f mm2 with scan flops; utilization after repair about %.1f%% (target %.0f%%)"
-              % (count, cell_area / 1e6, 100 * utilization, 100 * UTILIZATION_TARGET))
-        height = die_height
-        while estimate_utilization([core[0], core[1], core[2], core[3] + height - die_height],
-                                   [keepout[0], keepout[1] + height - die_height, keepout[2], keepout[3] + height - die_height],
-                                   macros, cell_area, tap_area, site) > UTILIZATION_TARGET:
-            height += ROW_GRID
-        if height > die_height:
-            print("warning: the target needs a die %g um high, %g um more than this one" % (height, height - die_height))
+    print("utilization after repair about %.1f%% (target %.0f%%)" % (100 * utilization, 100 * UTILIZATION_TARGET))
     print(f"floorplan written to {args.out}")
 
 

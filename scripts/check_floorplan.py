@@ -9,7 +9,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 # Targets
-UTILIZATION_MAX = 0.45
+UTILIZATION = (0.43, 0.45)
 OUTLINE_RATIO = (1.0, 1.25)
 KEEPOUT_SIZE = 300.0
 CHANNEL_MIN = 70.0
@@ -220,8 +220,8 @@ def check_utilization(design, masters, row_height):
         used += master["width"] * master["height"]
     report("masters known", not missing, ", ".join(sorted(missing)[:5]))
     utilization = used / area
-    report("utilization", utilization <= UTILIZATION_MAX,
-           f"{100 * utilization:.1f}% of {area / 1e6:.3f} mm2, target at most {100 * UTILIZATION_MAX:.0f}%")
+    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+           f"{100 * utilization:.1f}% of {area / 1e6:.3f} mm2, target {100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%")
 
 
 def check_keepout(design, masters, tech_layers):

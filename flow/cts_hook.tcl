@@ -1,0 +1,44 @@
+# Clock tree hook
+
+# Read the constraints again, so that the port budgets count from the mean
+# clock arrival of the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+estimate_parasitics -placement
+
+# Delay the TDC inputs for hold
+# The TDC's earliest data comes 0.8 ns after the clk_core pin edge, and the
+# input registers see that edge only after the trunk and tree. Delay cells
+# at each register's input make up the difference, one at a time until hold
+# meets with the flow's margin at both corners.
+set margin $::env(HOLD_SLACK_MARGIN)
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set inputs {}
+foreach pin [get_fanout -from [get_ports {tdc_ts[*] tdc_valid tdc_drop[*]}] -endpoints_only] {
+  if { [string first / [get_full_name $pin]] >= 0 } {
+    lappend inputs $pin
+  }
+}
+set added 0
+foreach pin $inputs {
+  for { set count 0 } { $count < 8 } { incr count } {
+    set path [find_timing_paths -to $pin -path_delay min]
+    if { $path == {} || [get_property $path slack] >= $margin } {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name tdc_hold -net_name tdc_hold
+    estimate_parasitics -placement
+    incr added
+  }
+}
+puts "TDC hold: $added delay cells before [llength $inputs] input registers"
+
+# Repair the rest and legalize
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement

@@ -1,0 +1,62 @@
+Trial synthesis and the hypothesis count
+========================================
+
+The requirements accept three to five slot-width hypotheses and ask for the
+count whose placed design comes nearest 35,000 cells. The first full
+synthesis of the complete RTL, flat at ss_100C_1v60 with the SRAMs' run-time
+views, gave 39,677 cells at four hypotheses, and the flat placement of that
+netlist held 45,708 instances with taps and repair buffers
+(``runs/layout.csv``, first row). One hypothesis costs a slot mapper, a
+histogram engine and its SRAM wrapper, about 4,530 cells. Three hypotheses
+therefore come nearest 35,000, and the top's default is 3.
+
+The counting build keeps the units apart and counts their cells. These
+figures are from the RTL at the commit that tightened the bench (after the
+integration fixes), at three hypotheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Unit
+     - Cells
+     - Instances
+   * - ``trk_slot_mapper``
+     - 3,264 to 3,300
+     - 3
+   * - ``trk_hist_engine`` with its SRAM wrapper
+     - 1,247 to 1,256
+     - 3
+   * - ``trk_loop_filter``
+     - 9,386
+     - 1
+   * - ``trk_packer`` with two SRAM wrappers
+     - 3,102
+     - 1
+   * - ``trk_nco``
+     - 2,446
+     - 1
+   * - ``trk_axi_regs``
+     - 2,232
+     - 1
+   * - ``trk_input``
+     - 1,499
+     - 1
+   * - ``trk_pilot`` with its SRAM wrapper
+     - 1,441
+     - 1
+   * - ``trk_clocks``, gates and top-level glue
+     - 612
+     - 1
+   * - Total
+     - 34,305
+     -
+
+The plan estimated 3,000 cells for the loop filter. Its four multiplies
+(width, inverse, elapsed time and phase step against the 24-bit width
+correction) are combinational within one clk_sym period and take 9,386 cells,
+the largest single unit. The mappers came in below the plan's 3,600 each.
+
+What was not done: the five-hypothesis build was not synthesized, since its
+per-hypothesis cost puts it near 44,000 cells, and its third macro row was
+not drawn.
