@@ -2,7 +2,8 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/gaggenau_trk.v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_GATE_SDC ?= constraints/func.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_KIT ?= build/kit
 LAYOUT_PNR ?= /usr/local/bin/laypnr
@@ -21,7 +22,7 @@ layout_tech_lef := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(layout_work) \
 	FLOORPLAN_DIR=$(layout_floorplan) KIT_DIR=$(abspath $(LAYOUT_KIT)) \
-	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
 	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS)
 
 # Content stamps
@@ -51,8 +52,8 @@ $(layout_floorplan)/floorplan.json: $(LAYOUT_NETLIST) flow/floorplan.py $(layout
 		--cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach name,$(layout_sram),--macro-lef $(LAYOUT_KIT)/$(name).lef) --out $(layout_floorplan)
 
-$(layout_stamps)/synth.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(layout_kit_ready) layout-force
-	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(layout_kit_files) flow/config.mk)
+$(layout_stamps)/synth.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_ready) layout-force
+	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_files) flow/config.mk)
 
 $(layout_stamps)/floorplan.sha: $(layout_stamps)/synth.sha $(layout_floorplan)/floorplan.json layout-force
 	$(call layout_stamp,$< $(layout_floorplan)/*.tcl $(layout_floorplan)/floorplan.mk \
@@ -65,7 +66,7 @@ $(layout_stamps)/detail.sha: $(layout_stamps)/place.sha layout-force
 	$(call layout_stamp,$<)
 
 $(layout_stamps)/cts.sha: $(layout_stamps)/detail.sha layout-force
-	$(call layout_stamp,$<)
+	$(call layout_stamp,$< flow/clock_tree.tcl flow/cts_hook.tcl)
 
 $(layout_stamps)/route.sha: $(layout_stamps)/cts.sha layout-force
 	$(call layout_stamp,$<)
@@ -74,13 +75,15 @@ $(layout_stamps)/final.sha: $(layout_stamps)/route.sha layout-force
 	$(call layout_stamp,$<)
 
 # Stages
-# Each stage starts from the last one's database and writes its own.
+# Each stage starts from the last one's database and writes its own. The
+# flow's SDC is sourced from its own folder, because it reads the functional
+# one beside it.
 $(layout_results)/1_synth.odb: $(layout_stamps)/synth.sha
 	@echo "layout: loading the netlist"
 	@mkdir -p $(layout_results)
 	rm -f $(layout_results)/[1-6]_*
 	cp $(LAYOUT_NETLIST) $(layout_results)/1_2_yosys.v
-	cp $(LAYOUT_SDC) $(layout_results)/1_2_yosys.sdc
+	echo "source $(abspath $(LAYOUT_SDC))" > $(layout_results)/1_2_yosys.sdc
 	$(layout_orfs) do-1_synth
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|left out)' $(layout_logs)/1_synth.log \
 		|| { rm -f $@; echo "layout: a constraint matches nothing"; exit 1; }
@@ -115,10 +118,15 @@ $(layout_results)/6_final.odb: $(layout_stamps)/final.sha $(layout_results)/5_ro
 	rm -f $(layout_results)/6_*
 	$(layout_orfs) do-finish
 
-# DEF and picture of a stage
+# DEF, netlist and picture of a stage
 $(layout_work)/%.def: $(layout_results)/%.odb
 	$(layout_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 		ODB_FILE=$< DEF_FILE=$@
+
+$(layout_work)/%.v: $(layout_results)/%.odb flow/write_netlist.tcl
+	$(layout_orfs) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=write_netlist \
+		NETLIST_ODB=$< NETLIST_FILE=$@
+	@test -s $@ || { echo "layout: no netlist written"; exit 1; }
 
 $(layout_work)/%.png: $(layout_work)/%.def
 	QT_QPA_PLATFORM=offscreen $(layout_orfs) run RUN_SCRIPT=$(abspath flow/layout_image.tcl) \
@@ -129,7 +137,7 @@ $(layout_work)/%.png: $(layout_work)/%.def
 $(layout_work)/%.checked: $(layout_results)/%.odb flow/check_placed.tcl
 	$(layout_orfs) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_$* \
 		CHECK_ODB=$< CHECK_LEGAL=$(if $(filter 3_3_%,$*),0,1) \
-		CHECK_SDC=$(firstword $(wildcard $(layout_results)/$*.sdc) $(layout_results)/2_floorplan.sdc)
+		CHECK_SDC=$(abspath $(LAYOUT_GATE_SDC))
 	@! grep -q '^check_placed: FAIL' $(layout_logs)/check_$*.log || exit 1
 	@grep -q '^check_placed: PASS' $(layout_logs)/check_$*.log || { echo "layout: checks did not finish"; exit 1; }
 	touch $@
@@ -153,21 +161,81 @@ layout_check = python3 scripts/check_floorplan.py --config flow/config.mk --tech
 check-floorplan: $(layout_work)/3_3_place_gp.def
 	$(layout_check) --def $<
 
-# The check must fail on a turned macro and on a setting that lets signals onto met5
+# The check must fail on a turned macro, on a setting that lets signals onto
+# met5, and on histogram SRAMs swapped for smaller ones, which leave the
+# utilization below its band
 check-floorplan-fails: $(layout_work)/3_3_place_gp.def
 	sed -e '/u_hist\.u_ram\.u_macro sky130/s/ FS ;/ N ;/' $< > $(layout_work)/bad_orientation.def
 	! $(layout_check) --def $(layout_work)/bad_orientation.def
 	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(layout_work)/bad_config.mk
 	! $(layout_check) --def $< --config $(layout_work)/bad_config.mk
-	@echo "check-floorplan-fails: the check failed on both bad inputs, as it must"
+	sed -e '/u_hist\.u_ram\.u_macro sky130/s/sky130_sram_2kbyte_1rw1r_32x512_8/sky130_sram_1kbyte_1rw1r_32x256_8/' $< \
+	    > $(layout_work)/bad_utilization.def
+	! $(layout_check) --def $(layout_work)/bad_utilization.def
+	@echo "check-floorplan-fails: the check failed on all three bad inputs, as it must"
 
-# CI: netlist to global placement, the gates, the project's checks and the
-# early sign-off. Every step runs, so that one report shows all misses.
+# Equivalence of the placed netlist to the RTL
+# The scan chains exist only in the layout, so the proof holds scan_en at 0
+# and takes scan_out off the reference and off a copy of the netlist, where
+# the port becomes a plain wire. eqcheck refuses paths through links and
+# inputs in its working folder, so it runs in the real folder with its inputs
+# one level below. Only exit code 0 passes.
+layout_equiv := $(layout_work)/equiv
+
+.PRECIOUS: $(layout_work)/%.v $(layout_equiv)/%/in/ref.v $(layout_equiv)/%/job.yaml
+
+$(layout_equiv)/%/in/ref.v: $(RTL_FILES) $(layout_kit_ready)
+	@test -n "$(RTL_FILES)" -a -n "$(LIBERTY_LIST)" || { echo "equivalence: the synthesis include is missing"; exit 1; }
+	@rm -rf $(layout_equiv)/$* && mkdir -p $(layout_equiv)/$*/in
+	gatesyn --run-record $(layout_equiv)/$*/ref.run.json ref --top gaggenau_trk --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) \
+	    --remove-port scan_out -o $(layout_equiv)/$*/in/ref.v --findings $(layout_equiv)/$*/in/ref.findings $(RTL_FILES) \
+	    > $(layout_equiv)/$*/ref.log 2>&1 || { tail -20 $(layout_equiv)/$*/ref.log; exit 1; }
+	@! grep -E "^undriven " $(layout_equiv)/$*/in/ref.findings || { rm -f $@; echo "equivalence: the RTL leaves these undriven"; exit 1; }
+
+$(layout_equiv)/%/job.yaml: $(layout_equiv)/%/in/ref.v $(layout_work)/%.v tools/eqcheck_placed.yaml.in tools/layout.mk
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
+	    $(layout_work)/$*.v > $(layout_equiv)/$*/in/net.v
+	@! grep -qE "^ *output .*scan_out;" $(layout_equiv)/$*/in/net.v || { echo "equivalence: scan_out is still a port"; exit 1; }
+	@rm -rf $(layout_equiv)/$*/in/stages
+	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(layout_equiv)/$*/in/stages; \
+	else mkdir -p $(layout_equiv)/$*/in/stages; fi
+	@golden_x=free; \
+	if grep -qE "^x " $(layout_equiv)/$*/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(LAYOUT_THREADS)|" \
+	    tools/eqcheck_placed.yaml.in > $@
+
+$(layout_equiv)/%.passed: $(layout_equiv)/%/job.yaml
+	@rm -f $@
+	@echo "equivalence: $* netlist against the RTL"
+	cd "$$(realpath $(layout_equiv)/$*)" && { \
+	    eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -E "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	    test $$status -eq 0 || { echo "equivalence: eqcheck exit $$status"; exit 1; }; }
+	@touch $@
+
+.PHONY: placed-equiv placed-equiv-fails
+placed-equiv: $(layout_equiv)/3_3_place_gp.passed
+
+# The proof must fail on a netlist with one gate changed
+placed-equiv-fails: $(layout_equiv)/3_3_place_gp/job.yaml
+	@rm -rf $(layout_equiv)/bad && mkdir -p $(layout_equiv)/bad
+	cp -r $(layout_equiv)/3_3_place_gp/in $(layout_equiv)/3_3_place_gp/job.yaml $(layout_equiv)/bad/
+	sed -i -e '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(layout_equiv)/bad/in/net.v
+	cd "$$(realpath $(layout_equiv)/bad)" && { \
+	    eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -E "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	    test $$status -eq 1 || { echo "placed-equiv-fails: eqcheck exit $$status, not 1"; exit 1; }; }
+	@echo "placed-equiv-fails: the proof failed on the changed netlist, as it must"
+
+# CI: netlist to global placement, the gates, the project's checks, the
+# placed netlist's equivalence and the early sign-off. Every step runs, so
+# that one report shows all misses.
 .PHONY: ci-flow
 ci-flow: $(layout_work)/3_3_place_gp.def
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(layout_work)/3_3_place_gp.checked $(layout_work)/3_3_place_gp.png || status=1; \
 	$(layout_check) --def $< || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) placed-equiv || status=1; \
 	signoff run signoff/gaggenau_trk.toml --early $< --out build/signoff-early || status=1; \
 	test $$status -eq 0 || echo "ci-flow: failed"; \
 	exit $$status
