@@ -6,7 +6,7 @@ JOBS ?= 4
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(JOBS)
 CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
 
-.PHONY: all rtl-lint synth equiv bench early check flow ci-flow signoff ci-signoff ci clean
+.PHONY: all rtl-lint model-test synth equiv bench early check flow ci-flow signoff ci-signoff ci clean
 
 all: synth
 
@@ -45,11 +45,15 @@ signoff:
 	$(MAKE) synth equiv flow
 	$(SIGNOFF_RUN)
 
+# Reference model checks
+model-test:
+	python3 -m pytest -q model/test_model.py
+
 # Continuous integration
 ci-signoff:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci-signoff
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci-signoff
 
-CI_STEPS := rtl-lint ci-signoff synth equiv early ci-flow
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow
 
 ci:
 	@passed=0; failed=0; \
