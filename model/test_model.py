@@ -217,6 +217,19 @@ def test_conservation_check_catches_a_lost_photon(monkeypatch):
         gen_cases.case_pilot_write(1)
 
 
+def test_response_check_catches_a_split_write_that_lands(monkeypatch):
+    import gen_cases
+    original = tm.TrkModel._reset_domains
+
+    def forgetful(self):
+        original(self)
+        self.write_broken = False
+
+    monkeypatch.setattr(tm.TrkModel, '_reset_domains', forgetful)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.case_reset_core(1)
+
+
 def test_read_check_catches_a_wrong_register(monkeypatch):
     import gen_cases
     original = tm.TrkModel._read_register
@@ -235,7 +248,8 @@ CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
                      'tests', 'cases')
 STIM = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
                   r'rst_sym_n|test_mode|scan_en) [01]|wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] '
-                  r'[0-3]|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]|mark \w+( [0-9a-f]+)*|end)$')
+                  r'[0-3]( -?[1-9][0-9]*)?|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]|'
+                  r'mark \w+( [0-9a-f]+)*|end)$')
 EXPECT = re.compile(r'^\d+ (out [1-9a-f] [0-9a-f]{24}|fig \w+ [0-9a-f]+)$')
 
 

@@ -122,6 +122,7 @@ module gaggenau_trk_tb;
     logic [31:0] data;
     logic [3:0]  strobe;
     logic [1:0]  response;
+    int          delay;
   } axi_line_t;
 
   typedef struct {
@@ -337,6 +338,19 @@ module gaggenau_trk_tb;
     return 1'b1;
   endfunction
 
+  // Read a signed decimal number
+  function automatic bit signed_word(string word, output int number);
+    logic [95:0] value;
+    bit          negative;
+    negative = word.len() > 1 && word[0] == "-";
+    number   = 0;
+    if (!decimal_word(negative ? word.substr(1, word.len() - 1) : word, value) ||
+        value > 96'(axi_timeout))
+      return 1'b0;
+    number = negative ? -int'(value) : int'(value);
+    return 1'b1;
+  endfunction
+
   function automatic bit cycle_word(string word, output int cycle);
     logic [95:0] value;
     bit          ok;
@@ -407,7 +421,7 @@ module gaggenau_trk_tb;
       ok   = cycle_word(words[0], cycle);
       foreach (words[i]) begin
         if (i >= 2 && i < 7 && !(kind == "ph" && i == 4) && !(kind == "pin" && i == 2) &&
-            !(kind == "mark" && i == 2))
+            !(kind == "mark" && i == 2) && !(kind == "wr" && i == 6))
           ok = ok & hex_word(words[i], values[i]);
       end
       if (!ok) begin
@@ -466,8 +480,13 @@ module gaggenau_trk_tb;
         pins.push_back(item);
       end else if (kind == "wr" || kind == "rd") begin
         axi_line_t item;
-        if (words.size() != (kind == "wr" ? 6 : 5)) begin
+        item.delay = 0;
+        if (kind == "wr" ? (words.size() != 6 && words.size() != 7) : words.size() != 5) begin
           fail($sformatf("%s line %0d: bad AXI line", path, line_number));
+          continue;
+        end
+        if (words.size() == 7 && !signed_word(words[6], item.delay)) begin
+          fail($sformatf("%s line %0d: bad W delay", path, line_number));
           continue;
         end
         item.cycle    = cycle;
@@ -1094,9 +1113,11 @@ module gaggenau_trk_tb;
                      $sformatf("%0d to %0d", least, most)));
   endtask
 
+  // A non-zero delay presents W that many clk_cfg edges after AW, or AW
+  // after W when it is negative. Every edge counts, in reset or not.
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, input int cycle, input bit memory,
-                           output logic [1:0] response, output bit ok);
+                           input logic [3:0] strobe, input int cycle, input int delay,
+                           input bit memory, output logic [1:0] response, output bit ok);
     bit address_done;
     bit data_done;
     bit both_before;
@@ -1106,10 +1127,10 @@ module gaggenau_trk_tb;
 
     start_edge(cycle);
     s_axi_awaddr  = address;
-    s_axi_awvalid = 1'b1;
+    s_axi_awvalid = delay >= 0;
     s_axi_wdata   = data;
     s_axi_wstrb   = strobe;
-    s_axi_wvalid  = 1'b1;
+    s_axi_wvalid  = delay <= 0;
     s_axi_bready  = 1'b1;
     write_pending = 1'b1;
     address_done  = 1'b0;
@@ -1126,6 +1147,10 @@ module gaggenau_trk_tb;
       both_before = address_done && data_done;
       if (in_reset) begin
         #(drive_ns);
+        if (delay != 0 && waited == (delay > 0 ? delay : -delay)) begin
+          if (delay > 0) s_axi_wvalid = 1'b1;
+          else s_axi_awvalid = 1'b1;
+        end
         continue;
       end
       if (s_axi_awvalid && awready_early === 1'b1) address_done = 1'b1;
@@ -1145,6 +1170,10 @@ module gaggenau_trk_tb;
       #(drive_ns);
       if (address_done) s_axi_awvalid = 1'b0;
       if (data_done) s_axi_wvalid = 1'b0;
+      if (!ok && delay != 0 && waited == (delay > 0 ? delay : -delay)) begin
+        if (delay > 0) s_axi_wvalid = 1'b1;
+        else s_axi_awvalid = 1'b1;
+      end
     end
 
     if (!ok)
@@ -1243,7 +1272,8 @@ module gaggenau_trk_tb;
       item = axi_ops[i];
       memory = memory_access(item.address, item.write, item.strobe, item.response);
       if (item.write) begin
-        axi_write(item.address, item.data, item.strobe, item.cycle, memory, response, ok);
+        axi_write(item.address, item.data, item.strobe, item.cycle, item.delay, memory,
+                  response, ok);
         if (ok && response !== item.response)
           fail($sformatf("stim line %0d: write to %04h got bresp %0d, expected %0d",
                          item.line, item.address, response, item.response));
