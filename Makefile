@@ -11,6 +11,7 @@ CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_h
 all: synth
 
 include tools/synthesis.mk
+include tools/checks.mk
 
 # Lint the RTL against the kit's cell stubs and the SRAM models
 rtl-lint:

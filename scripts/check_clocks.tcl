@@ -1,0 +1,208 @@
+# Clock insertion delay and skew at one corner
+
+set corner $::env(CLOCKS_CORNER)
+set insertion_limits [dict create clk_core 3.0 clk_cfg 3.5 clk_sym 3.5]
+set skew_limit 0.6
+set crossing_limit 0.5
+set crossings {{clk_core clk_cfg} {clk_cfg clk_core} {clk_core clk_sym} {clk_sym clk_core}}
+
+# Load the layout with this corner's Liberty alone
+foreach lef $::env(CLOCKS_LEFS) {
+  read_lef $lef
+}
+foreach liberty $::env(CLOCKS_LIBERTY) {
+  read_liberty $liberty
+}
+read_def $::env(CLOCKS_DEF)
+read_sdc $::env(CLOCKS_SDC)
+
+# Take the derates off, which are meant for path timing, so that the figures
+# are those of the tree itself at this corner
+unset_timing_derate
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+
+# Parasitics
+if { $::env(CLOCKS_SPEF) != "" } {
+  read_spef $::env(CLOCKS_SPEF)
+  puts "check_clocks: $corner: parasitics from $::env(CLOCKS_SPEF)"
+} else {
+  source $::env(CLOCKS_RC)
+  estimate_parasitics -placement
+  puts "check_clocks: $corner: parasitics estimated from placement"
+}
+sta::find_timing
+
+# Arrival of each clock's rising edge at a pin, in ns from that edge at its
+# source, and the transition that it makes at the pin
+proc rising_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+    if { $path == "NULL" } {
+      continue
+    }
+    # Read the clock and its source edge from the path's tag, which OpenSTA
+    # prints as index, scene, transition and min or max, clock and edge
+    if { ![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock edge] } {
+      error "cannot read the clock of [get_full_name $pin] from '[$path tag]'"
+    }
+    if { $edge == "^" } {
+      set rise_time [lindex [[get_clocks $clock] waveform] 0]
+      return [list $clock [expr { ([$path arrival] - $rise_time) * 1e9 }] $transition]
+    }
+  }
+  return {}
+}
+
+# Instance part of a pin name
+proc instance_of { pin_name } {
+  return [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+}
+
+# Collect the sinks by domain
+set sinks [dict create]
+set clock_pins [dict create]
+set unclocked {}
+set inverted {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [rising_arrival $pin]
+  if { $arrival == {} } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lassign $arrival clock latency transition
+  set name [get_full_name $pin]
+  if { $transition == "fall" } {
+    lappend inverted $name
+  }
+  dict set sinks $clock $name $latency
+  set instance [instance_of $name]
+  set pins [expr { [dict exists $clock_pins $clock $instance] ? [dict get $clock_pins $clock $instance] : {} }]
+  dict set clock_pins $clock $instance [linsert $pins end $name]
+}
+
+# Write every sink's insertion delay
+set table [open $::env(CLOCKS_TABLE) w]
+puts $table "domain pin insertion_ns"
+dict for {domain latencies} $sinks {
+  dict for {pin latency} $latencies {
+    puts $table [format "%s %s %.4f" $domain $pin $latency]
+  }
+}
+close $table
+puts "check_clocks: $corner: insertion delay of each sink in $::env(CLOCKS_TABLE)"
+
+set misses 0
+if { [llength $unclocked] > 0 } {
+  puts "check_clocks: $corner: MISS: [llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 2]"
+  incr misses
+}
+if { [llength $inverted] > 0 } {
+  puts "check_clocks: $corner: MISS: [llength $inverted] register clock pins see their clock inverted, such as [lrange $inverted 0 2]"
+  incr misses
+}
+
+# Insertion delay and skew within each domain
+puts [format "%-9s %6s %8s %8s %8s %8s  %s" domain sinks min mean max skew result]
+dict for {domain limit} $insertion_limits {
+  if { ![dict exists $sinks $domain] } {
+    puts "check_clocks: $corner: MISS: no register is clocked by $domain"
+    incr misses
+    continue
+  }
+  set latencies [dict get $sinks $domain]
+  set earliest {}
+  set latest {}
+  set total 0.0
+  dict for {pin latency} $latencies {
+    if { $earliest == {} || $latency < [lindex $earliest 1] } {
+      set earliest [list $pin $latency]
+    }
+    if { $latest == {} || $latency > [lindex $latest 1] } {
+      set latest [list $pin $latency]
+    }
+    set total [expr { $total + $latency }]
+  }
+  set skew [expr { [lindex $latest 1] - [lindex $earliest 1] }]
+  set result pass
+  if { [lindex $latest 1] > $limit } {
+    set result "MISS insertion > $limit"
+    incr misses
+  }
+  if { $skew > $skew_limit } {
+    set result [expr { $result == "pass" ? "MISS" : $result }]
+    append result " skew > $skew_limit"
+    incr misses
+  }
+  puts [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $domain [dict size $latencies] [lindex $earliest 1] \
+          [expr { $total / [dict size $latencies] }] [lindex $latest 1] $skew $result]
+  puts "          latest [lindex $latest 0], earliest [lindex $earliest 0]"
+}
+foreach domain [dict keys $sinks] {
+  if { ![dict exists $insertion_limits $domain] } {
+    puts "check_clocks: $corner: note: [dict size [dict get $sinks $domain]] sinks of $domain, which has no limit"
+  }
+}
+
+# Skew between the launch and capture registers of each path between domains
+puts [format "%-21s %6s %8s %8s  %s" crossing pairs min max result]
+foreach crossing $crossings {
+  lassign $crossing launch capture
+  set pairs 0
+  set low {}
+  set high {}
+  set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+               -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set instance [instance_of [get_full_name $endpoint]]
+    if { ![dict exists $clock_pins $capture $instance] } {
+      continue
+    }
+    set starts [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled]
+    foreach capture_name [dict get $clock_pins $capture $instance] {
+      set capture_latency [dict get $sinks $capture $capture_name]
+      foreach start $starts {
+        set start_name [get_full_name $start]
+        if { ![dict exists $sinks $launch $start_name] } {
+          continue
+        }
+        set skew [expr { $capture_latency - [dict get $sinks $launch $start_name] }]
+        incr pairs
+        if { $low == {} || $skew < [lindex $low 0] } {
+          set low [list $skew $start_name $capture_name]
+        }
+        if { $high == {} || $skew > [lindex $high 0] } {
+          set high [list $skew $start_name $capture_name]
+        }
+      }
+    }
+  }
+  if { $pairs == 0 } {
+    puts [format "%-21s %6d %8s %8s  %s" "$launch > $capture" 0 - - "MISS no register pairs found"]
+    incr misses
+    continue
+  }
+  set result pass
+  if { abs([lindex $low 0]) > $crossing_limit || abs([lindex $high 0]) > $crossing_limit } {
+    set result "MISS skew beyond $crossing_limit"
+    incr misses
+  }
+  puts [format "%-21s %6d %8.3f %8.3f  %s" "$launch > $capture" $pairs [lindex $low 0] [lindex $high 0] $result]
+  set worst $high
+  if { abs([lindex $low 0]) > abs([lindex $high 0]) } {
+    set worst $low
+  }
+  puts "          worst [lindex $worst 1] to [lindex $worst 2]"
+}
+
+if { $misses > 0 } {
+  puts "check_clocks: $corner: FAIL, $misses misses"
+  exit 1
+}
+puts "check_clocks: $corner: PASS"
+exit 0
