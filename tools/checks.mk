@@ -1,0 +1,159 @@
+# Scan, reset and clock tree checks with poppy and laypnr
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR ?= build/checks
+CHECKS_LAYOUT ?= build/layout
+CHECKS_PNR ?= laypnr
+CHECKS_SEED ?= 1
+CHECKS_THREADS ?= 4
+
+checks_results := $(CHECKS_LAYOUT)/results/sky130hd/gaggenau_trk/base
+checks_logs := $(CHECKS_LAYOUT)/logs/sky130hd/gaggenau_trk/base
+checks_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+cell_models_dir := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cell_models := -DFUNCTIONAL -DUNIT_DELAY= -v $(cell_models_dir)/primitives.v -v $(cell_models_dir)/sky130_fd_sc_hd.v
+
+.PHONY: check-scan check-scan-fails check-reset-x check-reset-x-fails check-clocks check-clocks-fails
+
+# Netlist and DEF of a layout stage
+.PRECIOUS: $(CHECKS_DIR)/layout/%.v $(CHECKS_DIR)/layout/%.def
+
+$(CHECKS_DIR)/layout/%.v: $(checks_results)/%.odb scripts/export_layout.tcl
+	@mkdir -p $(dir $@)
+	EXPORT_ODB=$< EXPORT_NETLIST=$@ $(CHECKS_PNR) -threads $(CHECKS_THREADS) -exit -no_init scripts/export_layout.tcl \
+	    > $(CHECKS_DIR)/layout/$*.v.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout/$*.v.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "checks: no netlist written from $<"; exit 1; }
+
+$(CHECKS_DIR)/layout/%.def: $(checks_results)/%.odb scripts/export_layout.tcl
+	@mkdir -p $(dir $@)
+	EXPORT_ODB=$< EXPORT_DEF=$@ $(CHECKS_PNR) -threads $(CHECKS_THREADS) -exit -no_init scripts/export_layout.tcl \
+	    > $(CHECKS_DIR)/layout/$*.def.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout/$*.def.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "checks: no DEF written from $<"; exit 1; }
+
+# Scan shift through every chain
+# The chain lengths are those that the stitching step printed into the log
+# of the same layout run. SCAN_SIMULATOR=verilator runs the same bench in
+# Verilator, in two states from a random start. Its C++ is compiled at -O0,
+# because the default optimization takes the build from two minutes to most
+# of an hour.
+SCAN_STAGE ?= 3_place
+SCAN_SIMULATOR ?= poppy
+scan_dir := $(CHECKS_DIR)/scan
+scan_netlist := $(CHECKS_DIR)/layout/$(SCAN_STAGE).v
+scan_stitching_log := $(checks_logs)/3_1_place_gp_skip_io.log
+scan_chains = python3 scripts/scan_shift/check_chains.py --stitching-log $(scan_stitching_log)
+scan_bench := tb/models/*.v scripts/scan_shift/scan_shift_tb.sv
+
+ifeq ($(SCAN_SIMULATOR),verilator)
+scan_simulate = verilator --binary --timing --build-jobs $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique --top-module scan_shift_tb \
+	    -Mdir $(2)/obj -o sim -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(1) $(scan_bench) $(cell_models_dir)/primitives.v $(cell_models_dir)/sky130_fd_sc_hd.v \
+	    > $(2)/build.log 2>&1 && \
+	    $(2)/obj/sim +verilator+rand+reset+2 +verilator+seed+$(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt
+else
+scan_simulate = poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(1) $(scan_bench) \
+	    --top scan_shift_tb --seed $(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt
+endif
+
+# Shift netlist $(1) in folder $(2) and compare the chains
+define scan_shift
+	@rm -rf $(2) && mkdir -p $(2)
+	@cycles=$$($(scan_chains) --cycles) || { echo "$$cycles"; exit 1; }; \
+	echo "check-scan: $(SCAN_SIMULATOR) shifts $$cycles cycles through $(1)"; \
+	$(scan_simulate) > $(2)/sim.log 2>&1; status=$$?; \
+	grep -E "^scan_shift_tb:|rror" $(2)/sim.log; \
+	test $$status -eq 0 || { echo "check-scan: the simulation ended with status $$status"; exit 1; }; \
+	$(scan_chains) --trace $(2)/trace.txt
+endef
+
+check-scan: $(scan_netlist) $(scan_stitching_log)
+	$(call scan_shift,$(scan_netlist),$(scan_dir)/good)
+
+# One scan flop takes its scan data from a constant, which must break its chain
+check-scan-fails: $(scan_netlist) $(scan_stitching_log)
+	@mkdir -p $(scan_dir)
+	sed -e "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(scan_netlist) > $(scan_dir)/broken.v
+	@! cmp -s $(scan_netlist) $(scan_dir)/broken.v || { echo "check-scan-fails: the netlist has no scan flop to break"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-broken > $(scan_dir)/broken.log 2>&1; \
+	status=$$?; cat $(scan_dir)/broken.log; \
+	test $$status -ne 0 || { echo "check-scan-fails: the check passed a broken chain"; exit 1; }; \
+	grep -q "chains did not shift their pattern" $(scan_dir)/broken.log \
+	    || { echo "check-scan-fails: the check failed for another reason"; exit 1; }
+	@echo "check-scan-fails: the check failed on the broken chain, as it must"
+
+.PHONY: scan-broken
+scan-broken:
+	$(call scan_shift,$(scan_dir)/broken.v,$(scan_dir)/broken)
+
+# Four-state reset of the RTL and the synthesized netlist
+# Every register starts at X. The bench asserts rst_n and s_axi_aresetn as
+# the interface asks, and fails on any control output that is X or Z.
+RESET_NETLIST ?= build/synth/gaggenau_trk.v
+reset_dir := $(CHECKS_DIR)/reset_x
+reset_bench := tb/models/*.v scripts/reset_x/reset_x_tb.sv
+
+# Simulate sources $(1) with log $(2)
+define reset_x
+	@mkdir -p $(reset_dir)
+	@echo "check-reset-x: $(2)"
+	@poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(1) $(reset_bench) --top reset_x_tb \
+	    --seed $(CHECKS_SEED) -timeout 100000000 > $(2) 2>&1; status=$$?; \
+	grep -E "^reset_x:|^ERROR|^FATAL|rror:" $(2) | head -40; \
+	test $$status -eq 0 || { echo "check-reset-x: the simulation ended with status $$status"; exit 1; }; \
+	grep -q "^reset_x: PASS" $(2) || { echo "check-reset-x: the bench did not finish"; exit 1; }
+endef
+
+check-reset-x: $(RESET_NETLIST)
+	$(call reset_x,$(checks_rtl),$(reset_dir)/rtl.log)
+	$(call reset_x,$(RESET_NETLIST),$(reset_dir)/netlist.log)
+	@echo "check-reset-x: every control output is known after reset, in the RTL and the netlist"
+
+# The AXI reset leaves bvalid alone in a copy of the register file, which
+# must leave bvalid at X
+reset_broken := $(reset_dir)/broken/trk_axi_regs.sv
+
+check-reset-x-fails:
+	@mkdir -p $(dir $(reset_broken))
+	sed -e "/^ *bvalid_q *<= 1'b0;$$/d" rtl/trk_axi_regs.sv > $(reset_broken)
+	@! cmp -s rtl/trk_axi_regs.sv $(reset_broken) || { echo "check-reset-x-fails: no bvalid reset to remove"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-broken > $(reset_dir)/broken.log 2>&1; \
+	status=$$?; grep -m 3 "is x at" $(reset_dir)/broken.log; grep -E "reset_x: (FAIL|PASS)" $(reset_dir)/broken.log; \
+	test $$status -ne 0 || { echo "check-reset-x-fails: the check passed an unknown bvalid"; exit 1; }; \
+	grep -q "s_axi_bvalid is x" $(reset_dir)/broken.log \
+	    || { echo "check-reset-x-fails: the check failed for another reason"; exit 1; }
+	@echo "check-reset-x-fails: the check failed on the unreset bvalid, as it must"
+
+.PHONY: reset-broken
+reset-broken:
+	$(call reset_x,$(subst rtl/trk_axi_regs.sv,$(reset_broken),$(checks_rtl)),$(reset_dir)/broken_rtl.log)
+
+# Clock insertion delay and skew at ss and ff
+# CLOCKS_DEF names any DEF with a built tree, CLOCKS_SPEF its parasitics as
+# CORNER=FILE words; without them the wires are estimated from placement.
+CLOCKS_STAGE ?= 4_cts
+CLOCKS_DEF ?= $(CHECKS_DIR)/layout/$(CLOCKS_STAGE).def
+CLOCKS_SDC ?= constraints/func.sdc
+CLOCKS_SPEF ?=
+clocks_dir := $(CHECKS_DIR)/clocks
+clocks_check = python3 scripts/check_clocks.py --sdc $(CLOCKS_SDC) $(if $(CLOCKS_SPEF),--spef $(CLOCKS_SPEF))
+
+check-clocks: $(CLOCKS_DEF)
+	$(clocks_check) --def $(CLOCKS_DEF) --log-dir $(clocks_dir)
+
+# The trunk's buffers at their smallest size must fail the fast corner,
+# where the tree as built passes
+clocks_broken := $(clocks_dir)/broken/trunk.def
+
+check-clocks-fails: $(CLOCKS_DEF)
+	@mkdir -p $(dir $(clocks_broken))
+	sed -e 's/^\( *- clk_trunk_buffer_[0-9]* sky130_fd_sc_hd__\)\(clkbuf\|clkinv\|buf\|inv\)_[0-9]* /\1\2_1 /' \
+	    $(CLOCKS_DEF) > $(clocks_broken)
+	@! cmp -s $(CLOCKS_DEF) $(clocks_broken) || { echo "check-clocks-fails: no trunk buffer to change"; exit 1; }
+	@$(clocks_check) --def $(clocks_broken) --corners ff --log-dir $(dir $(clocks_broken)) \
+	    > $(clocks_dir)/broken.log 2>&1; status=$$?; cat $(clocks_dir)/broken.log; \
+	test $$status -ne 0 || { echo "check-clocks-fails: the check passed a slow trunk"; exit 1; }; \
+	grep -q "^check_clocks: ff: FAIL" $(clocks_dir)/broken.log \
+	    || { echo "check-clocks-fails: the check failed for another reason"; exit 1; }
+	@echo "check-clocks-fails: the check failed on the slow trunk, as it must"
