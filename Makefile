@@ -6,7 +6,7 @@ JOBS ?= 4
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(JOBS)
 CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
 
-.PHONY: all rtl-lint model-test synth equiv bench early check flow ci-flow signoff ci-signoff ci clean
+.PHONY: all rtl-lint model-test synth equiv bench early check flow ci-flow ci-checks signoff ci-signoff ci clean
 
 all: synth
 
@@ -54,7 +54,14 @@ model-test:
 ci-signoff:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci-signoff
 
-CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow
+# The project's own checks that need no routed layout, and their failures on
+# broken inputs
+ci-checks:
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-fails
+	$(MAKE) --no-print-directory check-scan check-scan-fails SCAN_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-fails
+
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks
 
 ci:
 	@passed=0; failed=0; \
