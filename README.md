@@ -52,7 +52,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, model tests, design, bench, mutants and coverage checks, synthesis, equivalence, the early constraint check, and the flow to global placement with its checks |
+| `make ci` | the test command: lint, model tests, design, bench, mutants and coverage checks, synthesis, equivalence, the early constraint check, the flow to global placement with its gates, the floorplan check and the equivalence of the placed netlist, and the scan shift and reset-from-X checks |
 | `make synth` | synthesis to `build/synth/gaggenau_trk.v` and cell counts by unit |
 | `make bench` | the testbench as sign-off runs it |
 | `make flow` | the layout flow |
