@@ -4,9 +4,12 @@ Design plan
 gaggenau_trk is the pilot-aided PPM slot and Doppler tracker of a deep-space
 optical ground receiver. It is one flat sky130hd block that runs at 90 MHz at
 the slow corner (ss, 1.60 V, 100 C), with clocks divided by 2 and 4 on the
-block, and seven SRAM macros at the default of four slot-width hypotheses.
-This page is the specification of its units, pipeline, arithmetic, clocking,
-resets, modes and floorplan. The ports and registers are in doc/interface.rst.
+block. The parameter ``HYPOTHESES`` sets the number of slot-width hypotheses
+(3 to 5). The block is built with three, which gives six SRAM macros and
+about 34,000 synthesized cells, because that count came nearest the planned
+35,000 placed cells. This page is the specification of its units, pipeline,
+arithmetic, clocking, resets, modes and floorplan. The ports and registers
+are in doc/interface.rst.
 
 Signal format
 -------------
