@@ -12,6 +12,7 @@ all: synth
 
 include tools/synthesis.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 # Lint the RTL against the kit's cell stubs and the SRAM models
 rtl-lint:
