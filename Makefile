@@ -6,7 +6,7 @@ JOBS ?= 4
 SIGNOFF_RUN = signoff run $(CONFIG) -j $(JOBS)
 CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
 
-.PHONY: all rtl-lint model-test synth equiv bench early check flow ci-flow ci-checks signoff ci-signoff ci clean
+.PHONY: all rtl-lint model-test synth equiv bench early check flow ci-flow ci-checks signoff signoff-checks check-floorplan-final check-pin-order ci-signoff ci clean
 
 all: synth
 
@@ -43,9 +43,40 @@ check: rtl-lint synth equiv early
 
 # Whole sign-off run from a clean build
 signoff:
-	rm -rf build/kit build/synth build/equiv
-	$(MAKE) synth equiv flow
-	$(SIGNOFF_RUN)
+	rm -rf build/kit build/synth build/equiv build/layout build/checks build/handoff build/signoff
+	$(MAKE) --no-print-directory synth equiv flow handoff
+	@status=0; \
+	$(SIGNOFF_RUN) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	test $$status -eq 0 || echo "signoff: sign-off or an own check failed"; \
+	exit $$status
+
+# The project's own checks on the final layout, with sign-off's parasitics
+SIGNOFF_SPEF = ss=build/signoff/parasitics/ss_100C_1v60.spef ff=build/signoff/parasitics/ff_n40C_1v95.spef
+
+signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan SCAN_STAGE=6_final" "check-reset-x" \
+	    "check-clocks CLOCKS_STAGE=6_final CLOCKS_SPEF='$(SIGNOFF_SPEF)'" \
+	    "check-floorplan-final" "check-pin-order"; do \
+	    echo "== $$step"; \
+	    if eval $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Floorplan and pin targets on the final layout
+check-floorplan-final: $(layout_work)/6_final.def
+	$(layout_check) --def $< --stage final
+
+check-pin-order: $(layout_work)/6_final.def
+	@mkdir -p build/checks
+	python3 scripts/pin_order.py --def $< --out build/checks/pin_order.csv
+	@cmp -s build/checks/pin_order.csv doc/pin_order.csv || { echo "check-pin-order: the layout's pin order differs from doc/pin_order.csv"; exit 1; }
 
 # Reference model checks
 model-test:

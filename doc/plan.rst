@@ -481,11 +481,17 @@ moved down one 10 um step to 1,120 um, because at 1,130 um a met5 strap of the
 power grid runs across the ends of the met4 stripes at the SRAM halo and loses
 its vias there. The central band between the rows is then 443.5 um high.
 
-clk_core enters on the north edge at x 2,000 um, 30 um west of the keep-out. A
-clkbuf_16 beside the root mux and three more, 536 um apart, carry the clock
-west along the north band, down the channel between hist 1 and hist 2
-(x 1,506.2 to 1,576.2 um) and on to the distribution point at (1,400, 898) um
-in the middle of the central band. The trunk is 1,608 um long.
+clk_core enters on the north edge at x 2,000 um, 30 um west of the keep-out.
+Four clkinv_16 repeaters, the first beside the root mux and the others 536 um
+apart, carry the clock west along the north band, down the channel between
+hist 1 and hist 2 (x 1,506.2 to 1,576.2 um) and on to the distribution point
+at (1,400, 898) um in the middle of the central band. The trunk is 1,608 um
+long on met3 and met4 at double width and spacing. Its wire costs a few
+picoseconds a span and its cells most of the time, so single-stage inverters
+are used, in an even number to keep the pin's polarity. A clkinv_8 taps the
+trunk's last net to drive the five clock gates. Below the distribution point
+the tree builder uses clkinv_16 at the inner levels, leaf clusters of up to
+30 registers and a skew bound of 0.15 ns.
 
 Modes and constraints
 ---------------------

@@ -72,7 +72,7 @@ if { $mux == "NULL" } {
 }
 place_fixed $mux {*}$clock_mux_site
 
-# Chain the trunk buffers from the mux to the distribution net
+# Chain the trunk inverters from the mux to the distribution net
 $mux setDoNotTouch 0
 set output [$mux findITerm X]
 set distribution [$output getNet]
@@ -90,7 +90,7 @@ foreach site $clock_trunk_sites {
   [$buffer findITerm A] connect $net
   place_fixed $buffer {*}$site
   lappend trunk_cells $buffer
-  set output [$buffer findITerm X]
+  set output [$buffer findITerm Y]
   incr index
 }
 $output connect $distribution
@@ -98,7 +98,7 @@ $distribution rename clk_distribution
 foreach cell $trunk_cells {
   $cell setDoNotTouch 1
 }
-puts "Clock trunk: [llength $clock_trunk_sites] buffers from [$mux getName] to net clk_distribution"
+puts "Clock trunk: [llength $clock_trunk_sites] inverters from [$mux getName] to net clk_distribution"
 
 # Route the trunk at double width and spacing
 create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}

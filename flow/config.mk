@@ -55,6 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PLACE_DENSITY ?= 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_hook.tcl
 
 # Clock tree
 # The tree's own repair is skipped, because the constraints must be read
@@ -62,8 +63,16 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_hook.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_MAX_SKEW = 0.4
+export CTS_MAX_SKEW = 0.15
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+# The flow's own antenna repair after global routing runs without a ratio
+# margin, so it is skipped and the hook repairs instead.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_hook.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_hook.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

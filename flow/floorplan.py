@@ -67,7 +67,10 @@ CLOCK_PIN_OFFSET = 30.0
 RESET_PIN_OFFSET = 20.0
 DISTRIBUTION_X = 1400.0
 TRUNK_SPAN_MAX = 600.0
-TRUNK_BUFFER = "sky130_fd_sc_hd__clkbuf_16"
+
+# The trunk repeaters are inverters, which take about half the delay of a
+# clkbuf_16 at ss for the same wire, so their count must stay even.
+TRUNK_BUFFER = "sky130_fd_sc_hd__clkinv_16"
 
 # Pins by edge
 PIN_EDGES = {
@@ -262,11 +265,13 @@ def trunk_path(rows, die, core, site):
     central_y = (south["y"] + south["height"] + above) / 2
     path += [(path[-1][0], central_y), (DISTRIBUTION_X, central_y)]
 
-    # Put the first buffer beside the mux, which is too weak for a long wire,
+    # Put the first inverter beside the mux, which is too weak for a long wire,
     # then space the rest evenly along the path, the last at its end
     lengths = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:])]
     total = sum(lengths)
     count = math.ceil(total / TRUNK_SPAN_MAX)
+    if count % 2 == 0:
+        count += 1
     step = total / count
     buffers = [mux]
     for k in range(1, count + 1):
@@ -411,7 +416,7 @@ def main():
         print("%s row at y %g (%s): %s" % (row["name"], row["y"], row["orient"],
                                            ", ".join("%s x %g" % (m["slot"], m["x"]) for m in row["macros"])))
     print("central band %g um" % band)
-    print("clock trunk %g um, %d buffers %g um apart" % (trunk["length"], len(trunk["buffers"]), trunk["spacing"]))
+    print("clock trunk %g um, %d inverters %g um apart" % (trunk["length"], len(trunk["buffers"]), trunk["spacing"]))
     print("utilization after repair about %.1f%% (target %.0f%%)" % (100 * utilization, 100 * UTILIZATION_TARGET))
     print(f"floorplan written to {args.out}")
 

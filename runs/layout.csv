@@ -1,8 +1,14 @@
-run,stage,cells,cell_area_um2,utilization_pct,wns_ns,clk_core_wns_ns,tns_ns,hold_wns_ns,placement_overflow,drc,clocks
-first_placement,global_place,45708,499568,45.8,-0.024,,-0.024,-0.243,0.099,,ideal
-first_placement,detail_place,45727,500265,45.8,0.875,,0.000,-0.241,,,ideal
-first_placement,cts,47224,519526,46.2,1.796,,0.000,0.150,,,propagated
-three_hypotheses,global_place,39913,435876,44.7,1.080,1.080,0.000,-0.242,0.099,,ideal
-three_hypotheses,detail_place,39904,436231,44.7,1.157,1.157,0.000,-0.240,,0,ideal
-clock_tree_first,cts,42637,458621,45.2,0.312,0.600,0.000,0.150,,,propagated
-clock_tree,cts,40708,451574,45.0,0.710,1.399,0.000,0.150,,0,propagated
+run,stage,cells,cell_area_um2,utilization_pct,wns_ns,clk_core_wns_ns,tns_ns,hold_wns_ns,placement_overflow,drc,clocks,route_overflow
+first_placement,global_place,45708,499568,45.8,-0.024,,-0.024,-0.243,0.099,,ideal,
+first_placement,detail_place,45727,500265,45.8,0.875,,0.000,-0.241,,,ideal,
+first_placement,cts,47224,519526,46.2,1.796,,0.000,0.150,,,propagated,
+three_hypotheses,global_place,39913,435876,44.7,1.080,1.080,0.000,-0.242,0.099,,ideal,
+three_hypotheses,detail_place,39904,436231,44.7,1.157,1.157,0.000,-0.240,,0,ideal,
+clock_tree_first,cts,42637,458621,45.2,0.312,0.600,0.000,0.150,,,propagated,
+clock_tree,cts,40708,451574,45.0,0.710,1.399,0.000,0.150,,0,propagated,
+routed_first,global_route,,,,1.051,,0.000,0.152,,,propagated,311
+routed_first,detail_route,,,,,,,,,0,propagated,
+routed,detail_place,39808,435066,44.7,1.208,1.208,0.000,-0.245,0.099,0,ideal,
+routed,cts,40348,447190,44.9,0.351,1.457,0.000,0.126,,,propagated,
+routed,global_route,40906,451176,45.0,1.178,1.178,0.000,0.148,,,propagated,0
+routed,detail_route,40999,451682,45.0,1.364,1.364,0.000,0.139,,0,extracted,0

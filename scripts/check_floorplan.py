@@ -9,7 +9,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 # Targets
-UTILIZATION = (0.43, 0.45)
+UTILIZATION = {"placed": (0.43, 0.45), "final": (0.445, 0.455)}
 OUTLINE_RATIO = (1.0, 1.25)
 KEEPOUT_SIZE = 300.0
 CHANNEL_MIN = 70.0
@@ -201,7 +201,7 @@ def keepout_box(design):
     return [x1 - KEEPOUT_SIZE, y1 - KEEPOUT_SIZE, x1, y1]
 
 
-def check_utilization(design, masters, row_height):
+def check_utilization(design, masters, row_height, stage):
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]) + row_height]
     keepout = keepout_box(design)
@@ -220,8 +220,9 @@ def check_utilization(design, masters, row_height):
         used += master["width"] * master["height"]
     report("masters known", not missing, ", ".join(sorted(missing)[:5]))
     utilization = used / area
-    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-           f"{100 * utilization:.1f}% of {area / 1e6:.3f} mm2, target {100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%")
+    low, high = UTILIZATION[stage]
+    report("utilization", low <= utilization <= high,
+           f"{100 * utilization:.2f}% of {area / 1e6:.3f} mm2, target {100 * low:.1f}% to {100 * high:.1f}% at the {stage} stage")
 
 
 def check_keepout(design, masters, tech_layers):
@@ -462,6 +463,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unstitched", action="store_true", help="the scan chains are not stitched yet")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="placed allows room for the tree and repair cells; final holds the routed design to 45%")
     args = parser.parse_args()
 
     for path in [args.def_file, args.config, args.tech_lef, *args.lef]:
@@ -477,7 +480,7 @@ def main():
           f"{len(design['pins'])} pins", flush=True)
 
     check_outline(design)
-    check_utilization(design, masters, row_height)
+    check_utilization(design, masters, row_height, args.stage)
     check_keepout(design, masters, tech_layers)
     check_pins(design)
     check_macros(design, masters)
