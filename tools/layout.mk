@@ -63,21 +63,22 @@ $(layout_stamps)/place.sha: $(layout_stamps)/floorplan.sha layout-force
 	$(call layout_stamp,$< flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/global_place_hook.tcl)
 
 $(layout_stamps)/detail.sha: $(layout_stamps)/place.sha layout-force
-	$(call layout_stamp,$<)
+	$(call layout_stamp,$< flow/detail_place_hook.tcl)
 
 $(layout_stamps)/cts.sha: $(layout_stamps)/detail.sha layout-force
 	$(call layout_stamp,$< flow/clock_tree.tcl flow/cts_hook.tcl)
 
 $(layout_stamps)/route.sha: $(layout_stamps)/cts.sha layout-force
-	$(call layout_stamp,$<)
+	$(call layout_stamp,$< flow/global_route_hook.tcl flow/antenna_hook.tcl flow/eco_hold.tcl constraints/shift.sdc)
 
 $(layout_stamps)/final.sha: $(layout_stamps)/route.sha layout-force
-	$(call layout_stamp,$<)
+	$(call layout_stamp,$< flow/gds_pins.py)
 
 # Stages
 # Each stage starts from the last one's database and writes its own. The
 # flow's SDC is sourced from its own folder, because it reads the functional
-# one beside it.
+# one beside it. Routing ends with a hold repair in shift mode on the routed
+# database, whose constraints the flow's SDC does not hold.
 $(layout_results)/1_synth.odb: $(layout_stamps)/synth.sha
 	@echo "layout: loading the netlist"
 	@mkdir -p $(layout_results)
@@ -111,12 +112,22 @@ $(layout_results)/4_cts.odb: $(layout_stamps)/cts.sha $(layout_results)/3_place.
 $(layout_results)/5_route.odb: $(layout_stamps)/route.sha $(layout_results)/4_cts.odb
 	@echo "layout: routing"
 	rm -f $(layout_results)/[5-6]_*
-	$(layout_orfs) do-route
+	$(layout_orfs) do-5_1_grt do-5_2_route
+	$(layout_orfs) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_eco \
+		ECO_ODB=$(layout_results)/5_2_route.odb ECO_SDC=$(abspath constraints/shift.sdc) ECO_HOLD_MARGIN=0.1
+	@grep -q "^Shift hold met, database written" $(layout_logs)/5_2_eco.log || { echo "layout: the shift-mode hold repair failed"; exit 1; }
+	$(layout_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(layout_results)/6_final.odb: $(layout_stamps)/final.sha $(layout_results)/5_route.odb
 	@echo "layout: final database and GDS"
-	rm -f $(layout_results)/6_*
+	rm -f $(layout_results)/6_* $(layout_work)/6_final.*
 	$(layout_orfs) do-finish
+	$(layout_orfs) do-gds
+
+# The stream writes pins on datatype 16 alone, so they are copied onto the
+# drawing layers, where the DRC deck and the top's wires look for metal
+$(layout_work)/6_final.gds: $(layout_results)/6_final.odb flow/gds_pins.py
+	python3 flow/gds_pins.py --gds $(layout_results)/6_final.gds --top gaggenau_trk --out $@
 
 # DEF, netlist and picture of a stage
 $(layout_work)/%.def: $(layout_results)/%.odb
@@ -147,8 +158,8 @@ layout-floorplan: $(layout_work)/2_floorplan.def
 layout-global-place: $(layout_work)/3_3_place_gp.def $(layout_work)/3_3_place_gp.png $(layout_work)/3_3_place_gp.checked
 layout-place: $(layout_work)/3_place.def $(layout_work)/3_place.png $(layout_work)/3_place.checked
 layout-cts: $(layout_results)/4_cts.odb
-layout-route: $(layout_results)/5_route.odb
-layout-final: $(layout_work)/6_final.def $(layout_work)/6_final.png
+layout-route: $(layout_work)/5_route.def
+layout-final: $(layout_work)/6_final.def $(layout_work)/6_final.png $(layout_work)/6_final.gds $(layout_work)/6_final.v
 layout-clean:
 	rm -rf $(layout_work)
 
