@@ -18,29 +18,43 @@ place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model and testbench are
-complete, and the design has been placed. Clock tree, routing and the whole
-sign-off run are the next stage. Every open item is listed in
-[signoff/pending](signoff/pending) with its figure.
+The RTL is frozen (see below). The block has been taken from RTL to GDS, and
+the first whole sign-off run passed every check's own items. The design is
+**not signed off** until a run of `make signoff` ends in SIGNOFF PASS with
+the project's own checks passing. Open items stand in
+[signoff/pending](signoff/pending) with their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained | 90 M photons/s | 90.001 M photons/s | bench `workload` |
 | Dropped and lost photons | 0 | 0 and 0 | bench `workload`, every run |
 | Loop latency | 24 clk_core cycles | 18 cycles | bench `workload` |
-| Cells | about 35,000 | 34,305 synthesized, 39,904 placed | `runs/synthesis_trial.rst`, `runs/layout.csv` (three_hypotheses) |
-| clk_core at ss, placed, ideal clocks | 11.111 ns | +1.157 ns slack | `runs/layout.csv` (three_hypotheses, detail_place) |
-| Utilization of the core less the keep-out | 45% | 44.7% placed | `runs/layout.csv` (three_hypotheses) |
+| Cells | about 35,000 | 34,305 synthesized, 40,999 routed | `runs/synthesis_trial.rst`, `runs/layout.csv` (routed) |
+| Setup and hold, both modes, ss, tt and ff | 0 | +1.157 ns, +0.139 ns | `runs/signoff_first.rst` |
+| Insertion delay at ss, without derates | 3.0 ns clk_core, 3.5 ns divided | 2.72 to 2.92 ns, 2.64 to 2.92 ns | `make check-clocks` on the routed layout with sign-off's parasitics |
+| Skew at ss | 0.6 ns in a domain, 0.5 ns at crossings | 0.27 ns, 0.27 ns | the same |
+| Utilization of the core less the keep-out | 45% | 45.05% routed | `make check-floorplan-final` |
 | Outline ratio | 1 to 1.25 | 2,330 x 1,920 um, 1.21 | `doc/plan.rst`, Floorplan |
-| Insertion delay at ss | 3.0 ns clk_core, 3.5 ns divided | 2.91 to 3.11 ns, 3.04 to 3.42 ns (first tree, placement parasitics) | `runs/layout_clock_tree.rst` |
-| Skew at ss | 0.6 ns in a domain, 0.5 ns at crossings | 0.35 ns, 0.36 ns on the worst crossing paths (first tree) | `runs/layout_clock_tree.rst` |
-| Static IR drop | 3% per rail | not measured yet | sign-off |
-| Sign-off, both modes | SIGNOFF PASS | not run yet | sign-off |
+| Static IR drop | 3% per rail | 0.23% (4.1 mV) at 83.5 mW | `runs/signoff_first.rst` |
+| DRC, LVS, antennas, router check | no violation | none | `runs/signoff_first.rst` |
+| Sign-off, both modes | SIGNOFF PASS | every check passed except the record of figures | `runs/signoff_first.rst` |
 
 The bench figures come from `signoff run signoff/gaggenau_trk.toml --only
-design,bench,goals` on the commit that added the gap-free workload. The layout
-figures are from the flow runs named in `runs/layout.csv`, before routing, so
-they rest on estimated wires and are not sign-off figures.
+design,bench,goals`. SRAM timing, power and IR drop rest on the SRAMs'
+typical Liberty with a 10% derate and the specification's macro power, so
+they are estimates. With the 5% late derate of the timing constraints, the
+latest clk_core register is clocked at 3.10 ns at ss, over the 3.0 ns limit,
+while the mean arrival is 2.96 ns. The own clock check reads the tree without
+derates.
+
+### RTL freeze
+
+The RTL is frozen at the commit that routed the design to GDS. From here an
+RTL change needs a reason from a report, a review or a failing test. The
+outline that puts standard cells, taps and macros at 45% of the core less the
+keep-out in the placed and routed design with scan, tree and repair cells is
+the present one: 2,330 x 1,920 um, a die area of 4,473,600 um2, where the
+routed design reads 45.05%.
 
 ## Building
 
