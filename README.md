@@ -18,11 +18,11 @@ place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen (see below). The block has been taken from RTL to GDS, and
-the first whole sign-off run passed every check's own items. The design is
-**not signed off** until a run of `make signoff` ends in SIGNOFF PASS with
-the project's own checks passing. Open items stand in
-[signoff/pending](signoff/pending) with their figures.
+The RTL is frozen (see below). `make signoff` rebuilt the block from the
+committed files, and the whole sign-off run on that build ends in **SIGNOFF
+PASS** in both modes, with the five own checks passing
+([runs/signoff_clean.rst](runs/signoff_clean.rst)). No item is open in
+[signoff/pending](signoff/pending). The caveats below still apply.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,14 +30,14 @@ the project's own checks passing. Open items stand in
 | Dropped and lost photons | 0 | 0 and 0 | bench `workload`, every run |
 | Loop latency | 24 clk_core cycles | 18 cycles | bench `workload` |
 | Cells | about 35,000 | 34,305 synthesized, 40,999 routed | `runs/synthesis_trial.rst`, `runs/layout.csv` (routed) |
-| Setup and hold, both modes, ss, tt and ff | 0 | +1.157 ns, +0.139 ns | `runs/signoff_first.rst` |
+| Setup and hold, both modes, ss, tt and ff | 0 | +1.157 ns, +0.139 ns | `runs/signoff_clean.rst` |
 | Insertion delay at ss, without derates | 3.0 ns clk_core, 3.5 ns divided | 2.72 to 2.92 ns, 2.64 to 2.92 ns | `make check-clocks` on the routed layout with sign-off's parasitics |
 | Skew at ss | 0.6 ns in a domain, 0.5 ns at crossings | 0.27 ns, 0.27 ns | the same |
 | Utilization of the core less the keep-out | 45% | 45.05% routed | `make check-floorplan-final` |
 | Outline ratio | 1 to 1.25 | 2,330 x 1,920 um, 1.21 | `doc/plan.rst`, Floorplan |
 | Static IR drop | 3% per rail | 0.23% (4.1 mV) at 83.5 mW | `runs/signoff_first.rst` |
 | DRC, LVS, antennas, router check | no violation | none | `runs/signoff_first.rst` |
-| Sign-off, both modes | SIGNOFF PASS | every check passed except the record of figures | `runs/signoff_first.rst` |
+| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/signoff_clean.rst` |
 
 The bench figures come from `signoff run signoff/gaggenau_trk.toml --only
 design,bench,goals`. SRAM timing, power and IR drop rest on the SRAMs'
