@@ -47,6 +47,18 @@ latest clk_core register is clocked at 3.10 ns at ss, over the 3.0 ns limit,
 while the mean arrival is 2.96 ns. The own clock check reads the tree without
 derates.
 
+### Known weaknesses
+
+- Mutant survivors: a stuck bit 23 of a drain total and a stuck bit of the
+  16-bit sum saturation are out of reach of short runs, and the count SRAM's
+  test-mode deselect is untested because the bench does not run the design
+  on `scan_clk`. Both mutant groups still pass their bars.
+- Sign-off's RTL comparison rests 152 of 17,981 compare points on random
+  cycles (multiplier internals).
+- Metal fill is not drawn and density is not checked.
+- `scan_clk` reaches the registers at 3.84 ns, since its port drives the
+  wire to the root mux without a buffer (shift only, no limit applies).
+
 ### RTL freeze
 
 The RTL is frozen at the commit that routed the design to GDS. From here an
