@@ -119,3 +119,9 @@ max = 0
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 24
+
+# outline at RTL freeze: 2,330 x 1,920 um, cells, taps and macros at 45% of
+# the core less the PLL keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 4473600
