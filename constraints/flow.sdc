@@ -25,3 +25,8 @@ set_clock_groups -physically_exclusive \
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay -clock scan_clk -max 10.0 $test_controls
 set_input_delay -clock scan_clk -min 1.0 $test_controls
+
+# Shift port budgets
+# The ports keep their shift-mode budgets on scan_clk beside the functional
+# ones, so that repair in layout sees the shift paths as sign-off does.
+source [file join [file dirname [info script]] shift_ports.sdc]
