@@ -53,7 +53,7 @@ $(layout_floorplan)/floorplan.json: $(LAYOUT_NETLIST) flow/floorplan.py $(layout
 		$(foreach name,$(layout_sram),--macro-lef $(LAYOUT_KIT)/$(name).lef) --out $(layout_floorplan)
 
 $(layout_stamps)/synth.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_ready) layout-force
-	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_files) flow/config.mk)
+	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) constraints/shift_ports.sdc $(layout_kit_files) flow/config.mk)
 
 $(layout_stamps)/floorplan.sha: $(layout_stamps)/synth.sha $(layout_floorplan)/floorplan.json layout-force
 	$(call layout_stamp,$< $(layout_floorplan)/*.tcl $(layout_floorplan)/floorplan.mk \
