@@ -110,3 +110,72 @@ ci:
 
 clean:
 	rm -rf build/kit build/synth build/equiv build/early build/bench build/ci-signoff
+
+# Power feed points and metal density
+# The feed points follow the met5 straps of the grid on the frozen outline.
+# The check also holds them to the final layout unless POWER_DEF is empty.
+POWER_DIE ?= 2330 1920
+POWER_DEF ?= build/layout/6_final.def
+POWER_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(POWER_DIE)
+power_dir := build/checks/power_sources
+
+.PHONY: power-sources check-power-sources check-power-sources-fails metal-density metal-density-fails
+
+power-sources:
+	$(power_sources) --config $(CONFIG)
+	signoff validate $(CONFIG)
+
+check-power-sources:
+	$(power_sources) --config $(CONFIG) --check $(if $(POWER_DEF),--def $(POWER_DEF))
+
+# The check must fail on a grid whose met5 pitch changed, and on a
+# configuration whose first VDD point moved off its strap
+check-power-sources-fails:
+	@mkdir -p $(power_dir)
+	sed -e '/-layer met5/s/-pitch [0-9.]*/-pitch 27.0/' flow/pdn.tcl > $(power_dir)/bad_pitch.tcl
+	@! cmp -s flow/pdn.tcl $(power_dir)/bad_pitch.tcl || { echo "check-power-sources-fails: no met5 pitch to change"; exit 1; }
+	@$(power_sources) --config $(CONFIG) --check --pdn $(power_dir)/bad_pitch.tcl $(if $(POWER_DEF),--def $(POWER_DEF)) \
+	    > $(power_dir)/bad_pitch.log 2>&1; status=$$?; grep "power_sources: " $(power_dir)/bad_pitch.log | tail -4; \
+	test $$status -ne 0 || { echo "check-power-sources-fails: the check passed a changed pitch"; exit 1; }; \
+	grep -q "differ from the grid" $(power_dir)/bad_pitch.log \
+	    || { echo "check-power-sources-fails: the check failed for another reason"; exit 1; }
+	sed -e '/^sources.VDD = \[$$/{n;s/^  \["met5", \([0-9.]*\), /  ["met5", \1, 1/}' $(CONFIG) > $(power_dir)/bad_point.toml
+	@! cmp -s $(CONFIG) $(power_dir)/bad_point.toml || { echo "check-power-sources-fails: no VDD point to move"; exit 1; }
+	@$(power_sources) --config $(power_dir)/bad_point.toml --check $(if $(POWER_DEF),--def $(POWER_DEF)) \
+	    > $(power_dir)/bad_point.log 2>&1; status=$$?; grep "power_sources: " $(power_dir)/bad_point.log | tail -4; \
+	test $$status -ne 0 || { echo "check-power-sources-fails: the check passed a moved point"; exit 1; }; \
+	grep -q "differ from the grid" $(power_dir)/bad_point.log \
+	    || { echo "check-power-sources-fails: the check failed for another reason"; exit 1; }; \
+	test -z "$(POWER_DEF)" || grep -q "is not on a met5 strap of VDD" $(power_dir)/bad_point.log \
+	    || { echo "check-power-sources-fails: the layout check passed the moved point"; exit 1; }
+	@echo "check-power-sources-fails: the check failed on the changed pitch and the moved point, as it must"
+
+# Metal density of the final GDS, SRAM cells included. Fill is left to the
+# chip, so the figures are reported and not held to the kit's bounds.
+DENSITY_GDS ?= build/layout/6_final.gds
+PYTHON_EXE ?= python3
+metal_density = $(PYTHON_EXE) scripts/metal_density.py --threads 2
+density_dir := build/checks/metal_density
+
+metal-density:
+	$(metal_density) --gds $(DENSITY_GDS) --out build/checks/metal_density.txt
+
+# The measurement must fail on an empty file, a cut-off GDS and a GDS
+# without met3, never read them as zero density
+metal-density-fails: $(DENSITY_GDS)
+	@mkdir -p $(density_dir)
+	: > $(density_dir)/empty.gds
+	head -c 1000000 $(DENSITY_GDS) > $(density_dir)/cut.gds
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.clear_layer(layout.find_layer(70, 20)); layout.write(sys.argv[2])" $(DENSITY_GDS) $(density_dir)/no_met3.gds
+	@for case in "empty:is missing or empty" "cut:cannot read" "no_met3:no shapes on met3"; do \
+	    name=$${case%%:*}; message=$${case#*:}; rm -f $(density_dir)/$$name.txt; \
+	    $(metal_density) --gds $(density_dir)/$$name.gds --out $(density_dir)/$$name.txt > $(density_dir)/$$name.log 2>&1; \
+	    status=$$?; grep "FAIL" $(density_dir)/$$name.log | cut -c1-160; \
+	    test $$status -ne 0 || { echo "metal-density-fails: the $$name GDS was measured"; exit 1; }; \
+	    grep -q "$$message" $(density_dir)/$$name.log \
+	        || { echo "metal-density-fails: the $$name GDS failed for another reason"; exit 1; }; \
+	    test ! -e $(density_dir)/$$name.txt || { echo "metal-density-fails: the $$name GDS left a table"; exit 1; }; \
+	done
+	@echo "metal-density-fails: the measurement failed on all three bad inputs, as it must"
