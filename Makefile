@@ -96,16 +96,17 @@ ci-checks:
 CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
+	    echo "== $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "== $$step passed"; \
+	        passed=$$((passed + 1)); verdict=passed; \
 	    else \
-	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	        failed=$$((failed + 1)); verdict=failed; \
 	    fi; \
+	    echo "== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0
 
 clean:
