@@ -192,3 +192,256 @@ fails when a pin lies on another side than the floorplan gives it.
    * - Supplies (``VDD``, ``VSS``)
      - met5 straps across the block
      - met5
+
+Resets
+------
+
+The block has three active-low resets. ``rst_n`` resets every register of
+the three clock domains except the AXI channel state, and the other two each
+reset the state of one domain. The chip must keep to these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Reset
+     - Taken by
+     - Rule
+   * - ``rst_n``
+     - clk_core, through a two-stage synchronizer
+     - Low for at least 8 clk_core cycles, with clk_core running.
+   * - ``s_axi_aresetn``
+     - clk_cfg, at the rising edges of ``cfg_clk_out``
+     - After power-up, low for at least two ``cfg_clk_out`` rising edges,
+       because ``rst_n`` does not reset the AXI channel state.
+   * - ``rst_sym_n``
+     - clk_sym, at the rising edges of ``sym_clk_out``
+     - Low for at least one ``sym_clk_out`` cycle.
+
+``cfg_clk_out`` is held low while the block is in reset, and rises for the
+first time at the third clk_core edge after the synchronizer samples
+``rst_n`` high. The two edges that ``s_axi_aresetn`` needs therefore come
+only after ``rst_n`` is released, so you must hold ``s_axi_aresetn`` low from
+power-up until then. ``rst_sym_n`` can stay at 1 through power-up, because
+``rst_n`` also resets the clk_sym domain. A power-up sequence is:
+
+1. Hold ``rst_n`` and ``s_axi_aresetn`` at 0, and ``test_mode`` and
+   ``scan_en`` at 0, while the supplies and clk_core come up.
+2. Release ``rst_n`` after at least 8 clk_core cycles.
+3. Release ``s_axi_aresetn`` after at least two ``cfg_clk_out`` rising edges.
+
+After ``rst_n`` is released the block clears every histogram bin, which
+takes 512 clk_core cycles, and drops the photons presented meanwhile. The
+interface description gives what each reset does (Interface, What each reset
+does).
+
+The own reset check of the record *Sign-off from a clean build* starts every
+register at X and runs this sequence on the RTL and the synthesized netlist,
+with ``rst_n`` low for 16 clk_core cycles, ``s_axi_aresetn`` low for four
+``cfg_clk_out`` edges and ``rst_sym_n`` at 1. Every control output was known
+after it. The shortest lengths of the table were not run from X.
+
+Power
+-----
+
+The block takes ``VDD`` and ``VSS`` on its met5 straps, which are its supply
+pins. They run west to east across the block, 1.6 um wide and 27.2 um apart
+on each net, from x 10.12 um to 2,319.78 um. The straps that meet the PLL
+keep-out end at x 2,028.4 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Straps
+     - ``VDD``
+     - ``VSS``
+   * - First strap (y)
+     - 38.08 um
+     - 24.48 um
+   * - Last strap (y)
+     - 1,887.68 um
+     - 1,901.28 um
+   * - Full width, fed at both ends
+     - 59
+     - 59
+   * - Ending at the keep-out, fed from the west
+     - 10
+     - 11
+
+Sign-off's static IR drop assumes that your ring joins every met5 strap at
+both its west and its east end, and the straps that end at the keep-out at
+their west end alone. The sign-off configuration feeds each strap 1 um inside
+those ends. ``make power-sources`` writes these points from the power grid
+and the floorplan, and ``make check-power-sources`` fails when the committed
+points differ from the grid or, on the final DEF, lie off a met5 strap of
+their net. If your ring reaches fewer strap ends, the drop is larger than the
+figure below, and you must analyse it again with your own feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the workload at tt_025C_1v80, an estimate because the
+       SRAMs have typical views only
+     - 83.5 mW
+     - *Sign-off from a clean build*
+   * - Current in each rail at 1.80 V
+     - 46.4 mA
+     - from the power
+   * - Static IR drop in each rail, the specification's limit 3%
+     - 0.23% (4.1 mV)
+     - *First whole sign-off*
+
+Sign-off's power and ir checks were run again with the generated points on
+the layout that ``make flow`` built from commit 465eafe (``signoff run
+signoff/gaggenau_trk.toml --only power,ir``). They gave the same figures,
+83.5 mW and 0.23% (4.09 mV), with ``VDD`` fed at 128 points and ``VSS`` at
+129 points. The drop is static, and the SRAM power rests on their typical
+Liberty and the specification's macro power, so the drop is an estimate too.
+The current density in the straps was not checked.
+
+Metal fill
+----------
+
+The block contains no metal fill, so fill is left to the chip. Every routing
+layer lies below the kit's lowest density in every window, so your fill must
+cover the block's area too. The block's abstract obstructs li1 to met5 over
+the whole block, and a fill step that keeps out of obstructions leaves the
+block as it is. Note that fill over the block adds coupling to its wires,
+which the signed-off parasitics do not contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Layer
+     - Block
+     - Lowest window
+     - Highest window
+     - Kit's bounds
+   * - li1
+     - 14.1%
+     - 8.2%
+     - 26.4%
+     - 35% to 60%
+   * - met1
+     - 20.8%
+     - 16.8%
+     - 31.6%
+     - 35% to 60%
+   * - met2
+     - 9.4%
+     - 1.7%
+     - 20.1%
+     - 35% to 60%
+   * - met3
+     - 6.0%
+     - 2.3%
+     - 18.3%
+     - 35% to 60%
+   * - met4
+     - 10.1%
+     - 5.1%
+     - 18.5%
+     - 35% to 60%
+   * - met5
+     - 11.3%
+     - 9.2%
+     - 11.9%
+     - 45% to 76%
+
+The figures come from ``make metal-density`` on the final GDS of the layout
+that ``make flow`` built from commit 465eafe (SHA-256 beginning 4cfbaa3e).
+Only the drawing datatypes are read (li1 67/20, met1 to met5 68/20 to 72/20,
+as the kit's KLayout layer properties give them), onto which the flow copies
+the pins. The SRAM macros are cells of the GDS, and their metal is counted
+with the block's. The PLL keep-out has no metal and counts as part of the
+block's area.
+
+Each window is 700 x 700 um and steps by 70 um from the block's southwest
+corner, which gives 475 windows a layer. The windows at the north and east
+edges are cut by the outline and are divided by the area they cover. The
+window, the step and the bounds are those of the kit's Magic density script
+(check_density.py). The kit's KLayout deck names the window rules of met1 to
+met4 (m1.pd.1, m1.pd.2a, m1.pd.2b and the same for met2 to met4) but does not
+code them, and its KLayout density deck checks only the whole area (rules
+li1.pd.1d to m5.pd.1d, at most 60% metal, 76% on met5). Sign-off's DRC runs
+without its density option, so density is not part of the sign-off.
+
+Scan access
+-----------
+
+Every register of the block is a scan flop on one of eight chains, except the
+nine registers of the clock and reset sequencer, which drive the domain
+resets and the clock gate enables. Chain *k* runs from ``scan_in[k]`` to
+``scan_out[k]``. The SRAMs are not on the chains. Where a chain passes from
+clk_core registers to clk_cfg registers, a lockup latch
+(sky130_fd_sc_hd__dlxtn_1) holds the data for half a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Chains
+     - Flops
+     - Registers
+   * - 0 to 4 and 6
+     - 741 each
+     - clk_core
+   * - 5
+     - 706
+     - clk_sym
+   * - 7
+     - 736
+     - 299 of clk_core, then the lockup latch, then 437 of clk_cfg
+
+That is 5,888 flops, so a full load or unload takes 741 ``scan_clk`` cycles,
+29.6 us at 25 MHz. The lengths are those that the stitching step of the same
+layout (commit 465eafe) printed, and the record *Placement at three
+hypotheses* gives the same count and range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Signal
+     - Shift
+     - Functional
+     - Effect in shift
+   * - ``test_mode``
+     - 1
+     - 0
+     - ``scan_clk`` becomes the root clock, every SRAM is deselected and the
+       domain reset is held inactive.
+   * - ``scan_en``
+     - 1
+     - 0
+     - The chains shift and every clock gate is held open.
+   * - ``scan_clk``
+     - 25 MHz
+     - unused
+     - Clocks every register through the root mux.
+   * - ``scan_in``, ``scan_out``
+     - chain data
+     - unused
+     - Chain *k* on bit *k*.
+
+The shift constraints give the tester a quarter of the 40 ns period on each
+side. ``scan_in`` may change from 1.0 ns to 10.0 ns after a ``scan_clk``
+edge, and ``scan_out`` is valid from 10.0 ns before the next edge until
+0.5 ns after it. Both count from the mean arrival of ``scan_clk`` at the
+registers, not from the pin. ``scan_clk`` arrives there 3.84 ns after the pin
+at ss, because its port drives the wire to the root mux without a buffer
+(*First whole sign-off*). The functional ports keep the same budgets on
+``scan_clk`` in shift mode, since their registers shift too.
+
+The own scan check of the record *Sign-off from a clean build* shifted a
+pattern through every chain of the final netlist and saw it come out at the
+stitched length, with ``rst_n``, ``s_axi_aresetn`` and ``rst_sym_n`` at 1.
+Only the shift is constrained and timed. A capture cycle (``test_mode`` at 1
+and ``scan_en`` at 0) is not timed by the block's constraints, and no test
+patterns or fault coverage come with the block.
