@@ -4,15 +4,23 @@ PDK_ROOT ?= /opt/pdk
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= build/layout
 HANDOFF_PNR ?= laypnr
+HANDOFF_TIMER ?= openroad
 HANDOFF_THREADS ?= 2
+HANDOFF_JOBS ?= 2
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CHECK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+FLOW_HOME ?= /opt/orfs/flow
 
 handoff_results := $(HANDOFF_LAYOUT)/results/sky130hd/gaggenau_trk/base
 handoff_work := $(HANDOFF_DIR)/work
+handoff_check := $(HANDOFF_DIR)/check
+handoff_modes := func shift
 handoff_cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 handoff_rc_rules := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-handoff_sram_libs := $(foreach name,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 \
-	sky130_sram_1kbyte_1rw1r_32x256_8,build/kit/$(name)_TT_1p8V_25C.lib)
+handoff_sram := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+handoff_sram_libs := $(handoff_sram:%=build/kit/%_TT_1p8V_25C.lib)
+handoff_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(handoff_sram:%=build/kit/%.lef)
 
 # RC rules of each corner, the sets that sign-off extracts with
 handoff_rc_ss_100C_1v60 := max
@@ -26,19 +34,22 @@ handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; \
 handoff_func_sdc := $(call handoff_mode_sdc,func)
 handoff_shift_sdc := $(call handoff_mode_sdc,shift)
 
+# The modes' files source others from their own folder
+handoff_constraints := $(sort $(wildcard $(foreach file,$(handoff_func_sdc) $(handoff_shift_sdc),$(dir $(file))*.sdc)))
+
 # The layout's views are read as plain files, so that this include never
 # starts the layout. They are named relative to the project, where the
 # layout include has no rule for them.
 handoff_inputs := $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_LAYOUT)/6_final.def $(handoff_results)/6_final.odb \
-	$(handoff_results)/6_final.v $(handoff_func_sdc) $(handoff_shift_sdc) $(handoff_sram_libs) \
+	$(handoff_results)/6_final.v $(handoff_func_sdc) $(handoff_shift_sdc) $(handoff_sram_libs) $(handoff_lefs) \
 	$(HANDOFF_CORNERS:%=$(handoff_cell_libs)/sky130_fd_sc_hd__%.lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_rc_rules).$(handoff_rc_$(corner)).calibre)
 
 handoff_files := gaggenau_trk.gds gaggenau_trk.lef gaggenau_trk.v \
 	$(HANDOFF_CORNERS:%=gaggenau_trk_%.lib) $(HANDOFF_CORNERS:%=gaggenau_trk_%.spef) \
-	gaggenau_trk_func.sdc gaggenau_trk_shift.sdc pin_order.csv
+	$(foreach mode,$(handoff_modes),$(HANDOFF_CORNERS:%=gaggenau_trk_$(mode)_%.sdc)) pin_order.csv
 
-.PHONY: handoff handoff-views pin-order pin-order-fails
+.PHONY: handoff handoff-views handoff-sdc-check handoff-sdc-check-fails pin-order pin-order-fails
 
 handoff:
 	@echo "handoff: checking the inputs"
@@ -49,7 +60,7 @@ handoff:
 	    test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; \
 	done; \
 	test $$missing -eq 0 || { echo "handoff: build the layout first (make flow)"; exit 1; }
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-views
 	@echo "handoff: checking the views"
 	@empty=0; \
 	for file in $(handoff_files:%=$(HANDOFF_DIR)/%); do \
@@ -59,11 +70,12 @@ handoff:
 	test $$empty -eq 0 || { echo "handoff: FAIL"; exit 1; }
 	@cmp -s <(tail -n +2 $(HANDOFF_DIR)/pin_order.csv) <(tail -n +2 doc/pin_order.csv) \
 	    || echo "handoff: doc/pin_order.csv differs from this layout's pin order, run make pin-order"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-sdc-check
 	@echo "handoff: PASS, $(words $(handoff_files)) views in $(HANDOFF_DIR)"
 
 handoff-views: $(handoff_files:%=$(HANDOFF_DIR)/%)
 
-# Layout, netlist and constraints as signed off
+# Layout and netlist as signed off
 # The GDS is the one with the pins copied onto the drawing layers, where the
 # chip's wires look for them.
 $(HANDOFF_DIR)/gaggenau_trk.gds: $(HANDOFF_LAYOUT)/6_final.gds
@@ -73,14 +85,6 @@ $(HANDOFF_DIR)/gaggenau_trk.gds: $(HANDOFF_LAYOUT)/6_final.gds
 $(HANDOFF_DIR)/gaggenau_trk.v: $(handoff_results)/6_final.v
 	@mkdir -p $(dir $@)
 	cp $< $@
-
-$(HANDOFF_DIR)/gaggenau_trk_func.sdc: $(handoff_func_sdc) signoff/gaggenau_trk.toml
-	@mkdir -p $(dir $@)
-	cat $(handoff_func_sdc) > $@
-
-$(HANDOFF_DIR)/gaggenau_trk_shift.sdc: $(handoff_shift_sdc) signoff/gaggenau_trk.toml
-	@mkdir -p $(dir $@)
-	cat $(handoff_shift_sdc) > $@
 
 # Pin order
 $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_LAYOUT)/6_final.def scripts/pin_order.py
@@ -136,3 +140,98 @@ $(HANDOFF_DIR)/gaggenau_trk_%.lib $(HANDOFF_DIR)/gaggenau_trk_%.spef: $(handoff_
 	@! grep -E "^\[(ERROR|WARNING) " $(handoff_work)/$*.log \
 	    || { echo "handoff: the $* session warned, see $(handoff_work)/$*.log"; rm -f $(HANDOFF_DIR)/gaggenau_trk_$*.lib; exit 1; }
 	@grep "^handoff_views:" $(handoff_work)/$*.log
+
+# Netlist and parasitics of one corner for the timer
+# The timer is OpenROAD rather than laypnr, because sign-off resolves the
+# port budgets in OpenROAD, and the helper that it sources takes another
+# path in laypnr and picks other register pins.
+handoff_design = HANDOFF_LEFS="$(handoff_lefs)" \
+	HANDOFF_LIBERTY="$(handoff_cell_libs)/sky130_fd_sc_hd__$(1).lib $(handoff_sram_libs)" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/gaggenau_trk.v HANDOFF_SPEF=$(HANDOFF_DIR)/gaggenau_trk_$(1).spef
+handoff_design_files = $(HANDOFF_DIR)/gaggenau_trk.v $(HANDOFF_DIR)/gaggenau_trk_$(1).spef $(handoff_lefs) \
+	$(handoff_cell_libs)/sky130_fd_sc_hd__$(1).lib $(handoff_sram_libs) scripts/handoff_sdc_design.tcl
+
+# Run the timer on a script and fail on any warning but the antenna diodes,
+# which the SPEF names and the netlist leaves out
+define handoff_timer
+$(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+    || { tail -20 $(2); rm -f $@; exit 1; }; \
+! grep -E "^\[(ERROR|WARNING) " $(2) | grep -v -E "STA-16(48|50)\] .* (instance|net) ANTENNA_[0-9]+(:DIODE)? not found" \
+    || { echo "handoff: warnings in $(2)"; rm -f $@; exit 1; }
+endef
+
+$(handoff_work)/layout.sha256: $(handoff_results)/6_final.odb
+	@mkdir -p $(dir $@)
+	sha256sum $< > $@
+
+# Constraints of each mode and corner, with the port budgets resolved
+define handoff_resolve
+@mkdir -p $(handoff_work)
+@echo "handoff: $(1) constraints at $(2)"
+@$(call handoff_design,$(2)) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC="$(3)" HANDOFF_OUT=$@ \
+    HANDOFF_LAYOUT="$$(awk '{ print $$2 ", sha256 " $$1 }' $(handoff_work)/layout.sha256)" \
+    $(call handoff_timer,scripts/handoff_sdc.tcl,$(handoff_work)/sdc_$(1)_$(2).log)
+@grep "^handoff_sdc:" $(handoff_work)/sdc_$(1)_$(2).log
+endef
+
+$(HANDOFF_DIR)/gaggenau_trk_func_%.sdc: $(call handoff_design_files,%) $(handoff_work)/layout.sha256 \
+		$(handoff_constraints) signoff/gaggenau_trk.toml scripts/handoff_sdc.tcl
+	$(call handoff_resolve,func,$*,$(handoff_func_sdc))
+
+$(HANDOFF_DIR)/gaggenau_trk_shift_%.sdc: $(call handoff_design_files,%) $(handoff_work)/layout.sha256 \
+		$(handoff_constraints) signoff/gaggenau_trk.toml scripts/handoff_sdc.tcl
+	$(call handoff_resolve,shift,$*,$(handoff_shift_sdc))
+
+# Worst slack at every port with one set of constraints
+define handoff_slacks
+@mkdir -p $(dir $(4))
+@$(call handoff_design,$(2)) HANDOFF_TAG="$(1)" HANDOFF_SDC="$(3)" HANDOFF_SLACKS=$(4) \
+    $(call handoff_timer,scripts/compare_port_slacks.tcl,$(basename $(4)).log)
+@grep "^compare_port_slacks:" $(basename $(4)).log
+endef
+
+handoff_slack_files = $(call handoff_design_files,%) scripts/compare_port_slacks.tcl
+
+$(handoff_check)/func_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk.toml
+	$(call handoff_slacks,func $* sign-off,$*,$(handoff_func_sdc),$@)
+
+$(handoff_check)/shift_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk.toml
+	$(call handoff_slacks,shift $* sign-off,$*,$(handoff_shift_sdc),$@)
+
+$(handoff_check)/func_%.handoff.csv: $(handoff_slack_files) $(HANDOFF_DIR)/gaggenau_trk_func_%.sdc
+	$(call handoff_slacks,func $* hand-off,$*,$(HANDOFF_DIR)/gaggenau_trk_func_$*.sdc,$@)
+
+$(handoff_check)/shift_%.handoff.csv: $(handoff_slack_files) $(HANDOFF_DIR)/gaggenau_trk_shift_%.sdc
+	$(call handoff_slacks,shift $* hand-off,$*,$(HANDOFF_DIR)/gaggenau_trk_shift_$*.sdc,$@)
+
+# Both sets must give every port the same slack to 1 ps, and the timer
+# must hold the same constraints from both
+handoff_check_runs := $(foreach mode,$(handoff_modes),$(HANDOFF_CHECK_CORNERS:%=$(mode)_%))
+
+handoff-sdc-check: $(foreach run,$(handoff_check_runs),$(handoff_check)/$(run).signoff.csv $(handoff_check)/$(run).handoff.csv)
+	python3 scripts/compare_port_slacks.py --tolerance-ps 1 \
+	    $(foreach run,$(handoff_check_runs),--pair $(run) $(handoff_check)/$(run).signoff.csv $(handoff_check)/$(run).handoff.csv)
+	@for run in $(handoff_check_runs); do \
+	    cmp -s $(handoff_check)/$$run.signoff_as_read.sdc $(handoff_check)/$$run.handoff_as_read.sdc \
+	        || { echo "handoff-sdc-check: $$run: the timer holds other constraints from the hand-off SDC"; exit 1; }; \
+	done
+	@echo "handoff-sdc-check: PASS, the timer holds the same constraints from both sets in $(words $(handoff_check_runs)) runs"
+
+# The comparison must fail on a scan_in budget moved by 0.1 ns
+handoff_fail_corner := $(firstword $(HANDOFF_CHECK_CORNERS))
+handoff_fail_sdc := $(HANDOFF_DIR)/gaggenau_trk_func_$(handoff_fail_corner).sdc
+
+handoff-sdc-check-fails: $(handoff_check)/func_$(handoff_fail_corner).signoff.csv $(handoff_fail_sdc) \
+		$(call handoff_design_files,$(handoff_fail_corner)) scripts/compare_port_slacks.tcl
+	@mkdir -p $(handoff_work)
+	sed -e '/-reference_pin .*scan_in/s/ -max 2\.0 / -max 2.1 /' $(handoff_fail_sdc) > $(handoff_work)/changed_budget.sdc
+	@! cmp -s $(handoff_fail_sdc) $(handoff_work)/changed_budget.sdc \
+	    || { echo "handoff-sdc-check-fails: no scan_in budget to change"; exit 1; }
+	$(call handoff_slacks,func $(handoff_fail_corner) changed budget,$(handoff_fail_corner),$(handoff_work)/changed_budget.sdc,$(handoff_work)/changed_budget.csv)
+	@python3 scripts/compare_port_slacks.py --tolerance-ps 1 --pair func_$(handoff_fail_corner) \
+	    $(handoff_check)/func_$(handoff_fail_corner).signoff.csv $(handoff_work)/changed_budget.csv \
+	    > $(handoff_work)/changed_budget.compare 2>&1; status=$$?; cat $(handoff_work)/changed_budget.compare; \
+	test $$status -ne 0 || { echo "handoff-sdc-check-fails: the comparison passed a changed budget"; exit 1; }; \
+	grep -q "scan_in\[0\] setup" $(handoff_work)/changed_budget.compare \
+	    || { echo "handoff-sdc-check-fails: the comparison failed for another reason"; exit 1; }
+	@echo "handoff-sdc-check-fails: the comparison failed on the changed budget, as it must"
