@@ -400,8 +400,10 @@ one clk_core edge after the handshake and a slot-count read two edges after
 it, and the response comes at the second clk_cfg edge after the handshake,
 or the third when a slot-count read waits for a swap. An access that waits
 behind another one, or behind one left open by an AXI reset, answers later.
-A refused pilot-sequence write answers SLVERR at once. Reads and writes
-proceed independently.
+A read taken at the same edge as a pilot-sequence write, or while that
+write's access is in progress, waits for the write and answers at the fifth
+clk_cfg edge after its handshake at the latest. A refused pilot-sequence
+write answers SLVERR at once. Reads and writes proceed independently.
 
 Where requests meet
 -------------------

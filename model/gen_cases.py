@@ -20,6 +20,7 @@ HEADER = [
     '# AXI operations are listed at the cfg_clk_out edge after which they start',
     '# mark blocks count from the start of the run; final ends with the block end time',
     '# a wr line may end with the clk_cfg edges from AW to W, negative where W leads']
+BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload']
 
@@ -84,51 +85,63 @@ class AxiOp:
         self.finish = None
         self.resp = None
         self.rdata = None
+        self.beside = False
 
 
 class AxiMaster:
     def __init__(self):
         self.queue = collections.deque()
         self.current = None
+        self.side = None
         self.finish_edge = -1
         self.awvalid = self.wvalid = self.arvalid = 0
         self.done = []
 
+    # the write and the read in progress; a read beside a write shares its start
+    def channels(self):
+        ops = [op for op in (self.current, self.side) if op is not None]
+        write = next((op for op in ops if op.kind == 'wr'), None)
+        read = next((op for op in ops if op.kind == 'rd'), None)
+        return write, read
+
     def outputs(self):
-        op = self.current
+        write, read = self.channels()
         return dict(awvalid=self.awvalid, wvalid=self.wvalid, arvalid=self.arvalid,
-                    awaddr=op.addr if op else 0, araddr=op.addr if op else 0,
-                    wdata=op.data if op else 0, wstrb=op.strb if op else 0,
+                    awaddr=write.addr if write else 0, araddr=read.addr if read else 0,
+                    wdata=write.data if write else 0, wstrb=write.strb if write else 0,
                     bready=1, rready=1)
 
     def idle(self):
-        return self.current is None and not self.queue
+        return self.current is None and self.side is None and not self.queue
 
     def edge(self, cycle, slave, in_reset):
-        op = self.current
-        if op is not None and in_reset:
+        write, read = self.channels()
+        if in_reset:
             # The slave takes no handshake at an edge that sees s_axi_aresetn low,
             # whatever its ready outputs show, and the bench ignores such edges.
             pass
-        elif op is not None:
-            if op.kind == 'wr':
-                both_before = op.handshake is not None and op.data_handshake is not None
+        else:
+            if write is not None:
+                both_before = write.handshake is not None and write.data_handshake is not None
                 if self.awvalid and slave['awready']:
                     self.awvalid = 0
-                    op.handshake = cycle
+                    write.handshake = cycle
                 if self.wvalid and slave['wready']:
                     self.wvalid = 0
-                    op.data_handshake = cycle
+                    write.data_handshake = cycle
                 if slave['bvalid'] and both_before:
-                    op.resp = slave['bresp']
-                    self._finish(op, cycle)
+                    write.resp = slave['bresp']
+                    self._finish(write, cycle)
+            if read is None:
+                pass
             elif self.arvalid and slave['arready']:
                 self.arvalid = 0
-                op.handshake = cycle
+                read.handshake = cycle
             elif slave['rvalid'] and not self.arvalid:
-                op.resp = slave['rresp']
-                op.rdata = slave['rdata']
-                self._finish(op, cycle)
+                read.resp = slave['rresp']
+                read.rdata = slave['rdata']
+                self._finish(read, cycle)
+        op = self.current
 
         # raise the later of AW and W after its delay, counting every clk_cfg edge
         if op is not None and op is self.current and op.kind == 'wr' and op.delay:
@@ -140,21 +153,29 @@ class AxiMaster:
                     self.awvalid = 1
 
         # start the next operation, never at the edge that ended the last one
-        if (self.current is None and self.queue and cycle > self.finish_edge
-                and self.queue[0].cycle <= cycle):
+        if (self.current is None and self.side is None and self.queue
+                and cycle > self.finish_edge and self.queue[0].cycle <= cycle):
             op = self.queue.popleft()
             op.start = cycle
             self.current = op
             if op.kind == 'wr':
                 self.awvalid = int(op.delay >= 0)
                 self.wvalid = int(op.delay <= 0)
+                if self.queue and self.queue[0].beside:
+                    self.side = self.queue.popleft()
+                    self.side.start = cycle
+                    self.arvalid = 1
             else:
                 self.arvalid = 1
 
     def _finish(self, op, cycle):
         op.finish = cycle
-        self.finish_edge = cycle
-        self.current = None
+        self.finish_edge = max(self.finish_edge, cycle)
+        if op is self.current:
+            self.current = self.side
+            self.side = None
+        else:
+            self.side = None
         self.done.append(op)
         if op.expect is None:
             return
@@ -312,6 +333,13 @@ class Run:
         op = AxiOp('rd', addr, 0, 0xF, self.cycle if cycle is None else cycle, expect)
         self.master.queue.append(op)
         return op
+
+    # a write and a read started at the same clk_cfg edge
+    def write_beside_read(self, addr, data, read_addr, expect=None, cycle=None):
+        write = self.write(addr, data, cycle=cycle)
+        read = self.read(read_addr, cycle=write.cycle, expect=expect)
+        read.beside = True
+        return write, read
 
     # simulation
 
@@ -477,13 +505,15 @@ class Run:
             lines.append((cycle, 1, '%d ph %08x %x %s' % (cycle, ts, drop, photon.cls)))
         for cycle, drop in self.drop_lines:
             lines.append((cycle, 1, '%d dr %x' % (cycle, drop)))
-        for op in self.master.done:
+        for op in sorted(self.master.done, key=lambda item: (item.start, item.kind != 'wr')):
             if op.kind == 'wr':
                 text = '%d wr %04x %08x %x %x' % (op.start, op.addr, op.data, op.strb, op.resp)
                 if op.delay:
                     text += ' %d' % op.delay
             else:
                 text = '%d rd %04x %08x %x' % (op.start, op.addr, op.rdata, op.resp)
+                if op.beside:
+                    text += ' with'
             lines.append((op.start, 2, text))
         for cycle, text in self.marks:
             lines.append((cycle, 3, '%d %s' % (cycle, text)))
@@ -492,6 +522,8 @@ class Run:
         end = self.cycle - 1
         with open(os.path.join(folder, 'stim.txt'), 'w') as f:
             f.write('\n'.join(HEADER) + '\n')
+            if any(op.beside for op in self.master.done):
+                f.write(BESIDE_HEADER + '\n')
             for text in self.comments:
                 f.write('# %s\n' % text)
             for _, _, text in lines:
@@ -1254,6 +1286,20 @@ def case_pilot_write(seed):
     run.run(60, dense)
     run.write(pilot_addr(entry), new)
     run.read(pilot_addr(entry), expect=new)
+    run.finish_axi()
+
+    # reads taken at the edge of a pilot-sequence write wait behind its access
+    other = (entry + 1, pilots[entry + 1] ^ 0x5A)
+    _, behind = run.write_beside_read(pilot_addr(other[0]), other[1], pilot_addr(other[0]),
+                                      expect=other[1])
+    _, counted = run.write_beside_read(pilot_addr(other[0]), pilots[other[0]], count_addr(3))
+    run.finish_axi()
+    waits = [(op.finish - op.handshake) // 2 - 1 for op in (behind, counted)]
+    if waits != [5, 4]:
+        raise CaseError('pilot_write: reads behind a write answered %s edges after the '
+                        'handshake' % waits)
+    run.note('a pilot-sequence read and a slot-count read taken with a pilot-sequence write')
+    run.note('answer %d and %d clk_cfg edges after the handshake' % tuple(waits))
     settle(run, 20)
     run.read_results()
     run.finish_axi()

@@ -242,13 +242,45 @@ def test_read_check_catches_a_wrong_register(monkeypatch):
         run.finish_axi()
 
 
+def test_read_behind_a_pilot_write_waits_for_the_port():
+    import gen_cases
+    run = gen_cases.Run('probe', 1, [])
+    run.bring_up()
+    run.run(600)
+    run.write(gen_cases.pilot_addr(9), 0x21)
+    run.finish_axi()
+    _, behind = run.write_beside_read(gen_cases.pilot_addr(9), 0x42, gen_cases.pilot_addr(9),
+                                      expect=0x42)
+    run.finish_axi()
+    run.read(gen_cases.pilot_addr(9), expect=0x42)
+    alone = run.master.queue[-1]
+    run.finish_axi()
+    assert (behind.finish - behind.handshake) // 2 - 1 == 5
+    assert (alone.finish - alone.handshake) // 2 - 1 == 2
+
+
+def test_contention_check_catches_a_read_that_does_not_wait(monkeypatch):
+    import gen_cases
+
+    def eager(self, edge):
+        for access in self.pending_accesses:
+            if access.granted is None:
+                access.granted = edge
+                access.earliest = edge + access.delay
+                self.port_accesses.append(access)
+
+    monkeypatch.setattr(tm.TrkModel, '_grant_accesses', eager)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.case_pilot_write(1)
+
+
 # case files
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                      'tests', 'cases')
 STIM = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
                   r'rst_sym_n|test_mode|scan_en) [01]|wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] '
-                  r'[0-3]( -?[1-9][0-9]*)?|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]|'
+                  r'[0-3]( -?[1-9][0-9]*)?|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]( with)?|'
                   r'mark \w+( [0-9a-f]+)*|end)$')
 EXPECT = re.compile(r'^\d+ (out [1-9a-f] [0-9a-f]{24}|fig \w+ [0-9a-f]+)$')
 

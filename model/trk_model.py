@@ -154,19 +154,25 @@ class Photon:
 
 
 class MemoryAccess:
-    __slots__ = ('write', 'addr', 'data', 'earliest', 'done_edge', 'resp', 'rdata',
-                 'aborted', 'performed')
+    __slots__ = ('write', 'addr', 'data', 'delay', 'earliest', 'granted', 'done_edge',
+                 'complete', 'resp', 'rdata', 'aborted', 'performed')
 
-    def __init__(self, write, addr, data, earliest):
+    def __init__(self, write, addr, data, delay):
         self.write = write
         self.addr = addr & 0x3FFC
         self.data = data
-        self.earliest = earliest
+        self.delay = delay
+        self.earliest = None
+        self.granted = None
         self.done_edge = None
+        self.complete = None
         self.resp = OKAY
         self.rdata = 0
         self.aborted = False
         self.performed = None
+
+    def port(self):
+        return 'count' if self.addr >= 0x2000 else 'pilot'
 
 
 class Engine:
@@ -336,6 +342,7 @@ class TrkModel:
         if getattr(self, 'aw_held', None) is not None or getattr(self, 'w_held', None) is not None:
             self.write_broken = True
         self.pending_accesses = []
+        self.port_accesses = []
         self.orphans = []
 
         # clear the clk_sym domain
@@ -497,7 +504,7 @@ class TrkModel:
             if not channel_reset:
                 self._axi_edge(edge, master, register_writes)
 
-        self._memory_accesses(edge)
+        self._memory_accesses(edge, cfg_edge)
         self._count_writes(edge)
 
         # step the engines
@@ -597,8 +604,10 @@ class TrkModel:
         if channel_reset:
             self.events.append((edge, 'axi reset'))
             for access in (self.write_access, self.read_access):
-                if access is not None and not access.aborted:
+                if access is not None and not access.aborted and access.granted is not None:
                     self.orphans.append(access)
+            self.pending_accesses = [access for access in self.pending_accesses
+                                     if access.granted is not None]
             self._reset_channel()
             self._reset_registers()
 
@@ -914,13 +923,45 @@ class TrkModel:
                 keep.append(write)
         self.count_writes = keep
 
-    def _memory_accesses(self, edge):
+    # Grant the waiting accesses at a clk_cfg edge, one at a time and a write first. A
+    # port takes a new access two clk_cfg edges after its last one completed, and the
+    # other port as soon as the open one has its data.
+    def _grant_accesses(self, edge):
+        waiting = [access for access in self.pending_accesses if access.granted is None]
+        if not waiting:
+            return
+        opened = any(access.performed is None or edge < access.performed + MEM_RESPONSE_DELAY
+                     for access in self.port_accesses)
+        if opened:
+            return
+        writes = [access for access in waiting if access.write]
+        access = writes[0] if writes else waiting[0]
+        if any(other.port() == access.port()
+               and (other.complete is None or edge < other.complete + 2)
+               for other in self.port_accesses):
+            return
+        access.granted = edge
+        access.earliest = edge + access.delay
+        self.port_accesses.append(access)
+
+    def _memory_accesses(self, edge, cfg_edge):
         self.memory_edge = 0
-        # one access an edge, a write before a read
-        ready = [access for access in self.pending_accesses if edge >= access.earliest]
+
+        # follow the completions that free the ports
+        if cfg_edge:
+            for access in self.port_accesses:
+                if (access.complete is None and access.performed is not None
+                        and edge >= access.performed + MEM_RESPONSE_DELAY):
+                    access.complete = edge
+            self.port_accesses = [access for access in self.port_accesses
+                                  if access.complete is None or edge < access.complete + 2]
+
+        # make the granted access at its SRAM edge
+        ready = [access for access in self.pending_accesses
+                 if access.granted is not None and edge >= access.earliest]
         if not ready:
             return
-        access = min(ready, key=lambda item: (not item.write, item.earliest))
+        access = ready[0]
         if access.write:
             self.pilot_mem[(access.addr - 0x1000) >> 2] = access.data & MASK8
         elif access.addr < 0x2000:
@@ -986,7 +1027,7 @@ class TrkModel:
                 # refuse at the handshake while tracking or with photons in flight
                 self.bvalid, self.bresp = 1, SLVERR
             elif region == 'pilot':
-                self.write_access = MemoryAccess(True, addr, data, edge + PILOT_ACCESS_DELAY)
+                self.write_access = MemoryAccess(True, addr, data, PILOT_ACCESS_DELAY)
                 self.pending_accesses.append(self.write_access)
             else:
                 register_writes.append((addr, data))
@@ -1013,10 +1054,11 @@ class TrkModel:
             region = self._decode(addr)
             if region in ('pilot', 'counts'):
                 delay = PILOT_ACCESS_DELAY if region == 'pilot' else COUNT_ACCESS_DELAY
-                self.read_access = MemoryAccess(False, addr, 0, edge + delay)
+                self.read_access = MemoryAccess(False, addr, 0, delay)
                 self.pending_accesses.append(self.read_access)
             else:
                 self.read_register = addr
+        self._grant_accesses(edge)
 
         # take no new address while an access from before an AXI reset completes
         orphan = self._memory_busy(edge)

@@ -123,6 +123,7 @@ module gaggenau_trk_tb;
     logic [3:0]  strobe;
     logic [1:0]  response;
     int          delay;
+    bit          beside;
   } axi_line_t;
 
   typedef struct {
@@ -248,12 +249,16 @@ module gaggenau_trk_tb;
   localparam int register_read_edges  = 1;
   localparam int memory_first_edges   = 2;
   localparam int memory_last_edges    = 4;
+  localparam int memory_behind_write  = 5;
   int          disturbed_cycle  = -100;
   int          register_timed   = 0;
   int          memory_timed     = 0;
   int          memory_fastest   = 1000;
   int          memory_slowest   = -1;
   int          untimed          = 0;
+  int          behind_timed     = 0;
+  int          behind_fastest   = 1000;
+  int          behind_slowest   = -1;
 
   int errors       = 0;
   int max_messages = 25;
@@ -421,7 +426,8 @@ module gaggenau_trk_tb;
       ok   = cycle_word(words[0], cycle);
       foreach (words[i]) begin
         if (i >= 2 && i < 7 && !(kind == "ph" && i == 4) && !(kind == "pin" && i == 2) &&
-            !(kind == "mark" && i == 2) && !(kind == "wr" && i == 6))
+            !(kind == "mark" && i == 2) && !(kind == "wr" && i == 6) &&
+            !(kind == "rd" && i == 5))
           ok = ok & hex_word(words[i], values[i]);
       end
       if (!ok) begin
@@ -480,9 +486,17 @@ module gaggenau_trk_tb;
         pins.push_back(item);
       end else if (kind == "wr" || kind == "rd") begin
         axi_line_t item;
-        item.delay = 0;
-        if (kind == "wr" ? (words.size() != 6 && words.size() != 7) : words.size() != 5) begin
+        item.delay  = 0;
+        item.beside = kind == "rd" && words.size() == 6 && words[5] == "with";
+        if (kind == "wr" ? (words.size() != 6 && words.size() != 7) :
+            (words.size() != 5 && !item.beside)) begin
           fail($sformatf("%s line %0d: bad AXI line", path, line_number));
+          continue;
+        end
+        if (item.beside && (axi_ops.size() == 0 || !axi_ops[$].write ||
+                            axi_ops[$].cycle != cycle)) begin
+          fail($sformatf("%s line %0d: a read with a write follows no write of its cycle",
+                         path, line_number));
           continue;
         end
         if (words.size() == 7 && !signed_word(words[6], item.delay)) begin
@@ -1091,13 +1105,19 @@ module gaggenau_trk_tb;
   // presented. Leave it open where a reset or test pin acted from four cycles
   // before the handshake on, because the interface gives no edge there.
   task automatic check_response(string operation, bit memory, int handshake_cycle,
-                                int presented, int least);
+                                int presented, int least, bit behind = 1'b0);
     int most;
     if (disturbed_cycle >= handshake_cycle - 4) begin
       untimed++;
       return;
     end
-    if (memory) begin
+    if (behind) begin
+      least = memory_first_edges;
+      most  = memory_behind_write;
+      behind_timed++;
+      if (presented < behind_fastest) behind_fastest = presented;
+      if (presented > behind_slowest) behind_slowest = presented;
+    end else if (memory) begin
       least = memory_first_edges;
       most  = memory_last_edges;
       memory_timed++;
@@ -1186,7 +1206,7 @@ module gaggenau_trk_tb;
 
   task automatic axi_read(input logic [13:0] address, input int cycle, input bit memory,
                           output logic [31:0] data, output logic [1:0] response,
-                          output bit ok);
+                          output bit ok, input bit behind = 1'b0);
     bit address_done;
     bit address_before;
     int waited;
@@ -1224,7 +1244,7 @@ module gaggenau_trk_tb;
           fail($sformatf("read of %04h answered before the address handshake", address));
         end else begin
           check_response($sformatf("read of %04h", address), memory, handshake_cycle,
-                         waited - 1 - handshake, register_read_edges);
+                         waited - 1 - handshake, register_read_edges, behind);
         end
         ok       = 1'b1;
         data     = rdata_early;
@@ -1262,32 +1282,61 @@ module gaggenau_trk_tb;
     end
   endtask
 
+  task automatic check_write(axi_line_t item, logic [1:0] response, bit ok);
+    if (ok && response !== item.response)
+      fail($sformatf("stim line %0d: write to %04h got bresp %0d, expected %0d",
+                     item.line, item.address, response, item.response));
+    if (ok && response === 2'b00 && item.strobe == 4'hf)
+      note_write(item.address, item.data);
+  endtask
+
+  task automatic check_read(axi_line_t item, logic [31:0] data, logic [1:0] response, bit ok);
+    if (ok && response !== item.response)
+      fail($sformatf("stim line %0d: read of %04h got rresp %0d, expected %0d",
+                     item.line, item.address, response, item.response));
+    if (ok && data !== item.data)
+      fail($sformatf("stim line %0d: read of %04h returned %08h, expected %08h",
+                     item.line, item.address, data, item.data));
+  endtask
+
   task automatic run_axi_ops();
     logic [31:0] data;
     logic [1:0]  response;
+    logic [1:0]  read_response;
     bit          ok;
+    bit          read_ok;
     bit          memory;
-    foreach (axi_ops[i]) begin
+    int          index;
+    index = 0;
+    while (index < axi_ops.size()) begin
       axi_line_t item;
-      item = axi_ops[i];
+      item = axi_ops[index];
       memory = memory_access(item.address, item.write, item.strobe, item.response);
-      if (item.write) begin
+      if (item.write && index + 1 < axi_ops.size() && axi_ops[index + 1].beside) begin
+
+        // start a read with the write, so that it waits behind the write's memory access
+        axi_line_t read_item;
+        read_item = axi_ops[index + 1];
+        fork
+          axi_write(item.address, item.data, item.strobe, item.cycle, item.delay, memory,
+                    response, ok);
+          axi_read(read_item.address, read_item.cycle,
+                   memory_access(read_item.address, 1'b0, 4'h0, 2'b00), data,
+                   read_response, read_ok, memory);
+        join
+        check_write(item, response, ok);
+        check_read(read_item, data, read_response, read_ok);
+        index++;
+        axi_done++;
+      end else if (item.write) begin
         axi_write(item.address, item.data, item.strobe, item.cycle, item.delay, memory,
                   response, ok);
-        if (ok && response !== item.response)
-          fail($sformatf("stim line %0d: write to %04h got bresp %0d, expected %0d",
-                         item.line, item.address, response, item.response));
-        if (ok && response === 2'b00 && item.strobe == 4'hf)
-          note_write(item.address, item.data);
+        check_write(item, response, ok);
       end else begin
         axi_read(item.address, item.cycle, memory, data, response, ok);
-        if (ok && response !== item.response)
-          fail($sformatf("stim line %0d: read of %04h got rresp %0d, expected %0d",
-                         item.line, item.address, response, item.response));
-        if (ok && data !== item.data)
-          fail($sformatf("stim line %0d: read of %04h returned %08h, expected %08h",
-                         item.line, item.address, data, item.data));
+        check_read(item, data, response, ok);
       end
+      index++;
       axi_done++;
     end
   endtask
@@ -1500,6 +1549,9 @@ module gaggenau_trk_tb;
              output_photons, discarded, axi_done);
     $display("summary: %0d register and %0d memory responses timed, memory %0d to %0d edges after the handshake, %0d left untimed by a reset",
              register_timed, memory_timed, memory_fastest, memory_slowest, untimed);
+    if (behind_timed > 0)
+      $display("summary: %0d reads behind a pilot-sequence write, answered %0d to %0d edges after the handshake",
+               behind_timed, behind_fastest, behind_slowest);
     if (late_starts > 0)
       $display("summary: %0d AXI operations started after their cycle", late_starts);
     if (other_marks > 0)
