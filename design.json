@@ -41,7 +41,8 @@
       "+test=pilot_write",
       "+test=sparse_latency",
       "+test=width_step",
-      "+test=workload"
+      "+test=workload",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

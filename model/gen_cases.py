@@ -21,8 +21,10 @@ HEADER = [
     '# mark blocks count from the start of the run; final ends with the block end time',
     '# a wr line may end with the clk_cfg edges from AW to W, negative where W leads']
 BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
+SCAN_HEADER = '# scan lines are accesses made on scan_clk while test_mode is 1, with no data checked'
+FILL_HEADER = '# a fill line writes one value into every histogram bin through the SRAM models'
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
-             'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload']
+             'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
 
 REG = dict(ID=0x000, CONTROL=0x004, STATUS=0x008, GAINS=0x00C, DOPPLER_LO=0x010,
            DOPPLER_HI=0x014, COMMIT=0x018, EPOCH_INIT=0x020, WIDTH_INIT_LO=0x024,
@@ -298,6 +300,8 @@ class Run:
         self.photon_lines = []
         self.drop_lines = []
         self.marks = []
+        self.scan_lines = []
+        self.fill_lines = []
         self.comments = list(comment)
         self.figures = []
         self.cycle = 0
@@ -340,6 +344,24 @@ class Run:
         read = self.read(read_addr, cycle=write.cycle, expect=expect)
         read.beside = True
         return write, read
+
+    # accesses on scan_clk in test mode, which the model does not see
+    def scan_access(self, addr, data=None):
+        if not self.pins['test_mode'] or self.pins['scan_en']:
+            raise CaseError('%s: access for test mode outside test mode' % self.name)
+        if data is None:
+            self.scan_lines.append((self.cycle, 'scan rd %04x' % addr))
+        else:
+            self.scan_lines.append((self.cycle, 'scan wr %04x %08x' % (addr, data)))
+
+    # every histogram bin set to one value, with the engines idle and no hit in flight
+    def fill_histograms(self, value):
+        model = self.model
+        if any(engine.busy() for engine in model.engines) or model.busy():
+            raise CaseError('%s: histogram fill while the engines or the path are busy' % self.name)
+        for h in range(model.hypotheses):
+            model.bins[h] = [value & tm.MASK32] * tm.BINS
+        self.fill_lines.append((self.cycle, 'fill hist %08x' % (value & tm.MASK32)))
 
     # simulation
 
@@ -515,6 +537,8 @@ class Run:
                 if op.beside:
                     text += ' with'
             lines.append((op.start, 2, text))
+        for cycle, text in self.scan_lines + self.fill_lines:
+            lines.append((cycle, 2, '%d %s' % (cycle, text)))
         for cycle, text in self.marks:
             lines.append((cycle, 3, '%d %s' % (cycle, text)))
         lines.sort(key=lambda item: (item[0], item[1]))
@@ -524,6 +548,10 @@ class Run:
             f.write('\n'.join(HEADER) + '\n')
             if any(op.beside for op in self.master.done):
                 f.write(BESIDE_HEADER + '\n')
+            if self.scan_lines:
+                f.write(SCAN_HEADER + '\n')
+            if self.fill_lines:
+                f.write(FILL_HEADER + '\n')
             for text in self.comments:
                 f.write('# %s\n' % text)
             for _, _, text in lines:
@@ -1432,6 +1460,74 @@ def case_width_step(seed):
                                                 commit['step'] / 4096.0, -shift))
     run.note('%d data photons after the block lie within %.4f slots of the grid' % (
         checked, worst))
+    return finish(run)
+
+
+def case_limits(seed):
+    # With the block reset and idle, test_mode is set and the design runs on scan_clk.
+    # A pilot-sequence write and read, a slot-count read of bank 0 and a tracking start,
+    # whose clear writes every bin, must leave every SRAM deselected. rst_n falls before
+    # test_mode does, and the block is brought up again. Every histogram bin is then
+    # filled with 0x5000 after the tracking clear, and a TDC backlog presents 65,600 late
+    # pilot photons of block 0 at 1 ns slots, so the late sum saturates at 65,535 and the
+    # running total of each drain passes 2^23 well before the last bin.
+    run = Run('limits', seed, [
+        'limits: SRAM accesses in test mode on scan_clk, then 65,600 late pilot photons in',
+        'block 0 on histograms filled with 0x5000 (late sum saturates, TOTAL passes 2^23)'])
+    run.bring_up()
+    run.run(600)
+    if not run.model.clear_done():
+        raise CaseError('limits: the clear after reset is still running')
+
+    # test mode, with gaps that cover an access at the divided scan clock
+    test_start = run.cycle
+    run.set_pin('test_mode', 1)
+    run.run(40)
+    for addr, data in ((pilot_addr(5), 0x5A), (pilot_addr(5), None), (count_addr(9), None),
+                       (REG['CONTROL'], control(1, 0, 8))):
+        run.scan_access(addr, data)
+        run.run(200)
+    run.run(2400)
+    run.scan_access(REG['CONTROL'], control(0, 0, 8))
+    run.run(200)
+    run.set_pin('rst_n', 0)
+    run.set_pin('s_axi_aresetn', 0)
+    run.run(40)
+    run.set_pin('test_mode', 0)
+    run.note('test mode from cycle %d to %d, with rst_n low from cycle %d' % (
+        test_start, run.cycle, run.cycle - 40))
+    run.bring_up()
+
+    # block 0 at 1 ns slots, with its bins filled after the tracking clear
+    width, pilot_len, fill, count = 100.0, 8, 0x5000, 65600
+    pilots = Session.pilot_table(run.rng, [0], pilot_len)
+    session = Session(run, width, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots)
+    run.finish_axi()
+    run.run_until(session.tracking_edge + tm.BINS + 40)
+    run.fill_histograms(fill)
+
+    # a backlog of late photons in time order, spread over the late half of each slot
+    per_symbol = count // pilot_len
+    items = {}
+    first = max(run.cycle, session.accept_cycle) + 20
+    for n in range(count):
+        symbol, index = divmod(n, per_symbol)
+        x = 256 * symbol + pilots[symbol] + (8.25 + 7.5 * index / per_symbol) / 16
+        items[first + n] = (place(session, run, x), ('pilot', x))
+    run.run_until(first + count + 1, stream(items))
+    settle(run)
+    run.read_results()
+    run.finish_axi()
+
+    commit = run.model.commits[-1]
+    late = sum(1 for photon in run.presented() if photon.in_block and photon.tags[2] >= 8)
+    if commit['sums'] != [0, tm.MASK16, 0] or late <= tm.MASK16:
+        raise CaseError('limits: block 0 sums %s from %d late photons' % (commit['sums'], late))
+    engine = run.model.engines[0]
+    if engine.total < (1 << 23) + fill or fill * (tm.BINS - 1) < 1 << 23:
+        raise CaseError('limits: drain total %x does not pass 2^23 early' % engine.total)
+    run.note('%d late photons in block 0, sums %s; hypothesis 0 peak bin %x count %d total %x' % (
+        late, commit['sums'], engine.peak, engine.peak_count, engine.total))
     return finish(run)
 
 

@@ -274,6 +274,22 @@ def test_contention_check_catches_a_read_that_does_not_wait(monkeypatch):
         gen_cases.case_pilot_write(1)
 
 
+def test_limits_check_catches_a_late_sum_that_wraps(monkeypatch):
+    import gen_cases
+    original = tm.TrkModel._pilot_stage10
+
+    def wrapping(self, photon, engine_busy):
+        late = self.sums[1]
+        original(self, photon, engine_busy)
+        on_late_half = photon.tags[1] == photon.expected and photon.tags[2] >= 8
+        if late == tm.MASK16 and photon.in_block and on_late_half:
+            self.sums[1] = 0
+
+    monkeypatch.setattr(tm.TrkModel, '_pilot_stage10', wrapping)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.case_limits(1)
+
+
 # case files
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
@@ -281,6 +297,7 @@ CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STIM = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
                   r'rst_sym_n|test_mode|scan_en) [01]|wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] '
                   r'[0-3]( -?[1-9][0-9]*)?|rd [0-9a-f]{4} [0-9a-f]{8} [0-3]( with)?|'
+                  r'scan (rd [0-9a-f]{4}|wr [0-9a-f]{4} [0-9a-f]{8})|fill hist [0-9a-f]{8}|'
                   r'mark \w+( [0-9a-f]+)*|end)$')
 EXPECT = re.compile(r'^\d+ (out [1-9a-f] [0-9a-f]{24}|fig \w+ [0-9a-f]+)$')
 
@@ -320,7 +337,7 @@ def test_format_check_catches_a_bad_line(tmp_path):
     assert len(format_errors(str(path), STIM)) == 1
 
 
-@pytest.mark.parametrize('name', ['bin_hits', 'pilot_write'])
+@pytest.mark.parametrize('name', ['bin_hits', 'pilot_write', 'limits'])
 def test_committed_cases_match_the_generator(name, tmp_path):
     import gen_cases
     gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None))

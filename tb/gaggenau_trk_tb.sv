@@ -124,7 +124,13 @@ module gaggenau_trk_tb;
     logic [1:0]  response;
     int          delay;
     bit          beside;
+    bit          scan;
   } axi_line_t;
+
+  typedef struct {
+    int          cycle;
+    logic [31:0] value;
+  } fill_line_t;
 
   typedef struct {
     int          cycle;
@@ -160,6 +166,7 @@ module gaggenau_trk_tb;
   input_line_t  inputs[$];
   pin_line_t    pins[$];
   axi_line_t    axi_ops[$];
+  fill_line_t   fills[$];
   last_pilot_t  last_pilots[$];
   final_mark_t  finals[$];
   expect_line_t outputs[$];
@@ -259,6 +266,23 @@ module gaggenau_trk_tb;
   int          behind_timed     = 0;
   int          behind_fastest   = 1000;
   int          behind_slowest   = -1;
+
+  // test mode: accesses made on scan_clk and SRAM selects seen meanwhile
+  localparam int fill_histogram_bits = 9;
+  int          next_fill        = 0;
+  int          test_windows     = 0;
+  int          test_start_cycle = -1;
+  int          test_selects     = 0;
+  int          scan_accesses    = 0;
+  int unsigned selects_before   = 0;
+  logic        scan_awready     = 1'b0;
+  logic        scan_wready      = 1'b0;
+  logic        scan_bvalid      = 1'b0;
+  logic [1:0]  scan_bresp       = '0;
+  logic        scan_arready     = 1'b0;
+  logic        scan_rvalid      = 1'b0;
+  logic [1:0]  scan_rresp       = '0;
+  logic [31:0] scan_rdata       = '0;
 
   int errors       = 0;
   int max_messages = 25;
@@ -427,7 +451,7 @@ module gaggenau_trk_tb;
       foreach (words[i]) begin
         if (i >= 2 && i < 7 && !(kind == "ph" && i == 4) && !(kind == "pin" && i == 2) &&
             !(kind == "mark" && i == 2) && !(kind == "wr" && i == 6) &&
-            !(kind == "rd" && i == 5))
+            !(kind == "rd" && i == 5) && !(kind == "scan" && i == 2) && !(kind == "fill" && i == 2))
           ok = ok & hex_word(words[i], values[i]);
       end
       if (!ok) begin
@@ -487,13 +511,14 @@ module gaggenau_trk_tb;
       end else if (kind == "wr" || kind == "rd") begin
         axi_line_t item;
         item.delay  = 0;
+        item.scan   = 1'b0;
         item.beside = kind == "rd" && words.size() == 6 && words[5] == "with";
         if (kind == "wr" ? (words.size() != 6 && words.size() != 7) :
             (words.size() != 5 && !item.beside)) begin
           fail($sformatf("%s line %0d: bad AXI line", path, line_number));
           continue;
         end
-        if (item.beside && (axi_ops.size() == 0 || !axi_ops[$].write ||
+        if (item.beside && (axi_ops.size() == 0 || !axi_ops[$].write || axi_ops[$].scan ||
                             axi_ops[$].cycle != cycle)) begin
           fail($sformatf("%s line %0d: a read with a write follows no write of its cycle",
                          path, line_number));
@@ -511,6 +536,32 @@ module gaggenau_trk_tb;
         item.strobe   = item.write ? values[4][3:0] : 4'h0;
         item.response = item.write ? values[5][1:0] : values[4][1:0];
         axi_ops.push_back(item);
+      end else if (kind == "scan") begin
+        axi_line_t item;
+        if (!(words.size() == 4 && words[2] == "rd") && !(words.size() == 5 && words[2] == "wr")) begin
+          fail($sformatf("%s line %0d: bad scan line", path, line_number));
+          continue;
+        end
+        item.cycle    = cycle;
+        item.line     = line_number;
+        item.write    = words[2] == "wr";
+        item.address  = values[3][13:0];
+        item.data     = item.write ? values[4][31:0] : 32'h0;
+        item.strobe   = 4'hf;
+        item.response = 2'b00;
+        item.delay    = 0;
+        item.beside   = 1'b0;
+        item.scan     = 1'b1;
+        axi_ops.push_back(item);
+      end else if (kind == "fill") begin
+        fill_line_t item;
+        if (words.size() != 4 || words[2] != "hist") begin
+          fail($sformatf("%s line %0d: bad fill line", path, line_number));
+          continue;
+        end
+        item.cycle = cycle;
+        item.value = values[3][31:0];
+        fills.push_back(item);
       end else if (kind == "mark") begin
         if (words.size() == 4 && words[2] == "lastpilot") begin
           last_pilot_t item;
@@ -636,6 +687,36 @@ module gaggenau_trk_tb;
     $display("cycle %0d: rst_n released", cycle);
   endtask
 
+  // Every SRAM must stay deselected while test_mode is 1. The SRAM models
+  // count their port selects, so the count must not move in that time.
+  task automatic enter_test_mode(int cycle);
+    test_windows++;
+    test_start_cycle = cycle;
+    selects_before   = trk_sram_backdoor::selects;
+    $display("cycle %0d: test_mode set, SRAM selects counted from here", cycle);
+  endtask
+
+  task automatic leave_test_mode(int cycle);
+    int unsigned selects;
+    selects      = trk_sram_backdoor::selects - selects_before;
+    test_selects = test_selects + int'(selects);
+    $display("cycle %0d: test_mode clear after %0d cycles, %0d SRAM selects meanwhile",
+             cycle, cycle - test_start_cycle, selects);
+    if (selects != 0)
+      fail($sformatf("SRAMs selected %0d times while test_mode was 1", selects));
+  endtask
+
+  // Fill every histogram word through the SRAM models
+  task automatic apply_fills(int cycle);
+    while (next_fill < fills.size() && fills[next_fill].cycle <= cycle) begin
+      trk_sram_backdoor::fill_bits   = fill_histogram_bits;
+      trk_sram_backdoor::fill_value  = fills[next_fill].value;
+      trk_sram_backdoor::fill_serial = trk_sram_backdoor::fill_serial + 1;
+      $display("cycle %0d: every histogram bin filled with %0d", cycle, fills[next_fill].value);
+      next_fill++;
+    end
+  endtask
+
   task automatic apply_cycle(int cycle);
     tdc_valid = 1'b0;
     tdc_drop  = '0;
@@ -667,7 +748,11 @@ module gaggenau_trk_tb;
             $display("cycle %0d: rst_sym_n %0d", cycle, item.level);
           rst_sym_n = item.level;
         end
-        pin_test_mode: test_mode = item.level;
+        pin_test_mode: begin
+          if (item.level && !test_mode) enter_test_mode(cycle);
+          else if (!item.level && test_mode) leave_test_mode(cycle);
+          test_mode = item.level;
+        end
         default:       scan_en = item.level;
       endcase
       if (test_mode || scan_en) begin
@@ -678,6 +763,7 @@ module gaggenau_trk_tb;
     end
     if (!rst_n || !s_axi_aresetn || test_mode || scan_en)
       disturbed_cycle = cycle;
+    apply_fills(cycle);
 
     while (next_input < inputs.size() && inputs[next_input].cycle <= cycle) begin
       input_line_t item;
@@ -1299,6 +1385,89 @@ module gaggenau_trk_tb;
                      item.line, item.address, data, item.data));
   endtask
 
+  // AXI handshake outputs just before each clk_cfg edge that scan_clk gives
+  always @(negedge scan_clk) begin
+    scan_awready = s_axi_awready;
+    scan_wready  = s_axi_wready;
+    scan_bvalid  = s_axi_bvalid;
+    scan_bresp   = s_axi_bresp;
+    scan_arready = s_axi_arready;
+    scan_rvalid  = s_axi_rvalid;
+    scan_rresp   = s_axi_rresp;
+    scan_rdata   = s_axi_rdata;
+  end
+
+  // An access while test_mode is 1 runs on the divided scan clock. Only its
+  // completion is checked, since the interface gives no data or timing there.
+  task automatic scan_access(axi_line_t item);
+    string operation;
+    bit address_done;
+    bit data_done;
+    bit both_before;
+    bit answered;
+    int waited;
+
+    operation = item.write ? "write" : "read";
+    while (edge_count < item.cycle) @(posedge clk_core);
+    if (!test_mode || scan_en) begin
+      fail($sformatf("stim line %0d: access for test mode made with test_mode %0d and scan_en %0d",
+                     item.line, test_mode, scan_en));
+      return;
+    end
+    @(posedge cfg_clk_out);
+    #(drive_ns);
+    if (item.write) begin
+      s_axi_awaddr  = item.address;
+      s_axi_wdata   = item.data;
+      s_axi_wstrb   = item.strobe;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_araddr  = item.address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready  = 1'b1;
+    end
+    address_done = 1'b0;
+    data_done    = !item.write;
+    answered     = 1'b0;
+    waited       = 0;
+
+    while (!answered && waited < axi_timeout) begin
+      @(posedge cfg_clk_out);
+      waited++;
+      both_before = address_done && data_done;
+      if (item.write) begin
+        if (s_axi_awvalid && scan_awready === 1'b1) address_done = 1'b1;
+        if (s_axi_wvalid && scan_wready === 1'b1) data_done = 1'b1;
+        answered = both_before && scan_bvalid === 1'b1;
+      end else begin
+        answered = address_done && scan_rvalid === 1'b1;
+        if (s_axi_arvalid && scan_arready === 1'b1) address_done = 1'b1;
+      end
+      #(drive_ns);
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_done) s_axi_wvalid = 1'b0;
+    end
+
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    if (!answered) begin
+      fail($sformatf("stim line %0d: %s of %04h in test mode not answered after %0d clk_cfg edges",
+                     item.line, operation, item.address, axi_timeout));
+    end else begin
+      scan_accesses++;
+      $display("cycle %0d: %s of %04h in test mode answered after %0d clk_cfg edges, response %0d",
+               edge_count, operation, item.address, waited, item.write ? scan_bresp : scan_rresp);
+    end
+  endtask
+
   task automatic run_axi_ops();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1312,7 +1481,9 @@ module gaggenau_trk_tb;
       axi_line_t item;
       item = axi_ops[index];
       memory = memory_access(item.address, item.write, item.strobe, item.response);
-      if (item.write && index + 1 < axi_ops.size() && axi_ops[index + 1].beside) begin
+      if (item.scan) begin
+        scan_access(item);
+      end else if (item.write && index + 1 < axi_ops.size() && axi_ops[index + 1].beside) begin
 
         // start a read with the write, so that it waits behind the write's memory access
         axi_line_t read_item;
@@ -1552,6 +1723,11 @@ module gaggenau_trk_tb;
     if (behind_timed > 0)
       $display("summary: %0d reads behind a pilot-sequence write, answered %0d to %0d edges after the handshake",
                behind_timed, behind_fastest, behind_slowest);
+    if (test_windows > 0)
+      $display("summary: %0d test-mode windows, %0d accesses on scan_clk, %0d SRAM selects in them",
+               test_windows, scan_accesses, test_selects);
+    if (fills.size() > 0)
+      $display("summary: %0d histogram fills", next_fill);
     if (late_starts > 0)
       $display("summary: %0d AXI operations started after their cycle", late_starts);
     if (other_marks > 0)

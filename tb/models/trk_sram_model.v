@@ -2,6 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Bench access shared by every SRAM model: a count of port selects, and a
+// request to fill every word of the memories with a given address width
+package trk_sram_backdoor;
+    int unsigned selects     = 0;
+    int unsigned fill_serial = 0;
+    int          fill_bits   = 0;
+    logic [31:0] fill_value  = 32'd0;
+endpackage
+
 module trk_sram_model #(
     parameter ADDR_BITS = 9,
     parameter DATA_BITS = 32,
@@ -39,10 +48,22 @@ module trk_sram_model #(
     reg [ADDR_BITS-1:0] address1;
 
     integer byte_index;
+    integer word_index;
+    integer fill_seen = 0;
 
     // Read and write port
     always @(posedge clk0 or negedge clk0) begin
         if (clk0) begin
+            if (trk_sram_backdoor::fill_serial != fill_seen
+                && trk_sram_backdoor::fill_bits == ADDR_BITS) begin
+                for (word_index = 0; word_index < WORDS; word_index = word_index + 1) begin
+                    memory[word_index] <= trk_sram_backdoor::fill_value[DATA_BITS-1:0];
+                end
+            end
+            fill_seen = trk_sram_backdoor::fill_serial;
+            if (csb0 === 1'b0) begin
+                trk_sram_backdoor::selects = trk_sram_backdoor::selects + 1;
+            end
             read0    <= !csb0 && web0;
             write0   <= !csb0 && !web0;
             mask0    <= wmask0;
@@ -64,6 +85,9 @@ module trk_sram_model #(
     // read data unknown
     always @(posedge clk1 or negedge clk1) begin
         if (clk1) begin
+            if (csb1 === 1'b0) begin
+                trk_sram_backdoor::selects = trk_sram_backdoor::selects + 1;
+            end
             read1    <= !csb1;
             address1 <= addr1;
             dout1    <= #(HOLD_NS) {DATA_BITS{1'bx}};
