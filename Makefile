@@ -24,6 +24,60 @@ rtl-lint:
 bench:
 	$(SIGNOFF_RUN) --only design,bench --out build/bench
 
+# Close spacing check
+# The check binds to the packer inside the design, which the sign-off bench
+# must not do, so it runs every bench case in a Verilator build of its own.
+.PHONY: bench-close bench-close-fails
+
+CLOSE_DIR := build/verif_close
+close_cells := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+close_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+close_sources = $(close_cells)/primitives.v $(close_cells)/sky130_fd_sc_hd.v $(close_rtl) \
+    tb/models/*.v tb/gaggenau_trk_tb.sv tb/trk_close_check.sv
+close_runs = $(shell python3 -c 'import json; \
+    print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+close_period = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Build the bench with the check into $(CLOSE_DIR)/$(1), with options $(2)
+define close_build
+	@mkdir -p $(CLOSE_DIR)
+	@echo "$@: building the bench with the close check in $(CLOSE_DIR)/$(1)"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --build-jobs $(JOBS) --top-module gaggenau_trk_tb -o bench $(2) --Mdir $(CLOSE_DIR)/$(1) \
+	    $(close_sources) > $(CLOSE_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(CLOSE_DIR)/$(1).log; echo "$@: the build failed"; exit 1; }
+endef
+
+bench-close:
+	$(call close_build,bench)
+	@failed=0; \
+	for run in $(close_runs); do \
+	    log=$(CLOSE_DIR)/$$(echo $$run | tr -d + | tr =, -_).log; \
+	    $(CLOSE_DIR)/bench/bench $$(echo $$run | tr , ' ') +period_ns=$(close_period) > $$log 2>&1; \
+	    status=$$?; \
+	    if test $$status -eq 0 && grep -q "^BENCH PASS" $$log && grep -q "^trk_close_check: [0-9]* close marks* seen" $$log; then \
+	        echo "  $$run: $$(grep '^trk_close_check:' $$log | cut -d' ' -f2-)"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "  $$run: failed with status $$status, log $$log"; \
+	        grep -E "trk_close_check|^ERROR|%Error" $$log | head -5; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || { echo "bench-close: $$failed runs failed"; exit 1; }
+	@echo "bench-close: every run passes with no two close marks within two cycles"
+
+# Two close marks two cycles apart in the workload run must fire the check
+bench-close-fails:
+	$(call close_build,forced,-DTRK_CLOSE_FORCE)
+	@$(CLOSE_DIR)/forced/bench +test=workload +close_force=9000 +period_ns=$(close_period) \
+	    > $(CLOSE_DIR)/forced.log 2>&1; status=$$?; \
+	grep -E "trk_close" $(CLOSE_DIR)/forced.log | head -3; \
+	test $$status -ne 0 || { echo "bench-close-fails: the run passed with close marks two cycles apart"; exit 1; }; \
+	grep -q "trk_close_check: close marks 2 cycles apart" $(CLOSE_DIR)/forced.log \
+	    || { echo "bench-close-fails: the run failed, but not on the close check"; exit 1; }
+	@echo "bench-close-fails: the check fired on close marks two cycles apart, as it must"
+
 # Check the constraints on the synthesized netlist
 early: $(NETLIST)
 	$(SIGNOFF_RUN) --early $(NETLIST) --out build/early

@@ -343,6 +343,15 @@ to the old bank is never forwarded into the new one. AXI reads use port 0 of
 the readable bank, one at a time, and wait during the two cycles after a swap
 in which the last updates to the old bank are written.
 
+Close marks must reach the packer at least three cycles apart. A second swap
+within two cycles would return to a bank whose last updates are still in
+flight, and a slot count would be lost. The design guarantees far more: a
+block closes only while it is open, and it opens again only when the NCO has
+committed the previous close and computed the next ``T_end``, 118 cycles after
+the commit. Close marks are therefore more than 118 cycles apart. In normal
+operation they are about a block apart, and a block of 65,536 slots lasts
+some 1,475 clk_core cycles at the narrowest slot of 0.25 ns.
+
 Clocks
 ------
 
