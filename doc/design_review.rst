@@ -340,3 +340,46 @@ reviewed again in the same way.
      - ``s_axi_aresetn`` must be 0 for two ``cfg_clk_out`` edges after
        power-up. A write split by ``rst_n`` has no effect.
      - Every bench run starts that way; gate-level runs from random states.
+
+Cases raised in verification
+----------------------------
+
+Two more cases were found while the bench was extended after the RTL
+freeze. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - minor
+     - Two close marks that reach the packer within two cycles swap the banks
+       back while the last updates of the first swap are still in flight, so
+       a slot count is lost. The plan relied on closes being hundreds of
+       cycles apart without saying what keeps them so.
+     - None in the design. The plan states the rule: a block opens again only
+       118 cycles after the commit of the previous close, so close marks are
+       more than 118 cycles apart. A check bound to the packer fails on two
+       close marks within two cycles.
+     - ``make bench-close`` runs every bench case with the check (the closest
+       marks are 927 cycles apart, in ``drain_overrun``). ``make
+       bench-close-fails`` puts two closes two cycles apart into ``workload``
+       and the check fires.
+   * - F2
+     - minor
+     - The interface said only that an access waiting behind another one
+       answers later. A read taken with a pilot-sequence write therefore had
+       no bound, and the bench, whose master made one access at a time, never
+       made such a read.
+     - The interface gives the bound: such a read answers at the fifth
+       clk_cfg edge after its handshake at the latest. The model arbitrates
+       the memory ports as the RTL does, and the bench can start a read
+       together with a write.
+     - ``pilot_write``: a pilot-sequence read and a slot-count read taken at
+       the edge of a pilot-sequence write answer 5 and 4 edges after the
+       handshake.
