@@ -14,12 +14,28 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 
+# Shift clock behind the gates
+# The divided clocks' generated clocks stop scan_clk at the gates, so each
+# gate also passes a copy of scan_clk, as in shift mode. The copies are made
+# once the tree is built, because the tree builder refuses two clocks on one
+# pin.
+set shift_clocks [get_clocks scan_clk]
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    create_generated_clock -name scan_cfg -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -add \
+        [get_pins {u_gate_cfg_regs.u_cell/GCLK u_gate_cfg_port.u_cell/GCLK}]
+    create_generated_clock -name scan_sym -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -add \
+        [get_pins {u_gate_sym_loop.u_cell/GCLK u_gate_sym_pack.u_cell/GCLK u_gate_sym_port.u_cell/GCLK}]
+    set_clock_uncertainty -setup 1.2 [get_clocks {scan_cfg scan_sym}]
+    set_clock_uncertainty -hold 0.050 [get_clocks {scan_cfg scan_sym}]
+    set shift_clocks [get_clocks {scan_clk scan_cfg scan_sym}]
+}
+
 # Root mux
 # The root mux passes either clk_core with its divided and forwarded clocks,
 # or scan_clk, never both, so no path between the two groups is real.
 set_clock_groups -physically_exclusive \
     -group [get_clocks {clk_core clk_cfg clk_sym cfg_clk_out sym_clk_out v_tdc}] \
-    -group [get_clocks scan_clk]
+    -group $shift_clocks
 
 # Test controls
 set test_controls [get_ports {test_mode scan_en}]

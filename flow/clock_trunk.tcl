@@ -65,16 +65,45 @@ proc place_fixed { inst x y } {
   $inst setPlacementStatus LOCKED
 }
 
-# Put the root mux at the clock pin
-set mux [$block findInst u_clocks.u_root_mux.u_cell]
-if { $mux == "NULL" } {
-  error "root clock mux u_clocks.u_root_mux.u_cell not found"
+# Find the mux's output
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
 }
+
+# Swap the root mux for the floorplan's cell
+# The inverting mux has other pin names, so it takes the old cell's place
+# and nets.
+set mux_name u_clocks.u_root_mux.u_cell
+set mux [$block findInst $mux_name]
+if { $mux == "NULL" } {
+  error "root clock mux $mux_name not found"
+}
+$mux setDoNotTouch 0
+if { [[$mux getMaster] getName] != $clock_mux_cell } {
+  set inputs {}
+  foreach pin {A0 A1 S} {
+    dict set inputs $pin [[$mux findITerm $pin] getNet]
+  }
+  set output_net [[output_of $mux] getNet]
+  odb::dbInst_destroy $mux
+  set mux [odb::dbInst_create $block [$db findMaster $clock_mux_cell] $mux_name]
+  dict for {pin net} $inputs {
+    [$mux findITerm $pin] connect $net
+  }
+  [output_of $mux] connect $output_net
+  puts "Clock trunk: root mux is now $clock_mux_cell"
+}
+
+# Put the root mux at the clock pin
 place_fixed $mux {*}$clock_mux_site
 
 # Chain the trunk inverters from the mux to the distribution net
-$mux setDoNotTouch 0
-set output [$mux findITerm X]
+set output [output_of $mux]
 set distribution [$output getNet]
 $output disconnect
 set buffer_master [$db findMaster $clock_trunk_buffer]
@@ -95,12 +124,37 @@ foreach site $clock_trunk_sites {
 }
 $output connect $distribution
 $distribution rename clk_distribution
+puts "Clock trunk: [llength $clock_trunk_sites] inverters from [$mux getName] to net clk_distribution"
+
+# Buffer scan_clk from its pin to the mux along the floorplan's route
+set scan_input [$mux findITerm A1]
+set scan_net [$scan_input getNet]
+if { [$scan_net getName] != "scan_clk" } {
+  error "the root mux's A1 is on [$scan_net getName], not scan_clk"
+}
+$scan_input disconnect
+set scan_master [$db findMaster $scan_clock_buffer]
+set index 0
+foreach site $scan_clock_sites {
+  set buffer [odb::dbInst_create $block $scan_master scan_clk_buffer_$index]
+  [$buffer findITerm A] connect $scan_net
+  place_fixed $buffer {*}$site
+  lappend trunk_cells $buffer
+  set scan_net [odb::dbNet_create $block scan_clk_$index]
+  $scan_net setSigType CLOCK
+  [$buffer findITerm X] connect $scan_net
+  lappend trunk_nets scan_clk_$index
+  incr index
+}
+$scan_input connect $scan_net
+puts "Scan clock: [llength $scan_clock_sites] buffers from the scan_clk pin to [$mux getName]"
+
+# Keep repair off the trunk cells
 foreach cell $trunk_cells {
   $cell setDoNotTouch 1
 }
-puts "Clock trunk: [llength $clock_trunk_sites] inverters from [$mux getName] to net clk_distribution"
 
-# Route the trunk at double width and spacing
+# Route the trunks at double width and spacing
 create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net

@@ -65,6 +65,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_hook.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 0.15
 
+# Clock gates whose loads lie farther than this from the trunk's end, in
+# microns, stand among their loads, and gates closer together than the group
+# distance share a driver
+export CLOCK_GATE_FAR = 500
+export CLOCK_GATE_GROUP = 300
+
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.15

@@ -27,8 +27,14 @@ foreach pin [get_fanout -from [get_ports {tdc_ts[*] tdc_valid tdc_drop[*]}] -end
 set added 0
 foreach pin $inputs {
   for { set count 0 } { $count < 8 } { incr count } {
-    set path [find_timing_paths -to $pin -path_delay min]
-    if { $path == {} || [get_property $path slack] >= $margin } {
+    set slack {}
+    foreach path [find_timing_paths -to $pin -path_delay min] {
+      set path_slack [get_property $path slack]
+      if { $slack == {} || $path_slack < $slack } {
+        set slack $path_slack
+      }
+    }
+    if { $slack == {} || $slack >= $margin } {
       break
     }
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name tdc_hold -net_name tdc_hold

@@ -5,9 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Time the shift mode alone. The flow's constraints give the functional
-# ports no budget on scan_clk, so their hold in shift, against the mean
-# arrival of the chains' clock, is repaired here after routing.
+# Time the shift mode alone on the routed wires, for the hold misses that
+# repair before routing left
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 foreach clock [all_clocks] {
@@ -15,8 +14,15 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+
+# Extract the routed wires and give them to the timer
+proc extract_routed { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed 5_2_eco_before
 puts "Shift hold before the repair:"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
@@ -31,7 +37,7 @@ detailed_route -or_seed 1 -droute_end_iter 64 -verbose 1 -output_drc $::env(REPO
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Report the result on new parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed 5_2_eco_after
 puts "Shift hold after the repair:"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3

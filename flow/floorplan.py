@@ -66,11 +66,20 @@ REPAIR_GROWTH = 0.10
 CLOCK_PIN_OFFSET = 30.0
 RESET_PIN_OFFSET = 20.0
 DISTRIBUTION_X = 1400.0
-TRUNK_SPAN_MAX = 600.0
+TRUNK_SPAN_MAX = 850.0
 
-# The trunk repeaters are inverters, which take about half the delay of a
-# clkbuf_16 at ss for the same wire, so their count must stay even.
+# The root mux and the trunk repeaters invert, since a single stage is faster
+# at ss than the two of a buffer. The trunk's wire costs little against a
+# stage, so its spans are long, and the inversions must come to an even count.
+TRUNK_MUX = "sky130_fd_sc_hd__mux2i_4"
+TRUNK_MUX_INVERTS = True
 TRUNK_BUFFER = "sky130_fd_sc_hd__clkinv_16"
+
+# Shift clock route
+# scan_clk enters the south edge below the channel between the count banks
+# and follows the trunk's channels to the root mux, buffered at each span.
+SCAN_SPAN_MAX = 850.0
+SCAN_BUFFER = "sky130_fd_sc_hd__clkbuf_16"
 
 # Pins by edge
 PIN_EDGES = {
@@ -267,26 +276,57 @@ def trunk_path(rows, die, core, site):
 
     # Put the first inverter beside the mux, which is too weak for a long wire,
     # then space the rest evenly along the path, the last at its end
-    lengths = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:])]
-    total = sum(lengths)
+    total = path_length(path)
     count = math.ceil(total / TRUNK_SPAN_MAX)
-    if count % 2 == 0:
+    if (count + 1 + TRUNK_MUX_INVERTS) % 2:
         count += 1
-    step = total / count
-    buffers = [mux]
+    buffers = [mux] + points_along(path, count)
+    return {"pin": (pin_x, height), "mux": mux, "path": path, "buffers": buffers,
+            "length": round(total, 1), "spacing": round(total / count, 1), "channels": channels}
+
+
+def path_length(path):
+    return sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:]))
+
+
+def points_along(path, count):
+    # Points that cut a path into equal spans, the last at its end
+    lengths = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(path, path[1:])]
+    step = sum(lengths) / count
+    points = []
     for k in range(1, count + 1):
         target = step * k
         for (a, b), length in zip(zip(path, path[1:]), lengths):
             if target <= length + 1e-6:
                 t = target / length if length else 0.0
-                buffers.append((round(a[0] + (b[0] - a[0]) * t, 3), round(a[1] + (b[1] - a[1]) * t, 3)))
+                points.append((round(a[0] + (b[0] - a[0]) * t, 3), round(a[1] + (b[1] - a[1]) * t, 3)))
                 break
             target -= length
-    return {"pin": (pin_x, height), "mux": mux, "path": path, "buffers": buffers,
-            "length": round(total, 1), "spacing": round(step, 1), "channels": channels}
+    return points
 
 
-def write_outputs(out, figures, rows, macros, layers, trunk):
+def scan_path(rows, core, site, trunk):
+    # Enter below the south row's channel nearest the trunk's own, run north
+    # through it to the central band, then join the trunk's path at its
+    # channel and follow it back to the mux
+    south = rows[0]
+    channel_x = trunk["path"][-2][0]
+    gaps = [(left["x"] + left["width"], right["x"]) for left, right in zip(south["macros"], south["macros"][1:])]
+    gap = min(gaps, key=lambda gap: abs((gap[0] + gap[1]) / 2 - channel_x))
+    pin_x = snap((gap[0] + gap[1]) / 2, site[0])
+    central_y = trunk["path"][-1][1]
+    path = [(pin_x, core[1] + site[1]), (pin_x, central_y)] + list(reversed(trunk["path"][:-1]))
+
+    # Put the first buffer beside the pin, then space the rest evenly, the
+    # last beside the mux
+    total = path_length(path)
+    count = math.ceil(total / SCAN_SPAN_MAX)
+    buffers = [path[0]] + points_along(path, count)
+    return {"pin": (pin_x, 0.0), "path": path, "buffers": buffers, "length": round(total, 1),
+            "spacing": round(total / count, 1)}
+
+
+def write_outputs(out, figures, rows, macros, layers, trunk, scan):
     out.mkdir(parents=True, exist_ok=True)
     die = figures["die"]
     core = figures["core"]
@@ -328,16 +368,24 @@ def write_outputs(out, figures, rows, macros, layers, trunk):
                  % (PIN_LAYER["top"], pin_x, pin_y))
     lines.append("place_pin -pin_name rst_n -layer %s -location {%g %g} -force_to_die_boundary"
                  % (PIN_LAYER["top"], pin_x - RESET_PIN_OFFSET, pin_y))
+    scan_x, scan_y = scan["pin"]
+    lines.append("")
+    lines.append("# Shift clock at the start of its route")
+    lines.append("place_pin -pin_name scan_clk -layer %s -location {%g %g} -force_to_die_boundary"
+                 % (PIN_LAYER["bottom"], scan_x, scan_y))
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
     # Trunk sites
     lines = ["set clock_mux_site {%g %g}" % trunk["mux"],
+             f"set clock_mux_cell {TRUNK_MUX}",
              "set clock_trunk_sites {%s}" % " ".join("{%g %g}" % site for site in trunk["buffers"]),
-             f"set clock_trunk_buffer {TRUNK_BUFFER}"]
+             f"set clock_trunk_buffer {TRUNK_BUFFER}",
+             "set scan_clock_sites {%s}" % " ".join("{%g %g}" % site for site in scan["buffers"]),
+             f"set scan_clock_buffer {SCAN_BUFFER}"]
     (out / "trunk.tcl").write_text("\n".join(lines) + "\n")
 
     (out / "floorplan.json").write_text(json.dumps(
-        {**figures, "rows": rows, "macros": macros, "trunk": trunk,
+        {**figures, "rows": rows, "macros": macros, "trunk": trunk, "scan_clock": scan,
          "pin_edges": PIN_EDGES, "pin_layers": PIN_LAYER}, indent=1) + "\n")
 
 
@@ -402,11 +450,12 @@ def main():
             channels.append([round(left["x"] + left["width"], 4), row["y"], right["x"], round(top, 4)])
 
     trunk = trunk_path(rows, die, core, site)
+    scan = scan_path(rows, core, site, trunk)
     figures = {"die": die, "core": core, "keepout": keepout, "channel": CHANNEL, "channels": channels,
                "site": site, "outline_ratio": round(die_width / die_height, 4), "central_band": round(band, 2),
                "cells": count, "cell_area": round(cell_area, 1), "macro_area": round(macro_area, 1),
                "utilization_estimate": round(utilization, 4)}
-    write_outputs(Path(args.out), figures, rows, macros, layers, trunk)
+    write_outputs(Path(args.out), figures, rows, macros, layers, trunk, scan)
 
     # Report
     print("die %g x %g um, outline ratio %.3f" % (die_width, die_height, die_width / die_height))
@@ -416,7 +465,10 @@ def main():
         print("%s row at y %g (%s): %s" % (row["name"], row["y"], row["orient"],
                                            ", ".join("%s x %g" % (m["slot"], m["x"]) for m in row["macros"])))
     print("central band %g um" % band)
-    print("clock trunk %g um, %d inverters %g um apart" % (trunk["length"], len(trunk["buffers"]), trunk["spacing"]))
+    print("clock trunk %g um from a %s, %d inverters %g um apart"
+          % (trunk["length"], TRUNK_MUX, len(trunk["buffers"]), trunk["spacing"]))
+    print("scan clock route %g um from x %g, %d buffers %g um apart"
+          % (scan["length"], scan["pin"][0], len(scan["buffers"]), scan["spacing"]))
     print("utilization after repair about %.1f%% (target %.0f%%)" % (100 * utilization, 100 * UTILIZATION_TARGET))
     print(f"floorplan written to {args.out}")
 

@@ -22,7 +22,9 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_clocks.
 def main():
     parser = argparse.ArgumentParser(description="Check clock insertion delay and skew on a layout with its clock tree.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of a database with its clock tree")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints of the functional mode")
+    parser.add_argument("--shift-sdc", default="constraints/shift.sdc", help="constraints of the shift mode")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--kit", default="build/kit", help="folder of the SRAMs' run-time LEF and Liberty")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], choices=sorted(CORNER_LIBS))
     parser.add_argument("--spef", nargs="*", default=[], metavar="CORNER=FILE",
@@ -43,7 +45,9 @@ def main():
     sram_lefs = sorted(glob.glob(f"{arguments.kit}/*.lef"))
     sram_libs = sorted(glob.glob(f"{arguments.kit}/*.lib"))
     lefs = [f"{PLATFORM}/lef/sky130_fd_sc_hd.tlef", f"{PLATFORM}/lef/sky130_fd_sc_hd_merged.lef"] + sram_lefs
-    inputs = [arguments.def_file, arguments.sdc, f"{PLATFORM}/setRC.tcl", SCRIPT] + lefs + sram_libs
+    mode_sdc = {"func": arguments.sdc, "shift": arguments.shift_sdc}
+    inputs = [arguments.def_file, f"{PLATFORM}/setRC.tcl", SCRIPT] + lefs + sram_libs
+    inputs += [mode_sdc[mode] for mode in arguments.modes]
     inputs += [CORNER_LIBS[corner] for corner in arguments.corners] + list(spef.values())
     missing = [path for path in inputs if not os.path.isfile(path)]
     if not sram_lefs or not sram_libs:
@@ -55,20 +59,23 @@ def main():
     log_dir = arguments.log_dir or os.path.dirname(os.path.abspath(arguments.def_file))
     os.makedirs(log_dir, exist_ok=True)
 
-    # One session a corner, so that no corner's delays leak into another's
+    # One session a corner and mode, so that no corner's delays leak into another's
     failed = []
-    for corner in arguments.corners:
-        print(f"check_clocks: {corner}: {arguments.def_file}")
+    runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
+    for corner, mode in runs:
+        tag = f"{corner} {mode}"
+        print(f"check_clocks: {tag}: {arguments.def_file}")
         environment = dict(os.environ,
                            CLOCKS_CORNER=corner,
+                           CLOCKS_MODE=mode,
                            CLOCKS_LEFS=" ".join(lefs),
                            CLOCKS_LIBERTY=" ".join([CORNER_LIBS[corner]] + sram_libs),
                            CLOCKS_DEF=arguments.def_file,
-                           CLOCKS_SDC=arguments.sdc,
+                           CLOCKS_SDC=mode_sdc[mode],
                            CLOCKS_SPEF=spef.get(corner, ""),
                            CLOCKS_RC=f"{PLATFORM}/setRC.tcl",
-                           CLOCKS_TABLE=os.path.join(log_dir, f"insertion_{corner}.txt"))
-        log_path = os.path.join(log_dir, f"check_clocks_{corner}.log")
+                           CLOCKS_TABLE=os.path.join(log_dir, f"insertion_{corner}_{mode}.txt"))
+        log_path = os.path.join(log_dir, f"check_clocks_{corner}_{mode}.log")
         start = time.time()
         verdict = None
         with open(log_path, "w") as log:
@@ -83,21 +90,21 @@ def main():
                 log.write(line)
                 if not line.startswith(("[INFO", "OpenROAD ", "Features included", "This program", "Components of")):
                     print(line, end="")
-                if line.startswith(f"check_clocks: {corner}: PASS"):
+                if line.startswith(f"check_clocks: {tag}: PASS"):
                     verdict = "PASS"
-                elif line.startswith(f"check_clocks: {corner}: FAIL"):
+                elif line.startswith(f"check_clocks: {tag}: FAIL"):
                     verdict = "FAIL"
             status = process.wait()
-        print(f"check_clocks: {corner}: {time.time() - start:.0f} s, log {log_path}")
+        print(f"check_clocks: {tag}: {time.time() - start:.0f} s, log {log_path}")
         if status != 0 or verdict != "PASS":
             if verdict is None:
-                print(f"check_clocks: {corner}: the session ended with status {status} before its verdict")
-            failed.append(corner)
+                print(f"check_clocks: {tag}: the session ended with status {status} before its verdict")
+            failed.append(tag)
 
     if failed:
-        print(f"check_clocks: FAIL at {' '.join(failed)}")
+        print(f"check_clocks: FAIL at {', '.join(failed)}")
         return 1
-    print(f"check_clocks: PASS at {' '.join(arguments.corners)}")
+    print(f"check_clocks: PASS at {', '.join(f'{corner} {mode}' for corner, mode in runs)}")
     return 0
 
 

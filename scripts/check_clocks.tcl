@@ -1,10 +1,23 @@
 # Clock insertion delay and skew at one corner
 
 set corner $::env(CLOCKS_CORNER)
-set insertion_limits [dict create clk_core 3.0 clk_cfg 3.5 clk_sym 3.5]
+set mode $::env(CLOCKS_MODE)
 set skew_limit 0.6
 set crossing_limit 0.5
-set crossings {{clk_core clk_cfg} {clk_cfg clk_core} {clk_core clk_sym} {clk_sym clk_core}}
+
+# Limits of each mode
+# Shift mode has one clock, whose insertion delay has no limit.
+if { $mode == "func" } {
+  set insertion_limits [dict create clk_core 3.0 clk_cfg 3.5 clk_sym 3.5]
+  set crossings {{clk_core clk_cfg} {clk_cfg clk_core} {clk_core clk_sym} {clk_sym clk_core}}
+} elseif { $mode == "shift" } {
+  set insertion_limits [dict create scan_clk {}]
+  set crossings {}
+} else {
+  puts "check_clocks: $tag: FAIL, unknown mode $mode"
+  exit 1
+}
+set tag "$corner $mode"
 
 # Load the layout with this corner's Liberty alone
 foreach lef $::env(CLOCKS_LEFS) {
@@ -16,9 +29,6 @@ foreach liberty $::env(CLOCKS_LIBERTY) {
 read_def $::env(CLOCKS_DEF)
 read_sdc $::env(CLOCKS_SDC)
 
-# Take the derates off, which are meant for path timing, so that the figures
-# are those of the tree itself at this corner
-unset_timing_derate
 foreach clock [all_clocks] {
   if { ![$clock is_virtual] } {
     set_propagated_clock $clock
@@ -28,11 +38,11 @@ foreach clock [all_clocks] {
 # Parasitics
 if { $::env(CLOCKS_SPEF) != "" } {
   read_spef $::env(CLOCKS_SPEF)
-  puts "check_clocks: $corner: parasitics from $::env(CLOCKS_SPEF)"
+  puts "check_clocks: $tag: parasitics from $::env(CLOCKS_SPEF)"
 } else {
   source $::env(CLOCKS_RC)
   estimate_parasitics -placement
-  puts "check_clocks: $corner: parasitics estimated from placement"
+  puts "check_clocks: $tag: parasitics estimated from placement"
 }
 sta::find_timing
 
@@ -64,26 +74,112 @@ proc instance_of { pin_name } {
 }
 
 # Collect the sinks by domain
-set sinks [dict create]
-set clock_pins [dict create]
-set unclocked {}
-set inverted {}
-foreach pin [all_registers -clock_pins] {
-  set arrival [rising_arrival $pin]
-  if { $arrival == {} } {
-    lappend unclocked [get_full_name $pin]
-    continue
+proc collect_sinks {} {
+  set sinks [dict create]
+  set clock_pins [dict create]
+  set unclocked {}
+  set inverted {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [rising_arrival $pin]
+    if { $arrival == {} } {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    lassign $arrival clock latency transition
+    set name [get_full_name $pin]
+    if { $transition == "fall" } {
+      lappend inverted $name
+    }
+    dict set sinks $clock $name $latency
+    set instance [instance_of $name]
+    set pins [expr { [dict exists $clock_pins $clock $instance] ? [dict get $clock_pins $clock $instance] : {} }]
+    dict set clock_pins $clock $instance [linsert $pins end $name]
   }
-  lassign $arrival clock latency transition
-  set name [get_full_name $pin]
-  if { $transition == "fall" } {
-    lappend inverted $name
-  }
-  dict set sinks $clock $name $latency
-  set instance [instance_of $name]
-  set pins [expr { [dict exists $clock_pins $clock $instance] ? [dict get $clock_pins $clock $instance] : {} }]
-  dict set clock_pins $clock $instance [linsert $pins end $name]
+  return [list $sinks $clock_pins $unclocked $inverted]
 }
+
+# Insertion delay and skew within each domain
+proc report_domains { sinks reading } {
+  global insertion_limits skew_limit corner tag
+  set misses 0
+  puts "check_clocks: $tag: insertion delay $reading"
+  puts [format "%-9s %6s %8s %8s %8s %8s  %s" domain sinks min mean max skew result]
+  dict for {domain limit} $insertion_limits {
+    if { ![dict exists $sinks $domain] } {
+      puts "check_clocks: $tag: MISS: no register is clocked by $domain"
+      incr misses
+      continue
+    }
+    set latencies [dict get $sinks $domain]
+    set earliest {}
+    set latest {}
+    set total 0.0
+    dict for {pin latency} $latencies {
+      if { $earliest == {} || $latency < [lindex $earliest 1] } {
+        set earliest [list $pin $latency]
+      }
+      if { $latest == {} || $latency > [lindex $latest 1] } {
+        set latest [list $pin $latency]
+      }
+      set total [expr { $total + $latency }]
+    }
+    set skew [expr { [lindex $latest 1] - [lindex $earliest 1] }]
+    set result pass
+    if { $limit != {} && [lindex $latest 1] > $limit } {
+      set result "MISS insertion > $limit"
+      incr misses
+    }
+    if { $skew > $skew_limit } {
+      set result [expr { $result == "pass" ? "MISS" : $result }]
+      append result " skew > $skew_limit"
+      incr misses
+    }
+    if { $limit == {} } {
+      append result ", insertion has no limit"
+    }
+    puts [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $domain [dict size $latencies] [lindex $earliest 1] \
+            [expr { $total / [dict size $latencies] }] [lindex $latest 1] $skew $result]
+    puts "          latest [lindex $latest 0], earliest [lindex $earliest 0]"
+  }
+  return $misses
+}
+
+set misses 0
+
+# Slew along the shift clock's route, against the design's limit
+if { $mode == "shift" } {
+  set slew_limit 1.0
+  set worst {}
+  foreach net [get_nets -quiet scan_clk*] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if { $worst == {} || $slew > [lindex $worst 0] } {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  if { $worst == {} } {
+    puts "check_clocks: $tag: MISS: no pin on the scan_clk route"
+    incr misses
+  } else {
+    set result [expr { [lindex $worst 0] > $slew_limit ? "MISS slew > $slew_limit" : "pass" }]
+    if { $result != "pass" } {
+      incr misses
+    }
+    puts [format "check_clocks: %s: scan_clk route slew %.3f ns at %s, %s" $tag {*}$worst $result]
+  }
+}
+
+# Read the tree with the constraints' late derate first
+# That is the arrival that derated path timing sees at the latest register.
+lassign [collect_sinks] derated_sinks
+incr misses [report_domains $derated_sinks "with the late derate"]
+
+# Take the derates off for the tree itself at this corner
+unset_timing_derate
+sta::find_timing
+lassign [collect_sinks] sinks clock_pins unclocked inverted
+incr misses [report_domains $sinks "without derates"]
 
 # Write every sink's insertion delay
 set table [open $::env(CLOCKS_TABLE) w]
@@ -94,57 +190,20 @@ dict for {domain latencies} $sinks {
   }
 }
 close $table
-puts "check_clocks: $corner: insertion delay of each sink in $::env(CLOCKS_TABLE)"
+puts "check_clocks: $tag: insertion delay of each sink in $::env(CLOCKS_TABLE)"
 
-set misses 0
 if { [llength $unclocked] > 0 } {
-  puts "check_clocks: $corner: MISS: [llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 2]"
+  puts "check_clocks: $tag: MISS: [llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 2]"
   incr misses
 }
 if { [llength $inverted] > 0 } {
-  puts "check_clocks: $corner: MISS: [llength $inverted] register clock pins see their clock inverted, such as [lrange $inverted 0 2]"
+  puts "check_clocks: $tag: MISS: [llength $inverted] register clock pins see their clock inverted, such as [lrange $inverted 0 2]"
   incr misses
 }
 
-# Insertion delay and skew within each domain
-puts [format "%-9s %6s %8s %8s %8s %8s  %s" domain sinks min mean max skew result]
-dict for {domain limit} $insertion_limits {
-  if { ![dict exists $sinks $domain] } {
-    puts "check_clocks: $corner: MISS: no register is clocked by $domain"
-    incr misses
-    continue
-  }
-  set latencies [dict get $sinks $domain]
-  set earliest {}
-  set latest {}
-  set total 0.0
-  dict for {pin latency} $latencies {
-    if { $earliest == {} || $latency < [lindex $earliest 1] } {
-      set earliest [list $pin $latency]
-    }
-    if { $latest == {} || $latency > [lindex $latest 1] } {
-      set latest [list $pin $latency]
-    }
-    set total [expr { $total + $latency }]
-  }
-  set skew [expr { [lindex $latest 1] - [lindex $earliest 1] }]
-  set result pass
-  if { [lindex $latest 1] > $limit } {
-    set result "MISS insertion > $limit"
-    incr misses
-  }
-  if { $skew > $skew_limit } {
-    set result [expr { $result == "pass" ? "MISS" : $result }]
-    append result " skew > $skew_limit"
-    incr misses
-  }
-  puts [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" $domain [dict size $latencies] [lindex $earliest 1] \
-          [expr { $total / [dict size $latencies] }] [lindex $latest 1] $skew $result]
-  puts "          latest [lindex $latest 0], earliest [lindex $earliest 0]"
-}
 foreach domain [dict keys $sinks] {
   if { ![dict exists $insertion_limits $domain] } {
-    puts "check_clocks: $corner: note: [dict size [dict get $sinks $domain]] sinks of $domain, which has no limit"
+    puts "check_clocks: $tag: note: [dict size [dict get $sinks $domain]] sinks of $domain, which has no limit"
   }
 }
 
@@ -201,8 +260,8 @@ foreach crossing $crossings {
 }
 
 if { $misses > 0 } {
-  puts "check_clocks: $corner: FAIL, $misses misses"
+  puts "check_clocks: $tag: FAIL, $misses misses"
   exit 1
 }
-puts "check_clocks: $corner: PASS"
+puts "check_clocks: $tag: PASS"
 exit 0
