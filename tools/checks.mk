@@ -151,9 +151,9 @@ check-clocks-fails: $(CLOCKS_DEF)
 	sed -e 's/^\( *- clk_trunk_buffer_[0-9]* sky130_fd_sc_hd__\)\(clkbuf\|clkinv\|buf\|inv\)_[0-9]* /\1\2_1 /' \
 	    $(CLOCKS_DEF) > $(clocks_broken)
 	@! cmp -s $(CLOCKS_DEF) $(clocks_broken) || { echo "check-clocks-fails: no trunk buffer to change"; exit 1; }
-	@$(clocks_check) --def $(clocks_broken) --corners ff --log-dir $(dir $(clocks_broken)) \
+	@$(clocks_check) --def $(clocks_broken) --corners ff --modes func --log-dir $(dir $(clocks_broken)) \
 	    > $(clocks_dir)/broken.log 2>&1; status=$$?; cat $(clocks_dir)/broken.log; \
 	test $$status -ne 0 || { echo "check-clocks-fails: the check passed a slow trunk"; exit 1; }; \
-	grep -q "^check_clocks: ff: FAIL" $(clocks_dir)/broken.log \
+	grep -q "^check_clocks: ff func: FAIL" $(clocks_dir)/broken.log \
 	    || { echo "check-clocks-fails: the check failed for another reason"; exit 1; }
 	@echo "check-clocks-fails: the check failed on the slow trunk, as it must"
