@@ -112,7 +112,7 @@ signoff-checks:
 	@passed=0; failed=0; \
 	for step in "check-scan SCAN_STAGE=6_final" "check-reset-x" \
 	    "check-clocks CLOCKS_STAGE=6_final CLOCKS_SPEF='$(SIGNOFF_SPEF)'" \
-	    "check-floorplan-final" "check-pin-order"; do \
+	    "check-floorplan-final" "check-pin-order" "check-power-sources" "metal-density"; do \
 	    echo "== $$step"; \
 	    if eval $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -146,6 +146,8 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-fails
 	$(MAKE) --no-print-directory check-scan check-scan-fails SCAN_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan-fails
+	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
+	$(MAKE) --no-print-directory bench-close bench-close-fails
 
 CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks
 
