@@ -53,10 +53,12 @@ Hand-off
 --------
 
 The block is handed over as the views of its final layout. ``make handoff``
-writes them into ``build/handoff`` in about a minute. It reads the layout as
+writes them into ``build/handoff`` in a few minutes. It reads the layout as
 it stands and never starts the flow, so it stops with the name of any view of
-the layout that is missing. Each file that it writes is checked to exist and
-to be non-empty.
+the layout that is missing. Each file that it writes must exist and be
+non-empty, and the run lists every file with its size. The run then compares
+the hand-off constraints with the sign-off constraints (see Constraints
+below), and it ends with ``handoff: PASS`` only when they agree.
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +77,20 @@ to be non-empty.
        with its antenna figures, and ``VDD`` and ``VSS`` as met5 pins.
    * - Netlist
      - ``gaggenau_trk.v``
-     - The final netlist of the flow, without tap and fill cells and without
-       supply pins.
+     - The final netlist of the flow, without tap and fill cells, antenna
+       diodes and supply pins.
    * - Timing models
      - ``gaggenau_trk_<corner>.lib``
      - One Liberty cell a corner, written by the router from the final
        database with that corner's parasitics.
    * - Parasitics
      - ``gaggenau_trk_<corner>.spef``
-     - Extracted from the final layout at each corner with the kit's RC rules.
+     - Extracted by the router from the final database at each corner with
+       the kit's RC rules.
    * - Constraints
-     - ``gaggenau_trk_func.sdc``, ``gaggenau_trk_shift.sdc``
-     - The constraints of both modes as the sign-off configuration lists them,
-       unchanged.
+     - ``gaggenau_trk_func_<corner>.sdc``, ``gaggenau_trk_shift_<corner>.sdc``
+     - Generated from the sign-off constraints of each mode on the netlist and
+       SPEF of that corner, with the port budgets resolved to register pins.
    * - Pin order
      - ``pin_order.csv``
      - Written from the final DEF (see Pins below).
@@ -118,13 +121,117 @@ The SRAMs have a typical view only, which every corner reads.
      - sky130_fd_sc_hd__ff_n40C_1v95
      - minimum
 
-The flow writes one SPEF of its own, extracted with the platform's single RC
-model. It is not handed over, because the per-corner files match the
-parasitics that the block was signed off with.
+Parasitics
+~~~~~~~~~~
 
-The constraints source sign-off's helper (``/opt/signoff/sdc.tcl``), which
-sets the port budgets from the mean clock arrival at the registers, so you
-must read them where that helper is installed.
+Each SPEF is the router's own extraction with the RC rules of its corner.
+Sign-off extracts the layout again with its own extractor, and the two do
+not agree, so the hand-off SPEF does not hold exactly the parasitics that the
+block was signed off with. On the layout of the last ``make handoff`` run
+(database SHA-256 beginning 24f384b5), the total net capacitance at ss was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Extraction
+     - Capacitance
+     - Difference
+   * - Sign-off's own, ss_100C_1v60
+     - 438.1 pF
+     -
+   * - Hand-off SPEF, ``gaggenau_trk_ss_100C_1v60.spef``
+     - 467.2 pF
+     - +6.7%
+
+The flow also writes one SPEF of its own, extracted with the platform's
+single RC model. It is not handed over, because it has no corners.
+
+The netlist is written from the final database without the 82 antenna
+diodes, which the SPEF still names. A timer that reads both warns about each
+diode instance and net that it cannot find (OpenSTA prints STA-1648 and
+STA-1650). These warnings are harmless, because a diode is on no timing arc.
+The hand-off's own timing sessions accept them and fail on any other warning.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has one SDC a corner, and every file stands alone. It sources no
+other file, so you can read it wherever you time the block. The sign-off
+constraints count some port budgets from the mean arrival of a clock at the
+registers. In the functional mode these are the budgets of ``scan_in`` and
+``scan_out`` on clk_core, and in shift mode those of the scan ports and the
+functional data ports on ``scan_clk``.
+``scripts/handoff_sdc.tcl`` reads the constraints of a mode
+(``constraints/func.sdc``, or ``constraints/shift.sdc`` with the
+``constraints/shift_ports.sdc`` that it sources) on the hand-off netlist and
+the SPEF of one corner. It writes the same text with every such budget
+counted from the register clock pin nearest that mean, named with
+``-reference_pin``. The pin differs by corner, so each corner gets its own
+file. The header of a file names the layout database and the SPEF it was
+resolved on, and a comment above each group of budgets gives the pin and
+the mean arrival.
+
+Before it passes, ``make handoff`` runs ``make handoff-sdc-check``, which
+shows the generated files equal to the sign-off constraints. The final
+netlist with the hand-off SPEF is timed once with the sign-off constraints
+and once with the hand-off SDC, at ss_100C_1v60 and ff_n40C_1v95 in both
+modes. The setup and hold slack of every port must agree to 1 ps, and the
+timer must hold the same constraints from both files, as ``write_sdc`` prints
+them. The last run, on the same layout, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Mode
+     - Corner
+     - Ports
+     - Largest difference
+   * - func
+     - ss_100C_1v60
+     - 272
+     - 0.000 ps
+   * - func
+     - ff_n40C_1v95
+     - 272
+     - 0.000 ps
+   * - shift
+     - ss_100C_1v60
+     - 272
+     - 0.000 ps
+   * - shift
+     - ff_n40C_1v95
+     - 272
+     - 0.000 ps
+
+``make handoff-sdc-check-fails`` raises the ``scan_in`` setup budget of the
+functional file at ss from 2.0 ns to 2.1 ns and passes only if the comparison
+then fails on ``scan_in[0]``. On the same layout it moved the setup slack of
+every ``scan_in`` bit by 100 ps, and the comparison failed.
+
+Note that the files equal the sign-off constraints on the hand-off
+parasitics. On sign-off's own extraction the mean arrival can fall nearest
+another register. Timed with the hand-off SPEF, the register pins that
+sign-off chooses on its own extraction move the port slacks by up to these
+amounts, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - func
+     - 14.3 ps
+     - 2.4 ps
+   * - shift
+     - 3.5 ps
+     - 4.1 ps
+
+You should therefore time the block with the SDC and the SPEF of the same
+corner, because the pins of each SDC were chosen on that SPEF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -139,8 +246,8 @@ timed at the chip level against the pin capacitance in the model.
 The models leave out the following, which you must cover at the chip level:
 
 - The shift mode. ``scan_clk``, ``scan_en`` and ``test_mode`` carry only
-  their pin capacitance. Time scan shift flat, with the netlist, the SPEF and
-  the shift constraints.
+  their pin capacitance. Time scan shift flat, with the netlist and the SPEF
+  and shift SDC of each corner.
 - The divided clocks. ``cfg_clk_out`` and ``sym_clk_out`` appear as arcs from
   ``clk_core`` through the clock gates, with no period. You must create them
   on the block's output pins as generated clocks of ``clk_core`` with
