@@ -3,16 +3,16 @@ gaggenau_trk,bench_dropped_photons,0
 gaggenau_trk,bench_loop_latency_cycles,18
 gaggenau_trk,bench_lost_photons,0
 gaggenau_trk,bench_throughput_mphotons_s,90.001
-gaggenau_trk,cell_area_um2,451682
+gaggenau_trk,cell_area_um2,455553
 gaggenau_trk,core_area_um2,4.38503e+06
 gaggenau_trk,die_area_um2,4.4736e+06
 gaggenau_trk,excepted_endpoints,4
 gaggenau_trk,exceptions,8
-gaggenau_trk,hold_slack_ns,0.138915
+gaggenau_trk,hold_slack_ns,0.154251
 gaggenau_trk,max_delays_ns,5
 gaggenau_trk,period_ns,11.111
-gaggenau_trk,power_mw,83.5195
-gaggenau_trk,setup_slack_ns,1.1569
+gaggenau_trk,power_mw,83.4499
+gaggenau_trk,setup_slack_ns,1.2289
 gaggenau_trk,synth_cells,34299
 gaggenau_trk,timed_endpoints,27824
-gaggenau_trk,wire_length_um,2.26551e+06
+gaggenau_trk,wire_length_um,2.29684e+06
