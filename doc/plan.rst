@@ -373,11 +373,10 @@ edge *a* + 3 at the latest and ``rst_dom_n`` falls after edge *a* + 4, so no
 domain is reset while its clock pulses and no pulse is short. The domain
 reset leaves ``trk_clocks`` as ``rst_dom_n | test_mode``. There is one gate
 for each group of registers it clocks (AXI slave, loop filter, decoder output
-stage) and one for each forwarded clock. The five gates stand beside the
-clock trunk's last buffer, fed from the trunk by a buffer of their own, and
-each drives its own tree. The divided clocks therefore start where the
-clk_core tree starts and trail it by one gate delay. Gates placed beside
-their registers, at leaves of the clk_core tree, put the divided clocks
+stage) and one for each forwarded clock. The gates are fed from the clock
+trunk's last net by inverters of their own, and each drives its own tree, so
+the divided clocks start where the clk_core tree starts (see Floorplan).
+Gates hung from leaves of the clk_core tree would put the divided clocks
 1.5 to 2 ns behind clk_core. A divider register with its own tree was
 not used because its clock-to-output and buffer add about 1.4 ns at ss,
 beyond the 3.5 ns insertion and 0.5 ns crossing skew limits.
@@ -491,16 +490,35 @@ power grid runs across the ends of the met4 stripes at the SRAM halo and loses
 its vias there. The central band between the rows is then 443.5 um high.
 
 clk_core enters on the north edge at x 2,000 um, 30 um west of the keep-out.
-Four clkinv_16 repeaters, the first beside the root mux and the others 536 um
-apart, carry the clock west along the north band, down the channel between
-hist 1 and hist 2 (x 1,506.2 to 1,576.2 um) and on to the distribution point
-at (1,400, 898) um in the middle of the central band. The trunk is 1,608 um
-long on met3 and met4 at double width and spacing. Its wire costs a few
-picoseconds a span and its cells most of the time, so single-stage inverters
-are used, in an even number to keep the pin's polarity. A clkinv_8 taps the
-trunk's last net to drive the five clock gates. Below the distribution point
-the tree builder uses clkinv_16 at the inner levels, leaf clusters of up to
-30 registers and a skew bound of 0.15 ns.
+The root mux beside the pin is a mux2i_4 (the RTL's wrapper holds a mux2_4,
+which the layout replaces with its inverting twin), and three clkinv_16
+repeaters, the first beside the mux and the others 804 um apart, carry the
+clock west along the north band, down the channel between hist 1 and hist 2 (x
+1,506.2 to 1,576.2 um) and on to the distribution point at (1,400, 898) um in
+the middle of the central band. The trunk is 1,608 um long on met3 and met4 at
+double width and spacing. Its wire costs a few picoseconds a span and its
+cells most of the time, so it has few stages, each a single-stage inverter,
+and the mux's inversion and the three inverters keep the pin's polarity. Below
+the distribution point the tree builder uses clkinv_16 at the inner levels,
+leaf clusters of up to 30 registers and a skew bound of 0.15 ns.
+
+The five clock gates are fed from the trunk's last net, which carries the
+inverted clock, through inverters of their own. A gate whose registers or
+port lie within 500 um of the distribution point (the loop filter's) stands
+beside it. The others stand at the middle of their loads: the AXI register
+file's gate among its registers, the ``cfg_clk_out`` gate at its port, and the
+decoder output stage's and ``sym_clk_out``'s gates together at the southeast
+corner, each group with its own clkinv_8 or clkinv_16 driver at the
+distribution point. Their trees are then small, and the divided clocks arrive
+within 0.4 ns of clk_core at the crossing registers. The drivers are marked
+so that the tree builder does not copy them beside each gate, which would
+stretch the trunk's last net across the die.
+
+``scan_clk`` enters the south edge at x 1,744.78 um, below the channel between
+the two count banks, runs north through that channel to the central band and
+then follows the trunk's channels back to the root mux. Four clkbuf_16, one
+beside the pin and three 852 um apart, drive the 2,555 um route on the same
+double-width rule.
 
 Modes and constraints
 ---------------------
