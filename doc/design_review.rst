@@ -340,6 +340,23 @@ reviewed again in the same way.
      - ``s_axi_aresetn`` must be 0 for two ``cfg_clk_out`` edges after
        power-up. A write split by ``rst_n`` has no effect.
      - Every bench run starts that way; gate-level runs from random states.
+   * - E18
+     - serious
+     - Each divided clock passes a clock gate (sdlclkp_4, about 0.4 ns at
+       ss) and a driver that clk_core's registers do not pass. With the gates
+       beside the trunk's end and trees as deep as clk_core's, the divided
+       clocks trail clk_core by about the gate delay, most of the 0.5 ns
+       crossing skew limit at ss. Once the trunk was shortened, the crossing
+       skew to clk_sym reached 0.56 ns on placement parasitics.
+     - The gates are fed from the trunk's last net, one stage ahead of the
+       distribution point, so the gate takes the place of the trunk's last
+       inverter. Gates whose loads lie over 500 um from that point stand
+       among their loads with a driver of their own, so their trees are
+       small.
+     - The project's clock check on the routed layout with sign-off's
+       extraction: crossing skew -0.371 to +0.367 ns at ss and -0.198 to
+       +0.197 ns at ff (record of the clock insertion runs, and the clean
+       sign-off).
 
 Cases raised in verification
 ----------------------------

@@ -12,3 +12,6 @@ routed,detail_place,39808,435066,44.7,1.208,1.208,0.000,-0.245,0.099,0,ideal,
 routed,cts,40348,447190,44.9,0.351,1.457,0.000,0.126,,,propagated,
 routed,global_route,40906,451176,45.0,1.178,1.178,0.000,0.148,,,propagated,0
 routed,detail_route,40999,451682,45.0,1.364,1.364,0.000,0.139,,0,extracted,0
+closure,cts,40775,450306,44.6,1.677,,0.000,0.150,,,propagated,
+closure,global_route,,,,,,,,,,propagated,1
+closure,detail_route,41381,455553,45.1,1.229,1.229,0.000,0.154,,0,extracted,
