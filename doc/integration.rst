@@ -300,6 +300,71 @@ fails when a pin lies on another side than the floorplan gives it.
      - met5 straps across the block
      - met5
 
+Clocks
+------
+
+The block's registers see ``clk_core`` late by the insertion delay of its
+trunk and tree, and the forwarded clocks leave the block late by the trunk,
+a clock gate and the port buffer. Balance your clock tree and the
+neighbours' capture clocks against these figures. They are the arrival of
+the rising edge after the ``clk_core`` pin's edge, at the registers' clock
+pins and at the output ports, timed with sign-off's extraction of the final
+layout, once with the constraints' 5% late derate and once without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Arrival (ns)
+     - ss, no derate
+     - ss, derated
+     - ff, no derate
+     - ff, derated
+   * - ``clk_core`` registers, mean
+     - 2.656
+     - 2.788
+     - 1.043
+     - 1.095
+   * - ``clk_core`` registers, latest
+     - 2.743
+     - 2.880
+     - 1.079
+     - 1.133
+   * - clk_cfg registers, latest
+     - 2.714
+     - 2.850
+     - 1.027
+     - 1.079
+   * - clk_sym registers, latest
+     - 2.580
+     - 2.709
+     - 0.995
+     - 1.044
+   * - ``cfg_clk_out`` port
+     - 1.884
+     - 1.979
+     - 0.691
+     - 0.725
+   * - ``sym_clk_out`` port
+     - 2.048
+     - 2.150
+     - 0.763
+     - 0.802
+
+The register figures come from ``make check-clocks`` (the own clock check of
+the clean sign-off, see the record *Closure sign-off*) and the port figures
+from the same layout and parasitics, read at the output of each port's
+buffer. The specification limits the insertion delay to 3.0 ns for
+``clk_core`` and 3.5 ns for the divided clocks, and the skew between
+``clk_core`` and each divided clock at crossing registers to 0.5 ns. The
+check passes both readings at ss and ff.
+
+In shift mode every register is clocked by ``scan_clk`` through the root
+mux. ``scan_clk`` reaches the registers 4.17 to 4.55 ns after its pin at ss
+and 1.55 to 1.76 ns at ff without derates. Shift timing has no insertion
+limit, and the tester's budgets count from the registers' mean arrival (see
+Scan access).
+
 Resets
 ------
 
@@ -342,7 +407,7 @@ takes 512 clk_core cycles, and drops the photons presented meanwhile. The
 interface description gives what each reset does (Interface, What each reset
 does).
 
-The own reset check of the record *Sign-off from a clean build* starts every
+The own reset check of the record *Closure sign-off* starts every
 register at X and runs this sequence on the RTL and the synthesized netlist,
 with ``rst_n`` low for 16 clk_core cycles, ``s_axi_aresetn`` low for four
 ``cfg_clk_out`` edges and ``rst_sym_n`` at 1. Every control output was known
@@ -394,21 +459,19 @@ figure below, and you must analyse it again with your own feed.
      - Run
    * - Power on the workload at tt_025C_1v80, an estimate because the
        SRAMs have typical views only
-     - 83.5 mW
-     - *Sign-off from a clean build*
+     - 83.4 mW
+     - *Closure sign-off*
    * - Current in each rail at 1.80 V
      - 46.4 mA
      - from the power
    * - Static IR drop in each rail, the specification's limit 3%
-     - 0.23% (4.1 mV)
-     - *First whole sign-off*
+     - 0.23% (4.09 mV)
+     - *Closure sign-off*
 
-Sign-off's power and ir checks were run again with the generated points on
-the layout that ``make flow`` built from commit 465eafe (``signoff run
-signoff/gaggenau_trk.toml --only power,ir``). They gave the same figures,
-83.5 mW and 0.23% (4.09 mV), with ``VDD`` fed at 128 points and ``VSS`` at
-129 points. The drop is static, and the SRAM power rests on their typical
-Liberty and the specification's macro power, so the drop is an estimate too.
+The figures come from the whole sign-off of commit 534a8ad, with ``VDD`` fed
+at 128 points and ``VSS`` at 129 points. The drop is static, and the SRAM
+power rests on their typical Liberty and the specification's macro power, so
+the drop is an estimate too.
 The current density in the straps was not checked.
 
 Metal fill
@@ -431,27 +494,27 @@ which the signed-off parasitics do not contain.
      - Highest window
      - Kit's bounds
    * - li1
-     - 14.1%
+     - 14.2%
      - 8.2%
      - 26.4%
      - 35% to 60%
    * - met1
      - 20.8%
      - 16.8%
-     - 31.6%
+     - 31.7%
      - 35% to 60%
    * - met2
      - 9.4%
      - 1.7%
-     - 20.1%
+     - 20.4%
      - 35% to 60%
    * - met3
-     - 6.0%
+     - 6.1%
      - 2.3%
-     - 18.3%
+     - 18.5%
      - 35% to 60%
    * - met4
-     - 10.1%
+     - 10.2%
      - 5.1%
      - 18.5%
      - 35% to 60%
@@ -461,8 +524,8 @@ which the signed-off parasitics do not contain.
      - 11.9%
      - 45% to 76%
 
-The figures come from ``make metal-density`` on the final GDS of the layout
-that ``make flow`` built from commit 465eafe (SHA-256 beginning 4cfbaa3e).
+The figures come from ``make metal-density`` on the final GDS of the closure
+sign-off (commit 534a8ad), which ``make signoff`` runs after its own checks.
 Only the drawing datatypes are read (li1 67/20, met1 to met5 68/20 to 72/20,
 as the kit's KLayout layer properties give them), onto which the flow copies
 the pins. The SRAM macros are cells of the GDS, and their metal is counted
@@ -507,9 +570,8 @@ clk_core registers to clk_cfg registers, a lockup latch
      - 299 of clk_core, then the lockup latch, then 437 of clk_cfg
 
 That is 5,888 flops, so a full load or unload takes 741 ``scan_clk`` cycles,
-29.6 us at 25 MHz. The lengths are those that the stitching step of the same
-layout (commit 465eafe) printed, and the record *Placement at three
-hypotheses* gives the same count and range.
+29.6 us at 25 MHz. The lengths are those that the stitching step of the
+closure sign-off's layout (commit 534a8ad) printed.
 
 .. list-table::
    :header-rows: 1
@@ -541,12 +603,12 @@ The shift constraints give the tester a quarter of the 40 ns period on each
 side. ``scan_in`` may change from 1.0 ns to 10.0 ns after a ``scan_clk``
 edge, and ``scan_out`` is valid from 10.0 ns before the next edge until
 0.5 ns after it. Both count from the mean arrival of ``scan_clk`` at the
-registers, not from the pin. ``scan_clk`` arrives there 3.84 ns after the pin
-at ss, because its port drives the wire to the root mux without a buffer
-(*First whole sign-off*). The functional ports keep the same budgets on
+registers, not from the pin. ``scan_clk`` arrives there 4.43 ns after the pin
+at ss on the mean, through four clkbuf_16 along its route to the root mux
+(see Clocks). The functional ports keep the same budgets on
 ``scan_clk`` in shift mode, since their registers shift too.
 
-The own scan check of the record *Sign-off from a clean build* shifted a
+The own scan check of the record *Closure sign-off* shifted a
 pattern through every chain of the final netlist and saw it come out at the
 stitched length, with ``rst_n``, ``s_axi_aresetn`` and ``rst_sym_n`` at 1.
 Only the shift is constrained and timed. A capture cycle (``test_mode`` at 1
