@@ -127,8 +127,9 @@ Parasitics
 Each SPEF is the router's own extraction with the RC rules of its corner.
 Sign-off extracts the layout again with its own extractor, and the two do
 not agree, so the hand-off SPEF does not hold exactly the parasitics that the
-block was signed off with. On the layout of the last ``make handoff`` run
-(database SHA-256 beginning 24f384b5), the total net capacitance at ss was:
+block was signed off with. On the final layout of the closure sign-off of
+commit 534a8ad (database SHA-256 beginning 5549b2f4, see the record
+*Closure sign-off*), the total net capacitance at ss was:
 
 .. list-table::
    :header-rows: 1
@@ -138,11 +139,11 @@ block was signed off with. On the layout of the last ``make handoff`` run
      - Capacitance
      - Difference
    * - Sign-off's own, ss_100C_1v60
-     - 438.1 pF
+     - 447.2 pF
      -
    * - Hand-off SPEF, ``gaggenau_trk_ss_100C_1v60.spef``
-     - 467.2 pF
-     - +6.7%
+     - 476.9 pF
+     - +6.6%
 
 The flow also writes one SPEF of its own, extracted with the platform's
 single RC model. It is not handed over, because it has no corners.
@@ -178,7 +179,7 @@ netlist with the hand-off SPEF is timed once with the sign-off constraints
 and once with the hand-off SDC, at ss_100C_1v60 and ff_n40C_1v95 in both
 modes. The setup and hold slack of every port must agree to 1 ps, and the
 timer must hold the same constraints from both files, as ``write_sdc`` prints
-them. The last run, on the same layout, gave:
+them. In the closure sign-off, on the same layout, it gave:
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +208,9 @@ them. The last run, on the same layout, gave:
 
 ``make handoff-sdc-check-fails`` raises the ``scan_in`` setup budget of the
 functional file at ss from 2.0 ns to 2.1 ns and passes only if the comparison
-then fails on ``scan_in[0]``. On the same layout it moved the setup slack of
-every ``scan_in`` bit by 100 ps, and the comparison failed.
+then fails on ``scan_in[0]``. Run on the hand-off views of the same layout,
+it moved the setup slack of every ``scan_in`` bit by 100 ps, and the
+comparison failed on all eight bits.
 
 Note that the files equal the sign-off constraints on the hand-off
 parasitics. On sign-off's own extraction the mean arrival can fall nearest
@@ -224,11 +226,11 @@ amounts, on the same layout:
      - ss_100C_1v60
      - ff_n40C_1v95
    * - func
-     - 14.3 ps
+     - 7.6 ps
      - 2.4 ps
    * - shift
-     - 3.5 ps
-     - 4.1 ps
+     - 31.5 ps
+     - 17.1 ps
 
 You should therefore time the block with the SDC and the SPEF of the same
 corner, because the pins of each SDC were chosen on that SPEF.
