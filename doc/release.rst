@@ -1,0 +1,120 @@
+Release 1.0
+===========
+
+Release 1.0 of gaggenau_trk is the block as it is handed to chip integration:
+the frozen RTL at three slot-width hypotheses, routed on a 2,330 x 1,920 um
+die with six SRAMs and signed off in both modes. The release is the commit
+tagged ``release-1.0``. Its build inputs are those of commit d47ee91, on which
+the runs below were made, and the commits after it add documents and run
+records only.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog of the block, one module a file, with the SRAM, clock
+       gate, clock mux and synchronizer wrappers
+   * - ``tb/``, ``model/``, ``tests/cases/``
+     - the self-checking testbench with its SRAM models, the cycle-accurate
+       reference model and the cases that it writes
+   * - ``constraints/``
+     - the functional and shift-mode constraints that the block is signed off
+       with, and the layout's constraints
+   * - ``flow/``, ``scripts/``, ``tools/``
+     - synthesis, scan, floorplan, power grid, placement, clock tree, routing
+       and hold repair scripts, the project's own checks and the hand-off
+       generators
+   * - ``signoff/``
+     - the sign-off configuration and the specification's limits
+   * - ``doc/``
+     - the specification, the interface, the design review, the integration
+       notes and these notes
+   * - ``runs/``
+     - the records of the runs that decided the design
+
+No netlist, layout, parasitics or timing model is committed. ``make signoff``
+builds them from the repository and the installed tools (see the README).
+
+Sign-off
+--------
+
+``make signoff`` on commit d47ee91, from an empty build folder, rebuilt the
+block, wrote the hand-off views and ran the whole sign-off and the own checks
+in 35.6 minutes. It ended::
+
+  SIGNOFF PASS gaggenau_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  own checks: 7 passed, 0 failed
+
+``signoff run signoff/gaggenau_trk.toml --release`` on the same build found
+nothing open and ended::
+
+  SIGNOFF PASS gaggenau_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Setup and hold slack, both modes, ss, tt and ff
+     - +1.229 ns, +0.154 ns
+   * - Latest clk_core register at ss, with the late derate
+     - 2.880 ns (limit 3.0 ns)
+   * - Crossing skew at ss and ff
+     - 0.371 ns and 0.198 ns (limit 0.5 ns)
+   * - Bench throughput, loop latency
+     - 90.001 M photons/s, 18 cycles
+   * - Power on the workload (estimate), static IR drop
+     - 83.4 mW, 0.23% (4.09 mV)
+   * - Cells: synthesized, placed, routed
+     - 34,299, 39,762, 41,381
+
+The record of these runs is ``runs/signoff_release.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views of the final layout into ``build/handoff``,
+and ``make signoff`` runs it after the layout. The integration notes describe
+each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File
+     - View
+   * - ``gaggenau_trk.gds``
+     - layout, pins on the drawing layers
+   * - ``gaggenau_trk.lef``
+     - abstract, supply pins on met5
+   * - ``gaggenau_trk.v``
+     - final netlist
+   * - ``gaggenau_trk_<corner>.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``gaggenau_trk_<corner>.spef``
+     - parasitics at the same corners
+   * - ``gaggenau_trk_func_<corner>.sdc``, ``gaggenau_trk_shift_<corner>.sdc``
+     - constraints of each mode, with the port budgets resolved
+   * - ``pin_order.csv``
+     - pins by edge and position
+
+Known limitations
+-----------------
+
+- SRAM timing, power and IR drop are estimates, because the SRAMs have
+  typical Liberty views only.
+- The block has no metal fill, and every routing layer lies below the kit's
+  density bounds. Fill is left to the chip.
+- Only scan shift is timed in test mode. No test patterns come with the
+  block.
+- The hand-off SPEF is the router's extraction, about 7% above sign-off's in
+  capacitance at ss.
+- One control-logic mutant survives (``read_hit`` without its reset), with
+  the reason given in the README.

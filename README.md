@@ -18,29 +18,34 @@ place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen. `make signoff` rebuilt the block from a clean build on
-commit 534a8ad, and the whole sign-off on that build ended in **SIGNOFF PASS**
-in both modes, with the own checks passing and the hand-off views built
-([runs/signoff_closure.rst](runs/signoff_closure.rst)). No item is open in
-[signoff/pending](signoff/pending).
+This is release 1.0 (tag `release-1.0`, notes in
+[doc/release.rst](doc/release.rst)). The RTL is frozen. `make signoff` rebuilt
+the block from an empty build folder on commit d47ee91, and the whole
+sign-off on that build ended in **SIGNOFF PASS** in both modes, with the own
+checks passing and the hand-off views built. `signoff run --release` on the
+same build passed too ([runs/signoff_release.rst](runs/signoff_release.rst)).
+The same run on commit 534a8ad, the first after the last layout change, gave
+the same figures ([runs/signoff_closure.rst](runs/signoff_closure.rst)). No
+item is open in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 90 M photons/s | 90.001 M photons/s | bench `workload`, closure sign-off |
-| Dropped and lost photons | 0 | 0 and 0 | every bench run, closure sign-off |
-| Loop latency | 24 clk_core cycles | 18 cycles | bench `workload`, closure sign-off |
-| Size | about 35,000 placed cells and seven SRAMs at four hypotheses | three hypotheses and six SRAMs: 34,299 synthesized, 39,762 placed and 41,381 routed cells | trial synthesis (four hypotheses placed 45,708 cells), closure sign-off |
-| Setup and hold, both modes, ss, tt and ff | 0 | +1.229 ns, +0.154 ns | closure sign-off |
-| Insertion delay at ss, latest register, with the 5% late derate (without) | 3.0 ns clk_core, 3.5 ns divided | clk_core 2.880 (2.743) ns, clk_cfg 2.850 (2.714) ns, clk_sym 2.709 (2.580) ns | own clock check, closure sign-off |
-| Skew at ss, without derates | 0.6 ns in a domain, 0.5 ns at crossings | 0.22 ns in clk_core, 0.371 ns at crossings (0.198 ns at ff) | own clock check, closure sign-off |
-| Utilization of the core less the keep-out | 45% | 45.1% | own floorplan check, closure sign-off |
+| Throughput, sustained | 90 M photons/s | 90.001 M photons/s | bench `workload`, release sign-off |
+| Dropped and lost photons | 0 | 0 and 0 | every bench run, release sign-off |
+| Loop latency | 24 clk_core cycles | 18 cycles | bench `workload`, release sign-off |
+| Size | about 35,000 placed cells and seven SRAMs at four hypotheses | three hypotheses and six SRAMs: 34,299 synthesized, 39,762 placed and 41,381 routed cells | trial synthesis (four hypotheses placed 45,708 cells), release sign-off |
+| Setup and hold, both modes, ss, tt and ff | 0 | +1.229 ns, +0.154 ns | release sign-off |
+| Insertion delay at ss, latest register, with the 5% late derate (without) | 3.0 ns clk_core, 3.5 ns divided | clk_core 2.880 (2.743) ns, clk_cfg 2.850 (2.714) ns, clk_sym 2.709 (2.580) ns | own clock check, release sign-off |
+| Skew at ss, without derates | 0.6 ns in a domain, 0.5 ns at crossings | 0.22 ns in clk_core, 0.371 ns at crossings (0.198 ns at ff) | own clock check, release sign-off |
+| Utilization of the core less the keep-out | 45% | 45.1% | own floorplan check, release sign-off |
 | Outline | width to height 1 to 1.25 | 2,330 x 1,920 um (1.21), 4,473,600 um2 | sign-off goal `die_area_um2` |
-| Static IR drop | 3% per rail | 0.23% at 83.4 mW | closure sign-off |
-| DRC, LVS, antennas, routing | no violation | none | closure sign-off |
-| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS | closure sign-off |
+| Static IR drop | 3% per rail | 0.23% at 83.4 mW | release sign-off |
+| DRC, LVS, antennas, routing | no violation | none | release sign-off |
+| Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS | release sign-off |
 
-"Closure sign-off" is the run of [runs/signoff_closure.rst](runs/signoff_closure.rst)
-on commit 534a8ad, and the trial synthesis is recorded in
+"Release sign-off" is `make signoff` on commit d47ee91
+([runs/signoff_release.rst](runs/signoff_release.rst)), and the trial
+synthesis is recorded in
 [runs/synthesis_trial.rst](runs/synthesis_trial.rst). The estimate of about
 35,000 cells was for four hypotheses. Four placed 45,708 cells and three
 39,904 at the first placements, so the block has three hypotheses and six
@@ -61,7 +66,7 @@ capture timing in test mode (only scan shift is timed).
   clock edge in reset before any register uses it, so no test at the ports
   can see it. That reasoning was not proved formally. The group passes its
   bar (19 of 20).
-- Sign-off's RTL comparison rests 152 of 17,981 compare points on random
+- Sign-off's RTL comparison rests 150 of 17,981 compare points on random
   cycles (multiplier internals).
 - The tree builder's result moves by up to 0.2 ns between placements. The
   routed figures above leave 0.12 ns under the insertion limit with the
