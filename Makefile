@@ -236,3 +236,22 @@ metal-density-fails: $(DENSITY_GDS)
 	    test ! -e $(density_dir)/$$name.txt || { echo "metal-density-fails: the $$name GDS left a table"; exit 1; }; \
 	done
 	@echo "metal-density-fails: the measurement failed on all three bad inputs, as it must"
+
+# Release 1.1 sources
+# The released RTL, testbench and cases stay as they are. The ECO's changes
+# are patches in eco/, applied to a copy under build/eco/src.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(shell find tests -type f)
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-source: applying $$patch"; \
+	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { rm -rf $(ECO_SRC); exit 1; }; \
+	done
+	@touch $@
