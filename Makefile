@@ -255,3 +255,6 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE)
 	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { rm -rf $(ECO_SRC); exit 1; }; \
 	done
 	@touch $@
+
+# Synthesis of the patched RTL and the ECO on the routed layout
+include tools/eco.mk
