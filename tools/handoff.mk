@@ -29,7 +29,7 @@ handoff_rc_ff_n40C_1v95 := min
 
 # Constraints of each mode, as the sign-off configuration lists them
 handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; \
-	modes = tomllib.load(open("signoff/gaggenau_trk.toml", "rb"))["mode"]; \
+	modes = tomllib.load(open("signoff/gaggenau_trk_block.toml", "rb"))["mode"]; \
 	print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1])))' $(1))
 handoff_func_sdc := $(call handoff_mode_sdc,func)
 handoff_shift_sdc := $(call handoff_mode_sdc,shift)
@@ -175,11 +175,11 @@ define handoff_resolve
 endef
 
 $(HANDOFF_DIR)/gaggenau_trk_func_%.sdc: $(call handoff_design_files,%) $(handoff_work)/layout.sha256 \
-		$(handoff_constraints) signoff/gaggenau_trk.toml scripts/handoff_sdc.tcl
+		$(handoff_constraints) signoff/gaggenau_trk_block.toml scripts/handoff_sdc.tcl
 	$(call handoff_resolve,func,$*,$(handoff_func_sdc))
 
 $(HANDOFF_DIR)/gaggenau_trk_shift_%.sdc: $(call handoff_design_files,%) $(handoff_work)/layout.sha256 \
-		$(handoff_constraints) signoff/gaggenau_trk.toml scripts/handoff_sdc.tcl
+		$(handoff_constraints) signoff/gaggenau_trk_block.toml scripts/handoff_sdc.tcl
 	$(call handoff_resolve,shift,$*,$(handoff_shift_sdc))
 
 # Worst slack at every port with one set of constraints
@@ -192,10 +192,10 @@ endef
 
 handoff_slack_files = $(call handoff_design_files,%) scripts/compare_port_slacks.tcl
 
-$(handoff_check)/func_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk.toml
+$(handoff_check)/func_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk_block.toml
 	$(call handoff_slacks,func $* sign-off,$*,$(handoff_func_sdc),$@)
 
-$(handoff_check)/shift_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk.toml
+$(handoff_check)/shift_%.signoff.csv: $(handoff_slack_files) $(handoff_constraints) signoff/gaggenau_trk_block.toml
 	$(call handoff_slacks,shift $* sign-off,$*,$(handoff_shift_sdc),$@)
 
 $(handoff_check)/func_%.handoff.csv: $(handoff_slack_files) $(HANDOFF_DIR)/gaggenau_trk_func_%.sdc
