@@ -174,17 +174,18 @@ clean:
 POWER_DIE ?= 2330 1920
 POWER_DEF ?= build/layout/6_final.def
 POWER_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+POWER_CONFIG := signoff/gaggenau_trk_block.toml
 power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(POWER_DIE)
 power_dir := build/checks/power_sources
 
 .PHONY: power-sources check-power-sources check-power-sources-fails metal-density metal-density-fails
 
 power-sources:
-	$(power_sources) --config $(CONFIG)
+	$(power_sources) --config $(POWER_CONFIG)
 	signoff validate $(CONFIG)
 
 check-power-sources:
-	$(power_sources) --config $(CONFIG) --check $(if $(POWER_DEF),--def $(POWER_DEF))
+	$(power_sources) --config $(POWER_CONFIG) --check $(if $(POWER_DEF),--def $(POWER_DEF))
 
 # The check must fail on a grid whose met5 pitch changed, and on a
 # configuration whose first VDD point moved off its strap
@@ -192,13 +193,13 @@ check-power-sources-fails:
 	@mkdir -p $(power_dir)
 	sed -e '/-layer met5/s/-pitch [0-9.]*/-pitch 27.0/' flow/pdn.tcl > $(power_dir)/bad_pitch.tcl
 	@! cmp -s flow/pdn.tcl $(power_dir)/bad_pitch.tcl || { echo "check-power-sources-fails: no met5 pitch to change"; exit 1; }
-	@$(power_sources) --config $(CONFIG) --check --pdn $(power_dir)/bad_pitch.tcl $(if $(POWER_DEF),--def $(POWER_DEF)) \
+	@$(power_sources) --config $(POWER_CONFIG) --check --pdn $(power_dir)/bad_pitch.tcl $(if $(POWER_DEF),--def $(POWER_DEF)) \
 	    > $(power_dir)/bad_pitch.log 2>&1; status=$$?; grep "power_sources: " $(power_dir)/bad_pitch.log | tail -4; \
 	test $$status -ne 0 || { echo "check-power-sources-fails: the check passed a changed pitch"; exit 1; }; \
 	grep -q "differ from the grid" $(power_dir)/bad_pitch.log \
 	    || { echo "check-power-sources-fails: the check failed for another reason"; exit 1; }
-	sed -e '/^sources.VDD = \[$$/{n;s/^  \["met5", \([0-9.]*\), /  ["met5", \1, 1/}' $(CONFIG) > $(power_dir)/bad_point.toml
-	@! cmp -s $(CONFIG) $(power_dir)/bad_point.toml || { echo "check-power-sources-fails: no VDD point to move"; exit 1; }
+	sed -e '/^sources.VDD = \[$$/{n;s/^  \["met5", \([0-9.]*\), /  ["met5", \1, 1/}' $(POWER_CONFIG) > $(power_dir)/bad_point.toml
+	@! cmp -s $(POWER_CONFIG) $(power_dir)/bad_point.toml || { echo "check-power-sources-fails: no VDD point to move"; exit 1; }
 	@$(power_sources) --config $(power_dir)/bad_point.toml --check $(if $(POWER_DEF),--def $(POWER_DEF)) \
 	    > $(power_dir)/bad_point.log 2>&1; status=$$?; grep "power_sources: " $(power_dir)/bad_point.log | tail -4; \
 	test $$status -ne 0 || { echo "check-power-sources-fails: the check passed a moved point"; exit 1; }; \
