@@ -10,7 +10,8 @@ CHECKS_THREADS ?= 4
 
 checks_results := $(CHECKS_LAYOUT)/results/sky130hd/gaggenau_trk/base
 checks_logs := $(CHECKS_LAYOUT)/logs/sky130hd/gaggenau_trk/base
-checks_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_DESIGN ?= design.json
+checks_rtl := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 cell_models_dir := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cell_models := -DFUNCTIONAL -DUNIT_DELAY= -v $(cell_models_dir)/primitives.v -v $(cell_models_dir)/sky130_fd_sc_hd.v
 
@@ -41,7 +42,8 @@ SCAN_STAGE ?= 3_place
 SCAN_SIMULATOR ?= poppy
 scan_dir := $(CHECKS_DIR)/scan
 scan_netlist := $(CHECKS_DIR)/layout/$(SCAN_STAGE).v
-scan_stitching_log := $(checks_logs)/3_1_place_gp_skip_io.log
+SCAN_STITCHING_LOG ?= $(checks_logs)/3_1_place_gp_skip_io.log
+scan_stitching_log := $(SCAN_STITCHING_LOG)
 scan_chains = python3 scripts/scan_shift/check_chains.py --stitching-log $(scan_stitching_log)
 scan_bench := tb/models/*.v scripts/scan_shift/scan_shift_tb.sv
 
