@@ -6,8 +6,9 @@ decoder. It takes one photon timestamp per clk_core cycle, maps it onto the
 transmitter's slot grid, histograms the pilot photons under every slot-width
 hypothesis, tracks slot phase and width with a second-order loop, and passes
 every data photon to the decoder tagged with its symbol, slot and sub-slot.
-This page gives what you can see at the ports and registers. The units inside
-are described in the plan (doc/plan.rst).
+This page gives what you can see at the ports and registers of release 1.1.
+Release 1.0 differs only in ``ID`` and in ``STATUS.pilot_miss``, as their rows
+say. The units inside are described in the plan (doc/plan.rst).
 
 Ports
 -----
@@ -189,8 +190,9 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7472_6B01
-     - Block identifier and version.
+     - 0x7472_6B02
+     - Block identifier and version: 0x7472_6B02 from release 1.1,
+       0x7472_6B01 in release 1.0.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -206,9 +208,11 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
        [1] ``tracking``: the photon path runs with tracking enabled. [2]
        ``sym_reset``: the clk_sym domain is in reset or waiting to enter it.
        [3] ``busy``: accepted photons are in flight. [4] ``t_end_valid``: the
-       block end time is computed. [8+\ *h*] ``overrun[h]``, sticky,
-       cleared by writing 1 (at the clk_core edge after the write, where a
-       new overrun at that edge wins).
+       block end time is computed. [5] ``pilot_miss``, sticky, from release
+       1.1: a pilot block closed without an early or a late pilot photon
+       (see "Pilot miss"). It reads 0 in release 1.0. [8+\ *h*]
+       ``overrun[h]``, sticky. Writing 1 to a sticky bit clears it at the
+       clk_core edge after the write, where a new set at that edge wins.
    * - 0x00C
      - ``GAINS``
      - RW
@@ -382,6 +386,38 @@ domain only while tracking is off in the photon path and no accepted photon is
 in flight. Changing it while tracking has no effect until tracking is turned
 off. Loop gains and the Doppler rate take effect only at a commit.
 
+Pilot miss
+----------
+
+A pilot block whose early sum and late sum are both 0 gives the loop no phase
+information (its phase error is 0). Software that reads the loop registers
+less often than blocks close cannot see a single such block, so from release
+1.1 the block sets ``STATUS.pilot_miss`` (bit 5), and you can count such blocks
+by reading the bit and clearing it.
+
+The bit is set at the clk_core edge at which the close mark of a block reaches
+stage 10, where the final sums are taken (see the plan), when the following
+hold just before that edge:
+
+- tracking (``STATUS.tracking``) is 1,
+- the pilot length that the pilot logic uses is not 0, and
+- the early sum and the late sum of that block are both 0.
+
+The pilot length here is the clk_core copy of ``CONTROL.pilot_len``, with
+values above 64 taken as 64. It follows the register only while tracking is
+off and no photon is in flight, so a write of ``pilot_len`` while tracking
+does not change it. The background sum does not take part, so a block with
+only background photons sets the bit. A block that closes while the clk_sym
+domain is in reset sets it too. Tracking is taken as it stands before the
+edge, so a close mark that reaches stage 10 at the edge at which tracking
+falls still sets the bit, and one that reaches it later does not.
+
+A write of 1 to bit 5 of ``STATUS`` clears the bit at the first clk_core edge
+after the clk_cfg edge at which the write takes effect. If a block sets the
+bit at that same edge, the set wins and the bit stays 1. A write of 0 leaves
+it as it is. The resets act on it as on ``overrun[h]`` (see "What each reset
+does"). In release 1.0 the bit reads 0 and a write to it has no effect.
+
 AXI4-Lite transfers
 -------------------
 
@@ -487,14 +523,16 @@ What each reset does
        three domains is reset, except the AXI channel state. If the first
        stage samples it high at edge *b*, the domains leave reset after edge
        *b* + 2 and the divided clocks rise at edge *b* + 3. Photons in flight
-       are discarded. The counters are reset by ``rst_n`` alone. The SRAM contents are kept,
+       are discarded. The counters and the sticky ``STATUS`` bits
+       (``pilot_miss``, ``overrun[h]``) are reset by ``rst_n`` alone. The SRAM contents are kept,
        except that every histogram bin is cleared after release (512 clk_core
        cycles). Photons presented during the clear are dropped. The slot
        counts read 0 until written, and the pilot sequence must be written
        again only if the SRAM lost power.
    * - ``s_axi_aresetn``
      - Synchronous in clk_cfg. Resets the AXI channel state and the register
-       file, but not the counters or status kept in the other domains.
+       file, but not the counters or status kept in the other domains, so
+       ``pilot_miss`` and ``overrun[h]`` keep their values.
        Tracking stops as described above. The loop filter keeps the gains and
        Doppler rate of the last commit. After power-up it must be 0 for at
        least two ``cfg_clk_out`` rising edges, since ``rst_n`` does not reset
@@ -502,7 +540,8 @@ What each reset does
    * - ``rst_sym_n``
      - Synchronous in clk_sym, delayed until the photons in flight have been
        output. Resets the loop filter (including its Doppler accumulator) and
-       the decoder output stage. While in reset, the loop filter's gains and
+       the decoder output stage, and leaves ``pilot_miss`` and ``overrun[h]``
+       as they are. While in reset, the loop filter's gains and
        Doppler rate follow ``GAINS`` and ``DOPPLER_*`` as they stand, so they
        need no commit after the reset.
 

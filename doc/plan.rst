@@ -8,8 +8,9 @@ block. The parameter ``HYPOTHESES`` sets the number of slot-width hypotheses
 (3 to 5). The block is built with three, which gives six SRAM macros and
 about 34,000 synthesized cells, because that count came nearest the planned
 35,000 placed cells. This page is the specification of its units, pipeline,
-arithmetic, clocking, resets, modes and floorplan. The ports and registers
-are in doc/interface.rst.
+arithmetic, clocking, resets, modes and floorplan in release 1.1, which adds
+the status flag ``pilot_miss`` to release 1.0 (see "Pilot blocks and the
+discriminator"). The ports and registers are in doc/interface.rst.
 
 Signal format
 -------------
@@ -180,6 +181,17 @@ sum *E*\ :sub:`s`, the late sum *L*\ :sub:`s` and the background sum
 10 the sums are copied to the final sums and cleared. The block index then
 advances modulo 16 and the block stays closed until the NCO has committed
 the correction and computed the next ``T_end``.
+
+Pilot miss (from release 1.1). At the edge at which a close mark reaches stage
+10, the discriminator sets the sticky flag ``pilot_miss`` when, just before
+that edge, tracking is 1, the clk_core copy of ``pilot_len`` is not 0, and the
+*E*\ :sub:`s` and *L*\ :sub:`s` being copied are both 0. *B*\ :sub:`s` is
+not looked at. Such a block gives *e* = 0 and no information to the loop, and
+the flag lets software count these blocks when it reads ``LOOP_SUMS`` less
+often than blocks close. The flag is kept in clk_core. A
+``STATUS`` write of 1 to bit 5 clears it at the clk_core edge after the write,
+and a set at that edge wins, as for ``overrun[h]``. Only ``rst_n`` resets it.
+Its register view is in the interface page, section "Pilot miss".
 
 Tracking start. The clk_core copies of the configuration load at every edge
 at which tracking is 0 and no photon is in flight. Tracking becomes 1 at an
