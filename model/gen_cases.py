@@ -286,11 +286,12 @@ def poisson(rng, mean):
 class Run:
     # keep the model's state after every edge, for comparison with the RTL
     trace = False
+    release = '1.0'
 
-    def __init__(self, name, seed, comment, ts_base=TS_BASE):
+    def __init__(self, name, seed, comment, ts_base=TS_BASE, release=None):
         self.name = name
         self.ts_base = ts_base
-        self.model = tm.TrkModel(seed=seed)
+        self.model = tm.TrkModel(seed=seed, release=release or Run.release)
         if Run.trace:
             self.model.trace = []
         self.rng = random.Random(seed)
@@ -694,7 +695,7 @@ def case_smoke(seed):
     run = Run('smoke', seed, ['smoke: four blocks at 0.25 ns slots, about 0.5 photons a cycle,',
                               'TDC time near 0x90000000'], ts_base=0x90000000)
     run.bring_up()
-    run.read(REG['ID'], expect=tm.ID_VALUE)
+    run.read(REG['ID'], expect=run.model.id_value)
     run.read(REG['CONTROL'], expect=tm.RESET_CONTROL)
     run.read(REG['GAINS'], expect=tm.RESET_GAINS)
     run.read(REG['WIDTH_INIT_LO'], expect=tm.RESET_WIDTH_INIT)
@@ -843,7 +844,7 @@ def case_reset_core(seed):
     run.run(10)
     run.set_pin('rst_n', 1)
     release = run.cycle
-    first = run.read(REG['ID'], cycle=release, expect=tm.ID_VALUE)
+    first = run.read(REG['ID'], cycle=release, expect=run.model.id_value)
     run.read(pilot_addr(9), expect=pilots[9])
     run.run(2)
     session = Session(run, width, pilot_len, offsets=offsets, pilots=pilots, phase=0.1,
@@ -1114,7 +1115,287 @@ def case_drain_overrun(seed):
     if status.rdata & 0xF00:
         raise CaseError('drain_overrun: overrun flags not cleared')
     run.note('overrun flags %x before the W1C writes' % overrun)
+
+    # The bench may have twelve runs at most, all taken, so the checks of pilot_miss,
+    # a sticky flag like overrun, follow in this run from release 1.1.
+    if run.model.release != '1.0':
+        pilot_miss_checks(run)
     return finish(run)
+
+
+# STATUS.pilot_miss, from release 1.1
+
+# pilot photons of a block: slot offset from the expected slot and sub-slot
+MISS_PHOTONS = dict(
+    empty=[],
+    early=[(0, 4)],
+    late=[(0, 12)],
+    background=[(3, 5), (-5, 9), (12, 2)],
+    good=[(0, 3), (0, 11), (0, 6), (0, 13), (2, 7)])
+
+
+# Photons placed by hand, a dict of cycle to (ts, info). Unlike stream(), it is an
+# object, so that a copy of the run in a search takes its own copy of the photons.
+class Placed:
+    def __init__(self):
+        self.items = {}
+
+    def __call__(self, run, cycle):
+        if cycle in self.items:
+            ts, info = self.items[cycle]
+            return ts, 0, info
+        return None, 0, None
+
+    def add(self, cycle, ts, info):
+        while cycle in self.items:
+            cycle += 1
+        self.items[cycle] = (ts & tm.MASK32, info)
+        return cycle
+
+
+def cfg_edge(run, cycle):
+    first = run.cycle if run.model.en_cfg else run.cycle + 1
+    return (cycle - first) % 2 == 0
+
+
+# time of slot position x of the frame under the NCO's current values
+def nco_time(run, x):
+    model = run.model
+    inverse = tm.round_inverse(model.inverse)
+    return ((model.epoch >> 24) + math.floor(x * (1 << 32) / inverse) + 1) & tm.MASK32
+
+
+def open_block(run, source, block):
+    model = run.model
+    run.run_while(lambda: not (model.tracking and model.nco_ready and model.block == block
+                               and model.block_open()), source)
+
+
+# place the pilot photons of the open block, each a cycle or two after its time
+def plan_block(run, source, pilots, kind):
+    model = run.model
+    block, pilot_len = model.block, model.pilot_len()
+    for n, (offset, subslot) in enumerate(MISS_PHOTONS[kind]):
+        symbol = (1 + 5 * n) % pilot_len
+        expected = pilots[(block << 6) | symbol]
+        slot = expected + offset if 0 <= expected + offset < 256 else expected - offset
+        x = 65536 * block + 256 * symbol + slot + (subslot + 0.5) / 16
+        ts = nco_time(run, x)
+        source.add(run.cycle_at(ts) + 2, ts, ('pilot', x))
+
+
+# Close the open block with a data photon just past its end. The close mark reaches
+# stage 10 at the returned edge, which follows a clk_cfg edge if after_cfg is set.
+def close_block(run, source, after_cfg=True):
+    t_end = run.model.t_end
+    cycle = run.cycle_at(t_end + 100) + 1
+    while cycle in source.items or cfg_edge(run, cycle + 8) != after_cfg:
+        cycle += 1
+    source.add(cycle, t_end + 100, ('close', 0))
+    return cycle + 9
+
+
+# back-to-back STATUS reads, one with its address taken at edge - 1, which shows the
+# state after the edge
+def status_reads(run, edge, before=1, after=1):
+    if not cfg_edge(run, edge - 1) or edge - 3 - 8 * before <= run.cycle:
+        raise CaseError('%s: no read can show edge %d' % (run.name, edge))
+    reads = [run.read(REG['STATUS'], cycle=edge - 3 - 8 * before)]
+    reads += [run.read(REG['STATUS']) for _ in range(before + after)]
+    return reads
+
+
+def check_reads(run, reads, edge, was, now):
+    shown = [(op.handshake + 1, (op.rdata >> tm.PILOT_MISS_BIT) & 1) for op in reads]
+    if (edge, now) not in shown or any(value != (now if at >= edge else was)
+                                       for at, value in shown):
+        raise CaseError('%s: STATUS reads around edge %d show %s' % (run.name, edge, shown))
+
+
+def miss_events(run, kind):
+    return [event[0] for event in run.model.events if event[1] == 'pilot miss ' + kind]
+
+
+def clear_miss(run, cycle=None):
+    return run.write_beside_read(REG['STATUS'], 1 << tm.PILOT_MISS_BIT, REG['STATUS'],
+                                 cycle=cycle)
+
+
+# a block of the given kind, with STATUS reads that show the edge of its close
+def read_block(run, source, pilots, kind):
+    model = run.model
+    block = model.block
+    plan_block(run, source, pilots, kind)
+    was = model.pilot_miss
+    edge = close_block(run, source)
+    reads = status_reads(run, edge)
+    run.finish_axi(source)
+    if model.closes[-1]['edge'] != edge:
+        raise CaseError('%s: block %d closed at %d, not %d' % (
+            run.name, block, model.closes[-1]['edge'], edge))
+    now = int(was or (kind in ('empty', 'background') and model.pilot_len() != 0))
+    check_reads(run, reads, edge, was, now)
+    run.note('block %d, %s at pilot_len %d, closes at %d with sums %s, flag %d to %d' % (
+        block, kind, model.pilot_len(), edge, model.final_sums, was, now))
+    return edge
+
+
+# a clear written so that it acts at the edge where an empty block sets the flag
+def clear_at_close(run, source, pilots):
+    block = run.model.block
+    plan_block(run, source, pilots, 'empty')
+    edge = close_block(run, source)
+    write, beside = clear_miss(run, cycle=edge - 3)
+    later = run.read(REG['STATUS'])
+    run.finish_axi(source)
+    if edge not in miss_events(run, 'set') or edge not in miss_events(run, 'clear'):
+        raise CaseError('%s: the clear and the set do not meet at edge %d' % (run.name, edge))
+    check_reads(run, [beside, later], edge, 1, 1)
+    run.note('block %d, empty, closes at %d, where the STATUS write of %d clears the flag; '
+             'it stays 1' % (block, edge, write.handshake))
+
+
+# Stop tracking while the close mark of an empty block is in flight, so that tracking
+# falls at the edge before the mark reaches stage 10 (lead 1), or at that edge (lead 0).
+def stop_at_close(run, source, lead):
+    model = run.model
+    plan_block(run, source, {}, 'empty')
+    edge = close_block(run, source, after_cfg=not lead)
+    write = run.write(REG['CONTROL'], control(0, 0, model.pilot_len()), cycle=edge - 3 - lead)
+    run.finish_axi(source)
+    run.run(8, source)
+    stops = [event[0] for event in model.events if event[1] == 'tracking stop']
+    if model.closes[-1]['edge'] != edge or stops[-1] != edge - lead:
+        raise CaseError('%s: tracking stops at %d, the close reaches stage 10 at %d' % (
+            run.name, stops[-1], model.closes[-1]['edge']))
+    status = run.read(REG['STATUS'])
+    run.finish_axi(source)
+    flag = (status.rdata >> tm.PILOT_MISS_BIT) & 1
+    if flag != int(not lead):
+        raise CaseError('%s: flag %d after tracking stopped at %d' % (run.name, flag, stops[-1]))
+    run.note('empty block closes at %d, tracking stops at %d (CONTROL written at %d): '
+             'flag %d' % (edge, stops[-1], write.handshake, flag))
+
+
+# Start tracking once the engines are idle. A clear that meets a drain waits for it, and
+# acceptance with it, so photons of block 0 would be dropped.
+def miss_session(run, source, pilot_len, pilots, write_pilots=True):
+    engines = run.model.engines
+    run.run_while(lambda: any(engine.busy() for engine in engines), source)
+    return Session(run, 25.0, pilot_len, offsets=(0, 1700, -1700), pilots=pilots, lead=40,
+                   write_pilots=write_pilots)
+
+
+# blocks of each kind, the clear, the three resets, pilot_len 0 and tracking stopped
+def pilot_miss_checks(run):
+    model = run.model
+    pilot_len = 16
+    pilots = Session.pilot_table(run.rng, range(8), pilot_len)
+    source = Placed()
+    run.note('from release 1.1: STATUS.pilot_miss over blocks of one early photon, one late')
+    run.note('photon, none, background only and early and late photons, its clear at a set,')
+    run.note('the three resets, pilot_len 0, and tracking stopped with a close in flight')
+
+    # early, late, empty, background only, a clear at a set, a clear, a good block
+    miss_session(run, source, pilot_len, pilots)
+    clear_miss(run)
+    for block, kind in enumerate(('early', 'late', 'empty')):
+        open_block(run, source, block)
+        read_block(run, source, pilots, kind)
+    clear_miss(run)
+    open_block(run, source, 3)
+    read_block(run, source, pilots, 'background')
+    open_block(run, source, 4)
+    clear_at_close(run, source, pilots)
+    clear_miss(run)
+    open_block(run, source, 5)
+    read_block(run, source, pilots, 'good')
+    open_block(run, source, 6)
+    read_block(run, source, pilots, 'empty')
+
+    # s_axi_aresetn in block 7, which stops tracking and keeps the flag
+    open_block(run, source, 7)
+    run.run(200, source)
+    run.run_while(lambda: not model.en_cfg, source)
+    run.set_pin('s_axi_aresetn', 0)
+    low = run.cycle
+    run.run(7, source)
+    run.set_pin('s_axi_aresetn', 1)
+    status = run.read(REG['STATUS'], cycle=run.cycle)
+    run.finish_axi(source)
+    if not status.rdata >> tm.PILOT_MISS_BIT & 1:
+        raise CaseError('%s: s_axi_aresetn cleared the flag' % run.name)
+    run.note('s_axi_aresetn from %d to %d keeps the flag' % (low, run.cycle))
+
+    # rst_sym_n after a good block keeps the flag, and a block that closes while the
+    # clk_sym domain is in reset sets it
+    miss_session(run, source, pilot_len, pilots, write_pilots=False)
+    open_block(run, source, 0)
+    read_block(run, source, pilots, 'good')
+    run.run(300, source)
+    run.set_pin('rst_sym_n', 0)
+    low = run.cycle
+    run.run(8, source)
+    run.set_pin('rst_sym_n', 1)
+    run.run(40, source)
+    status = run.read(REG['STATUS'])
+    clear_miss(run)
+    run.finish_axi(source)
+    if not status.rdata >> tm.PILOT_MISS_BIT & 1:
+        raise CaseError('%s: rst_sym_n cleared the flag' % run.name)
+    run.note('rst_sym_n from %d to %d keeps the flag' % (low, low + 8))
+    open_block(run, source, 1)
+    run.run_until(run.cycle_at(model.t_end) - 80, source)
+    run.set_pin('rst_sym_n', 0)
+    low = run.cycle
+    run.run_while(lambda: model.block_open(), source)
+    run.run(60, source)
+    run.set_pin('rst_sym_n', 1)
+    high = run.cycle
+    status = run.read(REG['STATUS'])
+    run.finish_axi(source)
+    close = model.closes[-1]['edge']
+    if not low < close < high or not status.rdata >> tm.PILOT_MISS_BIT & 1:
+        raise CaseError('%s: the block that closed in clk_sym reset at %d left STATUS %x' % (
+            run.name, close, status.rdata))
+    run.note('block 1, empty, closes at %d with rst_sym_n low from %d to %d: flag 1' % (
+        close, low, high))
+
+    # rst_n with photons of block 2 in flight clears the flag
+    open_block(run, source, 2)
+    plan_block(run, source, pilots, 'good')
+    first = min(cycle for cycle in source.items if cycle >= run.cycle)
+    run.run_until(first + 3, source)
+    if not model.pilot_miss or not model.busy():
+        raise CaseError('%s: no flag or no photon in flight at rst_n' % run.name)
+    run.set_pin('rst_n', 0)
+    low = run.cycle
+    run.run(12)
+    run.set_pin('rst_n', 1)
+    run.run(4)
+    status = run.read(REG['STATUS'])
+    run.finish_axi()
+    if status.rdata >> tm.PILOT_MISS_BIT & 1:
+        raise CaseError('%s: rst_n left the flag set' % run.name)
+    run.note('rst_n from %d to %d clears the flag' % (low, low + 12))
+    source.items = {cycle: item for cycle, item in source.items.items() if cycle < low}
+
+    # pilot_len 0: blocks close without pilot photons and never set the flag
+    miss_session(run, source, 0, None)
+    for block in range(3):
+        open_block(run, source, block)
+        read_block(run, source, pilots, 'empty')
+
+    # tracking stopped with the close mark of an empty block in flight
+    for lead in (1, 0):
+        miss_session(run, source, pilot_len, pilots, write_pilots=False)
+        clear_miss(run)
+        open_block(run, source, 0)
+        stop_at_close(run, source, lead)
+
+    settle(run)
+    run.read_results()
+
 
 def case_bank_swap(seed):
     # pilot_len 0, so every photon is data and each block ends a swap interval. Slot k is
@@ -1569,9 +1850,10 @@ CASES = dict((name, globals()['case_' + name]) for name in RUN_NAMES)
 
 
 def generate(job):
-    name, seed, out, trace = job
+    name, seed, out, trace = job[:4]
     started = time.time()
     Run.trace = bool(trace)
+    Run.release = job[4] if len(job) > 4 else '1.0'
     run = CASES[name](seed)
     run.write_files(os.path.join(out, name))
     if trace:
@@ -1585,7 +1867,9 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description='Write the bench cases from the model.')
     parser.add_argument('names', nargs='*', help='runs to write (all by default)')
-    parser.add_argument('--out', default=os.path.join(root, 'tests', 'cases'))
+    parser.add_argument('--out', help='folder of the cases (tests/cases for release 1.0)')
+    parser.add_argument('--release', choices=tm.RELEASES, default='1.0',
+                        help='release whose behaviour the expectations follow')
     parser.add_argument('--jobs', type=int, default=2)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--trace', metavar='DIR',
@@ -1595,11 +1879,16 @@ def main():
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error('unknown run %s' % ', '.join(unknown))
+    if args.out is None and args.release != '1.0':
+        parser.error('the cases of release %s need --out, since tests/cases holds release 1.0'
+                     % args.release)
+    out = args.out or os.path.join(root, 'tests', 'cases')
 
-    jobs = [(name, args.seed * 100 + RUN_NAMES.index(name), args.out, args.trace)
+    jobs = [(name, args.seed * 100 + RUN_NAMES.index(name), out, args.trace, args.release)
             for name in names]
     started = time.time()
-    print('writing %d runs to %s with %d jobs' % (len(jobs), args.out, args.jobs), flush=True)
+    print('writing %d runs of release %s to %s with %d jobs' % (len(jobs), args.release, out,
+                                                                 args.jobs), flush=True)
     cycles = 0
     with multiprocessing.Pool(max(1, args.jobs)) as pool:
         for name, count, summary, seconds in pool.imap_unordered(generate, jobs):

@@ -345,3 +345,229 @@ def test_committed_cases_match_the_generator(name, tmp_path):
         with open(os.path.join(CASES, name, file_name)) as f:
             committed = f.read()
         assert (tmp_path / name / file_name).read_text() == committed
+
+
+# STATUS.pilot_miss, from release 1.1
+
+def tracked(release='1.1', pilot_len=16):
+    import gen_cases
+    run = gen_cases.Run('probe', 3, [], release=release)
+    run.bring_up()
+    source = gen_cases.Placed()
+    pilots = gen_cases.Session.pilot_table(run.rng, range(8), 16)
+    gen_cases.miss_session(run, source, pilot_len, pilots)
+    run.finish_axi(source)
+    gen_cases.open_block(run, source, 0)
+    return run, source, pilots
+
+
+@pytest.fixture(scope='module')
+def started():
+    return tracked()
+
+
+@pytest.fixture
+def session(started):
+    import copy
+    return copy.deepcopy(started)
+
+
+def flag(run):
+    return (run.model._read_register(0x008) >> tm.PILOT_MISS_BIT) & 1
+
+
+def events(run, kind):
+    return [event[0] for event in run.model.events if event[1] == kind]
+
+
+# place a block's photons, close it by a photon past its end, and stop after the edge
+# at which the close mark reaches stage 10
+def close(run, source, pilots, kind):
+    import gen_cases
+    gen_cases.plan_block(run, source, pilots, kind)
+    edge = gen_cases.close_block(run, source)
+    run.run_until(edge, source)
+    before = flag(run)
+    run.run(1, source)
+    assert run.model.closes[-1]['edge'] == edge
+    return edge, before
+
+
+def next_block(run, source, block):
+    import gen_cases
+    gen_cases.open_block(run, source, block)
+
+
+def test_empty_block_sets_the_flag_at_its_close(session):
+    run, source, pilots = session
+    edge, before = close(run, source, pilots, 'empty')
+    print('empty block closes at %d, sums %s' % (edge, run.model.final_sums))
+    assert run.model.final_sums == [0, 0, 0]
+    assert (before, flag(run)) == (0, 1)
+    assert events(run, 'pilot miss set') == [edge]
+
+
+def test_background_only_block_sets_the_flag(session):
+    run, source, pilots = session
+    edge, before = close(run, source, pilots, 'background')
+    sums = run.model.final_sums
+    print('background-only block closes at %d, sums %s' % (edge, sums))
+    assert sums[:2] == [0, 0] and sums[2] > 0
+    assert (before, flag(run)) == (0, 1)
+
+
+@pytest.mark.parametrize('kind, sums', [('early', [1, 0, 0]), ('late', [0, 1, 0])])
+def test_one_early_or_late_photon_leaves_the_flag(session, kind, sums):
+    run, source, pilots = session
+    edge, _ = close(run, source, pilots, kind)
+    print('%s block closes at %d, sums %s' % (kind, edge, run.model.final_sums))
+    assert run.model.final_sums == sums
+    assert flag(run) == 0 and not events(run, 'pilot miss set')
+
+
+def test_pilot_len_0_never_sets_the_flag():
+    run, source, pilots = tracked(pilot_len=0)
+    for block in range(3):
+        next_block(run, source, block)
+        close(run, source, pilots, 'empty')
+    print('%d blocks closed at pilot_len 0' % len(run.model.closes))
+    assert len(run.model.closes) == 3
+    assert flag(run) == 0 and not events(run, 'pilot miss set')
+
+
+# tracking falls lead edges before the close mark reaches stage 10
+@pytest.mark.parametrize('lead, expected', [(1, 0), (0, 1)])
+def test_tracking_off_at_the_close(session, lead, expected):
+    import gen_cases
+    run, source, pilots = session
+    gen_cases.plan_block(run, source, pilots, 'empty')
+    edge = gen_cases.close_block(run, source, after_cfg=not lead)
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(0, 0, 16), cycle=edge - 3 - lead)
+    run.run_until(edge + 4, source)
+    stop = events(run, 'tracking stop')
+    print('close at %d, tracking stops at %s' % (run.model.closes[-1]['edge'], stop))
+    assert run.model.closes[-1]['edge'] == edge and stop == [edge - lead]
+    assert flag(run) == expected
+
+
+@pytest.mark.parametrize('first', ['empty', 'good'])
+def test_clear_at_the_edge_of_a_set_leaves_it_set(session, first):
+    import gen_cases
+    run, source, pilots = session
+    close(run, source, pilots, first)
+    next_block(run, source, 1)
+    was = flag(run)
+    gen_cases.plan_block(run, source, pilots, 'empty')
+    edge = gen_cases.close_block(run, source)
+    gen_cases.clear_miss(run, cycle=edge - 3)
+    run.run_until(edge + 6, source)
+    print('flag %d before, clear and set at %s and %s' % (
+        was, events(run, 'pilot miss clear'), events(run, 'pilot miss set')))
+    assert edge in events(run, 'pilot miss clear') and edge in events(run, 'pilot miss set')
+    assert flag(run) == 1
+
+
+def test_clear_then_good_block_stays_clear(session):
+    import gen_cases
+    run, source, pilots = session
+    close(run, source, pilots, 'empty')
+    write, _ = gen_cases.clear_miss(run)
+    run.finish_axi(source)
+    assert events(run, 'pilot miss clear') == [write.handshake + 1]
+    assert flag(run) == 0
+    next_block(run, source, 1)
+    close(run, source, pilots, 'good')
+    assert run.model.final_sums[0] > 0 and run.model.final_sums[1] > 0
+    assert flag(run) == 0
+
+
+def test_clear_acts_one_edge_after_the_write(session):
+    import gen_cases
+    run, source, pilots = session
+    close(run, source, pilots, 'empty')
+    write, beside = gen_cases.clear_miss(run)
+    run.run_while(lambda: write.handshake is None, source)
+    assert flag(run) == 1
+    run.run(1, source)
+    assert flag(run) == 0
+    run.finish_axi(source)
+    assert beside.rdata >> tm.PILOT_MISS_BIT & 1 == 0
+
+
+def set_flag(session):
+    run, source, pilots = session
+    close(run, source, pilots, 'empty')
+    run.run(200, source)
+    assert flag(run) == 1
+    return run, source, pilots
+
+
+def test_rst_n_clears_the_flag(session):
+    run, source, pilots = set_flag(session)
+    run.set_pin('rst_n', 0)
+    run.run(12)
+    assert run.model.pilot_miss == 0
+    run.set_pin('rst_n', 1)
+    run.run(20)
+    assert flag(run) == 0
+
+
+def test_s_axi_aresetn_keeps_the_flag(session):
+    run, source, pilots = set_flag(session)
+    run.set_pin('s_axi_aresetn', 0)
+    run.run(8, source)
+    run.set_pin('s_axi_aresetn', 1)
+    run.run(20, source)
+    assert run.model.control & 1 == 0
+    assert flag(run) == 1
+
+
+def test_rst_sym_n_keeps_the_flag_and_a_close_in_its_reset_sets_it(session):
+    import gen_cases
+    run, source, pilots = set_flag(session)
+    run.set_pin('rst_sym_n', 0)
+    run.run(8, source)
+    run.set_pin('rst_sym_n', 1)
+    run.run(40, source)
+    assert flag(run) == 1
+
+    gen_cases.clear_miss(run)
+    run.finish_axi(source)
+    assert flag(run) == 0
+    next_block(run, source, 1)
+    run.run_until(run.cycle_at(run.model.t_end) - 40, source)
+    run.set_pin('rst_sym_n', 0)
+    run.run_while(lambda: run.model.block_open(), source)
+    run.run(10, source)
+    print('block closes at %d in clk_sym reset' % run.model.closes[-1]['edge'])
+    assert run.model.sym_reset and flag(run) == 1
+
+
+def test_release_1_0_has_no_flag():
+    import gen_cases
+    run, source, pilots = tracked(release='1.0')
+    close(run, source, pilots, 'empty')
+    gen_cases.clear_miss(run)
+    run.finish_axi(source)
+    assert run.model.final_sums == [0, 0, 0] and run.model.pilot_miss == 0
+    assert run.model._read_register(0x008) >> tm.PILOT_MISS_BIT & 1 == 0
+    assert run.model._read_register(0x000) == 0x74726B01
+
+
+def test_release_1_1_id():
+    assert tm.TrkModel(release='1.1')._read_register(0x000) == 0x74726B02
+    with pytest.raises(ValueError):
+        tm.TrkModel(release='1.2')
+
+
+def test_release_1_1_case_follows_the_format(tmp_path, monkeypatch):
+    import gen_cases
+    monkeypatch.setattr(gen_cases.Run, 'release', '1.0')
+    name = 'drain_overrun'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '1.1'))
+    for file_name, pattern in (('stim.txt', STIM), ('expect.txt', EXPECT)):
+        assert format_errors(str(tmp_path / name / file_name), pattern) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    print('release 1.1 %s: %d STATUS reads' % (name, text.count(' rd 0008 ')))
+    assert 'pilot_miss' in text

@@ -20,7 +20,12 @@ TIME_CLOSE_GUARD = 17776
 BINS = 512
 DRAIN_LAST_WRITE = 514        # after the close reaches stage 10
 DRAIN_RESULT = 515
-ID_VALUE = 0x74726B01
+PILOT_MISS_BIT = 5
+
+# releases and their ID values; 1.1 adds STATUS.pilot_miss
+RELEASES = ('1.0', '1.1')
+ID_VALUES = {'1.0': 0x74726B01, '1.1': 0x74726B02}
+ID_VALUE = ID_VALUES['1.0']
 
 MASK4 = 0xF
 MASK8 = 0xFF
@@ -195,7 +200,11 @@ class Engine:
 
 
 class TrkModel:
-    def __init__(self, hypotheses=HYPOTHESES, seed=1):
+    def __init__(self, hypotheses=HYPOTHESES, seed=1, release='1.0'):
+        if release not in RELEASES:
+            raise ValueError('unknown release %s' % release)
+        self.release = release
+        self.id_value = ID_VALUES[release]
         self.hypotheses = hypotheses
         self.cycle = 0
         self.trace = None
@@ -324,6 +333,9 @@ class TrkModel:
         self.overrun = 0
         self.overrun_set = 0
         self.overrun_clear = 0
+        self.pilot_miss = 0
+        self.pilot_miss_set = 0
+        self.pilot_miss_clear = 0
 
         # clear the packer and slot-count state
         self.lanes = []
@@ -473,6 +485,8 @@ class TrkModel:
         for engine in self.engines:
             fields += [int(engine.op != CLEAR and not engine.clear_pending),
                        int(engine.op == DRAIN)]
+        if self.release != '1.0':
+            fields.append(self.pilot_miss)
         return '%d %s' % (edge, ' '.join('%x' % int(value) for value in fields))
 
     def _domain_edge(self, edge, cfg_edge, sym_edge, photon, drop, pins, master):
@@ -514,7 +528,7 @@ class TrkModel:
         # stage 10: engines, discriminator and packer
         photon10 = self.pipe[9]
         if self.close_marks[9]:
-            self._close_stage10(edge, engine_busy)
+            self._close_stage10(edge, engine_busy, old_tracking)
         if sym_edge:
             self.lanes = []
         if photon10 is not None:
@@ -588,6 +602,8 @@ class TrkModel:
         if tracking_rises:
             self.tracking = 1
         elif not track_en:
+            if self.tracking:
+                self.events.append((edge, 'tracking stop'))
             self.tracking = 0
         self.accepting = int(bool(old_tracking) and old_clear_done and bool(old_nco_ready)
                              and not old_sym_stop)
@@ -597,6 +613,16 @@ class TrkModel:
         self.overrun = (self.overrun & ~self.overrun_clear) | self.overrun_set
         self.overrun_set = 0
         self.overrun_clear = 0
+
+        # and the pilot miss flag in the same way
+        if self.pilot_miss_clear:
+            self.events.append((edge, 'pilot miss clear'))
+        if self.pilot_miss_set:
+            self.events.append((edge, 'pilot miss set'))
+        self.pilot_miss = int((self.pilot_miss and not self.pilot_miss_clear)
+                              or self.pilot_miss_set)
+        self.pilot_miss_set = 0
+        self.pilot_miss_clear = 0
 
         # apply the register writes of this edge
         for addr, data in register_writes:
@@ -654,7 +680,12 @@ class TrkModel:
             windows.append(bin_index(offset, sub_h) if -16 <= offset <= 15 else None)
         photon.windows = windows
 
-    def _close_stage10(self, edge, engine_busy):
+    def _close_stage10(self, edge, engine_busy, tracking):
+        # flag a block without early or late pilot photons
+        if (self.release != '1.0' and tracking and self.pilot_len() != 0
+                and self.sums[0] == 0 and self.sums[1] == 0):
+            self.pilot_miss_set = 1
+
         self.final_sums = list(self.sums)
         self.sums = [0, 0, 0]
         self.sequence = (self.sequence + 1) & MASK8
@@ -1100,9 +1131,10 @@ class TrkModel:
             return engine.out_of_window
         status = (int(self.clear_done()) | (self.tracking << 1)
                   | (int(bool(self.sym_request or self.sym_reset)) << 2)
-                  | (int(self.busy()) << 3) | (self.t_end_valid << 4) | (self.overrun << 8))
+                  | (int(self.busy()) << 3) | (self.t_end_valid << 4)
+                  | (self.pilot_miss << PILOT_MISS_BIT) | (self.overrun << 8))
         values = {
-            0x000: ID_VALUE,
+            0x000: self.id_value,
             0x004: self.control,
             0x008: status,
             0x00C: self.gains,
@@ -1147,6 +1179,8 @@ class TrkModel:
             self.control = data & 0x7F71
         elif addr == 0x008:
             self.overrun_clear |= (data >> 8) & ((1 << self.hypotheses) - 1)
+            if self.release != '1.0':
+                self.pilot_miss_clear |= (data >> PILOT_MISS_BIT) & 1
         elif addr == 0x00C:
             self.gains = data & 0x3F0F
         elif addr == 0x010:
