@@ -36,16 +36,14 @@ if { [info exists ::env(VIEWS_LEF)] } {
   puts "handoff_views: wrote $::env(VIEWS_LEF)"
 }
 
-# Parasitics and timing model of one corner
+# Timing model of one corner
 if { [info exists ::env(VIEWS_LIBERTY_IN)] } {
   foreach file $::env(VIEWS_LIBERTY_IN) {
     read_liberty $file
   }
 
-  # Extract with the corner's RC rules
-  puts "handoff_views: extracting with [file tail $::env(VIEWS_RC_RULES)]"
-  extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
-  write_spef $::env(VIEWS_SPEF)
+  # Read sign-off's parasitics of this corner
+  puts "handoff_views: parasitics from $::env(VIEWS_SPEF)"
   read_spef $::env(VIEWS_SPEF)
 
   # Read the constraints with the tree built
