@@ -3,6 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= build/layout
+HANDOFF_PARASITICS ?= build/signoff/parasitics
 HANDOFF_PNR ?= laypnr
 HANDOFF_TIMER ?= openroad
 HANDOFF_THREADS ?= 2
@@ -16,16 +17,10 @@ handoff_work := $(HANDOFF_DIR)/work
 handoff_check := $(HANDOFF_DIR)/check
 handoff_modes := func shift
 handoff_cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-handoff_rc_rules := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 handoff_sram := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 handoff_sram_libs := $(handoff_sram:%=build/kit/%_TT_1p8V_25C.lib)
 handoff_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(handoff_sram:%=build/kit/%.lef)
-
-# RC rules of each corner, the sets that sign-off extracts with
-handoff_rc_ss_100C_1v60 := max
-handoff_rc_tt_025C_1v80 := nom
-handoff_rc_ff_n40C_1v95 := min
 
 # Constraints of each mode, as the sign-off configuration lists them
 handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; \
@@ -42,8 +37,11 @@ handoff_constraints := $(sort $(wildcard $(foreach file,$(handoff_func_sdc) $(ha
 # layout include has no rule for them.
 handoff_inputs := $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_LAYOUT)/6_final.def $(handoff_results)/6_final.odb \
 	$(handoff_results)/6_final.v $(handoff_func_sdc) $(handoff_shift_sdc) $(handoff_sram_libs) $(handoff_lefs) \
-	$(HANDOFF_CORNERS:%=$(handoff_cell_libs)/sky130_fd_sc_hd__%.lib) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_rc_rules).$(handoff_rc_$(corner)).calibre)
+	$(HANDOFF_CORNERS:%=$(handoff_cell_libs)/sky130_fd_sc_hd__%.lib)
+
+# Sign-off's extraction of each corner, and the DEF that sign-off read
+handoff_spefs := $(HANDOFF_CORNERS:%=$(HANDOFF_PARASITICS)/%.spef)
+handoff_signoff_def := $(dir $(HANDOFF_PARASITICS:%/=%))layout/final.def
 
 handoff_files := gaggenau_trk.gds gaggenau_trk.lef gaggenau_trk.v \
 	$(HANDOFF_CORNERS:%=gaggenau_trk_%.lib) $(HANDOFF_CORNERS:%=gaggenau_trk_%.spef) \
@@ -60,6 +58,14 @@ handoff:
 	    test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; \
 	done; \
 	test $$missing -eq 0 || { echo "handoff: build the layout first (make flow)"; exit 1; }
+	@missing=0; \
+	for file in $(handoff_spefs) $(handoff_signoff_def); do \
+	    test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 || { echo "handoff: run sign-off on this layout first, or point HANDOFF_PARASITICS at its parasitics"; exit 1; }
+	@cmp -s $(handoff_signoff_def) $(HANDOFF_LAYOUT)/6_final.def \
+	    || { echo "handoff: $(HANDOFF_PARASITICS) was extracted from another layout than $(HANDOFF_LAYOUT)/6_final.def"; exit 1; }
+	@echo "handoff: parasitics from $(HANDOFF_PARASITICS), extracted by sign-off from $(HANDOFF_LAYOUT)/6_final.def"
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-views
 	@echo "handoff: checking the views"
 	@empty=0; \
@@ -125,20 +131,29 @@ $(handoff_work)/model.sdc: $(handoff_func_sdc)
 	sed -e '/^set_driving_cell /d' $(handoff_func_sdc) > $@
 	@! grep -n "set_driving_cell" $@ || { echo "handoff: a driving cell is left in $@"; rm -f $@; exit 1; }
 
-# Parasitics and timing model of one corner, alone in its session
+# Parasitics of one corner, as sign-off extracted them
+# The SPEF is copied, never extracted again, so that the views hold the
+# parasitics that the block was signed off with.
+$(HANDOFF_DIR)/gaggenau_trk_%.spef: $(HANDOFF_PARASITICS)/%.spef $(HANDOFF_LAYOUT)/6_final.def
+	@mkdir -p $(dir $@)
+	@cmp -s $(handoff_signoff_def) $(HANDOFF_LAYOUT)/6_final.def \
+	    || { echo "handoff: $< was extracted from another layout"; exit 1; }
+	cp $< $@.part
+	@mv $@.part $@
+
+# Timing model of one corner, alone in its session
 # With several corners loaded, every model gets the slow clock-to-output.
-$(HANDOFF_DIR)/gaggenau_trk_%.lib $(HANDOFF_DIR)/gaggenau_trk_%.spef: $(handoff_results)/6_final.odb $(handoff_work)/model.sdc \
-		$(handoff_cell_libs)/sky130_fd_sc_hd__%.lib $(handoff_sram_libs) scripts/handoff_views.tcl
-	@echo "handoff: $* with the $(handoff_rc_$*) RC rules"
-	@test -n "$(handoff_rc_$*)" || { echo "handoff: no RC rules for corner $*"; exit 1; }
+$(HANDOFF_DIR)/gaggenau_trk_%.lib: $(handoff_results)/6_final.odb $(HANDOFF_DIR)/gaggenau_trk_%.spef \
+		$(handoff_work)/model.sdc $(handoff_cell_libs)/sky130_fd_sc_hd__%.lib $(handoff_sram_libs) scripts/handoff_views.tcl
+	@mkdir -p $(handoff_work)
+	@echo "handoff: $* timing model"
 	VIEWS_ODB=$< VIEWS_LIBERTY_IN="$(handoff_cell_libs)/sky130_fd_sc_hd__$*.lib $(handoff_sram_libs)" \
-	    VIEWS_RC_RULES=$(handoff_rc_rules).$(handoff_rc_$*).calibre VIEWS_SDC=$(handoff_work)/model.sdc \
-	    VIEWS_SPEF=$(HANDOFF_DIR)/gaggenau_trk_$*.spef VIEWS_LIBERTY=$(HANDOFF_DIR)/gaggenau_trk_$*.lib \
-	    VIEWS_LIBRARY_NAME=gaggenau_trk_$* \
+	    VIEWS_SDC=$(handoff_work)/model.sdc VIEWS_SPEF=$(HANDOFF_DIR)/gaggenau_trk_$*.spef \
+	    VIEWS_LIBERTY=$@ VIEWS_LIBRARY_NAME=gaggenau_trk_$* \
 	    $(HANDOFF_PNR) -threads $(HANDOFF_THREADS) -exit -no_init scripts/handoff_views.tcl > $(handoff_work)/$*.log 2>&1 \
-	    || { tail -20 $(handoff_work)/$*.log; rm -f $(HANDOFF_DIR)/gaggenau_trk_$*.lib; exit 1; }
+	    || { tail -20 $(handoff_work)/$*.log; rm -f $@; exit 1; }
 	@! grep -E "^\[(ERROR|WARNING) " $(handoff_work)/$*.log \
-	    || { echo "handoff: the $* session warned, see $(handoff_work)/$*.log"; rm -f $(HANDOFF_DIR)/gaggenau_trk_$*.lib; exit 1; }
+	    || { echo "handoff: the $* session warned, see $(handoff_work)/$*.log"; rm -f $@; exit 1; }
 	@grep "^handoff_views:" $(handoff_work)/$*.log
 
 # Netlist and parasitics of one corner for the timer
