@@ -96,13 +96,15 @@ endif
 check: rtl-lint synth equiv early
 
 # Whole sign-off run from a clean build
+# The hand-off views come after sign-off, because they take its parasitics.
 signoff:
 	rm -rf build/kit build/synth build/equiv build/layout build/checks build/handoff build/signoff
-	$(MAKE) --no-print-directory synth equiv flow handoff
+	$(MAKE) --no-print-directory synth equiv flow
 	@status=0; \
 	$(SIGNOFF_RUN) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=build/signoff/parasitics || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off or an own check failed"; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
