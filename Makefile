@@ -218,8 +218,10 @@ PYTHON_EXE ?= python3
 metal_density = $(PYTHON_EXE) scripts/metal_density.py --threads 2
 density_dir := build/checks/metal_density
 
+DENSITY_OUT ?= build/checks/metal_density.txt
+
 metal-density:
-	$(metal_density) --gds $(DENSITY_GDS) --out build/checks/metal_density.txt
+	$(metal_density) --gds $(DENSITY_GDS) --out $(DENSITY_OUT)
 
 # The measurement must fail on an empty file, a cut-off GDS and a GDS
 # without met3, never read them as zero density
@@ -325,3 +327,52 @@ eco-tests-patch-fails:
 	        || { echo "$@: the check failed on the changed $$name for another reason"; exit 1; }; \
 	done
 	@echo "$@: the check failed on the edited patch and on the changed model, as it must"
+
+# Release 1.1 sign-off
+# The ECO's layout starts from release 1.0's routed database, so 1.0 is built
+# first. Its views and own checks mirror those of 1.0.
+ECO_CONFIG := signoff/gaggenau_trk_eco1.toml
+ECO_CHECKS := build/eco/checks
+ECO_FINAL := build/eco/layout
+ECO_PARASITICS := build/eco/signoff/parasitics
+ECO_SPEF = ss=$(ECO_PARASITICS)/ss_100C_1v60.spef ff=$(ECO_PARASITICS)/ff_n40C_1v95.spef
+eco_checks_vars = CHECKS_LAYOUT=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS)
+
+.PHONY: eco-signoff eco-signoff-checks eco-check-floorplan eco-check-pin-order eco-ci-signoff
+
+eco-signoff:
+	rm -rf build/eco
+	$(MAKE) --no-print-directory eco-source eco-synth eco-layout
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) --out build/eco/signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "eco-signoff: sign-off or an own check of release 1.1 failed"; \
+	exit $$status
+
+eco-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(eco_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(ECO_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(eco_checks_vars) CHECKS_DESIGN=eco/design.json RESET_NETLIST=$(ECO_CHECKS)/layout/6_final.v" \
+	    "check-clocks $(eco_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO_SPEF)'" \
+	    "eco-check-floorplan" "eco-check-pin-order" \
+	    "check-power-sources POWER_DEF=$(ECO_FINAL)/6_final.def" \
+	    "metal-density DENSITY_GDS=$(ECO_FINAL)/6_final.gds DENSITY_OUT=$(ECO_CHECKS)/metal_density.txt"; do \
+	    echo "== release 1.1: $$step"; \
+	    if eval $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 1.1 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-check-floorplan: $(ECO_FINAL)/6_final.def
+	$(layout_check) --def $< --stage final
+
+# The ECO keeps every pin, so the order is release 1.0's
+eco-check-pin-order: $(ECO_FINAL)/6_final.def
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(ECO_CHECKS)/pin_order.csv
+	@cmp -s $(ECO_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "eco-check-pin-order: the ECO's pin order differs from doc/pin_order.csv"; exit 1; }
+	@echo "eco-check-pin-order: the pin order is release 1.0's"
