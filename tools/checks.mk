@@ -93,6 +93,7 @@ scan-broken:
 # Every register starts at X. The bench asserts rst_n and s_axi_aresetn as
 # the interface asks, and fails on any control output that is X or Z.
 RESET_NETLIST ?= build/synth/gaggenau_trk.v
+RESET_PLUSARGS ?=
 reset_dir := $(CHECKS_DIR)/reset_x
 reset_bench := tb/models/*.v scripts/reset_x/reset_x_tb.sv
 
@@ -101,7 +102,7 @@ define reset_x
 	@mkdir -p $(reset_dir)
 	@echo "check-reset-x: $(2)"
 	@poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(1) $(reset_bench) --top reset_x_tb \
-	    --seed $(CHECKS_SEED) -timeout 100000000 > $(2) 2>&1; status=$$?; \
+	    --seed $(CHECKS_SEED) -timeout 100000000 $(RESET_PLUSARGS) > $(2) 2>&1; status=$$?; \
 	grep -E "^reset_x:|^ERROR|^FATAL|rror:" $(2) | head -40; \
 	test $$status -eq 0 || { echo "check-reset-x: the simulation ended with status $$status"; exit 1; }; \
 	grep -q "^reset_x: PASS" $(2) || { echo "check-reset-x: the bench did not finish"; exit 1; }
