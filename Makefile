@@ -352,7 +352,7 @@ eco-signoff:
 eco-signoff-checks:
 	@passed=0; failed=0; \
 	for step in "check-scan $(eco_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(ECO_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
-	    "check-reset-x $(eco_checks_vars) CHECKS_DESIGN=eco/design.json RESET_NETLIST=$(ECO_CHECKS)/layout/6_final.v" \
+	    "check-reset-x $(eco_checks_vars) CHECKS_DESIGN=eco/design.json RESET_NETLIST=$(ECO_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b02" \
 	    "check-clocks $(eco_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO_SPEF)'" \
 	    "eco-check-floorplan" "eco-check-pin-order" \
 	    "check-power-sources POWER_DEF=$(ECO_FINAL)/6_final.def" \

@@ -9,7 +9,9 @@ module reset_x_tb;
   localparam int  aresetn_low_edges = 4;
   localparam int  watch_cycles      = 800;
   localparam int  response_timeout  = 64;
-  localparam logic [31:0] block_id  = 32'h7472_6B01;
+
+  // Block ID of the release under test (+block_id=HEX)
+  logic [31:0] block_id      = 32'h7472_6B01;
 
   logic        clk_core      = 1'b0;
   logic        rst_n         = 1'b0;
@@ -179,6 +181,7 @@ module reset_x_tb;
   initial begin
     logic [31:0] data;
 
+    void'($value$plusargs("block_id=%h", block_id));
     $timeformat(-9, 1, " ns", 0);
 
     // Hold rst_n low, then release it between clk_core edges
