@@ -54,8 +54,10 @@ Hand-off
 
 The block is handed over as the views of its final layout. ``make handoff``
 writes them into ``build/handoff`` in a few minutes. It reads the layout as
-it stands and never starts the flow, so it stops with the name of any view of
-the layout that is missing. Each file that it writes must exist and be
+it stands and the parasitics that sign-off extracted from it, and it never
+starts the flow or sign-off, so it stops with the name of any view of the
+layout or SPEF that is missing. You therefore run it after sign-off, as
+``make signoff`` does. Each file that it writes must exist and be
 non-empty, and the run lists every file with its size. The run then compares
 the hand-off constraints with the sign-off constraints (see Constraints
 below), and it ends with ``handoff: PASS`` only when they agree.
@@ -82,11 +84,11 @@ below), and it ends with ``handoff: PASS`` only when they agree.
    * - Timing models
      - ``gaggenau_trk_<corner>.lib``
      - One Liberty cell a corner, written by the router from the final
-       database with that corner's parasitics.
+       database with sign-off's parasitics of that corner.
    * - Parasitics
      - ``gaggenau_trk_<corner>.spef``
-     - Extracted by the router from the final database at each corner with
-       the kit's RC rules.
+     - Sign-off's own extraction of the final layout at each corner, copied
+       from the sign-off run.
    * - Constraints
      - ``gaggenau_trk_func_<corner>.sdc``, ``gaggenau_trk_shift_<corner>.sdc``
      - Generated from the sign-off constraints of each mode on the netlist and
@@ -124,26 +126,47 @@ The SRAMs have a typical view only, which every corner reads.
 Parasitics
 ~~~~~~~~~~
 
-Each SPEF is the router's own extraction with the RC rules of its corner.
-Sign-off extracts the layout again with its own extractor, and the two do
-not agree, so the hand-off SPEF does not hold exactly the parasitics that the
-block was signed off with. On the final layout of the closure sign-off of
-commit 534a8ad (database SHA-256 beginning 5549b2f4, see the record
-*Closure sign-off*), the total net capacitance at ss was:
+Each SPEF is the extraction that sign-off made of the final layout with the
+RC rules of its corner, so the views hold exactly the parasitics that the
+block was signed off with. ``make handoff`` copies the SPEFs from the
+``parasitics`` folder of a sign-off run (``HANDOFF_PARASITICS``, by default
+``build/signoff/parasitics``) and never extracts the layout itself. It stops
+when a corner's SPEF is missing, and when the DEF that the sign-off run read
+differs from the layout that it hands over. Sign-off extracts ss, tt and ff,
+so no corner needs an extraction of its own. The timing models are written
+on the same SPEFs. For another layout, such as an ECO, you set
+``HANDOFF_LAYOUT``, ``HANDOFF_PARASITICS`` and ``HANDOFF_DIR`` to that
+layout, its sign-off run and a folder of its own.
+
+The views of release 1.0 were first built on the router's own extraction,
+which holds more capacitance than sign-off's. On the 1.0 layout (database
+SHA-256 beginning 5549b2f4, the layout of the closure sign-off), the total
+net capacitance of the two extractions was:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 24 24 24
 
-   * - Extraction
-     - Capacitance
+   * - Corner
+     - Sign-off's extraction
+     - Router's extraction
      - Difference
-   * - Sign-off's own, ss_100C_1v60
+   * - ss_100C_1v60
      - 447.2 pF
-     -
-   * - Hand-off SPEF, ``gaggenau_trk_ss_100C_1v60.spef``
      - 476.9 pF
      - +6.6%
+   * - tt_025C_1v80
+     - 408.0 pF
+     - 426.3 pF
+     - +4.5%
+   * - ff_n40C_1v95
+     - 362.3 pF
+     - 376.5 pF
+     - +3.9%
+
+Sign-off's figures come from ``signoff run --only parasitics`` on that
+layout, and the router's from the previous hand-off rule on the same
+database (see the record *Parasitics and power of release 1.0*).
 
 The flow also writes one SPEF of its own, extracted with the platform's
 single RC model. It is not handed over, because it has no corners.
@@ -179,7 +202,7 @@ netlist with the hand-off SPEF is timed once with the sign-off constraints
 and once with the hand-off SDC, at ss_100C_1v60 and ff_n40C_1v95 in both
 modes. The setup and hold slack of every port must agree to 1 ps, and the
 timer must hold the same constraints from both files, as ``write_sdc`` prints
-them. In the closure sign-off, on the same layout, it gave:
+them. On the 1.0 layout with sign-off's parasitics it gave:
 
 .. list-table::
    :header-rows: 1
@@ -212,28 +235,43 @@ then fails on ``scan_in[0]``. Run on the hand-off views of the same layout,
 it moved the setup slack of every ``scan_in`` bit by 100 ps, and the
 comparison failed on all eight bits.
 
-Note that the files equal the sign-off constraints on the hand-off
-parasitics. On sign-off's own extraction the mean arrival can fall nearest
-another register. Timed with the hand-off SPEF, the register pins that
-sign-off chooses on its own extraction move the port slacks by up to these
-amounts, on the same layout:
+Because the hand-off SPEF is sign-off's own extraction, each file counts
+its budgets from the register pin that sign-off itself chooses. On the 1.0
+layout the pins of all six files were those of the constraints as sign-off
+read them (``signoff run --only power,ir,slack``, see the record *Parasitics
+and power of release 1.0*). The files that were first built on the router's
+extraction named another pin at ss and at ff in both modes. Those pins moved the port
+slacks by up to these amounts against sign-off's pins, timed on either
+extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 20 30 30
 
    * - Mode
-     - ss_100C_1v60
-     - ff_n40C_1v95
+     - Corner
+     - Router's extraction
+     - Sign-off's extraction
    * - func
+     - ss_100C_1v60
      - 7.6 ps
+     - 5.0 ps
+   * - func
+     - ff_n40C_1v95
      - 2.4 ps
+     - 4.2 ps
    * - shift
+     - ss_100C_1v60
      - 31.5 ps
+     - 10.9 ps
+   * - shift
+     - ff_n40C_1v95
      - 17.1 ps
+     - 1.2 ps
 
-You should therefore time the block with the SDC and the SPEF of the same
-corner, because the pins of each SDC were chosen on that SPEF.
+With views built by ``make handoff`` from a sign-off run, these differences
+are gone. You should still time the block with the SDC and the SPEF of the
+same corner, because the pins of each SDC were chosen on that SPEF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -459,22 +497,35 @@ figure below, and you must analyse it again with your own feed.
    * - Figure
      - Value
      - Run
-   * - Power on the workload at tt_025C_1v80, an estimate because the
-       SRAMs have typical views only
+   * - Power of the standard cells on the workload at tt_025C_1v80
+     - 40.1 mW
+     - *Parasitics and power of release 1.0*
+   * - Power of the six SRAMs by their typical Liberty
+     - 25.3 mW
+     - *Parasitics and power of release 1.0*
+   * - Macro power that the specification adds, 4 mW to each 2 KB SRAM and
+       2 mW to each 1 KB SRAM
+     - 18.0 mW
+     - *Parasitics and power of release 1.0*
+   * - Total power, which the drop is computed at
      - 83.4 mW
-     - *Closure sign-off*
+     - *Parasitics and power of release 1.0*
    * - Current in each rail at 1.80 V
      - 46.4 mA
-     - from the power
+     - from the total
    * - Static IR drop in each rail, the specification's limit 3%
      - 0.23% (4.09 mV)
-     - *Closure sign-off*
+     - *Parasitics and power of release 1.0*
 
-The figures come from the whole sign-off of commit 534a8ad, with ``VDD`` fed
-at 128 points and ``VSS`` at 129 points. The drop is static, and the SRAM
-power rests on their typical Liberty and the specification's macro power, so
-the drop is an estimate too.
-The current density in the straps was not checked.
+The figures come from ``signoff run --only power,ir,slack`` on the 1.0
+layout (database SHA-256 beginning 5549b2f4), with ``VDD`` fed at 128 points
+and ``VSS`` at 129 points. They equal those of the closure and release
+sign-offs (83.4 mW, 0.23%), which report the total alone. Sign-off adds the
+specification's macro power (``macro_mw``) to the power that each SRAM's
+Liberty gives, so the SRAMs count 43.3 mW in all, and the split of the
+total is read from the run's ``power/instances.tsv``. The SRAMs have
+typical views only, so the power and the drop are estimates. The drop is
+static, and the current density in the straps was not checked.
 
 Metal fill
 ----------

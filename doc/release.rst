@@ -80,9 +80,11 @@ The record of these runs is ``runs/signoff_release.rst``.
 Views
 -----
 
-``make handoff`` writes the views of the final layout into ``build/handoff``,
-and ``make signoff`` runs it after the layout. The integration notes describe
-each view.
+``make handoff`` writes the views of the final layout into ``build/handoff``.
+The views of this release were first built by ``make signoff`` after the
+layout, with parasitics that the router extracted again. ``make signoff`` now
+runs it after the sign-off run, and the views take sign-off's own
+parasitics of the layout. The integration notes describe each view.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +101,7 @@ each view.
    * - ``gaggenau_trk_<corner>.lib``
      - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``gaggenau_trk_<corner>.spef``
-     - parasitics at the same corners
+     - sign-off's parasitics at the same corners
    * - ``gaggenau_trk_func_<corner>.sdc``, ``gaggenau_trk_shift_<corner>.sdc``
      - constraints of each mode, with the port budgets resolved
    * - ``pin_order.csv``
@@ -114,7 +116,11 @@ Known limitations
   density bounds. Fill is left to the chip.
 - Only scan shift is timed in test mode. No test patterns come with the
   block.
-- The hand-off SPEF is the router's extraction, about 7% above sign-off's in
-  capacitance at ss.
+- The views as first built for this release hold the router's extraction,
+  6.6% above sign-off's in capacitance at ss, and SDCs whose port budgets
+  count from pins chosen on it, which moved port slacks by up to 31.5 ps.
+  Views built again with ``make handoff`` after a sign-off run hold
+  sign-off's SPEFs and pins (see the record *Parasitics and power of release
+  1.0*).
 - One control-logic mutant survives (``read_hit`` without its reset), with
   the reason given in the README.

@@ -39,7 +39,7 @@ item is open in [signoff/pending](signoff/pending).
 | Skew at ss, without derates | 0.6 ns in a domain, 0.5 ns at crossings | 0.22 ns in clk_core, 0.371 ns at crossings (0.198 ns at ff) | own clock check, release sign-off |
 | Utilization of the core less the keep-out | 45% | 45.1% | own floorplan check, release sign-off |
 | Outline | width to height 1 to 1.25 | 2,330 x 1,920 um (1.21), 4,473,600 um2 | sign-off goal `die_area_um2` |
-| Static IR drop | 3% per rail | 0.23% at 83.4 mW | release sign-off |
+| Static IR drop | 3% per rail | 0.23% at 83.4 mW: standard cells 40.1 mW, SRAMs 25.3 mW by their Liberty and 18.0 mW of the specification's macro power | release sign-off, split in [Parasitics and power of release 1.0](runs/parasitics_power_release1.rst) |
 | DRC, LVS, antennas, routing | no violation | none | release sign-off |
 | Sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS | release sign-off |
 
@@ -54,7 +54,9 @@ SRAMs, which the requirements accept.
 What is signed off: every check of `signoff` in both modes at ss, tt and ff,
 with sign-off's own extraction of the final layout. What is an estimate: SRAM
 timing, power and IR drop, because the SRAMs have typical Liberty views only
-(their delays carry a 10% derate, and their power is the specification's).
+(their delays carry a 10% derate, and sign-off counts each SRAM's power as
+its Liberty gives it, plus the specification's macro power of 4 mW for a
+2 KB and 2 mW for a 1 KB SRAM).
 What was not checked: metal density against the kit's rules (the block has no
 fill, see the integration notes), current density in the power straps, and
 capture timing in test mode (only scan shift is timed).
@@ -71,8 +73,11 @@ capture timing in test mode (only scan shift is timed).
 - The tree builder's result moves by up to 0.2 ns between placements. The
   routed figures above leave 0.12 ns under the insertion limit with the
   derate.
-- The hand-off SPEF is the router's own extraction, 6.7% above sign-off's in
-  capacitance at ss (see the integration notes).
+- The hand-off views of release 1.0 were first built on the router's own
+  extraction, 6.6% above sign-off's in capacitance at ss, with port budgets
+  that moved port slacks by up to 31.5 ps against sign-off's. `make handoff`
+  now copies sign-off's SPEFs and builds the models and SDCs on them, so you
+  run it after sign-off (integration notes, Parasitics).
 
 ### RTL freeze
 
@@ -95,8 +100,8 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make synth` | synthesis to `build/synth/gaggenau_trk.v` and cell counts by unit |
 | `make bench` | the testbench as sign-off runs it |
 | `make flow` | the layout flow |
-| `make handoff` | the hand-off views of the final layout in `build/handoff` |
-| `make signoff` | every level from a clean build, the hand-off views, the whole sign-off and the own checks |
+| `make handoff` | the hand-off views of the final layout in `build/handoff`, from the parasitics of the sign-off run in `build/signoff` |
+| `make signoff` | every level from a clean build, the whole sign-off, the hand-off views from its parasitics and the own checks |
 
 `.ci/run` installs what CI needs and runs `make ci`. Results go to `build/`,
 which you can make a link to a folder elsewhere.
