@@ -1184,11 +1184,12 @@ def plan_block(run, source, pilots, kind):
         source.add(run.cycle_at(ts) + 2, ts, ('pilot', x))
 
 
-# Close the open block with a data photon just past its end. The close mark reaches
-# stage 10 at the returned edge, which follows a clk_cfg edge if after_cfg is set.
-def close_block(run, source, after_cfg=True):
+# Close the open block with a data photon just past its end, after the given cycle. The
+# close mark reaches stage 10 at the returned edge, which follows a clk_cfg edge if
+# after_cfg is set.
+def close_block(run, source, after_cfg=True, after=0):
     t_end = run.model.t_end
-    cycle = run.cycle_at(t_end + 100) + 1
+    cycle = max(run.cycle_at(t_end + 100) + 1, after + 1)
     while cycle in source.items or cfg_edge(run, cycle + 8) != after_cfg:
         cycle += 1
     source.add(cycle, t_end + 100, ('close', 0))
@@ -1219,6 +1220,39 @@ def miss_events(run, kind):
 def clear_miss(run, cycle=None):
     return run.write_beside_read(REG['STATUS'], 1 << tm.PILOT_MISS_BIT, REG['STATUS'],
                                  cycle=cycle)
+
+
+# Place count photons in the early (half 0) or late half of the expected slot of
+# symbol 1, one a cycle from their time on, and from the end of the last drain. The
+# larger counts thus come as a TDC backlog that passes the block's end.
+def plan_sum(run, source, pilots, half, count):
+    model = run.model
+    block = model.block
+    expected = pilots[(block << 6) | 1]
+    cycle = max(run.cycle, model.closes[-1]['edge'] + tm.DRAIN_RESULT + 4)
+    for n in range(count):
+        x = 65536 * block + 256 + expected + (8 * half + 1 + 6 * n / count) / 16
+        ts = nco_time(run, x)
+        cycle = source.add(max(cycle + 1, run.cycle_at(ts) + 2), ts, ('pilot', x))
+    return cycle
+
+
+# Blocks 1 to 15 with the early (half 0) or late sum at 2 to 2^15 and the other sum at
+# 0, so that every bit of the sum is once the only one set. None may set the flag.
+def sum_sweep(run, source, pilots, half):
+    model = run.model
+    for block in range(1, 16):
+        open_block(run, source, block)
+        last = plan_sum(run, source, pilots, half, 1 << block)
+        edge = close_block(run, source, after=last)
+        status = run.read(REG['STATUS'], cycle=edge + 2)
+        run.finish_axi(source)
+        sums = model.final_sums
+        if sums[half] != 1 << block or sums[1 - half] or status.rdata >> tm.PILOT_MISS_BIT & 1:
+            raise CaseError('%s: block %d with sums %s left STATUS %x' % (
+                run.name, block, sums, status.rdata))
+    run.note('blocks 1 to 15 at pilot_len %d with the %s sum at 2 to 2^15 leave the flag 0' %
+             (model.pilot_len(), ('early', 'late')[half]))
 
 
 # a block of the given kind, with STATUS reads that show the edge of its close
@@ -1392,6 +1426,20 @@ def pilot_miss_checks(run):
         clear_miss(run)
         open_block(run, source, 0)
         stop_at_close(run, source, lead)
+
+    # An empty block sets the flag at pilot lengths of each single bit, then come the
+    # early and the late sums at each power of two. They come last, because each
+    # tracking start copies the run with all its photons.
+    sweep = {(block << 6) | 1: run.rng.randrange(256) for block in range(8, 16)}
+    pilots.update(sweep)
+    for length in (1, 2, 4, 8, 32, 64):
+        miss_session(run, source, length, sweep if length == 32 else None)
+        clear_miss(run)
+        open_block(run, source, 0)
+        read_block(run, source, pilots, 'empty')
+        if length >= 32:
+            clear_miss(run)
+            sum_sweep(run, source, pilots, int(length == 64))
 
     settle(run)
     run.read_results()
