@@ -1134,8 +1134,7 @@ MISS_PHOTONS = dict(
     good=[(0, 3), (0, 11), (0, 6), (0, 13), (2, 7)])
 
 
-# Photons placed by hand, a dict of cycle to (ts, info). Unlike stream(), it is an
-# object, so that a copy of the run in a search takes its own copy of the photons.
+# photons placed by hand as the run goes on, a dict of cycle to (ts, info)
 class Placed:
     def __init__(self):
         self.items = {}
