@@ -9,14 +9,28 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 eco-synth: $(ECO_NETLIST)
 
-# The patched RTL is synthesized as the released one was, so that its
-# registers keep their names and equivalence can match them
-$(ECO_NETLIST): $(ECO_SRC)/applied tools/synth.tcl constraints/func.sdc $(KIT_STAMP)
+# Release 1.0's synthesis is run again to record how it built each
+# operator, and must give the released netlist byte for byte. The patched RTL
+# is then built the same way (-like), so that equivalence can follow the
+# unchanged logic into the released layout.
+ECO_CHOICES_DIR := $(ECO_SYNTH_DIR)/release_1_0
+ECO_CHOICES := $(ECO_CHOICES_DIR)/choices.txt
+
+$(ECO_CHOICES): $(NETLIST) tools/eco_synth.tcl
+	@mkdir -p $(ECO_CHOICES_DIR)
+	@rm -rf $(ECO_CHOICES_DIR)/stages $@
+	gatesyn --run-record $(ECO_CHOICES_DIR)/synth.run.json tools/eco_synth.tcl $(ECO_CHOICES_DIR) constraints/func.sdc choices \
+	    $@ $(RTL_FILES) > $(ECO_CHOICES_DIR)/synth.log 2>&1 || { tail -30 $(ECO_CHOICES_DIR)/synth.log; exit 1; }
+	@cmp -s $(ECO_CHOICES_DIR)/gaggenau_trk.v $(NETLIST) \
+	    || { rm -f $@; echo "eco-synth: the rebuilt release 1.0 netlist differs from $(NETLIST)"; exit 1; }
+	@echo "eco-synth: release 1.0 rebuilt byte for byte, its choices in $@"
+
+$(ECO_NETLIST): $(ECO_SRC)/applied $(ECO_CHOICES) tools/eco_synth.tcl constraints/func.sdc $(KIT_STAMP)
 	@mkdir -p $(ECO_SYNTH_DIR)
 	@rm -rf $(ECO_SYNTH_DIR)/stages $@
-	gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl $(ECO_SYNTH_DIR) constraints/func.sdc netlist \
-	    $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]|SDC-002|netlist written" $(ECO_SYNTH_DIR)/synth.log
+	gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/eco_synth.tcl $(ECO_SYNTH_DIR) constraints/func.sdc like \
+	    $(ECO_CHOICES) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|FLOW-063|SDC-002|netlist written" $(ECO_SYNTH_DIR)/synth.log
 	@if grep -q "SDC-002" $(ECO_SYNTH_DIR)/synth.log; then echo "eco-synth: constraints did not apply"; exit 1; fi
 
 # Layout ECO with laypnr on release 1.0's routed database
