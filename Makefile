@@ -104,7 +104,8 @@ signoff:
 	$(SIGNOFF_RUN) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=build/signoff/parasitics || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check failed"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0 or 1.1 failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
@@ -151,7 +152,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
 	$(MAKE) --no-print-directory bench-close bench-close-fails
 
-CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -264,6 +265,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE)
 # Synthesis of the patched RTL and the ECO on the routed layout
 include tools/eco.mk
 
+
 # Release 1.1 test patch
 # eco/tests.patch is generated: it holds the release 1.1 cases that the model
 # writes, as a diff against the release 1.0 cases in tests/cases. Change the
@@ -340,11 +342,19 @@ eco_checks_vars = CHECKS_LAYOUT=$(ECO_FINAL) CHECKS_DIR=$(ECO_CHECKS)
 
 .PHONY: eco-signoff eco-signoff-checks eco-check-floorplan eco-check-pin-order eco-ci-signoff
 
+# CI: the patched sources and cases, then release 1.1's lock, design, bench
+# and mutants
+eco-ci-signoff:
+	$(MAKE) --no-print-directory eco-source eco-tests-patch-check
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/eco/ci-signoff
+
 eco-signoff:
 	rm -rf build/eco
 	$(MAKE) --no-print-directory eco-source eco-synth eco-layout
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(JOBS) --out build/eco/signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_DIR=build/eco/handoff \
+	    HANDOFF_PARASITICS=$(ECO_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
 	test $$status -eq 0 || echo "eco-signoff: sign-off or an own check of release 1.1 failed"; \
 	exit $$status

@@ -61,13 +61,14 @@ proc hook { inst pin net } {
   lappend touched_nets $net
 }
 
-# Make a gate from a list of pin and net pairs, driving a new net
+# Make a gate from a list of pin and net pairs, driving a new net. The net
+# takes another name than the cell, as the netlist needs.
 proc gate { name master output inputs } {
   set inst [make_cell $name $master]
   foreach {pin net} $inputs {
     hook $inst $pin $net
   }
-  set net [make_net $name]
+  set net [make_net ${name}_out]
   hook $inst $output $net
   return $net
 }
@@ -512,7 +513,7 @@ proc pad_hold { round } {
       puts [format "eco: hold at %s is %.3f ns, padded" $name $slack]
       incr padded
       insert_buffer -load_pins [get_pins $name] -buffer_cell ${library}dlygate4sd3_1 \
-        -buffer_name eco_hold_${round}_$padded -net_name eco_hold_${round}_$padded
+        -buffer_name eco_hold_${round}_$padded -net_name eco_hold_${round}_${padded}_out
     }
   }
   return $padded
