@@ -13,6 +13,7 @@ all: synth
 include tools/synthesis.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/proofs.mk
 
 # Lint the RTL against the kit's cell stubs and the SRAM models
 rtl-lint:
