@@ -64,10 +64,16 @@ capture timing in test mode (only scan shift is timed).
 ### Known weaknesses
 
 - One mutant survives in the control group: `read_hit` of a histogram engine
-  without its reset. Its value without the reset is overwritten at the first
-  clock edge in reset before any register uses it, so no test at the ports
-  can see it. That reasoning was not proved formally. The group passes its
-  bar (19 of 20).
+  without its reset. It then keeps its value until the first clock edge in
+  reset. The equivalence tool showed two effects at the engine's ports:
+  `busy` stays high for the rest of the cycle in which the reset asserts,
+  and that edge can load `capture_bin` and `capture_data`, which have no
+  reset, so an idle SRAM sees another address. Whether the block's ports
+  ever show the mutant was not proved, because three runs of 15 to 21
+  minutes ended without an answer
+  ([Proof of the read_hit mutant](runs/proof_read_hit.rst)). The mutant
+  stays a survivor, and `make proof-read-hit` is in neither `make ci-checks`
+  nor `make signoff-checks`. The group passes its bar (19 of 20).
 - Sign-off's RTL comparison rests 150 of 17,981 compare points on random
   cycles (multiplier internals).
 - The tree builder's result moves by up to 0.2 ns between placements. The
