@@ -40,6 +40,11 @@ The hand-off SDC check passed on the new views::
   handoff-sdc-check: PASS, the timer holds the same constraints from both sets in 4 runs
   handoff: PASS, 16 views in build/handoff
 
+``make handoff-sdc-check-fails`` on the same views moved the setup slack of
+all eight ``scan_in`` bits by 100 ps and failed, as it must. ``make
+handoff`` also stopped, as it must, with a parasitics folder that does not
+exist and with one whose ``layout/final.def`` is a cut copy of the DEF.
+
 Parasitics
 ----------
 
@@ -157,6 +162,5 @@ What was not checked
 --------------------
 
 - Only the groups named above were run, so none of these runs is a sign-off.
-- ``make handoff-sdc-check-fails`` was not run again on the new views.
 - The views were compared at ss and ff. The tt SDCs were checked against
   ``effective.sdc`` only.
