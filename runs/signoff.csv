@@ -16,3 +16,20 @@ gaggenau_trk,setup_slack_ns,1.2289
 gaggenau_trk,synth_cells,34299
 gaggenau_trk,timed_endpoints,27824
 gaggenau_trk,wire_length_um,2.29684e+06
+gaggenau_trk_eco1,bench_dropped_photons,0
+gaggenau_trk_eco1,bench_loop_latency_cycles,18
+gaggenau_trk_eco1,bench_lost_photons,0
+gaggenau_trk_eco1,bench_throughput_mphotons_s,90.001
+gaggenau_trk_eco1,cell_area_um2,455877
+gaggenau_trk_eco1,core_area_um2,4.38503e+06
+gaggenau_trk_eco1,die_area_um2,4.4736e+06
+gaggenau_trk_eco1,excepted_endpoints,4
+gaggenau_trk_eco1,exceptions,8
+gaggenau_trk_eco1,hold_slack_ns,0.154251
+gaggenau_trk_eco1,max_delays_ns,5
+gaggenau_trk_eco1,period_ns,11.111
+gaggenau_trk_eco1,power_mw,83.4694
+gaggenau_trk_eco1,setup_slack_ns,1.22659
+gaggenau_trk_eco1,synth_cells,34517
+gaggenau_trk_eco1,timed_endpoints,27839
+gaggenau_trk_eco1,wire_length_um,2.3024e+06
