@@ -53,7 +53,14 @@ Hand-off
 --------
 
 The block is handed over as the views of its final layout. ``make handoff``
-writes them into ``build/handoff`` in a few minutes. It reads the layout as
+writes them into ``build/handoff`` in a few minutes. The views of release 1.1
+come from the ECO's layout and its own sign-off run, and ``make
+eco-signoff`` (part of ``make signoff``) writes them into
+``build/eco/handoff`` under the same names. Release 1.1 keeps every pin,
+the outline and every released cell in place, and adds 40 cells, so what
+this page says holds for both releases unless it names one. Its clock
+arrivals differ from release 1.0's by at most 8 ps (clk_cfg, which gains
+one register). It reads the layout as
 it stands and the parasitics that sign-off extracted from it, and it never
 starts the flow or sign-off, so it stops with the name of any view of the
 layout or SPEF that is missing. You therefore run it after sign-off, as

@@ -1,5 +1,86 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds one status bit and a new block ID, made as a logic ECO on
+release 1.0's routed layout. Nothing else changes: no port, no other
+register, and no timing of an existing field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Behaviour
+   * - ``STATUS[5]`` ``pilot_miss``
+     - sticky, set when a block closes while tracking, with ``pilot_len``
+       not 0 and its early and late sums both 0; cleared by writing 1, and
+       by ``rst_n`` (interface, STATUS)
+   * - ``ID``
+     - 0x7472_6B02 (1.0 reads 0x7472_6B01)
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The RTL and test changes are patches in ``eco/``, applied by ``make
+eco-source`` to a copy under ``build/eco/src``. ``make eco-synth`` synthesizes
+the patched RTL, ``make eco-layout`` runs the ECO script on release 1.0's
+routed database, and ``make eco-signoff`` signs the result off with
+``signoff/gaggenau_trk_eco1.toml`` and builds its views. ``make signoff``
+builds release 1.0 and then release 1.1 from a clean build folder. The ECO
+and its bounds are described in *Release 1.1 ECO* (``doc/eco.rst``).
+
+To build release 1.0 alone, check out the tag ``release-1.0`` and run ``make
+signoff``, or run ``make synth equiv flow`` here: the released RTL, scripts
+and database are unchanged.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Cells added, removed, resized, moved by the ECO
+     - 40, 0, 0, 0 (bounds 45, 0, 0, 0)
+   * - Nets rerouted
+     - 151 (bound 400)
+   * - Setup and hold slack, both modes, ss, tt and ff
+     - +1.227 ns, +0.154 ns
+   * - Latest clk_core register at ss, with the late derate
+     - 2.881 ns (limit 3.0 ns)
+   * - Crossing skew at ss and ff
+     - 0.371 ns and 0.198 ns (limit 0.5 ns)
+   * - Scan chains
+     - 5,891 flops, chain 3 with 743 and chain 7 with 737
+   * - Power on the workload (estimate), static IR drop
+     - 83.5 mW, 0.23%
+
+@RELEASE_RUN@
+
+Views
+~~~~~
+
+``make eco-signoff`` writes the views of the ECO layout into
+``build/eco/handoff``, from the parasitics of its sign-off run, as release
+1.0's views are made. The file names and the pin order are those of release
+1.0, and the integration notes apply to both.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Sign-off's equivalence of the ECO layout with the patched RTL's synthesis
+  needs four times the default time-outs (``patience = 4``, 23 minutes) and a
+  synthesis built like release 1.0's, because the layout keeps release 1.0's
+  multipliers in the loop filter.
+- The limitations of release 1.0 below hold for release 1.1 too.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of gaggenau_trk is the block as it is handed to chip integration:
 the frozen RTL at three slot-width hypotheses, routed on a 2,330 x 1,920 um
@@ -9,7 +90,7 @@ the runs below were made, and the commits after it add documents and run
 records only.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +123,7 @@ No netlist, layout, parasitics or timing model is committed. ``make signoff``
 builds them from the repository and the installed tools (see the README).
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` on commit d47ee91, from an empty build folder, rebuilt the
 block, wrote the hand-off views and ran the whole sign-off and the own checks
@@ -78,7 +159,7 @@ nothing open and ended::
 The record of these runs is ``runs/signoff_release.rst``.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``.
 The views of this release were first built by ``make signoff`` after the
@@ -108,7 +189,7 @@ parasitics of the layout. The integration notes describe each view.
      - pins by edge and position
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - SRAM timing, power and IR drop are estimates, because the SRAMs have
   typical Liberty views only.
