@@ -838,6 +838,35 @@ def case_reset_core(seed):
                                         'W' if delay > 0 else 'AW', after))
     run.finish_axi()
 
+    # From release 1.1, rst_n while a pilot-sequence write holds the SRAM port and a
+    # read taken with it waits. Both end in SLVERR.
+    if run.model.release != '1.0':
+        entry = 12
+
+        def attempt(trial, trial_source, lead):
+            write, read = trial.write_beside_read(pilot_addr(entry), pilots[entry] ^ 0x33,
+                                                  pilot_addr(entry + 1))
+            write.expect = None
+            trial.run_while(lambda: write.start is None)
+            trial.run(lead)
+            trial.set_pin('rst_n', 0)
+            trial.run(10)
+            trial.set_pin('rst_n', 1)
+            trial.finish_axi()
+            trial.pending_pair = (write, read)
+
+        def accept(trial):
+            write, read = trial.pending_pair
+            return write.resp == tm.SLVERR and read.resp == tm.SLVERR
+
+        lead = search(run, None, attempt, accept, range(1, 8))
+        attempt(run, None, lead)
+        run.read(pilot_addr(entry))
+        run.read(pilot_addr(entry + 1), expect=pilots[entry + 1])
+        run.finish_axi()
+        run.note('rst_n %d cycles after a pilot-sequence write and a read started together; '
+                 'both end in SLVERR' % lead)
+
     # clean restart with an access in the first clk_cfg cycle
     run.run(8)
     run.set_pin('rst_n', 0)
@@ -923,6 +952,23 @@ def case_reset_axi(seed):
         op.start, op.handshake))
     run.finish_axi(source)
 
+    # From release 1.1, a register read waits through a third reset, and must be taken
+    # at the first clk_cfg edge after the release.
+    if run.model.release != '1.0':
+        run.run(60, source)
+        run.run_while(lambda: not run.model.en_cfg, source)
+        run.set_pin('s_axi_aresetn', 0)
+        op = run.read(REG['ID'], cycle=run.cycle, expect=run.model.id_value)
+        run.run(9, source)
+        run.set_pin('s_axi_aresetn', 1)
+        release = run.cycle
+        run.read(REG['GAINS'], expect=tm.RESET_GAINS)
+        run.finish_axi(source)
+        if op.handshake is None or op.handshake > release + 2:
+            raise CaseError('reset_axi: read across s_axi_aresetn taken late')
+        run.note('ID read started at %d, taken at %d after the release at %d' % (
+            op.start, op.handshake, release))
+
     # track again from the reset register file
     session = Session(run, width, pilot_len, hyp=hyp, kp=2, ki=22, offsets=offsets,
                       pilots=pilots, phase=0.05, write_pilots=False)
@@ -949,6 +995,15 @@ def case_reset_axi(seed):
     if [event[0] for event in run.model.events if event[1] == 'tracking start'][-1] != restart:
         raise CaseError('reset_axi: tracking restarted elsewhere')
     run.note('tracking off and on again under traffic, restarting at cycle %d' % restart)
+
+    # From release 1.1, a Doppler rate and gains written while tracking wait for a
+    # commit, which this run never writes, so the loop keeps the old ones.
+    if run.model.release != '1.0':
+        run.write(REG['DOPPLER_HI'], 0x100)
+        run.write(REG['GAINS'], gains(1, 14))
+        run.finish_axi(source)
+        run.note('DOPPLER_HI and GAINS written at cycle %d with no commit after them' % run.cycle)
+
     source = Tdc(grid.photons(run.rng, grid.time(0), grid.block_end_time(1) + 80 * PERIOD_UNITS,
                               background=1.1 / PERIOD_UNITS, pilot_mean=3.0, data_mean=0.3,
                               jitter=0.3))
@@ -1076,7 +1131,68 @@ def case_bin_hits(seed):
         raise CaseError('bin_hits: drain of hypothesis 0 gave %s' % (result,))
     run.note('hits A %d, B %d, C %d; hypothesis 0 peak bin %x count %d total %d' % (
         (hits['A'], hits['B'], hits['C']) + result))
+    if run.model.release != '1.0':
+        earlier_frame_checks(run)
     return finish(run)
+
+
+# pilot photons from before EPOCH_INIT, from release 1.1
+
+# Times before EPOCH_INIT wrap to positions just below the inverse (in slots), so a
+# photon there can fall on a pilot symbol of another block than block 0.
+def earlier_pilots(inverse, pilot_len, subslots):
+    top = inverse & 0xFFFFF
+    best = None
+    for block in range(1, 16):
+        for symbol in range(pilot_len):
+            distance = (top - (((block << 8) | symbol) << 8)) & 0xFFFFF
+            if best is None or distance < best[0]:
+                best = (distance, block)
+    block = best[1]
+    return block, [(block, symbol, subslot) for symbol in range(pilot_len) for subslot in subslots]
+
+
+def earlier_frame_checks(run):
+    engines = run.model.engines
+    run.run_while(lambda: any(engine.busy() for engine in engines))
+    width, pilot_len = 16.5, 8
+    inverse = tm.round_inverse(inverse_of(width_q24(width)))
+    block, spots = earlier_pilots(inverse, pilot_len, (3, 12))
+    pilots = Session.pilot_table(run.rng, (0, block), pilot_len)
+    session = Session(run, width, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots,
+                      lead=1400)
+    run.run_until(session.accept_cycle)
+    run.note('from release 1.1: pilot photons from before EPOCH_INIT map to block %d and' % block)
+    run.note('reach no histogram and no discriminator sum while block 0 is open')
+
+    # time each photon back from EPOCH_INIT by its distance below the inverse
+    items = {}
+    cycle = run.cycle + 20
+    stamps = []
+    for spot_block, symbol, subslot in spots:
+        target = (((spot_block << 8) | symbol) << 8) + pilots[(spot_block << 6) | symbol]
+        distance = ((inverse & 0xFFFFF) - target) - (subslot + 0.5) / 16
+        if not 0 < distance < 1 << 16:
+            raise CaseError('%s: block %d photon out of reach' % (run.name, spot_block))
+        stamps.append(session.epoch_init - int(round(distance * (1 << 32) / inverse)))
+    for ts, spot in sorted(zip(stamps, spots)):
+        cycle = max(cycle, run.cycle_at(ts) + 2)
+        items[cycle] = (ts, ('early', spot[1]))
+        cycle += 2
+    if cycle > session.accept_cycle + 1400:
+        raise CaseError('%s: early photons reach the frame start' % run.name)
+    closing = place(session, run, 256 * pilot_len + 40.0)
+    items[max(cycle, run.cycle_at(closing) + 2)] = (closing, ('data', 0))
+    run.run_until(max(items) + 1, stream(items))
+    stray = [photon for photon in run.model.photons
+             if run.info.get(photon.index, ('',))[0] == 'early']
+    if len(stray) != len(spots) or any(photon.in_block or photon.cls != 'p'
+                                       or photon.tags[0] >> 8 != block for photon in stray):
+        raise CaseError('%s: early photons not taken as pilots of block %d' % (run.name, block))
+    settle(run)
+    run.read_results()
+    run.finish_axi()
+    return run
 
 
 def case_drain_overrun(seed):
@@ -1594,6 +1710,107 @@ def case_bank_swap(seed):
         min(fourth.values()), max(fourth.values())))
     return finish(run)
 
+
+# register decode and the write channel, from release 1.1
+
+# writable base registers with the bits that read back
+BASE_WRITABLE = dict(CONTROL=0x7F71, GAINS=0x3F0F, DOPPLER_LO=tm.MASK32, DOPPLER_HI=tm.MASK32,
+                     EPOCH_INIT=tm.MASK32, WIDTH_INIT_LO=tm.MASK32, WIDTH_INIT_HI=0xFF,
+                     INV_INIT_LO=tm.MASK32, INV_INIT_HI=0xFFF)
+
+# addresses that decode to no register, each read back as SLVERR
+UNUSED = (0x01C, 0x034, 0x038, 0x03C, 0x054, 0x05C, 0x094, 0x0FC, 0x114, 0x118, 0x11C,
+          0x138, 0x158, 0x160, 0x17C, 0x180, 0x198, 0x1E0, 0x204, 0x218, 0x404, 0x818, 0xF18,
+          0x2400, 0x3018, 0x3FFC, 0x0006, 0x1001)
+
+
+def scramble(value):
+    return (value * 0x9E3779B1 + 0x7F4A7C15) & tm.MASK32
+
+
+def read_base(run):
+    for name in BASE_WRITABLE:
+        run.read(REG[name])
+    for h in range(run.model.hypotheses):
+        run.read(hyp_reg(h, INV_OFFSET))
+
+
+def register_decode_checks(run):
+    model = run.model
+    run.note('from release 1.1: writes to the hypothesis pages, to unused addresses and')
+    run.note('with partial strobes leave the base registers alone; AW and W one edge apart')
+    if model.control & 1 or model.tracking:
+        raise CaseError('%s: register checks need tracking off' % run.name)
+
+    # set every writable base register and each offset apart
+    for n, name in enumerate(BASE_WRITABLE):
+        value = scramble(0x100 + n) & BASE_WRITABLE[name]
+        if name == 'CONTROL':
+            value &= ~1
+        run.write(REG[name], value)
+    for h in range(model.hypotheses):
+        run.write(hyp_reg(h, INV_OFFSET), scramble(0x200 + h) & tm.MASK28)
+    read_base(run)
+    run.finish_axi()
+
+    # write every register of every hypothesis page, read-only ones included
+    for h in range(model.hypotheses):
+        for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+            run.write(hyp_reg(h, offset), scramble(0x300 + 0x20 * h + offset) & ~1)
+    read_base(run)
+    run.finish_axi()
+
+    # writes and reads of unused addresses answer SLVERR
+    for addr in UNUSED:
+        run.write(addr, scramble(addr) & ~1, expect=tm.SLVERR)
+        run.read(addr, expect=(0, tm.SLVERR))
+    run.write(count_addr(5), 0x55, expect=tm.SLVERR)
+    read_base(run)
+    run.finish_axi()
+
+    # partial strobes to each base register and offset change nothing
+    strobes = (0x0, 0x1, 0x3, 0x7, 0xE, 0x8)
+    for n, name in enumerate(BASE_WRITABLE):
+        run.write(REG[name], scramble(0x400 + n) & ~1, strb=strobes[n % len(strobes)],
+                  expect=tm.SLVERR)
+        run.read(REG[name])
+    for h in range(model.hypotheses):
+        run.write(hyp_reg(h, INV_OFFSET), scramble(0x500 + h), strb=0xB, expect=tm.SLVERR)
+    read_base(run)
+    run.finish_axi()
+
+    # W one edge ahead of AW after a refused write, then AW one edge ahead of W
+    sequence = [
+        (REG['DOPPLER_LO'], scramble(0x600), 0x3, 0, tm.SLVERR),
+        (REG['GAINS'], scramble(0x601), 0xF, -1, tm.OKAY),
+        (REG['EPOCH_INIT'], scramble(0x602), 0xF, 1, tm.OKAY),
+        (REG['DOPPLER_HI'], scramble(0x603), 0xF, -1, tm.OKAY),
+        (REG['WIDTH_INIT_LO'], scramble(0x604), 0x7, -1, tm.SLVERR),
+        (hyp_reg(2, INV_OFFSET), scramble(0x605), 0xF, 1, tm.OKAY),
+        (REG['INV_INIT_LO'], scramble(0x606), 0xF, -2, tm.OKAY),
+        (hyp_reg(1, INV_OFFSET), scramble(0x607), 0xF, 2, tm.OKAY),
+        (REG['DOPPLER_LO'], scramble(0x608), 0xF, -3, tm.OKAY),
+        (REG['WIDTH_INIT_HI'], scramble(0x609), 0xF, 3, tm.OKAY),
+    ]
+    for addr, data, strb, delay, resp in sequence:
+        run.write(addr, data, strb=strb, delay=delay, expect=resp)
+        run.read(REG['CONTROL'])
+    read_base(run)
+    run.finish_axi()
+
+    # pilot-sequence writes whose later half arrives while a read taken with them holds
+    # an SRAM port, so the write waits for the port
+    for entry, delay, other in ((1, -2, count_addr(7)), (2, 2, pilot_addr(3)),
+                                (3, 3, count_addr(9)), (4, -1, pilot_addr(1))):
+        value = scramble(0x700 + entry) & tm.MASK8
+        write = run.write(pilot_addr(entry), value, delay=delay)
+        read = run.read(other, cycle=write.cycle)
+        read.beside = True
+        run.read(pilot_addr(entry), expect=value)
+    run.finish_axi()
+    return run
+
+
 def case_pilot_write(seed):
     # A pilot-sequence write while tracking gets SLVERR and changes neither the entry
     # nor the lookups (all pilot photons sit in one bin). With tracking just turned off
@@ -1659,6 +1876,8 @@ def case_pilot_write(seed):
     settle(run, 20)
     run.read_results()
     run.finish_axi()
+    if run.model.release != '1.0':
+        register_decode_checks(run)
 
     engine = run.model.engines[0]
     if (engine.peak, engine.peak_count) != ((16 << 4) | 8, 3 * pilot_len):
@@ -1836,20 +2055,35 @@ def case_limits(seed):
 
     # a backlog of late photons in time order, spread over the late half of each slot
     per_symbol = count // pilot_len
-    items = {}
-    first = max(run.cycle, session.accept_cycle) + 20
+    places = []
     for n in range(count):
         symbol, index = divmod(n, per_symbol)
-        x = 256 * symbol + pilots[symbol] + (8.25 + 7.5 * index / per_symbol) / 16
+        places.append(256 * symbol + pilots[symbol] + (8.25 + 7.5 * index / per_symbol) / 16)
+
+    # From release 1.1, 32,760 more photons 1 to 15 slots after the expected one of the
+    # last pilot symbol set bits 3 to 14 of the background sum (0x7FF8). They follow the
+    # late photons, so the release 1.0 part of the backlog keeps its cycles.
+    background = 32760 if run.model.release != '1.0' else 0
+    last = pilot_len - 1
+    offsets = [offset for offset in range(1, 16) if pilots[last] + offset < 256]
+    if background and not offsets:
+        raise CaseError('limits: no room for background photons after pilot slot %d' % pilots[last])
+    for n in range(background):
+        offset = offsets[n * len(offsets) // background]
+        places.append(256 * last + pilots[last] + offset + (0.5 + (n % 15)) / 16)
+    places.sort()
+    items = {}
+    first = max(run.cycle, session.accept_cycle) + 20
+    for n, x in enumerate(places):
         items[first + n] = (place(session, run, x), ('pilot', x))
-    run.run_until(first + count + 1, stream(items))
+    run.run_until(first + len(places) + 1, stream(items))
     settle(run)
     run.read_results()
     run.finish_axi()
 
     commit = run.model.commits[-1]
     late = sum(1 for photon in run.presented() if photon.in_block and photon.tags[2] >= 8)
-    if commit['sums'] != [0, tm.MASK16, 0] or late <= tm.MASK16:
+    if commit['sums'] != [0, tm.MASK16, background] or late <= tm.MASK16:
         raise CaseError('limits: block 0 sums %s from %d late photons' % (commit['sums'], late))
     engine = run.model.engines[0]
     if engine.total < (1 << 23) + fill or fill * (tm.BINS - 1) < 1 << 23:
