@@ -60,7 +60,12 @@ Figures
    * - Power on the workload (estimate), static IR drop
      - 83.5 mW, 0.23%
 
-@RELEASE_RUN@
+The figures come from ``make signoff`` on commit 2435174, run in a fresh
+clone with an empty build folder (63.7 minutes, SIGNOFF PASS for both
+configurations), and ``signoff run --release`` on the release 1.1
+configuration of the same build (19.1 minutes, SIGNOFF PASS). The record of
+these runs is ``runs/signoff_release_1_1.rst``, and the ECO itself is
+recorded in ``runs/eco_release_1_1.rst``.
 
 Views
 ~~~~~
@@ -74,9 +79,9 @@ Known limitations
 ~~~~~~~~~~~~~~~~~
 
 - Sign-off's equivalence of the ECO layout with the patched RTL's synthesis
-  needs four times the default time-outs (``patience = 4``, 23 minutes) and a
-  synthesis built like release 1.0's, because the layout keeps release 1.0's
-  multipliers in the loop filter.
+  needs four times the default time-outs (``patience = 4``, 16 to 23
+  minutes) and a synthesis built like release 1.0's, because the layout
+  keeps release 1.0's multipliers in the loop filter.
 - The limitations of release 1.0 below hold for release 1.1 too.
 
 Release 1.0
