@@ -27,10 +27,12 @@ How the ECO is built
      - the sign-off configuration of release 1.1, with the same limits and
        settings as 1.0, a ``[frozen]`` table and the goals below
 
-The patched RTL is synthesized on its own (``make eco-synth``). That netlist
-is the reference that equivalence compares the ECO's layout with. It is not
-laid out: the layout is release 1.0's, with the new cells added by the ECO
-script.
+The patched RTL is synthesized on its own (``make eco-synth``), with its
+operators built as release 1.0's synthesis built them. That netlist is the
+reference that equivalence compares the ECO's layout with. It is not laid
+out: the layout is release 1.0's, with the new cells added by the ECO script.
+The result of the ECO and what failed on the way are recorded in
+``runs/eco_release_1_1.rst``.
 
 The logic change
 ----------------
