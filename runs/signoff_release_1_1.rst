@@ -112,9 +112,10 @@ Views of release 1.1
    * - ``pin_order.csv``
      - 10,667
 
-Not run
--------
+CI
+--
 
-CI ran separately on commit 2f7f745, whose build inputs differ from 2435174
-only in the release 1.1 cases that 180eb3b extended: 9 passed, 0 failed, 702 s
-in a fresh clone with an empty home folder.
+CI ran separately in fresh clones with an empty home folder: on commit
+2f7f745 (9 passed, 0 failed, 702 s) and on commit 712a99b, whose build inputs
+are those of 2435174 (9 passed, 0 failed, 500 s). The new step
+``eco-ci-signoff`` took 209 s and 153 s.
