@@ -144,7 +144,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 To build release 1.0 alone, run `make synth equiv flow`, which rebuilds its
 layout from the unchanged RTL and scripts, and sign it off with `signoff run
-signoff/gaggenau_trk.toml`; or check out the tag `release-1.0`.
+signoff/gaggenau_trk.toml`; or check out the tag `release-1.0` (commit 3f5c451).
 
 `.ci/run` installs what CI needs and runs `make ci`. Results go to `build/`,
 which you can make a link to a folder elsewhere.
