@@ -248,7 +248,7 @@ metal-density-fails: $(DENSITY_GDS)
 # The released RTL, testbench and cases stay as they are. The ECO's changes
 # are patches in eco/, applied to a copy under build/eco/src.
 ECO_SRC := build/eco/src
-ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(shell find tests -type f)
 
 .PHONY: eco-source
@@ -265,6 +265,29 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE)
 
 # Synthesis of the patched RTL and the ECO on the routed layout
 include tools/eco.mk
+
+# Release 1.2 sources
+# Release 1.2 keeps release 1.1's RTL and adds the completed testbench: its
+# patches (eco/*_1_2.patch, in name order) apply to a copy of release 1.1's
+# patched sources under build/eco12/src. eco/tests_1_2.mk writes and checks
+# them.
+ECO12_DIR := build/eco12
+ECO12_SRC := $(ECO12_DIR)/src
+ECO12_PATCHES := $(sort $(wildcard eco/*_1_2.patch))
+
+.PHONY: eco12-source
+eco12-source: $(ECO12_SRC)/applied
+
+$(ECO12_SRC)/applied: $(ECO_SRC)/applied $(ECO12_PATCHES)
+	@rm -rf $(ECO12_SRC) && mkdir -p $(ECO12_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO12_SRC)/
+	@for patch in $(ECO12_PATCHES); do \
+	    echo "eco12-source: applying $$patch"; \
+	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO12_SRC) < $$patch || { rm -rf $(ECO12_SRC); exit 1; }; \
+	done
+	@touch $@
+
+-include eco/tests_1_2.mk
 
 
 # Release 1.1 test patch
