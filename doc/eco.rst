@@ -142,3 +142,394 @@ the release 1.1 configuration. They are not widened after a run.
 The ``[frozen]`` table keeps ports, pins, pin order, outline and placement.
 It does not keep logic or netlist, which the ECO changes, nor the clock tree,
 which gains three registers as sinks.
+
+Release 1.2 spare cells
+=======================
+
+Release 1.1 is the base that goes into the chip. Later changes to it should
+need new metal masks only, so release 1.2 adds spare cells to release 1.1's
+routed layout as a base-layer ECO. Nothing else changes: no function, no
+start cell, no clock tree and no scan chain. This section is the plan, set
+before the first layout run of the stage; the result is recorded in
+``runs/eco_release_1_2.rst``.
+
+How the stage is built
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Role
+   * - ``eco/spares.tcl``
+     - the spare-cell stage on release 1.1's routed database
+   * - ``eco/eco_lib.tcl``
+     - the database procedures that the stage shares with later ECOs
+       (instances and nets by name, cell creation, legalization with every
+       start cell locked, incremental routing of changed nets, chain trace)
+   * - ``eco/spares.csv``
+     - the clusters: name, target, the logic they serve, and their mix
+   * - ``signoff/gaggenau_trk_eco2.toml``
+     - the sign-off configuration of release 1.2
+
+``eco/eco_lib.tcl`` holds the procedures of the release 1.1 script in a form
+that a later script can source. The release 1.1 script itself stays as
+released, so that release 1.1 still builds from its own files.
+
+The mix
+-------
+
+A metal-only change in this block is most likely in control logic: a status
+or sticky bit, an enable or a decode term in the register file, a counter, a
+reset value, a clear. Each needs a few two-input gates, one or two
+complex gates, a multiplexer for a select or a load, a register, and
+perhaps a buffer for a long new wire or a delay cell for a hold fix on a new
+short path. The datapath units (loop filter, NCO, mappers, engines, packer)
+take datapath fixes, which in a metal ECO are limited to a gated term or a
+flag, so their clusters are smaller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - Cell (sky130_fd_sc_hd)
+     - Control cluster
+     - Datapath cluster
+     - Area, um2
+     - Use in a metal-only change
+   * - ``inv_2``
+     - 8
+     - 6
+     - 3.75
+     - polarity, counter bits with a multiplexer
+   * - ``nand2_1``
+     - 10
+     - 6
+     - 3.75
+     - AND-type terms, decode
+   * - ``nor2_1``
+     - 14
+     - 6
+     - 3.75
+     - zero detect, OR-type terms, decode
+   * - ``a21oi_1``
+     - 2
+     - 2
+     - 5.00
+     - set/keep terms of sticky bits and enables
+   * - ``o21ai_1``
+     - 2
+     - 2
+     - 5.00
+     - gated clears, masked terms
+   * - ``a22oi_1``
+     - 1
+     - 1
+     - 7.51
+     - two-way select without a multiplexer
+   * - ``o22ai_1``
+     - 1
+     - 1
+     - 6.26
+     - two-way masked terms
+   * - ``mux2_1``
+     - 4
+     - 4
+     - 11.26
+     - load or select, and counter bits (q or its inverse)
+   * - ``buf_2``
+     - 2
+     - 2
+     - 5.00
+     - repair of slew on short new wires
+   * - ``buf_8``
+     - 1
+     - 1
+     - 15.01
+     - repair of long new wires and of fanout
+   * - ``dlygate4sd3_1``
+     - 2
+     - 2
+     - 10.01
+     - hold padding of a new short path (the cell that release 1.0's hold
+       repair used)
+   * - ``sdfrtp_1``
+     - 8
+     - 4
+     - 31.28
+     - the block's register: scan flip-flop with asynchronous reset; eight
+       take two four-bit counters or eight sticky bits, four one counter
+   * - ``conb_1``
+     - 1
+     - 1
+     - 3.75
+     - the cluster's tie cell
+   * - total
+     - 56
+     - 38
+     - 497.7 and 320.1
+     -
+
+Any two-input gate of the mix can stand in for another with a pin tied
+through metal: ``a21oi`` with its A pins joined or with B1 low is a NOR2 or
+a NAND2, ``o21ai`` with its A pins joined or with B1 high is a NAND2 or a
+NOR2, and ``a22oi`` and ``o22ai`` with one pin of each pair tied serve
+likewise. A four-input AND or OR takes three two-input gates.
+
+Release 1.1's change from these spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 added 33 cells: three ``sdfrtp_1`` registers and 30 gates
+(``nor4``, ``nor3``, ``nand4``, ``nand3``, ``and4``, ``and4b``, ``and3b``,
+``and2b``, ``nor2``, ``nor2b``, ``nand2``, ``nand2b``, ``or2``, ``a21o`` and
+``a41o``). Each maps to spare gates as below, taken from the four clusters
+beside ``u_pilot`` and ``u_regs`` (cluster table further down).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Release 1.1 cells
+     - Spare gates
+     - Cluster
+     - Count
+   * - ``eco_early_zero_*``, ``eco_late_zero_*`` (8 ``nor4_1``),
+       ``eco_early_any``, ``eco_late_any`` (2 ``nand4_1``)
+     - a tree over the 32 sum bits: 16 NOR2, 8 NAND2, 4 NOR2, 2 NAND2
+       (20 NOR-type from 14 ``nor2``, 2 ``a21oi``, 2 ``o21ai`` with B1
+       high, ``a22oi``, ``o22ai``; 10 ``nand2``)
+     - ``pilot_east``
+     - 30
+   * - ``eco_sums_zero`` (``nor2_1``)
+     - ``nor2``
+     - ``pilot_west``
+     - 1
+   * - ``eco_pilot_len_low``, ``eco_pilot_len_high``, ``eco_pilot_len_set``
+       (``nor4_1``, ``nor3_1``, ``nand2_1``)
+     - OR of seven bits: 4 ``nor2``, 2 ``nand2``, 2 ``inv``
+     - ``regs_file`` (beside ``u_input.act_pilot_len``)
+     - 8
+   * - ``eco_miss_now`` (``and4_1``)
+     - 2 ``nand2``, ``nor2``
+     - ``pilot_west``
+     - 3
+   * - ``eco_miss_keep`` (``nand2b_1``), ``eco_miss_next`` (``a21o_1``)
+     - ``inv``, ``nand2``; ``a21oi``, ``inv``
+     - ``pilot_west``
+     - 4
+   * - ``u_pilot.pilot_miss``, ``u_pilot.pilot_miss_clear_seen``
+     - 2 ``sdfrtp_1``
+     - ``pilot_west``
+     - 2
+   * - ``eco_miss_clear_next`` (``nor2b_1``)
+     - ``nor2``, ``inv``
+     - ``regs_axi``
+     - 2
+   * - ``eco_address_high``, ``_middle``, ``_low`` (3 ``nor4_1``),
+       ``eco_address_page`` (``and4b_1``)
+     - zero detect of 13 address bits: 8 ``nor2``, 4 NAND-type, ``inv``
+     - ``regs_axi``
+     - 13
+   * - ``eco_memory_answer``, ``eco_count_answer`` (2 ``nand3_1``)
+     - each ``nand2``, ``inv``, NAND-type
+     - ``regs_axi``
+     - 6
+   * - ``eco_register_answer`` (``and4_1``)
+     - 2 NAND-type, ``nor2``
+     - ``regs_axi``
+     - 3
+   * - ``eco_register_word``, ``eco_id_word`` (2 ``and3b_1``)
+     - each NAND-type, ``nor2``
+     - ``regs_axi``
+     - 4
+   * - ``eco_rdata_5`` (``a41o_1``)
+     - 2 NAND-type, ``inv``, ``o21ai`` (AND4 or B1)
+     - ``regs_axi``
+     - 4
+   * - ``eco_rdata_1`` (``or2_1``), ``eco_rdata_0`` (``and2b_1``)
+     - each ``nor2``, ``inv``
+     - ``regs_axi``
+     - 4
+   * - ``u_regs.pilot_miss_clear``
+     - ``sdfrtp_1``
+     - ``regs_axi``
+     - 1
+
+By cluster: ``pilot_east`` gives 30 of its 56 cells (every NOR2, NAND2,
+``a21oi``, ``o21ai``, ``a22oi`` and ``o22ai``), ``pilot_west`` 10,
+``regs_file`` 8 and ``regs_axi`` 37 (14 ``nor2``, 10 ``nand2`` and four
+NAND-type gates from ``a21oi``, ``a22oi`` and an ``o21ai``, the other
+``o21ai``, 7 ``inv`` and one register). The change thus fits the four
+clusters with 139 of their 224 cells to spare. Its longest new wire would
+run about 810 um, from the sums' tree in ``pilot_east`` to the set
+condition in ``pilot_west``; release 1.1's own cells joined the same two
+places (about 700 um) and met timing in one clk_core cycle. The registers
+would join the clock tree and scan chains as described under Connections.
+
+The count
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Plan
+   * - Clusters
+     - 4 control and 11 datapath
+   * - Spare cells
+     - 4 x 56 + 11 x 38 = 642, 1.55% of release 1.1's 41,421 standard
+       cells; 76 of them registers
+   * - Area
+     - 4 x 497.7 + 11 x 320.1 = 5,512 um2
+   * - Utilization of the core less the keep-out (4.301 mm2)
+     - 45.14% in release 1.1, 45.27% with the spares; the floorplan
+       check's final window is 44.5% to 45.5%
+   * - Budget
+     - at most 2% of the standard cells (828) and 8,000 um2 (45.33%)
+
+The clusters
+------------
+
+Each cluster stands in whitespace beside the logic that it serves: the
+target below is within 40 um of a register of that logic, where a 40 um
+square round the target has at least half its sites free in release 1.1.
+The cluster's cells are legalized round the target, and every one must lie
+within 40 um of it. No target lies within 20 um of the PLL keep-out, a
+macro's 10 um halo or a soft placement blockage of the macro channels, and
+the floorplan check holds every spare out of all three. The power grid of
+this block has no placement blockage (its straps are on met4 and met5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 12 48
+
+   * - Cluster
+     - Mix
+     - Target, um
+     - Clock
+     - Logic served
+   * - ``regs_axi``
+     - control
+     - 1070, 103
+     - clk_cfg
+     - AXI channel registers and read data of ``u_regs``
+   * - ``regs_file``
+     - control
+     - 1224, 759
+     - clk_cfg
+     - the register file of ``u_regs`` and the clk_core copies in
+       ``u_input``
+   * - ``pilot_west``
+     - control
+     - 936, 749
+     - clk_core
+     - ``u_pilot`` discriminator stages and close mark
+   * - ``pilot_east``
+     - control
+     - 1748, 726
+     - clk_core
+     - ``u_pilot`` early and late sums
+   * - ``loop``
+     - datapath
+     - 1442, 777
+     - clk_sym
+     - ``u_loop``, the loop filter
+   * - ``nco``
+     - datapath
+     - 1338, 924
+     - clk_core
+     - ``u_nco``
+   * - ``packer_west``
+     - datapath
+     - 1334, 127
+     - clk_core
+     - ``u_packer`` lanes and bank 0
+   * - ``packer_east``
+     - datapath
+     - 2209, 136
+     - clk_core, clk_sym
+     - ``u_packer`` bank 1 and symbol output
+   * - ``hist0`` to ``hist2``
+     - datapath
+     - 770, 1014; 1063, 986; 1413, 1047
+     - clk_core
+     - the histogram engines of hypotheses 0 to 2
+   * - ``map0`` to ``map2``
+     - datapath
+     - 514, 788; 539, 955; 602, 656
+     - clk_core
+     - the slot mappers of hypotheses 0 to 2
+   * - ``input``
+     - datapath
+     - 999, 743
+     - clk_core
+     - ``u_input``
+
+Connections
+-----------
+
+- Names: ``spare_<cluster>_<cell>_<n>`` for cells, ``spare_<cluster>_tie``
+  for the tie cell, ``spare_<cluster>_lo`` for its net.
+- Every input of every spare is on the cluster's ``LO`` net, so each output
+  sits at a known level: 1 for the inverting gates, 0 for the buffers,
+  delay cells and multiplexers, and 0 for the registers, whose ``RESET_B``
+  is held low (in reset), with ``CLK``, ``D``, ``SCD`` and ``SCE`` low too.
+  The ``HI`` pin is left open for a later change.
+- Outputs are left open. The registers are on no scan chain and no clock
+  tree, so the chains and the tree are those of release 1.1.
+- Every spare and every tie net is don't-touch in the database, so that
+  repair in a later ECO neither sizes, buffers nor removes them. The chip's
+  own repair must hold them too (integration notes).
+
+To use a spare register in a metal-only change:
+
+1. Take the nearest register of the same clock domain in the unit that the
+   cluster serves, which has a direct scan successor.
+2. Move ``CLK`` from the tie net to that register's clock net (a leaf of
+   the tree), ``RESET_B`` to its reset net, and ``SCE`` to its scan enable.
+3. Put the spare into the chain between that register and its successor:
+   ``SCD`` from the register's ``Q``, and the successor's ``SCD`` from the
+   spare's ``Q``. The chain gets one register longer.
+4. Connect ``D`` to the new logic, built from the cluster's gates; an
+   unused gate input stays on the tie net.
+5. Time both modes with the routed wires: the leaf gains one sink (a few
+   ps), and a short scan link or a new short path may need a
+   ``dlygate4sd3_1`` of the cluster for hold.
+
+Expected changes
+----------------
+
+These bounds are set before the first run of the stage and are the goals of
+the release 1.2 configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - 642
+     - the spares and tie cells, and nothing else (no repair runs)
+   * - ``cells_removed``
+     - 0
+     - no start cell is removed (fillers are not counted)
+   * - ``cells_resized``
+     - 0
+     - no start cell is sized
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the spares are legalized
+   * - ``nets_rerouted``
+     - 1,500
+     - 15 new tie nets, and the neighbours that the detailed router moves
+       round the new pins; release 1.1's ECO moved two neighbours for each
+       new cell, which gives about 1,300 here
+
+The ``[frozen]`` table keeps ports, pins, pin order, outline, placement,
+clock tree, netlist and logic, with the spares (``spare_*``) excepted,
+because they are new cells by design. It leaves out the base layers, which
+the spares change where they stand in place of fillers.
