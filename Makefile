@@ -106,7 +106,8 @@ signoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=build/signoff/parasitics || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0 or 1.1 failed"; \
+	$(MAKE) --no-print-directory eco12-signoff || status=1; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1 or 1.2 failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
@@ -153,7 +154,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
 	$(MAKE) --no-print-directory bench-close bench-close-fails
 
-CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -289,6 +290,9 @@ $(ECO12_SRC)/applied: $(ECO_SRC)/applied $(ECO12_PATCHES)
 
 -include eco/tests_1_2.mk
 
+# The spare-cell stage on release 1.1's routed layout
+include tools/eco12.mk
+
 
 # Release 1.1 test patch
 # eco/tests.patch is generated: it holds the release 1.1 cases that the model
@@ -410,3 +414,90 @@ eco-check-pin-order: $(ECO_FINAL)/6_final.def
 	python3 scripts/pin_order.py --def $< --out $(ECO_CHECKS)/pin_order.csv
 	@cmp -s $(ECO_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "eco-check-pin-order: the ECO's pin order differs from doc/pin_order.csv"; exit 1; }
 	@echo "eco-check-pin-order: the pin order is release 1.0's"
+
+# Release 1.2 sign-off
+# The spare-cell stage starts from release 1.1's routed database, so 1.0 and
+# 1.1 are built first. Its views and own checks mirror those of 1.1, with
+# the spare-cell list among the views and the spares in the floorplan check.
+ECO12_CONFIG := signoff/gaggenau_trk_eco2.toml
+ECO12_DESIGN := eco/design_1_2.json
+ECO12_CHECKS := $(ECO12_DIR)/checks
+ECO12_FINAL := $(ECO12_DIR)/layout
+ECO12_PARASITICS := $(ECO12_DIR)/signoff/parasitics
+ECO12_SPEF = ss=$(ECO12_PARASITICS)/ss_100C_1v60.spef ff=$(ECO12_PARASITICS)/ff_n40C_1v95.spef
+ECO12_TESTS_CHECK ?= eco12-tests-patch-check
+eco12_checks_vars = CHECKS_LAYOUT=$(ECO12_FINAL) CHECKS_DIR=$(ECO12_CHECKS)
+
+.PHONY: eco12-signoff eco12-signoff-checks eco12-check-floorplan eco12-check-floorplan-fails eco12-check-pin-order \
+	eco12-ci-signoff eco12-spare-list
+
+# CI: the release 1.2 sources and test patch, then its lock, design, bench
+# and mutants
+eco12-ci-signoff:
+	$(MAKE) --no-print-directory eco12-source $(ECO12_TESTS_CHECK)
+	signoff run $(ECO12_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(ECO12_DIR)/ci-signoff
+
+eco12-signoff:
+	rm -rf $(ECO12_DIR)
+	$(MAKE) --no-print-directory eco12-source eco12-layout
+	@status=0; \
+	signoff run $(ECO12_CONFIG) -j $(JOBS) --out $(ECO12_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO12_FINAL) HANDOFF_DIR=$(ECO12_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(ECO12_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory eco12-spare-list || status=1; \
+	$(MAKE) --no-print-directory eco12-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "eco12-signoff: sign-off or an own check of release 1.2 failed"; \
+	exit $$status
+
+# The spare cells that a chip-level metal ECO can use
+eco12-spare-list: $(ECO12_FINAL)/6_final.def scripts/spare_list.py eco/spares.csv
+	@mkdir -p $(ECO12_DIR)/handoff
+	python3 scripts/spare_list.py --def $< --clusters eco/spares.csv --out $(ECO12_DIR)/handoff/gaggenau_trk_spares.csv
+
+eco12-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(eco12_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(ECO12_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(eco12_checks_vars) CHECKS_DESIGN=$(ECO12_DESIGN) RESET_NETLIST=$(ECO12_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b02" \
+	    "check-clocks $(eco12_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO12_SPEF)'" \
+	    "eco12-check-floorplan" "eco12-check-pin-order" \
+	    "check-power-sources POWER_DEF=$(ECO12_FINAL)/6_final.def" \
+	    "metal-density DENSITY_GDS=$(ECO12_FINAL)/6_final.gds DENSITY_OUT=$(ECO12_CHECKS)/metal_density.txt"; do \
+	    echo "== release 1.2: $$step"; \
+	    if eval $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 1.2 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco12-check-floorplan: $(ECO12_FINAL)/6_final.def eco/spares.csv
+	$(layout_check) --def $< --stage final --spares eco/spares.csv
+
+# The spare items must fail on a spare moved into a macro's halo, on a spare
+# input moved off its tie net, and on a layout without spares
+eco12-check-floorplan-fails: $(ECO12_FINAL)/6_final.def eco/spares.csv
+	@mkdir -p $(ECO12_CHECKS)/fails
+	python3 scripts/spare_list.py --def $< --clusters eco/spares.csv --move-into-halo $(ECO12_CHECKS)/fails/halo.def
+	! $(layout_check) --def $(ECO12_CHECKS)/fails/halo.def --stage final --spares eco/spares.csv \
+	    > $(ECO12_CHECKS)/fails/halo.log 2>&1
+	@grep -q "clear of the keep-out, macro halos and placement blockages: FAIL" $(ECO12_CHECKS)/fails/halo.log \
+	    || { echo "$@: the halo case failed for another reason"; exit 1; }
+	python3 scripts/spare_list.py --def $< --clusters eco/spares.csv --untie $(ECO12_CHECKS)/fails/untied.def
+	! $(layout_check) --def $(ECO12_CHECKS)/fails/untied.def --stage final --spares eco/spares.csv \
+	    > $(ECO12_CHECKS)/fails/untied.log 2>&1
+	@grep -q "tie net, outputs open: FAIL" $(ECO12_CHECKS)/fails/untied.log \
+	    || { echo "$@: the untied case failed for another reason"; exit 1; }
+	! $(layout_check) --def $(ECO_FINAL)/6_final.def --stage final --spares eco/spares.csv \
+	    > $(ECO12_CHECKS)/fails/none.log 2>&1
+	@grep -q "spare cells present: FAIL" $(ECO12_CHECKS)/fails/none.log \
+	    || { echo "$@: the case without spares failed for another reason"; exit 1; }
+	@echo "$@: the check failed on all three bad layouts, as it must"
+
+# The stage keeps every pin, so the order is release 1.0's
+eco12-check-pin-order: $(ECO12_FINAL)/6_final.def
+	@mkdir -p $(ECO12_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(ECO12_CHECKS)/pin_order.csv
+	@cmp -s $(ECO12_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
+	@echo "$@: the pin order is release 1.0's"

@@ -32,6 +32,9 @@ PIN_SIDES = [
     ("rst_n", "top"),
 ]
 SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.stage1\b")
+SPARE_PREFIX = "spare_"
+SPARE_REACH = 40.0
+MACRO_HALO = 10.0
 
 failures = []
 
@@ -348,7 +351,8 @@ def check_scan(design, stitched_required):
             else:
                 loads[net].append((comp, pin))
 
-    flops = [name for name, c in components.items() if SCAN_FLOP.search(c["master"])]
+    flops = [name for name, c in components.items()
+             if SCAN_FLOP.search(c["master"]) and not name.startswith(SPARE_PREFIX)]
     if not flops:
         report("scan flops", not stitched_required, "none in the design")
         return
@@ -435,6 +439,9 @@ def check_scan(design, stitched_required):
            "; ".join(problems[:5]) or f"{SCAN_CHAINS} chains")
     covered = sum(lengths)
     report("every scan flop on a chain", covered == len(flops), f"{covered} of {len(flops)}")
+    spares_on = [flop for chain, _ in chains for flop in chain if flop.startswith(SPARE_PREFIX)]
+    if spares_on:
+        report("no spare register on a chain", False, ", ".join(spares_on[:5]))
     mean = covered / SCAN_CHAINS
     spread = max(abs(n - mean) / mean for n in lengths) if mean else 1.0
     report("scan chain balance", spread <= SCAN_BALANCE,
@@ -456,6 +463,73 @@ def check_scan(design, stitched_required):
     report("no chain ends on a synchronizer's first stage", not ends, "; ".join(ends))
 
 
+def check_spares(design, masters, clusters_csv):
+    """Spares against the plan's clusters: place, ties and keep-outs."""
+    clusters = {}
+    with open(clusters_csv) as file:
+        header = file.readline().strip().split(",")
+        if header[:4] != ["cluster", "mix", "x_um", "y_um"]:
+            sys.exit(f"check_floorplan: error: unexpected header in {clusters_csv}")
+        for line in file:
+            fields = line.strip().split(",")
+            clusters[fields[0]] = (float(fields[2]), float(fields[3]))
+    components = design["components"]
+    spares = {name: c for name, c in components.items() if name.startswith(SPARE_PREFIX)}
+    report("spare cells present", bool(spares), f"{len(spares)} cells in {len(clusters)} clusters")
+    if not spares:
+        return
+
+    # Each spare near its cluster's target
+    far, unknown = [], []
+    for name, component in spares.items():
+        cluster = next((c for c in sorted(clusters, key=len, reverse=True)
+                        if name.startswith(f"{SPARE_PREFIX}{c}_")), None)
+        if cluster is None:
+            unknown.append(name)
+            continue
+        box = placed_box(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        tx, ty = clusters[cluster]
+        distance = ((x - tx) ** 2 + (y - ty) ** 2) ** 0.5
+        if distance > SPARE_REACH:
+            far.append(f"{name} {distance:.1f} um")
+    report("spares in a planned cluster", not unknown, ", ".join(unknown[:5]))
+    report(f"spares within {SPARE_REACH:g} um of their cluster", not far, "; ".join(far[:5]))
+
+    # Clear of the keep-out, macro halos and placement blockages
+    keepout = keepout_box(design)
+    zones = [("keep-out", keepout)]
+    for name, component in components.items():
+        if component["master"] in masters and masters[component["master"]]["block"]:
+            box = placed_box(component, masters)
+            zones.append((f"halo of {name}", [box[0] - MACRO_HALO, box[1] - MACRO_HALO,
+                                             box[2] + MACRO_HALO, box[3] + MACRO_HALO]))
+    zones += [("placement blockage", b["box"]) for b in design["blockages"] if b["kind"] == "placement"]
+    inside = [f"{name} in the {zone}" for name, component in spares.items()
+              for zone, box in zones if overlaps(placed_box(component, masters), box)]
+    report("spares clear of the keep-out, macro halos and placement blockages", not inside, "; ".join(inside[:5]))
+
+    # Every input on the cluster's tie net, every output open
+    ties = {}
+    loose = []
+    for net, terms in design["nets"].items():
+        for comp, pin in terms:
+            if comp in spares:
+                ties.setdefault(comp, []).append((pin, net))
+    for name, component in spares.items():
+        for pin, net in ties.get(name, []):
+            cluster = net[len(SPARE_PREFIX):-len("_lo")] if net.startswith(SPARE_PREFIX) and net.endswith("_lo") else None
+            tied = cluster is not None and name.startswith(f"{SPARE_PREFIX}{cluster}_")
+            if "conb" in component["master"]:
+                if pin != "LO" or not tied:
+                    loose.append(f"{name}/{pin} on {net}")
+            elif pin in OUTPUTS or not tied:
+                loose.append(f"{name}/{pin} on {net}")
+        if "conb" not in component["master"] and not ties.get(name):
+            loose.append(f"{name} unconnected")
+    report("spare inputs on their cluster's tie net, outputs open", not loose, "; ".join(loose[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -464,10 +538,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unstitched", action="store_true", help="the scan chains are not stitched yet")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
-                        help="placed allows room for the tree and repair cells; final holds the routed design to 45%")
+                        help="placed allows room for the tree and repair cells; final holds the routed design to 45%%")
+    parser.add_argument("--spares", help="cluster table of the spare cells, which the layout must hold")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.config, args.tech_lef, *args.lef]:
+    for path in [args.def_file, args.config, args.tech_lef, *args.lef, *([args.spares] if args.spares else [])]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: error: {path} not found")
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -486,6 +561,8 @@ def main():
     check_macros(design, masters)
     check_layers(design, args.config)
     check_scan(design, not args.unstitched)
+    if args.spares:
+        check_spares(design, masters, args.spares)
 
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)} of the targets missed)", flush=True)
