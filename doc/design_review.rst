@@ -400,3 +400,158 @@ freeze. They are kept in the same form.
      - ``pilot_write``: a pilot-sequence read and a slot-count read taken at
        the edge of a pilot-sequence write answer 5 and 4 edges after the
        handshake.
+
+Release 1.2 spare-cell plan
+---------------------------
+
+The plan in *Release 1.2 spare cells* was reviewed before the stage's first
+layout run, by working five metal-only changes through it: a new sticky
+status bit, a changed reset value, an 8-bit counter with enable, clear and
+read back, a hold fix on a new short path, and a fix in clk_cfg logic beside
+the register file. Placement, clock, reset and scan facts were read from
+release 1.1's routed layout, areas and pin data from the sky130_fd_sc_hd
+Liberty and LEF, and the release 1.1 figures from its run record. No layout
+or sign-off run was made for the review. The hold fix raised no fault: the
+two delay cells of a cluster cover a new short path, and release 1.1's new
+endpoints needed none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - serious
+     - Every spare register has CLK on its cluster's LO net, so none of the
+       76 has a clock. The timer's check_setup counts every register clock
+       pin without a clock as unclocked and makes no exception for a
+       constant one, and sign-off's constrained check wants check_setup
+       clean. Release 1.2 then fails that check, and sign-off has no list
+       that excuses such pins.
+     - Clock each spare register from the nearest leaf of its cluster's
+       clock, with RESET_B, D, SCD and SCE still on the tie net, so it stays
+       in reset. The ``[frozen]`` exception for ``spare_*`` then covers their
+       sinks on the tree, and a later change moves RESET_B, SCE, SCD and D
+       only. If
+       the spares must stay off the tree, the requirement and sign-off
+       conflict, and that must be settled before the first run.
+     - Release 1.2 sign-off, timing group (constrained and clocks).
+   * - S2
+     - minor
+     - Steps 2 to 4 move pins of a spare that is don't-touch, off a tie net
+       that is don't-touch. The database refuses to connect or disconnect a
+       pin of a don't-touch instance and a pin on a don't-touch net, so a
+       later change stops at its first connection.
+     - Add a first step that clears don't-touch on the spares to be used
+       and on their tie net, and a last step that sets it again on the tie
+       net and on every spare left unused.
+     - A trial of steps 1 to 5 on a copy of release 1.2's database that
+       joins one register of ``pilot_west`` to its leaf and chain.
+   * - S3
+     - minor
+     - Step 1 takes the nearest register with a direct scan successor, and
+       step 2 its reset net. In 8 of the 15 clusters that register has no
+       reset pin (sdfxtp or sedfxtp): ``regs_axi``
+       (``u_regs.araddr_q[12]``), ``pilot_west``
+       (``u_pilot.subslot_classified[3]``), ``loop``, ``nco``,
+       ``packer_east`` and ``map0`` to ``map2``. The mapping of release
+       1.1's registers into ``pilot_west`` and ``regs_axi`` meets this. The
+       nearest register of the same unit with a reset lies 56 um away for
+       ``regs_axi``, 118 um for ``pilot_west`` and 408 to 509 um for the
+       mappers.
+     - Take RESET_B from the nearest register on the reset tree, whatever
+       its unit, because every asynchronous reset and set of the block hangs
+       on one tree. Tie RESET_B to the cluster's HI for a register that needs
+       no reset, as most registers of ``u_map`` and ``u_loop`` have none.
+     - Equivalence (resets) and the reset-from-X check of the later change.
+   * - S4
+     - minor
+     - The mix has only ``sdfrtp_1``, while the block also uses 39
+       ``sdfstp`` registers (29 in ``u_regs``), and a metal change cannot
+       swap the type. A register that must come out of reset at 1, new or
+       existing, needs an inverter at D and one at Q for every such bit. The
+       plan gives neither the method nor its cost. A reset slot width of 2 ns
+       in place of 1 ns flips 4 bits of ``WIDTH_INIT`` and 22 of
+       ``INV_INIT``, which is 52 inverters beside ``u_regs``. ``regs_file``
+       has 8 ``inv_2`` and 42 cells in all that can invert.
+     - State the method: the register then holds and shifts the inverted
+       value. Give both register file clusters 16 ``inv_2`` (60 um2 more in
+       all), and note that a wide change also takes ``input``, 225 um from
+       ``regs_file``.
+     - A mapping of this case in the plan, and equivalence and the bench of
+       the later change.
+   * - S5
+     - minor
+     - An 8-bit counter with enable and clear takes eight registers, eight
+       XOR or XNOR terms, seven carry gates and eight clear gates. It fits a
+       control cluster with 42 of its 56 cells, but uses every register,
+       ``mux2``, ``a21oi`` and ``o21ai`` and seven of eight inverters, and
+       its read back takes about 27 more cells in ``regs_axi`` or
+       ``regs_file``. A datapath cluster has four registers and six NOR2, so
+       such a counter beside a histogram engine, a mapper, the packer, the
+       loop or the NCO takes two clusters (``hist1`` and ``hist0`` lie 294 um
+       apart).
+     - State which changes a datapath cluster takes and which pairs of
+       clusters serve an 8-bit counter, or give the histogram engine clusters
+       eight registers (125 um2 more each).
+     - A mapping of this case in the plan.
+   * - S6
+     - minor
+     - From the Liberty, the mixes take 497.98 um2 (control) and 320.31 um2
+       (datapath), not 497.7 and 320.1, so the spares take 5,515 um2, not
+       5,512. Release 1.1's 41,421 cells include its six SRAMs, so it has
+       41,415 standard cells. The utilization (45.14% to 45.27% of 4.301
+       mm2), the 1.55% share, the 2% budget (828) and 45.33% at 8,000 um2
+       recompute as stated.
+     - Correct the two mix areas, the total and the base count.
+     - The floorplan check's utilization on release 1.2's layout.
+   * - S7
+     - minor
+     - Release 1.1 rerouted 151 nets for 40 new cells, and 118 of those nets
+       touch a new cell (its own nets and the released nets that gained a
+       pin). That leaves 33 neighbours, 0.8 for each new cell, not two, so
+       the reason given for ``nets_rerouted`` does not follow from the
+       record.
+     - Give the reason from the record's figures (15 tie nets and about 0.8
+       neighbours for each of 642 cells, about 550) and state the margin
+       that the bound keeps for the denser clusters.
+     - Release 1.2 sign-off, goals.
+   * - S8
+     - minor
+     - ``cells_added`` is bounded at exactly the 642 spares because no repair
+       runs. The stage routes with the shared procedures, which repeat
+       antenna repair while violations remain, and each diode that it adds
+       is a cell. Release 1.0's routing needed 71 diodes for 45,964 nets,
+       which at the plan's 1,300 rerouted nets is about two, and one fails
+       the goal.
+     - Allow a stated number of antenna diodes in ``cells_added`` now, or
+       let the stage stop when antenna repair adds a cell.
+     - Release 1.2 sign-off, goals and antenna.
+   * - S9
+     - minor
+     - The target of ``hist2`` (1413, 1047) has 43.4% of its 40 um square
+       free in release 1.1 (45.1% with taps), less than the half that the
+       plan requires. The target of ``map2`` (602, 656) is 28.5 um from the
+       soft blockage in the channel between the pilot SRAM and packer bank
+       0, so a spare 40 um from it, which the plan allows, can lie in that
+       blockage, and the floorplan check rejects it.
+     - Move the target of ``hist2`` to a square that is half free. Keep
+       every target 60 um from each zone, or hold the cells themselves
+       20 um clear of the zones.
+     - The floorplan check's spare items on release 1.2's layout.
+   * - S10
+     - minor
+     - Release 1.1 needed a buffer at the driver of seven new nets, 72 to
+       561 um long, among them the flag to the register file and the clear
+       back. The mapping of that change onto spares has no buffer, though
+       its wires are longer: two of about 810 um from ``pilot_east`` to
+       ``pilot_west``, about 780 um each way between ``pilot_west`` and
+       ``regs_axi``, and 290 um from ``regs_file``.
+     - Add five buffers to the mapping (two from ``pilot_east``, one each
+       from ``regs_file``, ``pilot_west`` and ``regs_axi``). The clusters
+       have them, so the change still fits, with 134 cells to spare.
+     - The mapping in the plan.
