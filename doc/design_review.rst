@@ -432,13 +432,10 @@ endpoints needed none.
        constant one, and sign-off's constrained check wants check_setup
        clean. Release 1.2 then fails that check, and sign-off has no list
        that excuses such pins.
-     - Clock each spare register from the nearest leaf of its cluster's
-       clock, with RESET_B, D, SCD and SCE still on the tie net, so it stays
-       in reset. The ``[frozen]`` exception for ``spare_*`` then covers their
-       sinks on the tree, and a later change moves RESET_B, SCE, SCD and D
-       only. If
-       the spares must stay off the tree, the requirement and sign-off
-       conflict, and that must be settled before the first run.
+     - Kept off the tree, so that the tree stays release 1.1's. Sign-off's
+       timing group judges the stage's first layout; if constrained or
+       clocks fails on the spares, their CLK pins move to the nearest leaf
+       of their cluster's clock.
      - Release 1.2 sign-off, timing group (constrained and clocks).
    * - S2
      - minor
@@ -446,9 +443,8 @@ endpoints needed none.
        that is don't-touch. The database refuses to connect or disconnect a
        pin of a don't-touch instance and a pin on a don't-touch net, so a
        later change stops at its first connection.
-     - Add a first step that clears don't-touch on the spares to be used
-       and on their tie net, and a last step that sets it again on the tie
-       net and on every spare left unused.
+     - Done: the plan's steps now clear don't-touch first and set it again
+       last.
      - A trial of steps 1 to 5 on a copy of release 1.2's database that
        joins one register of ``pilot_west`` to its leaf and chain.
    * - S3
@@ -463,10 +459,8 @@ endpoints needed none.
        nearest register of the same unit with a reset lies 56 um away for
        ``regs_axi``, 118 um for ``pilot_west`` and 408 to 509 um for the
        mappers.
-     - Take RESET_B from the nearest register on the reset tree, whatever
-       its unit, because every asynchronous reset and set of the block hangs
-       on one tree. Tie RESET_B to the cluster's HI for a register that needs
-       no reset, as most registers of ``u_map`` and ``u_loop`` have none.
+     - Done: the plan takes RESET_B or SET_B from the nearest register that
+       has a reset, in any unit, or HI for a register without one.
      - Equivalence (resets) and the reset-from-X check of the later change.
    * - S4
      - minor
@@ -478,10 +472,8 @@ endpoints needed none.
        in place of 1 ns flips 4 bits of ``WIDTH_INIT`` and 22 of
        ``INV_INIT``, which is 52 inverters beside ``u_regs``. ``regs_file``
        has 8 ``inv_2`` and 42 cells in all that can invert.
-     - State the method: the register then holds and shifts the inverted
-       value. Give both register file clusters 16 ``inv_2`` (60 um2 more in
-       all), and note that a wide change also takes ``input``, 225 um from
-       ``regs_file``.
+     - Done: each control cluster has two ``sdfstp_1`` and 12 ``inv_2``, and
+       the plan states the inverter method and its cost.
      - A mapping of this case in the plan, and equivalence and the bench of
        the later change.
    * - S5
@@ -495,9 +487,8 @@ endpoints needed none.
        such a counter beside a histogram engine, a mapper, the packer, the
        loop or the NCO takes two clusters (``hist1`` and ``hist0`` lie 294 um
        apart).
-     - State which changes a datapath cluster takes and which pairs of
-       clusters serve an 8-bit counter, or give the histogram engine clusters
-       eight registers (125 um2 more each).
+     - Done: the plan states what a datapath cluster takes and which pairs
+       of clusters serve an 8-bit counter.
      - A mapping of this case in the plan.
    * - S6
      - minor
@@ -507,7 +498,8 @@ endpoints needed none.
        41,415 standard cells. The utilization (45.14% to 45.27% of 4.301
        mm2), the 1.55% share, the 2% budget (828) and 45.33% at 8,000 um2
        recompute as stated.
-     - Correct the two mix areas, the total and the base count.
+     - Done: the plan gives Liberty areas and 41,415 standard cells (with
+       the mix of S4, 666 cells and 5,846 um2).
      - The floorplan check's utilization on release 1.2's layout.
    * - S7
      - minor
@@ -516,9 +508,8 @@ endpoints needed none.
        pin). That leaves 33 neighbours, 0.8 for each new cell, not two, so
        the reason given for ``nets_rerouted`` does not follow from the
        record.
-     - Give the reason from the record's figures (15 tie nets and about 0.8
-       neighbours for each of 642 cells, about 550) and state the margin
-       that the bound keeps for the denser clusters.
+     - Done: the reason now follows the record (about 550); the bound stays
+       1,500 for the denser clusters.
      - Release 1.2 sign-off, goals.
    * - S8
      - minor
@@ -528,8 +519,8 @@ endpoints needed none.
        is a cell. Release 1.0's routing needed 71 diodes for 45,964 nets,
        which at the plan's 1,300 rerouted nets is about two, and one fails
        the goal.
-     - Allow a stated number of antenna diodes in ``cells_added`` now, or
-       let the stage stop when antenna repair adds a cell.
+     - Done: the ``cells_added`` bound is 676, ten above the spares, for
+       antenna diodes.
      - Release 1.2 sign-off, goals and antenna.
    * - S9
      - minor
@@ -539,9 +530,8 @@ endpoints needed none.
        soft blockage in the channel between the pilot SRAM and packer bank
        0, so a spare 40 um from it, which the plan allows, can lie in that
        blockage, and the floorplan check rejects it.
-     - Move the target of ``hist2`` to a square that is half free. Keep
-       every target 60 um from each zone, or hold the cells themselves
-       20 um clear of the zones.
+     - Done: every target has a half-free square and lies at least 45 um
+       from each zone, and the floorplan check holds every cell clear.
      - The floorplan check's spare items on release 1.2's layout.
    * - S10
      - minor
@@ -551,7 +541,5 @@ endpoints needed none.
        its wires are longer: two of about 810 um from ``pilot_east`` to
        ``pilot_west``, about 780 um each way between ``pilot_west`` and
        ``regs_axi``, and 290 um from ``regs_file``.
-     - Add five buffers to the mapping (two from ``pilot_east``, one each
-       from ``regs_file``, ``pilot_west`` and ``regs_axi``). The clusters
-       have them, so the change still fits, with 134 cells to spare.
+     - Done: five buffers in the mapping.
      - The mapping in the plan.

@@ -199,10 +199,11 @@ flag, so their clusters are smaller.
      - Area, um2
      - Use in a metal-only change
    * - ``inv_2``
-     - 8
+     - 12
      - 6
      - 3.75
-     - polarity, counter bits with a multiplexer
+     - polarity, counter bits with a multiplexer, a register that comes out
+       of reset at 1
    * - ``nand2_1``
      - 10
      - 6
@@ -259,16 +260,22 @@ flag, so their clusters are smaller.
      - 4
      - 31.28
      - the block's register: scan flip-flop with asynchronous reset; eight
-       take two four-bit counters or eight sticky bits, four one counter
+       take an 8-bit counter or eight sticky bits, four a 4-bit counter
+   * - ``sdfstp_1``
+     - 2
+     -
+     - 33.78
+     - the block's register with asynchronous set, for a bit that comes out
+       of reset at 1
    * - ``conb_1``
      - 1
      - 1
      - 3.75
      - the cluster's tie cell
    * - total
-     - 56
+     - 62
      - 38
-     - 497.7 and 320.1
+     - 580.56 and 320.31
      -
 
 Any two-input gate of the mix can stand in for another with a pin tied
@@ -276,6 +283,22 @@ through metal: ``a21oi`` with its A pins joined or with B1 low is a NOR2 or
 a NAND2, ``o21ai`` with its A pins joined or with B1 high is a NAND2 or a
 NOR2, and ``a22oi`` and ``o22ai`` with one pin of each pair tied serve
 likewise. A four-input AND or OR takes three two-input gates.
+
+A metal change cannot turn an ``sdfrtp`` into an ``sdfstp``. Beyond the two
+set-type spares of a control cluster, a bit that must come out of reset at 1
+takes an ``sdfrtp`` with an inverter at D and one at Q, so that the register
+holds and shifts the inverted value: two inverters a bit. A wide change of
+reset values in the register file (a new reset slot width flips up to 26
+bits) takes the inverters of ``regs_file``, ``regs_axi`` and ``input``.
+
+A control cluster takes an 8-bit counter with enable, clear and read back
+(eight registers, eight multiplexers or XOR terms of a multiplexer and an
+inverter, seven carry gates and the clear terms), though with little else to
+spare. A datapath cluster takes a flag, a gated term, a hold fix or a 4-bit
+counter. An 8-bit counter beside a datapath unit takes two clusters:
+``hist0`` and ``hist1``, ``hist1`` and ``hist2``, ``map0`` and ``map1``,
+``map0`` and ``map2``, ``loop`` and ``nco``, or ``input`` and
+``pilot_west``.
 
 Release 1.1's change from these spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,13 +378,20 @@ beside ``u_pilot`` and ``u_regs`` (cluster table further down).
      - ``sdfrtp_1``
      - ``regs_axi``
      - 1
+   * - buffers at the drivers of the long new wires (release 1.1's repair
+       added seven)
+     - 2 ``buf_2`` or ``buf_8`` at the sums' tree, one each at the OR of
+       ``pilot_len``, the flag and the clear request
+     - ``pilot_east``, ``regs_file``, ``pilot_west``, ``regs_axi``
+     - 5
 
-By cluster: ``pilot_east`` gives 30 of its 56 cells (every NOR2, NAND2,
-``a21oi``, ``o21ai``, ``a22oi`` and ``o22ai``), ``pilot_west`` 10,
-``regs_file`` 8 and ``regs_axi`` 37 (14 ``nor2``, 10 ``nand2`` and four
-NAND-type gates from ``a21oi``, ``a22oi`` and an ``o21ai``, the other
-``o21ai``, 7 ``inv`` and one register). The change thus fits the four
-clusters with 139 of their 224 cells to spare. Its longest new wire would
+By cluster: ``pilot_east`` gives 32 of its 62 cells (every NOR2, NAND2,
+``a21oi``, ``o21ai``, ``a22oi`` and ``o22ai``, and two buffers),
+``pilot_west`` 11, ``regs_file`` 9 and ``regs_axi`` 38 (14 ``nor2``, 10
+``nand2`` and four NAND-type gates from ``a21oi``, ``a22oi`` and an
+``o21ai``, the other ``o21ai``, 7 ``inv``, a buffer and one register). The
+change thus fits the four clusters with 158 of their 248 cells to spare. Its
+longest new wire would
 run about 810 um, from the sums' tree in ``pilot_east`` to the set
 condition in ``pilot_west``; release 1.1's own cells joined the same two
 places (about 700 um) and met timing in one clk_core cycle. The registers
@@ -379,12 +409,12 @@ The count
    * - Clusters
      - 4 control and 11 datapath
    * - Spare cells
-     - 4 x 56 + 11 x 38 = 642, 1.55% of release 1.1's 41,421 standard
-       cells; 76 of them registers
+     - 4 x 62 + 11 x 38 = 666, 1.61% of release 1.1's 41,415 standard
+       cells (41,421 cells with the six SRAMs); 84 of them registers
    * - Area
-     - 4 x 497.7 + 11 x 320.1 = 5,512 um2
+     - 4 x 580.56 + 11 x 320.31 = 5,846 um2 (Liberty areas)
    * - Utilization of the core less the keep-out (4.301 mm2)
-     - 45.14% in release 1.1, 45.27% with the spares; the floorplan
+     - 45.14% in release 1.1, 45.28% with the spares; the floorplan
        check's final window is 44.5% to 45.5%
    * - Budget
      - at most 2% of the standard cells (828) and 8,000 um2 (45.33%)
@@ -394,12 +424,13 @@ The clusters
 
 Each cluster stands in whitespace beside the logic that it serves: the
 target below is within 40 um of a register of that logic, where a 40 um
-square round the target has at least half its sites free in release 1.1.
+square round the target has at least half its area free in release 1.1.
 The cluster's cells are legalized round the target, and every one must lie
-within 40 um of it. No target lies within 20 um of the PLL keep-out, a
-macro's 10 um halo or a soft placement blockage of the macro channels, and
-the floorplan check holds every spare out of all three. The power grid of
-this block has no placement blockage (its straps are on met4 and met5).
+within 40 um of it. Every target lies at least 45 um from the PLL keep-out,
+a macro's 10 um halo and the soft placement blockages of the macro
+channels, and the floorplan check holds every spare out of all three. The
+power grid of this block has no placement blockage (its straps are on met4
+and met5).
 
 .. list-table::
    :header-rows: 1
@@ -412,58 +443,58 @@ this block has no placement blockage (its straps are on met4 and met5).
      - Logic served
    * - ``regs_axi``
      - control
-     - 1070, 103
+     - 1131, 133
      - clk_cfg
      - AXI channel registers and read data of ``u_regs``
    * - ``regs_file``
      - control
-     - 1224, 759
+     - 1179, 784
      - clk_cfg
      - the register file of ``u_regs`` and the clk_core copies in
        ``u_input``
    * - ``pilot_west``
      - control
-     - 936, 749
+     - 846, 774
      - clk_core
      - ``u_pilot`` discriminator stages and close mark
    * - ``pilot_east``
      - control
-     - 1748, 726
+     - 1733, 711
      - clk_core
      - ``u_pilot`` early and late sums
    * - ``loop``
      - datapath
-     - 1442, 777
+     - 1472, 797
      - clk_sym
      - ``u_loop``, the loop filter
    * - ``nco``
      - datapath
-     - 1338, 924
+     - 1333, 924
      - clk_core
      - ``u_nco``
    * - ``packer_west``
      - datapath
-     - 1334, 127
+     - 1319, 162
      - clk_core
      - ``u_packer`` lanes and bank 0
    * - ``packer_east``
      - datapath
-     - 2209, 136
+     - 2249, 136
      - clk_core, clk_sym
      - ``u_packer`` bank 1 and symbol output
    * - ``hist0`` to ``hist2``
      - datapath
-     - 770, 1014; 1063, 986; 1413, 1047
+     - 785, 1059; 1063, 996; 1493, 1047
      - clk_core
      - the histogram engines of hypotheses 0 to 2
    * - ``map0`` to ``map2``
      - datapath
-     - 514, 788; 539, 955; 602, 656
+     - 489, 818; 569, 970; 607, 676
      - clk_core
      - the slot mappers of hypotheses 0 to 2
    * - ``input``
      - datapath
-     - 999, 743
+     - 1009, 778
      - clk_core
      - ``u_input``
 
@@ -474,8 +505,10 @@ Connections
   for the tie cell, ``spare_<cluster>_lo`` for its net.
 - Every input of every spare is on the cluster's ``LO`` net, so each output
   sits at a known level: 1 for the inverting gates, 0 for the buffers,
-  delay cells and multiplexers, and 0 for the registers, whose ``RESET_B``
-  is held low (in reset), with ``CLK``, ``D``, ``SCD`` and ``SCE`` low too.
+  delay cells and multiplexers, 0 for the ``sdfrtp`` registers, whose
+  ``RESET_B`` is held low (in reset), and 1 for the ``sdfstp`` registers,
+  whose ``SET_B`` is held low, with ``CLK``, ``D``, ``SCD`` and ``SCE`` low
+  too.
   The ``HI`` pin is left open for a later change.
 - Outputs are left open. The registers are on no scan chain and no clock
   tree, so the chains and the tree are those of release 1.1.
@@ -485,18 +518,26 @@ Connections
 
 To use a spare register in a metal-only change:
 
-1. Take the nearest register of the same clock domain in the unit that the
+1. Clear don't-touch on the spares to be used and on their cluster's tie
+   net, since the database refuses to change the pins of a don't-touch cell
+   or net.
+2. Take the nearest register of the same clock domain in the unit that the
    cluster serves, which has a direct scan successor.
-2. Move ``CLK`` from the tie net to that register's clock net (a leaf of
-   the tree), ``RESET_B`` to its reset net, and ``SCE`` to its scan enable.
-3. Put the spare into the chain between that register and its successor:
+3. Move ``CLK`` from the tie net to that register's clock net (a leaf of
+   the tree), and ``SCE`` to its scan enable. Move ``RESET_B`` (or
+   ``SET_B``) to the reset net of the nearest register that has one, in
+   any unit, since every asynchronous reset and set of the block hangs on
+   one tree, or to the cluster's ``HI`` where the new register needs no
+   reset.
+4. Put the spare into the chain between that register and its successor:
    ``SCD`` from the register's ``Q``, and the successor's ``SCD`` from the
    spare's ``Q``. The chain gets one register longer.
-4. Connect ``D`` to the new logic, built from the cluster's gates; an
+5. Connect ``D`` to the new logic, built from the cluster's gates; an
    unused gate input stays on the tie net.
-5. Time both modes with the routed wires: the leaf gains one sink (a few
+6. Time both modes with the routed wires: the leaf gains one sink (a few
    ps), and a short scan link or a new short path may need a
    ``dlygate4sd3_1`` of the cluster for hold.
+7. Set don't-touch again on the tie net and on every spare left unused.
 
 Expected changes
 ----------------
@@ -512,8 +553,10 @@ the release 1.2 configuration.
      - Bound
      - Reason
    * - ``cells_added``
-     - 642
-     - the spares and tie cells, and nothing else (no repair runs)
+     - 676
+     - the 666 spares and tie cells, and up to ten antenna diodes, which
+       the routing step adds where a tie net breaks the antenna rule (no
+       repair runs)
    * - ``cells_removed``
      - 0
      - no start cell is removed (fillers are not counted)
@@ -526,8 +569,11 @@ the release 1.2 configuration.
    * - ``nets_rerouted``
      - 1,500
      - 15 new tie nets, and the neighbours that the detailed router moves
-       round the new pins; release 1.1's ECO moved two neighbours for each
-       new cell, which gives about 1,300 here
+       round the new pins. Release 1.1's ECO rerouted 33 nets that touch no
+       new cell, 0.8 for each of its 40 new cells, which gives about 550
+       here. The bound leaves more than twice that, because the clusters
+       put about 50 new pins in a 40 um square, far denser than release
+       1.1's cells.
 
 The ``[frozen]`` table keeps ports, pins, pin order, outline, placement,
 clock tree, netlist and logic, with the spares (``spare_*``) excepted,

@@ -11,8 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cluster mixes
 set mixes {
-  control {inv_2 8 nand2_1 10 nor2_1 14 a21oi_1 2 o21ai_1 2 a22oi_1 1 o22ai_1 1
-           mux2_1 4 buf_2 2 buf_8 1 dlygate4sd3_1 2 sdfrtp_1 8}
+  control {inv_2 12 nand2_1 10 nor2_1 14 a21oi_1 2 o21ai_1 2 a22oi_1 1 o22ai_1 1
+           mux2_1 4 buf_2 2 buf_8 1 dlygate4sd3_1 2 sdfrtp_1 8 sdfstp_1 2}
   datapath {inv_2 6 nand2_1 6 nor2_1 6 a21oi_1 2 o21ai_1 2 a22oi_1 1 o22ai_1 1
             mux2_1 4 buf_2 2 buf_8 1 dlygate4sd3_1 2 sdfrtp_1 4}
 }
