@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import contextlib
 import copy
 import math
 import multiprocessing
@@ -20,9 +21,21 @@ HEADER = [
     '# AXI operations are listed at the cfg_clk_out edge after which they start',
     '# mark blocks count from the start of the run; final ends with the block end time',
     '# a wr line may end with the clk_cfg edges from AW to W, negative where W leads']
+TIMED_HEADER = [
+    HEADER[0],
+    '# AXI operations are listed at the cfg_clk_out edge after which they start',
+    '# mark blocks count from the start of the run; final ends with the block end time',
+    '# wr: address, data, strobe, response, clk_cfg edges from AW to W (negative where W',
+    '# leads), bready pattern, gap, AW, W and B edges, flags',
+    '# rd: address, data, response, rready pattern, gap, AR and R edges, flags',
+    '# the pattern gives ready for the first 8 edges after the start, and the gap the',
+    '# idle edges before it; both are drawn from the seed, as the bench draws them',
+    '# flags: w starts with the write before it, f has no drawn timing, d a given delay,',
+    '# c is cut by an AXI reset']
 BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
 SCAN_HEADER = '# scan lines are accesses made on scan_clk while test_mode is 1, with no data checked'
 FILL_HEADER = '# a fill line writes one value into every histogram bin through the SRAM models'
+BENCHES = ('1.0', '1.2')
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
 
@@ -72,7 +85,7 @@ class CaseError(Exception):
 # AXI master clocked by cfg_clk_out
 
 class AxiOp:
-    def __init__(self, kind, addr, data, strb, cycle, expect, delay=0):
+    def __init__(self, kind, addr, data, strb, cycle, expect, delay=0, fixed=False):
         self.kind = kind
         self.addr = addr
         self.data = data
@@ -89,15 +102,46 @@ class AxiOp:
         self.rdata = None
         self.beside = False
 
+        # timing drawn by the bench from its seed, from bench 1.2
+        self.fixed = fixed
+        self.given_delay = bool(delay)
+        self.drawn = False
+        self.gap = 0
+        self.ready = 0xFF
+        self.age = 0
+        self.presented = None
+        self.cut = False
+
+
+# Draws shared with the testbench, which repeats them from the same seed: a 32-bit
+# xorshift, stepped once for each value
+class Draws:
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B9 + 1) & tm.MASK32 or 1
+
+    def __call__(self):
+        x = self.state
+        x ^= (x << 13) & tm.MASK32
+        x ^= x >> 17
+        x ^= (x << 5) & tm.MASK32
+        self.state = x
+        return x
+
+
+DRAWN_DELAYS = (0, 1, 2, -1, -2)
+READY_EDGES = 8
+
 
 class AxiMaster:
-    def __init__(self):
+    def __init__(self, draws=None):
         self.queue = collections.deque()
         self.current = None
         self.side = None
         self.finish_edge = -1
         self.awvalid = self.wvalid = self.arvalid = 0
         self.done = []
+        self.draws = draws
+        self.idle_edges = 1 << 30
 
     # the write and the read in progress; a read beside a write shares its start
     def channels(self):
@@ -111,17 +155,55 @@ class AxiMaster:
         return dict(awvalid=self.awvalid, wvalid=self.wvalid, arvalid=self.arvalid,
                     awaddr=write.addr if write else 0, araddr=read.addr if read else 0,
                     wdata=write.data if write else 0, wstrb=write.strb if write else 0,
-                    bready=1, rready=1)
+                    bready=self.ready(write), rready=self.ready(read))
+
+    # bready or rready for the next edge, from the op's drawn pattern
+    @staticmethod
+    def ready(op):
+        if op is None or op.age >= READY_EDGES:
+            return 1
+        return (op.ready >> op.age) & 1
+
+    # draw the gap, the order of AW and W, and the ready pattern, in the bench's order
+    def draw(self, op):
+        op.drawn = True
+        if self.draws is None or op.fixed:
+            return
+        if not op.beside:
+            op.gap = self.draws() % 4
+        if op.kind == 'wr' and not op.given_delay:
+            op.delay = DRAWN_DELAYS[self.draws() % len(DRAWN_DELAYS)]
+        op.ready = self.draws() & 0xFF
+
+    # An AXI reset ends every access of which a handshake was taken, and the master
+    # drops it, as the fabric's own reset would. The next access may start at once.
+    def cut(self, op, cycle):
+        op.cut = True
+        if op.kind == 'wr':
+            self.awvalid = self.wvalid = 0
+        else:
+            self.arvalid = 0
+        self._finish(op, cycle)
+        self.idle_edges = 1
 
     def idle(self):
         return self.current is None and self.side is None and not self.queue
 
     def edge(self, cycle, slave, in_reset):
         write, read = self.channels()
+        bready, rready = self.ready(write), self.ready(read)
+        self.idle_edges += 1
+        for op in (write, read):
+            if op is not None:
+                op.age += 1
         if in_reset:
             # The slave takes no handshake at an edge that sees s_axi_aresetn low,
             # whatever its ready outputs show, and the bench ignores such edges.
-            pass
+            if self.draws is not None:
+                for op in (write, read):
+                    if op is not None and (op.handshake is not None
+                                           or op.data_handshake is not None):
+                        self.cut(op, cycle)
         else:
             if write is not None:
                 both_before = write.handshake is not None and write.data_handshake is not None
@@ -132,17 +214,23 @@ class AxiMaster:
                     self.wvalid = 0
                     write.data_handshake = cycle
                 if slave['bvalid'] and both_before:
-                    write.resp = slave['bresp']
-                    self._finish(write, cycle)
+                    if write.presented is None:
+                        write.presented = cycle
+                    if bready:
+                        write.resp = slave['bresp']
+                        self._finish(write, cycle)
             if read is None:
                 pass
             elif self.arvalid and slave['arready']:
                 self.arvalid = 0
                 read.handshake = cycle
             elif slave['rvalid'] and not self.arvalid:
-                read.resp = slave['rresp']
-                read.rdata = slave['rdata']
-                self._finish(read, cycle)
+                if read.presented is None:
+                    read.presented = cycle
+                if rready:
+                    read.resp = slave['rresp']
+                    read.rdata = slave['rdata']
+                    self._finish(read, cycle)
         op = self.current
 
         # raise the later of AW and W after its delay, counting every clk_cfg edge
@@ -154,9 +242,17 @@ class AxiMaster:
                 else:
                     self.awvalid = 1
 
-        # start the next operation, never at the edge that ended the last one
+        # start the next operation, never at the edge that ended the last one, and
+        # from bench 1.2 after its drawn gap
+        if self.current is None and self.side is None and self.queue:
+            head = self.queue[0]
+            if not head.drawn:
+                self.draw(head)
+                if head.kind == 'wr' and len(self.queue) > 1 and self.queue[1].beside:
+                    self.draw(self.queue[1])
         if (self.current is None and self.side is None and self.queue
-                and cycle > self.finish_edge and self.queue[0].cycle <= cycle):
+                and (cycle > self.finish_edge or self.draws is not None)
+                and self.queue[0].cycle <= cycle and self.idle_edges > self.queue[0].gap):
             op = self.queue.popleft()
             op.start = cycle
             self.current = op
@@ -173,12 +269,21 @@ class AxiMaster:
     def _finish(self, op, cycle):
         op.finish = cycle
         self.finish_edge = max(self.finish_edge, cycle)
+        self.idle_edges = 0
         if op is self.current:
             self.current = self.side
             self.side = None
         else:
             self.side = None
         self.done.append(op)
+        if op.cut and op.expect != 'cut':
+            raise CaseError('%s %04x started at %d cut by an AXI reset at %d' % (
+                op.kind, op.addr, op.start, cycle))
+        if op.expect == 'cut':
+            if not op.cut:
+                raise CaseError('%s %04x started at %d was not cut by an AXI reset' % (
+                    op.kind, op.addr, op.start))
+            return
         if op.expect is None:
             return
         want, resp = op.expect if isinstance(op.expect, tuple) else (op.expect, None)
@@ -287,15 +392,19 @@ class Run:
     # keep the model's state after every edge, for comparison with the RTL
     trace = False
     release = '1.0'
+    bench = '1.0'
 
     def __init__(self, name, seed, comment, ts_base=TS_BASE, release=None):
         self.name = name
+        self.seed = seed
         self.ts_base = ts_base
         self.model = tm.TrkModel(seed=seed, release=release or Run.release)
         if Run.trace:
             self.model.trace = []
         self.rng = random.Random(seed)
-        self.master = AxiMaster()
+        self.bench = Run.bench
+        self.master = AxiMaster(Draws(seed) if self.bench != '1.0' else None)
+        self.fixed = False
         self.pins = dict(rst_n=0, s_axi_aresetn=0, rst_sym_n=1, test_mode=0, scan_en=0)
         self.pin_lines = [(0, pin, level) for pin, level in self.pins.items()]
         self.photon_lines = []
@@ -328,20 +437,35 @@ class Run:
     # AXI
 
     # delay: clk_cfg edges from AW to W, negative when W comes first
-    def write(self, addr, data, strb=0xF, cycle=None, expect=tm.OKAY, delay=0):
+    def write(self, addr, data, strb=0xF, cycle=None, expect=tm.OKAY, delay=0, fixed=None,
+              ready=0xFF):
         op = AxiOp('wr', addr, data & tm.MASK32, strb,
-                   self.cycle if cycle is None else cycle, expect, delay)
+                   self.cycle if cycle is None else cycle, expect, delay,
+                   self.fixed if fixed is None else fixed)
+        op.ready = ready
         self.master.queue.append(op)
         return op
 
-    def read(self, addr, cycle=None, expect=None):
-        op = AxiOp('rd', addr, 0, 0xF, self.cycle if cycle is None else cycle, expect)
+    def read(self, addr, cycle=None, expect=None, fixed=None, ready=0xFF):
+        op = AxiOp('rd', addr, 0, 0xF, self.cycle if cycle is None else cycle, expect,
+                   fixed=self.fixed if fixed is None else fixed)
+        op.ready = ready
         self.master.queue.append(op)
         return op
+
+    # accesses whose timing a check depends on, made without drawn gaps, orders or
+    # back-pressure
+    @contextlib.contextmanager
+    def exact(self):
+        before, self.fixed = self.fixed, True
+        try:
+            yield
+        finally:
+            self.fixed = before
 
     # a write and a read started at the same clk_cfg edge
-    def write_beside_read(self, addr, data, read_addr, expect=None, cycle=None):
-        write = self.write(addr, data, cycle=cycle)
+    def write_beside_read(self, addr, data, read_addr, expect=None, cycle=None, delay=0):
+        write = self.write(addr, data, cycle=cycle, delay=delay)
         read = self.read(read_addr, cycle=write.cycle, expect=expect)
         read.beside = True
         return write, read
@@ -529,7 +653,9 @@ class Run:
         for cycle, drop in self.drop_lines:
             lines.append((cycle, 1, '%d dr %x' % (cycle, drop)))
         for op in sorted(self.master.done, key=lambda item: (item.start, item.kind != 'wr')):
-            if op.kind == 'wr':
+            if self.bench != '1.0':
+                text = self.timed_line(op)
+            elif op.kind == 'wr':
                 text = '%d wr %04x %08x %x %x' % (op.start, op.addr, op.data, op.strb, op.resp)
                 if op.delay:
                     text += ' %d' % op.delay
@@ -538,6 +664,8 @@ class Run:
                 if op.beside:
                     text += ' with'
             lines.append((op.start, 2, text))
+        if self.bench != '1.0':
+            lines.append((0, 0, '0 seed %d' % self.seed))
         for cycle, text in self.scan_lines + self.fill_lines:
             lines.append((cycle, 2, '%d %s' % (cycle, text)))
         for cycle, text in self.marks:
@@ -546,7 +674,7 @@ class Run:
 
         end = self.cycle - 1
         with open(os.path.join(folder, 'stim.txt'), 'w') as f:
-            f.write('\n'.join(HEADER) + '\n')
+            f.write('\n'.join(HEADER if self.bench == '1.0' else TIMED_HEADER) + '\n')
             if any(op.beside for op in self.master.done):
                 f.write(BESIDE_HEADER + '\n')
             if self.scan_lines:
@@ -564,6 +692,21 @@ class Run:
                 f.write('%d out %x %024x\n' % (cycle, valid, data))
             for name, value in self.figures:
                 f.write('%d fig %s %x\n' % (end, name, value))
+
+    # an AXI line of bench 1.2, with the drawn timing and the edges the model expects
+    @staticmethod
+    def timed_line(op):
+        flags = ''.join(flag for flag, on in (('w', op.beside), ('f', op.fixed),
+                                              ('d', op.given_delay), ('c', op.cut)) if on)
+        resp = 0 if op.cut else op.resp
+        answer = 0 if op.cut else op.presented
+        if op.kind == 'wr':
+            return '%d wr %04x %08x %x %x %d %02x %d %d %d %d %s' % (
+                op.start, op.addr, op.data, op.strb, resp, op.delay, op.ready, op.gap,
+                op.handshake or 0, op.data_handshake or 0, answer, flags or '-')
+        return '%d rd %04x %08x %x %02x %d %d %d %s' % (
+            op.start, op.addr, 0 if op.cut else op.rdata, resp, op.ready, op.gap,
+            op.handshake or 0, answer, flags or '-')
 
     def presented(self):
         return [photon for _, _, _, photon in self.photon_lines]
@@ -751,8 +894,9 @@ def case_smoke(seed):
     during = []
     for after in (150, 420):
         run.run_until(close + after, source)
-        during += [run.read(hyp_reg(h, offset)) for h in range(tm.HYPOTHESES)
-                   for offset in (PEAK, PEAK_COUNT, TOTAL)]
+        with run.exact():
+            during += [run.read(hyp_reg(h, offset)) for h in range(tm.HYPOTHESES)
+                       for offset in (PEAK, PEAK_COUNT, TOTAL)]
     run.run_while(lambda: not source.exhausted(), source)
     if not all(close + 2 < op.handshake < close + tm.DRAIN_RESULT for op in during):
         raise CaseError('smoke: drain result reads fall outside the drain')
@@ -1010,6 +1154,8 @@ def case_reset_axi(seed):
     run.run_while(lambda: not source.exhausted(), source)
     settle(run)
     run.read_results()
+    if run.bench != '1.0':
+        cut_checks(run, pilots)
     return finish(run)
 
 def case_reset_sym(seed):
@@ -1133,6 +1279,8 @@ def case_bin_hits(seed):
         (hits['A'], hits['B'], hits['C']) + result))
     if run.model.release != '1.0':
         earlier_frame_checks(run)
+    if run.bench != '1.0':
+        strobe_checks(run)
     return finish(run)
 
 
@@ -1316,8 +1464,9 @@ def close_block(run, source, after_cfg=True, after=0):
 def status_reads(run, edge, before=1, after=1):
     if not cfg_edge(run, edge - 1) or edge - 3 - 8 * before <= run.cycle:
         raise CaseError('%s: no read can show edge %d' % (run.name, edge))
-    reads = [run.read(REG['STATUS'], cycle=edge - 3 - 8 * before)]
-    reads += [run.read(REG['STATUS']) for _ in range(before + after)]
+    with run.exact():
+        reads = [run.read(REG['STATUS'], cycle=edge - 3 - 8 * before)]
+        reads += [run.read(REG['STATUS']) for _ in range(before + after)]
     return reads
 
 
@@ -1333,8 +1482,9 @@ def miss_events(run, kind):
 
 
 def clear_miss(run, cycle=None):
-    return run.write_beside_read(REG['STATUS'], 1 << tm.PILOT_MISS_BIT, REG['STATUS'],
-                                 cycle=cycle)
+    with run.exact():
+        return run.write_beside_read(REG['STATUS'], 1 << tm.PILOT_MISS_BIT, REG['STATUS'],
+                                     cycle=cycle)
 
 
 # Place count photons in the early (half 0) or late half of the expected slot of
@@ -1395,7 +1545,7 @@ def clear_at_close(run, source, pilots):
     plan_block(run, source, pilots, 'empty')
     edge = close_block(run, source)
     write, beside = clear_miss(run, cycle=edge - 3)
-    later = run.read(REG['STATUS'])
+    later = run.read(REG['STATUS'], fixed=True)
     run.finish_axi(source)
     if edge not in miss_events(run, 'set') or edge not in miss_events(run, 'clear'):
         raise CaseError('%s: the clear and the set do not meet at edge %d' % (run.name, edge))
@@ -1410,7 +1560,8 @@ def stop_at_close(run, source, lead):
     model = run.model
     plan_block(run, source, {}, 'empty')
     edge = close_block(run, source, after_cfg=not lead)
-    write = run.write(REG['CONTROL'], control(0, 0, model.pilot_len()), cycle=edge - 3 - lead)
+    write = run.write(REG['CONTROL'], control(0, 0, model.pilot_len()), cycle=edge - 3 - lead,
+                      fixed=True)
     run.finish_axi(source)
     run.run(8, source)
     stops = [event[0] for event in model.events if event[1] == 'tracking stop']
@@ -1724,6 +1875,9 @@ UNUSED = (0x01C, 0x034, 0x038, 0x03C, 0x054, 0x05C, 0x094, 0x0FC, 0x114, 0x118, 
           0x2400, 0x3018, 0x3FFC, 0x0006, 0x1001)
 
 
+REG_NAMES = dict((addr, name) for name, addr in REG.items())
+
+
 def scramble(value):
     return (value * 0x9E3779B1 + 0x7F4A7C15) & tm.MASK32
 
@@ -1851,8 +2005,9 @@ def case_pilot_write(seed):
     dense = Tdc([(run.clock_time(run.cycle + n) - 2 * PERIOD_UNITS, ('bg', 0))
                  for n in range(40)])
     run.run(2, dense)
-    run.write(REG['CONTROL'], control(0, 0, pilot_len))
-    busy = run.write(pilot_addr(entry), new, expect=tm.SLVERR)
+    with run.exact():
+        run.write(REG['CONTROL'], control(0, 0, pilot_len))
+        busy = run.write(pilot_addr(entry), new, expect=tm.SLVERR)
     run.finish_axi(dense)
     run.note('write refused at cycle %d with photons in flight after tracking stopped' %
              busy.start)
@@ -1863,11 +2018,13 @@ def case_pilot_write(seed):
 
     # reads taken at the edge of a pilot-sequence write wait behind its access
     other = (entry + 1, pilots[entry + 1] ^ 0x5A)
-    _, behind = run.write_beside_read(pilot_addr(other[0]), other[1], pilot_addr(other[0]),
-                                      expect=other[1])
-    _, counted = run.write_beside_read(pilot_addr(other[0]), pilots[other[0]], count_addr(3))
+    with run.exact():
+        _, behind = run.write_beside_read(pilot_addr(other[0]), other[1],
+                                          pilot_addr(other[0]), expect=other[1])
+        _, counted = run.write_beside_read(pilot_addr(other[0]), pilots[other[0]],
+                                           count_addr(3))
     run.finish_axi()
-    waits = [(op.finish - op.handshake) // 2 - 1 for op in (behind, counted)]
+    waits = [(op.presented - op.handshake) // 2 - 1 for op in (behind, counted)]
     if waits != [5, 4]:
         raise CaseError('pilot_write: reads behind a write answered %s edges after the '
                         'handshake' % waits)
@@ -1878,12 +2035,226 @@ def case_pilot_write(seed):
     run.finish_axi()
     if run.model.release != '1.0':
         register_decode_checks(run)
+    if run.bench != '1.0':
+        beside_checks(run)
 
     engine = run.model.engines[0]
     if (engine.peak, engine.peak_count) != ((16 << 4) | 8, 3 * pilot_len):
         raise CaseError('pilot_write: lookups changed (%x %d)' % (engine.peak,
                                                                  engine.peak_count))
     return finish(run)
+
+
+# Bench 1.2 checks
+
+# register writes with a read started at the same edge, in each drawn order of AW and W
+def beside_checks(run):
+    model = run.model
+    run.note('bench 1.2: register reads started with a write of the same register, which')
+    run.note('see the new value when their address is taken at the edge where the write')
+    run.note('takes effect, and strobes other than 1111 in both orders')
+    if model.control & 1 or model.tracking:
+        raise CaseError('%s: the paired writes need tracking off' % run.name)
+    pairs = []
+    names = ('EPOCH_INIT', 'DOPPLER_LO', 'WIDTH_INIT_LO', 'INV_INIT_LO', 'GAINS', 'CONTROL')
+    for n in range(18):
+        name = names[n % len(names)]
+        value = scramble(0x600 + n) & BASE_WRITABLE[name] & ~1
+        delay = (0, 1, -1)[n // len(names)]
+        with run.exact():
+            pairs.append(run.write_beside_read(REG[name], value, REG[name], delay=delay))
+        run.read(REG[name], expect=value)
+    for n in range(12):
+        name = names[n % len(names)]
+        value = scramble(0x700 + n) & BASE_WRITABLE[name] & ~1
+        pairs.append(run.write_beside_read(REG[name], value, REG[name]))
+        run.read(REG[name], expect=value)
+    run.finish_axi()
+    same, seen = 0, collections.Counter()
+    for write, read in pairs:
+        effect = max(write.handshake, write.data_handshake)
+        new = read.rdata == write.data & BASE_WRITABLE[REG_NAMES[write.addr]]
+        if new != (read.handshake >= effect):
+            raise CaseError('%s: read of %04x taken at %d with the write taking effect at %d '
+                            'shows the %s value' % (run.name, read.addr, read.handshake, effect,
+                                                    'new' if new else 'old'))
+        same += read.handshake == effect
+        seen[new] += 1
+    if not same or len(seen) != 2:
+        raise CaseError('%s: no pair meets at one edge, or no read sees the old value' % run.name)
+    run.note('%d register pairs, %d with the address of the read taken at the edge of the '
+             'write, %d reads see the new value' % (len(pairs), same, seen[True]))
+
+
+# every strobe but 1111 with W before AW and after it, to a register and to the pilot
+# sequence: SLVERR, and a read shows the old value
+def strobe_checks(run):
+    model = run.model
+    run.write(REG['CONTROL'], model.control & ~1)
+    run.finish_axi()
+    settle(run, 20)
+    run.write(REG['EPOCH_INIT'], 0x3C5AA5C3)
+    run.write(pilot_addr(900), 0x96)
+    for strobe in range(15):
+        for delay in (-2, 2):
+            run.write(REG['EPOCH_INIT'], scramble(0x800 + strobe) | 1, strb=strobe,
+                      expect=tm.SLVERR, delay=delay)
+            run.read(REG['EPOCH_INIT'], expect=0x3C5AA5C3)
+            run.write(pilot_addr(900), 0x69 ^ strobe, strb=strobe, expect=tm.SLVERR,
+                      delay=-delay)
+            run.read(pilot_addr(900), expect=0x96)
+    run.finish_axi()
+    run.note('bench 1.2: strobes 0 to 14 with W two edges before AW and after it, to')
+    run.note('EPOCH_INIT and pilot entry 900, answer SLVERR and change nothing')
+
+
+# An AXI reset that cuts each kind of open access, each followed by an access in the
+# first cycle after the reset ends. The memory accesses are cut with the reset held
+# for one clk_cfg edge, so that the access is still open when it ends, and for four.
+def cut_checks(run, pilots):
+    model = run.model
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run, 40)
+    run.note('bench 1.2: s_axi_aresetn cuts a write with only AW taken, one with only W, a')
+    run.note('register read, pilot-sequence accesses and slot-count reads; each is')
+    run.note('followed by an access in the first cycle after the reset')
+
+    # cut an operation at the first clk_cfg edge after its handshake, with the access
+    # after it started at that edge and the reset held for the given edges
+    def cut(op, hold, after):
+        run.run_while(lambda: op.handshake is None and op.data_handshake is None)
+        run.run_while(lambda: not model.en_cfg)
+        run.set_pin('s_axi_aresetn', 0)
+        low = run.cycle
+        follow = after(low)
+        run.run(2 * hold - 1)
+        run.run_while(lambda: not model.en_cfg)
+        run.set_pin('s_axi_aresetn', 1)
+        return follow, run.cycle
+
+    def check(op, after, release, what):
+        run.finish_axi()
+        if not op.cut or after.start != op.finish or after.cycle != op.finish:
+            raise CaseError('%s: %s not cut, or the access after it not started with the cut'
+                            % (run.name, what))
+        taken = min(edge for edge in (after.handshake, after.data_handshake) if edge is not None)
+        wait = (taken - release) // 2
+        run.note('%s cut at %d, the access after it is taken %d clk_cfg edges after the '
+                 'release at %d' % (what, op.finish, wait, release))
+        return wait
+
+    # a write with only AW taken, then a write with W first to another register
+    waits = []
+    with run.exact():
+        for hold in (1, 4):
+            op = run.write(REG['EPOCH_INIT'], 0x11110000 + hold, expect='cut', delay=8)
+            after, release = cut(op, hold, lambda low: run.write(
+                REG['DOPPLER_LO'], 0x22220000 + hold, cycle=low, delay=-2))
+            run.read(REG['EPOCH_INIT'], expect=0)
+            run.read(REG['DOPPLER_LO'], expect=0x22220000 + hold)
+            waits.append(check(op, after, release, 'write with AW alone'))
+
+            # a write with only W taken, then a write with AW first to another register
+            op = run.write(REG['GAINS'], 0x00003F0F, expect='cut', delay=-8)
+            after, release = cut(op, hold, lambda low: run.write(
+                REG['INV_INIT_LO'], 0x33330000 + hold, cycle=low, delay=2))
+            run.read(REG['GAINS'], expect=tm.RESET_GAINS)
+            run.read(REG['INV_INIT_LO'], expect=0x33330000 + hold)
+            waits.append(check(op, after, release, 'write with W alone'))
+
+            # a register read, its response presented and held by rready
+            run.write(REG['EPOCH_INIT'], 0x44440000 + hold)
+            op = run.read(REG['EPOCH_INIT'], expect='cut', ready=0)
+            run.run_while(lambda: op.presented is None)
+            after, release = cut(op, hold, lambda low: run.read(
+                REG['ID'], cycle=low, expect=model.id_value))
+            waits.append(check(op, after, release, 'register read'))
+
+            # pilot-sequence write, pilot-sequence read and slot-count read in progress
+            entry = 960 + hold
+            op = run.write(pilot_addr(entry), 0xA0 + hold, expect='cut')
+            after, release = cut(op, hold, lambda low: run.read(
+                pilot_addr(entry), cycle=low, expect=0xA0 + hold))
+            waits.append(check(op, after, release, 'pilot-sequence write'))
+
+            op = run.read(pilot_addr(entry), expect='cut')
+            after, release = cut(op, hold, lambda low: run.write(
+                pilot_addr(entry + 8), 0xB0 + hold, cycle=low))
+            run.read(pilot_addr(entry + 8), expect=0xB0 + hold)
+            waits.append(check(op, after, release, 'pilot-sequence read'))
+
+            op = run.read(count_addr(40 + hold), expect='cut')
+            after, release = cut(op, hold, lambda low: run.read(
+                count_addr(50 + hold), cycle=low))
+            waits.append(check(op, after, release, 'slot-count read'))
+    if not any(waits) or all(waits):
+        raise CaseError('%s: no access waits behind one left open, or every one does (%s)' %
+                        (run.name, waits))
+
+
+# pilot_len 65 to 127 is taken as 64, and track_hyp 3 to 7 as 0
+def clamp_checks(run):
+    model = run.model
+    run.note('bench 1.2: pilot_len 65 to 127 and track_hyp 3 to 7 at tracking starts, with')
+    run.note('the block end time, the pilot and data counts and the drains')
+    width, pilot_len, hyp = 100.0, 96, 5
+    offsets = (4000, 0, -2500)
+    pilots = Session.pilot_table(run.rng, [0], 8)
+
+    # stop tracking and let the drain of the backlog end
+    run.write(REG['CONTROL'], control(0, 0, 8))
+    run.finish_axi()
+    settle(run)
+    session = Session(run, width, pilot_len, hyp=hyp, kp=4, offsets=offsets, pilots=pilots,
+                      lead=40)
+    run.finish_axi()
+    run.run_until(session.accept_cycle + 20)
+
+    # pilot photons on the expected slot of symbols 0 to 7, data photons in symbols 64
+    # to 95, which a pilot_len of 96 would take as pilot, then a photon past the end
+    items = {}
+    cycle = run.cycle + 60
+    for symbol in range(8):
+        for n in range(3):
+            x = 256 * symbol + pilots[symbol] + (4.5 + 3 * n) / 16
+            items[max(cycle, run.cycle_at(place(session, run, x)) + 2)] = (
+                place(session, run, x), ('pilot', x))
+            cycle = max(items) + 1
+    for symbol in (64, 70, 81, 95):
+        x = 256 * symbol + 17.5
+        items[max(cycle, run.cycle_at(place(session, run, x)) + 2)] = (
+            place(session, run, x), ('data', x))
+        cycle = max(items) + 1
+    run.run_until(max(items) + 1, stream(items))
+    settle(run)
+    run.read(REG['CONTROL'], expect=control(1, hyp, pilot_len))
+    run.read(REG['PILOT_COUNT'])
+    run.read(REG['DATA_COUNT'])
+    for h in range(tm.HYPOTHESES):
+        for offset in (PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+            run.read(hyp_reg(h, offset))
+    run.finish_axi()
+    data = [photon for photon in run.presented()
+            if photon.cycle > session.accept_cycle and run.info.get(photon.index, ('',))[0] == 'data']
+    if any(photon.cls != 'd' for photon in data) or model.engines[0].total != 24:
+        raise CaseError('%s: pilot_len 96 or track_hyp 5 not taken as 64 and 0' % run.name)
+
+    # block end times at other lengths and hypotheses, each from a fresh start
+    for pilot_len, hyp in ((65, 3), (80, 4), (97, 6), (127, 7), (64, 0)):
+        run.write(REG['CONTROL'], control(0, hyp, pilot_len))
+        run.write(REG['CONTROL'], control(1, hyp, pilot_len))
+        run.finish_axi()
+        run.run(8)
+        run.run_while(lambda: not (model.tracking and model.t_end_valid))
+        run.read(REG['NCO_T_END'], expect=model.t_end)
+        run.read(REG['CONTROL'], expect=control(1, hyp, pilot_len))
+        run.finish_axi()
+    run.write(REG['CONTROL'], control(0, 0, 8))
+    run.finish_axi()
+    settle(run, 40)
+    run.note('pilot_len 96 with track_hyp 5, then 65, 80, 97 and 127 with track_hyp 3, 4, 6')
+    run.note('and 7, give the block end of pilot_len 64')
 
 
 def case_sparse_latency(seed):
@@ -2090,6 +2461,8 @@ def case_limits(seed):
         raise CaseError('limits: drain total %x does not pass 2^23 early' % engine.total)
     run.note('%d late photons in block 0, sums %s; hypothesis 0 peak bin %x count %d total %x' % (
         late, commit['sums'], engine.peak, engine.peak_count, engine.total))
+    if run.bench != '1.0':
+        clamp_checks(run)
     return finish(run)
 
 
@@ -2135,6 +2508,7 @@ def generate(job):
     started = time.time()
     Run.trace = bool(trace)
     Run.release = job[4] if len(job) > 4 else '1.0'
+    Run.bench = job[5] if len(job) > 5 else '1.0'
     run = CASES[name](seed)
     run.write_files(os.path.join(out, name))
     if trace:
@@ -2151,6 +2525,9 @@ def main():
     parser.add_argument('--out', help='folder of the cases (tests/cases for release 1.0)')
     parser.add_argument('--release', choices=tm.RELEASES, default='1.0',
                         help='release whose behaviour the expectations follow')
+    parser.add_argument('--bench', choices=BENCHES, default='1.0',
+                        help='testbench the cases are written for: 1.0 for the released one, '
+                             '1.2 for the bench with drawn AXI timing')
     parser.add_argument('--jobs', type=int, default=2)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--trace', metavar='DIR',
@@ -2165,11 +2542,14 @@ def main():
                      % args.release)
     out = args.out or os.path.join(root, 'tests', 'cases')
 
-    jobs = [(name, args.seed * 100 + RUN_NAMES.index(name), out, args.trace, args.release)
-            for name in names]
+    if args.out is None and args.bench != '1.0':
+        parser.error('the cases of bench %s need --out' % args.bench)
+    jobs = [(name, args.seed * 100 + RUN_NAMES.index(name), out, args.trace, args.release,
+             args.bench) for name in names]
     started = time.time()
-    print('writing %d runs of release %s to %s with %d jobs' % (len(jobs), args.release, out,
-                                                                 args.jobs), flush=True)
+    print('writing %d runs of release %s%s to %s with %d jobs' % (
+        len(jobs), args.release, '' if args.bench == '1.0' else ' for bench %s' % args.bench,
+        out, args.jobs), flush=True)
     cycles = 0
     with multiprocessing.Pool(max(1, args.jobs)) as pool:
         for name, count, summary, seconds in pool.imap_unordered(generate, jobs):

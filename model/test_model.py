@@ -571,3 +571,169 @@ def test_release_1_1_case_follows_the_format(tmp_path, monkeypatch):
         text = f.read()
     print('release 1.1 %s: %d STATUS reads' % (name, text.count(' rd 0008 ')))
     assert 'pilot_miss' in text
+
+
+# bench 1.2: drawn AXI timing, back-pressure, cuts by an AXI reset and limits
+
+TIMED = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
+                   r'rst_sym_n|test_mode|scan_en) [01]|seed \d+|'
+                   r'wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] [0-3] -?\d+ [0-9a-f]{2} [0-3]( \d+){3} '
+                   r'([wfdc]+|-)|rd [0-9a-f]{4} [0-9a-f]{8} [0-3] [0-9a-f]{2} [0-3]( \d+){2} '
+                   r'([wfdc]+|-)|scan (rd [0-9a-f]{4}|wr [0-9a-f]{4} [0-9a-f]{8})|'
+                   r'fill hist [0-9a-f]{8}|mark \w+( [0-9a-f]+)*|end)$')
+
+
+def bench_run(seed=5):
+    import gen_cases
+    run = gen_cases.Run('probe', seed, [], release='1.1')
+    run.bench = '1.2'
+    run.master = gen_cases.AxiMaster(gen_cases.Draws(seed))
+    run.bring_up()
+    return run
+
+
+def test_draws_repeat_the_bench_xorshift():
+    import gen_cases
+    draws = gen_cases.Draws(100)
+    state = (100 * 0x9E3779B9 + 1) & tm.MASK32
+    for _ in range(5):
+        state ^= (state << 13) & tm.MASK32
+        state ^= state >> 17
+        state ^= (state << 5) & tm.MASK32
+        assert draws() == state
+    assert gen_cases.Draws(0)() != 0
+
+
+def test_released_bench_draws_nothing():
+    import gen_cases
+    run = gen_cases.Run('probe', 5, [], release='1.1')
+    run.bring_up()
+    ops = [run.write(gen_cases.REG['EPOCH_INIT'], n) for n in range(6)]
+    run.finish_axi()
+    assert run.master.draws is None
+    assert all((op.gap, op.delay, op.ready) == (0, 0, 0xFF) for op in ops)
+
+
+def test_bench_draws_gaps_orders_and_patterns():
+    import gen_cases
+    run = bench_run()
+    ops = [run.write(gen_cases.REG['EPOCH_INIT'], n) for n in range(40)]
+    ops += [run.read(gen_cases.REG['EPOCH_INIT'], expect=39) for _ in range(20)]
+    run.finish_axi()
+    delays = {op.delay for op in ops if op.kind == 'wr'}
+    print('delays %s, gaps %s' % (sorted(delays), sorted({op.gap for op in ops})))
+    assert delays == set(gen_cases.DRAWN_DELAYS)
+    assert {op.gap for op in ops} == {0, 1, 2, 3}
+    assert any(op.finish > op.presented for op in ops)
+
+
+def test_bvalid_and_rvalid_wait_for_ready():
+    import gen_cases
+    run = bench_run()
+    write = run.write(gen_cases.REG['GAINS'], 0x1203, fixed=True, ready=0x00)
+    read = run.read(gen_cases.REG['GAINS'], fixed=True, ready=0xF8, expect=0x1203)
+    run.finish_axi()
+    print('write presented %d taken %d, read presented %d taken %d' % (
+        write.presented, write.finish, read.presented, read.finish))
+    assert write.finish == write.start + 2 * 9
+    assert (read.presented, read.finish) == (read.start + 2 * 3, read.start + 2 * 4)
+
+
+def test_read_at_the_edge_of_a_write_sees_it():
+    import gen_cases
+    run = bench_run()
+    with run.exact():
+        together = run.write_beside_read(gen_cases.REG['EPOCH_INIT'], 0x1234,
+                                         gen_cases.REG['EPOCH_INIT'])
+        later = run.write_beside_read(gen_cases.REG['EPOCH_INIT'], 0x5678,
+                                      gen_cases.REG['EPOCH_INIT'], delay=1)
+    run.finish_axi()
+    assert together[1].handshake == together[0].handshake and together[1].rdata == 0x1234
+    assert later[1].handshake < later[0].data_handshake and later[1].rdata == 0x1234
+
+
+@pytest.mark.parametrize('delay', [-2, 2])
+def test_partial_strobes_change_nothing(delay):
+    import gen_cases
+    run = bench_run()
+    run.write(gen_cases.REG['EPOCH_INIT'], 0x0F0F0F0F)
+    for strobe in range(15):
+        run.write(gen_cases.REG['EPOCH_INIT'], 0xFFFFFFFF, strb=strobe, expect=tm.SLVERR,
+                  delay=delay)
+        run.read(gen_cases.REG['EPOCH_INIT'], expect=0x0F0F0F0F)
+    run.finish_axi()
+
+
+@pytest.mark.parametrize('kind', ['aw', 'w', 'read'])
+def test_axi_reset_cuts_an_open_access(kind):
+    import gen_cases
+    run = bench_run()
+    with run.exact():
+        if kind == 'read':
+            op = run.read(gen_cases.REG['ID'], expect='cut', ready=0)
+        else:
+            op = run.write(gen_cases.REG['GAINS'], 0x0101, expect='cut',
+                           delay=8 if kind == 'aw' else -8)
+    run.run_while(lambda: op.handshake is None and op.data_handshake is None)
+    run.run_while(lambda: not run.model.en_cfg)
+    run.set_pin('s_axi_aresetn', 0)
+    after = run.read(gen_cases.REG['GAINS'], cycle=run.cycle, fixed=True, expect=tm.RESET_GAINS)
+    run.run(3)
+    run.set_pin('s_axi_aresetn', 1)
+    run.finish_axi()
+    assert op.cut and op.resp is None
+    assert after.start == op.finish
+
+
+def test_a_cut_without_its_reset_fails():
+    import gen_cases
+    run = bench_run()
+    run.read(gen_cases.REG['ID'], expect='cut')
+    with pytest.raises(gen_cases.CaseError):
+        run.finish_axi()
+
+
+def test_memory_access_cut_holds_the_next_address():
+    import gen_cases
+    run = bench_run()
+    run.run(600)
+    op = run.write(gen_cases.pilot_addr(40), 0x77, expect='cut', fixed=True)
+    run.run_while(lambda: op.handshake is None)
+    run.run_while(lambda: not run.model.en_cfg)
+    run.set_pin('s_axi_aresetn', 0)
+    after = run.read(gen_cases.pilot_addr(40), cycle=run.cycle, fixed=True, expect=0x77)
+    run.run(1)
+    run.run_while(lambda: not run.model.en_cfg)
+    run.set_pin('s_axi_aresetn', 1)
+    release = run.cycle
+    run.finish_axi()
+    print('released at %d, next read taken at %d' % (release, after.handshake))
+    assert after.handshake == release + 2
+
+
+@pytest.mark.parametrize('pilot_len, hyp', [(65, 3), (96, 5), (127, 7)])
+def test_pilot_len_and_track_hyp_limits(pilot_len, hyp):
+    import gen_cases
+    run = bench_run()
+    run.run(600)
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(1, hyp, pilot_len))
+    run.finish_axi()
+    run.run(8)
+    run.run_while(lambda: not run.model.t_end_valid)
+    assert (run.model.pilot_len(), run.model.tracked_hyp()) == (64, 0)
+    assert run.model.t_end == tm.block_end(0, tm.RESET_WIDTH_INIT, 0, 64, True)
+
+
+def test_bench_1_2_case_follows_the_format(tmp_path):
+    import gen_cases
+    name = 'reset_axi'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '1.1',
+                        '1.2'))
+    assert format_errors(str(tmp_path / name / 'stim.txt'), TIMED) == []
+    assert format_errors(str(tmp_path / name / 'expect.txt'), EXPECT) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    cuts = len(re.findall(r' [wfd]*c\n', text))
+    print('bench 1.2 %s: %d accesses cut' % (name, cuts))
+    assert '0 seed %d\n' % (100 + gen_cases.RUN_NAMES.index(name)) in text
+    assert cuts == 12
