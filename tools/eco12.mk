@@ -52,8 +52,8 @@ $(eco12_work)/6_final.v: $(eco12_results)/6_final.odb flow/write_netlist.tcl
 		NETLIST_ODB=$< NETLIST_FILE=$@
 	@test -s $@ || { echo "eco12: no netlist written"; exit 1; }
 
-$(eco12_work)/6_final.png: $(eco12_work)/6_final.def flow/spare_image.tcl
-	QT_QPA_PLATFORM=offscreen $(eco12_orfs) run RUN_SCRIPT=$(abspath flow/spare_image.tcl) \
+$(eco12_work)/6_final.png: $(eco12_work)/6_final.def flow/spare_image.tcl eco/spares.csv
+	QT_QPA_PLATFORM=offscreen $(eco12_orfs) run RUN_SCRIPT=$(abspath flow/spare_image.tcl) ECO_SPARES=$(abspath eco/spares.csv) \
 		RUN_LOG_NAME_STEM=layout_image OPENROAD_EXE=$(LAYOUT_VIEWER) DEF_FILE=$< IMAGE_FILE=$@
 	@test -s $@ || { echo "eco12: no picture written"; exit 1; }
 
