@@ -56,10 +56,8 @@ puts "eco: [llength $start_insts] instances in release 1.1 without fill"
 # Spares, their tie cells and tie nets
 # Every input of a spare sits on the cluster's LO net, so a register is held
 # in reset and each output has a known level. Outputs stay open.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows_per_cluster 6
 set spares {}
+set members_of {}
 set tie_nets {}
 foreach cluster $clusters {
   lassign $cluster name mix x y
@@ -78,36 +76,147 @@ foreach cluster $clusters {
     }
   }
 
-  # Start the cells in rows round the target, for legalization nearby
-  set width 0
-  foreach inst $members {
-    incr width [expr { [[$inst getMaster] getWidth] + $site_width }]
-  }
-  set row_width [expr { $width / $rows_per_cluster }]
-  set left [expr { $x - $row_width / 2 }]
-  set row 0
-  set cursor $left
-  foreach inst $members {
-    set cell_width [expr { [[$inst getMaster] getWidth] + $site_width }]
-    if { $cursor + $cell_width > $left + $row_width && $row < $rows_per_cluster - 1 } {
-      incr row
-      set cursor $left
-    }
-    set row_y [expr { $y + ($row - $rows_per_cluster / 2) * $row_height }]
-    $inst setLocation $cursor $row_y
-    $inst setPlacementStatus PLACED
-    incr cursor $cell_width
-    dict set spares [$inst getName] [list $name $x $y]
-  }
+  dict set members_of $name $members
   puts "eco: cluster $name ([llength $members] cells, $mix) at ([expr { $x / $dbu }], [expr { $y / $dbu }]) um"
 }
 puts "eco: [llength $new_cells] spare cells added"
 
-# Legalize the spares
-# The tie cells keep a free site on each side, as in the flow (npc.2).
+# Free sites round the targets
+# Each row near a target keeps the spans taken by placed cells, macros and
+# taps included. The window reaches a little beyond the cluster's reach.
+set window [expr { round(($reach_um + 15.0) * $dbu) }]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set row_offset [expr { [[$first_row getBBox] yMin] % $row_height }]
+proc row_of { y } {
+  global row_height row_offset
+  return [expr { $y - ($y - $row_offset) % $row_height }]
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach cluster $clusters {
+    lassign $cluster name mix x y
+    if { abs([$box yMin] - $y) <= $window && [$box xMax] > $x - $window && [$box xMin] < $x + $window } {
+      dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+      break
+    }
+  }
+}
+set taken {}
+foreach inst $start_insts {
+  set box [$inst getBBox]
+  foreach cluster $clusters {
+    lassign $cluster name mix x y
+    if { [$box yMax] > $y - $window && [$box yMin] < $y + $window && [$box xMax] > $x - $window && [$box xMin] < $x + $window } {
+      for { set row_y [row_of [$box yMin]] } { $row_y < [$box yMax] } { incr row_y $row_height } {
+        dict lappend taken $row_y [list [$box xMin] [$box xMax]]
+      }
+      break
+    }
+  }
+}
+
+# Free gaps of a row between two x limits
+proc row_gaps { row_y low high } {
+  global row_spans taken
+  set gaps {}
+  if { ![dict exists $row_spans $row_y] } {
+    return $gaps
+  }
+  set used [lsort -integer -index 0 [expr { [dict exists $taken $row_y] ? [dict get $taken $row_y] : {} }]]
+  foreach span [dict get $row_spans $row_y] {
+    lassign $span row_low row_high
+    set cursor [expr { max($row_low, $low) }]
+    set limit [expr { min($row_high, $high) }]
+    foreach piece $used {
+      lassign $piece piece_low piece_high
+      if { $piece_high <= $cursor || $piece_low >= $limit } {
+        continue
+      }
+      if { $piece_low > $cursor } {
+        lappend gaps [list $cursor $piece_low $row_low [lindex $span 2]]
+      }
+      set cursor [expr { max($cursor, $piece_high) }]
+    }
+    if { $cursor < $limit } {
+      lappend gaps [list $cursor $limit $row_low [lindex $span 2]]
+    }
+  }
+  return $gaps
+}
+
+# Place each spare on the free sites nearest its target
+# The widest cells go first. A cell sits flush with a neighbour or leaves two
+# sites or more, because the legalizer refuses a one-site gap; the tie cell
+# keeps one free site on each side (npc.2).
+proc place_spare { inst x y } {
+  global row_height site_width window taken library
+  set width [[$inst getMaster] getWidth]
+  set pad [expr { [[$inst getMaster] getName] == "${library}conb_1" ? $site_width : 0 }]
+  set best {}
+  for { set row_y [row_of [expr { $y - $window }]] } { $row_y <= $y + $window } { incr row_y $row_height } {
+    foreach gap [row_gaps $row_y [expr { $x - $window }] [expr { $x + $window }]] {
+      lassign $gap low high origin orient
+      set low [expr { $origin + (($low - $origin + $site_width - 1) / $site_width) * $site_width + $pad }]
+      set high [expr { $origin + (($high - $origin) / $site_width) * $site_width - $pad }]
+      if { $high - $low < $width } {
+        continue
+      }
+      set want [expr { $origin + (($x - $width / 2 - $origin) / $site_width) * $site_width }]
+      set left [expr { min(max($want, $low), $high - $width) }]
+      if { $left - $low == $site_width } {
+        set left $low
+      }
+      if { $high - $left - $width == $site_width } {
+        set left [expr { $high - $width }]
+        if { $left - $low == $site_width } {
+          continue
+        }
+      }
+      set distance [expr { hypot($left + $width / 2 - $x, $row_y + $row_height / 2 - $y) }]
+      if { $best == {} || $distance < [lindex $best 0] } {
+        set best [list $distance $left $row_y $orient]
+      }
+    }
+  }
+  if { $best == {} } {
+    error "eco: no free sites for [$inst getName]"
+  }
+  lassign $best distance left row_y orient
+  $inst setOrient $orient
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus PLACED
+  dict lappend taken $row_y [list [expr { $left - $pad }] [expr { $left + $width + $pad }]]
+}
+
+foreach cluster $clusters {
+  lassign $cluster name mix x y
+  set members [lsort -decreasing -command { apply { { a b } {
+    expr { [[$a getMaster] getWidth] - [[$b getMaster] getWidth] } } } } [dict get $members_of $name]]
+  foreach inst $members {
+    place_spare $inst $x $y
+    dict set spares [$inst getName] [list $name $x $y]
+  }
+}
+
+# Legalize, with every start cell locked
+# The spares already stand on free sites, so the legalizer should move none.
 set_placement_padding -masters ${library}conb_1 -left 1 -right 1
+set placed {}
+foreach inst $new_cells {
+  dict set placed [$inst getName] [$inst getLocation]
+}
 place_new
 check_placement -verbose
+set moved 0
+foreach inst $new_cells {
+  if { [$inst getLocation] != [dict get $placed [$inst getName]] } {
+    incr moved
+  }
+}
+puts "eco: the legalizer moved $moved spares"
 
 set farthest 0.0
 foreach inst $new_cells {
