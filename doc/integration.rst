@@ -674,3 +674,44 @@ stitched length, with ``rst_n``, ``s_axi_aresetn`` and ``rst_sym_n`` at 1.
 Only the shift is constrained and timed. A capture cycle (``test_mode`` at 1
 and ``scan_en`` at 0) is not timed by the block's constraints, and no test
 patterns or fault coverage come with the block.
+
+Spare cells
+-----------
+
+Release 1.2 adds 666 spare cells in 15 clusters to release 1.1's layout, so
+that a later change to the block can be made in the metal layers alone. The
+plan, the mix and the steps that connect a spare are in the release 1.2
+section of the ECO document. Release 1.2 keeps every pin, net, clock tree
+and scan chain of release 1.1, so the rest of this page holds for it too.
+``make eco12-signoff`` (part of ``make signoff``) writes its views into
+``build/eco12/handoff`` under the same names, and adds
+``gaggenau_trk_spares.csv``, the list of spares that a chip-level metal ECO
+needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the spare's name (``spare_<cluster>_<cell>_<n>``, or
+       ``spare_<cluster>_tie`` for the cluster's tie cell)
+   * - ``cell``
+     - the sky130_fd_sc_hd cell without its library prefix
+   * - ``x_um``, ``y_um``, ``orientation``
+     - the placed origin in the block's coordinates, as in the DEF
+   * - ``cluster``
+     - the cluster, as in the ECO document's cluster table
+   * - ``tie_net``
+     - the net that holds every input of the cluster's spares low
+
+Every input of a spare sits on its cluster's tie net and every output is
+open: inverting gates read 1, buffers, delay cells and multiplexers 0,
+reset-type registers 0 (held in reset) and set-type registers 1. The spare
+registers are on no scan chain and have no clock, so the block's chains and
+tree are those of release 1.1. The spares and their tie nets are
+don't-touch in the block's database, and your own repair and fill must also
+leave them in place, unsized and connected as they are (``set_dont_touch``
+on ``spare_*`` cells and nets). To use a spare, move its pins off the tie
+net with metal only, as the ECO document describes.
