@@ -988,8 +988,9 @@ def case_reset_core(seed):
         entry = 12
 
         def attempt(trial, trial_source, lead):
-            write, read = trial.write_beside_read(pilot_addr(entry), pilots[entry] ^ 0x33,
-                                                  pilot_addr(entry + 1))
+            with trial.exact():
+                write, read = trial.write_beside_read(pilot_addr(entry), pilots[entry] ^ 0x33,
+                                                      pilot_addr(entry + 1))
             write.expect = None
             trial.run_while(lambda: write.start is None)
             trial.run(lead)
@@ -1367,6 +1368,18 @@ def case_drain_overrun(seed):
     if not overrun & 1 or run.model.engines[0].peak_count == 0:
         raise CaseError('drain_overrun: no overrun or nothing counted (%x)' % overrun)
 
+    # from bench 1.2, clear each flag with a STATUS read taken at the edge of the write
+    if run.bench != '1.0':
+        with run.exact():
+            pairs = [run.write_beside_read(REG['STATUS'], 1 << (8 + h), REG['STATUS'])
+                     for h in range(tm.HYPOTHESES)]
+        run.finish_axi()
+        shown = ' '.join('%x' % (read.rdata >> 8) for _, read in pairs)
+        if [read.rdata >> 8 for _, read in pairs] != [overrun & ~((2 << h) - 1)
+                                                      for h in range(tm.HYPOTHESES)]:
+            raise CaseError('drain_overrun: the cleared flags read %s' % shown)
+        run.note('bench 1.2: overrun flags %s read at the edges of their clears' % shown)
+
     # clear the flags: bits other than overrun, one hypothesis, then all
     run.read(REG['STATUS'])
     run.write(REG['STATUS'], 0x000000FF)
@@ -1511,11 +1524,16 @@ def sum_sweep(run, source, pilots, half):
         last = plan_sum(run, source, pilots, half, 1 << block)
         edge = close_block(run, source, after=last)
         status = run.read(REG['STATUS'], cycle=edge + 2)
+        if run.bench != '1.0':
+            loop_sums = run.read(REG['LOOP_SUMS'], cycle=edge + 80)
         run.finish_axi(source)
         sums = model.final_sums
         if sums[half] != 1 << block or sums[1 - half] or status.rdata >> tm.PILOT_MISS_BIT & 1:
             raise CaseError('%s: block %d with sums %s left STATUS %x' % (
                 run.name, block, sums, status.rdata))
+        if run.bench != '1.0' and loop_sums.rdata != sums[0] | sums[1] << 16:
+            raise CaseError('%s: LOOP_SUMS %x after block %d with sums %s' % (
+                run.name, loop_sums.rdata, block, sums))
     run.note('blocks 1 to 15 at pilot_len %d with the %s sum at 2 to 2^15 leave the flag 0' %
              (model.pilot_len(), ('early', 'late')[half]))
 
@@ -1859,7 +1877,55 @@ def case_bank_swap(seed):
     run.read(REG['BANK'], expect=4)
     run.note('after a tracking restart the other bank holds %d to %d hits in every slot' % (
         min(fourth.values()), max(fourth.values())))
+    if run.bench != '1.0':
+        swap_cut_check(run, width)
     return finish(run)
+
+
+# A slot-count read that waits for a swap is still open in clk_core when an AXI reset
+# of one clk_cfg edge ends, so the slot-count read started with the cut is taken later
+# and must not take the old read's data
+def swap_cut_check(run, width):
+    session = Session(run, width, 0, offsets=(0, 1700, -1700), lead=600)
+    end = run.cycle_at(session.block_end(0))
+
+    def source(trial, cycle):
+        if cycle % 3 or not trial.pins['s_axi_aresetn']:
+            return None, 0, None
+        return int(trial.clock_time(cycle) - 3 * PERIOD_UNITS) & tm.MASK32, 0, None
+
+    def attempt(trial, trial_source, lead):
+        trial.run_until(end + lead, trial_source)
+        op = trial.read(count_addr(9), expect='cut', fixed=True)
+        trial.run_while(lambda: op.handshake is None, trial_source)
+        trial.run_while(lambda: not trial.model.en_cfg, trial_source)
+        trial.set_pin('s_axi_aresetn', 0)
+        model = trial.model
+        swapped = model.last_swap is not None and model.last_swap > end - 60
+        counts = model.count_logic[model.readable ^ (not swapped)]
+        slot = max(range(256), key=lambda slot: (abs(counts[slot] - counts[9]), -slot))
+        after = trial.read(count_addr(slot), cycle=trial.cycle, fixed=True)
+        trial.run(1, trial_source)
+        trial.run_while(lambda: not trial.model.en_cfg, trial_source)
+        trial.set_pin('s_axi_aresetn', 1)
+        trial.cut_reads = (op, after, trial.cycle)
+        trial.finish_axi(trial_source)
+
+    def accept(trial):
+        op, after, release = trial.cut_reads
+        orphan = [access for access in trial.model.accesses if access.addr == count_addr(9)]
+        return (op.cut and after.handshake >= release + 4 and orphan
+                and orphan[-1].rdata != after.rdata)
+
+    run.run_until(end - 40, source)
+    lead = search(run, source, attempt, accept, range(-30, 40))
+    attempt(run, source, lead)
+    op, after, release = run.cut_reads
+    settle(run, 40)
+    run.note('bench 1.2: a slot-count read at the swap at %d cut by s_axi_aresetn at %d; the' %
+             (run.model.closes[-1]['edge'], op.finish))
+    run.note('read of slot %d started with the cut is taken %d clk_cfg edges after the release '
+             'at %d' % ((after.addr - 0x2000) >> 2, (after.handshake - release) // 2, release))
 
 
 # register decode and the write channel, from release 1.1
@@ -2084,6 +2150,47 @@ def beside_checks(run):
         raise CaseError('%s: no pair meets at one edge, or no read sees the old value' % run.name)
     run.note('%d register pairs, %d with the address of the read taken at the edge of the '
              'write, %d reads see the new value' % (len(pairs), same, seen[True]))
+    memory_pairs(run)
+    decode_neighbours(run)
+
+
+# Pilot-sequence writes with W one or two edges after AW and a read started with AW,
+# so that the read's access opens first and the write waits for it
+def memory_pairs(run):
+    waits = []
+    with run.exact():
+        for n, (delay, read_addr) in enumerate(((1, REG['STATUS']), (2, REG['EPOCH_INIT']),
+                                                (1, count_addr(20)), (2, count_addr(21)),
+                                                (1, pilot_addr(600)), (2, pilot_addr(601)))):
+            write, read = run.write_beside_read(pilot_addr(600 + n % 2), 0x40 + n, read_addr,
+                                                delay=delay)
+            run.finish_axi()
+            waits.append((write.presented - write.data_handshake) // 2)
+    run.read(pilot_addr(600), expect=0x44)
+    run.read(pilot_addr(601), expect=0x45)
+    run.note('pilot-sequence writes with W after a read started with AW answer %s clk_cfg '
+             'edges after W' % ', '.join('%d' % wait for wait in waits))
+
+
+# Writes and reads of every unused word whose address differs from a register's in
+# one bit of 2 to 7, and writes to the read-only registers
+def decode_neighbours(run):
+    registers = set(REG.values()) | {hyp_reg(h, offset) for h in range(tm.HYPOTHESES)
+                                     for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL,
+                                                    OUT_OF_WINDOW)}
+    unused = sorted({addr ^ (1 << bit) for addr in registers for bit in range(2, 8)}
+                    - registers)
+    for addr in unused:
+        run.write(addr, scramble(addr), expect=tm.SLVERR)
+        run.read(addr, expect=(0, tm.SLVERR))
+    read_only = [addr for name, addr in sorted(REG.items())
+                 if name not in BASE_WRITABLE and name not in ('STATUS', 'COMMIT')]
+    for addr in read_only:
+        run.read(addr)
+        run.write(addr, scramble(addr + 1))
+    run.finish_axi()
+    run.note('%d unused words next to registers answer SLVERR, and %d read-only registers '
+             'take writes with OKAY' % (len(unused), len(read_only)))
 
 
 # every strobe but 1111 with W before AW and after it, to a register and to the pilot
@@ -2191,6 +2298,38 @@ def cut_checks(run, pilots):
     if not any(waits) or all(waits):
         raise CaseError('%s: no access waits behind one left open, or every one does (%s)' %
                         (run.name, waits))
+    pending_write_cut(run)
+
+
+# a pilot-sequence write whose W comes while a slot-count read started with its AW
+# holds the memory, cut by an AXI reset before its access is granted: the entry keeps
+# its value
+def pending_write_cut(run):
+    entry = 970
+    run.write(pilot_addr(entry), 0x5C)
+    run.finish_axi()
+
+    def attempt(trial, trial_source, delay):
+        model = trial.model
+        with trial.exact():
+            write, read = trial.write_beside_read(pilot_addr(entry), 0xC5, count_addr(60),
+                                                  delay=delay)
+        write.expect = read.expect = 'cut'
+        read.ready = 0
+        trial.run_while(lambda: write.data_handshake is None)
+        trial.run_while(lambda: not model.en_cfg)
+        trial.pending = model.write_access is not None and model.write_access.granted is None
+        trial.set_pin('s_axi_aresetn', 0)
+        trial.read(pilot_addr(entry), cycle=trial.cycle, fixed=True, expect=0x5C)
+        trial.run(1)
+        trial.run_while(lambda: not model.en_cfg)
+        trial.set_pin('s_axi_aresetn', 1)
+        trial.finish_axi()
+
+    delay = search(run, None, attempt, lambda trial: trial.pending, (1, 2, 3))
+    attempt(run, None, delay)
+    run.note('a pilot-sequence write with W %d edges after AW waits behind a slot-count read '
+             'and is cut before its access' % delay)
 
 
 # pilot_len 65 to 127 is taken as 64, and track_hyp 3 to 7 as 0
@@ -2211,9 +2350,27 @@ def clamp_checks(run):
     run.finish_axi()
     run.run_until(session.accept_cycle + 20)
 
+    # Lone pilot photons, each with a STATUS read whose data is taken one cycle later
+    # in the photon's flight than the last, so that STATUS.busy shows every stage
+    items = {}
+    reads = []
+    start = run.cycle + 60
+    start += not cfg_edge(run, start)
+    with run.exact():
+        for n in range(16):
+            x = 256 * (n % 8) + pilots[n % 8] + (4.5 + 3 * (n // 8)) / 16
+            read_cycle = start + 40 * n
+            items[read_cycle + 4 - n] = (place(session, run, x), ('pilot', x))
+            reads.append(run.read(REG['STATUS'], cycle=read_cycle))
+    run.run_until(start + 40 * 16, stream(items))
+    run.finish_axi()
+    busy = ''.join('%d' % (read.rdata >> 3 & 1) for read in reads)
+    if '1' not in busy or '0' not in busy:
+        raise CaseError('%s: STATUS.busy reads %s along the flight' % (run.name, busy))
+    run.note('STATUS.busy %s, read 0 to 15 cycles after lone pilot photons' % busy)
+
     # pilot photons on the expected slot of symbols 0 to 7, data photons in symbols 64
     # to 95, which a pilot_len of 96 would take as pilot, then a photon past the end
-    items = {}
     cycle = run.cycle + 60
     for symbol in range(8):
         for n in range(3):
@@ -2237,7 +2394,7 @@ def clamp_checks(run):
     run.finish_axi()
     data = [photon for photon in run.presented()
             if photon.cycle > session.accept_cycle and run.info.get(photon.index, ('',))[0] == 'data']
-    if any(photon.cls != 'd' for photon in data) or model.engines[0].total != 24:
+    if any(photon.cls != 'd' for photon in data) or model.engines[0].total != 40:
         raise CaseError('%s: pilot_len 96 or track_hyp 5 not taken as 64 and 0' % run.name)
 
     # block end times at other lengths and hypotheses, each from a fresh start

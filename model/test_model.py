@@ -736,4 +736,4 @@ def test_bench_1_2_case_follows_the_format(tmp_path):
     cuts = len(re.findall(r' [wfd]*c\n', text))
     print('bench 1.2 %s: %d accesses cut' % (name, cuts))
     assert '0 seed %d\n' % (100 + gen_cases.RUN_NAMES.index(name)) in text
-    assert cuts == 12
+    assert cuts == 14
