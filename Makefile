@@ -429,7 +429,7 @@ ECO12_TESTS_CHECK ?= eco12-tests-patch-check
 eco12_checks_vars = CHECKS_LAYOUT=$(ECO12_FINAL) CHECKS_DIR=$(ECO12_CHECKS)
 
 .PHONY: eco12-signoff eco12-signoff-checks eco12-check-floorplan eco12-check-floorplan-fails eco12-check-pin-order \
-	eco12-ci-signoff eco12-spare-list
+	eco12-ci-signoff eco12-spare-list eco12-check-clocks-fails
 
 # CI: the release 1.2 sources and test patch, then its lock, design, bench
 # and mutants
@@ -501,3 +501,16 @@ eco12-check-pin-order: $(ECO12_FINAL)/6_final.def
 	python3 scripts/pin_order.py --def $< --out $(ECO12_CHECKS)/pin_order.csv
 	@cmp -s $(ECO12_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
 	@echo "$@: the pin order is release 1.0's"
+
+# The clock check must count a spare register whose clock pin left its tie
+# net as a register without a clock
+eco12-check-clocks-fails: $(ECO12_CHECKS)/layout/6_final.def
+	@mkdir -p $(ECO12_CHECKS)/fails
+	sed -e 's/spare_hist0_lo/hist0_lo/g' $< > $(ECO12_CHECKS)/fails/untied_clock.def
+	@! cmp -s $< $(ECO12_CHECKS)/fails/untied_clock.def || { echo "$@: no tie net to rename"; exit 1; }
+	@$(clocks_check) --def $(ECO12_CHECKS)/fails/untied_clock.def --corners ss --modes func \
+	    --log-dir $(ECO12_CHECKS)/fails/clocks > $(ECO12_CHECKS)/fails/untied_clock.log 2>&1; status=$$?; \
+	test $$status -ne 0 || { echo "$@: the check passed a spare register off its tie net"; exit 1; }; \
+	grep -q "register clock pins have no clock" $(ECO12_CHECKS)/fails/untied_clock.log \
+	    || { echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on a spare register whose clock pin left its tie net, as it must"

@@ -179,6 +179,22 @@ incr misses [report_domains $derated_sinks "with the late derate"]
 unset_timing_derate
 sta::find_timing
 lassign [collect_sinks] sinks clock_pins unclocked inverted
+
+# Spare registers have their clock pin on their cluster's tie net by design
+set idle_spares {}
+set clocked_elsewhere {}
+foreach name $unclocked {
+  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+  if { [string match spare_* $name] && [regexp {^spare_.+_lo$} $net] } {
+    lappend idle_spares $name
+  } else {
+    lappend clocked_elsewhere $name
+  }
+}
+set unclocked $clocked_elsewhere
+if { [llength $idle_spares] > 0 } {
+  puts "check_clocks: $tag: [llength $idle_spares] spare registers have their clock pin on a spare tie net"
+}
 incr misses [report_domains $sinks "without derates"]
 
 # Write every sink's insertion delay
