@@ -1397,7 +1397,38 @@ def case_drain_overrun(seed):
     # a sticky flag like overrun, follow in this run from release 1.1.
     if run.model.release != '1.0':
         pilot_miss_checks(run)
+    if run.bench != '1.0':
+        overrun_all(run, width, pilot_len)
     return finish(run)
+
+
+# from bench 1.2, the same backlog with offsets that every hypothesis's windows take,
+# so that each overrun flag is set and cleared alone
+def overrun_all(run, width, pilot_len):
+    model = run.model
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run)
+    pilots = Session.pilot_table(run.rng, range(2), pilot_len)
+    session = Session(run, width, pilot_len, kp=8, ki=30, pilots=pilots, offsets=(0, 60, -60))
+    end = session.block_end(1) + 40 * PERIOD_UNITS
+    source = Tdc(session.grid.photons(run.rng, session.frame_time(0), end,
+                                      background=0.1 / PERIOD_UNITS, pilot_mean=9.5,
+                                      data_mean=0.0, jitter=0.25), depth=1024)
+    run.run_while(lambda: not source.exhausted(), source)
+    settle(run)
+    overrun = model.overrun
+    if overrun != 7:
+        raise CaseError('drain_overrun: overrun flags %x with every window taken' % overrun)
+    with run.exact():
+        pairs = [run.write_beside_read(REG['STATUS'], 1 << (8 + h), REG['STATUS'])
+                 for h in range(tm.HYPOTHESES)]
+    run.finish_axi()
+    shown = ' '.join('%x' % (read.rdata >> 8) for _, read in pairs)
+    if [read.rdata >> 8 for _, read in pairs] != [6, 4, 0]:
+        raise CaseError('drain_overrun: the cleared flags read %s' % shown)
+    run.note('bench 1.2: offsets 0, 60 and -60 set all three overrun flags, which read %s at '
+             'the edges of their clears' % shown)
 
 
 # STATUS.pilot_miss, from release 1.1
@@ -1904,7 +1935,9 @@ def swap_cut_check(run, width):
         swapped = model.last_swap is not None and model.last_swap > end - 60
         counts = model.count_logic[model.readable ^ (not swapped)]
         slot = max(range(256), key=lambda slot: (abs(counts[slot] - counts[9]), -slot))
-        after = trial.read(count_addr(slot), cycle=trial.cycle, fixed=True)
+        with trial.exact():
+            _, after = trial.write_beside_read(REG['EPOCH_INIT'], 0x600D0000 + slot,
+                                               count_addr(slot), cycle=trial.cycle)
         trial.run(1, trial_source)
         trial.run_while(lambda: not trial.model.en_cfg, trial_source)
         trial.set_pin('s_axi_aresetn', 1)
@@ -1924,8 +1957,9 @@ def swap_cut_check(run, width):
     settle(run, 40)
     run.note('bench 1.2: a slot-count read at the swap at %d cut by s_axi_aresetn at %d; the' %
              (run.model.closes[-1]['edge'], op.finish))
-    run.note('read of slot %d started with the cut is taken %d clk_cfg edges after the release '
-             'at %d' % ((after.addr - 0x2000) >> 2, (after.handshake - release) // 2, release))
+    run.note('read of slot %d and an EPOCH_INIT write started with the cut are taken %d clk_cfg '
+             'edges after the release at %d' % ((after.addr - 0x2000) >> 2,
+                                               (after.handshake - release) // 2, release))
 
 
 # register decode and the write channel, from release 1.1
@@ -2412,6 +2446,46 @@ def clamp_checks(run):
     settle(run, 40)
     run.note('pilot_len 96 with track_hyp 5, then 65, 80, 97 and 127 with track_hyp 3, 4, 6')
     run.note('and 7, give the block end of pilot_len 64')
+    restart_sums(run, pilots)
+
+
+# Background and early pilot photons in block 0, tracking stopped before it closes and
+# started again: the next block 0 closes with its own sums alone
+def restart_sums(run, pilots):
+    model = run.model
+    width, pilot_len = 100.0, 8
+    for round, offsets in enumerate(((3, 5, -4, 0), (0,))):
+        session = Session(run, width, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots,
+                          lead=40, write_pilots=False)
+        run.finish_axi()
+        run.run_until(session.accept_cycle + 20)
+        items = {}
+        cycle = run.cycle + 20
+        for n, offset in enumerate(offsets):
+            x = 256 * (n + 1) + pilots[n + 1] + offset + 3.5 / 16
+            ts = place(session, run, x)
+            cycle = max(cycle, run.cycle_at(ts) + 2)
+            items[cycle] = (ts, ('pilot', x))
+            cycle += 1
+        if round:
+            closing = place(session, run, 256 * pilot_len + 30.0)
+            items[max(cycle, run.cycle_at(closing) + 2)] = (closing, ('data', 0))
+        run.run_until(max(items) + 1, stream(items))
+        settle(run, 20)
+        if not round:
+            sums = list(model.sums)
+            run.write(REG['CONTROL'], control(0, 0, pilot_len))
+            run.finish_axi()
+            settle(run, 20)
+    run.run(600)
+    background = run.read(REG['LOOP_BACKGROUND'])
+    loop_sums = run.read(REG['LOOP_SUMS'])
+    run.finish_axi()
+    if sums != [1, 0, 3] or (loop_sums.rdata, background.rdata) != (1, 0):
+        raise CaseError('%s: sums %s before the restart, LOOP_SUMS %x and LOOP_BACKGROUND %x '
+                        'after it' % (run.name, sums, loop_sums.rdata, background.rdata))
+    run.note('block 0 with sums %s stopped, then a block 0 with one early photon closes with '
+             'LOOP_SUMS %x and LOOP_BACKGROUND %x' % (sums, loop_sums.rdata, background.rdata))
 
 
 def case_sparse_latency(seed):
