@@ -432,10 +432,10 @@ endpoints needed none.
        constant one, and sign-off's constrained check wants check_setup
        clean. Release 1.2 then fails that check, and sign-off has no list
        that excuses such pins.
-     - Kept off the tree, so that the tree stays release 1.1's. Sign-off's
-       timing group judges the stage's first layout; if constrained or
-       clocks fails on the spares, their CLK pins move to the nearest leaf
-       of their cluster's clock.
+     - None needed: sign-off's constrained and clocks checks passed on the
+       stage's layout with the spare registers unclocked, so they stay off
+       the tree, which stays release 1.1's. The own clock check counts them
+       apart (see the record *Release 1.2 spare cells*).
      - Release 1.2 sign-off, timing group (constrained and clocks).
    * - S2
      - minor
