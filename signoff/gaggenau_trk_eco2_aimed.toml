@@ -13,8 +13,8 @@ synth = "build/eco/synth/gaggenau_trk.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Every other module is simulated as written, so that each draw falls in
-# trk_axi_regs or trk_pilot
+# Every other module is simulated as written, so that draws fall in
+# trk_axi_regs, trk_pilot and the top
 
 [[mutants.keep]]
 module = "trk_sync"
