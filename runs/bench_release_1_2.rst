@@ -52,8 +52,12 @@ each clk_cfg edge outside an AXI reset and test mode:
      - ready is 1 otherwise, except that ``awready`` and ``arready`` may
        stay 0 after an AXI reset until they first rise
 
-The ready rules are those of the interface page ("AXI4-Lite transfers"). The
-case generator adds these cases in the bench 1.2 runs:
+The ready rules are those of the interface page ("AXI4-Lite transfers").
+``make eco12-bench-fails`` shows the bench failing on a slave that holds
+``wready`` at 1 (``wready_low``), on one whose ``rdata`` changes while
+``rready`` is 0 (``rdata_held``), and on a run whose seed is not the case's.
+
+The case generator adds these cases in the bench 1.2 runs:
 
 .. list-table::
    :header-rows: 1
