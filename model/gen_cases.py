@@ -2454,7 +2454,7 @@ def clamp_checks(run):
 def restart_sums(run, pilots):
     model = run.model
     width, pilot_len = 100.0, 8
-    for round, offsets in enumerate(((3, 5, -4, 0), (0,))):
+    for again, offsets in enumerate(((3, 5, -4, 0), (0,))):
         session = Session(run, width, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots,
                           lead=40, write_pilots=False)
         run.finish_axi()
@@ -2467,12 +2467,12 @@ def restart_sums(run, pilots):
             cycle = max(cycle, run.cycle_at(ts) + 2)
             items[cycle] = (ts, ('pilot', x))
             cycle += 1
-        if round:
+        if again:
             closing = place(session, run, 256 * pilot_len + 30.0)
             items[max(cycle, run.cycle_at(closing) + 2)] = (closing, ('data', 0))
         run.run_until(max(items) + 1, stream(items))
         settle(run, 20)
-        if not round:
+        if not again:
             sums = list(model.sums)
             run.write(REG['CONTROL'], control(0, 0, pilot_len))
             run.finish_axi()

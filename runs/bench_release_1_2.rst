@@ -321,6 +321,21 @@ reason given, and those marked reachable are not tested.
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 30
+
+   * - Class
+     - Survivors
+   * - Equivalent at the ports, from the RTL's structure
+     - 6
+   * - Equivalent at the ports, not proved
+     - 20
+   * - Reachable and not tested
+     - 2
+   * - Not classed
+     - 1
+
+.. list-table::
+   :header-rows: 1
    :widths: 14 40 46
 
    * - Seed, number
@@ -347,11 +362,12 @@ reason given, and those marked reachable are not tested.
      - ``u_pilot.early_running`` without its reset
      - Equivalent at the ports (not proved). It is cleared at every tracking
        start and read only at a block close, which needs tracking.
-   * - 3 108
-     - ``u_pilot.mem_done`` without its reset
-     - Equivalent at the ports (not proved). With ``mem_request`` reset it
-       falls at the first clk_core edge after the release, before the first
-       clk_cfg edge.
+   * - 3 108, 5 1, 8 107
+     - ``u_pilot.mem_done`` and ``u_pilot.memory_issued`` without their
+       reset
+     - Equivalent at the ports (not proved). clk_core runs in reset and
+       ``mem_request`` is held at 0 there, so both fall within two clk_core
+       edges of a reset.
    * - 5 9
      - ``u_pilot.mem_read_data[7]`` inverted at the register's output
      - Equivalent at the ports. The inverted output feeds back, so the bit
@@ -401,12 +417,6 @@ reason given, and those marked reachable are not tested.
        registers' clock gate
      - Reachable only with ``scan_en`` high, which the bench never drives,
        since the RTL has no scan chains. Not tested.
-   * - 5 1, 8 107
-     - ``u_pilot.memory_issued`` without its reset
-     - Reachable and not tested. ``rst_n`` must assert in the cycle after an
-       SRAM access is issued and an access must be taken at the first clk_cfg
-       edge after the release. ``mem_done`` then rises without an access, and
-       that access answers with stale data.
    * - 8 1
      - ``u_pilot.pilot_count`` bit 20 stuck at 0
      - Reachable and not tested. It needs more than 2^20 pilot photons, about
