@@ -67,8 +67,8 @@ The case generator adds these cases in the bench 1.2 runs:
      - Cases
    * - ``pilot_write``
      - 30 register writes with a read of the same register started at the
-       same edge. 18 are fixed with W together with AW, one edge later and
-       one edge earlier, 12 drawn. A read whose address is taken at the edge
+       same edge. 18 have W together with AW, one edge later or one edge
+       earlier, and 12 have drawn timing. A read whose address is taken at the edge
        at which the write takes effect returns the new value, as "AXI4-Lite
        transfers" gives. Six pilot-sequence writes with W one or two edges
        after AW and a register, slot-count or pilot-sequence read started with
@@ -99,8 +99,9 @@ The case generator adds these cases in the bench 1.2 runs:
        histogram, and data photons in symbols 64 to 95 come out as data. Then
        ``pilot_len`` 65, 80, 97 and 127 with ``track_hyp`` 3, 4, 6 and 7 give
        the ``NCO_T_END`` of ``pilot_len`` 64. ``STATUS.busy`` is read 0 to 15
-       cycles after lone pilot photons, and a block 0 stopped with sums of 1,
-       0 and 3 leaves no sum in the block 0 after the restart.
+       cycles after lone pilot photons. Tracking stops in a block 0 with
+       sums of 1, 0 and 3 and starts again, and the next block 0, with one
+       early photon, closes with an early sum of 1 and a background sum of 0.
    * - ``drain_overrun``
      - Each overrun flag is cleared with a STATUS read taken at the edge of
        the write. A second backlog, with offsets that every hypothesis's
@@ -306,6 +307,113 @@ modules of which the read design has no instance (``trk_sync``,
      - 671
      - 25
      - 29
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Seed
+     - Mutants
+     - Survivors, release 1.1 bench
+     - Survivors, release 1.2 bench
+   * - 3
+     - 52
+     - 4
+     - 2
+   * - 5
+     - 50
+     - 5
+     - 4
+   * - 6
+     - 52
+     - 5
+     - 2
+   * - 7
+     - 54
+     - 6
+     - 2
+   * - 8
+     - 55
+     - 10
+     - 4
+   * - 15
+     - 54
+     - 10
+     - 2
+   * - 17
+     - 51
+     - 7
+     - 3
+   * - 18
+     - 50
+     - 4
+     - 2
+   * - 22
+     - 51
+     - 2
+     - 0
+   * - 24
+     - 52
+     - 1
+     - 0
+   * - 26
+     - 52
+     - 4
+     - 4
+   * - 27
+     - 50
+     - 3
+     - 0
+   * - 29
+     - 52
+     - 4
+     - 2
+   * - 45
+     - 50
+     - 9
+     - 2
+   * - All
+     - 725
+     - 74
+     - 29
+
+Of release 1.1's 74 survivors, 45 are now caught. The run that first fails
+on each, with what catches it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Run
+     - Caught
+     - Mutants
+   * - ``reset_axi``
+     - 11
+     - AXI reset of the channel state of memory accesses, the ready
+       registers in reset, ``b_take`` without ``bready``, ``wready_q`` stuck
+       at 1, ``!mem_done`` in ``access_open``
+   * - ``reset_core``
+     - 8
+     - ready, ``rvalid`` and ``write_fire`` logic, with back-pressure and
+       exact edges
+   * - ``pilot_write``
+     - 8
+     - memory grants with a read started with AW, the write decode,
+       ``awready`` logic, W taken without its handshake
+   * - ``limits``
+     - 6
+     - ``photon_busy`` through ``STATUS.busy``, the background sum at a
+       tracking restart
+   * - ``bin_hits``
+     - 5
+     - strobes with W first, AW and W taken without their handshake, read
+       data bit 11, ``wready_q`` stuck at 1
+   * - ``bank_swap``
+     - 4
+     - the reset hold of ``awready`` and ``arready``
+   * - ``drain_overrun``
+     - 3
+     - the overrun clears of hypotheses 0 and 2, ``sum_early`` bit 15
 
 Sign-off's own draws on the 1.2 bench (design, bench and mutants on a copy of
 the release 1.1 configuration with ``eco/design_1_2.json``,
