@@ -394,8 +394,8 @@ on each, with what catches it:
        at 1, ``!mem_done`` in ``access_open``
    * - ``reset_core``
      - 8
-     - ready, ``rvalid`` and ``write_fire`` logic, with back-pressure and
-       exact edges
+     - the ready registers, the write response, ``rvalid`` and the W
+       capture, around ``rst_n`` with drawn timing and exact edges
    * - ``pilot_write``
      - 8
      - memory grants with a read started with AW, the write decode,
