@@ -33,3 +33,20 @@ gaggenau_trk_eco1,setup_slack_ns,1.22659
 gaggenau_trk_eco1,synth_cells,34517
 gaggenau_trk_eco1,timed_endpoints,27839
 gaggenau_trk_eco1,wire_length_um,2.3024e+06
+gaggenau_trk_eco2,bench_dropped_photons,0
+gaggenau_trk_eco2,bench_loop_latency_cycles,17
+gaggenau_trk_eco2,bench_lost_photons,0
+gaggenau_trk_eco2,bench_throughput_mphotons_s,90.001
+gaggenau_trk_eco2,cell_area_um2,461723
+gaggenau_trk_eco2,core_area_um2,4.38503e+06
+gaggenau_trk_eco2,die_area_um2,4.4736e+06
+gaggenau_trk_eco2,excepted_endpoints,4
+gaggenau_trk_eco2,exceptions,8
+gaggenau_trk_eco2,hold_slack_ns,0.154473
+gaggenau_trk_eco2,max_delays_ns,5
+gaggenau_trk_eco2,period_ns,11.111
+gaggenau_trk_eco2,power_mw,83.0125
+gaggenau_trk_eco2,setup_slack_ns,1.21043
+gaggenau_trk_eco2,synth_cells,34517
+gaggenau_trk_eco2,timed_endpoints,27839
+gaggenau_trk_eco2,wire_length_um,2.30633e+06
