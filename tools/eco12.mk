@@ -58,3 +58,23 @@ $(eco12_work)/6_final.png: $(eco12_work)/6_final.def flow/spare_image.tcl eco/sp
 	@test -s $@ || { echo "eco12: no picture written"; exit 1; }
 
 eco12-layout: $(eco12_work)/6_final.def $(eco12_work)/6_final.gds $(eco12_work)/6_final.v $(eco12_work)/6_final.png
+
+# Metal-only trial on release 1.2's database, outside make signoff and CI
+ECO12_TRIAL ?= $(ECO12_DIR)/trial
+eco12_trial_work := $(abspath $(ECO12_TRIAL))
+eco12_trial_results := $(eco12_trial_work)/results/sky130hd/gaggenau_trk/base
+
+.PHONY: eco12-spare-trial
+
+eco12-spare-trial: $(eco12_results)/6_final.odb eco/spare_trial.tcl eco/eco_lib.tcl
+	rm -rf $(eco12_trial_work) && mkdir -p $(eco12_trial_results)
+	cp $(eco12_results)/6_final.sdc $(eco12_trial_results)/6_final.sdc
+	$(eco12_orfs) WORK_HOME=$(eco12_trial_work) run RUN_SCRIPT=$(abspath eco/spare_trial.tcl) RUN_LOG_NAME_STEM=trial \
+		ECO_START=$(eco12_results)/6_final.odb ECO_OUT=$(eco12_trial_results)/6_final.odb \
+		ECO_SDC=$(abspath constraints/flow.sdc) ECO_LIB=$(abspath eco/eco_lib.tcl)
+	@grep -q "^trial: database written" $(eco12_trial_work)/logs/sky130hd/gaggenau_trk/base/trial.log \
+		|| { echo "eco12-spare-trial: the trial failed"; exit 1; }
+	$(eco12_orfs) WORK_HOME=$(eco12_trial_work) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+		ODB_FILE=$(eco12_trial_results)/6_final.odb DEF_FILE=$(eco12_trial_work)/6_final.def
+	@grep "^trial:\|^Scan chain" $(eco12_trial_work)/logs/sky130hd/gaggenau_trk/base/trial.log
+	signoff run signoff/gaggenau_trk_spare_trial.toml -j $(JOBS) --only frozen,routing,antenna --out $(eco12_trial_work)/signoff
