@@ -444,9 +444,12 @@ endpoints needed none.
        pin of a don't-touch instance and a pin on a don't-touch net, so a
        later change stops at its first connection.
      - Done: the plan's steps now clear don't-touch first and set it again
-       last.
-     - A trial of steps 1 to 5 on a copy of release 1.2's database that
-       joins one register of ``pilot_west`` to its leaf and chain.
+       last, and a trial followed them (``make eco12-spare-trial``).
+     - ``make eco12-spare-trial``: a sticky bit from ``pilot_west``'s
+       register, NOR2 and inverter joined to its leaf, reset and chain 2 on a
+       copy of release 1.2's database; no cell moved or was added, and
+       sign-off's frozen (with base layers), routing and antenna checks
+       passed (record *Release 1.2 spare cells*).
    * - S3
      - minor
      - Step 1 takes the nearest register with a direct scan successor, and

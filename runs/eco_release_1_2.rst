@@ -243,6 +243,34 @@ within 40 um of its target, clear of the keep-out, the macro halos and the
 placement blockages, every input on its cluster's tie net and every output
 open).
 
+A metal-only trial
+------------------
+
+``make eco12-spare-trial`` follows the plan's steps for using a spare on a
+copy of the release 1.2 database (``eco/spare_trial.tcl``). It builds a
+sticky copy of ``u_pilot.close_mark`` from ``pilot_west``'s first register,
+a NOR2 and an inverter: don't-touch cleared, the register's clock and scan
+enable taken from the nearest ``u_pilot`` register with a scan successor
+(``u_pilot.symbols_classified[1]``, 12.3 um away), its reset from the
+nearest register with one (``u_input.act_offset[52]``, 100.6 um away), the
+register put into chain 2 after that neighbour, D from the NOR2 and the
+inverter, and only the changed nets routed again, with the fill kept. Then
+sign-off's frozen check, with the base layers kept, and its routing and
+antenna checks ran on the result::
+
+  trial: 0 of 386370 cells changed place, master or orientation, 0 cells added
+  trial: spare_pilot_west_sdfrtp_1_0/D setup 8.477 ns, hold 0.300 ns
+  trial: spare_pilot_west_sdfrtp_1_0/SCD setup 9.286 ns, hold 0.288 ns
+  Scan chain 2: 742 flops, 1 domain(s)
+  PASS  frozen       6 of 6 items passed, 72 s
+  PASS  routing      6 of 6 items passed, 175 s
+  PASS  antenna      1 of 1 items passed
+
+The trial is not a release and runs in neither ``make signoff`` nor CI. It
+did not run equivalence, the bench or the other timing checks on the
+changed design, and its timing figures are the router's extraction at the
+slow corner.
+
 What failed on the way
 ----------------------
 
