@@ -268,8 +268,8 @@ antenna checks ran on the result::
 
 The trial is not a release and runs in neither ``make signoff`` nor CI. It
 did not run equivalence, the bench or the other timing checks on the
-changed design, and its timing figures are the router's extraction at the
-slow corner.
+changed design, and its timing figures come from the flow's own extraction
+in the trial's session.
 
 What failed on the way
 ----------------------
