@@ -172,6 +172,14 @@ How the stage is built
      - the clusters: name, target, the logic they serve, and their mix
    * - ``signoff/gaggenau_trk_eco2.toml``
      - the sign-off configuration of release 1.2
+   * - ``eco/bench_1_2.patch``, ``eco/tests_1_2.patch``,
+       ``eco/design_1_2.json``
+     - the completed testbench, its generated cases, and the design as
+       sign-off reads it (record *Release 1.2 testbench*)
+   * - ``eco/spare_trial.tcl``
+     - a metal-only trial of the steps below on a copy of release 1.2's
+       database (``make eco12-spare-trial``), which is not part of the
+       release
 
 ``eco/eco_lib.tcl`` holds the procedures of the release 1.1 script in a form
 that a later script can source. The release 1.1 script itself stays as
