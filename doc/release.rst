@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to release 1.1's routed layout, so that the
+next change to the block can be made in the metal layers alone, and
+completes the testbench at the AXI4-Lite port. The block's function, ports,
+registers, timing, clock tree and scan chains are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it brings
+   * - 666 spare cells in 15 clusters
+     - gates, multiplexers, buffers, delay cells, 84 scan registers and a
+       tie cell in each cluster, beside the register file, the pilot
+       discriminator, the loop filter, the NCO, the packer, each histogram
+       engine and slot mapper, and the input stage (*Release 1.2 spare
+       cells*)
+   * - completed testbench
+     - random back-pressure on ``bready`` and ``rready``, random gaps and
+       both orders of AW and W in every run, from a printed seed; handshake
+       assertions on the slave's outputs; reads beside writes of the same
+       register, every partial strobe, AXI resets that cut each kind of open
+       access, ``pilot_len`` 65 to 127 and ``track_hyp`` 3 to 7
+   * - ``gaggenau_trk_spares.csv``
+     - a new hand-off view: every spare with its cell, place, cluster and
+       tie net (integration notes, Spare cells)
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The test changes are patches in ``eco/`` (``bench_1_2.patch`` and the
+generated ``tests_1_2.patch``), applied by ``make eco12-source`` to a copy of
+release 1.1's patched sources under ``build/eco12/src``. ``make
+eco12-layout`` runs the spare-cell stage on release 1.1's routed database,
+and ``make eco12-signoff`` signs the result off with
+``signoff/gaggenau_trk_eco2.toml``, builds its views and the spare-cell list,
+and runs its own checks. Equivalence takes release 1.1's reference synthesis,
+since the RTL is release 1.1's. ``make signoff`` builds releases 1.0, 1.1 and
+1.2 in turn from a clean build folder.
+
+To build an earlier release alone, check out its tag (``release-1.0``,
+commit 3f5c451; ``release-1.1``, commit e5788b5) and run ``make signoff``.
+Here, ``make synth equiv flow`` rebuilds release 1.0 from its unchanged RTL
+and scripts, and ``make eco-signoff`` then rebuilds release 1.1 on it.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Cells added, removed, resized, moved
+     - 666, 0, 0, 0 (bounds 676, 0, 0, 0)
+   * - Nets rerouted
+     - 342 (bound 1,500)
+   * - Utilization of the core less the keep-out
+     - 45.28% (45.14% in release 1.1; window 44.5% to 45.5%)
+   * - Setup and hold slack, both modes, ss, tt and ff
+     - +1.210 ns, +0.154 ns
+   * - Latest clk_core register at ss, with the late derate
+     - 2.881 ns (limit 3.0 ns)
+   * - Crossing skew at ss and ff
+     - 0.372 ns and 0.198 ns (limit 0.5 ns)
+   * - Scan chains
+     - 5,891 flops, as in release 1.1; the spare registers are on none
+   * - Bench throughput, loop latency
+     - 90.001 M photons/s, 17 cycles (the completed bench starts AXI
+       operations at other cycles; 18 in release 1.1)
+   * - Aimed mutant draws on ``trk_axi_regs`` and ``trk_pilot``
+     - 29 survivors of 725 (74 with release 1.1's bench)
+   * - Power on the workload (estimate), static IR drop
+     - 83.0 mW, 0.23%
+
+The figures come from ``make signoff`` on commit fee7613, run in a fresh
+clone with an empty build folder (71.5 minutes, SIGNOFF PASS for releases
+1.0, 1.1 and 1.2, own checks 7 of 7 on each), and ``signoff run --release``
+on the release 1.2 configuration of the same build (19.5 minutes, SIGNOFF
+PASS, 31 checks). The record of these runs is
+``runs/signoff_release_1_2.rst``.
+
+The spare-cell stage is recorded in ``runs/eco_release_1_2.rst`` and the
+testbench in ``runs/bench_release_1_2.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- 29 mutants of the aimed draws survive: 26 classed as equivalent at the
+  ports (6 from the RTL's structure, 20 by reasoning, none proved with the
+  equivalence tool), 2 reachable and not tested (``pilot_count`` bit 20,
+  which needs about a million pilot photons, and ``scan_en`` at the clk_cfg
+  clock gate), and one not classed (histogram engine 0's clock inverted).
+- The bench draws back-pressure only over the first 8 clk_cfg edges of an
+  operation, and starts a read only together with a write, never while a
+  write is already open.
+- The spares' plan maps release 1.1's change onto them on paper; no
+  metal-only change has been made on release 1.2's database yet.
+- The limitations of releases 1.1 and 1.0 below hold for release 1.2 too.
+
 Release 1.1
 -----------
 

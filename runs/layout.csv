@@ -16,3 +16,4 @@ closure,cts,40775,450306,44.6,1.677,,0.000,0.150,,,propagated,
 closure,global_route,,,,,,,,,,propagated,1
 closure,detail_route,41381,455553,45.1,1.229,1.229,0.000,0.154,,0,extracted,
 eco_1_1,eco_route,41421,455877,45.1,1.227,1.227,0.000,0.154,,0,extracted,
+eco_1_2,eco_spares,42087,461723,45.3,1.210,1.210,0.000,0.154,,0,extracted,
