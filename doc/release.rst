@@ -7,7 +7,10 @@ Release 1.2
 Release 1.2 adds spare cells to release 1.1's routed layout, so that the
 next change to the block can be made in the metal layers alone, and
 completes the testbench at the AXI4-Lite port. The block's function, ports,
-registers, timing, clock tree and scan chains are release 1.1's.
+registers, timing, clock tree and scan chains are release 1.1's. The release
+is the commit tagged ``release-1.2``. Its build inputs are those of commit
+fee7613, on which the runs below were made, and the commits after it add
+the metal-only trial and documents only.
 
 .. list-table::
    :header-rows: 1

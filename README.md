@@ -29,8 +29,8 @@ PASS** for all three configurations (`signoff/gaggenau_trk.toml`,
 `signoff/gaggenau_trk_eco1.toml` and `signoff/gaggenau_trk_eco2.toml`),
 with all own checks passing on each layout and every set of hand-off views
 built. `signoff run --release` on the release 1.2 configuration passed too.
-The record is [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst).
-No item is open in [signoff/pending](signoff/pending). To build release
+The record is [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst),
+and the release is the commit tagged `release-1.2`. No item is open in [signoff/pending](signoff/pending). To build release
 1.0 or 1.1 alone, see Building below.
 
 | Target | Limit | Release 1.2 | Run |
