@@ -286,10 +286,14 @@ two and in the top. ``make eco12-aimed`` runs the 14 seeds of release 1.1's
 aimed draws (3, 5, 6, 7, 8, 15, 17, 18, 22, 24, 26, 27, 29 and 45), two at a
 time with 3 threads each, in about 8 minutes (``build/bench12/aimed_v3``).
 The RTL is release 1.1's, so each seed draws the same 725 mutants as before.
-Every draw passes both bars of the mutants check. Each still ends in SIGNOFF
-FAIL, as release 1.1's did, because four ``[[mutants.keep]]`` entries name
-modules of which the read design has no instance (``trk_sync``,
-``trk_clock_mux``, ``trk_sram_512x32`` and ``trk_sram_256x32``).
+Every draw passes both bars of the mutants check. In these runs each still
+ended in SIGNOFF FAIL, as release 1.1's did, because four
+``[[mutants.keep]]`` entries named modules of which the read design has no
+instance of its own (``trk_sync``, ``trk_clock_mux``, ``trk_sram_512x32`` and
+``trk_sram_256x32``, which sit only inside kept modules). The configuration
+now leaves them out. Seed 3 run again with it drew the same 52 mutants with
+the same verdicts, and its mutants check passed all 11 items
+(``build/bench12/aimed_try3``).
 
 .. list-table::
    :header-rows: 1

@@ -17,14 +17,6 @@ gds = "$layout/6_final.gds"
 # trk_axi_regs, trk_pilot and the top
 
 [[mutants.keep]]
-module = "trk_sync"
-reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
-
-[[mutants.keep]]
-module = "trk_clock_mux"
-reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
-
-[[mutants.keep]]
 module = "trk_clock_gate"
 reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
 
@@ -33,15 +25,7 @@ module = "trk_clocks"
 reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
 
 [[mutants.keep]]
-module = "trk_sram_512x32"
-reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
-
-[[mutants.keep]]
 module = "trk_sram_1024x8"
-reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
-
-[[mutants.keep]]
-module = "trk_sram_256x32"
 reason = "draws aimed at trk_axi_regs and trk_pilot, as in release 1.1's aimed draws"
 
 [[mutants.keep]]
