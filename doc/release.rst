@@ -10,7 +10,8 @@ completes the testbench at the AXI4-Lite port. The block's function, ports,
 registers, timing, clock tree and scan chains are release 1.1's. The release
 is the commit tagged ``release-1.2``. Its build inputs are those of commit
 fee7613, on which the runs below were made, and the commits after it add
-the metal-only trial and documents only.
+the metal-only trial, a cleaner configuration of the aimed mutant draws and
+documents, none of which the release's build or sign-off reads.
 
 .. list-table::
    :header-rows: 1

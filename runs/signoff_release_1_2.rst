@@ -9,7 +9,8 @@ views and ran its own checks, then did the same for release 1.1 on release
 signoff/gaggenau_trk_eco2.toml --release -j 8`` then ran on the same build
 from the project's own folder, where the lock is found, from 00:42 to
 01:01 (19.5 minutes). The commits after fee7613 add the
-metal-only trial, which is in neither run, and documents.
+metal-only trial, which is in neither run, a cleaner configuration of the
+aimed mutant draws, which neither run reads, and documents.
 
 The final DEFs of all three releases equal, byte for byte, those of the
 earlier builds (releases 1.0 and 1.1 those of *Release 1.1 sign-off*,
