@@ -11,7 +11,7 @@ registers, timing, clock tree and scan chains are release 1.1's. The release
 is the commit tagged ``release-1.2``. Its build inputs are those of commit
 fee7613, on which the runs below were made, and the commits after it add
 the metal-only trial, a cleaner configuration of the aimed mutant draws and
-documents, none of which the release's build or sign-off reads.
+documents, none of which changes what the release's build or sign-off runs.
 
 .. list-table::
    :header-rows: 1
