@@ -41,7 +41,7 @@ and the release is the commit tagged `release-1.2`. No item is open in [signoff/
 | Size | about 35,000 placed cells and seven SRAMs at four hypotheses | three hypotheses and six SRAMs: 34,517 synthesized and 41,421 routed cells, and 666 spares | synthesis, sign-off `frozen` |
 | Setup and hold, both modes, ss, tt and ff | 0 | +1.210 ns, +0.154 ns | sign-off |
 | Insertion delay at ss, latest register, with the 5% late derate (without) | 3.0 ns clk_core, 3.5 ns divided | clk_core 2.881 (2.744) ns, clk_cfg 2.858 ns, clk_sym 2.709 ns | own clock check |
-| Skew at ss, without derates | 0.6 ns in a domain, 0.5 ns at crossings | 0.23 ns in clk_core, 0.372 ns at crossings (0.198 ns at ff) | own clock check |
+| Skew at ss, without derates | 0.6 ns in a domain, 0.5 ns at crossings | 0.22 ns in clk_core, 0.372 ns at crossings (0.198 ns at ff) | own clock check |
 | Utilization of the core less the keep-out | 45% | 45.3% with the spares | own floorplan check |
 | Outline | width to height 1 to 1.25 | 2,330 x 1,920 um (1.21), 4,473,600 um2 | sign-off goal `die_area_um2` |
 | Static IR drop | 3% per rail | 0.23% at 83.0 mW (estimate: the SRAMs have typical views only) | sign-off |
