@@ -293,6 +293,30 @@ $(ECO12_SRC)/applied: $(ECO_SRC)/applied $(ECO12_PATCHES)
 # The spare-cell stage on release 1.1's routed layout
 include tools/eco12.mk
 
+# Release 1.3 sources
+# Release 1.3 adds STATUS.tdc_loss as a metal-only change on release 1.2's
+# spare cells: its patches (eco/*_1_3.patch, in name order: the testbench,
+# the RTL, the generated cases) apply to a copy of release 1.2's patched
+# sources under build/eco13/src. eco/tests_1_3.mk writes and checks the
+# cases.
+ECO13_DIR := build/eco13
+ECO13_SRC := $(ECO13_DIR)/src
+ECO13_PATCHES := $(sort $(wildcard eco/*_1_3.patch))
+
+.PHONY: eco13-source
+eco13-source: $(ECO13_SRC)/applied
+
+$(ECO13_SRC)/applied: $(ECO12_SRC)/applied $(ECO13_PATCHES)
+	@rm -rf $(ECO13_SRC) && mkdir -p $(ECO13_SRC)
+	cp -r $(ECO12_SRC)/rtl $(ECO12_SRC)/tb $(ECO12_SRC)/tests $(ECO13_SRC)/
+	@for patch in $(ECO13_PATCHES); do \
+	    echo "eco13-source: applying $$patch"; \
+	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO13_SRC) < $$patch || { rm -rf $(ECO13_SRC); exit 1; }; \
+	done
+	@touch $@
+
+-include eco/tests_1_3.mk
+
 
 # Release 1.1 test patch
 # eco/tests.patch is generated: it holds the release 1.1 cases that the model

@@ -6,9 +6,10 @@ decoder. It takes one photon timestamp per clk_core cycle, maps it onto the
 transmitter's slot grid, histograms the pilot photons under every slot-width
 hypothesis, tracks slot phase and width with a second-order loop, and passes
 every data photon to the decoder tagged with its symbol, slot and sub-slot.
-This page gives what you can see at the ports and registers of release 1.1.
-Release 1.0 differs only in ``ID`` and in ``STATUS.pilot_miss``, as their rows
-say. The units inside are described in the plan (doc/plan.rst).
+This page gives what you can see at the ports and registers of release 1.3.
+Releases 1.0 to 1.2 differ only in ``ID``, ``STATUS.pilot_miss`` and
+``STATUS.tdc_loss``, as their rows say (release 1.2 has the function of
+release 1.1). The units inside are described in the plan (doc/plan.rst).
 
 Ports
 -----
@@ -190,9 +191,9 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7472_6B02
-     - Block identifier and version: 0x7472_6B02 from release 1.1,
-       0x7472_6B01 in release 1.0.
+     - 0x7472_6B03
+     - Block identifier and version: 0x7472_6B03 from release 1.3,
+       0x7472_6B02 in releases 1.1 and 1.2, 0x7472_6B01 in release 1.0.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -210,7 +211,10 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
        [3] ``busy``: accepted photons are in flight. [4] ``t_end_valid``: the
        block end time is computed. [5] ``pilot_miss``, sticky, from release
        1.1: a pilot block closed without an early or a late pilot photon
-       (see "Pilot miss"). It reads 0 in release 1.0. [8+\ *h*]
+       (see "Pilot miss"). It reads 0 in release 1.0. [6] ``tdc_loss``,
+       sticky, from release 1.3: the TDC dropped photons since the bit was
+       last cleared (see "TDC loss"). It reads 0 in releases 1.0 to 1.2.
+       [8+\ *h*]
        ``overrun[h]``, sticky. Writing 1 to a sticky bit clears it at the
        clk_core edge after the write, where a new set at that edge wins.
    * - 0x00C
@@ -418,6 +422,32 @@ bit at that same edge, the set wins and the bit stays 1. A write of 0 leaves
 it as it is. The resets act on it as on ``overrun[h]`` (see "What each reset
 does"). In release 1.0 the bit reads 0 and a write to it has no effect.
 
+TDC loss
+--------
+
+``TDC_DROPPED`` counts the photons that the TDC reports as dropped on
+``tdc_drop``. Software that wants to know only whether photons were lost
+would have to read the counter and compare it with its last reading, so from
+release 1.3 the block also keeps the sticky bit ``STATUS.tdc_loss`` (bit 6).
+
+The bit is set at each clk_core edge at which ``TDC_DROPPED`` grows, and at
+no other edge. ``tdc_drop`` passes one register in the input stage, so if the
+clk_core edge *n* samples ``tdc_drop`` not 0, ``TDC_DROPPED`` grows by that
+number and ``tdc_loss`` is 1 after edge *n* + 1. This holds whether or not
+tracking is on, while the histogram bins are cleared, and while the clk_sym
+domain is in reset, as the counter does. A value of ``tdc_drop`` sampled at
+the edge at which ``rst_n`` resets the input stage is lost, as it is for the
+counter.
+
+A write of 1 to bit 6 of ``STATUS`` clears the bit at the first clk_core edge
+after the clk_cfg edge at which the write takes effect. If ``TDC_DROPPED``
+grows at that same edge, the set wins and the bit stays 1. A write of 0
+leaves it as it is, and so does a write with any strobe other than 1111,
+which is refused with SLVERR. Bits 5 and 6 are cleared independently, each
+by its own 1 in the same write. The resets act on it as on ``overrun[h]``
+(see "What each reset does"). In releases 1.0 to 1.2 the bit reads 0 and a
+write to it has no effect.
+
 AXI4-Lite transfers
 -------------------
 
@@ -524,7 +554,8 @@ What each reset does
        stage samples it high at edge *b*, the domains leave reset after edge
        *b* + 2 and the divided clocks rise at edge *b* + 3. Photons in flight
        are discarded. The counters and the sticky ``STATUS`` bits
-       (``pilot_miss``, ``overrun[h]``) are reset by ``rst_n`` alone. The SRAM contents are kept,
+       (``pilot_miss``, ``tdc_loss``, ``overrun[h]``) are reset by ``rst_n``
+       alone. The SRAM contents are kept,
        except that every histogram bin is cleared after release (512 clk_core
        cycles). Photons presented during the clear are dropped. The slot
        counts read 0 until written, and the pilot sequence must be written
@@ -532,7 +563,7 @@ What each reset does
    * - ``s_axi_aresetn``
      - Synchronous in clk_cfg. Resets the AXI channel state and the register
        file, but not the counters or status kept in the other domains, so
-       ``pilot_miss`` and ``overrun[h]`` keep their values.
+       ``pilot_miss``, ``tdc_loss`` and ``overrun[h]`` keep their values.
        Tracking stops as described above. The loop filter keeps the gains and
        Doppler rate of the last commit. After power-up it must be 0 for at
        least two ``cfg_clk_out`` rising edges, since ``rst_n`` does not reset
@@ -540,8 +571,8 @@ What each reset does
    * - ``rst_sym_n``
      - Synchronous in clk_sym, delayed until the photons in flight have been
        output. Resets the loop filter (including its Doppler accumulator) and
-       the decoder output stage, and leaves ``pilot_miss`` and ``overrun[h]``
-       as they are. While in reset, the loop filter's gains and
+       the decoder output stage, and leaves ``pilot_miss``, ``tdc_loss`` and
+       ``overrun[h]`` as they are. While in reset, the loop filter's gains and
        Doppler rate follow ``GAINS`` and ``DOPPLER_*`` as they stand, so they
        need no commit after the reset.
 

@@ -5,12 +5,14 @@ gaggenau_trk is the pilot-aided PPM slot and Doppler tracker of a deep-space
 optical ground receiver. It is one flat sky130hd block that runs at 90 MHz at
 the slow corner (ss, 1.60 V, 100 C), with clocks divided by 2 and 4 on the
 block. The parameter ``HYPOTHESES`` sets the number of slot-width hypotheses
-(3 to 5). The block is built with three, which gives six SRAM macros and
-about 34,000 synthesized cells, because that count came nearest the planned
-35,000 placed cells. This page is the specification of its units, pipeline,
-arithmetic, clocking, resets, modes and floorplan in release 1.1, which adds
-the status flag ``pilot_miss`` to release 1.0 (see "Pilot blocks and the
-discriminator"). The ports and registers are in doc/interface.rst.
+(3 to 5). The block is built with three, which gives six SRAM macros and about
+34,000 synthesized cells, because that count came nearest the planned 35,000
+placed cells. This page is the specification of its units, pipeline,
+arithmetic, clocking, resets, modes and floorplan in release 1.3. Release 1.1
+adds the status flag ``pilot_miss`` to release 1.0 (see "Pilot blocks and the
+discriminator"), release 1.2 changes no function, and release 1.3 adds the
+status flag ``tdc_loss`` (see "Photon path"). The ports and registers are in
+doc/interface.rst.
 
 Signal format
 -------------
@@ -97,6 +99,15 @@ the inverse *I* rounded to 28 bits, ``(I + 2^15) >> 16`` saturated at
 values. The offsets are relative to the tracked hypothesis, which is
 therefore mapped with exactly the NCO's inverse, so ``T_end``, the epoch
 step and the re-base all follow the tracked grid.
+
+TDC loss (from release 1.3). The input stage adds the stage-1 register of
+``tdc_drop`` to ``tdc_drop_count`` (``TDC_DROPPED``) at every clk_core edge,
+and at the same edge sets the sticky flag ``tdc_loss`` when that register is
+not 0, whether tracking is on or not. The flag is kept in clk_core beside the
+counter. A ``STATUS`` write of 1 to bit 6 clears it at the first clk_core edge
+after the clk_cfg edge at which the write takes effect, and a set at that edge
+wins, as for ``overrun[h]`` and ``pilot_miss``. Only ``rst_n`` resets it. Its
+register view is in the interface page, section "TDC loss".
 
 Classification (stage 7), with the tracked hypothesis's fields:
 
