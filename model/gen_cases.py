@@ -906,6 +906,8 @@ def case_smoke(seed):
     for slot in (0, 1, 77, 128, 255):
         run.read(count_addr(slot))
     run.read(pilot_addr(64 + 3), expect=pilots[64 + 3])
+    if tdc_loss_built(run):
+        tdc_loss_checks(run)
     return finish(run, marks=True)
 
 
@@ -1035,6 +1037,8 @@ def case_reset_core(seed):
         raise CaseError('reset_core: no photon in the cycle before acceptance resumes')
     run.note('first access after the last release at cycle %d, first accepted photon at %d'
              % (first.start, accepted[0].cycle))
+    if tdc_loss_built(run):
+        tdc_loss_reset(run, 'rst_n')
     return finish(run)
 
 
@@ -1157,6 +1161,8 @@ def case_reset_axi(seed):
     run.read_results()
     if run.bench != '1.0':
         cut_checks(run, pilots)
+    if tdc_loss_built(run):
+        tdc_loss_reset(run, 's_axi_aresetn')
     return finish(run)
 
 def case_reset_sym(seed):
@@ -1228,6 +1234,8 @@ def case_reset_sym(seed):
                      if photon.cycle > leave and photon.cls != 'x')
         if not any(photon.cycle == first.cycle - 1 and photon.cls == 'x' for photon in photons):
             raise CaseError('reset_sym: no dropped photon before acceptance resumes')
+    if tdc_loss_built(run):
+        tdc_loss_reset(run, 'rst_sym_n')
     return finish(run, marks=True, skip={serial})
 
 
@@ -1758,6 +1766,199 @@ def pilot_miss_checks(run):
 
     settle(run)
     run.read_results()
+
+
+# STATUS.tdc_loss, from release 1.3
+
+def tdc_loss_built(run):
+    return run.model.release == '1.3'
+
+
+def loss_flag(op):
+    return (op.rdata >> tm.TDC_LOSS_BIT) & 1
+
+
+# TDC drops added by hand to another source, a dict of cycle to count. A class rather
+# than a closure, so that copies of a run take their own.
+class Drops:
+    def __init__(self, source=None):
+        self.source = source
+        self.items = {}
+
+    def __call__(self, run, cycle):
+        ts, drop, info = self.source(run, cycle) if self.source else (None, 0, None)
+        return ts, min(drop + self.items.get(cycle, 0), 15), info
+
+    def add(self, cycle, count):
+        self.items[cycle] = count
+        return cycle
+
+
+# the clk_cfg edge at which a STATUS write made now takes effect, found on a copy
+def write_edge(run, source, data, delay=0):
+    probe, probe_source = copy.deepcopy((run, source))
+    with probe.exact():
+        op = probe.write(REG['STATUS'], data, delay=delay)
+    probe.finish_axi(probe_source)
+    return max(op.handshake, op.data_handshake)
+
+
+def expect_flags(run, what, ops, values):
+    shown = [loss_flag(op) for op in ops]
+    if shown != list(values):
+        raise CaseError('%s: %s: tdc_loss reads %s, not %s' % (run.name, what, shown,
+                                                                 list(values)))
+
+
+# Drops of each count with no photon, a drop at the edges around a clear, writes that
+# must leave the flag, and STATUS reads beside STATUS writes
+def tdc_loss_checks(run):
+    status, loss = REG['STATUS'], 1 << tm.TDC_LOSS_BIT
+    source = Drops()
+    run.finish_axi()
+    run.note('from release 1.3: STATUS.tdc_loss set by drops of 1 to 15, a drop one edge')
+    run.note('before, at and after the edge of a clear, writes that leave the flag, and')
+    run.note('STATUS reads beside STATUS clears')
+
+    # a clear, then a drop of each count
+    for count in range(1, 16):
+        run.write(status, loss)
+        before = run.read(status)
+        run.finish_axi(source)
+        total = run.model.tdc_dropped
+        source.add(run.cycle + 3, count)
+        run.run(6, source)
+        after = run.read(status)
+        dropped = run.read(REG['TDC_DROPPED'], expect=(total + count) & tm.MASK32)
+        run.finish_axi(source)
+        expect_flags(run, 'drop of %d' % count, (before, after), (0, 1))
+
+    # a drop sampled one edge before, at or after the clk_cfg edge of a clear
+    shown = []
+    for offset in (-1, 0, 1):
+        source.add(run.cycle + 3, 1)
+        run.run(6, source)
+        edge = write_edge(run, source, loss)
+        with run.exact():
+            write = run.write(status, loss)
+        source.add(edge + offset, 1)
+        run.finish_axi(source)
+        with run.exact():
+            read = run.read(status)
+        run.finish_axi(source)
+        if max(write.handshake, write.data_handshake) != edge:
+            raise CaseError('%s: the clear took effect at %d, not %d' % (
+                run.name, max(write.handshake, write.data_handshake), edge))
+        expect_flags(run, 'drop %+d edges from a clear' % offset, [read], [int(offset >= 0)])
+        shown.append('%d at %d' % (loss_flag(read), edge + offset))
+    run.note('a drop sampled one edge before, at and after the edge of a clear: flag %s'
+             % ', '.join(shown))
+
+    # writes that must leave the flag: 0, pilot_miss alone, every other bit, and a
+    # clear with a partial strobe
+    source.add(run.cycle + 3, 2)
+    run.run(6, source)
+    kept = []
+    for data, strobe in ((0, 0xF), (1 << tm.PILOT_MISS_BIT, 0xF), (~loss & tm.MASK32, 0xF),
+                         (loss, 0x7), (loss, 0xE)):
+        run.write(status, data, strb=strobe, expect=tm.OKAY if strobe == 0xF else tm.SLVERR)
+        kept.append(run.read(status))
+    run.write(status, loss)
+    cleared = run.read(status)
+    run.finish_axi(source)
+    expect_flags(run, 'writes without a clear', kept + [cleared], [1] * len(kept) + [0])
+
+    # STATUS read beside a STATUS clear, in each order, with the flag set
+    pairs = []
+    for delay in (0, 1, -1, 2, -2):
+        source.add(run.cycle + 3, 3)
+        run.run(6, source)
+        with run.exact():
+            pairs.append(run.write_beside_read(status, loss, status, delay=delay))
+        run.finish_axi(source)
+    for _ in range(4):
+        source.add(run.cycle + 3, 4)
+        run.run(6, source)
+        pairs.append(run.write_beside_read(status, loss, status))
+        run.finish_axi(source)
+    run.note('STATUS reads beside STATUS clears show tdc_loss %s' % ' '.join(
+        '%d' % loss_flag(read) for _, read in pairs))
+    run.read(status)
+    run.finish_axi(source)
+
+
+# STATUS clears and reads queued over the traffic of a run, each pair at its cycle
+def tdc_loss_traffic(run, first, last, count):
+    step = max(1, (last - first) // count)
+    run.note('from release 1.3: %d STATUS clears and reads from cycle %d, every %d cycles'
+             % (count, first, step))
+    for cycle in range(first, first + step * count, step):
+        run.write(REG['STATUS'], 1 << tm.TDC_LOSS_BIT, cycle=cycle)
+        run.read(REG['STATUS'], cycle=cycle)
+
+
+# The flag set by a drop with photons in flight, then one reset alone, and STATUS read
+# in the first cycle after it. Only rst_n clears the flag. The photons are background
+# in data symbols, so no block is marked and no pilot entry is used. rst_sym_n ends
+# twice, at its pin and where the clk_sym domain leaves reset, so it pulses twice.
+def tdc_loss_reset(run, pin, width=25.0, pilot_len=16):
+    model = run.model
+    session = Session(run, width, pilot_len, offsets=(0, 1700, -1700), phase=0.1,
+                      write_pilots=False)
+    source = Drops(Tdc(session.grid.photons(run.rng, session.frame_time(256 * 20),
+                                            session.frame_time(256 * 110),
+                                            background=0.9 / PERIOD_UNITS),
+                       depth=1 << 20))
+    run.run_until(run.cycle_at(session.frame_time(256 * 24)), source)
+    kept = int(pin != 'rst_n')
+    for moment in ('pin', 'domain') if pin == 'rst_sym_n' else ('pin',):
+
+        # clear the flag, then set it by a drop
+        with run.exact():
+            run.write(REG['STATUS'], 1 << tm.TDC_LOSS_BIT)
+            cleared = run.read(REG['STATUS'])
+        run.finish_axi(source)
+        drop = source.add(run.cycle + 4, 9)
+        run.run(8, source)
+        with run.exact():
+            before = run.read(REG['STATUS'])
+        run.finish_axi(source)
+
+        # reset with accepted photons in flight. Photons presented while rst_n holds the
+        # domains in reset are counted nowhere, so the TDC holds them until after it.
+        run.run(20, source)
+        run.run_while(lambda: not (model.en_cfg and model.busy() and model.accepting), source)
+        flight = sum(1 for photon in model.pipe if photon is not None and photon.accepted)
+        held = None if pin == 'rst_n' else source
+        run.set_pin(pin, 0)
+        low = run.cycle
+        run.run({'rst_n': 12, 's_axi_aresetn': 7, 'rst_sym_n': 24}[pin], held)
+        run.set_pin(pin, 1)
+        release = at = run.cycle
+        if moment == 'domain':
+            probe, probe_source = copy.deepcopy((run, source))
+            probe.run_while(lambda: not any(event[1] == 'sym reset leave' and event[0] >= release
+                                            for event in probe.model.events), probe_source)
+            at = [event[0] for event in probe.model.events if event[1] == 'sym reset leave'][-1]
+        with run.exact():
+            after = run.read(REG['STATUS'], cycle=at)
+            run.read(REG['TDC_DROPPED'])
+        run.run(4, held)
+        run.finish_axi(source)
+        expect_flags(run, '%s at its %s' % (pin, moment), [cleared, before, after],
+                     [0, 1, kept])
+        if not flight or after.start > at + (5 if pin == 'rst_n' else 1):
+            raise CaseError('%s: %d photons in flight at %s, STATUS read from %d after %d' % (
+                run.name, flight, pin, after.start, at))
+        run.note('from release 1.3: tdc_loss set by a drop at %d, %s low from %d to %d with %d '
+                 'photons in flight, STATUS read from %d%s: flag %d' % (
+                     drop, pin, low, release, flight, after.start,
+                     ', where the clk_sym domain leaves reset' if moment == 'domain' else '',
+                     kept))
+    run.run_while(lambda: not source.source.exhausted(), source)
+    settle(run, 40)
+    run.read(REG['STATUS'])
+    run.finish_axi()
 
 
 def case_bank_swap(seed):
@@ -2714,6 +2915,9 @@ def case_workload(seed):
                                       session.block_end(blocks - 1) + 60 * PERIOD_UNITS,
                                       background=3.0 / PERIOD_UNITS, pilot_mean=6.0,
                                       data_mean=0.5, jitter=0.3))
+    if tdc_loss_built(run):
+        tdc_loss_traffic(run, run.cycle_at(session.frame_time(0)),
+                         run.cycle_at(session.block_end(blocks - 1)), 24)
     run.run_while(lambda: not source.exhausted(), source)
     settle(run)
     run.read_results()

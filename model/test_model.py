@@ -737,3 +737,101 @@ def test_bench_1_2_case_follows_the_format(tmp_path):
     print('bench 1.2 %s: %d accesses cut' % (name, cuts))
     assert '0 seed %d\n' % (100 + gen_cases.RUN_NAMES.index(name)) in text
     assert cuts == 14
+
+
+# STATUS.tdc_loss, from release 1.3
+
+def lossy(release='1.3'):
+    import gen_cases
+    run = gen_cases.Run('probe', 9, [], release=release)
+    run.bring_up()
+    run.run(40)
+    return run, gen_cases.Drops()
+
+
+def loss(run):
+    return (run.model._read_register(0x008) >> tm.TDC_LOSS_BIT) & 1
+
+
+def test_release_1_3_id():
+    assert tm.TrkModel(release='1.3')._read_register(0x000) == 0x74726B03
+
+
+@pytest.mark.parametrize('count', range(1, 16))
+def test_each_drop_count_sets_the_flag_one_edge_after_the_counter(count):
+    run, source = lossy()
+    edge = source.add(run.cycle + 2, count)
+    run.run_until(edge + 1, source)
+    assert (run.model.tdc_dropped, loss(run)) == (0, 0)
+    run.run(1, source)
+    assert (run.model.tdc_dropped, loss(run)) == (count, 1)
+
+
+@pytest.mark.parametrize('offset, expected', [(-1, 0), (0, 1), (1, 1)])
+def test_a_drop_at_the_edge_of_a_clear_wins(offset, expected):
+    import gen_cases
+    run, source = lossy()
+    source.add(run.cycle + 2, 1)
+    run.run(6, source)
+    edge = gen_cases.write_edge(run, source, 1 << tm.TDC_LOSS_BIT)
+    with run.exact():
+        run.write(gen_cases.REG['STATUS'], 1 << tm.TDC_LOSS_BIT)
+    source.add(edge + offset, 1)
+    run.finish_axi(source)
+    run.run(4, source)
+    print('clear at %s, drop sampled at %d' % (events(run, 'tdc loss clear'), edge + offset))
+    assert events(run, 'tdc loss clear') == [edge + 1]
+    assert loss(run) == expected
+
+
+@pytest.mark.parametrize('data, strobe', [(0, 0xF), (1 << 5, 0xF), (0xFFFFFFBF, 0xF), (0x40, 0x7)])
+def test_writes_without_a_1_in_bit_6_leave_the_flag(data, strobe):
+    import gen_cases
+    run, source = lossy()
+    source.add(run.cycle + 2, 3)
+    run.run(6, source)
+    run.write(gen_cases.REG['STATUS'], data, strb=strobe,
+              expect=tm.OKAY if strobe == 0xF else tm.SLVERR)
+    run.finish_axi(source)
+    run.run(4)
+    assert loss(run) == 1 and not events(run, 'tdc loss clear')
+
+
+@pytest.mark.parametrize('pin, hold, kept', [('rst_n', 12, 0), ('s_axi_aresetn', 7, 1),
+                                             ('rst_sym_n', 24, 1)])
+def test_only_rst_n_clears_the_flag(pin, hold, kept):
+    run, source = lossy()
+    source.add(run.cycle + 2, 5)
+    run.run(6, source)
+    run.set_pin(pin, 0)
+    run.run(hold)
+    run.set_pin(pin, 1)
+    run.run(40)
+    assert loss(run) == kept
+    assert run.model.tdc_dropped == 5 * kept
+
+
+def test_release_1_1_has_no_tdc_loss():
+    import gen_cases
+    run, source = lossy(release='1.1')
+    source.add(run.cycle + 2, 7)
+    run.run(6, source)
+    run.write(gen_cases.REG['STATUS'], 1 << tm.TDC_LOSS_BIT)
+    run.finish_axi(source)
+    assert run.model.tdc_dropped == 7 and loss(run) == 0
+    assert not events(run, 'tdc loss clear')
+
+
+def test_release_1_3_case_sets_and_clears_the_flag(tmp_path):
+    import gen_cases
+    name = 'smoke'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '1.3',
+                        '1.2'))
+    assert format_errors(str(tmp_path / name / 'stim.txt'), TIMED) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    drops = re.findall(r'^\d+ dr ([0-9a-f])$', text, re.M)
+    print('release 1.3 %s: %d drop lines, %d STATUS writes' % (name, len(drops),
+                                                               text.count(' wr 0008 ')))
+    assert {int(count, 16) for count in drops} == set(range(1, 16))
+    assert '0 rd 0000 74726b03' not in text and ' rd 0000 74726b03 ' in text

@@ -21,10 +21,12 @@ BINS = 512
 DRAIN_LAST_WRITE = 514        # after the close reaches stage 10
 DRAIN_RESULT = 515
 PILOT_MISS_BIT = 5
+TDC_LOSS_BIT = 6
 
-# releases and their ID values; 1.1 adds STATUS.pilot_miss
-RELEASES = ('1.0', '1.1')
-ID_VALUES = {'1.0': 0x74726B01, '1.1': 0x74726B02}
+# releases and their ID values; 1.1 adds STATUS.pilot_miss and 1.3 STATUS.tdc_loss.
+# Release 1.2 has the logic and ID of release 1.1, so its cases are those of 1.1.
+RELEASES = ('1.0', '1.1', '1.3')
+ID_VALUES = {'1.0': 0x74726B01, '1.1': 0x74726B02, '1.3': 0x74726B03}
 ID_VALUE = ID_VALUES['1.0']
 
 MASK4 = 0xF
@@ -336,6 +338,8 @@ class TrkModel:
         self.pilot_miss = 0
         self.pilot_miss_set = 0
         self.pilot_miss_clear = 0
+        self.tdc_loss = 0
+        self.tdc_loss_clear = 0
 
         # clear the packer and slot-count state
         self.lanes = []
@@ -487,6 +491,8 @@ class TrkModel:
                        int(engine.op == DRAIN)]
         if self.release != '1.0':
             fields.append(self.pilot_miss)
+        if self.release == '1.3':
+            fields.append(self.tdc_loss)
         return '%d %s' % (edge, ' '.join('%x' % int(value) for value in fields))
 
     def _domain_edge(self, edge, cfg_edge, sym_edge, photon, drop, pins, master):
@@ -569,6 +575,7 @@ class TrkModel:
         else:
             self.now = (self.now + NOW_STEP) & MASK32
         self.tdc_dropped = (self.tdc_dropped + self.stage1_drop) & MASK32
+        tdc_loss_set = self.release == '1.3' and self.stage1_drop != 0
 
         # shift the pipeline
         self.pipe = [None, photon, photon2] + self.pipe[2:6] + [photon7] + self.pipe[7:12]
@@ -623,6 +630,12 @@ class TrkModel:
                               or self.pilot_miss_set)
         self.pilot_miss_set = 0
         self.pilot_miss_clear = 0
+
+        # and the TDC loss flag, set at each edge at which TDC_DROPPED grows
+        if self.tdc_loss_clear:
+            self.events.append((edge, 'tdc loss clear'))
+        self.tdc_loss = int((self.tdc_loss and not self.tdc_loss_clear) or tdc_loss_set)
+        self.tdc_loss_clear = 0
 
         # apply the register writes of this edge
         for addr, data in register_writes:
@@ -1132,7 +1145,8 @@ class TrkModel:
         status = (int(self.clear_done()) | (self.tracking << 1)
                   | (int(bool(self.sym_request or self.sym_reset)) << 2)
                   | (int(self.busy()) << 3) | (self.t_end_valid << 4)
-                  | (self.pilot_miss << PILOT_MISS_BIT) | (self.overrun << 8))
+                  | (self.pilot_miss << PILOT_MISS_BIT) | (self.tdc_loss << TDC_LOSS_BIT)
+                  | (self.overrun << 8))
         values = {
             0x000: self.id_value,
             0x004: self.control,
@@ -1181,6 +1195,8 @@ class TrkModel:
             self.overrun_clear |= (data >> 8) & ((1 << self.hypotheses) - 1)
             if self.release != '1.0':
                 self.pilot_miss_clear |= (data >> PILOT_MISS_BIT) & 1
+            if self.release == '1.3':
+                self.tdc_loss_clear |= (data >> TDC_LOSS_BIT) & 1
         elif addr == 0x00C:
             self.gains = data & 0x3F0F
         elif addr == 0x010:
