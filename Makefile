@@ -317,6 +317,10 @@ $(ECO13_SRC)/applied: $(ECO12_SRC)/applied $(ECO13_PATCHES)
 
 -include eco/tests_1_3.mk
 
+# Synthesis of release 1.3's RTL and the metal-only stage on release 1.2's
+# routed layout
+include tools/eco13.mk
+
 
 # Release 1.1 test patch
 # eco/tests.patch is generated: it holds the release 1.1 cases that the model
