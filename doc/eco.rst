@@ -587,3 +587,271 @@ The ``[frozen]`` table keeps ports, pins, pin order, outline, placement,
 clock tree, netlist and logic, with the spares (``spare_*``) excepted,
 because they are new cells by design. It leaves out the base layers, which
 the spares change where they stand in place of fillers.
+
+Release 1.3 metal-only change
+=============================
+
+Release 1.3 adds the sticky status bit ``tdc_loss`` (STATUS bit 6) and
+changes the block ID to 0x7472_6B03 (interface page, sections "Registers"
+and "TDC loss"). The change is made in metal alone on release 1.2's routed
+layout: every cell of release 1.2, fill included, keeps its master, place and
+orientation, and the new logic is wired from release 1.2's spare cells. This
+section is the plan; the result is recorded in ``runs/eco_release_1_3.rst``.
+
+How the change is built
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Role
+   * - ``eco/rtl_1_3.patch``
+     - the RTL change on release 1.2's sources (``make eco13-source`` builds
+       ``build/eco13/src``)
+   * - ``make eco13-synth``
+     - the reference synthesis of the patched RTL, built with release 1.0's
+       operator choices as release 1.1's was, which equivalence compares the
+       layout with; it is not laid out
+   * - ``eco/tdc_loss.tcl``
+     - the metal-only stage on release 1.2's routed database
+       (``make eco13-layout``), with the procedures of ``eco/eco_lib.tcl``
+   * - ``signoff/gaggenau_trk_eco3.toml``
+     - the sign-off configuration of release 1.3
+   * - ``eco/bench_1_3.patch``, ``eco/tests_1_3.patch``,
+       ``eco/design_1_3.json``
+     - the testbench change, the generated release 1.3 cases, and the design
+       as sign-off reads it (record *Release 1.3 testbench*)
+
+The RTL
+-------
+
+``trk_input`` gains two clk_core registers, ``tdc_loss`` and
+``tdc_loss_clear_seen``, beside the ``TDC_DROPPED`` counter: ``tdc_loss`` is
+set when the stage-1 register ``in_drop`` is not 0, which is the edge at which
+the counter grows, and is cleared at the first edge of a clear request that
+``tdc_loss_clear_seen`` has not yet seen. ``trk_axi_regs`` gains the clk_cfg
+register ``tdc_loss_clear``, loaded from bit 6 of a STATUS write exactly as
+``pilot_miss_clear`` is from bit 5, returns ``tdc_loss`` in bit 6 of STATUS,
+and returns 0x7472_6B03 for ID. The structure is that of ``pilot_miss``
+(release 1.1), so the clear has the same timing and the same reset rules.
+
+The gates
+---------
+
+The function needs three registers and 16 gates. Each maps onto one named
+spare, from the two clusters that stand beside the logic it joins:
+``input`` (target 1009, 778 um) beside ``u_input.in_drop`` and the clk_core
+copies of ``u_input``, and ``regs_axi`` (target 1131, 133 um) beside the AXI
+write data select, the STATUS write strobe and the read data registers of
+``u_regs``. The cluster ``regs_file`` is not used: the write data select of
+bit 6 stands at (1151, 45) um, 90 um from ``regs_axi`` and 740 um from
+``regs_file``, and its ``a22oi_1`` could not drive the longer wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Function
+     - Spare
+     - Inputs (existing nets by name), output net
+   * - no drop in bits 0, 1
+     - ``spare_input_nor2_1_3``
+     - ``u_input.in_drop[0]``, ``[1]``; ``eco13_drop_01_n``
+   * - no drop in bits 2, 3
+     - ``spare_input_nor2_1_4``
+     - ``u_input.in_drop[2]``, ``[3]``; ``eco13_drop_23_n``
+   * - any drop (OR of the four bits)
+     - ``spare_input_nand2_1_5``
+     - the two above; ``eco13_drop_any``
+   * - no drop
+     - ``spare_input_inv_2_2``
+     - ``eco13_drop_any``; ``eco13_drop_none``
+   * - clear request, low
+     - ``spare_input_inv_2_0``
+     - ``eco13_clear_far``; ``eco13_clear_n``
+   * - keep, low: !(tdc_loss and (no request or request seen))
+     - ``spare_input_o21ai_1_1``
+     - A1 ``eco13_clear_n``, A2 ``u_input.tdc_loss_clear_seen``, B1
+       ``u_input.tdc_loss``; ``eco13_keep_n``
+   * - next state: any drop or keep
+     - ``spare_input_nand2_1_0``
+     - ``eco13_drop_none``, ``eco13_keep_n``; ``eco13_loss_next``
+   * - ``u_input.tdc_loss``
+     - ``spare_input_sdfrtp_1_0``
+     - D ``eco13_loss_next``; Q net ``u_input.tdc_loss``
+   * - ``u_input.tdc_loss_clear_seen``
+     - ``spare_input_sdfrtp_1_1``
+     - D ``eco13_clear_far``; Q net ``u_input.tdc_loss_clear_seen``
+   * - drive of the 800 um wire to the read data
+     - ``spare_input_buf_8_0``
+     - ``u_input.tdc_loss``; ``eco13_loss_far``
+   * - clear request next state: STATUS write and data bit 6
+     - ``spare_regs_axi_nor2_1_1``
+     - ``net4033`` (the STATUS write strobe, low, which the
+       ``overrun_clear`` gates and release 1.1's clear request share),
+       ``_05831_`` (the selected write data bit 6, low: the output of the
+       ``a22oi`` select ``_38237_``); ``eco13_clear_next``
+   * - ``u_regs.tdc_loss_clear``
+     - ``spare_regs_axi_sdfrtp_1_0``
+     - D ``eco13_clear_next``; Q net ``u_regs.tdc_loss_clear``
+   * - drive of the 650 um wire to the clk_core registers
+     - ``spare_regs_axi_buf_8_0``
+     - ``u_regs.tdc_loss_clear``; ``eco13_clear_far``
+   * - register word of a read, low
+     - ``spare_regs_axi_nand2_1_0``
+     - ``eco_register_word_out``, ``eco_address_page_out`` (release 1.1's
+       read select); ``eco13_word_page_n``
+   * - STATUS bit 6 set, low
+     - ``spare_regs_axi_nand2_1_1``
+     - ``u_regs.araddr_q[3]``, ``eco13_loss_far``; ``eco13_status_set_n``
+   * - old read data bit 6, low
+     - ``spare_regs_axi_inv_2_0``
+     - ``_02476_`` (the net that drove ``rdata_q[6]/D``); ``eco13_old_6_n``
+   * - read data bit 6: STATUS and tdc_loss, or the old term
+     - ``spare_regs_axi_o21ai_1_0``
+     - A1 ``eco13_word_page_n``, A2 ``eco13_status_set_n``, B1
+       ``eco13_old_6_n``; ``eco13_next_6`` to ``u_regs.rdata_q[6]/D``
+   * - ID word or old read data bit 0, low
+     - ``spare_regs_axi_nor2_1_0``
+     - ``eco_rdata_0_out`` (which drove ``rdata_q[0]/D``),
+       ``eco_id_word_out``; ``eco13_id_or_n``
+   * - read data bit 0
+     - ``spare_regs_axi_inv_2_1``
+     - ``eco13_id_or_n``; ``eco13_next_0`` to ``u_regs.rdata_q[0]/D``
+
+Release 1.1's ``eco_rdata_0`` clears bit 0 for the ID word (0x7472_6B02);
+ORing the ID word back gives 0x7472_6B03 with bit 1 still set by
+``eco_rdata_1``. The read select needs no new decode: release 1.1's
+``eco_register_word``, ``eco_address_page`` and address bit 3 give the
+STATUS word as they do for ``pilot_miss``. The stage finds each existing net
+by query (the registers by name, the STATUS write strobe as the one input
+that the ``overrun_clear`` gates share, the write data select as the one
+gate besides registers that reads ``wdata_q[6]``) and stops if the database
+differs from what this table says, or if a named spare is not as release
+1.2 left it (inputs on its tie net, outputs open).
+
+Nets: 19 new (three register outputs and 16 gate outputs). Existing nets
+cut and rejoined: ``rdata_q[6]/D`` and ``rdata_q[0]/D`` move to the new gates,
+whose inputs take their old drivers' nets; each scan successor's ``SCD``
+moves to the new register's ``Q``. Existing nets that gain pins: the four
+``in_drop`` bits, ``net4033``, ``_05831_``, the three release 1.1 select
+nets, ``araddr_q[3]``, two clock leaves, two scan enables, two reset nets and
+the two neighbours' ``Q``; the two tie nets lose the used pins. That is 41
+nets whose pins change.
+
+Rules of the stage:
+
+- No cell is added, removed, resized or moved, fill included; the stage
+  stops if any start cell's master, place or orientation differs at its end,
+  or if the count of cells changed.
+- Don't-touch is cleared on the used spares and their clusters' tie nets
+  only, and set again on all of them at the end, so that no later repair
+  sizes a used spare either.
+- Only the nets whose pins changed lose their wires, and are routed again
+  incrementally. Antenna repair may only bridge layers (``repair_antennas
+  -jumper_only``), since diodes are base-layer cells; the stage stops if a
+  violation remains.
+- A new endpoint whose hold slack is under 0.1 ns on the routed wires, in
+  functional or shift mode, takes a ``dlygate4sd3_1`` of the nearest of the
+  ``input``, ``regs_file`` and ``regs_axi`` clusters, wired in front of it,
+  and the changed nets are routed again (two rounds at most).
+
+Registers, clock, reset and scan
+--------------------------------
+
+Each spare register takes the clock leaf and scan enable of the nearest
+register of its unit and clock domain that has a direct scan successor, and
+joins the chain between that register and its successor. It takes the reset
+net of the nearest register of its unit and domain that has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Register
+     - Neighbour
+     - Clock leaf, scan enable, reset
+     - Chain
+   * - ``tdc_loss``, then ``tdc_loss_clear_seen``
+     - ``u_input.act_offset[22]`` (9 um), then ``act_offset[78]``
+     - ``clknet_leaf_91_clk_distribution`` (clk_core), ``net5590``,
+       ``net5867``
+     - chain 3, 743 to 745 registers
+   * - ``tdc_loss_clear``
+     - ``u_regs.read_register`` (3 um), then ``read_memory_pending``
+     - ``clknet_leaf_10__00337_`` (clk_cfg), ``net5571``, ``net5949``
+       (from ``u_regs.domain_running``)
+     - chain 7 (clk_cfg part), 737 to 738 registers
+
+The other six chains keep their lengths (741, 741, 741, 741, 706, 741). Each
+leaf gains one or two sinks beside registers that it already clocks, within
+a few micrometres of the neighbour, so its wire grows by the spare's short
+branch. The expected effect is a few picoseconds of insertion on that leaf
+and none elsewhere; the own clock check measures skew and insertion of each
+clock at ss and ff before and after (record).
+
+Timing of the new paths
+-----------------------
+
+No path is cut: every crossing is timed at its ratio like every other.
+
+- ``in_drop`` to ``tdc_loss`` (clk_core to clk_core): four gates within the
+  ``input`` cluster and 80 to 120 um of wire from the ``in_drop`` registers;
+  a full clk_core cycle (11.111 ns).
+- ``tdc_loss`` to ``rdata_q[6]`` (clk_core to clk_cfg): ``buf_8``, about
+  800 um of wire and two gates; the capture is the clk_cfg edge after the
+  launch, 11.111 ns later, as for ``pilot_miss``.
+- ``tdc_loss_clear`` to ``tdc_loss_clear_seen`` and to ``tdc_loss`` (clk_cfg
+  to clk_core): ``buf_8`` and about 650 um of wire, captured at the next
+  clk_core edge (11.111 ns). Hold is taken at the same edge; the path
+  holds a register's clock-to-output, a buffer and 650 um of wire, so its
+  hold margin at ff is expected well above 0.1 ns, unless the clk_cfg leaf
+  arrives far earlier than the clk_core leaf (timed by the stage and by
+  sign-off).
+- STATUS write to ``tdc_loss_clear`` and the read select to ``rdata_q[0]``
+  and ``[6]`` (clk_cfg to clk_cfg): one or two gates more than release 1.1's
+  paths into the same registers, which had several ns to spare.
+- Scan links: the new registers stand 3 to 9 um from their neighbours on the
+  same leaf; hold in shift mode rests on the flip-flop's clock-to-output and
+  is timed by the stage, which pads it if short.
+
+Expected changes
+----------------
+
+These bounds are set before the first sign-off run of release 1.3 and are
+the goals of its configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``
+     - 0
+     - a metal-only change adds no cell
+   * - ``cells_removed``
+     - 0
+     - nor removes one (fill included)
+   * - ``cells_resized``
+     - 0
+     - nor sizes one
+   * - ``cells_moved``
+     - 0
+     - nor moves one
+   * - ``nets_rerouted``
+     - 300
+     - 41 nets whose pins change, up to eight more for hold pads, and the
+       neighbours that the detailed router moves: release 1.1's ECO moved
+       0.8 nets for each new cell and release 1.2's stage 0.5, which for 19
+       used spares with about 60 changed pins gives some 20 to 50. The
+       bound leaves room for the clock leaves, reset nets and scan enables,
+       which are long nets rerouted whole.
+
+The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and
+base layers. It does not keep the netlist or the logic, which the change
+rewires by design, nor the clock tree, whose two leaves gain the spare
+registers as sinks.

@@ -49,6 +49,25 @@ dict for {cluster box} $boxes {
 }
 puts "spare_image: [dict size $boxes] clusters marked"
 
+# Spares that a metal-only change used, if a list is given, each marked by a
+# box on met2, which the picture draws in another colour
+if { [info exists ::env(ECO_USED_SPARES)] } {
+  set file [open $::env(ECO_USED_SPARES)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set mark [expr { 12 * [$block getDbUnitsPerMicron] }]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || ![string match spare_* $name] } {
+      error "spare_image: $name is no spare of the layout"
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer met2] [expr { [$box xMin] - $mark }] \
+      [expr { [$box yMin] - $mark }] [expr { [$box xMax] + $mark }] [expr { [$box yMax] + $mark }]
+  }
+  puts "spare_image: [llength $names] used spares marked"
+}
+
 set hidden {}
 foreach kind {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset Nets/Scan Nets/Analog {Instances/Physical/Fill cell}} {
   lappend hidden -display_option [list $kind false]
