@@ -508,6 +508,12 @@ Where requests meet
    * - A pilot-sequence read and write pending together, of any entries
      - Memory accesses are made one at a time in clk_core, the write first,
        so a read of the written entry returns the new value.
+   * - A pilot-sequence write taken while a memory read is open, the read's
+       address taken at an earlier edge and its access waiting behind no
+       other
+     - The read's access is made first, so a read of the written entry
+       returns the old value. The write's access follows it, and the write
+       answers later.
    * - ``s_axi_aresetn`` while a memory access is in progress in clk_core
      - The access completes in clk_core and its result is discarded. The
        slave takes no new address (``awready`` and ``arready`` stay 0) until

@@ -5,6 +5,7 @@ import argparse
 import collections
 import contextlib
 import copy
+import itertools
 import math
 import multiprocessing
 import os
@@ -32,10 +33,25 @@ TIMED_HEADER = [
     '# idle edges before it; both are drawn from the seed, as the bench draws them',
     '# flags: w starts with the write before it, f has no drawn timing, d a given delay,',
     '# c is cut by an AXI reset']
+# bench 1.3 lists the ready hold after the pattern and starts an o line while the
+# operation before its run of o lines is open
+OPEN_HEADER = [
+    HEADER[0],
+    '# AXI operations are listed at the cfg_clk_out edge after which they start',
+    '# mark blocks count from the start of the run; final ends with the block end time',
+    '# wr: address, data, strobe, response, clk_cfg edges from AW to W (negative where W',
+    '# leads), bready pattern, hold, gap, AW, W and B edges, flags',
+    '# rd: address, data, response, rready pattern, hold, gap, AR and R edges, flags',
+    '# the pattern gives ready for the first 8 edges after the start, the hold the edges',
+    '# after those in which ready stays low, and the gap the idle edges before the start;',
+    '# all three are drawn from the seed, as the bench draws them',
+    '# flags: w starts with the write before it, o starts while the operation before its',
+    '# run of o lines is open, gap edges after it started or after the o line before ended,',
+    '# f has no drawn timing, d a given delay, c is cut by an AXI reset']
 BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
 SCAN_HEADER = '# scan lines are accesses made on scan_clk while test_mode is 1, with no data checked'
 FILL_HEADER = '# a fill line writes one value into every histogram bin through the SRAM models'
-BENCHES = ('1.0', '1.2')
+BENCHES = ('1.0', '1.2', '1.3')
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
 
@@ -112,6 +128,11 @@ class AxiOp:
         self.presented = None
         self.cut = False
 
+        # from bench 1.3, ready held low after the pattern, and a start while the
+        # operation before is open
+        self.hold = 0
+        self.overlap = False
+
 
 # Draws shared with the testbench, which repeats them from the same seed: a 32-bit
 # xorshift, stepped once for each value
@@ -130,13 +151,18 @@ class Draws:
 
 DRAWN_DELAYS = (0, 1, 2, -1, -2)
 READY_EDGES = 8
+HOLD_EDGES = 57
 
 
 class AxiMaster:
-    def __init__(self, draws=None):
+    def __init__(self, draws=None, holds=False):
         self.queue = collections.deque()
         self.current = None
         self.side = None
+        self.follower = None
+        self.group = False
+        self.side_idle = 0
+        self.holds = holds
         self.finish_edge = -1
         self.awvalid = self.wvalid = self.arvalid = 0
         self.done = []
@@ -145,7 +171,7 @@ class AxiMaster:
 
     # the write and the read in progress; a read beside a write shares its start
     def channels(self):
-        ops = [op for op in (self.current, self.side) if op is not None]
+        ops = [op for op in (self.current, self.side, self.follower) if op is not None]
         write = next((op for op in ops if op.kind == 'wr'), None)
         read = next((op for op in ops if op.kind == 'rd'), None)
         return write, read
@@ -160,8 +186,10 @@ class AxiMaster:
     # bready or rready for the next edge, from the op's drawn pattern
     @staticmethod
     def ready(op):
-        if op is None or op.age >= READY_EDGES:
+        if op is None:
             return 1
+        if op.age >= READY_EDGES:
+            return int(op.age >= READY_EDGES + op.hold)
         return (op.ready >> op.age) & 1
 
     # draw the gap, the order of AW and W, and the ready pattern, in the bench's order
@@ -175,6 +203,11 @@ class AxiMaster:
             op.delay = DRAWN_DELAYS[self.draws() % len(DRAWN_DELAYS)]
         op.ready = self.draws() & 0xFF
 
+        # from bench 1.3, one operation in four holds ready low for up to 56 edges more
+        if self.holds:
+            value = self.draws()
+            op.hold = (value >> 2) % HOLD_EDGES if value % 4 == 0 else 0
+
     # An AXI reset ends every access of which a handshake was taken, and the master
     # drops it, as the fabric's own reset would. The next access may start at once.
     def cut(self, op, cycle):
@@ -187,12 +220,14 @@ class AxiMaster:
         self.idle_edges = 1
 
     def idle(self):
-        return self.current is None and self.side is None and not self.queue
+        return (self.current is None and self.side is None and self.follower is None
+                and not self.queue)
 
     def edge(self, cycle, slave, in_reset):
         write, read = self.channels()
         bready, rready = self.ready(write), self.ready(read)
         self.idle_edges += 1
+        self.side_idle += 1
         for op in (write, read):
             if op is not None:
                 op.age += 1
@@ -231,16 +266,24 @@ class AxiMaster:
                     read.resp = slave['rresp']
                     read.rdata = slave['rdata']
                     self._finish(read, cycle)
-        op = self.current
-
         # raise the later of AW and W after its delay, counting every clk_cfg edge
-        if op is not None and op is self.current and op.kind == 'wr' and op.delay:
-            op.edges += 1
-            if op.edges == abs(op.delay):
-                if op.delay > 0:
-                    self.wvalid = 1
-                else:
-                    self.awvalid = 1
+        for op in (self.current, self.follower):
+            if op is not None and op.kind == 'wr' and op.delay:
+                op.edges += 1
+                if op.edges == abs(op.delay):
+                    if op.delay > 0:
+                        self.wvalid = 1
+                    else:
+                        self.awvalid = 1
+
+        # from bench 1.3, start an operation on the other channel while the one before
+        # its run is open, its gap counted from that start or from the last one's end
+        if self.group and self.follower is None and self.queue and self.queue[0].overlap:
+            if self.side_idle > self.queue[0].gap and self.queue[0].cycle <= cycle:
+                self._begin(self.queue.popleft(), cycle, follower=True)
+        if (self.group and self.current is None and self.follower is None
+                and not (self.queue and self.queue[0].overlap)):
+            self.group = False
 
         # start the next operation, never at the edge that ended the last one, and
         # from bench 1.2 after its drawn gap
@@ -250,27 +293,42 @@ class AxiMaster:
                 self.draw(head)
                 if head.kind == 'wr' and len(self.queue) > 1 and self.queue[1].beside:
                     self.draw(self.queue[1])
-        if (self.current is None and self.side is None and self.queue
+                for op in itertools.takewhile(lambda op: op.overlap, list(self.queue)[1:]):
+                    self.draw(op)
+        if (self.current is None and self.side is None and self.follower is None
+                and not self.group and self.queue and not self.queue[0].overlap
                 and (cycle > self.finish_edge or self.draws is not None)
                 and self.queue[0].cycle <= cycle and self.idle_edges > self.queue[0].gap):
             op = self.queue.popleft()
-            op.start = cycle
-            self.current = op
-            if op.kind == 'wr':
-                self.awvalid = int(op.delay >= 0)
-                self.wvalid = int(op.delay <= 0)
-                if self.queue and self.queue[0].beside:
-                    self.side = self.queue.popleft()
-                    self.side.start = cycle
-                    self.arvalid = 1
-            else:
+            self._begin(op, cycle)
+            if op.kind == 'wr' and self.queue and self.queue[0].beside:
+                self.side = self.queue.popleft()
+                self.side.start = cycle
                 self.arvalid = 1
+            if self.queue and self.queue[0].overlap:
+                self.group = True
+                self.side_idle = 0
+
+    def _begin(self, op, cycle, follower=False):
+        op.start = cycle
+        if follower:
+            self.follower = op
+        else:
+            self.current = op
+        if op.kind == 'wr':
+            self.awvalid = int(op.delay >= 0)
+            self.wvalid = int(op.delay <= 0)
+        else:
+            self.arvalid = 1
 
     def _finish(self, op, cycle):
         op.finish = cycle
         self.finish_edge = max(self.finish_edge, cycle)
         self.idle_edges = 0
-        if op is self.current:
+        if op is self.follower:
+            self.follower = None
+            self.side_idle = 0
+        elif op is self.current:
             self.current = self.side
             self.side = None
         else:
@@ -403,7 +461,8 @@ class Run:
             self.model.trace = []
         self.rng = random.Random(seed)
         self.bench = Run.bench
-        self.master = AxiMaster(Draws(seed) if self.bench != '1.0' else None)
+        self.master = AxiMaster(Draws(seed) if self.bench != '1.0' else None,
+                                holds=self.bench == '1.3')
         self.fixed = False
         self.pins = dict(rst_n=0, s_axi_aresetn=0, rst_sym_n=1, test_mode=0, scan_en=0)
         self.pin_lines = [(0, pin, level) for pin, level in self.pins.items()]
@@ -437,19 +496,26 @@ class Run:
     # AXI
 
     # delay: clk_cfg edges from AW to W, negative when W comes first
+    # From bench 1.3, hold keeps ready low after the pattern, and overlap starts the
+    # operation while the one before its run of such operations is open. A fixed
+    # operation keeps the given gap.
     def write(self, addr, data, strb=0xF, cycle=None, expect=tm.OKAY, delay=0, fixed=None,
-              ready=0xFF):
+              ready=0xFF, hold=0, overlap=False, gap=0):
         op = AxiOp('wr', addr, data & tm.MASK32, strb,
                    self.cycle if cycle is None else cycle, expect, delay,
                    self.fixed if fixed is None else fixed)
-        op.ready = ready
-        self.master.queue.append(op)
-        return op
+        return self._queue(op, ready, hold, overlap, gap)
 
-    def read(self, addr, cycle=None, expect=None, fixed=None, ready=0xFF):
+    def read(self, addr, cycle=None, expect=None, fixed=None, ready=0xFF, hold=0,
+             overlap=False, gap=0):
         op = AxiOp('rd', addr, 0, 0xF, self.cycle if cycle is None else cycle, expect,
                    fixed=self.fixed if fixed is None else fixed)
-        op.ready = ready
+        return self._queue(op, ready, hold, overlap, gap)
+
+    def _queue(self, op, ready, hold, overlap, gap):
+        if (hold or overlap) and self.bench != '1.3':
+            raise CaseError('%s: ready holds and overlaps need bench 1.3' % self.name)
+        op.ready, op.hold, op.overlap, op.gap = ready, hold, overlap, gap
         self.master.queue.append(op)
         return op
 
@@ -674,7 +740,8 @@ class Run:
 
         end = self.cycle - 1
         with open(os.path.join(folder, 'stim.txt'), 'w') as f:
-            f.write('\n'.join(HEADER if self.bench == '1.0' else TIMED_HEADER) + '\n')
+            f.write('\n'.join({'1.0': HEADER, '1.2': TIMED_HEADER}.get(self.bench, OPEN_HEADER))
+                    + '\n')
             if any(op.beside for op in self.master.done):
                 f.write(BESIDE_HEADER + '\n')
             if self.scan_lines:
@@ -694,18 +761,19 @@ class Run:
                 f.write('%d fig %s %x\n' % (end, name, value))
 
     # an AXI line of bench 1.2, with the drawn timing and the edges the model expects
-    @staticmethod
-    def timed_line(op):
-        flags = ''.join(flag for flag, on in (('w', op.beside), ('f', op.fixed),
-                                              ('d', op.given_delay), ('c', op.cut)) if on)
+    def timed_line(self, op):
+        flags = ''.join(flag for flag, on in (('w', op.beside), ('o', op.overlap),
+                                              ('f', op.fixed), ('d', op.given_delay),
+                                              ('c', op.cut)) if on)
         resp = 0 if op.cut else op.resp
         answer = 0 if op.cut else op.presented
+        ready = '%02x' % op.ready if self.bench == '1.2' else '%02x %d' % (op.ready, op.hold)
         if op.kind == 'wr':
-            return '%d wr %04x %08x %x %x %d %02x %d %d %d %d %s' % (
-                op.start, op.addr, op.data, op.strb, resp, op.delay, op.ready, op.gap,
+            return '%d wr %04x %08x %x %x %d %s %d %d %d %d %s' % (
+                op.start, op.addr, op.data, op.strb, resp, op.delay, ready, op.gap,
                 op.handshake or 0, op.data_handshake or 0, answer, flags or '-')
-        return '%d rd %04x %08x %x %02x %d %d %d %s' % (
-            op.start, op.addr, 0 if op.cut else op.rdata, resp, op.ready, op.gap,
+        return '%d rd %04x %08x %x %s %d %d %d %s' % (
+            op.start, op.addr, 0 if op.cut else op.rdata, resp, ready, op.gap,
             op.handshake or 0, answer, flags or '-')
 
     def presented(self):
@@ -2338,6 +2406,8 @@ def case_pilot_write(seed):
         register_decode_checks(run)
     if run.bench != '1.0':
         beside_checks(run)
+    if run.bench == '1.3':
+        open_checks(run)
 
     engine = run.model.engines[0]
     if (engine.peak, engine.peak_count) != ((16 << 4) | 8, 3 * pilot_len):
@@ -2687,6 +2757,124 @@ def restart_sums(run, pilots):
                         'after it' % (run.name, sums, loop_sums.rdata, background.rdata))
     run.note('block 0 with sums %s stopped, then a block 0 with one early photon closes with '
              'LOOP_SUMS %x and LOOP_BACKGROUND %x' % (sums, loop_sums.rdata, background.rdata))
+
+# Bench 1.3 checks
+
+# Reads started while a write is open and writes started while a read is open. The
+# channels proceed independently: a register write takes effect at its later
+# handshake whatever the read channel does, a read's data are those of the edge after
+# its address, and memory accesses are made one at a time, a pending write first.
+def open_checks(run):
+    model = run.model
+    run.note('bench 1.3: reads started while a write is open, writes started while a read')
+    run.note('is open, with responses held by bready or rready for up to 64 edges')
+    if model.control & 1 or model.tracking or model.busy():
+        raise CaseError('%s: the open accesses need tracking off and the path empty' % run.name)
+    groups = []
+
+    # a write held by bready through the gaps of five reads
+    with run.exact():
+        write = run.write(REG['EPOCH_INIT'], 0x0BADCAFE, ready=0, hold=48)
+    reads = [run.read(REG['EPOCH_INIT'], overlap=True, expect=0x0BADCAFE),
+             run.read(REG['STATUS'], overlap=True), run.read(count_addr(9), overlap=True),
+             run.read(pilot_addr(600), overlap=True, expect=0x44),
+             run.read(REG['GAINS'], overlap=True)]
+    groups.append(('register write held', write, reads))
+
+    # AW taken and W six edges later, with reads before and after W's handshake
+    with run.exact():
+        write = run.write(REG['DOPPLER_LO'], 0x600DF00D, delay=6)
+        reads = [run.read(REG['DOPPLER_LO'], overlap=True),
+                 run.read(REG['DOPPLER_LO'], overlap=True, gap=6, expect=0x600DF00D)]
+    groups.append(('write with W late', write, reads))
+
+    # a register read held by rready while writes change it
+    run.write(REG['WIDTH_INIT_LO'], 0x11223344)
+    with run.exact():
+        read = run.read(REG['WIDTH_INIT_LO'], ready=0, hold=40, expect=0x11223344)
+    writes = [run.write(REG['WIDTH_INIT_LO'], 0x55667788, overlap=True),
+              run.write(REG['GAINS'], 0x00001A05, overlap=True),
+              run.write(REG['WIDTH_INIT_LO'], 0x99AABBCC, overlap=True)]
+    groups.append(('register read held', read, writes))
+    run.read(REG['WIDTH_INIT_LO'], expect=0x99AABBCC)
+
+    # a pilot-sequence write held by bready, with reads of its entry and of another
+    with run.exact():
+        write = run.write(pilot_addr(602), 0x5C, ready=0, hold=30)
+        reads = [run.read(pilot_addr(602), overlap=True, expect=0x5C),
+                 run.read(pilot_addr(600), overlap=True, gap=2, expect=0x44)]
+    groups.append(('pilot-sequence write held', write, reads))
+
+    # a pilot-sequence read held by rready while its entry is written
+    with run.exact():
+        read = run.read(pilot_addr(602), ready=0, hold=30, expect=0x5C)
+        writes = [run.write(pilot_addr(602), 0xA3, overlap=True, gap=1)]
+    groups.append(('pilot-sequence read held', read, writes))
+    run.read(pilot_addr(602), expect=0xA3)
+
+    # a pilot-sequence write started one edge after a read of its entry, whose access
+    # is then in progress, and the reverse
+    with run.exact():
+        read = run.read(pilot_addr(601))
+        writes = [run.write(pilot_addr(601), 0x71, overlap=True)]
+    groups.append(('write behind a pilot-sequence read', read, writes))
+    with run.exact():
+        write = run.write(pilot_addr(601), 0x17)
+        reads = [run.read(pilot_addr(601), overlap=True), run.read(count_addr(10), overlap=True)]
+    groups.append(('reads behind a pilot-sequence write', write, reads))
+
+    # a slot-count read held by rready while registers and the pilot sequence are written
+    with run.exact():
+        read = run.read(count_addr(11), ready=0, hold=56)
+    writes = [run.write(REG['EPOCH_INIT'], 0x0000BEEF, overlap=True),
+              run.write(pilot_addr(603), 0x3E, overlap=True),
+              run.write(REG['STATUS'], 1 << tm.TDC_LOSS_BIT, overlap=True)]
+    groups.append(('slot-count read held', read, writes))
+    run.read(pilot_addr(603), expect=0x3E)
+    run.finish_axi()
+
+    # with drawn timing, each of a write or a read followed by two operations of the
+    # other kind
+    names = ('EPOCH_INIT', 'DOPPLER_LO', 'WIDTH_INIT_LO', 'INV_INIT_LO', 'GAINS')
+    for n in range(20):
+        name = names[n % len(names)]
+        value = scramble(0x800 + n) & BASE_WRITABLE[name] & ~1
+        if n % 2:
+            first = run.write(REG[name], value)
+            others = [run.read(REG[name], overlap=True), run.read(pilot_addr(600 + n % 2),
+                                                                  overlap=True)]
+        else:
+            first = run.read(REG[name])
+            others = [run.write(REG[name], value, overlap=True),
+                      run.write(pilot_addr(604 + n), n, overlap=True)]
+        groups.append(('drawn', first, others))
+    run.finish_axi()
+
+    # every fixed group starts its first other operation while the first is open
+    lines = []
+    for what, first, others in groups:
+        opened = others[0].start < first.finish
+        if what != 'drawn' and not opened:
+            raise CaseError('%s: %s: the other operation started at %d, after the end at %d'
+                            % (run.name, what, others[0].start, first.finish))
+        if what != 'drawn':
+            lines.append('%s from %d to %d: %s' % (what, first.start, first.finish, ', '.join(
+                '%s %04x %d to %d' % (op.kind, op.addr, op.start, op.finish) for op in others)))
+    held = [group for group in groups if group[0] == 'register write held'][0]
+    if not all(op.finish < held[1].finish for op in held[2]):
+        raise CaseError('%s: a read outlasted the held write' % run.name)
+    late = [group for group in groups if group[0] == 'write with W late'][0]
+    if late[2][0].rdata == late[1].data or late[2][0].handshake >= late[1].data_handshake:
+        raise CaseError('%s: the read before W saw the write' % run.name)
+    stale = [group for group in groups if group[0] == 'pilot-sequence read held'][0]
+    if stale[2][0].handshake >= stale[1].finish:
+        raise CaseError('%s: the pilot-sequence write waited for the held read' % run.name)
+    for line in lines:
+        run.note(line)
+    run.note('%d of 20 groups with drawn timing start the second operation while the first '
+             'is open' % sum(1 for what, first, others in groups
+                             if what == 'drawn' and others[0].start < first.finish))
+
 
 
 def case_sparse_latency(seed):

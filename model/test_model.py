@@ -835,3 +835,110 @@ def test_release_1_3_case_sets_and_clears_the_flag(tmp_path):
                                                                text.count(' wr 0008 ')))
     assert {int(count, 16) for count in drops} == set(range(1, 16))
     assert '0 rd 0000 74726b03' not in text and ' rd 0000 74726b03 ' in text
+
+
+# bench 1.3: ready held after the pattern, and operations started while others are open
+
+OPEN = re.compile(r'^\d+ (ph [0-9a-f]{8} [0-9a-f] [dpx]|dr [0-9a-f]|pin (rst_n|s_axi_aresetn|'
+                  r'rst_sym_n|test_mode|scan_en) [01]|seed \d+|'
+                  r'wr [0-9a-f]{4} [0-9a-f]{8} [0-9a-f] [0-3] -?\d+ [0-9a-f]{2} \d+ \d+( \d+){3} '
+                  r'([wofdc]+|-)|rd [0-9a-f]{4} [0-9a-f]{8} [0-3] [0-9a-f]{2} \d+ \d+( \d+){2} '
+                  r'([wofdc]+|-)|scan (rd [0-9a-f]{4}|wr [0-9a-f]{4} [0-9a-f]{8})|'
+                  r'fill hist [0-9a-f]{8}|mark \w+( [0-9a-f]+)*|end)$')
+
+
+def open_run(seed=5):
+    import gen_cases
+    run = gen_cases.Run('probe', seed, [], release='1.3')
+    run.bench = '1.3'
+    run.master = gen_cases.AxiMaster(gen_cases.Draws(seed), holds=True)
+    run.bring_up()
+    return run
+
+
+def test_bench_1_3_draws_holds_up_to_64_edges():
+    import gen_cases
+    run = open_run()
+    ops = [run.write(gen_cases.REG['EPOCH_INIT'], n) for n in range(60)]
+    ops += [run.read(gen_cases.REG['EPOCH_INIT'], expect=59) for _ in range(60)]
+    run.finish_axi()
+    holds = [op.hold for op in ops]
+    waits = [(op.finish - op.presented) // 2 for op in ops]
+    print('%d of %d hold, longest %d, longest wait %d' % (sum(1 for hold in holds if hold),
+                                                          len(ops), max(holds), max(waits)))
+    assert all(0 <= hold < gen_cases.HOLD_EDGES for hold in holds)
+    assert 15 <= sum(1 for hold in holds if hold) <= 45
+    assert max(waits) > gen_cases.READY_EDGES
+
+
+def test_ready_stays_low_through_the_hold():
+    import gen_cases
+    run = open_run()
+    write = run.write(gen_cases.REG['GAINS'], 0x1203, fixed=True, ready=0, hold=20)
+    run.finish_axi()
+    assert write.finish == write.start + 2 * (9 + 20)
+
+
+def test_read_while_a_write_is_open_sees_it():
+    import gen_cases
+    run = open_run()
+    write = run.write(gen_cases.REG['EPOCH_INIT'], 0x1234, fixed=True, ready=0, hold=30)
+    reads = [run.read(gen_cases.REG['EPOCH_INIT'], overlap=True, expect=0x1234)
+             for _ in range(3)]
+    run.finish_axi()
+    print('write %d to %d, reads %s' % (write.start, write.finish,
+                                        [(op.start, op.finish) for op in reads]))
+    assert all(write.start < op.start and op.finish < write.finish for op in reads)
+
+
+def test_write_while_a_read_is_open_leaves_its_data():
+    import gen_cases
+    run = open_run()
+    run.write(gen_cases.REG['EPOCH_INIT'], 0x1111)
+    read = run.read(gen_cases.REG['EPOCH_INIT'], fixed=True, ready=0, hold=30, expect=0x1111)
+    write = run.write(gen_cases.REG['EPOCH_INIT'], 0x2222, overlap=True)
+    after = run.read(gen_cases.REG['EPOCH_INIT'], expect=0x2222)
+    run.finish_axi()
+    assert read.start < write.start and write.finish < read.finish < after.start
+
+
+@pytest.mark.parametrize('first', ['rd', 'wr'])
+def test_pilot_accesses_taken_apart_keep_their_order(first):
+    import gen_cases
+    run = open_run()
+    run.run(600)
+    run.write(gen_cases.pilot_addr(5), 0x11)
+    run.finish_axi()
+    with run.exact():
+        if first == 'rd':
+            read = run.read(gen_cases.pilot_addr(5))
+            write = run.write(gen_cases.pilot_addr(5), 0x22, overlap=True)
+        else:
+            write = run.write(gen_cases.pilot_addr(5), 0x22)
+            read = run.read(gen_cases.pilot_addr(5), overlap=True)
+    run.finish_axi()
+    print('read taken at %d returns %x, write taken at %d answered at %d' % (
+        read.handshake, read.rdata, write.handshake, write.presented))
+    assert read.rdata == (0x11 if first == 'rd' else 0x22)
+
+
+def test_holds_and_overlaps_need_bench_1_3():
+    import gen_cases
+    run = bench_run()
+    with pytest.raises(gen_cases.CaseError):
+        run.read(gen_cases.REG['ID'], overlap=True)
+    with pytest.raises(gen_cases.CaseError):
+        run.read(gen_cases.REG['ID'], hold=4)
+
+
+def test_bench_1_3_case_follows_the_format(tmp_path):
+    import gen_cases
+    name = 'pilot_write'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '1.3',
+                        '1.3'))
+    assert format_errors(str(tmp_path / name / 'stim.txt'), OPEN) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    opened = len(re.findall(r' [wfdc]*o[wfdc]*\n', text))
+    print('bench 1.3 %s: %d operations started while another is open' % (name, opened))
+    assert opened >= 40
