@@ -132,6 +132,17 @@ check-reset-x-fails:
 reset-broken:
 	$(call reset_x,$(subst rtl/trk_axi_regs.sv,$(reset_broken),$(checks_rtl)),$(reset_dir)/broken_rtl.log)
 
+# The RTL alone, with one file swapped (RESET_RTL_SWAP=FILE=COPY), for a
+# failing case of a later release
+.PHONY: reset-x-rtl-only
+reset_swap_from = $(word 1,$(subst =, ,$(RESET_RTL_SWAP)))
+reset_swap_to = $(word 2,$(subst =, ,$(RESET_RTL_SWAP)))
+
+reset-x-rtl-only:
+	@test -n "$(reset_swap_to)" || { echo "$@: RESET_RTL_SWAP=FILE=COPY is missing"; exit 1; }
+	@mkdir -p $(reset_dir)
+	$(call reset_x,$(subst $(reset_swap_from),$(reset_swap_to),$(checks_rtl)),$(reset_dir)/swapped_rtl.log)
+
 # Clock insertion delay and skew at ss and ff
 # CLOCKS_DEF names any DEF with a built tree, CLOCKS_SPEF its parasitics as
 # CORNER=FILE words; without them the wires are estimated from placement.
