@@ -107,7 +107,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco12-signoff || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1 or 1.2 failed"; \
+	$(MAKE) --no-print-directory eco13-signoff || status=1; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2 or 1.3 failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
@@ -529,6 +530,112 @@ eco12-check-pin-order: $(ECO12_FINAL)/6_final.def
 	python3 scripts/pin_order.py --def $< --out $(ECO12_CHECKS)/pin_order.csv
 	@cmp -s $(ECO12_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
 	@echo "$@: the pin order is release 1.0's"
+
+# Release 1.3 sign-off
+# The metal-only stage starts from release 1.2's routed database, so 1.0,
+# 1.1 and 1.2 are built first. Its views and own checks mirror those of
+# 1.2, with the used spares on the tree, in the chains and in the floorplan
+# check, and left out of the spare-cell list.
+ECO13_CONFIG := signoff/gaggenau_trk_eco3.toml
+ECO13_DESIGN := eco/design_1_3.json
+ECO13_CHECKS := $(ECO13_DIR)/checks
+ECO13_FINAL := $(ECO13_DIR)/layout
+ECO13_USED := $(ECO13_FINAL)/used_spares.txt
+ECO13_PARASITICS := $(ECO13_DIR)/signoff/parasitics
+ECO13_SPEF = ss=$(ECO13_PARASITICS)/ss_100C_1v60.spef ff=$(ECO13_PARASITICS)/ff_n40C_1v95.spef
+ECO13_TESTS_CHECK ?= eco13-tests-patch-check
+eco13_checks_vars = CHECKS_LAYOUT=$(ECO13_FINAL) CHECKS_DIR=$(ECO13_CHECKS)
+
+.PHONY: eco13-signoff eco13-signoff-checks eco13-check-floorplan eco13-check-floorplan-fails eco13-check-pin-order \
+	eco13-ci-signoff eco13-spare-list eco13-check-reset-x-fails
+
+# CI: the release 1.3 sources and test patch, then its lock, design, bench
+# and mutants
+eco13-ci-signoff:
+	$(MAKE) --no-print-directory eco13-source $(ECO13_TESTS_CHECK)
+	signoff run $(ECO13_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(ECO13_DIR)/ci-signoff
+
+eco13-signoff:
+	rm -rf $(ECO13_DIR)
+	$(MAKE) --no-print-directory eco13-source eco13-synth eco13-layout
+	@status=0; \
+	signoff run $(ECO13_CONFIG) -j $(JOBS) --out $(ECO13_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO13_FINAL) HANDOFF_DIR=$(ECO13_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(ECO13_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory eco13-spare-list || status=1; \
+	$(MAKE) --no-print-directory eco13-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "eco13-signoff: sign-off or an own check of release 1.3 failed"; \
+	exit $$status
+
+# The spare cells left for a later metal change: the used ones are left out
+eco13-spare-list: $(ECO13_FINAL)/6_final.def $(ECO13_USED) scripts/spare_list.py eco/spares.csv
+	@mkdir -p $(ECO13_DIR)/handoff
+	python3 scripts/spare_list.py --def $< --clusters eco/spares.csv --used $(ECO13_USED) \
+	    --out $(ECO13_DIR)/handoff/gaggenau_trk_spares.csv
+
+eco13-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(eco13_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(ECO13_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(eco13_checks_vars) CHECKS_DESIGN=$(ECO13_DESIGN) RESET_NETLIST=$(ECO13_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03" \
+	    "check-clocks $(eco13_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO13_SPEF)'" \
+	    "eco13-check-floorplan" "eco13-check-pin-order" \
+	    "check-power-sources POWER_DEF=$(ECO13_FINAL)/6_final.def" \
+	    "metal-density DENSITY_GDS=$(ECO13_FINAL)/6_final.gds DENSITY_OUT=$(ECO13_CHECKS)/metal_density.txt"; do \
+	    echo "== release 1.3: $$step"; \
+	    if eval $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 1.3 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco13-check-floorplan: $(ECO13_FINAL)/6_final.def $(ECO13_USED) eco/spares.csv
+	$(layout_check) --def $< --stage final --spares eco/spares.csv --used-spares $(ECO13_USED)
+
+# The used-spare items must fail when the list leaves the used spares out
+# (they are then neither tied nor off the chains) and when it names a spare
+# that is still tied
+eco13-check-floorplan-fails: $(ECO13_FINAL)/6_final.def $(ECO13_USED) eco/spares.csv
+	@mkdir -p $(ECO13_CHECKS)/fails
+	! $(layout_check) --def $< --stage final --spares eco/spares.csv > $(ECO13_CHECKS)/fails/no_list.log 2>&1
+	@grep -q "spare inputs on their cluster's tie net, outputs open: FAIL" $(ECO13_CHECKS)/fails/no_list.log \
+	    && grep -q "no unused spare register on a chain: FAIL" $(ECO13_CHECKS)/fails/no_list.log \
+	    || { echo "$@: the case without the list failed for another reason"; exit 1; }
+	{ cat $(ECO13_USED); echo spare_regs_file_nand2_1_0; } > $(ECO13_CHECKS)/fails/extra_used.txt
+	! $(layout_check) --def $< --stage final --spares eco/spares.csv --used-spares $(ECO13_CHECKS)/fails/extra_used.txt \
+	    > $(ECO13_CHECKS)/fails/extra_used.log 2>&1
+	@grep -q "used spares wired: no input on a tie net, an output on a net: FAIL" $(ECO13_CHECKS)/fails/extra_used.log \
+	    || { echo "$@: the case with a tied spare on the list failed for another reason"; exit 1; }
+	@echo "$@: the check failed on both bad lists, as it must"
+
+# The stage keeps every pin, so the order is release 1.0's
+eco13-check-pin-order: $(ECO13_FINAL)/6_final.def
+	@mkdir -p $(ECO13_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(ECO13_CHECKS)/pin_order.csv
+	@cmp -s $(ECO13_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
+	@echo "$@: the pin order is release 1.0's"
+
+# The reset bench must fail on release 1.3's RTL with the reset of tdc_loss
+# taken out, at its STATUS read
+eco13_reset_broken := $(ECO13_CHECKS)/reset_x/broken/trk_input.sv
+
+eco13-check-reset-x-fails: $(ECO13_SRC)/applied
+	@mkdir -p $(dir $(eco13_reset_broken))
+	sed -e "/^ *tdc_loss *<= 1'b0;$$/d" $(ECO13_SRC)/rtl/trk_input.sv > $(eco13_reset_broken)
+	@! cmp -s $(ECO13_SRC)/rtl/trk_input.sv $(eco13_reset_broken) || { echo "$@: no tdc_loss reset to remove"; exit 1; }
+	@$(MAKE) --no-print-directory eco13-reset-broken > $(ECO13_CHECKS)/reset_x/broken.log 2>&1; \
+	status=$$?; grep -E "STATUS|reset_x: (FAIL|PASS)" $(ECO13_CHECKS)/reset_x/broken.log | head -3; \
+	test $$status -ne 0 || { echo "$@: the check passed an unknown tdc_loss"; exit 1; }; \
+	grep -q "STATUS reads .*unknown bits" $(ECO13_CHECKS)/reset_x/broken.log \
+	    || { echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on the RTL without the tdc_loss reset, as it must"
+
+.PHONY: eco13-reset-broken
+eco13-reset-broken:
+	$(MAKE) --no-print-directory reset-x-rtl-only CHECKS_DIR=$(ECO13_CHECKS) CHECKS_DESIGN=$(ECO13_DESIGN) \
+	    RESET_RTL_SWAP="$(ECO13_SRC)/rtl/trk_input.sv=$(eco13_reset_broken)" RESET_PLUSARGS=+block_id=74726b03
 
 # The clock check must count a spare register whose clock pin left its tie
 # net as a register without a clock

@@ -640,7 +640,8 @@ and returns 0x7472_6B03 for ID. The structure is that of ``pilot_miss``
 The gates
 ---------
 
-The function needs three registers and 16 gates. Each maps onto one named
+The function needs three registers, two buffers and 15 gates. Each maps
+onto one named
 spare, from the two clusters that stand beside the logic it joins:
 ``input`` (target 1009, 778 um) beside ``u_input.in_drop`` and the clk_core
 copies of ``u_input``, and ``regs_axi`` (target 1131, 133 um) beside the AXI
@@ -706,13 +707,17 @@ bit 6 stands at (1151, 45) um, 90 um from ``regs_axi`` and 740 um from
    * - STATUS bit 6 set, low
      - ``spare_regs_axi_nand2_1_1``
      - ``u_regs.araddr_q[3]``, ``eco13_loss_far``; ``eco13_status_set_n``
-   * - old read data bit 6, low
+   * - old term's B1 unless STATUS bit 6 is set, low
+     - ``spare_regs_axi_o21ai_1_1``
+     - A1 ``eco13_word_page_n``, A2 ``eco13_status_set_n``, B1 ``_02475_``;
+       ``eco13_keep_6_n``
+   * - the same, high
      - ``spare_regs_axi_inv_2_0``
-     - ``_02476_`` (the net that drove ``rdata_q[6]/D``); ``eco13_old_6_n``
-   * - read data bit 6: STATUS and tdc_loss, or the old term
+     - ``eco13_keep_6_n``; ``eco13_keep_6``
+   * - read data bit 6: the old term or STATUS and tdc_loss
      - ``spare_regs_axi_o21ai_1_0``
-     - A1 ``eco13_word_page_n``, A2 ``eco13_status_set_n``, B1
-       ``eco13_old_6_n``; ``eco13_next_6`` to ``u_regs.rdata_q[6]/D``
+     - A1 ``net4266``, A2 ``net3995`` (the old gate's A1 and A2), B1
+       ``eco13_keep_6``; ``eco13_next_6`` to ``u_regs.rdata_q[6]/D``
    * - ID word or old read data bit 0, low
      - ``spare_regs_axi_nor2_1_0``
      - ``eco_rdata_0_out`` (which drove ``rdata_q[0]/D``),
@@ -720,6 +725,15 @@ bit 6 stands at (1151, 45) um, 90 um from ``regs_axi`` and 740 um from
    * - read data bit 0
      - ``spare_regs_axi_inv_2_1``
      - ``eco13_id_or_n``; ``eco13_next_0`` to ``u_regs.rdata_q[0]/D``
+
+The old next state of ``rdata_q[6]`` comes from ``_35108_``, an
+``o21ai_0`` at (1143, 216) um whose output ``_02476_`` reads
+!((A1 | A2) & B1). An ``o21ai_0`` cannot drive the 75 um to the cluster
+within the slew and capacitance limits, so the new gates take its three
+inputs instead: ``eco13_next_6`` = !((A1 | A2) & B1 & !set) is the old term
+OR the STATUS set term, where set is register word and page and address bit
+3 and ``tdc_loss``. ``_35108_`` stays in place with its output left open, and
+the net ``_02476_`` is removed.
 
 Release 1.1's ``eco_rdata_0`` clears bit 0 for the ID word (0x7472_6B02);
 ORing the ID word back gives 0x7472_6B03 with bit 1 still set by
@@ -732,14 +746,16 @@ gate besides registers that reads ``wdata_q[6]``) and stops if the database
 differs from what this table says, or if a named spare is not as release
 1.2 left it (inputs on its tie net, outputs open).
 
-Nets: 19 new (three register outputs and 16 gate outputs). Existing nets
-cut and rejoined: ``rdata_q[6]/D`` and ``rdata_q[0]/D`` move to the new gates,
-whose inputs take their old drivers' nets; each scan successor's ``SCD``
-moves to the new register's ``Q``. Existing nets that gain pins: the four
-``in_drop`` bits, ``net4033``, ``_05831_``, the three release 1.1 select
-nets, ``araddr_q[3]``, two clock leaves, two scan enables, two reset nets and
-the two neighbours' ``Q``; the two tie nets lose the used pins. That is 41
-nets whose pins change.
+Nets: 20 new (three register outputs and 17 gate and buffer outputs), one
+removed (``_02476_``). Existing nets cut and rejoined: ``rdata_q[0]/D`` moves
+to the new gate, whose input takes its old driver's net; ``rdata_q[6]/D``
+moves to the new gate, which takes the old gate's inputs; each scan
+successor's ``SCD`` moves to the new register's ``Q``. Existing nets that
+gain pins: the four ``in_drop`` bits, ``net4033``, ``_05831_``, the three
+release 1.1 select nets, ``araddr_q[3]``, the old gate's three input nets,
+``eco_rdata_0_out``, two clock leaves, two scan enables, two reset nets and
+the two neighbours' ``Q``; the two tie nets lose the used pins. That is 24
+existing nets whose pins change, 45 with the new and the removed one.
 
 Rules of the stage:
 
@@ -844,9 +860,9 @@ the goals of its configuration.
      - nor moves one
    * - ``nets_rerouted``
      - 300
-     - 41 nets whose pins change, up to eight more for hold pads, and the
+     - 45 nets whose pins change, up to eight more for hold pads, and the
        neighbours that the detailed router moves: release 1.1's ECO moved
-       0.8 nets for each new cell and release 1.2's stage 0.5, which for 19
+       0.8 nets for each new cell and release 1.2's stage 0.5, which for 20
        used spares with about 60 changed pins gives some 20 to 50. The
        bound leaves room for the clock leaves, reset nets and scan enables,
        which are long nets rerouted whole.

@@ -92,10 +92,21 @@ set rdata_0 [find_inst {u_regs.rdata_q[0]$_SDFFE_PP0P_}]
 set rdata_6 [find_inst {u_regs.rdata_q[6]$_SDFFE_PP0P_}]
 set old_0 [pin_net $rdata_0 D]
 set old_6 [pin_net $rdata_6 D]
+# Bit 6's old next state is an OR-AND-invert of three nets, whose drive is
+# too weak for a wire to the cluster; the new gate takes its three inputs
+# instead, and the old gate is left with its output open
+set old_6_gate [[$old_6 getFirstOutput] getInst]
+if { ![regexp {__o21ai_} [[$old_6_gate getMaster] getName]] || [llength [$old_6 getITerms]] != 2 } {
+  error "eco: rdata_q\[6\]/D is not driven by an OR-AND-invert gate alone"
+}
+set old_6_a1 [pin_net $old_6_gate A1]
+set old_6_a2 [pin_net $old_6_gate A2]
+set old_6_b1 [pin_net $old_6_gate B1]
 if { [$old_0 getName] != [[pin_net [find_inst eco_rdata_0] X] getName] } {
   error "eco: rdata_q\[0\] is not driven by release 1.1's eco_rdata_0"
 }
-puts "eco: read data bit 0 from [$old_0 getName], bit 6 from [$old_6 getName]"
+puts "eco: read data bit 0 from [$old_0 getName], bit 6 from [$old_6 getName] of [$old_6_gate getName]\
+ (A1 [$old_6_a1 getName], A2 [$old_6_a2 getName], B1 [$old_6_b1 getName])"
 
 # The spares of the plan
 # Each must be a spare as release 1.2 left it: every input on its cluster's
@@ -116,7 +127,8 @@ set spares {
   clear_buf  spare_regs_axi_buf_8_0
   word_page  spare_regs_axi_nand2_1_0
   status_set spare_regs_axi_nand2_1_1
-  old_6_n    spare_regs_axi_inv_2_0
+  keep_6_n   spare_regs_axi_o21ai_1_1
+  keep_6     spare_regs_axi_inv_2_0
   next_6     spare_regs_axi_o21ai_1_0
   id_or_n    spare_regs_axi_nor2_1_0
   next_0     spare_regs_axi_inv_2_1
@@ -199,11 +211,26 @@ hook $loss D [spare_gate $loss_next Y eco13_loss_next [list A $none B $keep_low]
 set loss_far [spare_gate $loss_buf X eco13_loss_far [list A $loss_q]]
 
 # STATUS bit 6 reads tdc_loss:
-#   next_6 = (register word & page & address bit 3 & tdc_loss) | old_6
+#   old_6  = !((a1 | a2) & b1)                        (the old gate's function)
+#   set_6  = register word & page & address bit 3 & tdc_loss
+#   next_6 = old_6 | set_6 = !((a1 | a2) & (b1 & !set_6))
 set word_page_n [spare_gate $word_page Y eco13_word_page_n [list A $register_word B $address_page]]
 set status_set_n [spare_gate $status_set Y eco13_status_set_n [list A $address_3 B $loss_far]]
-set old_6_low [spare_gate $old_6_n Y eco13_old_6_n [list A $old_6]]
-hook $rdata_6 D [spare_gate $next_6 Y eco13_next_6 [list A1 $word_page_n A2 $status_set_n B1 $old_6_low]]
+set keep_6_low [spare_gate $keep_6_n Y eco13_keep_6_n [list A1 $word_page_n A2 $status_set_n B1 $old_6_b1]]
+set keep_6_high [spare_gate $keep_6 Y eco13_keep_6 [list A $keep_6_low]]
+hook $rdata_6 D [spare_gate $next_6 Y eco13_next_6 [list A1 $old_6_a1 A2 $old_6_a2 B1 $keep_6_high]]
+
+# The old gate's output is left open and its net removed
+[$old_6_gate findITerm Y] disconnect
+if { [llength [$old_6 getITerms]] != 0 || [llength [$old_6 getBTerms]] != 0 } {
+  error "eco: [$old_6 getName] still has pins"
+}
+set touched_nets [lmap net $touched_nets { expr { $net == $old_6 ? [continue] : $net } }]
+if { [$old_6 getWire] != "NULL" } {
+  odb::dbWire_destroy [$old_6 getWire]
+}
+puts "eco: [$old_6_gate getName]/Y left open, net [$old_6 getName] removed"
+odb::dbNet_destroy $old_6
 
 # ID reads 0x74726B03: bit 0 is also set for the ID word
 set id_or_low [spare_gate $id_or_n Y eco13_id_or_n [list A $old_0 B $id_word]]

@@ -336,7 +336,7 @@ PASS_CELL = re.compile(r"__(clk)?(dly)?(buf|inv)|__dlygate|__dlymetal")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 
 
-def check_scan(design, stitched_required):
+def check_scan(design, stitched_required, used=frozenset()):
     components = design["components"]
     loads = defaultdict(list)
     driver = {}
@@ -352,7 +352,7 @@ def check_scan(design, stitched_required):
                 loads[net].append((comp, pin))
 
     flops = [name for name, c in components.items()
-             if SCAN_FLOP.search(c["master"]) and not name.startswith(SPARE_PREFIX)]
+             if SCAN_FLOP.search(c["master"]) and (not name.startswith(SPARE_PREFIX) or name in used)]
     if not flops:
         report("scan flops", not stitched_required, "none in the design")
         return
@@ -440,8 +440,14 @@ def check_scan(design, stitched_required):
     covered = sum(lengths)
     report("every scan flop on a chain", covered == len(flops), f"{covered} of {len(flops)}")
     spares_on = [flop for chain, _ in chains for flop in chain if flop.startswith(SPARE_PREFIX)]
-    if spares_on:
-        report("no spare register on a chain", False, ", ".join(spares_on[:5]))
+    unused_on = [flop for flop in spares_on if flop not in used]
+    if unused_on:
+        report("no unused spare register on a chain", False, ", ".join(unused_on[:5]))
+    if used:
+        used_flops = sorted(name for name in used if name in flops)
+        off = [name for name in used_flops if name not in spares_on]
+        report("every used spare register on a chain", not off,
+               "; ".join(off[:5]) or f"{len(used_flops)} used spare registers on chains")
     mean = covered / SCAN_CHAINS
     spread = max(abs(n - mean) / mean for n in lengths) if mean else 1.0
     report("scan chain balance", spread <= SCAN_BALANCE,
@@ -463,7 +469,7 @@ def check_scan(design, stitched_required):
     report("no chain ends on a synchronizer's first stage", not ends, "; ".join(ends))
 
 
-def check_spares(design, masters, clusters_csv):
+def check_spares(design, masters, clusters_csv, used=frozenset()):
     """Spares against the plan's clusters: place, ties and keep-outs."""
     clusters = {}
     with open(clusters_csv) as file:
@@ -516,7 +522,25 @@ def check_spares(design, masters, clusters_csv):
         for comp, pin in terms:
             if comp in spares:
                 ties.setdefault(comp, []).append((pin, net))
+    unknown_used = sorted(name for name in used if name not in spares)
+    if used:
+        report("used spares are spares of the layout", not unknown_used, ", ".join(unknown_used[:5])
+               or f"{len(used)} used")
+    wired = []
+    for name in sorted(used):
+        if name not in spares:
+            continue
+        terms = ties.get(name, [])
+        outputs = [pin for pin, _ in terms if pin in OUTPUTS]
+        tied = [f"{name}/{pin}" for pin, net in terms if pin not in OUTPUTS
+                and net.startswith(SPARE_PREFIX) and net.endswith("_lo")]
+        if tied or not outputs:
+            wired.append(", ".join(tied) or f"{name} drives no net")
+    if used:
+        report("used spares wired: no input on a tie net, an output on a net", not wired, "; ".join(wired[:5]))
     for name, component in spares.items():
+        if name in used:
+            continue
         for pin, net in ties.get(name, []):
             cluster = net[len(SPARE_PREFIX):-len("_lo")] if net.startswith(SPARE_PREFIX) and net.endswith("_lo") else None
             tied = cluster is not None and name.startswith(f"{SPARE_PREFIX}{cluster}_")
@@ -527,7 +551,8 @@ def check_spares(design, masters, clusters_csv):
                 loose.append(f"{name}/{pin} on {net}")
         if "conb" not in component["master"] and not ties.get(name):
             loose.append(f"{name} unconnected")
-    report("spare inputs on their cluster's tie net, outputs open", not loose, "; ".join(loose[:5]))
+    report("unused spare inputs on their cluster's tie net, outputs open" if used
+           else "spare inputs on their cluster's tie net, outputs open", not loose, "; ".join(loose[:5]))
 
 
 def main():
@@ -540,9 +565,11 @@ def main():
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="placed allows room for the tree and repair cells; final holds the routed design to 45%%")
     parser.add_argument("--spares", help="cluster table of the spare cells, which the layout must hold")
+    parser.add_argument("--used-spares", help="spares that a metal-only change wired into the function, one a line")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.config, args.tech_lef, *args.lef, *([args.spares] if args.spares else [])]:
+    for path in [args.def_file, args.config, args.tech_lef, *args.lef, *([args.spares] if args.spares else []),
+                 *([args.used_spares] if args.used_spares else [])]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: error: {path} not found")
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -560,9 +587,16 @@ def main():
     check_pins(design)
     check_macros(design, masters)
     check_layers(design, args.config)
-    check_scan(design, not args.unstitched)
+    used = frozenset()
+    if args.used_spares:
+        if not args.spares:
+            sys.exit("check_floorplan: error: --used-spares needs --spares")
+        used = frozenset(line.strip() for line in Path(args.used_spares).read_text().splitlines() if line.strip())
+        if not used:
+            sys.exit(f"check_floorplan: error: {args.used_spares} names no spare")
+    check_scan(design, not args.unstitched, used)
     if args.spares:
-        check_spares(design, masters, args.spares)
+        check_spares(design, masters, args.spares, used)
 
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)} of the targets missed)", flush=True)

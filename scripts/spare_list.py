@@ -35,10 +35,14 @@ def cluster_of(name, clusters):
     return None
 
 
-def write_list(components, clusters, path):
-    spares = sorted(name for name in components if name.startswith(PREFIX))
-    if not spares:
+def write_list(components, clusters, path, used=frozenset()):
+    every = sorted(name for name in components if name.startswith(PREFIX))
+    if not every:
         sys.exit("spare_list: error: the layout has no spare cells")
+    unknown = sorted(used - set(every))
+    if unknown:
+        sys.exit(f"spare_list: error: used spares not in the layout: {', '.join(unknown[:5])}")
+    spares = [name for name in every if name not in used]
     with open(path, "w", newline="") as file:
         out = csv.writer(file)
         out.writerow(["instance", "cell", "x_um", "y_um", "orientation", "cluster", "tie_net"])
@@ -49,7 +53,8 @@ def write_list(components, clusters, path):
                 sys.exit(f"spare_list: error: {name} belongs to no cluster")
             out.writerow([name, master.replace("sky130_fd_sc_hd__", ""), f"{x:.3f}", f"{y:.3f}", orient,
                           cluster, f"{PREFIX}{cluster}_lo"])
-    print(f"spare_list: {len(spares)} spare cells written to {path}")
+    left_out = f", {len(used)} used ones left out" if used else ""
+    print(f"spare_list: {len(spares)} spare cells written to {path}{left_out}")
 
 
 # Bad layouts for the floorplan check's failing cases
@@ -84,6 +89,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clusters", required=True)
     parser.add_argument("--out", help="the spare-cell list (CSV)")
+    parser.add_argument("--used", help="spares that a metal-only change used, one a line, which the list leaves out")
     parser.add_argument("--move-into-halo", help="write a DEF with one spare register beside a macro")
     parser.add_argument("--untie", help="write a DEF with one spare input on a signal net")
     args = parser.parse_args()
@@ -91,8 +97,13 @@ def main():
     text = Path(args.def_file).read_text()
     units, components = read_components(text)
     clusters = read_clusters(args.clusters)
+    used = frozenset()
+    if args.used:
+        used = frozenset(line.strip() for line in Path(args.used).read_text().splitlines() if line.strip())
+        if not used:
+            sys.exit(f"spare_list: error: {args.used} names no spare")
     if args.out:
-        write_list(components, clusters, args.out)
+        write_list(components, clusters, args.out, used)
     if args.move_into_halo:
         move_into_halo(text, components, units, args.move_into_halo)
     if args.untie:

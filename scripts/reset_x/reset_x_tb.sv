@@ -211,7 +211,16 @@ module reset_x_tb;
       $error("reset_x: ID reads 0x%h, not 0x%h", data, block_id);
     end
     axi_write(14'h00c, 32'h0000_1602);
+
+    // STATUS: every bit known, and no TDC loss, since tdc_drop stays 0
     axi_read(14'h008, data);
+    if ($isunknown(data)) begin
+      misses++;
+      $error("reset_x: STATUS reads 0x%h, with unknown bits", data);
+    end else if (data[6] !== 1'b0) begin
+      misses++;
+      $error("reset_x: STATUS.tdc_loss reads 1 with no TDC drop");
+    end
     axi_read(14'h3ffc, data);
     repeat (20) @(posedge clk_core);
 
