@@ -546,3 +546,116 @@ endpoints needed none.
        ``regs_axi``, and 290 um from ``regs_file``.
      - Done: five buffers in the mapping.
      - The mapping in the plan.
+
+Release 1.3 metal-only change
+-----------------------------
+
+The plan in *Release 1.3 metal-only change* was reviewed after the stage's
+first run, whose database and log were read as that run left them. No layout
+or sign-off run was made for the review. The boolean function of each spare
+as wired was written down, composed and compared with the next-state and read
+data functions of release 1.3's RTL. Nets, pins, places, wire lengths and the
+eight scan chains were read from the routed DEFs of releases 1.2 and 1.3,
+wire capacitance from the stage's extraction, and drive limits and output
+transition tables from the sky130_fd_sc_hd Liberty at ss_100C_1v60 and
+ff_n40C_1v95.
+
+Every gate computes the RTL's function. The sticky bit is set where
+``in_drop`` is not 0, cleared once for each clear request, and a set at the
+clear edge wins. The clear request takes ``net4033``, the STATUS write strobe
+(low) that release 1.1's clear request already reads, and ``_05831_``, which
+the ``a22oi_1`` select of ``w_held`` drives with ``!write_data[6]``. Read
+data bits 0 and 6 change only for an answered ID or STATUS read. The reset
+nets ``net5867`` and ``net5949`` both come from the synchronized ``rst_n``
+tree, leaf 91 is clk_core and leaf 10 is clk_cfg, and each chain traces
+whole from ``scan_in`` to ``scan_out``, with the spares between the
+neighbours that the plan names and chain 7's spare after its lockup latch.
+The 19 new nets, the 41 nets whose pins change and the chain lengths (745 and
+738, the others unchanged) recompute as the plan states. Not checked:
+equivalence with the spare registers under their own names, the gate-level
+bench, and the skew of the two leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - serious
+     - ``_02476_`` is driven by ``_35108_``, an ``o21ai_0`` 11 um from
+       ``rdata_q[6]``. Wiring it to ``spare_regs_axi_inv_2_0`` lengthens it
+       from 12 to 111 um. Its load at ss is 21.2 fF of wire and 4.5 fF of
+       ``inv_2`` input, 25.7 fF against the cell's 26.6 fF limit, and the
+       cell's ss table gives a rising transition of about 1.43 ns, over the 1.0
+       ns that the constraints allow. Sign-off's electrical check fails. The
+       write data select is also close, since ``_05831_`` (``a22oi_1``, 25.3
+       fF) reaches about 0.93 ns.
+     - Leave ``_02476_`` on its short wire. Feed the cluster's gates from the
+       old gate's inputs instead (next_6 = !((A1 | A2) & B1 & !set_6)) and
+       leave ``_35108_``/Y open. Of those inputs only ``_02475_`` (``a21oi_1``)
+       is weak, at about 0.85 ns with the added wire, so check its slew too.
+     - Sign-off's electrical check on the release 1.3 layout, and the stage's
+       own check of T2.
+   * - T2
+     - minor
+     - The stage times setup and hold of the new endpoints only. Nothing checks
+       slew, capacitance or fanout of the nets that it changes, so T1 passed
+       it. Each endpoint gets one setup and one hold figure, not one for each
+       corner, and the ff hold is taken on the stage's single extraction, whose
+       capacitance equals sign-off's max-RC extraction (median ratio 1.00 over
+       5,039 nets) rather than the min RC that sign-off uses at ff.
+     - After each routing round, report slew, capacitance and fanout violators
+       at ss and stop on any touched net. Print setup and hold for each corner,
+       with ff on a min-RC extraction.
+     - The stage's log, and sign-off's timing group.
+   * - T3
+     - minor
+     - The ``nets_rerouted`` bound of 300 does not follow from its reason. The
+       41 nets whose pins change already hold both clock leaves, both reset
+       nets and both scan enables, so the reason sums to at most 41 + 8 + 50 =
+       99. The first run removed and rerouted 22 existing nets, and one
+       neighbour (``u_input.act_offset[78]``) changed length, besides the 19
+       new nets.
+     - Bound 100, with the sum as its reason.
+     - Release 1.3 sign-off, goals.
+   * - T4
+     - minor
+     - Both clk_core spares join chain 3, which release 1.1's pilot registers
+       had already made the longest (743), so a full scan load grows from 743
+       to 745 cycles. On chain 2, at 741, ``u_input.act_offset[80]`` has a
+       direct scan successor and lies 48 um from ``spare_input_sdfrtp_1_0``.
+       The plan gives the new lengths but not the longer load.
+     - Take the neighbour on a 741 chain, which keeps the load at 743 cycles,
+       or give 745 cycles and 5,894 flops for release 1.3 in the integration
+       page's scan access section.
+     - The own scan check on the release 1.3 layout.
+   * - T5
+     - minor
+     - Bit 0 is wired as ``eco_rdata_0_out`` OR ``eco_id_word_out``, which is
+       ``_02238_`` OR the ID word. ``_02238_`` is release 1.0's next state of
+       ``rdata_q[0]`` and already reads 1 for the ID word (0x7472_6B01), so the
+       OR equals ``_02238_``. Two spares, two new nets and about 140 um of wire
+       buy nothing.
+     - Move ``rdata_q[0]``/D back to ``_02238_``, which ends a few um away, and
+       leave ``eco_rdata_0``'s output open. ``spare_regs_axi_nor2_1_0`` and
+       ``inv_2_1`` stay spare. The nets then recount as 17 new and 39 whose
+       pins change.
+     - Equivalence and the ID read of the release 1.3 bench on the layout
+       netlist.
+   * - T6
+     - minor
+     - Several plan figures differ from the routed layout. The clear wire
+       ``eco13_clear_far`` is 798 um, not about 650. The ``in_drop`` nets grow
+       to 185 to 212 um, not 80 to 120. The write data select is 129 um from
+       its ``nor2``, not 90. The scan successor ``u_input.act_offset[78]`` is
+       about 64 um from ``tdc_loss_clear_seen`` and on leaf 53, not a few um
+       away on the same leaf. Each used leaf is rerouted whole rather than
+       grown by a branch (leaf 91 from 247 to 262 um, leaf 10 from 137 to 133
+       um).
+     - State the routed figures, and give each leaf's insertion and skew at ss
+       and ff before and after from the clock check.
+     - The own clock check on the release 1.3 layout, and the run record.
