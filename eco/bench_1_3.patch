@@ -134,7 +134,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      if (!item.fixed) begin
        gap   = item.beside ? 0 : int'(draw() % 4);
        delay = item.delay;
-@@ -1366,18 +1395,26 @@
+@@ -1366,18 +1395,27 @@
          delay  = choice <= 2 ? choice : 2 - choice;
        end
        ready = 8'(draw());
@@ -142,7 +142,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
 -        fail($sformatf("stim line %0d: drew gap %0d, delay %0d and ready %02h, the case has %0d, %0d and %02h",
 -                       item.line, gap, delay, ready, item.gap, item.delay, item.ready));
 +
-+      // one operation in four holds ready low after the pattern
++      // one operation in four holds ready low through its first 8 edges and more
 +      value = draw();
 +      hold  = value % 4 == 0 ? int'((value >> 2) % hold_edges) : 0;
 +      if (listed && (gap != item.gap || delay != item.delay || ready != item.ready ||
@@ -160,13 +160,14 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
  
 -  function automatic logic ready_at(logic [7:0] pattern, int age);
 -    return age < ready_edges ? pattern[age] : 1'b1;
-+  // ready for the edge at an age: the pattern, then low for the hold
++  // ready for the edge at an age: the pattern, or low through the hold
 +  function automatic logic ready_at(axi_line_t item, int age);
-+    return age < ready_edges ? item.ready[age] : age >= ready_edges + item.hold;
++    if (item.hold != 0) return age >= ready_edges + item.hold;
++    return age < ready_edges ? item.ready[age] : 1'b1;
    endfunction
  
    // Compare a handshake or response edge with the model's
-@@ -1414,7 +1451,8 @@
+@@ -1414,7 +1452,8 @@
    // after W when it is negative. Every edge counts, in reset or not, for the
    // delay and for the ready pattern.
    task automatic axi_write(input axi_line_t item, input bit memory,
@@ -176,7 +177,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      bit address_done;
      bit data_done;
      bit both_before;
-@@ -1433,7 +1471,7 @@
+@@ -1433,7 +1472,7 @@
      s_axi_awvalid = item.delay >= 0;
      s_axi_wvalid  = item.delay <= 0;
      drive_write(item);
@@ -185,7 +186,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      write_pending = 1'b1;
      address_done  = 1'b0;
      data_done     = 1'b0;
-@@ -1458,7 +1496,7 @@
+@@ -1458,7 +1497,7 @@
            else s_axi_awvalid = 1'b1;
          end
          drive_write(item);
@@ -194,7 +195,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
          continue;
        end
        both_before = address_done && data_done;
-@@ -1480,11 +1518,13 @@
+@@ -1480,11 +1519,13 @@
            if (answer_edge == 0) begin
              answer_edge = edge_count;
              check_response(operation, memory, first_cycle, age - 1 - later_handshake,
@@ -209,7 +210,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
            end else begin
              b_stall_edges++;
            end
-@@ -1498,7 +1538,7 @@
+@@ -1498,7 +1539,7 @@
          else s_axi_awvalid = 1'b1;
        end
        drive_write(item);
@@ -218,7 +219,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      end
  
      note_cut(item, cut, operation);
-@@ -1532,7 +1572,7 @@
+@@ -1532,7 +1573,7 @@
      operation     = $sformatf("read of %04h", item.address);
      s_axi_arvalid = 1'b1;
      s_axi_araddr  = item.address;
@@ -227,7 +228,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      read_pending  = 1'b1;
      address_done  = 1'b0;
      cut           = 1'b0;
-@@ -1551,7 +1591,7 @@
+@@ -1551,7 +1592,7 @@
        if (in_reset) begin
          cut = address_done;
          #(drive_ns);
@@ -236,7 +237,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
          continue;
        end
        if (s_axi_arvalid && arready_early === 1'b1 && !address_done) begin
-@@ -1573,6 +1613,8 @@
+@@ -1573,6 +1614,8 @@
              ok       = 1'b1;
              data     = rdata_early;
              response = rresp_early;
@@ -245,7 +246,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
            end else begin
              r_stall_edges++;
            end
-@@ -1583,7 +1625,7 @@
+@@ -1583,7 +1626,7 @@
          s_axi_arvalid = 1'b0;
          s_axi_araddr  = ~item.address;
        end
@@ -254,7 +255,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      end
  
      note_cut(item, cut, operation);
-@@ -1738,6 +1780,49 @@
+@@ -1738,6 +1781,49 @@
      end
    endtask
  
@@ -304,7 +305,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
    task automatic run_axi_ops();
      logic [31:0] data;
      logic [1:0]  response;
-@@ -1754,6 +1839,37 @@
+@@ -1754,6 +1840,37 @@
        memory = memory_access(item.address, item.write, item.strobe, item.response);
        if (item.scan) begin
          scan_access(item);
@@ -342,7 +343,7 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
        end else if (item.write && index + 1 < axi_ops.size() && axi_ops[index + 1].beside) begin
  
          // start a read with the write, so that it waits behind the write's memory access
-@@ -1799,10 +1915,12 @@
+@@ -1799,10 +1916,12 @@
      item.write       = 1'b0;
      item.address     = address;
      item.beside      = 1'b0;
@@ -355,11 +356,11 @@ diff -ruN a/tb/gaggenau_trk_tb.sv b/tb/gaggenau_trk_tb.sv
      draw_timing(item, 1'b0);
      start_operation(item);
      axi_read(item, 1'b0, value, response, ok);
-@@ -2032,6 +2150,11 @@
+@@ -2032,6 +2151,11 @@
               orders[0], orders[1], orders[2], beside_pairs);
      $display("summary: %0d gap edges, bready low at %0d and rready low at %0d edges with valid, %0d accesses cut by AXI reset, %0d edges compared with the model",
               gap_edges, b_stall_edges, r_stall_edges, cut_accesses, edges_checked);
-+    $display("summary: ready held low up to %0d edges after the pattern, a response waited up to %0d edges for it",
++    $display("summary: ready held low up to %0d edges after the first 8, a response waited up to %0d edges for it",
 +             longest_hold, longest_wait);
 +    if (open_groups > 0)
 +      $display("summary: %0d operations started beside %0d open ones, %0d of them before the open one ended",

@@ -42,9 +42,9 @@ OPEN_HEADER = [
     '# wr: address, data, strobe, response, clk_cfg edges from AW to W (negative where W',
     '# leads), bready pattern, hold, gap, AW, W and B edges, flags',
     '# rd: address, data, response, rready pattern, hold, gap, AR and R edges, flags',
-    '# the pattern gives ready for the first 8 edges after the start, the hold the edges',
-    '# after those in which ready stays low, and the gap the idle edges before the start;',
-    '# all three are drawn from the seed, as the bench draws them',
+    '# the pattern gives ready for the first 8 edges after the start; a hold that is not 0',
+    '# keeps ready low instead for those and the hold edges after them; the gap gives the',
+    '# idle edges before the start; all three are drawn from the seed, as the bench does',
     '# flags: w starts with the write before it, o starts while the operation before its',
     '# run of o lines is open, gap edges after it started or after the o line before ended,',
     '# f has no drawn timing, d a given delay, c is cut by an AXI reset']
@@ -188,8 +188,10 @@ class AxiMaster:
     def ready(op):
         if op is None:
             return 1
-        if op.age >= READY_EDGES:
+        if op.hold:
             return int(op.age >= READY_EDGES + op.hold)
+        if op.age >= READY_EDGES:
+            return 1
         return (op.ready >> op.age) & 1
 
     # draw the gap, the order of AW and W, and the ready pattern, in the bench's order
@@ -203,7 +205,8 @@ class AxiMaster:
             op.delay = DRAWN_DELAYS[self.draws() % len(DRAWN_DELAYS)]
         op.ready = self.draws() & 0xFF
 
-        # from bench 1.3, one operation in four holds ready low for up to 56 edges more
+        # From bench 1.3, one operation in four holds ready low for its first 8 edges
+        # and up to 56 more, in place of its pattern, so that its response waits.
         if self.holds:
             value = self.draws()
             op.hold = (value >> 2) % HOLD_EDGES if value % 4 == 0 else 0
@@ -2096,8 +2099,9 @@ def case_bank_swap(seed):
     stale = common[:4]
     avoid.extend(stale)
 
-    # read slot k across the second swap, started where one read waits after it
-    run.run_until(run.cycle_at(swap_times[1]) - 60, source)
+    # Read slot k across the second swap, started where one read waits after it. A
+    # held response of bench 1.3 spreads the reads, so they start earlier there.
+    run.run_until(run.cycle_at(swap_times[1]) - (200 if run.bench == '1.3' else 60), source)
 
     def reads(trial, trial_source, offset):
         trial.read(REG['BANK'], cycle=trial.cycle + offset)
@@ -2112,7 +2116,7 @@ def case_bank_swap(seed):
         held = [a for a in slot_reads if a.performed > a.earliest]
         return bool(held) and slot_reads[0].performed < swap < slot_reads[-1].performed
 
-    reads(run, source, search(run, source, reads, waited, range(0, 40)))
+    reads(run, source, search(run, source, reads, waited, range(0, 240)))
     avoid.append(slot_k)
     swap = run.model.closes[-1]['edge']
     around = [photon for photon in run.presented() if photon.cycle in placed]
@@ -2774,11 +2778,12 @@ def open_checks(run):
 
     # a write held by bready through the gaps of five reads
     with run.exact():
-        write = run.write(REG['EPOCH_INIT'], 0x0BADCAFE, ready=0, hold=48)
-    reads = [run.read(REG['EPOCH_INIT'], overlap=True, expect=0x0BADCAFE),
-             run.read(REG['STATUS'], overlap=True), run.read(count_addr(9), overlap=True),
-             run.read(pilot_addr(600), overlap=True, expect=0x44),
-             run.read(REG['GAINS'], overlap=True)]
+        write = run.write(REG['EPOCH_INIT'], 0x0BADCAFE, ready=0, hold=56)
+        reads = [run.read(REG['EPOCH_INIT'], overlap=True, expect=0x0BADCAFE),
+                 run.read(REG['STATUS'], overlap=True, gap=1),
+                 run.read(count_addr(9), overlap=True, gap=2),
+                 run.read(pilot_addr(600), overlap=True, gap=3, expect=0x44),
+                 run.read(REG['GAINS'], overlap=True, gap=1)]
     groups.append(('register write held', write, reads))
 
     # AW taken and W six edges later, with reads before and after W's handshake
