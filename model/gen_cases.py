@@ -1264,6 +1264,10 @@ def case_reset_sym(seed):
     def hit(trial):
         return any(event[1] == 'sym reset enter' and event[3] for event in trial.model.events)
 
+    if tdc_loss_built(run):
+        tdc_loss_traffic(run, run.cycle_at(session.frame_time(0)),
+                         run.cycle_at(session.block_end(6)), 16)
+
     # a pulse of one clk_sym cycle in the data symbols
     run.run_until(run.cycle_at(session.block_end(0)) + 400, source)
     start = next(cycle for cycle in range(run.cycle + 1, run.cycle + 5)
