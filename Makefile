@@ -155,7 +155,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
 	$(MAKE) --no-print-directory bench-close bench-close-fails
 
-CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff eco13-ci-signoff
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -549,10 +549,10 @@ eco13_checks_vars = CHECKS_LAYOUT=$(ECO13_FINAL) CHECKS_DIR=$(ECO13_CHECKS)
 .PHONY: eco13-signoff eco13-signoff-checks eco13-check-floorplan eco13-check-floorplan-fails eco13-check-pin-order \
 	eco13-ci-signoff eco13-spare-list eco13-check-reset-x-fails
 
-# CI: the release 1.3 sources and test patch, then its lock, design, bench
-# and mutants
+# CI: the release 1.3 sources and test patch, the reset check's failing
+# case, then its lock, design, bench and mutants
 eco13-ci-signoff:
-	$(MAKE) --no-print-directory eco13-source $(ECO13_TESTS_CHECK)
+	$(MAKE) --no-print-directory eco13-source $(ECO13_TESTS_CHECK) eco13-check-reset-x-fails
 	signoff run $(ECO13_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(ECO13_DIR)/ci-signoff
 
 eco13-signoff:

@@ -594,10 +594,11 @@ bench, and the skew of the two leaves.
        ns that the constraints allow. Sign-off's electrical check fails. The
        write data select is also close, since ``_05831_`` (``a22oi_1``, 25.3
        fF) reaches about 0.93 ns.
-     - Leave ``_02476_`` on its short wire. Feed the cluster's gates from the
-       old gate's inputs instead (next_6 = !((A1 | A2) & B1 & !set_6)) and
-       leave ``_35108_``/Y open. Of those inputs only ``_02475_`` (``a21oi_1``)
-       is weak, at about 0.85 ns with the added wire, so check its slew too.
+     - Applied: the cluster's gates take the old gate's three inputs
+       (next_6 = !((A1 | A2) & B1 & !set_6)), ``_35108_``/Y is left open and
+       ``_02476_`` removed. A partial sign-off run had failed on this pin
+       (1.578 ns at ss); with the fix, its electrical check passed, ``_02475_``
+       included.
      - Sign-off's electrical check on the release 1.3 layout, and the stage's
        own check of T2.
    * - T2
@@ -608,9 +609,11 @@ bench, and the skew of the two leaves.
        corner, and the ff hold is taken on the stage's single extraction, whose
        capacitance equals sign-off's max-RC extraction (median ratio 1.00 over
        5,039 nets) rather than the min RC that sign-off uses at ff.
-     - After each routing round, report slew, capacitance and fanout violators
-       at ss and stop on any touched net. Print setup and hold for each corner,
-       with ff on a min-RC extraction.
+     - Applied in part: the stage lists slew and capacitance violators on its
+       extraction before and after and stops on a new one. Not applied: figures
+       for each corner and a min-RC extraction in the stage; sign-off times
+       each corner on its own extraction, and its slack and electrical checks
+       judge.
      - The stage's log, and sign-off's timing group.
    * - T3
      - minor
@@ -620,7 +623,9 @@ bench, and the skew of the two leaves.
        99. The first run removed and rerouted 22 existing nets, and one
        neighbour (``u_input.act_offset[78]``) changed length, besides the 19
        new nets.
-     - Bound 100, with the sum as its reason.
+     - Applied: bound 100, with the sum (52 changed nets after T1, T5 and the
+       ``eco_address_low`` takeover, eight for pads, 40 neighbours) as its
+       reason.
      - Release 1.3 sign-off, goals.
    * - T4
      - minor
@@ -629,9 +634,9 @@ bench, and the skew of the two leaves.
        to 745 cycles. On chain 2, at 741, ``u_input.act_offset[80]`` has a
        direct scan successor and lies 48 um from ``spare_input_sdfrtp_1_0``.
        The plan gives the new lengths but not the longer load.
-     - Take the neighbour on a 741 chain, which keeps the load at 743 cycles,
-       or give 745 cycles and 5,894 flops for release 1.3 in the integration
-       page's scan access section.
+     - The second: the integration page's scan access section gives 745
+       cycles and 5,894 flops for release 1.3. The nearest neighbour keeps the
+       scan and clock wires short; the load grows by 0.3%.
      - The own scan check on the release 1.3 layout.
    * - T5
      - minor
@@ -640,10 +645,9 @@ bench, and the skew of the two leaves.
        ``rdata_q[0]`` and already reads 1 for the ID word (0x7472_6B01), so the
        OR equals ``_02238_``. Two spares, two new nets and about 140 um of wire
        buy nothing.
-     - Move ``rdata_q[0]``/D back to ``_02238_``, which ends a few um away, and
-       leave ``eco_rdata_0``'s output open. ``spare_regs_axi_nor2_1_0`` and
-       ``inv_2_1`` stay spare. The nets then recount as 17 new and 39 whose
-       pins change.
+     - Applied: ``rdata_q[0]``/D moves back to ``_02238_``, ``eco_rdata_0``'s
+       output is left open, and ``spare_regs_axi_nor2_1_0`` and ``inv_2_1``
+       stay spare.
      - Equivalence and the ID read of the release 1.3 bench on the layout
        netlist.
    * - T6
@@ -656,6 +660,7 @@ bench, and the skew of the two leaves.
        away on the same leaf. Each used leaf is rerouted whole rather than
        grown by a branch (leaf 91 from 247 to 262 um, leaf 10 from 137 to 133
        um).
-     - State the routed figures, and give each leaf's insertion and skew at ss
-       and ff before and after from the clock check.
+     - Applied: the plan states the routed lengths, the successor's leaf and
+       the whole-leaf rerouting; the record gives the clock check's figures
+       before and after.
      - The own clock check on the release 1.3 layout, and the run record.

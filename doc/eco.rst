@@ -597,6 +597,11 @@ and "TDC loss"). The change is made in metal alone on release 1.2's routed
 layout: every cell of release 1.2, fill included, keeps its master, place and
 orientation, and the new logic is wired from release 1.2's spare cells. This
 section is the plan; the result is recorded in ``runs/eco_release_1_3.rst``.
+The plan was written after the stage's first runs, which found the existing
+nets by query, and after a first partial sign-off run of such a layout (which
+failed the capacitance limit with the clear request in ``regs_file``). It was
+then revised after its review (findings T1 to T6 in the design review) and
+after the first full sign-off run, as the record tells.
 
 How the change is built
 -----------------------
@@ -640,15 +645,17 @@ and returns 0x7472_6B03 for ID. The structure is that of ``pilot_miss``
 The gates
 ---------
 
-The function needs three registers, two buffers and 15 gates. Each maps
-onto one named
+The change takes 22 spares: three registers, two buffers and 17 gates, four
+of which take over a gate of release 1.1 (below). Each maps onto one named
 spare, from the two clusters that stand beside the logic it joins:
 ``input`` (target 1009, 778 um) beside ``u_input.in_drop`` and the clk_core
 copies of ``u_input``, and ``regs_axi`` (target 1131, 133 um) beside the AXI
 write data select, the STATUS write strobe and the read data registers of
 ``u_regs``. The cluster ``regs_file`` is not used: the write data select of
-bit 6 stands at (1151, 45) um, 90 um from ``regs_axi`` and 740 um from
-``regs_file``, and its ``a22oi_1`` could not drive the longer wire.
+bit 6 stands at (1151, 45) um, about 130 um of wire from its NOR2 in
+``regs_axi`` and 740 um from ``regs_file``, and its ``a22oi_1`` could not
+drive the longer wire (a first run that used ``regs_file`` failed sign-off's
+capacitance limit there).
 
 .. list-table::
    :header-rows: 1
@@ -718,13 +725,22 @@ bit 6 stands at (1151, 45) um, 90 um from ``regs_axi`` and 740 um from
      - ``spare_regs_axi_o21ai_1_0``
      - A1 ``net4266``, A2 ``net3995`` (the old gate's A1 and A2), B1
        ``eco13_keep_6``; ``eco13_next_6`` to ``u_regs.rdata_q[6]/D``
-   * - ID word or old read data bit 0, low
-     - ``spare_regs_axi_nor2_1_0``
-     - ``eco_rdata_0_out`` (which drove ``rdata_q[0]/D``),
-       ``eco_id_word_out``; ``eco13_id_or_n``
+   * - no address bit 5 or 4
+     - ``spare_regs_axi_nor2_1_4``
+     - ``eco_address_low``'s A and B (``araddr_q[5]``, ``[4]``);
+       ``eco13_address_ab_n``
+   * - no address bit 2 or 1
+     - ``spare_regs_axi_nor2_1_9``
+     - ``eco_address_low``'s C and D (``araddr_q[2]``, ``[1]``);
+       ``eco13_address_cd_n``
+   * - any of the four, and none
+     - ``spare_regs_axi_nand2_1_5``, ``spare_regs_axi_inv_2_9``
+     - the two above; ``eco13_address_any``, then ``eco13_address_low`` to
+       ``eco_address_page/D``
    * - read data bit 0
-     - ``spare_regs_axi_inv_2_1``
-     - ``eco13_id_or_n``; ``eco13_next_0`` to ``u_regs.rdata_q[0]/D``
+     - none
+     - ``u_regs.rdata_q[0]/D`` moves back onto ``_02238_``, release 1.0's
+       next state, which is ``eco_rdata_0``'s B input
 
 The old next state of ``rdata_q[6]`` comes from ``_35108_``, an
 ``o21ai_0`` at (1143, 216) um whose output ``_02476_`` reads
@@ -735,9 +751,19 @@ OR the STATUS set term, where set is register word and page and address bit
 3 and ``tdc_loss``. ``_35108_`` stays in place with its output left open, and
 the net ``_02476_`` is removed.
 
-Release 1.1's ``eco_rdata_0`` clears bit 0 for the ID word (0x7472_6B02);
-ORing the ID word back gives 0x7472_6B03 with bit 1 still set by
-``eco_rdata_1``. The read select needs no new decode: release 1.1's
+Release 1.1's ``eco_rdata_0`` clears bit 0 of release 1.0's next state
+``_02238_`` for the ID word (0x7472_6B02). Release 1.0's ID had bit 0 set, so
+``_02238_`` is already release 1.3's next state of bit 0, and
+``rdata_q[0]/D`` moves back onto it, a pin moved by metal alone;
+``eco_rdata_0`` stays with its output open. Bit 1 stays set by
+``eco_rdata_1``, which gives 0x7472_6B03.
+
+Release 1.1's ``eco_address_low``, a ``nor4_1`` that detects address bits 5,
+4, 2 and 1 low for the read select, drives a wire through the ``regs_axi``
+cluster. In the stage's first full sign-off run, with the new wires beside it,
+its output slew at ss was 1.028 ns against the limit of 1.0 (0.980 ns in
+release 1.2). Four spares of the cluster take over its function with an
+``inv_2`` output, and the ``nor4_1`` stays with its output open. The read select needs no new decode: release 1.1's
 ``eco_register_word``, ``eco_address_page`` and address bit 3 give the
 STATUS word as they do for ``pilot_miss``. The stage finds each existing net
 by query (the registers by name, the STATUS write strobe as the one input
@@ -746,16 +772,19 @@ gate besides registers that reads ``wdata_q[6]``) and stops if the database
 differs from what this table says, or if a named spare is not as release
 1.2 left it (inputs on its tie net, outputs open).
 
-Nets: 20 new (three register outputs and 17 gate and buffer outputs), one
-removed (``_02476_``). Existing nets cut and rejoined: ``rdata_q[0]/D`` moves
-to the new gate, whose input takes its old driver's net; ``rdata_q[6]/D``
-moves to the new gate, which takes the old gate's inputs; each scan
+Nets: 22 new (three register outputs and 19 gate and buffer outputs), three
+removed (``_02476_``, ``eco_rdata_0_out`` and ``eco_address_low_out``, whose
+drivers are left open). Existing nets cut and rejoined: ``rdata_q[6]/D``
+moves to the new gate, which takes the old gate's inputs;
+``eco_address_page/D`` moves to the new zero detect, which takes the old
+one's inputs; ``rdata_q[0]/D`` moves back to ``_02238_``; each scan
 successor's ``SCD`` moves to the new register's ``Q``. Existing nets that
-gain pins: the four ``in_drop`` bits, ``net4033``, ``_05831_``, the three
-release 1.1 select nets, ``araddr_q[3]``, the old gate's three input nets,
-``eco_rdata_0_out``, two clock leaves, two scan enables, two reset nets and
-the two neighbours' ``Q``; the two tie nets lose the used pins. That is 24
-existing nets whose pins change, 45 with the new and the removed one.
+gain or lose pins: the four ``in_drop`` bits, ``net4033``, ``_05831_``,
+``eco_register_word_out``, ``eco_address_page_out``, ``araddr_q[3]``, the
+old bit 6 gate's three input nets, the four address bits 5, 4, 2 and 1,
+``_02238_``, two clock leaves, two scan enables, two reset nets and the two
+neighbours' ``Q``, and the two tie nets, which lose the used pins. That is
+27 existing nets whose pins change, 52 with the new and the removed ones.
 
 Rules of the stage:
 
@@ -769,6 +798,10 @@ Rules of the stage:
   incrementally. Antenna repair may only bridge layers (``repair_antennas
   -jumper_only``), since diodes are base-layer cells; the stage stops if a
   violation remains.
+- The stage lists the pins over a slew or capacitance limit, on its own
+  extraction, before and after the change, and stops on any new one.
+  Sign-off's extraction is the judge; the stage's list is a screen (it did
+  not see the slew of ``eco_address_low``).
 - A new endpoint whose hold slack is under 0.1 ns on the routed wires, in
   functional or shift mode, takes a ``dlygate4sd3_1`` of the nearest of the
   ``input``, ``regs_file`` and ``regs_axi`` clusters, wired in front of it,
@@ -791,7 +824,8 @@ net of the nearest register of its unit and domain that has one.
      - Clock leaf, scan enable, reset
      - Chain
    * - ``tdc_loss``, then ``tdc_loss_clear_seen``
-     - ``u_input.act_offset[22]`` (9 um), then ``act_offset[78]``
+     - ``u_input.act_offset[22]`` (9 um), then ``act_offset[78]`` (64 um,
+       on leaf 53)
      - ``clknet_leaf_91_clk_distribution`` (clk_core), ``net5590``,
        ``net5867``
      - chain 3, 743 to 745 registers
@@ -801,12 +835,14 @@ net of the nearest register of its unit and domain that has one.
        (from ``u_regs.domain_running``)
      - chain 7 (clk_cfg part), 737 to 738 registers
 
-The other six chains keep their lengths (741, 741, 741, 741, 706, 741). Each
-leaf gains one or two sinks beside registers that it already clocks, within
-a few micrometres of the neighbour, so its wire grows by the spare's short
-branch. The expected effect is a few picoseconds of insertion on that leaf
-and none elsewhere; the own clock check measures skew and insertion of each
-clock at ss and ff before and after (record).
+The other six chains keep their lengths (741, 741, 741, 741, 706, 741); a
+full scan load grows from 743 to 745 ``scan_clk`` cycles. Each leaf gains
+one or two sinks beside registers that it already clocks, within 10 um of
+the neighbour. Since only whole nets are routed again, each used leaf is
+routed again whole (leaf 91 from 247 to 262 um of wire, leaf 10 from 137 to
+133 um in the stage's first run). The expected effect is a few picoseconds
+of insertion on those leaves and none elsewhere; the own clock check
+measures skew and insertion of each clock at ss and ff (record).
 
 Timing of the new paths
 -----------------------
@@ -814,15 +850,15 @@ Timing of the new paths
 No path is cut: every crossing is timed at its ratio like every other.
 
 - ``in_drop`` to ``tdc_loss`` (clk_core to clk_core): four gates within the
-  ``input`` cluster and 80 to 120 um of wire from the ``in_drop`` registers;
-  a full clk_core cycle (11.111 ns).
+  ``input`` cluster, with the ``in_drop`` nets grown to 185 to 212 um of
+  wire; a full clk_core cycle (11.111 ns).
 - ``tdc_loss`` to ``rdata_q[6]`` (clk_core to clk_cfg): ``buf_8``, about
   800 um of wire and two gates; the capture is the clk_cfg edge after the
   launch, 11.111 ns later, as for ``pilot_miss``.
 - ``tdc_loss_clear`` to ``tdc_loss_clear_seen`` and to ``tdc_loss`` (clk_cfg
-  to clk_core): ``buf_8`` and about 650 um of wire, captured at the next
+  to clk_core): ``buf_8`` and about 800 um of wire, captured at the next
   clk_core edge (11.111 ns). Hold is taken at the same edge; the path
-  holds a register's clock-to-output, a buffer and 650 um of wire, so its
+  holds a register's clock-to-output, a buffer and 800 um of wire, so its
   hold margin at ff is expected well above 0.1 ns, unless the clk_cfg leaf
   arrives far earlier than the clk_core leaf (timed by the stage and by
   sign-off).
@@ -859,13 +895,13 @@ the goals of its configuration.
      - 0
      - nor moves one
    * - ``nets_rerouted``
-     - 300
-     - 45 nets whose pins change, up to eight more for hold pads, and the
+     - 100
+     - 52 nets whose pins change (the clock leaves, reset nets and scan
+       enables among them), up to eight more for hold pads, and up to 40
        neighbours that the detailed router moves: release 1.1's ECO moved
-       0.8 nets for each new cell and release 1.2's stage 0.5, which for 20
-       used spares with about 60 changed pins gives some 20 to 50. The
-       bound leaves room for the clock leaves, reset nets and scan enables,
-       which are long nets rerouted whole.
+       0.8 nets for each new cell and release 1.2's stage 0.5, which for 22
+       used spares gives some 11 to 18. The bound was 300 at first; the
+       review (finding T3) showed that its reason summed to about 100.
 
 The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and
 base layers. It does not keep the netlist or the logic, which the change

@@ -35,6 +35,22 @@ define_process_corner -ext_model_index 0 X
 extract_routed tdc_loss_before
 report_slack "timing of release 1.2"
 
+# Pins over a slew or capacitance limit, as the timer reports them
+proc electrical_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string match "*VIOLATED*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set violators_before [electrical_violators]
+puts "eco: [llength $violators_before] pins over a slew or capacitance limit in release 1.2, as this session times it"
+
 # Signals that the change reads
 proc register_q { name } {
   return [pin_net [find_inst $name] Q]
@@ -105,7 +121,7 @@ set old_6_b1 [pin_net $old_6_gate B1]
 if { [$old_0 getName] != [[pin_net [find_inst eco_rdata_0] X] getName] } {
   error "eco: rdata_q\[0\] is not driven by release 1.1's eco_rdata_0"
 }
-puts "eco: read data bit 0 from [$old_0 getName], bit 6 from [$old_6 getName] of [$old_6_gate getName]\
+puts "eco: read data bit 0 from [$old_0 getName] of eco_rdata_0 (B [[pin_net [find_inst eco_rdata_0] B] getName]), bit 6 from [$old_6 getName] of [$old_6_gate getName]\
  (A1 [$old_6_a1 getName], A2 [$old_6_a2 getName], B1 [$old_6_b1 getName])"
 
 # The spares of the plan
@@ -130,8 +146,10 @@ set spares {
   keep_6_n   spare_regs_axi_o21ai_1_1
   keep_6     spare_regs_axi_inv_2_0
   next_6     spare_regs_axi_o21ai_1_0
-  id_or_n    spare_regs_axi_nor2_1_0
-  next_0     spare_regs_axi_inv_2_1
+  low_54     spare_regs_axi_nor2_1_4
+  low_21     spare_regs_axi_nor2_1_9
+  low_n      spare_regs_axi_nand2_1_5
+  low        spare_regs_axi_inv_2_9
 }
 set used {}
 set tie_nets {}
@@ -232,9 +250,48 @@ if { [$old_6 getWire] != "NULL" } {
 puts "eco: [$old_6_gate getName]/Y left open, net [$old_6 getName] removed"
 odb::dbNet_destroy $old_6
 
+# Release 1.1's zero detect of address bits 5, 4, 2 and 1 is a nor4_1 whose
+# output runs through the cluster; beside the new wires there its slew
+# passed the limit at ss (1.028 ns against 1.0 in the first sign-off run of
+# the stage). Spares of the cluster take over its function with a stronger
+# output, and the nor4_1 is left with its output open:
+#   low = !(a | b | c | d) = !(!(a | b) nand !(c | d))
+set address_low_gate [find_inst eco_address_low]
+set address_low [pin_net $address_low_gate Y]
+if { [llength [$address_low getITerms]] != 2 } {
+  error "eco: [$address_low getName] does not drive one pin alone"
+}
+set address_page_pin [lindex [lmap iterm [$address_low getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
+set low_ab [spare_gate $low_54 Y eco13_address_ab_n [list A [pin_net $address_low_gate A] B [pin_net $address_low_gate B]]]
+set low_cd [spare_gate $low_21 Y eco13_address_cd_n [list A [pin_net $address_low_gate C] B [pin_net $address_low_gate D]]]
+set low_any [spare_gate $low_n Y eco13_address_any [list A $low_ab B $low_cd]]
+hook [$address_page_pin getInst] [[$address_page_pin getMTerm] getName] [spare_gate $low Y eco13_address_low [list A $low_any]]
+[$address_low_gate findITerm Y] disconnect
+set touched_nets [lmap net $touched_nets { expr { $net == $address_low ? [continue] : $net } }]
+if { [$address_low getWire] != "NULL" } {
+  odb::dbWire_destroy [$address_low getWire]
+}
+puts "eco: [$address_low_gate getName]/Y left open, net [$address_low getName] removed"
+odb::dbNet_destroy $address_low
+
 # ID reads 0x74726B03: bit 0 is also set for the ID word
-set id_or_low [spare_gate $id_or_n Y eco13_id_or_n [list A $old_0 B $id_word]]
-hook $rdata_0 D [spare_gate $next_0 Y eco13_next_0 [list A $id_or_low]]
+# Release 1.1's eco_rdata_0 clears bit 0 of release 1.0's next state for
+# the ID word. Release 1.0's ID had bit 0 set, so its next state, the B
+# input of eco_rdata_0, is already the next state of release 1.3, and
+# rdata_q[0]/D moves back onto it; eco_rdata_0 is left with its output open.
+set rdata_0_gate [find_inst eco_rdata_0]
+set release_0 [pin_net $rdata_0_gate B]
+hook $rdata_0 D $release_0
+[$rdata_0_gate findITerm X] disconnect
+if { [llength [$old_0 getITerms]] != 0 || [llength [$old_0 getBTerms]] != 0 } {
+  error "eco: [$old_0 getName] still has pins"
+}
+set touched_nets [lmap net $touched_nets { expr { $net == $old_0 ? [continue] : $net } }]
+if { [$old_0 getWire] != "NULL" } {
+  odb::dbWire_destroy [$old_0 getWire]
+}
+puts "eco: rdata_q\[0\]/D back on [$release_0 getName], eco_rdata_0/X left open, net [$old_0 getName] removed"
+odb::dbNet_destroy $old_0
 
 # Scan: each register joins the chain after the nearest register of its unit
 # and clock domain that has a direct scan successor, with that register's
@@ -444,6 +501,20 @@ proc hold_rounds { mode } {
   }
 }
 hold_rounds func
+
+# No pin may go over a slew or capacitance limit that release 1.2 met here
+# (sign-off judges the limits on its own extraction; this catches a weak
+# driver that a new wire overloads, or a neighbour that new wires slow)
+set violators_new {}
+foreach pin [electrical_violators] {
+  if { [lsearch -exact $violators_before $pin] < 0 } {
+    lappend violators_new $pin
+  }
+}
+if { [llength $violators_new] > 0 } {
+  error "eco: new pins over a slew or capacitance limit: [join $violators_new {, }]"
+}
+puts "eco: no new pin over a slew or capacitance limit"
 set_mode shift
 read_sdc $::env(ECO_SHIFT_SDC)
 foreach clock [all_clocks] {

@@ -47,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 100
