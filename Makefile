@@ -547,7 +547,7 @@ ECO13_TESTS_CHECK ?= eco13-tests-patch-check
 eco13_checks_vars = CHECKS_LAYOUT=$(ECO13_FINAL) CHECKS_DIR=$(ECO13_CHECKS)
 
 .PHONY: eco13-signoff eco13-signoff-checks eco13-check-floorplan eco13-check-floorplan-fails eco13-check-pin-order \
-	eco13-ci-signoff eco13-spare-list eco13-check-reset-x-fails
+	eco13-ci-signoff eco13-spare-list eco13-check-reset-x-fails eco13-check-clocks-endpoints-fails
 
 # CI: the release 1.3 sources and test patch, the reset check's failing
 # case, then its lock, design, bench and mutants
@@ -577,7 +577,7 @@ eco13-signoff-checks:
 	@passed=0; failed=0; \
 	for step in "check-scan $(eco13_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(ECO13_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
 	    "check-reset-x $(eco13_checks_vars) CHECKS_DESIGN=$(ECO13_DESIGN) RESET_NETLIST=$(ECO13_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03" \
-	    "check-clocks $(eco13_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO13_SPEF)'" \
+	    "check-clocks $(eco13_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO13_SPEF)' CLOCKS_ENDPOINTS_FILE=eco/tdc_loss_endpoints.txt" \
 	    "eco13-check-floorplan" "eco13-check-pin-order" \
 	    "check-power-sources POWER_DEF=$(ECO13_FINAL)/6_final.def" \
 	    "metal-density DENSITY_GDS=$(ECO13_FINAL)/6_final.gds DENSITY_OUT=$(ECO13_CHECKS)/metal_density.txt"; do \
@@ -616,6 +616,18 @@ eco13-check-pin-order: $(ECO13_FINAL)/6_final.def
 	python3 scripts/pin_order.py --def $< --out $(ECO13_CHECKS)/pin_order.csv
 	@cmp -s $(ECO13_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
 	@echo "$@: the pin order is release 1.0's"
+
+# The clock check's endpoint figures must fail on a name that matches no pin
+eco13-check-clocks-endpoints-fails: $(ECO13_FINAL)/6_final.def
+	@mkdir -p $(ECO13_CHECKS)/fails
+	{ cat eco/tdc_loss_endpoints.txt; echo 'spare_input_sdfrtp_1_0/NOPIN'; } > $(ECO13_CHECKS)/fails/endpoints.txt
+	@$(MAKE) --no-print-directory check-clocks $(eco13_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(ECO13_SPEF)' \
+	    CLOCKS_ENDPOINTS_FILE=$(ECO13_CHECKS)/fails/endpoints.txt > $(ECO13_CHECKS)/fails/endpoints.log 2>&1; \
+	status=$$?; grep -m 2 "MISS endpoint\|: FAIL" $(ECO13_CHECKS)/fails/endpoints.log; \
+	test $$status -ne 0 || { echo "$@: the check passed an endpoint that matches no pin"; exit 1; }; \
+	grep -q "MISS endpoint spare_input_sdfrtp_1_0/NOPIN matches 0 pins" $(ECO13_CHECKS)/fails/endpoints.log \
+	    || { echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on an endpoint that matches no pin, as it must"
 
 # The reset bench must fail on release 1.3's RTL with the reset of tdc_loss
 # taken out, at its STATUS read

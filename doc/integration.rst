@@ -723,20 +723,22 @@ leave them in place, unsized and connected as they are (``set_dont_touch``
 on ``spare_*`` cells and nets). To use a spare, move its pins off the tie
 net with metal only, as the ECO document describes.
 
-Release 1.3 uses 20 of the spares, in metal alone, for ``STATUS.tdc_loss``
+Release 1.3 uses 22 of the spares, in metal alone, for ``STATUS.tdc_loss``
 and the ID 0x7472_6B03 (the release 1.3 section of the ECO document lists
 each one with its function): ten of cluster ``input`` (``spare_input_nor2_1_3``
 and ``_1_4``, ``nand2_1_0`` and ``_1_5``, ``inv_2_0`` and ``_2_2``,
-``o21ai_1_1``, ``buf_8_0``, ``sdfrtp_1_0`` and ``_1_1``) and ten of cluster
-``regs_axi`` (``nor2_1_0`` and ``_1_1``, ``nand2_1_0`` and ``_1_1``,
-``inv_2_0`` and ``_2_1``, ``o21ai_1_0`` and ``_1_1``, ``buf_8_0``,
-``sdfrtp_1_0``). The three used registers are on the clk_core and clk_cfg
+``o21ai_1_1``, ``buf_8_0``, ``sdfrtp_1_0`` and ``_1_1``) and twelve of
+cluster ``regs_axi`` (``nor2_1_1``, ``_1_4`` and ``_1_9``, ``nand2_1_0``,
+``_1_1`` and ``_1_5``, ``inv_2_0`` and ``_2_9``, ``o21ai_1_0`` and ``_1_1``,
+``buf_8_0``, ``sdfrtp_1_0``). Two release 1.1 gates (``eco_rdata_0``,
+``eco_address_low``) and one of release 1.0 (``_35108_``) stay in place with
+their outputs left open. The three used registers are on the clk_core and clk_cfg
 trees and on scan chains 3 and 7, which grow to 745 and 738 registers. Every
 cell stands where release 1.2 put it, so the block's LEF, its pins and its
 base layers are release 1.2's; the netlist, the timing views and the metal
 layers change. ``make eco13-signoff`` (part of ``make signoff``) writes the
 views into ``build/eco13/handoff`` under the same names, with a
-``gaggenau_trk_spares.csv`` that leaves the 20 used spares out: 631 spares
-and the 15 tie cells are left (646 rows), 81 of the 84 spare registers
+``gaggenau_trk_spares.csv`` that leaves the 22 used spares out: 629 spares
+and the 15 tie cells are left (644 rows), 81 of the 84 spare registers
 among them. The used spares stay don't-touch in the block's database, as
 the unused ones do.

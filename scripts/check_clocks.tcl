@@ -275,6 +275,41 @@ foreach crossing $crossings {
   puts "          worst [lindex $worst 1] to [lindex $worst 2]"
 }
 
+# Setup and hold slack of named endpoints at this corner and mode, for a
+# change's record (CLOCKS_ENDPOINTS_FILE: one pin pattern a line, brackets
+# escaped); a figure, not a pass item. A name that matches no pin, or a pin
+# without a slack, is a miss.
+if { [info exists ::env(CLOCKS_ENDPOINTS_FILE)] && $::env(CLOCKS_ENDPOINTS_FILE) != "" } {
+  set file [open $::env(CLOCKS_ENDPOINTS_FILE)]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    if { [string trim $line] != "" && ![string match "#*" $line] } {
+      lappend names [string trim $line]
+    }
+  }
+  close $file
+  if { [llength $names] == 0 } {
+    puts "check_clocks: $tag: MISS no endpoint in $::env(CLOCKS_ENDPOINTS_FILE)"
+    incr misses
+  }
+  foreach name $names {
+    set pins [get_pins -quiet $name]
+    if { [llength $pins] != 1 } {
+      puts "check_clocks: $tag: MISS endpoint $name matches [llength $pins] pins"
+      incr misses
+      continue
+    }
+    set setup [get_property $pins slack_max]
+    set hold [get_property $pins slack_min]
+    if { ![string is double -strict $setup] || ![string is double -strict $hold] } {
+      puts "check_clocks: $tag: MISS endpoint $name has no slack (setup $setup, hold $hold)"
+      incr misses
+      continue
+    }
+    puts [format "check_clocks: %s: endpoint %s setup %.3f ns, hold %.3f ns" $tag $name $setup $hold]
+  }
+}
+
 if { $misses > 0 } {
   puts "check_clocks: $tag: FAIL, $misses misses"
   exit 1
