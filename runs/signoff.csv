@@ -50,3 +50,20 @@ gaggenau_trk_eco2,setup_slack_ns,1.21043
 gaggenau_trk_eco2,synth_cells,34517
 gaggenau_trk_eco2,timed_endpoints,27839
 gaggenau_trk_eco2,wire_length_um,2.30633e+06
+gaggenau_trk_eco3,bench_dropped_photons,0
+gaggenau_trk_eco3,bench_loop_latency_cycles,16
+gaggenau_trk_eco3,bench_lost_photons,0
+gaggenau_trk_eco3,bench_throughput_mphotons_s,90.001
+gaggenau_trk_eco3,cell_area_um2,461723
+gaggenau_trk_eco3,core_area_um2,4.38503e+06
+gaggenau_trk_eco3,die_area_um2,4.4736e+06
+gaggenau_trk_eco3,excepted_endpoints,4
+gaggenau_trk_eco3,exceptions,8
+gaggenau_trk_eco3,hold_slack_ns,0.154472
+gaggenau_trk_eco3,max_delays_ns,5
+gaggenau_trk_eco3,period_ns,11.111
+gaggenau_trk_eco3,power_mw,82.2185
+gaggenau_trk_eco3,setup_slack_ns,1.20953
+gaggenau_trk_eco3,synth_cells,34469
+gaggenau_trk_eco3,timed_endpoints,27854
+gaggenau_trk_eco3,wire_length_um,2.30956e+06
