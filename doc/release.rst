@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the sticky status bit ``STATUS.tdc_loss`` and the block ID
+0x7472_6B03 to release 1.2, made in the metal layers alone on release 1.2's
+spare cells, and closes the two weaknesses of release 1.2's testbench. Every
+cell of release 1.2, fill included, keeps its master and place, so the
+block's LEF, pins and base layers are release 1.2's; its netlist, metal
+layers and timing views change. The release is the commit tagged
+``release-1.3``. Its build inputs are those of commit @COMMIT@, on which the
+runs below were made; the commits after it add records and documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it brings
+   * - ``STATUS.tdc_loss`` (bit 6)
+     - set at each clk_core edge at which ``TDC_DROPPED`` grows, cleared by a
+       write of 1, a set at the clearing edge winning, reset by ``rst_n``
+       alone (interface page, "TDC loss"); it reads 0 in releases 1.0 to 1.2
+   * - ``ID`` 0x7472_6B03
+     - the release can be told from the register
+   * - a metal-only change
+     - 22 spares of the ``input`` and ``regs_axi`` clusters wired in: three
+       registers on existing clock leaves and on scan chains 3 and 7, two
+       buffers and 17 gates (*Release 1.3 metal-only change*); 644 spares
+       and tie cells left in ``gaggenau_trk_spares.csv``
+   * - the testbench
+     - ``bready`` and ``rready`` held low for up to 64 clk_cfg edges in one
+       operation in four, operations started while another is open on the
+       other channel, and the release 1.3 cases (``runs/bench_release_1_3.rst``)
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The RTL and test changes are patches in ``eco/`` (``rtl_1_3.patch``,
+``bench_1_3.patch`` and the generated ``tests_1_3.patch``), applied by
+``make eco13-source`` to a copy of release 1.2's patched sources under
+``build/eco13/src``. ``make eco13-synth`` builds the reference synthesis
+with release 1.0's choices, ``make eco13-layout`` runs the metal-only stage
+on release 1.2's routed database, and ``make eco13-signoff`` signs the
+result off with ``signoff/gaggenau_trk_eco3.toml``, builds its views and the
+spare list, and runs its own checks. ``make signoff`` builds releases 1.0 to
+1.3 in turn from a clean build folder. To build an earlier release alone,
+check out its tag (``release-1.0``, commit 3f5c451; ``release-1.1``, commit
+e5788b5; ``release-1.2``, commit 399c0a3) and run ``make signoff``.
+
+Figures
+~~~~~~~
+
+@FIGURES@
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The aimed mutant draws (14 seeds) leave 29 survivors of 725, the same
+  mutants as with release 1.2's bench: 26 classed as equivalent at the
+  ports (6 from the RTL's structure, 20 by reasoning, none proved), 2
+  reachable and not tested, 1 not classed. The draws cover ``trk_axi_regs``
+  and ``trk_pilot``; @INPUT_DRAWS@
+- The metal-only stage screens slew and capacitance on its own extraction,
+  which did not see the slew of ``eco_address_low`` that sign-off found; the
+  stage times its new endpoints on that extraction too. Sign-off's checks
+  judge, and the own clock check gives the endpoints' figures on sign-off's
+  parasitics.
+- No hold pad and no antenna repair was needed in the stage, so neither of
+  those paths of the script has run on this layout.
+- Three gates stay in place with their outputs left open (``_35108_``,
+  ``eco_rdata_0``, ``eco_address_low``); their inputs still load their nets.
+- The limitations of releases 1.2 to 1.0 below hold for release 1.3 too,
+  but for the two of release 1.2's testbench, which release 1.3 closes, and
+  the unused spares, of which release 1.3 used 22.
+
 Release 1.2
 -----------
 
