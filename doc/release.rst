@@ -10,7 +10,7 @@ spare cells, and closes the two weaknesses of release 1.2's testbench. Every
 cell of release 1.2, fill included, keeps its master and place, so the
 block's LEF, pins and base layers are release 1.2's; its netlist, metal
 layers and timing views change. The release is the commit tagged
-``release-1.3``. Its build inputs are those of commit @COMMIT@, on which the
+``release-1.3``. Its build inputs are those of commit 1ad2707, on which the
 runs below were made; the commits after it add records and documents only.
 
 .. list-table::
@@ -53,7 +53,8 @@ e5788b5; ``release-1.2``, commit 399c0a3) and run ``make signoff``.
 Figures
 ~~~~~~~
 
-@FIGURES@
+The figures of the release runs are in ``runs/signoff_release_1_3.rst``;
+those of the metal-only stage in ``runs/eco_release_1_3.rst``.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -62,7 +63,8 @@ Known limitations
   mutants as with release 1.2's bench: 26 classed as equivalent at the
   ports (6 from the RTL's structure, 20 by reasoning, none proved), 2
   reachable and not tested, 1 not classed. The draws cover ``trk_axi_regs``
-  and ``trk_pilot``; @INPUT_DRAWS@
+  and ``trk_pilot``; ``trk_input``, which holds ``tdc_loss``, is left out of
+  them.
 - The metal-only stage screens slew and capacitance on its own extraction,
   which did not see the slew of ``eco_address_low`` that sign-off found; the
   stage times its new endpoints on that extraction too. Sign-off's checks
