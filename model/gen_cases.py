@@ -1961,6 +1961,29 @@ def tdc_loss_checks(run):
     run.read(status)
     run.finish_axi(source)
 
+    # drops with tracking off set the flag too, then tracking as before
+    control = run.model.control
+    if not run.model.tracking:
+        raise CaseError('%s: tracking is off before the drops with tracking off' % run.name)
+    run.write(REG['CONTROL'], control & ~1)
+    run.finish_axi(source)
+    run.run_while(lambda: run.model.tracking, source)
+    off = []
+    for count in (1, 6):
+        run.write(status, loss)
+        off.append(run.read(status))
+        run.finish_axi(source)
+        source.add(run.cycle + 3, count)
+        run.run(6, source)
+        off.append(run.read(status))
+        run.read(REG['TDC_DROPPED'])
+        run.finish_axi(source)
+    run.write(REG['CONTROL'], control)
+    run.finish_axi(source)
+    expect_flags(run, 'drops with tracking off', off, (0, 1, 0, 1))
+    run.note('drops of 1 and 6 with tracking off: flag %s' % ' '.join(
+        '%d' % loss_flag(read) for read in off))
+
 
 # STATUS clears and reads queued over the traffic of a run, each pair at its cycle
 def tdc_loss_traffic(run, first, last, count):
@@ -2030,10 +2053,45 @@ def tdc_loss_reset(run, pin, width=25.0, pilot_len=16):
                      drop, pin, low, release, flight, after.start,
                      ', where the clk_sym domain leaves reset' if moment == 'domain' else '',
                      kept))
+    if pin == 'rst_n':
+        tdc_loss_reset_edge(run)
     run.run_while(lambda: not source.source.exhausted(), source)
     settle(run, 40)
     run.read(REG['STATUS'])
     run.finish_axi()
+
+
+# Drops held across the end of an rst_n pulse. Those sampled up to the edge at which the
+# input stage leaves reset are lost, so TDC_DROPPED counts only the later ones, and the
+# flag comes from those alone. Photons are not presented here, because the bench counts
+# every photon that the case marks lost in DROPPED.
+def tdc_loss_reset_edge(run, drop=5, width=12):
+    source = Drops()
+    run.finish_axi()
+    run.set_pin('rst_n', 0)
+    low = run.cycle
+    for cycle in range(low + width // 2, low + width + 8):
+        source.add(cycle, drop)
+    run.run(width, source)
+    run.set_pin('rst_n', 1)
+    run.run(8, source)
+    status = run.read(REG['STATUS'])
+    counted = run.read(REG['TDC_DROPPED'])
+    run.finish_axi()
+    counted = counted.rdata
+    if counted == 0 or counted % drop or counted >= drop * (width // 2 + 8):
+        raise CaseError('%s: %d TDC drops counted after the rst_n pulse' % (run.name, counted))
+    expect_flags(run, 'drops across the end of rst_n', [status], [1])
+
+    # pulse rst_n again with no drop, because the bench compares TDC_DROPPED at the end
+    # with every drop presented after the pin's last release
+    run.set_pin('rst_n', 0)
+    run.run(width)
+    run.set_pin('rst_n', 1)
+    run.run(8)
+    run.note('from release 1.3: drops of %d from %d to %d, rst_n low from %d to %d: %d of '
+             'them counted' % (drop, low + width // 2, low + width + 7, low, low + width,
+                               counted // drop))
 
 
 def case_bank_swap(seed):
