@@ -249,8 +249,10 @@ The 1.3 cases on release 1.2's RTL
 ``make eco13-bench-sees-change`` runs the release 1.3 cases on release
 1.2's RTL (``build/eco12/src/rtl``). It passes only if the bench fails and
 every error shown is a read of ``ID`` that returns 0x7472_6B02 for
-0x7472_6B03 or a read of ``STATUS`` that differs in bit 6 alone. On a797644
-six runs fail, on 6 ID reads and 67 STATUS reads and nothing else:
+0x7472_6B03 or a read of ``STATUS`` that differs in bit 6 alone. On ab24add
+six runs fail, on 6 ID reads and 68 STATUS reads and nothing else (74 errors
+shown; the earlier table of a797644 gave reset_sym 6 errors where its run had
+shown 12):
 
 .. list-table::
    :header-rows: 1
@@ -261,22 +263,22 @@ six runs fail, on 6 ID reads and 67 STATUS reads and nothing else:
      - First error
    * - smoke
      - 25
-     - stim line 31: read of 0000 returned 74726b02, expected 74726b03
+     - stim line 32: read of 0000 returned 74726b02, expected 74726b03
    * - reset_core
-     - 3
-     - stim line 1623: read of 0000 returned 74726b02, expected 74726b03
+     - 4
+     - stim line 1624: read of 0000 returned 74726b02, expected 74726b03
    * - reset_axi
      - 7
      - stim line 514: read of 0000 returned 74726b02, expected 74726b03
    * - reset_sym
-     - 6
-     - stim line 6134: read of 0008 returned 00000013, expected 00000053
+     - 12
+     - stim line 185: read of 0008 returned 0000001b, expected 0000005b
    * - pilot_write
      - 1
      - stim line 612: read of 0000 returned 74726b02, expected 74726b03
    * - workload
      - 25
-     - read of 0008 returned 0000001b, expected 0000005b
+     - stim line 314: read of 0008 returned 0000001b, expected 0000005b
 
 The bench prints at most 25 errors a run. The six runs that pass read
 neither ``ID`` nor a STATUS with the bit set. ``make
