@@ -11,7 +11,9 @@ stage's run on commit a797644 (``build/eco13/layout``, whose DEF a second run
 reproduced byte for byte) and from ``signoff run
 signoff/gaggenau_trk_eco3.toml -j 10 --record`` on that layout (SIGNOFF PASS,
 30 checks, 24 minutes), unless a line names another run. The release
-sign-off is recorded in ``runs/signoff_release_1_3.rst``.
+sign-off (``make signoff`` in a fresh clone of ab24add) rebuilt this DEF
+byte for byte and gave the same figures; it is recorded in
+``runs/signoff_release_1_3.rst``.
 
 .. image:: layout_eco_1_3.png
 
