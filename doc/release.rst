@@ -10,8 +10,9 @@ spare cells, and closes the two weaknesses of release 1.2's testbench. Every
 cell of release 1.2, fill included, keeps its master and place, so the
 block's LEF, pins and base layers are release 1.2's; its netlist, metal
 layers and timing views change. The release is the commit tagged
-``release-1.3``. Its build inputs are those of commit 1ad2707, on which the
-runs below were made; the commits after it add records and documents only.
+``release-1.3``. Its build inputs are those of commit ab24add, on which the
+runs below were made; the commits after it add records, documents and a
+reporting fix of a make rule that neither ``make signoff`` nor CI runs.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,39 @@ e5788b5; ``release-1.2``, commit 399c0a3) and run ``make signoff``.
 Figures
 ~~~~~~~
 
-The figures of the release runs are in ``runs/signoff_release_1_3.rst``;
-those of the metal-only stage in ``runs/eco_release_1_3.rst``.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0 (bounds 0, 0, 0, 0)
+   * - Nets rerouted
+     - 55 (bound 100)
+   * - Spares used; left in the hand-off list with the tie cells
+     - 22; 644
+   * - Setup and hold slack, both modes, ss, tt and ff
+     - +1.210 ns, +0.154 ns
+   * - Latest clk_core register at ss, with the late derate
+     - 2.881 ns (limit 3.0 ns)
+   * - Crossing skew at ss and ff
+     - 0.372 ns and 0.198 ns (limit 0.5 ns)
+   * - Scan chains
+     - 5,894 flops; chains 3 and 7 at 745 and 738, a full load 745 cycles
+   * - Bench throughput, loop latency
+     - 90.001 M photons/s, 16 cycles (the bench's AXI traffic changed; 17
+       with release 1.2's bench)
+   * - Power on the workload (estimate), static IR drop
+     - 82.2 mW, 0.22%
+
+The figures come from ``make signoff`` on commit ab24add, run in a fresh
+clone with an empty build folder (95.4 minutes, SIGNOFF PASS for releases
+1.0 to 1.3, own checks 7 of 7 on each), and ``signoff run --release`` on the
+release 1.3 configuration of the same build (22.5 minutes, SIGNOFF PASS, 31
+checks). The record of these runs is ``runs/signoff_release_1_3.rst``; the
+metal-only stage is recorded in ``runs/eco_release_1_3.rst``, the testbench
+in ``runs/bench_release_1_3.rst`` and CI in ``runs/ci_release_1_3.rst``.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -63,8 +95,17 @@ Known limitations
   mutants as with release 1.2's bench: 26 classed as equivalent at the
   ports (6 from the RTL's structure, 20 by reasoning, none proved), 2
   reachable and not tested, 1 not classed. The draws cover ``trk_axi_regs``
-  and ``trk_pilot``; ``trk_input``, which holds ``tdc_loss``, is left out of
-  them.
+  and ``trk_pilot``.
+- The same 14 seeds aimed at ``trk_input`` (``make eco13-aimed-input``)
+  leave 107 of 710 mutants alive, and 6 of the 14 draws miss sign-off's bar
+  over all modules: 66 distinct changes are classed reachable and not
+  tested (tracking hypothesis 1, configuration written while tracking,
+  offset and width bits, counters past 2\ :sup:`16` or 2\ :sup:`20`), and
+  ``in_valid`` without its reset needs a bench change. The ``tdc_loss``
+  logic's 55 mutants are all caught or proved equivalent. This is a
+  weakness of the bench in the input stage since release 1.0, found in
+  release 1.3 and not closed in it (record *Release 1.3 testbench*, section
+  Mutants in trk_input).
 - The metal-only stage screens slew and capacitance on its own extraction,
   which did not see the slew of ``eco_address_low`` that sign-off found; the
   stage times its new endpoints on that extraction too. Sign-off's checks
