@@ -81,9 +81,9 @@ Verilator, KLayout's Python module, Python 3 with pytest, and `signoff`,
 which judges every result; only its SIGNOFF PASS counts as signed off.
 
 - `make ci` is the test command (`.ci/run` installs what it needs and runs
-  it): lint, model tests, the bench, mutants and coverage of each release,
-  synthesis, equivalence, the flow to placement and the own checks that
-  need no routed layout.
+  it): lint, model tests, the bench and mutants of each release (and
+  coverage of release 1.0), synthesis, equivalence, the flow to placement
+  and the own checks that need no routed layout.
 - `make signoff` builds and signs off releases 1.0 to 1.3 from a clean build
   folder, with their hand-off views and own checks.
 - `make eco13-signoff` builds release 1.3 alone on a built release 1.2; the
