@@ -49,3 +49,40 @@ package installation, 14 minutes 15 seconds of wall time.
      - 165
    * - ``eco13-ci-signoff`` (release 1.3)
      - 191
+
+Commit 72fd6e4
+--------------
+
+The run on the release's documents, whose build inputs are ab24add's (the
+release sign-off's): 11 passed, 0 failed; the steps took 835 s, and the
+whole run 13 minutes 58 seconds of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Seconds
+   * - ``rtl-lint``
+     - 1
+   * - ``model-test``
+     - 18
+   * - ``ci-signoff``
+     - 131
+   * - ``synth``
+     - 10
+   * - ``equiv``
+     - 18
+   * - ``early``
+     - 20
+   * - ``ci-flow``
+     - 89
+   * - ``ci-checks``
+     - 39
+   * - ``eco-ci-signoff``
+     - 151
+   * - ``eco12-ci-signoff``
+     - 171
+   * - ``eco13-ci-signoff``
+     - 187
+
