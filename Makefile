@@ -180,7 +180,7 @@ clean:
 POWER_DIE ?= 2330 1920
 POWER_DEF ?= build/layout/6_final.def
 POWER_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-POWER_CONFIG := signoff/gaggenau_trk_block.toml
+POWER_CONFIG := signoff/gaggenau_trk_settings.toml
 power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(POWER_DIE)
 power_dir := build/checks/power_sources
 
@@ -321,6 +321,29 @@ $(ECO13_SRC)/applied: $(ECO12_SRC)/applied $(ECO13_PATCHES)
 # Synthesis of release 1.3's RTL and the metal-only stage on release 1.2's
 # routed layout
 include tools/eco13.mk
+
+# Release 2.0 sources
+# Release 2.0 is the 100 MHz grade of release 1.3, laid out afresh. Its
+# patches (eco/*_2_0.patch, in name order: the testbench, the RTL, the new
+# cases) apply to a copy of release 1.3's patched sources under
+# build/g20/src. eco/tests_2_0.mk writes and checks the cases.
+G20_DIR := build/g20
+G20_SRC := $(G20_DIR)/src
+G20_PATCHES := $(sort $(wildcard eco/*_2_0.patch))
+
+.PHONY: g20-source
+g20-source: $(G20_SRC)/applied
+
+$(G20_SRC)/applied: $(ECO13_SRC)/applied $(G20_PATCHES)
+	@rm -rf $(G20_SRC) && mkdir -p $(G20_SRC)
+	cp -r $(ECO13_SRC)/rtl $(ECO13_SRC)/tb $(ECO13_SRC)/tests $(G20_SRC)/
+	@for patch in $(G20_PATCHES); do \
+	    echo "g20-source: applying $$patch"; \
+	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(G20_SRC) < $$patch || { rm -rf $(G20_SRC); exit 1; }; \
+	done
+	@touch $@
+
+-include eco/tests_2_0.mk
 
 
 # Release 1.1 test patch

@@ -1,7 +1,21 @@
 # Functional mode constraints
 
+# Clock period
+# clk_core runs at 90 MHz (11.111 ns) in releases 1.0 to 1.3. A clock grade
+# sets CLK_CORE_PERIOD_NS (a variable of its sign-off modes, or of the
+# environment in layout), as the 100 MHz grade does with 10.0. The divided,
+# forwarded and TDC clocks follow it; the uncertainties, port budgets and
+# limits below are figures in ns that stay as they are.
+if {[info exists ::CLK_CORE_PERIOD_NS]} {
+    set clk_core_period $::CLK_CORE_PERIOD_NS
+} elseif {[info exists ::env(CLK_CORE_PERIOD_NS)]} {
+    set clk_core_period $::env(CLK_CORE_PERIOD_NS)
+} else {
+    set clk_core_period 11.111
+}
+
 # Core clock
-create_clock -name clk_core -period 11.111 [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.333 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_core]
 
@@ -35,7 +49,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks sym_clk_out]
 # v_tdc really leads clk_core by 0.4 ns at the pins. It is written in phase,
 # and the TDC delays below count from the clk_core pin edge, because port
 # delays are read as written before the clock tree exists.
-create_clock -name v_tdc -period 11.111
+create_clock -name v_tdc -period $clk_core_period
 set_clock_uncertainty -setup 0.333 [get_clocks v_tdc]
 set_clock_uncertainty -hold 0.050 [get_clocks v_tdc]
 
@@ -89,7 +103,8 @@ set_output_delay -clock sym_clk_out -min -0.5 $decoder_outputs
 # Decoder reset
 # rst_sym_n leaves a decoder register clocked by sym_clk_out, as the AXI
 # inputs leave the fabric's, so it gets their 1.0 and 10.0 ns. That leaves
-# its capture register most of the 44.4 ns period.
+# its capture register most of the four-cycle period (44.4 ns at 90 MHz,
+# 40.0 ns at 100 MHz).
 set_input_delay -clock sym_clk_out -max 10.0 [get_ports rst_sym_n]
 set_input_delay -clock sym_clk_out -min 1.0 [get_ports rst_sym_n]
 
