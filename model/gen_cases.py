@@ -51,7 +51,7 @@ OPEN_HEADER = [
 BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
 SCAN_HEADER = '# scan lines are accesses made on scan_clk while test_mode is 1, with no data checked'
 FILL_HEADER = '# a fill line writes one value into every histogram bin through the SRAM models'
-BENCHES = ('1.0', '1.2', '1.3')
+BENCHES = ('1.0', '1.2', '1.3', '2.0')
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
 
@@ -64,6 +64,10 @@ REG = dict(ID=0x000, CONTROL=0x004, STATUS=0x008, GAINS=0x00C, DOPPLER_LO=0x010,
            LOOP_ERROR=0x080, LOOP_SUMS=0x084, LOOP_BACKGROUND=0x088, LOOP_RATE=0x08C,
            BANK=0x090)
 INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW = 0x00, 0x04, 0x08, 0x0C, 0x10
+
+
+def bench_since(bench, version):
+    return tuple(map(int, bench.split('.'))) >= tuple(map(int, version.split('.')))
 
 
 def hyp_reg(h, offset):
@@ -465,7 +469,7 @@ class Run:
         self.rng = random.Random(seed)
         self.bench = Run.bench
         self.master = AxiMaster(Draws(seed) if self.bench != '1.0' else None,
-                                holds=self.bench == '1.3')
+                                holds=bench_since(self.bench, '1.3'))
         self.fixed = False
         self.pins = dict(rst_n=0, s_axi_aresetn=0, rst_sym_n=1, test_mode=0, scan_en=0)
         self.pin_lines = [(0, pin, level) for pin, level in self.pins.items()]
@@ -516,7 +520,7 @@ class Run:
         return self._queue(op, ready, hold, overlap, gap)
 
     def _queue(self, op, ready, hold, overlap, gap):
-        if (hold or overlap) and self.bench != '1.3':
+        if (hold or overlap) and not bench_since(self.bench, '1.3'):
             raise CaseError('%s: ready holds and overlaps need bench 1.3' % self.name)
         op.ready, op.hold, op.overlap, op.gap = ready, hold, overlap, gap
         self.master.queue.append(op)
@@ -979,6 +983,8 @@ def case_smoke(seed):
     run.read(pilot_addr(64 + 3), expect=pilots[64 + 3])
     if tdc_loss_built(run):
         tdc_loss_checks(run)
+    if bench_since(run.bench, '2.0'):
+        hypothesis_checks(run)
     return finish(run, marks=True)
 
 
@@ -2163,7 +2169,7 @@ def case_bank_swap(seed):
 
     # Read slot k across the second swap, started where one read waits after it. A
     # held response of bench 1.3 spreads the reads, so they start earlier there.
-    run.run_until(run.cycle_at(swap_times[1]) - (200 if run.bench == '1.3' else 60), source)
+    run.run_until(run.cycle_at(swap_times[1]) - (200 if bench_since(run.bench, '1.3') else 60), source)
 
     def reads(trial, trial_source, offset):
         trial.read(REG['BANK'], cycle=trial.cycle + offset)
@@ -2472,7 +2478,7 @@ def case_pilot_write(seed):
         register_decode_checks(run)
     if run.bench != '1.0':
         beside_checks(run)
-    if run.bench == '1.3':
+    if bench_since(run.bench, '1.3'):
         open_checks(run)
 
     engine = run.model.engines[0]
@@ -2942,6 +2948,167 @@ def open_checks(run):
              'is open' % sum(1 for what, first, others in groups
                              if what == 'drawn' and others[0].start < first.finish))
 
+
+
+# Bench 2.0 checks
+
+# a source that takes photons from one TDC until it is exhausted, then from the next
+class Chained:
+    def __init__(self, *sources):
+        self.sources = list(sources)
+
+    def __call__(self, run, cycle):
+        while len(self.sources) > 1 and self.sources[0].exhausted():
+            self.sources.pop(0)
+        return self.sources[0](run, cycle)
+
+    def add(self, source):
+        self.sources.append(source)
+
+    def exhausted(self):
+        return all(source.exhausted() for source in self.sources)
+
+
+def traffic(run, session, t0, t1, background=1.1):
+    return Tdc(session.grid.photons(run.rng, t0, t1, background=background / PERIOD_UNITS,
+                                    pilot_mean=2.5, data_mean=0.3, jitter=0.3))
+
+
+def read_hypotheses(run):
+    for h in range(tm.HYPOTHESES):
+        for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+            run.read(hyp_reg(h, offset))
+
+
+# Hypothesis 1 tracked, its offset negative and the others near it, then a second
+# configuration written while tracking. The photon path must keep the first until
+# tracking is off and no photon is in flight. Tracking is then turned off and on
+# again while photons are in flight, so that the start waits for the path to empty
+# and takes the second configuration.
+def hypothesis_checks(run):
+    model = run.model
+    run.note('bench 2.0: hypothesis 1 tracked with a negative offset, a second configuration')
+    run.note('written while tracking, and tracking off and on again with photons in flight')
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run)
+
+    width, pilot_len, hyp = 25.0, 16, 1
+    tracked = -0x04A5A5B
+    offsets = (tracked + 1701, tracked, tracked - 1698)
+    pilots = Session.pilot_table(run.rng, range(2), pilot_len)
+    session = Session(run, width, pilot_len, hyp=hyp, kp=4, ki=21, offsets=offsets,
+                      pilots=pilots, phase=0.07)
+    source = Chained(traffic(run, session, session.frame_time(0), session.block_end(1)
+                             + 4000 * PERIOD_UNITS))
+    run.finish_axi(source)
+    if model.tracked_hyp() != hyp:
+        raise CaseError('%s: hypothesis %d is not tracked' % (run.name, hyp))
+
+    # the second configuration, written in block 0's data symbols
+    second = dict(hyp=2, pilot_len=8, offsets=(0x0000BB8, -0x0001770, 0x0003A98),
+                  width=width * (1.0 + 2e-6))
+    second_width = width_q24(second['width'])
+    run.run_until(run.cycle_at(session.frame_time(256 * 40)), source)
+    writes = [(REG['CONTROL'], control(1, second['hyp'], second['pilot_len'])),
+              (REG['WIDTH_INIT_LO'], second_width & tm.MASK32),
+              (REG['WIDTH_INIT_HI'], second_width >> 32),
+              (REG['INV_INIT_LO'], inverse_of(second_width) & tm.MASK32),
+              (REG['INV_INIT_HI'], inverse_of(second_width) >> 32)]
+    writes += [(hyp_reg(h, INV_OFFSET), offset & tm.MASK28)
+               for h, offset in enumerate(second['offsets'])]
+    first = run.cycle
+    for addr, data in writes:
+        run.write(addr, data)
+    run.read(REG['CONTROL'], expect=control(1, second['hyp'], second['pilot_len']))
+    run.finish_axi(source)
+    copies = (model.copy_hyp, model.copy_len, tuple(model.copy_offsets))
+    if copies != (hyp, pilot_len, tuple(offset & tm.MASK28 if offset >= 0 else offset
+                                        for offset in offsets)):
+        raise CaseError('%s: the path copies changed while tracking: %s' % (run.name, copies))
+    run.note('CONTROL, INV_OFFSET and the width and inverse written from cycle %d to %d while '
+             'hypothesis %d is tracked' % (first, run.cycle, hyp))
+
+    # the drain of block 0 and the sums of block 1 under the first configuration
+    run.run_until(run.cycle_at(session.block_end(1)) + 600, source)
+    read_hypotheses(run)
+    for name in ('PILOT_COUNT', 'DATA_COUNT', 'LOOP_SUMS', 'LOOP_BACKGROUND', 'NCO_BLOCK'):
+        run.read(REG[name])
+    run.finish_axi(source)
+
+    # Tracking off and on again at once. The epoch of the restart is found on a copy,
+    # where the same writes with another EPOCH_INIT take the same edges.
+    def restart(trial, trial_source, epoch):
+        with trial.exact():
+            trial.write(REG['EPOCH_INIT'], epoch)
+            off = trial.write(REG['CONTROL'], control(0, second['hyp'], second['pilot_len']))
+            on = trial.write(REG['CONTROL'], control(1, second['hyp'], second['pilot_len']))
+        trial.finish_axi(trial_source)
+        return off, on
+
+    probe, probe_source = copy.deepcopy((run, source))
+    restart(probe, probe_source, 0)
+    probe.run_while(lambda: not any(event[1] == 'tracking start' and event[0] >= run.cycle
+                                    for event in probe.model.events), probe_source)
+    start = [event[0] for event in probe.model.events if event[1] == 'tracking start'][-1]
+    accept = start + tm.NCO_START_CYCLES + 1
+    epoch_time = run.clock_time(accept + 10)
+    off, on = restart(run, source, int(round(epoch_time)) & tm.MASK32)
+    stop = [event[0] for event in model.events if event[1] == 'tracking stop'][-1]
+    taken = max(on.handshake, on.data_handshake)
+    run.run_until(accept, source)
+    if [event[0] for event in model.events if event[1] == 'tracking start'][-1] != start:
+        raise CaseError('%s: tracking restarted elsewhere' % run.name)
+    if not taken < start - 1:
+        raise CaseError('%s: the path was empty when tracking was enabled again at %d' % (
+            run.name, taken))
+    run.note('tracking off at %d and enabled again at %d with photons in flight; it starts at '
+             '%d with hypothesis %d, pilot_len %d and the offsets written while tracking' % (
+                 stop, taken, start, second['hyp'], second['pilot_len']))
+
+    # traffic on the second configuration's grid
+    pilots = Session.pilot_table(run.rng, range(2), second['pilot_len'])
+    for entry in pilots:
+        pilots[entry] = model.pilot_mem[entry]
+    grid = Transmitter(round(epoch_time) + 0.05 * second['width'], second['width'],
+                       second['pilot_len'], pilots)
+    source.add(Tdc(grid.photons(run.rng, grid.time(0), grid.block_end_time(1) + 60 * PERIOD_UNITS,
+                                background=0.5 / PERIOD_UNITS, pilot_mean=2.5, data_mean=0.3,
+                                jitter=0.3)))
+    run.run_while(lambda: not source.exhausted(), source)
+    settle(run)
+    read_hypotheses(run)
+    for name in ('CONTROL', 'PILOT_COUNT', 'DATA_COUNT', 'LOOP_SUMS', 'NCO_BLOCK',
+                 'NCO_WIDTH_LO', 'NCO_INV_LO'):
+        run.read(REG[name])
+    run.finish_axi()
+    if model.tracked_hyp() != second['hyp'] or model.pilot_len() != second['pilot_len']:
+        raise CaseError('%s: the second configuration was not taken at the restart' % run.name)
+    wide_start(run)
+
+
+# A start with a slot width of 20.48 ns or more, whose bit 35 only such widths set
+def wide_start(run):
+    model = run.model
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run)
+    width = width_q24(2100.0)
+    run.write(REG['WIDTH_INIT_LO'], width & tm.MASK32)
+    run.write(REG['WIDTH_INIT_HI'], width >> 32)
+    run.write(REG['INV_INIT_LO'], inverse_of(width) & tm.MASK32)
+    run.write(REG['INV_INIT_HI'], inverse_of(width) >> 32)
+    run.write(REG['CONTROL'], control(1, 0, 16))
+    run.finish_axi()
+    run.run(8)
+    run.run_while(lambda: not (model.tracking and model.t_end_valid))
+    for name in ('NCO_WIDTH_LO', 'NCO_WIDTH_HI', 'NCO_INV_LO', 'NCO_INV_HI', 'NCO_T_END'):
+        run.read(REG[name])
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run, 40)
+    run.note('a start with WIDTH_INIT %x (21 ns) gives NCO_WIDTH %x and NCO_T_END %x' % (
+        width, model.width, model.t_end))
 
 
 def case_sparse_latency(seed):
