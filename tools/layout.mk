@@ -8,6 +8,7 @@ LAYOUT_THREADS ?= 8
 LAYOUT_KIT ?= build/kit
 LAYOUT_PNR ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER ?= openroad
+LAYOUT_GRADE ?=
 
 layout_work := $(abspath $(LAYOUT_DIR))
 layout_results := $(layout_work)/results/sky130hd/gaggenau_trk/base
@@ -23,7 +24,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(layout_work) \
 	FLOORPLAN_DIR=$(layout_floorplan) KIT_DIR=$(abspath $(LAYOUT_KIT)) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
-	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS)
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) $(if $(LAYOUT_GRADE),GRADE_CONFIG=$(abspath $(LAYOUT_GRADE)))
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -53,7 +54,7 @@ $(layout_floorplan)/floorplan.json: $(LAYOUT_NETLIST) flow/floorplan.py $(layout
 		$(foreach name,$(layout_sram),--macro-lef $(LAYOUT_KIT)/$(name).lef) --out $(layout_floorplan)
 
 $(layout_stamps)/synth.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_ready) layout-force
-	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) constraints/shift_ports.sdc $(layout_kit_files) flow/config.mk)
+	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) constraints/shift_ports.sdc $(layout_kit_files) flow/config.mk $(LAYOUT_GRADE))
 
 $(layout_stamps)/floorplan.sha: $(layout_stamps)/synth.sha $(layout_floorplan)/floorplan.json layout-force
 	$(call layout_stamp,$< $(layout_floorplan)/*.tcl $(layout_floorplan)/floorplan.mk \
