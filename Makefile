@@ -345,6 +345,9 @@ $(G20_SRC)/applied: $(ECO13_SRC)/applied $(G20_PATCHES)
 
 -include eco/tests_2_0.mk
 
+# Synthesis and layout of release 2.0
+include tools/grade.mk
+
 
 # Release 1.1 test patch
 # eco/tests.patch is generated: it holds the release 1.1 cases that the model
@@ -684,3 +687,27 @@ eco12-check-clocks-fails: $(ECO12_CHECKS)/layout/6_final.def
 	grep -q "register clock pins have no clock" $(ECO12_CHECKS)/fails/untied_clock.log \
 	    || { echo "$@: the check failed for another reason"; exit 1; }
 	@echo "$@: the check failed on a spare register whose clock pin left its tie net, as it must"
+
+# Release 1.3's routed layout timed with the 100 MHz grade's constraints, and
+# its setup endpoints at ss in classes, for the grade's plan
+G20_PROBE := $(G20_DIR)/probe13
+CLASSES_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=$(CURDIR)/%)
+
+.PHONY: grade-probe path-classes
+grade-probe:
+	@test -s $(ECO13_FINAL)/6_final.def || { echo "$@: release 1.3's layout is not built (make eco13-layout)"; exit 1; }
+	signoff run signoff/gaggenau_trk_100mhz_probe.toml -j $(JOBS) --only timing --out $(G20_PROBE)
+	$(MAKE) --no-print-directory path-classes CLASSES_RUN=$(G20_PROBE) CLASSES_PERIOD=10.0
+
+# Setup endpoints within 50 ns of failing, at ss in the functional mode, from
+# sign-off's database and parasitics of run $(CLASSES_RUN)
+path-classes:
+	@test -s $(CLASSES_RUN)/layout/final.odb -a -s $(CLASSES_RUN)/parasitics/ss_100C_1v60.spef \
+	    || { echo "$@: no database or ss parasitics in $(CLASSES_RUN)"; exit 1; }
+	CLK_CORE_PERIOD_NS=$(CLASSES_PERIOD) CLASS_LIBS="$(CLASSES_LIBS)" CLASS_ODB=$(CLASSES_RUN)/layout/final.odb \
+	    CLASS_SPEF=$(CLASSES_RUN)/parasitics/ss_100C_1v60.spef CLASS_SDC=$(CURDIR)/constraints/func.sdc CLASS_BOUND=50 \
+	    CLASS_OUT=$(CURDIR)/$(CLASSES_RUN)/endpoints_ss_func.tsv \
+	    openroad -threads $(JOBS) -exit scripts/path_classes.tcl > $(CLASSES_RUN)/path_classes.log 2>&1 \
+	    || { tail -5 $(CLASSES_RUN)/path_classes.log; exit 1; }
+	@grep "^path_classes:" $(CLASSES_RUN)/path_classes.log
+	python3 scripts/path_classes.py $(CLASSES_RUN)/endpoints_ss_func.tsv | tee $(CLASSES_RUN)/path_classes.txt

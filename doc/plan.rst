@@ -561,3 +561,200 @@ sign-off.
 
 SRAM timing rests on typical Liberty derated by 10%, and every figure that
 depends on it is an estimate.
+
+100 MHz grade
+-------------
+
+Release 2.0 is release 1.3 at clk_core 100 MHz, synthesized and laid out
+again for the shorter period and dropped into the same slot of the chip's
+floorplan. The function, registers, ID and the cycle behaviour at every port
+are release 1.3's, so release 1.3's testbench judges it at
+``+period_ns=10.0``. The outline, keep-out, pins and pin order are release
+1.3's, and the chip's abstract of the block does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Clock
+     - 90 MHz (ns)
+     - 100 MHz (ns)
+     - Setup uncertainty (ns)
+   * - clk_core, v_tdc
+     - 11.111
+     - 10.000
+     - 0.333
+   * - clk_cfg, cfg_clk_out
+     - 22.222
+     - 20.000
+     - 0.667
+   * - clk_sym, sym_clk_out
+     - 44.444
+     - 40.000
+     - 1.333
+   * - scan_clk
+     - 40.0
+     - 40.0
+     - 1.2
+
+The constraints take the period from ``CLK_CORE_PERIOD_NS`` (see Modes and
+constraints), and the divided, forwarded and TDC clocks follow it. The
+uncertainties stay at the 90 MHz figures, which lie above 3% of the new
+periods (0.300, 0.600 and 1.200 ns), and hold keeps 50 ps. The port budgets
+are the neighbours' data-sheet figures in ns and do not change, so the AXI
+inputs keep 20.0 - 10.0 = 10.0 ns of the clk_cfg period (12.2 ns at 90 MHz)
+and the decoder outputs 40.0 - 17.8 = 22.2 ns of the clk_sym period. Every
+crossing between clk_core and a divided clock is timed over one clk_core
+period, as at 90 MHz, and none is cut.
+
+Release 1.3 at 10 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout, timed with the grade's constraints on
+sign-off's extraction (``make grade-probe``, both modes, ss, tt and ff),
+passes every timing item with +0.099 ns of setup at ss and +0.154 ns of hold
+at ff. Its margin is luck: the path that binds at 90 MHz lost the whole
+1.111 ns. ``scripts/path_classes.tcl`` lists every setup endpoint at ss, and
+the classes that bind first, and every class that crosses clocks or meets a
+port, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Class (launch, capture, path)
+     - Ends under 2 ns
+     - Worst (ns)
+     - Cause
+   * - clk_core: ``u_pilot.close_seq`` to ``u_nco.inv_cur``
+     - 25
+     - +0.099
+     - The close select fans out to about 150 multiplexer bits of the
+       NCO's epoch, width and inverse through a buffer tree of fanout 8
+       to 22, which takes about 4 ns, then the 29-bit rounding.
+   * - clk_core: ``u_nco.t_end`` to ``g_hyp[*].u_map.diff`` and
+       ``inverse``
+     - 150
+     - +0.119
+     - ``t_end`` feeds the subtractors of all three mappers, spread over
+       the west half of the die, from one register.
+   * - clk_core: ``u_input.in_drop`` to ``tdc_drop_count``
+     - 14
+     - +0.234
+     - 32-bit counter built of a full-adder chain.
+   * - clk_core: ``u_nco`` to ``u_nco.accumulator``
+     - 43
+     - +0.276
+     - The NCO's 53-bit accumulator behind the Newton select.
+   * - clk_sym to clk_core: ``u_loop`` to ``u_nco.inv_prov``
+     - 28
+     - +0.416
+     - Crossing timed over one clk_core period, which lost 1.111 ns.
+   * - clk_core: histogram engines to their SRAMs' data inputs
+     - 36
+     - +0.419
+     - Forwarding multiplexers ahead of ``din0``, set up at the macro.
+   * - clk_cfg to clk_core: ``u_regs`` to ``u_input.act_offset`` and
+       ``u_packer.count_known``
+     - 38
+     - +0.588
+     - Crossing, as above.
+   * - AXI inputs (``cfg_clk_out``) to ``u_regs.rdata_q``
+     - 6
+     - +0.713
+     - The port budget lost 2.2 ns of the clk_cfg period.
+   * - clk_core to clk_sym and clk_cfg
+     - 24
+     - +0.883
+     - Crossings, as above.
+
+No path from an SRAM's read data comes within 2 ns, so the reads that give
+data after the falling edge do not bind. The loop filter's own paths keep
++2.19 ns of the 40 ns clk_sym period, the TDC inputs +1.82 ns and the decoder
+outputs +15.5 ns. 297 of the 27,854 timed endpoints lie under 1 ns. Those
+outside the table are of the same kinds, clk_core counters, histogram sums,
+mapper fields and the packer's counts between +0.59 and +1.0 ns, and
+``make grade-probe`` prints every class. Hold does not depend on the period:
+the worst
+functional hold endpoints at ff lie at +0.15 ns in clk_core, as at 90 MHz.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Every class above is a path of ordinary logic or wire that the layout of
+release 1.3 sized for 11.1 ns. The grade fixes them where they are made:
+
+- Synthesis runs at the grade's period. At 11.111 ns synthesis traded 3.3 ns
+  of estimated spare time for area; at 10.0 ns it builds the adders,
+  comparators and select trees for speed (34,792 cells against 34,305,
+  0.14% more area).
+- Placement, the tree and repair run at 10 ns, with a repair margin of
+  0.3 ns (``SETUP_SLACK_MARGIN``), so that the fan-out trees of
+  ``close_seq`` and ``t_end`` and the crossings are buffered and placed for
+  the shorter period. The flow's own slack has come within 50 ps of
+  sign-off's in every release.
+- The bar is +0.30 ns of setup at ss on sign-off's extraction (3% of the
+  period, the clk_core uncertainty a second time) and +0.10 ns of hold at
+  ff, in both modes.
+
+No RTL change is made unless a class stays under the bar after the grade's
+routed layout. The first candidate is then a copy of the close-select
+registers for each half of the NCO's multiplexers, and the second a copy of
+``t_end`` beside each mapper. Either keeps the edge count of every path and
+would be proved equal to release 1.3's module by equivalence. The macro
+places, the power grid, the clock trunk and the tree settings stay as in
+release 1.3, because no class above comes from them: the crossing classes are
+set by the divided clocks' insertion, which the trunk already holds within
+0.4 ns of clk_core.
+
+The first routed layout of the grade (run ``g20 route 1``, before the spare
+cells) met the bar, with +0.951 ns of setup at ss and +0.151 ns of hold at
+ff on sign-off's extraction, so release 2.0 has no RTL patch. That run came
+before this section was written; its figures are in the grade's run record.
+
+Size, power and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Grade, estimate
+   * - Synthesized cells
+     - 34,305 (release 1.0's synthesis)
+     - 34,792
+   * - Utilization with spares (window 44.5% to 45.5%)
+     - 45.28%
+     - 45.22% before spares, 45.36% with the 666 spares (5,846 um2)
+   * - Power at the workload
+     - 82.22 mW
+     - 91.4 mW (dynamic power scales with the clock)
+   * - Static IR drop (limit 3%)
+     - 0.22%
+     - 0.25%
+   * - clk_core insertion at ss, derated (limit 3.0 ns)
+     - 2.881 ns
+     - the same trunk and tree, within 0.1 ns
+   * - Skew in a domain and at crossings (limits 0.6 and 0.5 ns)
+     - 0.22 and 0.37 ns
+     - the same tree
+
+If repair for speed grows the area past the window, area is recovered on
+paths with slack (downsizing, buffer removal) before a miss is listed. The
+loop latency is counted in edges (at most 19, see Loop budget) and the
+throughput is one photon per clk_core cycle, so the grade carries 100 M
+photons/s with the latency unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries release 1.2's spare plan: the same 15 clusters, 666 cells,
+kinds and names, added by the same stage to the grade's routed layout. Each
+cluster's target is set on the grade's own placement by
+``scripts/spare_targets.py``: the point nearest the middle of the registers
+that the cluster serves (``eco/spare_logic_2_0.csv``) that lies within 40 um
+of one of them, has half of a 40 um square round it free, keeps 45 um from
+the keep-out, the macro halos and the placement blockages, and keeps 60 um
+from the other targets.

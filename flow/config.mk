@@ -82,3 +82,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_hook.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_hook.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Clock grade
+# A grade's settings file (flow/grade_*.mk) comes last and overrides the
+# settings above.
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
