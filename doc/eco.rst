@@ -872,8 +872,10 @@ No path is cut: every crossing is timed at its ratio like every other.
 Expected changes
 ----------------
 
-These bounds are set before the first sign-off run of release 1.3 and are
-the goals of its configuration.
+These bounds are the goals of release 1.3's configuration. They were set
+after the stage's first runs and a first partial sign-off run (see the top
+of this section), and the bound on ``nets_rerouted`` was tightened from 300
+to 100 after the review (finding T3).
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,8 @@ start = "build/eco12/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 reason = "the change rewires spare cells into the function: the netlist and logic change by design, and the spare registers join existing clock leaves, which the clock tree check counts as a change of its sinks"
 
-# The stage's own bounds, set in its plan before its first run
+# The stage's own bounds, set in its plan after the stage's first runs and a
+# first partial sign-off run, and tightened after its review
 [[goal]]
 figure = "cells_added"
 max = 0
