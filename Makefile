@@ -108,7 +108,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco12-signoff || status=1; \
 	$(MAKE) --no-print-directory eco13-signoff || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2 or 1.3 failed"; \
+	$(MAKE) --no-print-directory check-release-defs || status=1; \
+	$(MAKE) --no-print-directory g20-signoff || status=1; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2, 1.3 or 2.0 failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
@@ -155,7 +157,8 @@ ci-checks:
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
 	$(MAKE) --no-print-directory bench-close bench-close-fails
 
-CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff eco13-ci-signoff
+CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff eco13-ci-signoff \
+	g20-ci-signoff g20-ci-flow
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
@@ -711,3 +714,144 @@ path-classes:
 	    || { tail -5 $(CLASSES_RUN)/path_classes.log; exit 1; }
 	@grep "^path_classes:" $(CLASSES_RUN)/path_classes.log
 	python3 scripts/path_classes.py $(CLASSES_RUN)/endpoints_ss_func.tsv | tee $(CLASSES_RUN)/path_classes.txt
+
+# Release 2.0 sign-off
+# The grade is laid out afresh from its own synthesis. Its [frozen] start is
+# release 1.3's final layout, so releases 1.0 to 1.3 are built first. The
+# constraints, own checks and hand-off views take the grade's period from
+# CLK_CORE_PERIOD_NS.
+G20_CONFIG := signoff/gaggenau_trk_100mhz.toml
+G20_DESIGN := eco/design_2_0.json
+G20_CHECKS := $(G20_DIR)/checks
+G20_PARASITICS := $(G20_DIR)/signoff/parasitics
+G20_SPEF = ss=$(G20_PARASITICS)/ss_100C_1v60.spef ff=$(G20_PARASITICS)/ff_n40C_1v95.spef
+G20_TESTS_CHECK ?= g20-tests-patch-check
+g20_checks_vars = CHECKS_LAYOUT=$(G20_FINAL) CHECKS_DIR=$(G20_CHECKS)
+g20_env = CLK_CORE_PERIOD_NS=$(G20_PERIOD)
+
+.PHONY: g20-signoff g20-signoff-checks g20-check-floorplan g20-check-floorplan-fails g20-check-pin-order \
+	g20-spare-list g20-handoff g20-ci-signoff g20-ci-flow
+
+g20-signoff:
+	rm -rf $(G20_DIR)
+	$(MAKE) --no-print-directory g20-source g20-synth g20-layout
+	@status=0; \
+	signoff run $(G20_CONFIG) -j $(JOBS) --out $(G20_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory g20-handoff || status=1; \
+	$(MAKE) --no-print-directory g20-spare-list || status=1; \
+	$(MAKE) --no-print-directory g20-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "g20-signoff: sign-off, the hand-off views or an own check of release 2.0 failed"; \
+	exit $$status
+
+# Hand-off views at the grade's clocks; every constraints file holds the
+# grade's period
+g20-handoff:
+	$(g20_env) $(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(G20_FINAL) HANDOFF_DIR=$(G20_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(G20_PARASITICS)
+	@for file in $(G20_DIR)/handoff/gaggenau_trk_*.sdc; do \
+	    grep -qx "set CLK_CORE_PERIOD_NS $(G20_PERIOD)" $$file || { echo "$@: $$file does not set the grade's period"; exit 1; }; \
+	done
+	@echo "$@: every constraints file sets clk_core to $(G20_PERIOD) ns"
+
+g20-spare-list: $(G20_FINAL)/6_final.def scripts/spare_list.py $(G20_SPARES)
+	@mkdir -p $(G20_DIR)/handoff
+	python3 scripts/spare_list.py --def $< --clusters $(G20_SPARES) --out $(G20_DIR)/handoff/gaggenau_trk_spares.csv
+
+g20-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(g20_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(G20_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(g20_checks_vars) CHECKS_DESIGN=$(G20_DESIGN) RESET_NETLIST=$(G20_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03" \
+	    "check-clocks $(g20_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(G20_SPEF)'" \
+	    "g20-check-floorplan" "g20-check-pin-order" \
+	    "check-power-sources POWER_DEF=$(G20_FINAL)/6_final.def" \
+	    "metal-density DENSITY_GDS=$(G20_FINAL)/6_final.gds DENSITY_OUT=$(G20_CHECKS)/metal_density.txt"; do \
+	    echo "== release 2.0: $$step"; \
+	    if eval $(g20_env) $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 2.0 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+g20-check-floorplan: $(G20_FINAL)/6_final.def $(G20_SPARES)
+	$(layout_check) --def $< --stage final --spares $(G20_SPARES)
+
+# The spare items must fail on a spare moved into a macro's halo and on a
+# spare input moved off its tie net
+g20-check-floorplan-fails: $(G20_FINAL)/6_final.def $(G20_SPARES)
+	@mkdir -p $(G20_CHECKS)/fails
+	python3 scripts/spare_list.py --def $< --clusters $(G20_SPARES) --move-into-halo $(G20_CHECKS)/fails/halo.def
+	! $(layout_check) --def $(G20_CHECKS)/fails/halo.def --stage final --spares $(G20_SPARES) > $(G20_CHECKS)/fails/halo.log 2>&1
+	@grep -q "clear of the keep-out, macro halos and placement blockages: FAIL" $(G20_CHECKS)/fails/halo.log \
+	    || { echo "$@: the halo case failed for another reason"; exit 1; }
+	python3 scripts/spare_list.py --def $< --clusters $(G20_SPARES) --untie $(G20_CHECKS)/fails/untied.def
+	! $(layout_check) --def $(G20_CHECKS)/fails/untied.def --stage final --spares $(G20_SPARES) > $(G20_CHECKS)/fails/untied.log 2>&1
+	@grep -q "tie net, outputs open: FAIL" $(G20_CHECKS)/fails/untied.log \
+	    || { echo "$@: the untied case failed for another reason"; exit 1; }
+	@echo "$@: the check failed on both bad layouts, as it must"
+
+# Drop-in: the pins keep release 1.3's order
+g20-check-pin-order: $(G20_FINAL)/6_final.def
+	@mkdir -p $(G20_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(G20_CHECKS)/pin_order.csv
+	@cmp -s $(G20_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
+	@echo "$@: the pin order is release 1.3's"
+
+# CI: the grade's sources and test patch, then its lock, design, bench and
+# mutants
+g20-ci-signoff:
+	$(MAKE) --no-print-directory g20-source $(G20_TESTS_CHECK)
+	signoff run $(G20_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(G20_DIR)/ci-signoff
+
+# CI: the grade's synthesis to global placement, the placed gates, the
+# floorplan check and the early sign-off
+g20-ci-flow:
+	$(MAKE) --no-print-directory g20-source g20-synth
+	@status=0; \
+	$(g20_layout) $(abspath $(G20_LAYOUT))/3_3_place_gp.def $(abspath $(G20_LAYOUT))/3_3_place_gp.checked || status=1; \
+	$(layout_check) --def $(G20_LAYOUT)/3_3_place_gp.def || status=1; \
+	signoff run $(G20_CONFIG) --early $(G20_LAYOUT)/3_3_place_gp.def --out $(G20_DIR)/early || status=1; \
+	test $$status -eq 0 || echo "g20-ci-flow: failed"; \
+	exit $$status
+
+# Final DEFs of releases 1.0 to 1.3
+# runs/release_defs.txt holds the SHA-256 of each release's final DEF from a
+# clean build of release 1.3 (make release-def-hashes writes it). A build of
+# a later commit must give the same DEFs, since the clock grade's settings
+# leave the 90 MHz releases as they were.
+RELEASE_DEFS := build/layout/6_final.def build/eco/layout/6_final.def build/eco12/layout/6_final.def \
+	build/eco13/layout/6_final.def
+RELEASE_DEF_HASHES ?= runs/release_defs.txt
+RELEASE_DEF_SOURCE ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: release-def-hashes check-release-defs check-release-defs-fails
+
+release-def-hashes: $(RELEASE_DEFS)
+	@{ echo "# SHA-256 of the final DEFs of releases 1.0 to 1.3, from a clean build of commit $(RELEASE_DEF_SOURCE)"; \
+	   echo "# generated by make release-def-hashes; do not edit by hand"; \
+	   sha256sum $(RELEASE_DEFS); } > $(RELEASE_DEF_HASHES)
+	@cat $(RELEASE_DEF_HASHES)
+
+check-release-defs:
+	@python3 -c 'import hashlib, sys; \
+	    rows = [line.split() for line in open(sys.argv[1]) if line.strip() and not line.startswith("#")]; \
+	    ok = bool(rows); \
+	    print("check-release-defs: no hashes in %s" % sys.argv[1]) if not rows else None; \
+	    results = [(name, digest, hashlib.sha256(open(name, "rb").read()).hexdigest() if __import__("os").path.exists(name) else "missing") for digest, name in rows]; \
+	    [print("  %s: %s" % (name, "same" if found == digest else "DIFFERS (%s)" % found[:16])) for name, digest, found in results]; \
+	    ok = ok and all(found == digest for _, digest, found in results); \
+	    print("check-release-defs: %s" % ("the %d final DEFs equal the reference build" % len(results) if ok else "FAIL")); \
+	    sys.exit(0 if ok else 1)' $(RELEASE_DEF_HASHES)
+
+# The check must fail on a DEF that differs from the reference by one line
+check-release-defs-fails:
+	@mkdir -p build/checks/release_defs
+	sed -e '0,/^DESIGN gaggenau_trk ;/s//DESIGN gaggenau_trk ;\n# changed/' build/layout/6_final.def > build/checks/release_defs/6_final.def
+	sed -e 's|build/layout/6_final.def|build/checks/release_defs/6_final.def|' $(RELEASE_DEF_HASHES) > build/checks/release_defs/hashes.txt
+	@! $(MAKE) --no-print-directory check-release-defs RELEASE_DEF_HASHES=build/checks/release_defs/hashes.txt \
+	    > build/checks/release_defs/fails.log 2>&1 || { cat build/checks/release_defs/fails.log; echo "$@: the check passed a changed DEF"; exit 1; }
+	@grep -q "release_defs/6_final.def: DIFFERS" build/checks/release_defs/fails.log \
+	    || { cat build/checks/release_defs/fails.log; echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on the changed DEF, as it must"

@@ -101,6 +101,13 @@ set header [list \
   "# Layout: $::env(HANDOFF_LAYOUT)" \
   "# Port budgets resolved on the hand-off netlist with [file tail $::env(HANDOFF_SPEF)]." \
   ""]
+
+# A clock grade's period is written into the file, so that it needs no
+# variable from the reader
+if { [info exists ::env(CLK_CORE_PERIOD_NS)] } {
+  lappend header "# Clock grade: clk_core at $::env(CLK_CORE_PERIOD_NS) ns" \
+    "set CLK_CORE_PERIOD_NS $::env(CLK_CORE_PERIOD_NS)" ""
+}
 set channel [open $output.part w]
 puts -nonewline $channel "[join $header \n]\n$text"
 close $channel
