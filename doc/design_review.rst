@@ -664,3 +664,146 @@ bench, and the skew of the two leaves.
        the whole-leaf rerouting; the record gives the clock check's figures
        before and after.
      - The own clock check on the release 1.3 layout, and the run record.
+
+100 MHz grade
+-------------
+
+The plan in *100 MHz grade* was reviewed after the grade's first layout runs,
+which were read as they had been left. No layout or sign-off run was made for
+the review. Timing was read from the probe of release 1.3 at 10 ns (``make
+grade-probe`` and its endpoint table), from sign-off's timing of ``g20 route
+1``, and from the timing, power and IR folders of the first full sign-off run
+on the final layout with spares, which had given no verdict when it was read.
+The own clock check was run on that final DEF with the run's extraction, and
+the own floorplan check on the same DEF. Pins, pin order, outline and the met4
+and met5 stripes were compared with release 1.3's final DEF, each spare
+target with the registers its cluster serves, and the RTL and the case
+generator were read for figures that follow the clock period.
+
+No ratio path is cut or eased, because the only exceptions in ``func`` are
+the ``rst_n`` bound and its hold false path. On the final layout at 10 ns the
+worst setup is +0.951 ns at ss and the worst hold +0.151 ns at ff in ``func``
+(+4.32 and +0.151 ns in ``shift``). The TDC inputs keep +2.18 ns, the AXI
+inputs +3.75 ns, the AXI outputs +5.42 ns, the decoder outputs +15.3 ns,
+``rst_sym_n`` +27.7 ns, and the domain reset +2.13 ns of recovery at ss and
++0.73 ns of removal at ff. The own clock check passes at ss and ff in both
+modes (clk_core insertion 2.752 ns derated at ss, skew 0.194 ns, crossings
+-0.367 to +0.312 ns). Utilization with spares reads 45.35%, the met4 and
+met5 stripes equal release 1.3's, and the bench's workload run gives a loop
+latency of 16 cycles with no photon dropped or lost. These raised no fault.
+
+Not checked: equivalence, the gate-level bench, DRC, LVS and antennas, the
+hand-off views (the grade had none yet), and SRAM timing beyond the typical
+views. During the review the grade's layout was rebuilt with the pins held at
+release 1.3's shapes, from changes not yet committed. Only the floorplan check
+was run on the rebuilt layout (45.33%, every item passing), and the figures
+above and below are of the layout before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - The drop-in does not hold. On the final layout that the first full
+       sign-off run judges, 238 of the 274 pins stand elsewhere than in
+       release 1.3 (``cfg_clk_out`` at x 1,095.95 um against 1,086.75,
+       ``rst_sym_n`` at y 110.50 um against 79.22, every TDC, ``scan_in`` and
+       ``scan_out`` pin, 110 of the 111 AXI pins and 70 of the 96
+       ``sym_data`` pins), and the order differs along the west, south and
+       east edges. ``flow/pins.tcl`` only holds each group to its edge, and
+       ``flow/grade_100mhz.mk`` fixes no pin.
+     - Give every signal pin release 1.3's shape and place and fix it before
+       pin placement, then time, check and sign off the rebuilt layout. The
+       figures of ``g20 route 1`` do not carry over, because the AXI and
+       decoder wiring moves.
+     - Sign-off's frozen check (pins, pin_order), ``make
+       g20-check-pin-order``.
+   * - G2
+     - serious
+     - ``now`` grows by 1,111 (10 ps units) per clk_core cycle and the close
+       guard is 17,776, both fixed in the RTL for 11.111 ns
+       (``TICKS_PER_CYCLE`` in ``trk_input``, ``CLOSE_GUARD`` in
+       ``trk_pilot``). At 10 ns ``now`` runs 11% ahead of the TDC between
+       photons, so after a gap *G* without photons the time close falls at
+       ``T_end`` + 160 ns - 0.1 *G*, before ``T_end`` for any gap over 1.6 us.
+       Case: the last photon comes 2.0 us before ``T_end``. The guard passes
+       after 197 cycles, at about ``T_end`` - 30 ns (``T_end`` + 189 ns at
+       11.111 ns), and a pilot photon stamped in those 30 ns is counted late
+       and left out of the sums. The claim in *Pilot blocks and the
+       discriminator* that no photon of the block is in flight at a time
+       close fails, and the grade does not keep release 1.3's function.
+     - Make both figures parameters set from the period (1,000 and 16,000 at
+       10 ns), with a report giving the reason. The time close then moves by
+       some cycles against release 1.3 for the same cycle stimulus, so the
+       release request must say which behaviour the grade keeps. The plan's
+       "no RTL patch" no longer holds.
+     - A bench 2.0 case with a pilot block whose photons stop 2 us before its
+       end, at 1,000 units a cycle (G3), and equivalence against the changed
+       RTL.
+   * - G3
+     - serious
+     - The bench cannot see G2. The case generator draws TDC time at 1,111.1
+       units a cycle whatever the period (``PERIOD_UNITS`` in
+       ``model/gen_cases.py``), so at ``+period_ns=10.0`` the TDC still runs
+       on an 11.111 ns clock. The workload run of the first full sign-off run
+       closes blocks 1,475 cycles apart (last pilot photons at cycles 8,923,
+       10,398 and 11,873), a block of 0.25 ns slots at 11.111 ns, where at
+       10 ns it lasts 1,638 cycles. The plan's "release 1.3's testbench
+       judges it" therefore does not test the grade in TDC time, and its
+       throughput figure of 100.000 counts photons per cycle.
+     - Take the units per cycle from the bench's period for bench 2.0 (1,000
+       at 10 ns), and add the case of G2. The released cases stay as they
+       are.
+     - ``make g20-bench`` and sign-off's bench group on the grade.
+   * - G4
+     - minor
+     - The bar that decides an RTL change (+0.30 ns setup at ss, +0.10 ns
+       hold at ff, both modes) stands in the plan only. The grade's sign-off
+       configuration has goals for ``period_ns`` and the throughput but none
+       for ``setup_slack_ns`` or ``hold_slack_ns``, so a layout at +0.05 ns
+       would pass sign-off with the plan's condition unchecked.
+     - Add goals ``setup_slack_ns`` >= 0.30 and ``hold_slack_ns`` >= 0.10 to
+       the grade's configuration.
+     - Sign-off's goals on the grade.
+   * - G5
+     - minor
+     - The power estimate of 91.4 mW scales all of release 1.3's 82.22 mW by
+       10/9. Of that, 18.0 mW is the specification's fixed SRAM power (4.0 mW
+       for each 2-kbyte macro and 2.0 mW for each 1-kbyte one, added per
+       instance), which does not follow the clock, so the estimate is 64.22 x
+       10/9 + 18.0 = 89.4 mW. The first full sign-off run's power folder sums
+       to 71.93 mW of Liberty power, 89.9 mW with the fixed part, and its IR
+       drop is 0.25%. The power is taken at tt, since the configuration sets
+       no corner, and the plan does not say so.
+     - State the dynamic and fixed parts, the tt corner and the sign-off
+       run's figures. The IR result stands.
+     - Sign-off's power and ir checks on the grade.
+   * - G6
+     - minor
+     - ``packer_east`` is said to serve bank 1 and the symbol output, but
+       ``eco/spare_logic_2_0.csv`` gives it only ``u_packer.sym_*``. Bank
+       1's own registers (its 256 ``slot_known`` bits) sit with bank 0's
+       around (1,363, 106) um, at least 731 um from the target (2,249, 137),
+       beside ``packer_west``. A metal fix in bank 1 would take
+       ``packer_west``'s cells.
+     - Say that ``packer_east`` serves the symbol output and ``packer_west``
+       both banks, or list the bank-1 registers under ``packer_east`` and
+       let the script place it.
+     - ``scripts/spare_targets.py`` on the grade's placement.
+   * - G7
+     - minor
+     - Figures in *Closing the grade* and *Size, power and clocks* differ
+       from the grade's runs. The grade's floorplan has 34,786 cells of
+       404,214 um2 against release 1.0's 34,299 of 401,674 um2, 0.63% more
+       area, not 0.14%. Synthesis at 10 ns leaves -5.80 ns on its own
+       estimate, so repair in the layout, not synthesis, closes the paths.
+       clk_core insertion is 2.752 ns derated at ss against 2.881, 0.13 ns
+       less, not within 0.1 ns.
+     - Replace the statements by the runs' figures and name the runs.
+     - The grade's run record.
