@@ -130,7 +130,10 @@ Photon input and output
 A photon is *accepted* when ``tdc_valid`` is 1 and all of the following hold:
 tracking is enabled, the post-reset histogram clear has finished, and the
 clk_sym domain is neither in reset nor waiting to enter it. Every other photon
-presented with ``tdc_valid`` is counted in ``DROPPED``. Every accepted photon
+presented with ``tdc_valid`` is counted in ``DROPPED``, except one sampled while
+``rst_n`` holds the domains in reset, up to the edge after which they leave it
+(*b* + 2 in "What each reset does"). Such a photon is counted nowhere, as a
+``tdc_drop`` value there is. Every accepted photon
 is either output once on ``sym_data`` (a data photon) or counted once in every
 hypothesis's histogram or out-of-window count (a pilot photon). None is lost.
 
@@ -389,6 +392,14 @@ Configuration that the photon path uses (``track_hyp``, ``pilot_len``,
 domain only while tracking is off in the photon path and no accepted photon is
 in flight. Changing it while tracking has no effect until tracking is turned
 off. Loop gains and the Doppler rate take effect only at a commit.
+
+Tracking starts at the first clk_core edge at which ``track_en`` is 1 and no
+accepted photon was in flight at that edge or at the edge before. An enable
+written while photons are still in flight, for example at once after tracking
+was turned off, therefore waits for the path to empty. The new session takes
+the configuration written before the enable, whether it was written while
+tracking or after tracking was turned off and in whatever order, because each
+such write takes effect at least two clk_core edges before the start.
 
 Pilot miss
 ----------

@@ -51,6 +51,9 @@ OPEN_HEADER = [
 BESIDE_HEADER = '# an rd line that ends in "with" starts together with the wr line before it'
 SCAN_HEADER = '# scan lines are accesses made on scan_clk while test_mode is 1, with no data checked'
 FILL_HEADER = '# a fill line writes one value into every histogram bin through the SRAM models'
+BURST_HEADER = ('# burst: count, timestamp and its step, drop and verdict of photons presented in '
+                'consecutive cycles')
+LOST_HEADER = '# a photon marked l is presented while the input stage is in reset, and counted nowhere'
 BENCHES = ('1.0', '1.2', '1.3', '2.0')
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
@@ -474,6 +477,7 @@ class Run:
         self.pins = dict(rst_n=0, s_axi_aresetn=0, rst_sym_n=1, test_mode=0, scan_en=0)
         self.pin_lines = [(0, pin, level) for pin, level in self.pins.items()]
         self.photon_lines = []
+        self.burst_lines = []
         self.drop_lines = []
         self.marks = []
         self.scan_lines = []
@@ -563,21 +567,21 @@ class Run:
 
     # simulation
 
-    def step(self, ts=None, drop=0, info=None):
+    def step(self, ts=None, drop=0, info=None, keep=True):
         cycle = self.cycle
         master_out = self.master.outputs()
         slave_out = self.model.axi_outputs()
         cfg_edge = self.model.en_cfg
         self.model.step(valid=ts is not None, ts=ts or 0, drop=drop, pins=dict(self.pins),
-                        master=master_out)
+                        master=master_out, keep=keep)
         if cfg_edge:
             self.master.edge(cycle, slave_out, not self.pins['s_axi_aresetn'])
-        if ts is not None:
+        if ts is not None and keep:
             photon = self.model.photons[-1]
             self.photon_lines.append((cycle, ts & tm.MASK32, drop, photon))
             if info is not None:
                 self.info[photon.index] = info
-        elif drop:
+        elif drop and ts is None:
             self.drop_lines.append((cycle, drop))
         self.cycle += 1
 
@@ -604,6 +608,44 @@ class Run:
 
     def finish_axi(self, source=None):
         self.run_while(lambda: not self.master.idle(), source)
+
+    # From bench 2.0, count photons in consecutive cycles, timestamps ts + n * step, each
+    # with a drop, written as one line. Every photon of a burst must end with one verdict,
+    # which is final once set (at stage 2 for a dropped photon, at stage 7 for one accepted).
+    def burst(self, count, ts, step=0, drop=0):
+        if not bench_since(self.bench, '2.0'):
+            raise CaseError('%s: bursts need bench 2.0' % self.name)
+        line = dict(cycle=self.cycle, count=count, ts=ts & tm.MASK32, step=step & tm.MASK32,
+                    drop=drop, verdict=None, seen=0)
+        flight = collections.deque()
+        for n in range(count + 8):
+            if n < count:
+                photon_ts = (ts + n * step) & tm.MASK32
+                self.step(photon_ts, drop, keep=False)
+                flight.append(self.model.pipe[1])
+            else:
+                self.step()
+            while flight and flight[0].cls is not None:
+                photon = flight.popleft()
+                verdict = self.verdict(photon)
+                if line['verdict'] is None:
+                    line['verdict'] = verdict
+                elif verdict != line['verdict']:
+                    raise CaseError('%s: burst at %d mixes verdicts %s and %s' % (
+                        self.name, line['cycle'], line['verdict'], verdict))
+                line['seen'] += 1
+        if flight or line['seen'] != count:
+            raise CaseError('%s: burst at %d left %d photons without a verdict' % (
+                self.name, line['cycle'], count - line['seen']))
+        self.burst_lines.append(line)
+        return line
+
+    # the letter that a photon line carries: from bench 2.0, l for a photon presented
+    # while the input stage is in reset, which no counter takes
+    def verdict(self, photon):
+        if bench_since(self.bench, '2.0') and photon.cls == 'x' and photon.discarded:
+            return 'l'
+        return photon.cls
 
     # bring-up and configuration
 
@@ -722,7 +764,11 @@ class Run:
         for cycle, pin, level in self.pin_lines:
             lines.append((cycle, 0, '%d pin %s %d' % (cycle, pin, level)))
         for cycle, ts, drop, photon in self.photon_lines:
-            lines.append((cycle, 1, '%d ph %08x %x %s' % (cycle, ts, drop, photon.cls)))
+            lines.append((cycle, 1, '%d ph %08x %x %s' % (cycle, ts, drop, self.verdict(photon))))
+        for line in self.burst_lines:
+            lines.append((line['cycle'], 1, '%d burst %x %08x %x %x %s' % (
+                line['cycle'], line['count'], line['ts'], line['step'], line['drop'],
+                line['verdict'])))
         for cycle, drop in self.drop_lines:
             lines.append((cycle, 1, '%d dr %x' % (cycle, drop)))
         for op in sorted(self.master.done, key=lambda item: (item.start, item.kind != 'wr')):
@@ -755,6 +801,10 @@ class Run:
                 f.write(SCAN_HEADER + '\n')
             if self.fill_lines:
                 f.write(FILL_HEADER + '\n')
+            if self.burst_lines:
+                f.write(BURST_HEADER + '\n')
+            if any(self.verdict(photon) == 'l' for photon in self.presented()):
+                f.write(LOST_HEADER + '\n')
             for text in self.comments:
                 f.write('# %s\n' % text)
             for _, _, text in lines:
@@ -788,8 +838,11 @@ class Run:
 
     def summary(self):
         classes = collections.Counter(photon.cls for photon in self.presented())
+        for line in self.burst_lines:
+            classes[line['verdict']] += line['count']
+        photons = len(self.photon_lines) + sum(line['count'] for line in self.burst_lines)
         return '%d cycles, %d photons (%d d, %d p, %d x), %d outputs, %d AXI operations' % (
-            self.cycle, len(self.photon_lines), classes['d'], classes['p'], classes['x'],
+            self.cycle, photons, classes['d'], classes['p'], classes['x'],
             len(self.model.outputs), len(self.master.done))
 
     # check that every accepted photon since the last rst_n is output or counted as pilot
@@ -797,7 +850,10 @@ class Run:
         model = self.model
         since = max([event[0] for event in model.events if event[1] == 'domain reset'] + [-1])
         kept = [photon for photon in self.presented() if photon.cycle > since]
-        classes = collections.Counter(photon.cls for photon in kept)
+        classes = collections.Counter(self.verdict(photon) for photon in kept)
+        for line in self.burst_lines:
+            if line['cycle'] > since:
+                classes[line['verdict']] += line['count']
         words = []
         for cycle, valid, data in model.outputs:
             if cycle > since:
@@ -1116,6 +1172,8 @@ def case_reset_core(seed):
              % (first.start, accepted[0].cycle))
     if tdc_loss_built(run):
         tdc_loss_reset(run, 'rst_n')
+    if bench_since(run.bench, '2.0'):
+        lost_photon_checks(run)
     return finish(run)
 
 
@@ -2994,22 +3052,21 @@ def hypothesis_checks(run):
     settle(run)
 
     width, pilot_len, hyp = 25.0, 16, 1
-    tracked = -0x04A5A5B
+    tracked = -0x395A5A5
     offsets = (tracked + 1701, tracked, tracked - 1698)
     pilots = Session.pilot_table(run.rng, range(2), pilot_len)
     session = Session(run, width, pilot_len, hyp=hyp, kp=4, ki=21, offsets=offsets,
                       pilots=pilots, phase=0.07)
-    source = Chained(traffic(run, session, session.frame_time(0), session.block_end(1)
-                             + 4000 * PERIOD_UNITS))
-    run.finish_axi(source)
+    source = Chained(traffic(run, session, session.frame_time(0), session.frame_time(256 * 40)))
+    run.run_while(lambda: not source.exhausted(), source)
     if model.tracked_hyp() != hyp:
         raise CaseError('%s: hypothesis %d is not tracked' % (run.name, hyp))
 
-    # the second configuration, written in block 0's data symbols
+    # The second configuration, written in the data symbols after block 0 with no
+    # photon presented, so that the path is empty while tracking
     second = dict(hyp=2, pilot_len=8, offsets=(0x0000BB8, -0x0001770, 0x0003A98),
                   width=width * (1.0 + 2e-6))
     second_width = width_q24(second['width'])
-    run.run_until(run.cycle_at(session.frame_time(256 * 40)), source)
     writes = [(REG['CONTROL'], control(1, second['hyp'], second['pilot_len'])),
               (REG['WIDTH_INIT_LO'], second_width & tm.MASK32),
               (REG['WIDTH_INIT_HI'], second_width >> 32),
@@ -3021,13 +3078,17 @@ def hypothesis_checks(run):
     for addr, data in writes:
         run.write(addr, data)
     run.read(REG['CONTROL'], expect=control(1, second['hyp'], second['pilot_len']))
-    run.finish_axi(source)
+    run.finish_axi()
+    run.run(20)
+    source.add(traffic(run, session, run.clock_time(run.cycle),
+                       session.block_end(1) + 4000 * PERIOD_UNITS))
+    run.run(200, source)
     copies = (model.copy_hyp, model.copy_len, tuple(model.copy_offsets))
     if copies != (hyp, pilot_len, tuple(offset & tm.MASK28 if offset >= 0 else offset
                                         for offset in offsets)):
         raise CaseError('%s: the path copies changed while tracking: %s' % (run.name, copies))
     run.note('CONTROL, INV_OFFSET and the width and inverse written from cycle %d to %d while '
-             'hypothesis %d is tracked' % (first, run.cycle, hyp))
+             'hypothesis %d is tracked, with no photon in flight' % (first, run.cycle - 220, hyp))
 
     # the drain of block 0 and the sums of block 1 under the first configuration
     run.run_until(run.cycle_at(session.block_end(1)) + 600, source)
@@ -3111,6 +3172,191 @@ def wide_start(run):
         width, model.width, model.t_end))
 
 
+# Photons in every cycle across the end of an rst_n pulse. Those sampled before the
+# input stage leaves reset are lost and counted nowhere; the later ones are dropped,
+# since tracking is off after the reset.
+def lost_photon_checks(run, width=12):
+    model = run.model
+    run.finish_axi()
+    run.set_pin('rst_n', 0)
+    low = run.cycle
+    items = {cycle: (int(run.clock_time(cycle)) & tm.MASK32, ('reset', cycle))
+             for cycle in range(low + width // 2, low + width + 8)}
+    source = stream(items)
+    run.run(width, source)
+    run.set_pin('rst_n', 1)
+    run.run(12, source)
+    run.read(REG['DROPPED'], expect=model.dropped)
+    run.read(REG['ACCEPTED'], expect=0)
+    run.finish_axi()
+    shown = ''.join(run.verdict(photon) for photon in run.presented()
+                    if run.info.get(photon.index, ('',))[0] == 'reset')
+    if 'l' not in shown or 'x' not in shown or model.dropped != shown.count('x'):
+        raise CaseError('%s: photons across the end of rst_n show %s, DROPPED %d' % (
+            run.name, shown, model.dropped))
+    run.note('bench 2.0: photons in cycles %d to %d across rst_n low from %d to %d: %s' % (
+        min(items), max(items), low, low + width, shown))
+
+
+# Bursts that take the photon and drop counters to their top bits within a run. A
+# photon before EPOCH_INIT maps to a pilot symbol of another block than block 0 and is
+# late there, so a burst of them is accepted and counted in ACCEPTED, PILOT_COUNT and
+# every OUT_OF_WINDOW without any other effect.
+DROPPED_BURST = 1100000
+ACCEPTED_BURST = 1000000
+
+
+def counter_checks(run):
+    model = run.model
+    run.note('bench 2.0: %d photons dropped with tracking off, then %d accepted as late pilot'
+             % (DROPPED_BURST, ACCEPTED_BURST))
+    run.note('photons, each with a TDC drop of 15, so that ACCEPTED, DROPPED, PILOT_COUNT and')
+    run.note('OUT_OF_WINDOW pass 2^20 and TDC_DROPPED 2^24')
+
+    # dropped with tracking off
+    run.write(REG['CONTROL'], control(0, 0, 8))
+    run.finish_axi()
+    settle(run, 40)
+    run.burst(DROPPED_BURST, int(run.clock_time(run.cycle)), tm.NOW_STEP, 15)
+    for name in ('DROPPED', 'TDC_DROPPED', 'ACCEPTED'):
+        run.read(REG[name], expect=getattr(model, name.lower()))
+    run.finish_axi()
+
+    # accepted as late pilot photons of another block
+    width, pilot_len = 100.0, 8
+    inverse = tm.round_inverse(inverse_of(width_q24(width)))
+    block, spots = earlier_pilots(inverse, pilot_len, (5,))
+    pilots = Session.pilot_table(run.rng, [0], pilot_len)
+    session = Session(run, width, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots,
+                      lead=40)
+    run.run_until(session.accept_cycle + 20)
+    spot_block, symbol, subslot = spots[0]
+    distance = (inverse & 0xFFFFF) - ((((spot_block << 8) | symbol) << 8) + 100) - (subslot + 0.5) / 16
+    ts = session.epoch_init - int(round(distance * (1 << 32) / inverse))
+    run.burst(ACCEPTED_BURST, ts, 0, 15)
+    run.run(20)
+    for name in ('ACCEPTED', 'PILOT_COUNT', 'TDC_DROPPED', 'DATA_COUNT'):
+        run.read(REG[name], expect=getattr(model, name.lower()))
+    for h in range(tm.HYPOTHESES):
+        run.read(hyp_reg(h, OUT_OF_WINDOW), expect=model.engines[h].out_of_window)
+    run.finish_axi()
+    if model.accepted < 1 << 20 or model.dropped < 1 << 20 or model.tdc_dropped < 1 << 24:
+        raise CaseError('%s: counters at %d accepted, %d dropped, %d TDC drops' % (
+            run.name, model.accepted, model.dropped, model.tdc_dropped))
+    run.note('the bursts end with ACCEPTED %x, DROPPED %x, TDC_DROPPED %x and PILOT_COUNT %x'
+             % (model.accepted, model.dropped, model.tdc_dropped, model.pilot_count))
+    run.write(REG['CONTROL'], control(0, 0, 8))
+    run.finish_axi()
+    settle(run, 40)
+
+
+# Blocks closed by the time count alone. The open block closes at the stage-7 edge
+# before which now has passed T_end + 17,776. A photon sets now to its timestamp and
+# now then grows by 1,111 at every edge, so a timestamp chosen against T_end puts now
+# on the bound exactly at an edge (hit) or one tick short of it (short). A now that is
+# smaller at a hit, or larger when short, moves the close by one edge, which a BANK
+# read at the edge of the bank swap shows. The blocks, the kind of each close and the
+# edges from the photon to the close were chosen so that every single bit of now, of
+# its loaded value and of its step, inverted or stuck, moves one of the closes, where
+# it can move any: bit 26 and others at 1 at the first hit, bits 0 to 2, 4 and 7 at
+# 0 at the first short close.
+GUARD_HIT = 0x5CBA5A97
+GUARD_CLOSES = ((0, 0, 20), (1, 1, 42), (2, 1, 111), (4, 0, 32))
+
+
+def guard_close(run, short, steps):
+    model = run.model
+    target = (model.t_end + tm.TIME_CLOSE_GUARD - short) & tm.MASK32
+    ts = (target - tm.NOW_STEP * steps) & tm.MASK32
+    bank = model.bank_sequence
+
+    # present the photon at a cycle that puts the read's edge on a clk_cfg edge
+    def attempt(trial, trial_source, cycle):
+        trial.run_until(cycle + steps + 12, stream({cycle: (ts, ('guard', short))}))
+
+    def swap_edge(cycle):
+        trial = copy.deepcopy(run)
+        attempt(trial, None, cycle)
+        closes = [close['edge'] for close in trial.model.closes if close['edge'] > run.cycle]
+        return closes[0] if closes else None
+
+    for cycle in range(run.cycle + 8, run.cycle + 12):
+        edge = swap_edge(cycle)
+        if edge is not None and cfg_edge(run, edge - 1 - short):
+            break
+    else:
+        raise CaseError('%s: no guard close lands on a clk_cfg edge' % run.name)
+    read_edge = edge - 1 - short
+
+    # a BANK read taken at that edge, whose data follow the edge after it
+    def timed(trial, trial_source, start):
+        with trial.exact():
+            trial.guard_read = trial.read(REG['BANK'], cycle=start)
+        attempt(trial, None, cycle)
+        trial.finish_axi()
+
+    start = search(run, None, timed, lambda trial: trial.guard_read.handshake == read_edge,
+                   range(read_edge - 10, read_edge))
+    timed(run, None, start)
+    read = run.guard_read
+    if model.closes[-1]['edge'] != edge or (read.rdata & tm.MASK8) != (bank + 1 - short) & tm.MASK8:
+        raise CaseError('%s: guard close at %d, BANK read at %d shows %x' % (
+            run.name, model.closes[-1]['edge'], read.handshake, read.rdata))
+    run.note('a block closed by the time count %s: photon at %d with ts %08x, now %08x '
+             'before the close, bank swap at %d, BANK read there shows %x' % (
+                 'one tick short of the bound' if short else 'on the bound', cycle, ts, target,
+                 edge, read.rdata))
+
+
+# Hypothesis 2 is tracked, and bit 23 of the epoch is 1, so that the data photons
+# past the end of block 3, which take the provisional epoch, show its bit 23 in their
+# tags.
+def guard_checks(run):
+    model = run.model
+    run.note('bench 2.0: four blocks closed by the time count alone, with now on the bound or')
+    run.note('a tick short of it, each shown by a BANK read at its swap, and data photons')
+    run.note('past the end of block 3 on the provisional epoch of hypothesis 2')
+    run.write(REG['CONTROL'], control(0, 0, 0))
+    run.finish_axi()
+    settle(run)
+    epoch = (GUARD_HIT - tm.TIME_CLOSE_GUARD) & tm.MASK32
+    step = ((GUARD_HIT - 1 + (width_q24(25.0) >> 8)) & 0xFF) - 0x68
+    width = width_q24(25.0) - (step << 8)
+    run.configure(2, 0, 4, 21, 0, width, inverse_of(width), (0, 0, 0))
+    run.write(REG['EPOCH_INIT'], epoch)
+    run.write(REG['CONTROL'], control(1, 2, 0))
+    run.finish_axi()
+    run.run(8)
+    run.run_while(lambda: not (model.tracking and model.accepting and model.block_open()))
+    for block, short, steps in GUARD_CLOSES:
+        if block == 4:
+            past_photons(run, epoch)
+        run.run_while(lambda: not (model.block == block and model.block_open()))
+        bound = (GUARD_HIT + block * (width >> 8)) & tm.MASK32
+        if (model.t_end + tm.TIME_CLOSE_GUARD) & tm.MASK32 != bound:
+            raise CaseError('%s: block %d ends at %x' % (run.name, block, model.t_end))
+        guard_close(run, short, steps)
+    run.write(REG['CONTROL'], control(0, 0, 0))
+    run.finish_axi()
+    settle(run, 40)
+
+
+# data photons past the end of block 3, one a cycle
+def past_photons(run, epoch):
+    model = run.model
+    run.run_while(lambda: not (model.block == 3 and model.block_open()))
+    end = model.t_end
+    items = {run.cycle + 4 + n: ((end + 200 + tm.NOW_STEP * n) & tm.MASK32, ('past', n))
+             for n in range(24)}
+    run.run_until(max(items) + 20, stream(items))
+    past = [photon for photon in run.presented()
+            if run.info.get(photon.index, ('',))[0] == 'past' and photon.past]
+    if not past or (epoch >> 23) & 1 == 0:
+        raise CaseError('%s: no photon past the end of block 3' % run.name)
+    run.note('%d of 24 photons after the end of block 3 are past it, mapped with epoch %08x' % (
+        len(past), past[0].mapping[0]))
+
+
 def case_sparse_latency(seed):
     # Slots of about 1 ns. The last pilot photon of blocks 0 and 1 lies early in the last
     # pilot symbol (slot 6), nothing arrives until the block end, then one photon a cycle.
@@ -3168,6 +3414,8 @@ def case_sparse_latency(seed):
     symbols = sorted(photon.tags[0] for photon in early)
     run.note('%d photons before the epoch map to block 0 data symbols %d to %d' % (
         len(early), symbols[0], symbols[-1]))
+    if bench_since(run.bench, '2.0'):
+        guard_checks(run)
     return finish(run, marks=True)
 
 
@@ -3264,7 +3512,19 @@ def case_limits(seed):
     run.run(200)
     run.set_pin('rst_n', 0)
     run.set_pin('s_axi_aresetn', 0)
-    run.run(40)
+
+    # From bench 2.0, a short shift: scan_en holds every clock gate open, so both
+    # forwarded clocks follow scan_clk. The shift ends 16 cycles before test_mode, and
+    # the case keeps the cycles of the runs before it.
+    if bench_since(run.bench, '2.0'):
+        run.set_pin('scan_en', 1)
+        run.run(24)
+        run.set_pin('scan_en', 0)
+        run.run(16)
+        run.note('bench 2.0: scan_en high from cycle %d to %d in test mode' % (
+            run.cycle - 40, run.cycle - 16))
+    else:
+        run.run(40)
     run.set_pin('test_mode', 0)
     run.note('test mode from cycle %d to %d, with rst_n low from cycle %d' % (
         test_start, run.cycle, run.cycle - 40))
@@ -3317,6 +3577,8 @@ def case_limits(seed):
         late, commit['sums'], engine.peak, engine.peak_count, engine.total))
     if run.bench != '1.0':
         clamp_checks(run)
+    if bench_since(run.bench, '2.0'):
+        counter_checks(run)
     return finish(run)
 
 

@@ -942,3 +942,145 @@ def test_bench_1_3_case_follows_the_format(tmp_path):
     opened = len(re.findall(r' [wfdc]*o[wfdc]*\n', text))
     print('bench 1.3 %s: %d operations started while another is open' % (name, opened))
     assert opened >= 40
+
+
+# bench 2.0: input stage cases
+
+GRADE = re.compile(OPEN.pattern.replace(r'ph [0-9a-f]{8} [0-9a-f] [dpx]',
+                                        r'ph [0-9a-f]{8} [0-9a-f] [dpxl]|'
+                                        r'burst [0-9a-f]+ [0-9a-f]{8} [0-9a-f]+ [0-9a-f] [pxl]'))
+
+
+def grade_run(seed=7):
+    import gen_cases
+    run = gen_cases.Run('probe', seed, [], release='1.3')
+    run.bench = '2.0'
+    run.master = gen_cases.AxiMaster(gen_cases.Draws(seed), holds=True)
+    run.bring_up()
+    return run
+
+
+# a session that tracks with pilot_len 0, so that every photon is data
+def grade_session(run, hyp=1, offsets=(1701, 0, -1698)):
+    import gen_cases
+    width = gen_cases.width_q24(25.0)
+    run.configure(hyp, 0, 4, 21, 0, width, gen_cases.inverse_of(width), offsets)
+    run.write(gen_cases.REG['EPOCH_INIT'], 0x40000000)
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(1, hyp, 0))
+    run.finish_axi()
+    run.run(8)
+    run.run_while(lambda: not (run.model.accepting and run.model.block_open()))
+    return run
+
+
+def test_bursts_need_bench_2_0():
+    import gen_cases
+    run = open_run()
+    with pytest.raises(gen_cases.CaseError):
+        run.burst(4, 0x1000, 1111)
+
+
+def test_a_dropped_burst_counts_every_photon_and_drop():
+    run = grade_run()
+    run.run(600)
+    line = run.burst(5000, 0x1000, 1111, 15)
+    run.run(20)
+    assert (line['verdict'], line['seen']) == ('x', 5000)
+    assert (run.model.dropped, run.model.tdc_dropped, run.model.accepted) == (5000, 75000, 0)
+    assert run.model.photons == []
+
+
+def test_a_burst_of_mixed_verdicts_fails():
+    import gen_cases
+    run = grade_session(grade_run())
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(0, 1, 0))
+    with pytest.raises(gen_cases.CaseError):
+        run.burst(200, 0x3FFF0000, 0)
+
+
+@pytest.mark.parametrize('bench, letter', [('1.3', 'x'), ('2.0', 'l')])
+def test_a_photon_in_reset_is_lost(bench, letter, tmp_path):
+    import gen_cases
+    run = grade_run()
+    run.bench = bench
+    run.set_pin('rst_n', 0)
+    run.run(4)
+    run.step(0x2000)
+    run.run(8)
+    run.set_pin('rst_n', 1)
+    run.run(12)
+    run.step(0x3000)
+    run.run(12)
+    assert [run.verdict(photon) for photon in run.presented()] == [letter, 'x']
+    assert run.model.dropped == 1
+
+
+def test_configuration_written_while_tracking_waits_for_the_path():
+    import gen_cases
+    run = grade_session(grade_run())
+    model = run.model
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(1, 2, 8))
+    run.write(gen_cases.hyp_reg(0, gen_cases.INV_OFFSET), 0x5000)
+    run.finish_axi()
+    run.run(40)
+    assert (model.copy_hyp, model.copy_len, model.copy_offsets[0]) == (1, 0, 1701)
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(0, 2, 8))
+    run.finish_axi()
+    run.run(4)
+    assert (model.copy_hyp, model.copy_len, model.copy_offsets[0]) == (2, 8, 0x5000)
+
+
+def test_tracking_waits_for_two_idle_edges():
+    import gen_cases
+    run = grade_session(grade_run())
+    model = run.model
+    items = {run.cycle + n: (0x40000000 + 1111 * n, ('data', n)) for n in range(40)}
+    source = gen_cases.stream(items)
+    run.run(30, source)
+    with run.exact():
+        run.write(gen_cases.REG['CONTROL'], gen_cases.control(0, 1, 0))
+        on = run.write(gen_cases.REG['CONTROL'], gen_cases.control(1, 1, 0))
+    busy = []
+    while not events(run, 'tracking start')[1:]:
+        edge = run.cycle
+        run.tick(source)
+        busy.append((edge, model.busy()))
+    start = events(run, 'tracking start')[-1]
+    last_busy = max(edge for edge, flag in busy if flag and edge < start)
+    enabled = max(on.handshake, on.data_handshake)
+    print('enabled at %d, busy after %d, start at %d' % (enabled, last_busy, start))
+    assert enabled < last_busy and start == last_busy + 3
+
+
+@pytest.mark.parametrize('short', [0, 1])
+def test_a_time_close_on_the_bound_and_a_tick_short(short):
+    import gen_cases
+    run = grade_session(grade_run(), hyp=0, offsets=(0, 0, 0))
+    model = run.model
+    bound = (model.t_end + tm.TIME_CLOSE_GUARD) & tm.MASK32
+    cycle = run.cycle + 4
+    run.run_until(cycle + 40, gen_cases.stream({cycle: (bound - short - 1111 * 20, ('data', 0))}))
+    closes = [close['edge'] for close in model.closes]
+    assert closes == [cycle + 25 + short]
+
+
+def test_guard_close_reads_show_the_swap():
+    import gen_cases
+    run = grade_run()
+    gen_cases.guard_checks(run)
+    notes = [text for text in run.comments if text.startswith('a block closed by the time')]
+    print('\n'.join(notes))
+    assert len(notes) == len(gen_cases.GUARD_CLOSES)
+
+
+def test_bench_2_0_case_follows_the_format(tmp_path):
+    import gen_cases
+    name = 'reset_core'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '1.3',
+                        '2.0'))
+    assert format_errors(str(tmp_path / name / 'stim.txt'), GRADE) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    lost = re.findall(r'^\d+ ph [0-9a-f]{8} 0 l$', text, re.M)
+    print('bench 2.0 %s: %d photons lost in reset' % (name, len(lost)))
+    assert lost and gen_cases.LOST_HEADER in text

@@ -428,7 +428,8 @@ class TrkModel:
 
     # one clk_core edge
 
-    def step(self, valid=0, ts=0, drop=0, pins=None, master=None):
+    # A photon with keep False is not listed in photons, so that long bursts cost no memory.
+    def step(self, valid=0, ts=0, drop=0, pins=None, master=None, keep=True):
         pins = pins or {}
         master = master or {}
         edge = self.cycle
@@ -440,7 +441,8 @@ class TrkModel:
         if valid:
             photon = Photon(self.photon_count, edge, ts & MASK32)
             self.photon_count += 1
-            self.photons.append(photon)
+            if keep:
+                self.photons.append(photon)
 
         # advance the divider and synchronizer
         r0 = self.sync2
