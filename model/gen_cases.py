@@ -3146,6 +3146,7 @@ def hypothesis_checks(run):
     if model.tracked_hyp() != second['hyp'] or model.pilot_len() != second['pilot_len']:
         raise CaseError('%s: the second configuration was not taken at the restart' % run.name)
     wide_start(run)
+    edge_checks(run)
 
 
 # A start with a slot width of 20.48 ns or more, whose bit 35 only such widths set
@@ -3171,6 +3172,86 @@ def wide_start(run):
     run.note('a start with WIDTH_INIT %x (21 ns) gives NCO_WIDTH %x and NCO_T_END %x' % (
         width, model.width, model.t_end))
 
+
+# Pilot photons of block 0 placed at the top edge of the window of hypotheses 0 and 2,
+# with hypothesis 1 tracked. At 4 ns slots a photon 9 to 14 symbols after the epoch is
+# so far from it that one step of an inverse offset moves its position by more than
+# the distance to the edge: the photons just out of the window (16 slots after the
+# expected one) come in if the offset shrinks by any amount, those just in (15 slots
+# after) go out if it grows. Each photon's expected slot is set in the pilot sequence.
+EDGE_SYMBOLS = ((9, 0, 'out'), (11, 0, 'in'), (12, 2, 'out'), (14, 2, 'in'))
+
+
+def edge_photons(epoch, inverse, offsets, hyp, width):
+    photons = []
+    for symbol, h, side in EDGE_SYMBOLS:
+        relative = (offsets[h] - offsets[hyp]) & tm.MASK28
+        start = epoch + int(256 * symbol * width) + 1
+        for ts in range(start, start + int(256 * width)):
+            diff = (ts - epoch) & tm.MASK32
+            tracked = diff * inverse
+            position = diff * ((inverse + relative) & tm.MASK28)
+            fraction = position & tm.MASK32
+            if side == 'out' and fraction >= diff or side == 'in' and fraction < (1 << 32) - diff:
+                continue
+            combined = (position >> 32) & 0xFFFFF
+            sym = (tracked >> 40) & 0xFFF
+            expected = combined - (16 if side == 'out' else 15) - (sym << 8)
+            if sym == symbol and 0 <= expected < 256:
+                photons.append((ts, symbol, h, side, expected))
+                break
+        else:
+            raise CaseError('no edge photon for hypothesis %d in symbol %d' % (h, symbol))
+    return photons
+
+
+def edge_checks(run):
+    model = run.model
+    width, pilot_len, hyp = 400.0, 16, 1
+    offsets = (-0x395A5A5 + 1701, -0x395A5A5, -0x395A5A5 - 1698)
+    pilots = Session.pilot_table(run.rng, [0], pilot_len)
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run)
+
+    # the epoch that the session will take, found on a copy
+    probe = copy.deepcopy(run)
+    epoch = Session(probe, width, pilot_len, hyp=hyp, offsets=offsets, pilots=pilots,
+                    lead=40).epoch_init
+    inverse = tm.round_inverse(inverse_of(width_q24(width)))
+    photons = edge_photons(epoch, inverse, offsets, hyp, width)
+    for ts, symbol, h, side, expected in photons:
+        pilots[symbol] = expected
+    session = Session(run, width, pilot_len, hyp=hyp, offsets=offsets, pilots=pilots, lead=40)
+    if session.epoch_init != epoch:
+        raise CaseError('%s: the edge session took epoch %x, not %x' % (
+            run.name, session.epoch_init, epoch))
+    items = {}
+    cycle = session.accept_cycle + 20
+    for ts, symbol, h, side, expected in photons:
+        cycle = max(cycle, run.cycle_at(ts) + 2)
+        items[cycle] = (ts, ('edge', symbol))
+        cycle += 1
+    closing = place(session, run, 256 * pilot_len + 40.0)
+    items[max(cycle, run.cycle_at(closing) + 2)] = (closing, ('data', 0))
+    run.run_until(max(items) + 1, stream(items))
+    settle(run)
+    read_hypotheses(run)
+    run.finish_axi()
+    placed = {run.info[photon.index][1]: photon for photon in run.presented()
+              if run.info.get(photon.index, ('',))[0] == 'edge'}
+    for ts, symbol, h, side, expected in photons:
+        photon = placed[symbol]
+        if not photon.in_block or (photon.windows[h] is None) != (side == 'out'):
+            raise CaseError('%s: the edge photon of symbol %d is not %s the window of '
+                            'hypothesis %d' % (run.name, symbol, side, h))
+    run.note('bench 2.0: pilot photons at the top edge of the windows of hypotheses 0 and 2, '
+             'in symbols %s, give totals %s' % (
+                 ', '.join('%d' % photon[1] for photon in photons),
+                 ' '.join('%d' % engine.total for engine in model.engines)))
+    run.write(REG['CONTROL'], control(0, 0, 16))
+    run.finish_axi()
+    settle(run, 40)
 
 # Photons in every cycle across the end of an rst_n pulse. Those sampled before the
 # input stage leaves reset are lost and counted nowhere; the later ones are dropped,

@@ -1084,3 +1084,24 @@ def test_bench_2_0_case_follows_the_format(tmp_path):
     lost = re.findall(r'^\d+ ph [0-9a-f]{8} 0 l$', text, re.M)
     print('bench 2.0 %s: %d photons lost in reset' % (name, len(lost)))
     assert lost and gen_cases.LOST_HEADER in text
+
+
+@pytest.mark.parametrize('delta', [-1, 1])
+def test_edge_photons_cross_the_window_at_one_step_of_an_offset(delta):
+    import gen_cases
+    offsets = (-0x395A5A5 + 1701, -0x395A5A5, -0x395A5A5 - 1698)
+    epoch = 0x12345678
+    inverse = tm.round_inverse(gen_cases.inverse_of(gen_cases.width_q24(400.0)))
+    photons = gen_cases.edge_photons(epoch, inverse, offsets, 1, 400.0)
+
+    def inside(ts, h, expected, step):
+        relative = (offsets[h] - offsets[1] + step) & tm.MASK28
+        diff = (ts - epoch) & tm.MASK32
+        symbol = ((diff * inverse) >> 40) & 0xFFF
+        position = ((diff * ((inverse + relative) & tm.MASK28)) >> 32) & 0xFFFFF
+        return -16 <= tm.signed(position - ((symbol << 8) | expected), 20) <= 15
+
+    moved = [(symbol, side) for ts, symbol, h, side, expected in photons
+             if inside(ts, h, expected, 0) != inside(ts, h, expected, delta)]
+    print('offset step %+d moves %s' % (delta, moved))
+    assert sorted(side for _, side in moved) == (['in', 'in'] if delta > 0 else ['out', 'out'])
