@@ -24,7 +24,8 @@ $(G20_NETLIST): $(G20_SRC)/applied tools/synth.tcl constraints/func.sdc $(G20_GR
 
 # Layout stages, by the layout include in a make of its own with the grade's
 # netlist, folder and settings
-g20_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(G20_LAYOUT) LAYOUT_NETLIST=$(G20_NETLIST) LAYOUT_GRADE=$(G20_GRADE)
+g20_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(G20_LAYOUT) LAYOUT_NETLIST=$(G20_NETLIST) LAYOUT_GRADE=$(G20_GRADE) \
+	LAYOUT_PLACE_INPUTS="flow/pins_fixed.tcl flow/pins_release_1_3.csv"
 
 g20-layout-place: $(G20_NETLIST)
 	$(g20_layout) layout-global-place
@@ -106,3 +107,46 @@ $(g20_work)/6_final.png: $(g20_work)/6_final.def flow/spare_image.tcl $(G20_SPAR
 	@test -s $@ || { echo "g20: no picture written"; exit 1; }
 
 g20-layout: $(g20_work)/6_final.def $(g20_work)/6_final.gds $(g20_work)/6_final.v $(g20_work)/6_final.png
+
+# The grade's time base
+# The RTL patch turns the clk_core period in TDC units into the parameter
+# CYCLE_TICKS (1,000 at 10 ns). With it set back to 1,111, the grade's RTL
+# must be equal to release 1.3's synthesized netlist, which shows that the
+# patch changes nothing else. With 1,000 the proof must not pass, and its
+# diagnosis must name the time count (it ends undecided, exit 2, within its
+# budget, having found points that differ at u_input.now).
+G20_TIME_BASE := $(G20_DIR)/time_base
+
+.PHONY: g20-time-base g20-time-base-fails
+
+define g20_time_base_proof
+	@rm -rf $(G20_TIME_BASE)/$(1) && mkdir -p $(G20_TIME_BASE)/$(1)/rtl $(G20_TIME_BASE)/$(1)/in
+	cp $(G20_RTL_FILES) $(G20_TIME_BASE)/$(1)/rtl/
+	sed -i -e 's/^\(    parameter int CYCLE_TICKS = \)1000$$/\1$(2)/' $(G20_TIME_BASE)/$(1)/rtl/gaggenau_trk.sv
+	@grep -q "^    parameter int CYCLE_TICKS = $(2)$$" $(G20_TIME_BASE)/$(1)/rtl/gaggenau_trk.sv \
+	    || { echo "$@: no CYCLE_TICKS parameter to set in the grade's top"; exit 1; }
+	gatesyn ref --top gaggenau_trk --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) -o $(G20_TIME_BASE)/$(1)/in/ref.v \
+	    --findings $(G20_TIME_BASE)/$(1)/in/ref.findings $(addprefix $(G20_TIME_BASE)/$(1)/rtl/,$(notdir $(G20_RTL_FILES))) \
+	    > $(G20_TIME_BASE)/$(1)/ref.log 2>&1 || { tail -20 $(G20_TIME_BASE)/$(1)/ref.log; exit 1; }
+	cp $(ECO13_NETLIST) $(G20_TIME_BASE)/$(1)/in/net.v
+	cp -r $(ECO13_SYNTH_DIR)/stages $(G20_TIME_BASE)/$(1)/in/stages
+	@golden_x=free; if grep -qE "^x " $(G20_TIME_BASE)/$(1)/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(G20_TIME_BASE)/$(1)/job.yaml
+	cd "$$(realpath $(G20_TIME_BASE)/$(1))" && { \
+	    eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; \
+	    grep -E "Verdict" eqcheck.out || tail -5 eqcheck.out; }
+endef
+
+g20-time-base: $(G20_SRC)/applied $(ECO13_NETLIST)
+	$(call g20_time_base_proof,release_1_3,1111)
+	@test "$$(cat $(G20_TIME_BASE)/release_1_3/status)" = 0 \
+	    || { echo "$@: eqcheck exit $$(cat $(G20_TIME_BASE)/release_1_3/status)"; exit 1; }
+	@echo "$@: the grade's RTL at 1,111 units a cycle is equal to release 1.3's netlist"
+
+g20-time-base-fails: $(G20_SRC)/applied $(ECO13_NETLIST)
+	$(call g20_time_base_proof,grade,1000)
+	@test "$$(cat $(G20_TIME_BASE)/grade/status)" != 0 \
+	    || { echo "$@: the proof passed with 1,000 units a cycle"; exit 1; }
+	@grep -q "diagnosis: suspect: u_input.now" $(G20_TIME_BASE)/grade/eqcheck.out \
+	    || { echo "$@: the proof did not pass, but its diagnosis does not name the time count"; exit 1; }
+	@echo "$@: the proof does not pass at 1,000 units a cycle (eqcheck exit $$(cat $(G20_TIME_BASE)/grade/status)) and names u_input.now, as it must"

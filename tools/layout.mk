@@ -9,6 +9,7 @@ LAYOUT_KIT ?= build/kit
 LAYOUT_PNR ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER ?= openroad
 LAYOUT_GRADE ?=
+LAYOUT_PLACE_INPUTS ?=
 
 layout_work := $(abspath $(LAYOUT_DIR))
 layout_results := $(layout_work)/results/sky130hd/gaggenau_trk/base
@@ -61,7 +62,7 @@ $(layout_stamps)/floorplan.sha: $(layout_stamps)/synth.sha $(layout_floorplan)/f
 		flow/floorplan_hook.tcl flow/scan_replace.tcl flow/clock_trunk.tcl flow/pdn.tcl)
 
 $(layout_stamps)/place.sha: $(layout_stamps)/floorplan.sha layout-force
-	$(call layout_stamp,$< flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/global_place_hook.tcl)
+	$(call layout_stamp,$< flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/global_place_hook.tcl $(LAYOUT_PLACE_INPUTS))
 
 $(layout_stamps)/detail.sha: $(layout_stamps)/place.sha layout-force
 	$(call layout_stamp,$< flow/detail_place_hook.tcl)
