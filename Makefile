@@ -855,3 +855,9 @@ check-release-defs-fails:
 	@grep -q "release_defs/6_final.def: DIFFERS" build/checks/release_defs/fails.log \
 	    || { cat build/checks/release_defs/fails.log; echo "$@: the check failed for another reason"; exit 1; }
 	@echo "$@: the check failed on the changed DEF, as it must"
+
+# Release 1.3's signal pins, which the 100 MHz grade keeps (drop-in)
+.PHONY: pin-shapes
+pin-shapes: $(ECO13_FINAL)/6_final.def scripts/pin_shapes.py
+	python3 scripts/pin_shapes.py --def $< --source "release 1.3's final layout (the clean build of commit ab24add)" \
+	    --out flow/pins_release_1_3.csv

@@ -41,3 +41,13 @@ max = 10.0
 [[goal]]
 figure = "bench_throughput_mphotons_s"
 min = 100.0
+
+# The plan's margins at 10 ns: 3% of the period for setup at ss, and 0.1 ns
+# for hold at ff
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
