@@ -2309,8 +2309,55 @@ def case_bank_swap(seed):
         min(fourth.values()), max(fourth.values())))
     if run.bench != '1.0':
         swap_cut_check(run, width)
+    if bench_since(run.bench, '2.0'):
+        wrap_checks(run)
     return finish(run)
 
+
+# The 8-bit counts past a wrap: 260 blocks at pilot_len 0, each closed by a data photon
+# just past its end once the drain of the one before has ended, so that the bank
+# sequence (BANK), the commits (NCO_BLOCK) and the drains (PEAK) pass 256 together and
+# the block index wraps 16 times. The 32-bit counters cannot wrap in a bench run.
+WRAP_BLOCKS = 260
+
+
+def wrap_checks(run):
+    model = run.model
+    run.note('bench 2.0: %d blocks closed one a drain apart, so that BANK, NCO_BLOCK and the'
+             % WRAP_BLOCKS)
+    run.note('drain counts of PEAK pass 256')
+    run.write(REG['CONTROL'], control(0, 0, 0))
+    run.finish_axi()
+    settle(run)
+    session = Session(run, 25.0, 0, offsets=(0, 1700, -1700), lead=40)
+    run.run_until(session.accept_cycle + 20)
+    closes = len(model.closes)
+    source = Placed()
+    shown = []
+    for block in range(WRAP_BLOCKS):
+        run.run_while(lambda: not (model.block_open() and all(
+            not engine.busy() for engine in model.engines)), source)
+        source.add(run.cycle + 2, (model.t_end + 200) & tm.MASK32, ('wrap', block))
+        run.run_while(lambda: len(model.closes) == closes + block, source)
+        if block % 64 == 63 or block >= WRAP_BLOCKS - 6:
+            with run.exact():
+                reads = [run.read(REG['BANK']), run.read(REG['NCO_BLOCK']),
+                         run.read(hyp_reg(block % tm.HYPOTHESES, PEAK))]
+            run.finish_axi(source)
+            shown.append(' '.join('%x' % op.rdata for op in reads))
+    settle(run)
+    for h in range(tm.HYPOTHESES):
+        run.read(hyp_reg(h, PEAK))
+    run.read(REG['BANK'])
+    run.read(REG['NCO_BLOCK'])
+    run.finish_axi()
+    if model.bank_sequence != (closes + WRAP_BLOCKS) & tm.MASK8 or model.engines[0].drains < 4:
+        raise CaseError('%s: %d closes give BANK %x and %d drains' % (
+            run.name, WRAP_BLOCKS, model.bank_sequence, model.engines[0].drains))
+    run.note('BANK, NCO_BLOCK and PEAK read %s' % ', '.join(shown))
+    run.write(REG['CONTROL'], control(0, 0, 0))
+    run.finish_axi()
+    settle(run, 40)
 
 # A slot-count read that waits for a swap is still open in clk_core when an AXI reset
 # of one clk_cfg edge ends, so the slot-count read started with the cut is taken later
@@ -3338,11 +3385,11 @@ def counter_checks(run):
 # smaller at a hit, or larger when short, moves the close by one edge, which a BANK
 # read at the edge of the bank swap shows. The blocks, the kind of each close and the
 # edges from the photon to the close were chosen so that every single bit of now, of
-# its loaded value and of its step, inverted or stuck, moves one of the closes, where
-# it can move any: bit 26 and others at 1 at the first hit, bits 0 to 2, 4 and 7 at
-# 0 at the first short close.
+# its loaded value, of its step and of their sum, inverted or stuck, moves one of the
+# closes where it can move any: bit 26 and others at 1 at the first hit, bits 0 to 2,
+# 4 and 7 at 0 at the first short close.
 GUARD_HIT = 0x5CBA5A97
-GUARD_CLOSES = ((0, 0, 20), (1, 1, 42), (2, 1, 111), (4, 0, 32))
+GUARD_CLOSES = ((0, 0, 20), (1, 1, 42), (2, 1, 111), (4, 0, 32), (5, 0, 18))
 
 
 def guard_close(run, short, steps):
@@ -3394,7 +3441,7 @@ def guard_close(run, short, steps):
 # tags.
 def guard_checks(run):
     model = run.model
-    run.note('bench 2.0: four blocks closed by the time count alone, with now on the bound or')
+    run.note('bench 2.0: five blocks closed by the time count alone, with now on the bound or')
     run.note('a tick short of it, each shown by a BANK read at its swap, and data photons')
     run.note('past the end of block 3 on the provisional epoch of hypothesis 2')
     run.write(REG['CONTROL'], control(0, 0, 0))

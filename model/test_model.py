@@ -1105,3 +1105,14 @@ def test_edge_photons_cross_the_window_at_one_step_of_an_offset(delta):
              if inside(ts, h, expected, 0) != inside(ts, h, expected, delta)]
     print('offset step %+d moves %s' % (delta, moved))
     assert sorted(side for _, side in moved) == (['in', 'in'] if delta > 0 else ['out', 'out'])
+
+
+def test_wrap_checks_pass_256_swaps_commits_and_drains():
+    import gen_cases
+    run = grade_run()
+    gen_cases.wrap_checks(run)
+    model = run.model
+    print('%d closes, commit count %d, drains %d' % (len(model.closes), model.commit_count,
+                                                     model.engines[0].drains))
+    assert len(model.closes) >= 256 and model.commit_count < len(model.closes) - 255
+    assert model.engines[0].drains == len(model.closes) & tm.MASK8
