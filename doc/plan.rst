@@ -678,6 +678,29 @@ mapper fields and the packer's counts between +0.59 and +1.0 ns, and
 the worst
 functional hold endpoints at ff lie at +0.15 ns in clk_core, as at 90 MHz.
 
+Time base
+~~~~~~~~~
+
+The time count ``now`` grows by the clk_core period in TDC units between
+photons (see Pilot blocks and the discriminator), and the time close waits
+16 periods past ``T_end``. Release 1.3 fixes both for 11.111 ns (1,111 and
+17,776). At 10 ns such a count runs 11% ahead of the TDC, so after a gap of
+more than 1.6 us without photons a block would close before ``T_end`` and
+leave its late pilot photons out of the sums. The grade's RTL patch
+(``eco/rtl_2_0.patch``) therefore turns the period into the top-level
+parameter ``CYCLE_TICKS`` (1,000 at 10 ns), from which ``trk_input`` takes its
+step and ``trk_pilot`` its guard of 16 periods (16,000). Nothing else
+changes: ``make g20-time-base`` proves that the grade's RTL with
+``CYCLE_TICKS`` set back to 1,111 equals release 1.3's synthesized netlist.
+
+The grade keeps release 1.3's behaviour in TDC time: with a TDC whose
+timestamps advance by one clk_core period each cycle, as the TDC on the
+grade's 100 MHz v_tdc does, every port shows the cycles that release 1.3
+shows at 90 MHz. For the same stimulus as release 1.3's cases, whose
+timestamps advance by 1,111.1 units a cycle, the time closes come at other
+cycles, so the grade's bench runs release 1.3's testbench with cases that the
+model writes at 1,000 units a cycle.
+
 Closing the grade
 ~~~~~~~~~~~~~~~~~
 
@@ -685,32 +708,50 @@ Every class above is a path of ordinary logic or wire that the layout of
 release 1.3 sized for 11.1 ns. The grade fixes them where they are made:
 
 - Synthesis runs at the grade's period. At 11.111 ns synthesis traded 3.3 ns
-  of estimated spare time for area; at 10.0 ns it builds the adders,
-  comparators and select trees for speed (34,792 cells against 34,305,
-  0.14% more area).
-- Placement, the tree and repair run at 10 ns, with a repair margin of
-  0.3 ns (``SETUP_SLACK_MARGIN``), so that the fan-out trees of
+  of estimated spare time for area; at 10.0 ns it trades only 2.6 ns, and
+  its layout estimate (FLOW-040) meets 10 ns with a few ps. Its own ideal
+  timing, before any repair, still leaves -6.0 ns on the wide fan-outs, so
+  repair in the layout closes those paths. The grade's synthesis has 34,796
+  cells against 34,305 in release 1.0's, and its floorplan 0.63% more cell
+  area (404,214 against 401,674 um2).
+- Placement, the tree and repair run at 10 ns, so that the fan-out trees of
   ``close_seq`` and ``t_end`` and the crossings are buffered and placed for
-  the shorter period. The flow's own slack has come within 50 ps of
-  sign-off's in every release.
+  the shorter period. The repair margin (``SETUP_SLACK_MARGIN``) is 0.2 ns.
+  A first margin of 0.3 ns made the sizing step before detailed routing
+  upsize 2,777 cells once the worst path came near its aim, and the routed
+  design reached 45.65% with spares, over the window. Sign-off's extraction
+  reads about 0.7 ns better than the flow's estimate on the grade (+1.036 ns
+  against +0.35 ns in the same run), so 0.2 ns still leaves the bar met.
+- The tree is built with a skew bound of 0.3 ns (``CTS_MAX_SKEW``) in place
+  of release 1.3's 0.15 ns. At 0.15 ns the builder spent its reserve on
+  balance, with 390 buffers in six levels, and clk_core's insertion at ss
+  came to 3.031 ns derated, over the 3.0 ns limit. At 0.3 ns the latency
+  falls from 1.68 to 1.71 ns to about 1.34 to 1.44 ns on the flow's
+  estimate, and the skew inside the domain stays far under 0.6 ns.
 - The bar is +0.30 ns of setup at ss on sign-off's extraction (3% of the
   period, the clk_core uncertainty a second time) and +0.10 ns of hold at
-  ff, in both modes.
+  ff, in both modes. Both are goals of the grade's sign-off configuration.
 
-No RTL change is made unless a class stays under the bar after the grade's
-routed layout. The first candidate is then a copy of the close-select
-registers for each half of the NCO's multiplexers, and the second a copy of
-``t_end`` beside each mapper. Either keeps the edge count of every path and
-would be proved equal to release 1.3's module by equivalence. The macro
-places, the power grid, the clock trunk and the tree settings stay as in
+The pins are placed before pin placement, at release 1.3's shapes
+(``flow/pins_release_1_3.csv``, which ``make pin-shapes`` writes from release
+1.3's final DEF), and fixed, so the placer leaves them. The grade's first
+full sign-off run showed why: left to the pin placer, 238 pins moved and the
+order changed on 196 (see the grade's run record).
+
+No RTL change for timing is made unless a class stays under the bar after
+the grade's routed layout. The first candidate is then a copy of the
+close-select registers for each half of the NCO's multiplexers, and the
+second a copy of ``t_end`` beside each mapper. Either keeps the edge count of
+every path and would be proved equal to release 1.3's module by
+equivalence. The macro places, the power grid and the clock trunk stay as in
 release 1.3, because no class above comes from them: the crossing classes are
 set by the divided clocks' insertion, which the trunk already holds within
 0.4 ns of clk_core.
 
-The first routed layout of the grade (run ``g20 route 1``, before the spare
-cells) met the bar, with +0.951 ns of setup at ss and +0.151 ns of hold at
-ff on sign-off's extraction, so release 2.0 has no RTL patch. That run came
-before this section was written; its figures are in the grade's run record.
+Every routed layout of the grade met the bar, so no timing change was made in
+the RTL. The first one (run ``g20 route 1``, before the spare cells and with
+pins left to the placer) came before this section was written; the grade's
+run record gives each run's figures.
 
 Size, power and clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -724,22 +765,29 @@ Size, power and clocks
      - Grade, estimate
    * - Synthesized cells
      - 34,305 (release 1.0's synthesis)
-     - 34,792
+     - 34,796
    * - Utilization with spares (window 44.5% to 45.5%)
      - 45.28%
      - 45.22% before spares, 45.36% with the 666 spares (5,846 um2)
-   * - Power at the workload
+   * - Power at the workload, at tt
      - 82.22 mW
-     - 91.4 mW (dynamic power scales with the clock)
+     - 89.4 mW
    * - Static IR drop (limit 3%)
      - 0.22%
      - 0.25%
    * - clk_core insertion at ss, derated (limit 3.0 ns)
      - 2.881 ns
-     - the same trunk and tree, within 0.1 ns
+     - the same trunk and tree, up to 0.2 ns shorter
    * - Skew in a domain and at crossings (limits 0.6 and 0.5 ns)
      - 0.22 and 0.37 ns
      - the same tree
+
+Sign-off takes power at tt on the bench's workload. Of release 1.3's
+82.22 mW, 18.0 mW is the SRAM power that the specification fixes for each
+macro (4.0 mW for each 2-kbyte and 2.0 mW for each 1-kbyte SRAM), which
+does not follow the clock. The rest is the cells' power, mostly dynamic, and
+grows with the clock: 64.22 x 10/9 + 18.0 = 89.4 mW. The static drop grows
+in proportion, to about 0.25%.
 
 If repair for speed grows the area past the window, area is recovered on
 paths with slack (downsizing, buffer removal) before a miss is listed. The
@@ -757,4 +805,7 @@ cluster's target is set on the grade's own placement by
 that the cluster serves (``eco/spare_logic_2_0.csv``) that lies within 40 um
 of one of them, has half of a 40 um square round it free, keeps 45 um from
 the keep-out, the macro halos and the placement blockages, and keeps 60 um
-from the other targets.
+from the other targets. In the grade both count banks' registers stand
+together beside bank 0, so ``packer_west`` serves them all, and
+``packer_east`` serves the symbol output registers beside bank 1 and the
+decoder pins.

@@ -5,9 +5,17 @@
 export CLK_CORE_PERIOD_NS = 10.0
 
 # Repair margin
-# Repair aims 0.3 ns past zero on the flow's own estimate, so that the grade
-# keeps about 3% of the period at ss on sign-off's extraction.
-export SETUP_SLACK_MARGIN = 0.3
+# Repair aims 0.2 ns past zero on the flow's own estimate. Sign-off's
+# extraction reads about 0.7 ns better than that estimate on this block, and at
+# 0.3 ns the sizing step before detailed routing grew the routed design past
+# the 45.5% utilization window.
+export SETUP_SLACK_MARGIN = 0.2
+
+# Clock tree
+# With 0.15 ns the tree builder spends its skew reserve on balancing and
+# clk_core's latency reached 1.7 ns (3.03 ns derated at sign-off, over the
+# 3.0 ns insertion limit). A 0.3 ns bound takes it to about 1.45 ns.
+export CTS_MAX_SKEW = 0.3
 
 # Drop-in pins
 # Every signal pin keeps release 1.3's shape and place, so the chip's
