@@ -47,3 +47,15 @@ TDC units a cycle), synthesized at 10 ns and laid out with
 The sign-off run on the chosen layout and the own clock check at sign-off's
 extraction had not finished when this record was written; they are not
 recorded here.
+
+Sign-off run on the chosen layout (``signoff run
+signoff/gaggenau_trk_100mhz.toml``, bench on the grade's cases at 10 ns from
+the working tree of 9a4bfdb): 29 groups passed, among them slack, clocks,
+power, ir, drc, lvs, bench, mutants, gatesim and goals::
+
+  SIGNOFF FAIL gaggenau_trk_100mhz (not signed off): 29 passed; failed: frozen, record
+  ERROR frozen  frozen.start: there is no file build/eco13/layout/6_final.def
+
+frozen could not run, because release 1.3's layout was not built in that
+build folder, and record has no row for the grade yet. The own checks were
+not run on this layout. The grade is not signed off.
