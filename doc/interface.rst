@@ -167,6 +167,35 @@ pilot blocks, block *b* holding symbols 256\ *b* to 256\ *b* +
 All others are data photons, tagged with the tracked hypothesis's symbol,
 slot and sub-slot.
 
+Block close. A pilot block closes at the first photon stamped at or after its
+end time ``T_end`` (``NCO_T_END``). If none arrives, a time count closes it
+once the count has passed ``T_end`` by 16 clk_core periods. The count takes
+the timestamp of every photon presented with ``tdc_valid`` and advances by one
+period in 10 ps units in every cycle without one. The step and the guard are
+fixed for each clock grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grade
+     - clk_core
+     - Step per cycle
+     - Guard
+   * - Releases 1.0 to 1.3
+     - 90 MHz (11.111 ns)
+     - 1,111
+     - 17,776
+   * - Release 2.0
+     - 100 MHz (10.0 ns)
+     - 1,000
+     - 16,000
+
+The count keeps to the TDC's time only when clk_core runs at the grade's own
+period. A 90 MHz release clocked at 10 ns runs 11% ahead of the TDC between
+photons, so after a gap of more than about 1.6 us it closes a block before
+``T_end`` and counts that block's last pilot photons as late.
+
 Decoder output. Data photons are placed in lanes 0 to 3 in arrival order.
 The photons that reach the packer during the four clk_core cycles that start
 with one clk_sym rising edge form one group, which appears on ``sym_data``

@@ -1070,7 +1070,7 @@ def test_guard_close_reads_show_the_swap():
     gen_cases.guard_checks(run)
     notes = [text for text in run.comments if text.startswith('a block closed by the time')]
     print('\n'.join(notes))
-    assert len(notes) == len(gen_cases.GUARD_CLOSES)
+    assert len(notes) == len(gen_cases.GUARD_CLOSES) + len(gen_cases.GAP_CLOSES)
 
 
 def test_bench_2_0_case_follows_the_format(tmp_path):
@@ -1116,3 +1116,69 @@ def test_wrap_checks_pass_256_swaps_commits_and_drains():
                                                      model.engines[0].drains))
     assert len(model.closes) >= 256 and model.commit_count < len(model.closes) - 255
     assert model.engines[0].drains == len(model.closes) & tm.MASK8
+
+
+# time base of the clk_core period
+
+@pytest.fixture
+def period():
+    import gen_cases
+    yield gen_cases.set_period
+    gen_cases.set_period(gen_cases.PERIOD_NS)
+
+
+@pytest.mark.parametrize('period_ns, units, step, guard', [
+    (11.111, 1111.1, 1111, 17776),
+    (10.0, 1000.0, 1000, 16000),
+])
+def test_period_sets_the_time_base(period, period_ns, units, step, guard):
+    import gen_cases
+    period(period_ns)
+    assert (gen_cases.PERIOD_UNITS, tm.NOW_STEP, tm.TIME_CLOSE_GUARD) == (units, step, guard)
+    run = gen_cases.Run('probe', 7, [])
+    assert run.clock_time(100) - run.clock_time(0) == pytest.approx(100 * units)
+
+
+def test_released_period_is_the_default():
+    import gen_cases
+    assert gen_cases.PERIOD_NS == 11.111 and gen_cases.PERIOD_UNITS == 1111.1
+    assert tm.NOW_STEP == 1111 and tm.TIME_CLOSE_GUARD == 17776
+
+
+@pytest.mark.parametrize('period_ns', [11.111, 10.0])
+def test_time_count_steps_by_the_period_between_photons(period, period_ns):
+    import gen_cases
+    period(period_ns)
+    run = grade_run()
+    cycle = run.cycle + 2
+    run.run_until(cycle + 12, gen_cases.stream({cycle: (0x50000000, ('data', 0))}))
+    now = run.model.now
+    run.run(10)
+    assert (run.model.now - now) & tm.MASK32 == 10 * tm.NOW_STEP
+
+
+# The gap blocks close 2 us after their last photon plus the guard and the path to
+# stage 7. A count stepping 1,111 on a TDC of 1,000 a cycle closes them about 20
+# cycles early, as release 1.3's RTL at 10 ns would.
+def gap_closes(period_ns, ticks=None):
+    import gen_cases
+    gen_cases.set_period(period_ns)
+    if ticks:
+        tm.set_cycle_ticks(ticks)
+    run = grade_run()
+    gen_cases.guard_checks(run)
+    notes = [text for text in run.comments if text.startswith('block ')]
+    return [int(re.search(r'closed (\d+) cycles later', text).group(1)) for text in notes]
+
+
+def test_gap_blocks_close_by_the_time_count_at_each_period(period):
+    grade = gap_closes(10.0)
+    released = gap_closes(11.111)
+    print('closes after the last photon: %s at 10 ns, %s at 11.111 ns' % (grade, released))
+    assert grade == [222, 221] and released == [202, 201]
+
+
+def test_released_time_count_closes_early_at_10ns(period):
+    early = gap_closes(10.0, ticks=1111)
+    print('closes after the last photon with 1,111 a cycle at 10 ns: %s' % early)
+    assert all(cycles < 222 - 15 for cycles in early)

@@ -15,8 +15,9 @@ SWAP_READ_HOLD = 2            # edges after a bank swap in which slot-count read
 
 # values the specification fixes
 HYPOTHESES = 3
-NOW_STEP = 1111
-TIME_CLOSE_GUARD = 17776
+CLOSE_GUARD_CYCLES = 16
+NOW_STEP = 1111               # 10 ps units in one clk_core cycle, set by set_cycle_ticks
+TIME_CLOSE_GUARD = CLOSE_GUARD_CYCLES * NOW_STEP
 BINS = 512
 DRAIN_LAST_WRITE = 514        # after the close reaches stage 10
 DRAIN_RESULT = 515
@@ -48,6 +49,14 @@ RESET_WIDTH_INIT = 0x64000000
 RESET_INV_INIT = 0x28F5C28F5C2
 
 IDLE, CLEAR, DRAIN = 0, 1, 2
+
+
+# Set the time count's step and the close guard for a clk_core period. Releases 1.0
+# to 1.3 fix 1,111 units (11.111 ns); the 100 MHz grade takes 1,000.
+def set_cycle_ticks(ticks):
+    global NOW_STEP, TIME_CLOSE_GUARD
+    NOW_STEP = int(ticks)
+    TIME_CLOSE_GUARD = CLOSE_GUARD_CYCLES * NOW_STEP
 
 
 def signed(value, bits):
