@@ -496,10 +496,9 @@ Not run or not checked
 
 ``make eco13-aimed-input`` was not run again. The release 1.3 figures above
 come from its record, and the rerun did not fit in the time of this work
-beside the grade's draws. ``make g20-bench-fails`` was not run after the change of the time base, and ``make
-g20-tests-patch-fails`` had failed the check on the edited patch and the
-changed model, as it must, but had not finished the period case when this
-record was written. The
+beside the grade's draws. ``make g20-bench-fails`` was not run after the change of the time base.
+``make g20-tests-patch-fails`` on b03939c sees the check fail on the edited
+patch, the changed model and the cases written at 11.111 ns, as it must. The
 equivalence tool was not run on any survivor, so each class that says
 "reasoning" or "unreachable" rests on the reason given. Gate-level
 simulation of bench 2.0 and coverage were not run here.
