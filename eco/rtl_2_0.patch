@@ -7,7 +7,7 @@ diff -ru a/rtl/gaggenau_trk.sv b/rtl/gaggenau_trk.sv
  module gaggenau_trk #(
 -    parameter int HYPOTHESES = 3
 +    parameter int HYPOTHESES = 3,
-+    // TDC time units (ps) in one clk_core cycle: 1,000 at the 100 MHz grade
++    // TDC time units (10 ps) in one clk_core cycle: 1,000 at the 100 MHz grade
 +    parameter int CYCLE_TICKS = 1000
  ) (
      input  logic        clk_core,
