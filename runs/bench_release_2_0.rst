@@ -496,7 +496,20 @@ Not run or not checked
 
 ``make eco13-aimed-input`` was not run again. The release 1.3 figures above
 come from its record, and the rerun did not fit in the time of this work
-beside the grade's draws. ``make g20-bench-fails`` was not run after the change of the time base.
+beside the grade's draws.
+
+``make g20-bench-fails`` was run again after the change of the time base,
+on 899fffd's inputs. Its burst case failed the target: the bench failed on
+the edited burst (drop 14 for 15 on the first line of ``limits``), but with
+``read of 0048 returned 00eafc40, expected 00fbc520`` at stim line 98626 and
+not with the closing count that the target expected. The bench presents and
+counts the edited drops alike, so ``TDC_DROPPED`` agrees with its own count;
+it is the case's read of ``TDC_DROPPED`` that sees the change. The target now
+expects that read (89f7487) and passes: the burst case fails at that read,
+the lost case with ``DROPPED 5 differs from 8 photons the case marks x``, and
+the broken gate with ``scan_clk edge in a shift with cfg_clk_out 0 and
+sym_clk_out 1, not both 1``.
+
 ``make g20-tests-patch-fails`` on b03939c sees the check fail on the edited
 patch, the changed model and the cases written at 11.111 ns, as it must. The
 equivalence tool was not run on any survivor, so each class that says

@@ -16,6 +16,23 @@ gaggenau_trk,setup_slack_ns,1.2289
 gaggenau_trk,synth_cells,34299
 gaggenau_trk,timed_endpoints,27824
 gaggenau_trk,wire_length_um,2.29684e+06
+gaggenau_trk_100mhz,bench_dropped_photons,0
+gaggenau_trk_100mhz,bench_loop_latency_cycles,12
+gaggenau_trk_100mhz,bench_lost_photons,0
+gaggenau_trk_100mhz,bench_throughput_mphotons_s,100
+gaggenau_trk_100mhz,cell_area_um2,466396
+gaggenau_trk_100mhz,core_area_um2,4.38503e+06
+gaggenau_trk_100mhz,die_area_um2,4.4736e+06
+gaggenau_trk_100mhz,excepted_endpoints,8
+gaggenau_trk_100mhz,exceptions,8
+gaggenau_trk_100mhz,hold_slack_ns,0.157778
+gaggenau_trk_100mhz,max_delays_ns,5
+gaggenau_trk_100mhz,period_ns,10
+gaggenau_trk_100mhz,power_mw,90.0949
+gaggenau_trk_100mhz,setup_slack_ns,0.922713
+gaggenau_trk_100mhz,synth_cells,34790
+gaggenau_trk_100mhz,timed_endpoints,27851
+gaggenau_trk_100mhz,wire_length_um,2.41714e+06
 gaggenau_trk_eco1,bench_dropped_photons,0
 gaggenau_trk_eco1,bench_loop_latency_cycles,18
 gaggenau_trk_eco1,bench_lost_photons,0
