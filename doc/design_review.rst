@@ -807,3 +807,64 @@ above and below are of the layout before it.
        less, not within 0.1 ns.
      - Replace the statements by the runs' figures and name the runs.
      - The grade's run record.
+
+Status of the grade's findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding's fix landed before the runs named here, which were made on
+the grade's chosen layout (``make g20-layout`` on 89f7487, the routed DEF
+equal to the one in the grade's run record). "Sign-off run" is
+``signoff run signoff/gaggenau_trk_100mhz.toml`` on that build, which ended
+in SIGNOFF PASS with 30 checks (runs/signoff.csv holds its figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Change
+     - Run that covers it, and its result
+   * - G1
+     - Commit 2788fa2: every signal pin is placed and fixed at release 1.3's
+       shape before pin placement (``flow/pins_release_1_3.csv``, written by
+       ``make pin-shapes`` from release 1.3's final DEF).
+     - Sign-off run, frozen check against release 1.3's final DEF (ports,
+       pins, pin order, outline): 4 of 4 items pass. ``make
+       g20-check-pin-order``: the order is release 1.3's.
+   * - G2
+     - Commit ecf73bf: ``eco/rtl_2_0.patch`` sets the time count's step and
+       the close guard from the top parameter ``CYCLE_TICKS`` (1,000 and
+       16,000 at 10 ns). The plan's *Time base* states which behaviour the
+       grade keeps.
+     - ``make g20-time-base``: eqcheck proves the grade's RTL with
+       ``CYCLE_TICKS`` at 1,111 equal to release 1.3's netlist (exit 0).
+       ``make g20-time-base-bench-fails`` (b03939c): release 1.3's RTL at
+       10 ns fails ``sparse_latency`` at block 6's ``BANK`` read. Sign-off
+       run, equiv and rtl: pass.
+   * - G3
+     - Commit b03939c: ``model/gen_cases.py --period-ns`` writes the grade's
+       cases at 1,000 units a cycle, with the case of G2 in
+       ``sparse_latency``; the released cases stay at 11.111 ns.
+     - ``make g20-bench`` (b03939c): 12 of 12. Sign-off run, bench: 15 of
+       15 items, 100 M photons/s, loop latency 12 cycles, none dropped or
+       lost.
+   * - G4
+     - Commit 2788fa2: goals ``setup_slack_ns`` >= 0.30 and
+       ``hold_slack_ns`` >= 0.10 in the grade's configuration.
+     - Sign-off run, goals: 9 of 9, setup +0.923 ns (ss, func) and hold
+       +0.158 ns (ff).
+   * - G5
+     - Commit acf8f2b: the plan states the dynamic and fixed parts (64.22 x
+       10/9 + 18.0 = 89.4 mW) and the tt corner.
+     - Sign-off run, power: 90.09 mW at tt; ir: 0.252% (4.53 mV).
+   * - G6
+     - Commit acf8f2b: the plan says that ``packer_west`` serves both count
+       banks and ``packer_east`` the symbol output and the decoder pins.
+     - ``scripts/spare_targets.py`` on the grade's routed layout (part of
+       ``make g20-layout``) and ``make g20-check-floorplan``: every spare
+       item passes.
+   * - G7
+     - Commit acf8f2b: *Closing the grade* and *Size, power and clocks*
+       give the runs' figures and name the runs.
+     - The grade's run record (*Release 2.0 layout runs (100 MHz grade)*), which gives each
+       run's figures.
