@@ -17,3 +17,5 @@ closure,global_route,,,,,,,,,,propagated,1
 closure,detail_route,41381,455553,45.1,1.229,1.229,0.000,0.154,,0,extracted,
 eco_1_1,eco_route,41421,455877,45.1,1.227,1.227,0.000,0.154,,0,extracted,
 eco_1_2,eco_spares,42087,461723,45.3,1.210,1.210,0.000,0.154,,0,extracted,
+g20_run_3,final,,,45.65,1.036,1.036,0.000,0.151,,,extracted,
+g20_v2,final,42552,466396,45.39,0.923,0.923,0.000,0.158,,0,extracted,
