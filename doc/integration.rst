@@ -742,3 +742,148 @@ views into ``build/eco13/handoff`` under the same names, with a
 and the 15 tie cells are left (644 rows), 81 of the 84 spare registers
 among them. The used spares stay don't-touch in the block's database, as
 the unused ones do.
+
+Freed gates
+~~~~~~~~~~~
+
+Three gates of release 1.3 have their outputs left open but still load live
+nets, so they add a small capacitance to those nets and can serve a later
+metal-only change as spares of a sort. They are not in
+``gaggenau_trk_spares.csv``, because their inputs are not on a tie net. Each
+input net, with its driver, as release 1.3's final netlist gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Gate
+     - Cell
+     - Inputs (pin: net, driver)
+   * - ``_35108_`` (release 1.0)
+     - o21ai_0
+     - A1: ``net4266`` (``rebuffer4274``, inv_8, 13 pins on the net); A2:
+       ``net3995`` (``rebuffer4003``, buf_2); B1: ``_02475_``
+       (``_35107_``, a21oi_1)
+   * - ``eco_rdata_0`` (release 1.1)
+     - and2b_1
+     - A_N: ``eco_id_word_out`` (``eco_id_word``, and3b_1); B:
+       ``_02238_`` (``_34870_``, o21ai_0, release 1.0's next state of
+       ``u_regs.rdata_q[0]``)
+   * - ``eco_address_low`` (release 1.1)
+     - nor4_1
+     - A to D: ``u_regs.araddr_q[5]``, ``[4]``, ``[2]`` and ``[1]`` (the
+       read address registers)
+
+Release 2.0 is laid out afresh and has none of these gates.
+
+Release 2.0, the 100 MHz grade
+------------------------------
+
+Release 2.0 is release 1.3 with ``clk_core`` at 100 MHz, synthesized and laid
+out afresh for the shorter period and meant for the same slot of the chip's
+floorplan. ``make g20-signoff`` (part of ``make signoff``) writes its views
+into ``build/g20/handoff`` under the same names as release 1.3's, with
+``gaggenau_trk_spares.csv``: the LEF, GDS, netlist, Liberty at ss, tt and
+ff (each written alone in its own session), SPEF from sign-off's extraction,
+SDC of both modes at each corner, pin order and spare list. Every
+constraints file of the grade sets ``CLK_CORE_PERIOD_NS`` to 10.0.
+
+What stays as in release 1.3:
+
+- The outline (2,330 x 1,920 um), the PLL keep-out, every pin's shape and
+  place, and the pin order. Sign-off's frozen check compares ports, pins,
+  pin order and outline with release 1.3's final DEF, and the own pin order
+  check compares the order with ``doc/pin_order.csv``. Your abstract of the
+  block does not change.
+- Function, registers, ID (0x7472_6B03) and reset behaviour. The cycle
+  behaviour at the ports is release 1.3's with a TDC whose timestamps
+  advance by one ``clk_core`` period a cycle (see the plan's *Time base*).
+- The port budgets, which are the neighbours' data-sheet figures in ns
+  (TDC 5.0/1.2 ns, decoder 17.8/-0.5 ns, AXI4-Lite 10.0/1.0 and 8.9/-0.3
+  ns), the drivers and loads of *Port drivers and loads*, and the setup
+  uncertainties (0.333, 0.667 and 1.333 ns) and 50 ps of hold.
+- The power grid, the macro places, 666 spare cells of the same kinds and
+  names in 15 clusters (placed beside the logic that each serves in the
+  grade's own placement), and the supply pins on met5.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk_core`` and ``v_tdc``
+     - 90 MHz (11.111 ns)
+     - 100 MHz (10.000 ns), ``v_tdc`` still 0.4 ns ahead at the pins
+   * - clk_cfg (``cfg_clk_out``), clk_sym (``sym_clk_out``)
+     - 45 and 22.5 MHz
+     - 50 and 25 MHz, from the same dividers
+   * - ``scan_clk``
+     - 25 MHz
+     - 25 MHz
+   * - TDC time base
+     - 1,111 units of 10 ps a cycle, close guard 17,776
+     - 1,000 units a cycle, close guard 16,000 (RTL parameter
+       ``CYCLE_TICKS``); the TDC must run on the 100 MHz ``v_tdc``
+   * - Netlist, placement, clock tree, wiring
+     - release 1.0's with metal-only changes
+     - the grade's own (34,790 synthesized cells, 42,552 placed)
+   * - Scan chains
+     - 745 flops at most, 5,894 in all
+     - 742, 742, 742, 705, 742, 742, 742 and 736 flops, 5,893 in all;
+       chain 7 has the lockup latch. A full load takes 742 ``scan_clk``
+       cycles
+   * - Power on the workload at tt
+     - 82.2 mW
+     - 90.1 mW (18.0 mW of it the fixed SRAM figure)
+   * - Setup, hold (both modes, ss to ff)
+     - +1.210, +0.154 ns
+     - +0.923, +0.158 ns
+
+The grade's register arrivals after the ``clk_core`` pin, from the own clock
+check on the grade's sign-off run (record *Release 2.0 layout runs (100 MHz
+grade)*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Arrival (ns)
+     - ss, no derate
+     - ss, derated
+     - ff, no derate
+     - ff, derated
+   * - ``clk_core`` registers, mean
+     - 2.392
+     - 2.511
+     - 0.939
+     - 0.986
+   * - ``clk_core`` registers, latest
+     - 2.487
+     - 2.611
+     - 0.971
+     - 1.020
+   * - clk_cfg registers, latest
+     - 2.406
+     - 2.527
+     - 0.886
+     - 0.930
+   * - clk_sym registers, latest
+     - 2.640
+     - 2.772
+     - 1.016
+     - 1.067
+
+The skew between ``clk_core`` and each divided clock at crossing registers
+lies between -0.305 and +0.300 ns at ss and -0.096 and +0.095 ns at ff.
+``scan_clk`` reaches the registers 4.08 to 4.45 ns after its pin at ss and
+1.56 to 1.70 ns at ff without derates. The arrivals at ``cfg_clk_out`` and
+``sym_clk_out`` were not read on the grade; its timing models give them.
+The tree differs from release 1.3's (a skew bound of 0.3 ns in place of 0.15
+ns, see the plan's *Closing the grade*), so a chip tree balanced to release
+1.3's arrivals must be balanced again to these.
+
+Release 1.3's freed gates above do not exist in the grade.
