@@ -756,31 +756,42 @@ run record gives each run's figures.
 Size, power and clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The middle column is the plan's estimate; the last gives the grade's
+sign-off run on its chosen layout and the own checks on it (the grade's run
+record, section *Sign-off of the chosen layout*).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.3
      - Grade, estimate
+     - Grade, sign-off run
    * - Synthesized cells
      - 34,305 (release 1.0's synthesis)
      - 34,796
+     - 34,790
    * - Utilization with spares (window 44.5% to 45.5%)
      - 45.28%
      - 45.22% before spares, 45.36% with the 666 spares (5,846 um2)
+     - 45.39%
    * - Power at the workload, at tt
      - 82.22 mW
      - 89.4 mW
+     - 90.09 mW
    * - Static IR drop (limit 3%)
      - 0.22%
      - 0.25%
+     - 0.252%
    * - clk_core insertion at ss, derated (limit 3.0 ns)
      - 2.881 ns
      - the same trunk and tree, up to 0.2 ns shorter
+     - 2.611 ns, with the tree's skew bound at 0.3 ns
    * - Skew in a domain and at crossings (limits 0.6 and 0.5 ns)
      - 0.22 and 0.37 ns
      - the same tree
+     - 0.230 and 0.305 ns
 
 Sign-off takes power at tt on the bench's workload. Of release 1.3's
 82.22 mW, 18.0 mW is the SRAM power that the specification fixes for each
