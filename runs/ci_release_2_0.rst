@@ -1,0 +1,66 @@
+Continuous integration, release 2.0
+===================================
+
+``.ci/run`` installs what the run needs and calls ``make ci``, the README's
+test command. Release 2.0 adds two steps: ``g20-ci-signoff`` (the grade's
+sources, the check of its generated test patch against the model, and
+sign-off's lock, design, bench and mutants checks on
+``signoff/gaggenau_trk_100mhz.toml``) and ``g20-ci-flow`` (the grade's
+synthesis at 10 ns, its layout to global placement with the placed gates,
+the own floorplan check and sign-off's early check). The runs below were
+made in a fresh clone with an empty build folder and an empty ``HOME``
+(``env HOME= bash .ci/run``), on this machine, in a clone beside the
+project's folder, where sign-off finds the lock and compares it.
+
+Release 1.3's CI runs took 851 s and 835 s of steps (record *Continuous
+integration, release 1.3*).
+
+Commit c3cd2c6
+--------------
+
+The commit on which the release's ``make signoff`` ran. ``make signoff
+JOBS=8`` ran in another clone at the same time, so the two shared the
+machine's 15 cores (8 threads and 4). 13 passed, 0 failed; the steps took
+1,325 s, and the whole run, with the package installation, 1,333 s (22
+minutes 13 seconds) of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Seconds
+   * - ``rtl-lint``
+     - 1
+   * - ``model-test`` (124 model tests)
+     - 25
+   * - ``ci-signoff`` (release 1.0: design, bench, mutants, coverage)
+     - 146
+   * - ``synth``
+     - 15
+   * - ``equiv``
+     - 22
+   * - ``early``
+     - 23
+   * - ``ci-flow`` (the flow to global placement and its gates)
+     - 99
+   * - ``ci-checks`` (scan shift, reset from X, feed points, close spacing,
+       and their failing cases)
+     - 38
+   * - ``eco-ci-signoff`` (release 1.1)
+     - 150
+   * - ``eco12-ci-signoff`` (release 1.2)
+     - 174
+   * - ``eco13-ci-signoff`` (release 1.3)
+     - 196
+   * - ``g20-ci-signoff`` (release 2.0: sources, test patch check, lock,
+       design, bench, mutants)
+     - 357
+   * - ``g20-ci-flow`` (release 2.0: synthesis, global placement, gates,
+       floorplan check, early check)
+     - 79
+
+The grade's steps took 436 s, so the run is about seven minutes longer than
+release 1.3's. Most of ``g20-ci-signoff`` is the regeneration of the 14.6
+Mbyte test patch for its check and the twelve bench runs at the grade's time
+base, of which ``limits`` is the longest.
