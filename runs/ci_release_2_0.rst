@@ -61,6 +61,7 @@ minutes 13 seconds) of wall time.
      - 79
 
 The grade's steps took 436 s, so the run is about seven minutes longer than
-release 1.3's. Most of ``g20-ci-signoff`` is the regeneration of the 14.6
-Mbyte test patch for its check and the twelve bench runs at the grade's time
-base, of which ``limits`` is the longest.
+release 1.3's. In ``g20-ci-signoff``, sign-off's four checks ended after
+227 s (bench at 23 s, the mutant check the rest), and the sources with the
+checks of every release's generated cases against the model (the grade's
+14.6 Mbyte patch among them) took the other 130 s or so.
