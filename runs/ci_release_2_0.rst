@@ -65,3 +65,50 @@ release 1.3's. In ``g20-ci-signoff``, sign-off's four checks ended after
 227 s (bench at 23 s, the mutant check the rest), and the sources with the
 checks of every release's generated cases against the model (the grade's
 14.6 Mbyte patch among them) took the other 130 s or so.
+
+Commit 5fbbd3f
+--------------
+
+Build inputs those of c3cd2c6 (the commits between add records and
+documents). This run overlapped the end of the release's ``make signoff``:
+release 1.3's equivalence at first, which runs on one thread, then the
+grade's sign-off run on 8 threads during the last steps. 13 passed, 0
+failed; the steps took 1,415 s, and the whole run 1,419 s (23 minutes 39
+seconds) of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Seconds
+   * - ``rtl-lint``
+     - 1
+   * - ``model-test``
+     - 24
+   * - ``ci-signoff``
+     - 150
+   * - ``synth``
+     - 10
+   * - ``equiv``
+     - 20
+   * - ``early``
+     - 25
+   * - ``ci-flow``
+     - 95
+   * - ``ci-checks``
+     - 38
+   * - ``eco-ci-signoff``
+     - 158
+   * - ``eco12-ci-signoff``
+     - 181
+   * - ``eco13-ci-signoff``
+     - 234
+   * - ``g20-ci-signoff``
+     - 379
+   * - ``g20-ci-flow``
+     - 100
+
+No CI run of release 2.0 was made alone on the machine, so both times are
+somewhat above what the steps take alone; release 1.3's steps took 851 s
+alone against 889 s and 936 s here.
