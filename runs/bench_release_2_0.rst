@@ -491,6 +491,39 @@ registers' clock gate (seed 6 number 1), for the reason given for the inner
 gates above. It was listed as reachable and not tested while no case drove
 ``scan_en`` high.
 
+Sign-off's own draw on the grade
+--------------------------------
+
+Sign-off's mutant check on the grade (30 mutants over all modules and 20 in
+control logic, drawn from the grade's RTL) catches 30 of 30 and 18 of 20 in
+the grade's sign-off runs on 89f7487 and in the release's ``make signoff``
+and release run on c3cd2c6. The two control survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Number
+     - Mutant
+     - Class and reason
+   * - 104
+     - ``g_hyp[1].u_hist.read_hit`` without its reset
+     - Not classed, as in releases 1.0 to 1.3: its proof ended undecided
+       (record *Proof of the read_hit mutant*).
+   * - 92
+     - ``u_pilot.pilot_in`` stuck at 1 in ``in_block_in``
+     - Reachable and not tested, new in the grade's draw (found by
+       reading the RTL and the plan, not traced through the cases).
+       ``in_block_in`` also needs the photon's block index to be the open
+       block's and the photon not past ``T_end``, the end of that block's
+       pilot symbols (slot 256 *b* + *L*, plan, *Slot NCO*). The tracked
+       photon is mapped with the inverse rounded to 28 bits, which may
+       misplace a time by up to a tenth of a slot (plan, *Signal format*),
+       so a photon just before ``T_end`` can map to symbol *L*, not past;
+       the mutant then counts it in the discriminator's sums. No case
+       places a photon there. Elsewhere a photon of block *b* at or above
+       symbol *L* is past ``T_end``.
+
 Not run or not checked
 ----------------------
 
