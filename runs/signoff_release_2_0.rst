@@ -133,4 +133,73 @@ placement and wiring are its own, as the configuration states.
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/gaggenau_trk_100mhz.toml --release -j 8 --out
+build/g20/release`` ran in the clone of c3cd2c6 on the build above, where
+the lock is found, from 21:59 to 22:23 (24.6 minutes). The release bars
+found nothing open, and ``report.json`` of the run holds ``"verdict":
+"PASS"`` and ``"release": true``::
+
+  PASS  lock         2 of 2 items passed, 2 s
+  PASS  equiv        6 of 6 items passed, 126 s
+  PASS  frozen       4 of 4 items passed, 214 s
+  PASS  rtl          7 of 7 items passed, 684 s
+  PASS  mutants      2 of 2 items passed, 980 s
+          note: survivor 92 (control): .../build_rel/g20/src/rtl/trk_pilot.sv:149: u_pilot.pilot_in stuck at 1 in 'pilot_in && symbol_in[11:8] == block_index', in the logic of u_pilot.in_block_in
+          note: survivor 104 (control): .../build_rel/g20/src/rtl/trk_hist_engine.sv:142: g_hyp[1].u_hist.read_hit is never reset
+  PASS  drc          3 of 3 items passed, 1468 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... power_mw=90.095 period_ns=10 setup_slack_ns=0.92271 hold_slack_ns=0.15778 ...
+  SIGNOFF PASS gaggenau_trk_100mhz: 31 passed; not applicable: rebuilt, levels, faults
+
+The two mutant survivors are classed in the record *Release 2.0
+testbench*, section Sign-off's own draw on the grade.
+
+Views of release 2.0
+--------------------
+
+``build/g20/handoff`` holds the 16 views and the spare list, written by
+``make g20-handoff g20-spare-list`` from the sign-off run's parasitics;
+every constraints file sets ``CLK_CORE_PERIOD_NS`` to 10.0, and the hand-off
+check (``handoff: PASS``) compares the hand-off constraints with sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - File in ``build/g20/handoff``
+     - Bytes
+   * - ``gaggenau_trk.gds``
+     - 123,429,094
+   * - ``gaggenau_trk.lef``
+     - 124,802
+   * - ``gaggenau_trk.v``
+     - 5,901,908
+   * - ``gaggenau_trk_ff_n40C_1v95.lib``
+     - 757,149
+   * - ``gaggenau_trk_ff_n40C_1v95.spef``
+     - 67,560,883
+   * - ``gaggenau_trk_func_ff_n40C_1v95.sdc``
+     - 7,157
+   * - ``gaggenau_trk_func_ss_100C_1v60.sdc``
+     - 7,092
+   * - ``gaggenau_trk_func_tt_025C_1v80.sdc``
+     - 7,082
+   * - ``gaggenau_trk_shift_ff_n40C_1v95.sdc``
+     - 4,955
+   * - ``gaggenau_trk_shift_ss_100C_1v60.sdc``
+     - 4,937
+   * - ``gaggenau_trk_shift_tt_025C_1v80.sdc``
+     - 4,964
+   * - ``gaggenau_trk_spares.csv``
+     - 50,882
+   * - ``gaggenau_trk_ss_100C_1v60.lib``
+     - 649,061
+   * - ``gaggenau_trk_ss_100C_1v60.spef``
+     - 68,897,027
+   * - ``gaggenau_trk_tt_025C_1v80.lib``
+     - 723,524
+   * - ``gaggenau_trk_tt_025C_1v80.spef``
+     - 68,157,425
+   * - ``pin_order.csv``
+     - 10,667
