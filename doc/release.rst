@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 100 MHz grade of release 1.3: the same function,
+registers, ID (0x7472_6B03) and ports, with ``clk_core`` and ``v_tdc`` at
+100 MHz and the divided clocks at 50 and 25 MHz, synthesized and laid out
+afresh and signed off with ``signoff/gaggenau_trk_100mhz.toml``. It drops
+into release 1.3's slot: outline, keep-out, pin shapes, pin places and pin
+order are release 1.3's, which sign-off's frozen check compares with release
+1.3's final DEF. Releases 1.0 to 1.3 build as released: their final DEFs
+equal those of the clean build of release 1.3 (``make check-release-defs``).
+The release is the commit tagged ``release-2.0``, which the README names;
+its build inputs are those of commit c3cd2c6, on which the runs below were
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it brings
+   * - the clock grade
+     - ``flow/grade_100mhz.mk``: period 10.0 ns for synthesis, constraints,
+       layout, own checks and hand-off views; tree skew bound 0.3 ns and
+       repair margin 0.2 ns, each with its reason in the plan's *Closing
+       the grade*
+   * - the time base (``eco/rtl_2_0.patch``)
+     - the time count's step and the close guard come from the top
+       parameter ``CYCLE_TICKS`` (1,000 and 16,000 at 10 ns, against 1,111
+       and 17,776), so blocks close by the time count at the same TDC time
+       as in release 1.3; with 1,111 the RTL is proved equal to release
+       1.3's (``make g20-time-base``)
+   * - drop-in pins
+     - every signal pin is placed at release 1.3's shape and fixed before
+       pin placement (``flow/pins_release_1_3.csv``)
+   * - spare cells
+     - release 1.2's plan (15 clusters, 666 cells, the same kinds and names),
+       each cluster beside the logic that it serves in the grade's placement
+   * - the testbench (``eco/bench_2_0.patch``, ``eco/tests_2_0.patch``)
+     - cases written at the grade's time base, the gap case of the design
+       review (G2), and the input stage's cases: every hypothesis tracked,
+       configuration written while tracking, counters past 2\ :sup:`20` and
+       2\ :sup:`24`, 8-bit counts wrapped, a shift with ``scan_en`` high
+       (``runs/bench_release_2_0.rst``); all pass on released RTL 1.0 to 1.3
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make g20-source`` applies the grade's patches on release 1.3's sources
+under ``build/g20/src``, ``make g20-synth`` synthesizes them at 10 ns,
+``make g20-layout`` lays the grade out and adds the spares, and ``make
+g20-signoff`` (part of ``make signoff``) builds, signs off, writes the views
+into ``build/g20/handoff`` with the spare list and runs the own checks.
+Release 1.3's layout must be built first, because the frozen check reads
+it; ``make signoff`` builds releases 1.0 to 1.3 and then the grade.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3 (90 MHz)
+     - Release 2.0 (100 MHz)
+   * - Setup, hold slack (both modes, ss to ff)
+     - +1.210, +0.154 ns
+     - +0.923, +0.158 ns (bar +0.30, +0.10)
+   * - Latest clk_core register at ss, derated (limit 3.0 ns)
+     - 2.881 ns
+     - 2.611 ns
+   * - Skew in clk_core; at crossings, ss (limits 0.6, 0.5 ns)
+     - 0.22; 0.372 ns
+     - 0.230; 0.305 ns
+   * - Utilization with spares (window 44.5% to 45.5%)
+     - 45.28%
+     - 45.39%
+   * - Synthesized, placed cells
+     - 34,469; 42,081
+     - 34,790; 42,552
+   * - Throughput, loop latency
+     - 90.001 M photons/s, 16 cycles
+     - 100 M photons/s, 12 cycles
+   * - Power on the workload at tt (estimate), static IR drop
+     - 82.2 mW, 0.22%
+     - 90.1 mW, 0.25%
+   * - Scan chains
+     - 5,894 flops, longest 745
+     - 5,893 flops, longest 742
+
+The release 2.0 figures come from the grade's part of ``make signoff`` on
+commit c3cd2c6 and the own checks that it runs; the record of these runs is
+``runs/signoff_release_2_0.rst``. The layout runs are recorded in
+``runs/layout_grade_2_0.rst``, the testbench in
+``runs/bench_release_2_0.rst`` and CI in ``runs/ci_release_2_0.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- For the same stimulus the grade's time closes come at other cycles than
+  release 1.3's, because its time count steps 1,000 TDC units a cycle. It
+  keeps release 1.3's behaviour in TDC time, with a TDC clocked by the 100
+  MHz ``v_tdc``; release 1.3's cases, written at 1,111.1 units a cycle, fail
+  on it, so its bench runs cases written at 1,000 (plan, *Time base*).
+- The aimed draws in ``trk_input`` (14 seeds) leave 51 of 710 mutants alive
+  and two draws (seeds 26 and 27) below sign-off's bar over all modules, 25
+  of 30: 6 survivors equivalent from the RTL's structure, 36 by reasoning
+  (none proved), 4 unreachable from the ports (``scan_en`` at inner clock
+  gates) and 5 reachable and not tested (``DROPPED`` bits 24 to 28, which
+  need 2\ :sup:`24` drops, and ``hit_in_block`` stuck at 1 in histogram
+  engine 1). The aimed draws in ``trk_axi_regs`` and ``trk_pilot`` leave 27
+  of 725, none below the bar, 20 of them equivalent by reasoning only.
+- ``eco/tests_2_0.patch`` is 14.6 Mbyte, because every timestamp of the
+  cases moves at the grade's time base.
+- The bench's twelve runs simulate 33.4 s, of which ``limits`` takes 24.9 s.
+- The arrivals at ``cfg_clk_out`` and ``sym_clk_out`` were not read on the
+  grade; the timing models give them.
+- The ``read_hit`` mutant survives in sign-off's draw on the grade as in
+  release 1.0, and the RTL comparison rests 147 of 17,996 points on random
+  cycles.
+- The limitations of releases 1.3 to 1.0 below that concern SRAM views,
+  power and IR estimates, metal density and capture timing hold for the
+  grade too.
+
 Release 1.3
 -----------
 
@@ -9,8 +134,8 @@ Release 1.3 adds the sticky status bit ``STATUS.tdc_loss`` and the block ID
 spare cells, and closes the two weaknesses of release 1.2's testbench. Every
 cell of release 1.2, fill included, keeps its master and place, so the
 block's LEF, pins and base layers are release 1.2's; its netlist, metal
-layers and timing views change. The release is the commit tagged
-``release-1.3``. Its build inputs are those of commit ab24add, on which the
+layers and timing views change. The release is commit 7e154e2 (tag
+``release-1.3`` where a clone has the tags). Its build inputs are those of commit ab24add, on which the
 runs below were made; the commits after it add records, documents and a
 reporting fix of a make rule that neither ``make signoff`` nor CI runs.
 
@@ -48,8 +173,8 @@ on release 1.2's routed database, and ``make eco13-signoff`` signs the
 result off with ``signoff/gaggenau_trk_eco3.toml``, builds its views and the
 spare list, and runs its own checks. ``make signoff`` builds releases 1.0 to
 1.3 in turn from a clean build folder. To build an earlier release alone,
-check out its tag (``release-1.0``, commit 3f5c451; ``release-1.1``, commit
-e5788b5; ``release-1.2``, commit 399c0a3) and run ``make signoff``.
+check out its commit (release 1.0: 3f5c451; 1.1: e5788b5; 1.2: 399c0a3;
+tags ``release-1.0`` to ``release-1.2``) and run ``make signoff``.
 
 Figures
 ~~~~~~~
@@ -126,7 +251,7 @@ Release 1.2 adds spare cells to release 1.1's routed layout, so that the
 next change to the block can be made in the metal layers alone, and
 completes the testbench at the AXI4-Lite port. The block's function, ports,
 registers, timing, clock tree and scan chains are release 1.1's. The release
-is the commit tagged ``release-1.2``. Its build inputs are those of commit
+is commit 399c0a3 (tag ``release-1.2``). Its build inputs are those of commit
 fee7613, on which the runs below were made, and the commits after it add
 the metal-only trial, a cleaner configuration of the aimed mutant draws and
 documents, none of which changes what the release's build or sign-off runs.
@@ -166,8 +291,9 @@ and runs its own checks. Equivalence takes release 1.1's reference synthesis,
 since the RTL is release 1.1's. ``make signoff`` builds releases 1.0, 1.1 and
 1.2 in turn from a clean build folder.
 
-To build an earlier release alone, check out its tag (``release-1.0``,
-commit 3f5c451; ``release-1.1``, commit e5788b5) and run ``make signoff``.
+To build an earlier release alone, check out its commit (release 1.0:
+3f5c451, release 1.1: e5788b5; tags ``release-1.0`` and ``release-1.1``) and
+run ``make signoff``.
 Here, ``make synth equiv flow`` rebuilds release 1.0 from its unchanged RTL
 and scripts, and ``make eco-signoff`` then rebuilds release 1.1 on it.
 
@@ -232,7 +358,8 @@ Release 1.1
 
 Release 1.1 adds one status bit and a new block ID, made as a logic ECO on
 release 1.0's routed layout. Nothing else changes: no port, no other
-register, and no timing of an existing field.
+register, and no timing of an existing field. The release is commit e5788b5
+(tag ``release-1.1``); its build inputs are those of commit 2435174.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +385,8 @@ routed database, and ``make eco-signoff`` signs the result off with
 builds release 1.0 and then release 1.1 from a clean build folder. The ECO
 and its bounds are described in *Release 1.1 ECO* (``doc/eco.rst``).
 
-To build release 1.0 alone, check out the tag ``release-1.0`` and run ``make
-signoff``, or run ``make synth equiv flow`` here: the released RTL, scripts
+To build release 1.0 alone, check out commit 3f5c451 (tag ``release-1.0``)
+and run ``make signoff``, or run ``make synth equiv flow`` here: the released RTL, scripts
 and database are unchanged.
 
 Figures
@@ -315,8 +442,8 @@ Release 1.0
 
 Release 1.0 of gaggenau_trk is the block as it is handed to chip integration:
 the frozen RTL at three slot-width hypotheses, routed on a 2,330 x 1,920 um
-die with six SRAMs and signed off in both modes. The release is the commit
-tagged ``release-1.0``. Its build inputs are those of commit d47ee91, on which
+die with six SRAMs and signed off in both modes. The release is commit
+3f5c451 (tag ``release-1.0``). Its build inputs are those of commit d47ee91, on which
 the runs below were made, and the commits after it add documents and run
 records only.
 
