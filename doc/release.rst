@@ -120,7 +120,10 @@ Known limitations
 - The arrivals at ``cfg_clk_out`` and ``sym_clk_out`` were not read on the
   grade; the timing models give them.
 - The ``read_hit`` mutant survives in sign-off's draw on the grade as in
-  release 1.0, and the RTL comparison rests 147 of 17,996 points on random
+  release 1.0, and so does ``pilot_in`` stuck at 1 in the pilot logic's
+  block test, which only a photon just before a block's ``T_end`` mapped onto
+  the first data symbol can show and no case places (record *Release 2.0
+  testbench*). The RTL comparison rests 147 of 17,996 points on random
   cycles.
 - The limitations of releases 1.3 to 1.0 below that concern SRAM views,
   power and IR estimates, metal density and capture timing hold for the

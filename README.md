@@ -63,7 +63,8 @@ forwarded clocks' port arrivals on the grade.
   ([runs/bench_release_2_0.rst](runs/bench_release_2_0.rst)).
 - `trk_axi_regs` and `trk_pilot` aimed draws: 27 of 725 alive, 20 of them
   equivalent by reasoning only.
-- The `read_hit` mutant survives; its proof ended undecided.
+- Sign-off's own draws leave `read_hit` (proof undecided) and, on the grade,
+  `pilot_in` stuck at 1 (reachable at a block's end, untested) alive.
 - The RTL comparison rests 147 of 17,996 points (grade) on random cycles.
 - Equivalence of releases 1.1 to 1.3 needs four times the time-outs.
 - The grade's test patch is 14.6 Mbyte, since every timestamp moves.
