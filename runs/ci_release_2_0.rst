@@ -109,6 +109,51 @@ seconds) of wall time.
    * - ``g20-ci-flow``
      - 100
 
-No CI run of release 2.0 was made alone on the machine, so both times are
-somewhat above what the steps take alone; release 1.3's steps took 851 s
-alone against 889 s and 936 s here.
+Commit 0b88095
+--------------
+
+Build inputs those of c3cd2c6. This run had the machine to itself: 13
+passed, 0 failed; the steps took 1,609 s, and the whole run 1,613 s (26
+minutes 53 seconds) of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Seconds
+   * - ``rtl-lint``
+     - 1
+   * - ``model-test``
+     - 27
+   * - ``ci-signoff``
+     - 172
+   * - ``synth``
+     - 15
+   * - ``equiv``
+     - 26
+   * - ``early``
+     - 26
+   * - ``ci-flow``
+     - 102
+   * - ``ci-checks``
+     - 45
+   * - ``eco-ci-signoff``
+     - 185
+   * - ``eco12-ci-signoff``
+     - 208
+   * - ``eco13-ci-signoff``
+     - 264
+   * - ``g20-ci-signoff``
+     - 441
+   * - ``g20-ci-flow``
+     - 97
+
+The run alone was slower than the two that shared the machine, in every
+step that runs sign-off; the steps of release 1.3 took 1,071 s here,
+against 889 s and 936 s in the shared runs and 851 s in release 1.3's own
+record on the machine of that time. The cause was not looked for. CI takes
+22 to 27 minutes on this machine, above the aim of about 20 minutes; the
+grade's two steps add 7 to 9 minutes, of which the grade's mutant check
+(about 4 minutes) is kept because it judges the bench's new cases at every
+commit.
