@@ -12,9 +12,9 @@ into release 1.3's slot: outline, keep-out, pin shapes, pin places and pin
 order are release 1.3's, which sign-off's frozen check compares with release
 1.3's final DEF. Releases 1.0 to 1.3 build as released: their final DEFs
 equal those of the clean build of release 1.3 (``make check-release-defs``).
-The release is the commit tagged ``release-2.0``, which the README names;
-its build inputs are those of commit c3cd2c6, on which the runs below were
-made.
+The release is commit 86cd4a6 (tag ``release-2.0``); its build inputs are
+those of commit c3cd2c6, on which the runs below were made, and the commits
+between add records and documents.
 
 .. list-table::
    :header-rows: 1

@@ -19,8 +19,8 @@ Specification: [doc/plan.rst](doc/plan.rst); ports and registers:
 
 Release 2.0 is the 100 MHz grade of release 1.3 (90 MHz): the same function,
 registers and ID, laid out afresh for clk_core at 10 ns, with release 1.3's
-outline, pins and pin order. Release 2.0 is the commit tagged `release-2.0`;
-release 1.3 is commit 7e154e2. `make signoff` on commit
+outline, pins and pin order. Release 2.0 is commit 86cd4a6 (tag
+`release-2.0`); release 1.3 is commit 7e154e2. `make signoff` on commit
 c3cd2c6 built releases 1.0 to 1.3 and the grade from a fresh clone with an
 empty build folder: **SIGNOFF PASS** for all five, all own checks passed on
 each layout, and `signoff run signoff/gaggenau_trk_100mhz.toml --release`
