@@ -157,22 +157,111 @@ ci-checks:
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
 	$(MAKE) --no-print-directory bench-close bench-close-fails
 
+# A release's steps are named PREFIX-ci-signoff and PREFIX-ci-flow, and its
+# sources PREFIX-source
 CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff eco13-ci-signoff \
 	g20-ci-signoff g20-ci-flow
 
+# Steps side by side
+# make runs four steps at once. The flow steps form one chain, a step at a
+# time with 6 threads; every other step gets 3. Synthesis and equivalence
+# take 4 threads of their own, and the early check in ci-flow and g20-ci-flow
+# takes no core count and times its six corners and modes at once, so the
+# chain needs 6. The run stays at 6 + 3 x 3 = 15 threads.
+CI_DIR := build/ci
+CI_SLOTS := 4
+CI_CHAIN_THREADS := 6
+CI_THREADS := 3
+
+ci_light := $(filter rtl-lint model-test,$(CI_STEPS))
+ci_signoff := $(filter %ci-signoff,$(CI_STEPS))
+ci_chain := $(filter-out $(ci_light) $(ci_signoff),$(CI_STEPS))
+ci_releases := $(filter-out ci-signoff ci-flow,$(filter %-ci-signoff %-ci-flow,$(CI_STEPS)))
+ci_sources := $(sort $(patsubst %-ci-signoff,%-source,$(ci_releases:%-ci-flow=%-ci-signoff)))
+ci_reverse = $(if $(1),$(call ci_reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+ci_threads = $(if $(filter $(1),$(ci_chain)),$(CI_CHAIN_THREADS),$(CI_THREADS))
+ci_status = $(addprefix $(CI_DIR)/,$(addsuffix .status,$(1)))
+
+# The kit views and every release's sources are made once, before the
+# steps, because several steps read them and each would otherwise rebuild
+# them in the same folders
+ci_goals.prepare := kit-views $(ci_sources)
+
+# Results that a step needs. A step runs only when these passed.
+$(call ci_status,synth $(ci_releases)): $(CI_DIR)/prepare.status
+$(call ci_status,equiv early ci-flow): $(CI_DIR)/synth.status
+$(CI_DIR)/ci-checks.status: $(CI_DIR)/ci-flow.status
+
+# Start order: the chain, then newer releases first, since each checks the
+# cases of every release before it and runs longest, then the light steps.
+# Every step waits for the sources, so that the long ones take the first
+# slots.
+$(call ci_status,$(CI_STEPS)): | $(CI_DIR)/prepare.status
+ci_link = $(if $(word 2,$(1)),$(eval $(call ci_status,$(word 2,$(1))): | $(call ci_status,$(firstword $(1))))$(call ci_link,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_link,$(ci_chain))
+ci_order := $(ci_chain) $(call ci_reverse,$(ci_signoff)) $(ci_light)
+
+# Run one step into its own log and write its verdict, seconds, start and
+# end. Each step gets a make of its own with no flags from this one, so that
+# it builds its targets one at a time as it does alone.
+$(CI_DIR)/%.status:
+	@start=$$(date +%s); label="$(if $(filter $*,$(CI_STEPS)),==,ci:) $*"; blocked=""; \
+	for need in $(filter %.status,$^); do \
+	    grep -q "^passed" $$need || blocked="$$blocked $$(basename $$need .status)"; \
+	done; \
+	echo "$$label"; \
+	if [ -n "$$blocked" ]; then \
+	    echo "$*: not run, because$$blocked failed" | tee $(CI_DIR)/$*.log; verdict=failed; \
+	elif MAKEFLAGS= $(MAKE) --no-print-directory $(or $(ci_goals.$*),$*) JOBS=$(call ci_threads,$*) \
+	    LAYOUT_THREADS=$(call ci_threads,$*) CHECKS_THREADS=$(call ci_threads,$*) > $(CI_DIR)/$*.log 2>&1; then \
+	    verdict=passed; \
+	else \
+	    verdict=failed; tail -n 12 $(CI_DIR)/$*.log | sed "s/^/$*: /"; \
+	fi; \
+	end=$$(date +%s); \
+	echo "$$label $$verdict in $$((end - start)) s"; \
+	echo "$$verdict $$((end - start)) $$((start - $(CI_BEGIN))) $$((end - $(CI_BEGIN)))" > $@
+
+# Every step, then a table of the steps with their seconds and when each ran
 ci:
-	@passed=0; failed=0; begin=$$(date +%s); \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_SLOTS) at a time, logs in $(CI_DIR)"
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_SLOTS) -k CI_BEGIN=$$begin $(call ci_status,prepare $(ci_order)); \
+	passed=0; failed=0; \
+	echo "ci: step, verdict, seconds, from and to (s after the start)"; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); verdict=passed; \
-	    else \
-	        failed=$$((failed + 1)); verdict=failed; \
-	    fi; \
-	    echo "== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	    set -- $$(cat $(CI_DIR)/$$step.status 2>/dev/null) "no-result" 0 - -; \
+	    test "$$1" = passed && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	    printf "  %-22s %-9s %5s %6s %6s\n" $$step $$1 $$2 $$3 $$4; \
 	done; \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0
+
+# A failed step must show as failed, the step that needs it as not run, and
+# the others with their own results, and ci must exit nonzero
+.PHONY: ci-fails ci-broken-step ci-after-broken-step
+ci-broken-step:
+	@echo "$@: failing on purpose"; exit 1
+
+ci-after-broken-step:
+	@echo "$@: ran after a failed step"
+
+$(CI_DIR)/ci-after-broken-step.status: $(CI_DIR)/ci-broken-step.status
+
+ci-fails:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci CI_DIR=build/ci-fails CI_STEPS="rtl-lint ci-broken-step ci-after-broken-step" \
+	    > build/ci-fails.log 2>&1; status=$$?; \
+	grep -E "^(== |[0-9]+ passed)" build/ci-fails.log; \
+	test $$status -ne 0 || { echo "$@: ci exited 0 with a failed step"; exit 1; }; \
+	grep -qx "== rtl-lint passed in [0-9]* s" build/ci-fails.log \
+	    && grep -qx "== ci-broken-step failed in [0-9]* s" build/ci-fails.log \
+	    && grep -qx "ci-after-broken-step: not run, because ci-broken-step failed" build/ci-fails.log \
+	    && grep -qx "== ci-after-broken-step failed in [0-9]* s" build/ci-fails.log \
+	    && grep -qx "1 passed, 2 failed, [0-9]* s" build/ci-fails.log \
+	    || { echo "$@: the summary does not show the failed, the skipped and the passed step"; exit 1; }
+	@echo "$@: ci failed on the broken step, skipped the step after it and kept rtl-lint's pass, as it must"
 
 clean:
 	rm -rf build/kit build/synth build/equiv build/early build/bench build/ci-signoff
