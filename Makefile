@@ -197,9 +197,15 @@ $(CI_DIR)/ci-checks.status: $(CI_DIR)/ci-flow.status
 # Every step waits for the sources, so that the long ones take the first
 # slots.
 $(call ci_status,$(CI_STEPS)): | $(CI_DIR)/prepare.status
-ci_link = $(if $(word 2,$(1)),$(eval $(call ci_status,$(word 2,$(1))): | $(call ci_status,$(firstword $(1))))$(call ci_link,$(wordlist 2,$(words $(1)),$(1))))
-$(call ci_link,$(ci_chain))
-ci_order := $(ci_chain) $(call ci_reverse,$(ci_signoff)) $(ci_light)
+ci_order := ci-chain $(call ci_status,$(call ci_reverse,$(ci_signoff)) $(ci_light))
+
+# The chain runs as one job, in a make of its own that takes its steps in
+# turn. make would otherwise give a slot that frees to any waiting step, and
+# the chain would wait for a sign-off step to end.
+.PHONY: ci-chain
+ci-chain: | $(CI_DIR)/prepare.status
+	@$(if $(ci_chain),MAKEFLAGS= $(MAKE) --no-print-directory CI_DIR=$(CI_DIR) CI_STEPS="$(CI_STEPS)" CI_BEGIN=$(CI_BEGIN) \
+	    $(call ci_status,$(ci_chain)),true)
 
 # Run one step into its own log and write its verdict, seconds, start and
 # end. Each step gets a make of its own with no flags from this one, so that
@@ -227,7 +233,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_SLOTS) at a time, logs in $(CI_DIR)"
 	@begin=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_SLOTS) -k CI_BEGIN=$$begin $(call ci_status,prepare $(ci_order)); \
+	$(MAKE) --no-print-directory -j $(CI_SLOTS) -k CI_BEGIN=$$begin $(call ci_status,prepare) $(ci_order); \
 	passed=0; failed=0; \
 	echo "ci: step, verdict, seconds, from and to (s after the start)"; \
 	for step in $(CI_STEPS); do \
