@@ -57,9 +57,12 @@ BURST_HEADER = ('# burst: count, timestamp and its step, drop and verdict of pho
 PERIOD_HEADER = ('# TDC time advances %g units a clk_core cycle, and the time count %d with a '
                  'close guard of %d')
 LOST_HEADER = '# a photon marked l is presented while the input stage is in reset, and counted nowhere'
-BENCHES = ('1.0', '1.2', '1.3', '2.0')
+BENCHES = ('1.0', '1.2', '1.3', '2.0', '2.1')
 RUN_NAMES = ['smoke', 'reset_core', 'reset_axi', 'reset_sym', 'bin_hits', 'drain_overrun',
              'bank_swap', 'pilot_write', 'sparse_latency', 'width_step', 'workload', 'limits']
+
+# Bench 2.1 adds a long run outside sign-off's twelve. Its seed follows the list.
+LONG_RUNS = ['drop_count']
 
 REG = dict(ID=0x000, CONTROL=0x004, STATUS=0x008, GAINS=0x00C, DOPPLER_LO=0x010,
            DOPPLER_HI=0x014, COMMIT=0x018, EPOCH_INIT=0x020, WIDTH_INIT_LO=0x024,
@@ -457,6 +460,39 @@ def poisson(rng, mean):
     return count
 
 
+# the state of a quiet burst that must repeat, and the counters that grow in it
+def quiet_state(run):
+    def flat(value):
+        if isinstance(value, (list, tuple, collections.deque)):
+            return tuple(flat(item) for item in value)
+        if isinstance(value, dict):
+            return tuple(sorted((key, flat(item)) for key, item in value.items()))
+        if isinstance(value, tm.Photon):
+            return ('photon', value.ts, value.cls, value.accepted, value.discarded)
+        if isinstance(value, random.Random):
+            return value.getstate()
+        if hasattr(value, '__dict__'):
+            return (type(value).__name__, flat(vars(value)))
+        return value
+
+    # The loop filter numbers its results, one at every clk_sym edge.
+    counters = ('cycle', 'photon_count', 'dropped', 'tdc_dropped', 'result_serial',
+                'result_taken')
+    model = {key: flat(value) for key, value in vars(run.model).items()
+             if key not in counters + ('trace', 'result')}
+    result = dict(run.model.result or {})
+    model['result'] = flat({key: value for key, value in result.items() if key != 'serial'})
+    master = {key: flat(value) for key, value in vars(run.master).items()
+              if key not in ('idle_edges', 'side_idle')}
+    grown = [getattr(run.model, key) for key in counters] + [
+        result.get('serial', 0), run.master.idle_edges, run.master.side_idle, run.cycle]
+    return (model, master), grown
+
+
+def quiet_steps(drop):
+    return [4, 4, 4, 4 * drop, 1, 1, 1, 2, 2, 4]
+
+
 # one bench run: stimulus, model and recorded lines
 
 class Run:
@@ -643,6 +679,60 @@ class Run:
         self.burst_lines.append(line)
         return line
 
+    # From bench 2.1, a burst of photons dropped with tracking off and the path idle. The
+    # model steps the first and last photons. In between, its state repeats every four
+    # edges but for the counters, which grow by the same amount in every repeat, so the
+    # repeats are added at once. A state that does not repeat fails the case.
+    def quiet_burst(self, count, ts, drop=0):
+        if not bench_since(self.bench, '2.1'):
+            raise CaseError('%s: quiet bursts need bench 2.1' % self.name)
+        model, master = self.model, self.master
+        if model.tracking or model.busy() or not master.idle() or not model.clear_done():
+            raise CaseError('%s: quiet burst with tracking on or the path busy' % self.name)
+        line = dict(cycle=self.cycle, count=count, ts=ts & tm.MASK32, step=0, drop=drop,
+                    verdict='x', seen=count)
+        dropped, edge = model.dropped, model.cycle
+        head, tail = 16, 16
+        skip = max(0, (count - head - tail - 4) // 4 * 4)
+
+        # step until the state repeats, then check one repeat
+        for _ in range(head):
+            self.step(ts, drop, keep=False)
+        before = quiet_state(self)
+        for _ in range(4):
+            self.step(ts, drop, keep=False)
+        after = quiet_state(self)
+        grown = [(b - a) & tm.MASK32 for a, b in zip(before[1], after[1])]
+        if before[0] != after[0] or grown != quiet_steps(drop):
+            raise CaseError('%s: the state does not repeat in a quiet burst' % self.name)
+
+        # add the repeats
+        repeats = skip // 4
+        model.cycle += skip
+        model.photon_count += skip
+        model.dropped = (model.dropped + skip) & tm.MASK32
+        model.tdc_dropped = (model.tdc_dropped + skip * drop) & tm.MASK32
+        model.result_serial += repeats
+        model.result_taken += repeats
+        if model.result is not None:
+            model.result['serial'] += repeats
+        master.idle_edges += repeats * 2
+        master.side_idle += repeats * 2
+        self.cycle += skip
+        staged = model.pipe[1]
+        staged.index += skip
+        staged.cycle += skip
+
+        # step the rest and let the last photon out
+        for _ in range(count - head - 4 - skip):
+            self.step(ts, drop, keep=False)
+        self.run(8)
+        if model.dropped != (dropped + count) & tm.MASK32 or model.cycle != edge + count + 8:
+            raise CaseError('%s: quiet burst of %d counts %d' % (
+                self.name, count, (model.dropped - dropped) & tm.MASK32))
+        self.burst_lines.append(line)
+        return line
+
     # the letter that a photon line carries: from bench 2.0, l for a photon presented
     # while the input stage is in reset, which no counter takes
     def verdict(self, photon):
@@ -794,7 +884,11 @@ class Run:
             lines.append((cycle, 3, '%d %s' % (cycle, text)))
         lines.sort(key=lambda item: (item[0], item[1]))
 
+        # The bench reads cycle numbers as decimal only in a case of 50 lines or more.
         end = self.cycle - 1
+        if bench_since(self.bench, '2.1') and len(lines) + 1 < 50:
+            raise CaseError('%s: %d lines, too few for decimal cycle numbers' % (
+                self.name, len(lines) + 1))
         with open(os.path.join(folder, 'stim.txt'), 'w') as f:
             f.write('\n'.join({'1.0': HEADER, '1.2': TIMED_HEADER}.get(self.bench, OPEN_HEADER))
                     + '\n')
@@ -1434,6 +1528,8 @@ def case_bin_hits(seed):
         earlier_frame_checks(run)
     if run.bench != '1.0':
         strobe_checks(run)
+    if bench_since(run.bench, '2.1'):
+        block_edge_checks(run)
     return finish(run)
 
 
@@ -3305,6 +3401,132 @@ def edge_checks(run):
     run.finish_axi()
     settle(run, 40)
 
+# From bench 2.1, photons at the edges of pilot blocks that must not reach the sums or
+# the bins, in a session without pilot photons in its blocks, so that every block's
+# sums and every drain are 0:
+# - photons from the 100 cycles before the epoch, which wrap to data symbols of the
+#   open block 0 (around symbol 140) and are not past T_end. Every window of 32 slots
+#   holds some of them, so the sums would show them whatever expected slot they were
+#   compared with. LOOP_SUMS and LOOP_BACKGROUND are read after block 0 closes.
+# - a late pilot photon of block 0, presented while block 1 is open, on its expected
+#   slot and so inside every hypothesis's window. It counts only as out of window, and
+#   the drain of block 1 must show no hit in any engine.
+# - data photons one or two ticks before the end of block 3, which the 28-bit inverse
+#   maps onto symbol L, slot 0.
+# The slot width of 3.4036 ns puts the rounded inverse, modulo a frame, at slot 35,984,
+# and runs it ahead of T_end by more than two ticks at the end of block 3, whatever the
+# Newton steps leave in the last 8 bits of the inverse. Every entry that the session
+# can look up is slot 0.
+EDGE_WIDTH = 340.36
+EDGE_PILOT_LEN = 8
+EDGE_LEAD = 110
+EDGE_LATE_SYMBOL = 2
+EDGE_PHOTONS = 32
+
+
+def block_edge_checks(run):
+    model = run.model
+    pilot_len = EDGE_PILOT_LEN
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run)
+    pilots = {(block << 6) | index: 0 for block in range(4) for index in range(pilot_len + 1)}
+    session = Session(run, EDGE_WIDTH, pilot_len, kp=4, offsets=(0, 300, -300), pilots=pilots,
+                      lead=EDGE_LEAD)
+    width = session.nco_width
+
+    def end_time(block):
+        span = (((block << 16) + (pilot_len << 8)) * width) >> 24
+        return (session.epoch_init + span) & tm.MASK32
+
+    def present(ts, info, now=False):
+        run.run_until(run.cycle if now else max(run.cycle, run.cycle_at(ts) + 2))
+        run.step(int(ts) & tm.MASK32, info=info)
+        return model.photons[-1]
+
+    def wait_open(block):
+        run.run_while(lambda: not (model.block == block and model.block_open()
+                                   and not any(engine.busy() for engine in model.engines)))
+        if model.t_end != end_time(block):
+            raise CaseError('%s: block %d ends at %x, not %x' % (
+                run.name, block, model.t_end, end_time(block)))
+
+    # photons before the epoch, then close block 0 and read its sums
+    run.run_until(session.accept_cycle + 2)
+    early = [present(run.clock_time(run.cycle) - run.rng.uniform(0, 1000), ('early', n), now=True)
+             for n in range(EDGE_LEAD - 10)]
+    wait_open(0)
+    present(end_time(0) + 10 * EDGE_WIDTH, ('data', 0))
+    wait_open(1)
+    for name in ('LOOP_ERROR', 'LOOP_SUMS'):
+        run.read(REG[name])
+    background = run.read(REG['LOOP_BACKGROUND'])
+
+    if any(photon.cls != 'd' or photon.past or photon.tags[0] >> 8 for photon in early):
+        raise CaseError('%s: photons before the epoch are not block 0 data' % run.name)
+    slots = {photon.tags[1] for photon in early}
+    if not all(any((slot - expected + 16) & 0xFF < 32 for slot in slots) for expected in range(256)):
+        raise CaseError('%s: photons before the epoch leave a window empty' % run.name)
+
+    # a late pilot photon of block 0 while block 1 is open
+    x = 256 * EDGE_LATE_SYMBOL + 0.5
+    late = present(session.epoch_init + int(x * width / (1 << 24)), ('late', 0), now=True)
+    present(end_time(1) + 10 * EDGE_WIDTH, ('data', 1))
+    wait_open(2)
+    read_hypotheses(run)
+    total = run.read(hyp_reg(1, TOTAL))
+    run.finish_axi()
+    if late.cls != 'p' or late.in_block or late.tags[0] != EDGE_LATE_SYMBOL:
+        raise CaseError('%s: the photon of block 0 is not a late pilot photon' % run.name)
+    for h, position in enumerate(late.positions):
+        sym_h, slot_h, _ = tm.tag_fields(position)
+        offset = tm.window_offset(sym_h, slot_h, late.tags[0], 0)
+        if not -16 <= offset <= 15:
+            raise CaseError('%s: the late photon is outside the window of hypothesis %d' % (
+                run.name, h))
+    if any(engine.total for engine in model.engines):
+        raise CaseError('%s: the drain of block 1 shows hits' % run.name)
+
+    # data photons just before the end of block 3, mapped onto symbol L
+    present(end_time(2) + 10 * EDGE_WIDTH, ('data', 2))
+    wait_open(3)
+    end = end_time(3)
+    epoch_int, inverse = model.mapping_values(False)
+    ticks = [tick for tick in range(1, 5)
+             if tm.tag_fields(tm.map_position(end - tick, epoch_int, inverse))[0]
+             == (3 << 8) | pilot_len]
+    if not ticks:
+        raise CaseError('%s: no photon before the end of block 3 maps onto symbol %d' % (
+            run.name, pilot_len))
+    run.run_until(run.cycle_at(end) + 2)
+    edges = [present(end - ticks[n % len(ticks)], ('edge', n), now=True)
+             for n in range(EDGE_PHOTONS)]
+    present(end + 10 * EDGE_WIDTH, ('data', 3))
+    settle(run)
+    run.read_results()
+    run.finish_axi()
+    if any(photon.cls != 'd' or photon.past or photon.tags[:2] != ((3 << 8) | pilot_len, 0)
+           for photon in edges):
+        raise CaseError('%s: the photons before the end of block 3 are not data of symbol %d'
+                        % (run.name, pilot_len))
+    sums = [commit['sums'] for commit in model.commits[-4:]]
+    if [commit['block'] for commit in model.commits[-4:]] != [0, 1, 2, 3] or any(map(any, sums)):
+        raise CaseError('%s: blocks 0 to 3 closed with sums %s' % (run.name, sums))
+    run.note('bench 2.1: %d photons before the epoch on block 0 data symbols %d to %d, a late '
+             'pilot' % (len(early), min(photon.tags[0] for photon in early),
+                        max(photon.tags[0] for photon in early)))
+    run.note('photon of block 0 inside every window while block 1 is open, and %d data photons'
+             % EDGE_PHOTONS)
+    run.note('%s ticks before the end of block 3 (%08x) that map onto symbol %d slot 0' % (
+        ' and '.join('%d' % tick for tick in ticks), end, pilot_len))
+    run.note('bench 2.1: LOOP_BACKGROUND read after the close of block 0 in cycle %d'
+             % background.start)
+    run.note('bench 2.1: TOTAL[1] read after the drain of block 1 in cycle %d' % total.start)
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run, 40)
+
+
 # Photons in every cycle across the end of an rst_n pulse. Those sampled before the
 # input stage leaves reset are lost and counted nowhere; the later ones are dropped,
 # since tracking is off after the reset.
@@ -3771,7 +3993,44 @@ def case_workload(seed):
     return finish(run, marks=True, skip=skip)
 
 
-CASES = dict((name, globals()['case_' + name]) for name in RUN_NAMES)
+# From bench 2.1. DROPPED counts one photon a cycle at most, so its bits 24 to 28 need
+# 2^24 to 2^28 photons. 2^28 photons, each with a TDC drop of 15, are dropped with
+# tracking off in lines of 2^24, the most that a burst line holds, so that TDC_DROPPED
+# ends at 0xF0000000. The counters are read after every line.
+DROP_LINE = 1 << 24
+DROP_LINES = 16
+
+
+def case_drop_count(seed):
+    run = Run('drop_count', seed, [
+        'drop_count: 2^28 photons dropped with tracking off, each with a TDC drop of 15,',
+        'with DROPPED, TDC_DROPPED and ACCEPTED read after every 2^24'])
+    if not bench_since(run.bench, '2.1'):
+        raise CaseError('drop_count: the run needs bench 2.1')
+    model = run.model
+    run.bring_up()
+    run.read(REG['CONTROL'], expect=tm.RESET_CONTROL)
+    run.finish_axi()
+    run.run(600)
+    if not model.clear_done():
+        raise CaseError('drop_count: the clear after reset is still running')
+
+    # present the lines and read the counters after each
+    for line in range(DROP_LINES):
+        run.quiet_burst(DROP_LINE, int(run.clock_time(run.cycle)), 15)
+        last = run.read(REG['DROPPED'], expect=model.dropped)
+        run.read(REG['TDC_DROPPED'], expect=model.tdc_dropped)
+        run.read(REG['ACCEPTED'], expect=0)
+        run.finish_axi()
+    run.note('the last DROPPED read in cycle %d' % last.start)
+    if model.dropped != DROP_LINE * DROP_LINES or model.tdc_dropped != 15 * model.dropped:
+        raise CaseError('drop_count: DROPPED %x and TDC_DROPPED %x at the end' % (
+            model.dropped, model.tdc_dropped))
+    run.read(REG['STATUS'])
+    return finish(run)
+
+
+CASES = dict((name, globals()['case_' + name]) for name in RUN_NAMES + LONG_RUNS)
 
 
 # set the TDC time of a clk_core cycle and the RTL's time count for a period
@@ -3806,7 +4065,8 @@ def main():
                         help='release whose behaviour the expectations follow')
     parser.add_argument('--bench', choices=BENCHES, default='1.0',
                         help='testbench the cases are written for: 1.0 for the released one, '
-                             '1.2 for the bench with drawn AXI timing')
+                             '1.2 for the bench with drawn AXI timing; 2.1 adds the long run '
+                             'drop_count')
     parser.add_argument('--period-ns', type=float, default=PERIOD_NS,
                         help='clk_core period that sets the TDC time of a cycle and the RTL time count '
                              '(11.111 for releases 1.0 to 1.3, 10.0 for the 100 MHz grade)')
@@ -3815,7 +4075,7 @@ def main():
     parser.add_argument('--trace', metavar='DIR',
                         help='also write the model state after every edge to DIR/NAME.trace')
     args = parser.parse_args()
-    names = args.names or RUN_NAMES
+    names = args.names or RUN_NAMES + (LONG_RUNS if bench_since(args.bench, '2.1') else [])
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error('unknown run %s' % ', '.join(unknown))
@@ -3826,7 +4086,8 @@ def main():
 
     if args.out is None and args.bench != '1.0':
         parser.error('the cases of bench %s need --out' % args.bench)
-    jobs = [(name, args.seed * 100 + RUN_NAMES.index(name), out, args.trace, args.release,
+    order = RUN_NAMES + LONG_RUNS
+    jobs = [(name, args.seed * 100 + order.index(name), out, args.trace, args.release,
              args.bench, args.period_ns) for name in names]
     started = time.time()
     print('writing %d runs of release %s%s at %g ns to %s with %d jobs' % (

@@ -1182,3 +1182,65 @@ def test_released_time_count_closes_early_at_10ns(period):
     early = gap_closes(10.0, ticks=1111)
     print('closes after the last photon with 1,111 a cycle at 10 ns: %s' % early)
     assert all(cycles < 222 - 15 for cycles in early)
+
+
+# Bench 2.1
+
+def quiet_run():
+    run = grade_run()
+    run.bench = '2.1'
+    run.run(600)
+    return run
+
+
+def test_a_quiet_burst_ends_as_the_stepped_burst():
+    import copy
+    import gen_cases
+    stepped = quiet_run()
+    quiet = copy.deepcopy(stepped)
+    line = stepped.burst(5000, 0x1000, 0, 15)
+    assert quiet.quiet_burst(5000, 0x1000, 15) == line
+    assert gen_cases.quiet_state(quiet) == gen_cases.quiet_state(stepped)
+    for run in (stepped, quiet):
+        run.read(gen_cases.REG['DROPPED'])
+        run.finish_axi()
+    assert [(op.start, op.rdata) for op in quiet.master.done] == [
+        (op.start, op.rdata) for op in stepped.master.done]
+
+
+def test_a_quiet_burst_needs_the_path_idle():
+    import gen_cases
+    run = grade_session(quiet_run())
+    with pytest.raises(gen_cases.CaseError):
+        run.quiet_burst(400, 0x1000, 0)
+
+
+def test_a_quiet_burst_needs_bench_2_1():
+    import gen_cases
+    run = grade_run()
+    run.run(600)
+    with pytest.raises(gen_cases.CaseError):
+        run.quiet_burst(400, 0x1000, 0)
+
+
+@pytest.mark.parametrize('period_ns', [10.0, 11.111])
+def test_block_edge_photons(period, period_ns):
+    import gen_cases
+    period(period_ns)
+    run = quiet_run()
+    gen_cases.block_edge_checks(run)
+    late = [photon for photon in run.presented() if run.info.get(photon.index) == ('late', 0)]
+    edges = [photon for photon in run.presented()
+             if run.info.get(photon.index, ('',))[0] == 'edge']
+    print('late photon %08x, symbol %x; %d edge photons from %08x' % (
+        late[0].ts, late[0].tags[0], len(edges), edges[0].ts))
+    assert [(photon.cls, photon.in_block, photon.hit) for photon in late] == [('p', False, False)]
+    assert len(edges) == 32
+    assert {(photon.cls, photon.tags[0], photon.tags[1], photon.past) for photon in edges} == {
+        ('d', 0x308, 0, False)}
+    early = [photon for photon in run.presented()
+             if run.info.get(photon.index, ('',))[0] == 'early']
+    slots = {photon.tags[1] for photon in early}
+    assert all(any((slot - expected + 16) & 0xFF < 32 for slot in slots) for expected in range(256))
+    assert all(photon.tags[0] >> 8 == 0 and not photon.past for photon in early)
+    assert [engine.total for engine in run.model.engines] == [0, 0, 0]
