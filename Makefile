@@ -442,6 +442,7 @@ $(G20_SRC)/applied: $(ECO13_SRC)/applied $(G20_PATCHES)
 	@touch $@
 
 -include eco/tests_2_0.mk
+-include eco/tests_2_1.mk
 
 # Synthesis and layout of release 2.0
 include tools/grade.mk
