@@ -957,3 +957,25 @@ check-release-defs-fails:
 pin-shapes: $(ECO13_FINAL)/6_final.def scripts/pin_shapes.py
 	python3 scripts/pin_shapes.py --def $< --source "release 1.3's final layout (the clean build of commit ab24add)" \
 	    --out flow/pins_release_1_3.csv
+
+# Release 2.1
+# Release 2.0 at lower power. Its RTL patch (eco/rtl_2_1.patch) applies to a
+# copy of release 2.0's patched sources under build/g21/src. The testbench
+# and its cases stay release 2.0's.
+G21_SRC := build/g21/src
+G21_PATCHES := eco/rtl_2_1.patch
+
+.PHONY: g21-source
+g21-source: $(G21_SRC)/applied
+
+$(G21_SRC)/applied: $(G20_SRC)/applied $(G21_PATCHES)
+	@rm -rf $(G21_SRC) && mkdir -p $(G21_SRC)
+	cp -r $(G20_SRC)/rtl $(G20_SRC)/tb $(G20_SRC)/tests $(G21_SRC)/
+	@for patch in $(G21_PATCHES); do \
+	    echo "g21-source: applying $$patch"; \
+	    patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(G21_SRC) < $$patch || { rm -rf $(G21_SRC); exit 1; }; \
+	done
+	@touch $@
+
+# Power analysis, synthesis and layout of release 2.1
+include tools/g21.mk
