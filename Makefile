@@ -979,3 +979,101 @@ $(G21_SRC)/applied: $(G20_SRC)/applied $(G21_PATCHES)
 
 # Power analysis, synthesis and layout of release 2.1
 include tools/g21.mk
+
+# Release 2.1 sign-off
+# Release 2.1 is laid out afresh from its own synthesis. Its [frozen] start is
+# release 2.1's final layout, so release 2.1 is built first. The constraints,
+# own checks and hand-off views take the grade's period from
+# CLK_CORE_PERIOD_NS.
+G21_CONFIG := signoff/gaggenau_trk_100mhz_low_power.toml
+G21_DESIGN := eco/design_2_1.json
+G21_CHECKS := $(G21_DIR)/checks
+G21_PARASITICS := $(G21_DIR)/signoff/parasitics
+G21_SPEF = ss=$(G21_PARASITICS)/ss_100C_1v60.spef ff=$(G21_PARASITICS)/ff_n40C_1v95.spef
+g21_checks_vars = CHECKS_LAYOUT=$(G21_FINAL) CHECKS_DIR=$(G21_CHECKS)
+g21_env = CLK_CORE_PERIOD_NS=$(G21_PERIOD)
+
+.PHONY: g21-signoff g21-signoff-checks g21-check-floorplan g21-check-floorplan-fails g21-check-pin-order \
+	g21-spare-list g21-handoff g21-ci-signoff g21-ci-flow
+
+g21-signoff:
+	rm -rf $(G21_SRC) $(G21_SYNTH_DIR) $(G21_LAYOUT) $(G21_FINAL) $(G21_DIR)/signoff $(G21_CHECKS) $(G21_DIR)/handoff
+	$(MAKE) --no-print-directory g21-source g21-synth g21-layout
+	@status=0; \
+	signoff run $(G21_CONFIG) -j $(JOBS) --out $(G21_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory g21-handoff || status=1; \
+	$(MAKE) --no-print-directory g21-spare-list || status=1; \
+	$(MAKE) --no-print-directory g21-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "g21-signoff: sign-off, the hand-off views or an own check of release 2.1 failed"; \
+	exit $$status
+
+# Hand-off views at the grade's clocks; every constraints file holds the
+# grade's period
+g21-handoff:
+	$(g21_env) $(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(G21_FINAL) HANDOFF_DIR=$(G21_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(G21_PARASITICS)
+	@for file in $(G21_DIR)/handoff/gaggenau_trk_*.sdc; do \
+	    grep -qx "set CLK_CORE_PERIOD_NS $(G21_PERIOD)" $$file || { echo "$@: $$file does not set the grade's period"; exit 1; }; \
+	done
+	@echo "$@: every constraints file sets clk_core to $(G21_PERIOD) ns"
+
+g21-spare-list: $(G21_FINAL)/6_final.def scripts/spare_list.py $(G21_SPARES)
+	@mkdir -p $(G21_DIR)/handoff
+	python3 scripts/spare_list.py --def $< --clusters $(G21_SPARES) --out $(G21_DIR)/handoff/gaggenau_trk_spares.csv
+
+g21-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(g21_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(G21_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(g21_checks_vars) CHECKS_DESIGN=$(G21_DESIGN) RESET_NETLIST=$(G21_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03" \
+	    "check-clocks $(g21_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(G21_SPEF)'" \
+	    "g21-check-floorplan" "g21-check-pin-order" \
+	    "check-power-sources POWER_DEF=$(G21_FINAL)/6_final.def" \
+	    "metal-density DENSITY_GDS=$(G21_FINAL)/6_final.gds DENSITY_OUT=$(G21_CHECKS)/metal_density.txt"; do \
+	    echo "== release 2.1: $$step"; \
+	    if eval $(g21_env) $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 2.1 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+g21-check-floorplan: $(G21_FINAL)/6_final.def $(G21_SPARES)
+	$(layout_check) --def $< --stage final --spares $(G21_SPARES)
+
+# The spare items must fail on a spare moved into a macro's halo and on a
+# spare input moved off its tie net
+g21-check-floorplan-fails: $(G21_FINAL)/6_final.def $(G21_SPARES)
+	@mkdir -p $(G21_CHECKS)/fails
+	python3 scripts/spare_list.py --def $< --clusters $(G21_SPARES) --move-into-halo $(G21_CHECKS)/fails/halo.def
+	! $(layout_check) --def $(G21_CHECKS)/fails/halo.def --stage final --spares $(G21_SPARES) > $(G21_CHECKS)/fails/halo.log 2>&1
+	@grep -q "clear of the keep-out, macro halos and placement blockages: FAIL" $(G21_CHECKS)/fails/halo.log \
+	    || { echo "$@: the halo case failed for another reason"; exit 1; }
+	python3 scripts/spare_list.py --def $< --clusters $(G21_SPARES) --untie $(G21_CHECKS)/fails/untied.def
+	! $(layout_check) --def $(G21_CHECKS)/fails/untied.def --stage final --spares $(G21_SPARES) > $(G21_CHECKS)/fails/untied.log 2>&1
+	@grep -q "tie net, outputs open: FAIL" $(G21_CHECKS)/fails/untied.log \
+	    || { echo "$@: the untied case failed for another reason"; exit 1; }
+	@echo "$@: the check failed on both bad layouts, as it must"
+
+# Drop-in: the pins keep release 2.0's order, which is release 1.3's
+g21-check-pin-order: $(G21_FINAL)/6_final.def
+	@mkdir -p $(G21_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(G21_CHECKS)/pin_order.csv
+	@cmp -s $(G21_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
+	@echo "$@: the pin order is release 1.3's"
+
+# CI: release 2.1's sources, then its lock, design, bench and mutants
+g21-ci-signoff:
+	$(MAKE) --no-print-directory g21-source
+	signoff run $(G21_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(G21_DIR)/ci-signoff
+
+# CI: release 2.1's synthesis to global placement, the placed gates, the
+# floorplan check and the early sign-off
+g21-ci-flow:
+	$(MAKE) --no-print-directory g21-source g21-synth
+	@status=0; \
+	$(g21_layout) $(abspath $(G21_LAYOUT))/3_3_place_gp.def $(abspath $(G21_LAYOUT))/3_3_place_gp.checked || status=1; \
+	$(layout_check) --def $(G21_LAYOUT)/3_3_place_gp.def || status=1; \
+	signoff run $(G21_CONFIG) --early $(G21_LAYOUT)/3_3_place_gp.def --out $(G21_DIR)/early || status=1; \
+	test $$status -eq 0 || echo "g21-ci-flow: failed"; \
