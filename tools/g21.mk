@@ -2,6 +2,110 @@
 # the power analysis of a sign-off run
 
 G21_DIR := build/g21
+
+G21_GRADE := flow/grade_100mhz.mk
+G21_PERIOD := $(shell sed -n 's/^export CLK_CORE_PERIOD_NS = //p' $(G21_GRADE))
+G21_SYNTH_DIR := $(G21_DIR)/synth
+G21_NETLIST := $(G21_SYNTH_DIR)/gaggenau_trk.v
+G21_RTL_FILES := $(patsubst rtl/%,$(G21_SRC)/rtl/%,$(RTL_FILES))
+G21_LAYOUT := $(G21_DIR)/layout
+
+.PHONY: g21-synth g21-layout-place g21-layout-route
+
+# Synthesis at the grade's period
+g21-synth: $(G21_NETLIST)
+
+$(G21_NETLIST): $(G21_SRC)/applied tools/synth.tcl constraints/func.sdc $(G21_GRADE) $(KIT_STAMP)
+	@test -n "$(G21_PERIOD)" || { echo "g21-synth: no period in $(G21_GRADE)"; exit 1; }
+	@mkdir -p $(G21_SYNTH_DIR)
+	@rm -rf $(G21_SYNTH_DIR)/stages $@
+	CLK_CORE_PERIOD_NS=$(G21_PERIOD) gatesyn --run-record $(G21_SYNTH_DIR)/synth.run.json tools/synth.tcl $(G21_SYNTH_DIR) \
+	    constraints/func.sdc netlist $(G21_RTL_FILES) > $(G21_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(G21_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|SDC-002|netlist written" $(G21_SYNTH_DIR)/synth.log
+	@if grep -q "SDC-002" $(G21_SYNTH_DIR)/synth.log; then echo "g21-synth: constraints did not apply"; exit 1; fi
+	@grep -q "the clock of $(G21_PERIOD)0* ns" $(G21_SYNTH_DIR)/synth.log || { echo "g21-synth: the clock is not $(G21_PERIOD) ns"; exit 1; }
+
+# Layout stages, by the layout include in a make of its own with the grade's
+# netlist, folder and settings
+g21_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(G21_LAYOUT) LAYOUT_NETLIST=$(G21_NETLIST) LAYOUT_GRADE=$(G21_GRADE) \
+	LAYOUT_PLACE_INPUTS="flow/pins_fixed.tcl flow/pins_release_1_3.csv"
+
+g21-layout-place: $(G21_NETLIST)
+	$(g21_layout) layout-global-place
+
+g21-layout-route: $(G21_NETLIST)
+	$(g21_layout) layout-route
+
+# Spare cells, as in release 2.0
+# Release 1.2's spare plan (eco/spares.csv: clusters, mixes, names) is added
+# to the grade's routed database by the release 1.2 stage, each cluster at a
+# target beside the registers that it serves in the grade's placement
+# (eco/spare_logic_2_0.csv). The targets are written into the build.
+G21_FINAL := $(G21_DIR)/final
+G21_SPARES := $(G21_FINAL)/spares.csv
+
+g21_work := $(abspath $(G21_FINAL))
+g21_results := $(g21_work)/results/sky130hd/gaggenau_trk/base
+g21_logs := $(g21_work)/logs/sky130hd/gaggenau_trk/base
+g21_layout_results := $(abspath $(G21_LAYOUT))/results/sky130hd/gaggenau_trk/base
+g21_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(layout_sram:%=$(LAYOUT_KIT)/%.lef)
+
+g21_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(g21_work) GRADE_CONFIG=$(abspath $(G21_GRADE)) \
+	FLOORPLAN_DIR=$(abspath $(G21_LAYOUT))/floorplan KIT_DIR=$(abspath $(LAYOUT_KIT)) \
+	SYNTH_NETLIST_FILES=$(abspath $(G21_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS)
+
+.PHONY: g21-layout g21-force
+g21-force:
+
+# The routed layout comes from its own make, which reruns a stage only when
+# its inputs' content changed
+$(G21_LAYOUT)/5_route.def: g21-force $(G21_NETLIST)
+	$(g21_layout) layout-route
+
+$(G21_SPARES): $(G21_LAYOUT)/5_route.def scripts/spare_targets.py scripts/check_floorplan.py eco/spares.csv eco/spare_logic_2_0.csv
+	@mkdir -p $(G21_FINAL)
+	python3 scripts/spare_targets.py --def $< $(g21_lefs:%=--lef %) --clusters eco/spares.csv \
+	    --logic eco/spare_logic_2_0.csv --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(g21_work)/stamps/spares.sha: $(G21_LAYOUT)/5_route.def $(G21_SPARES) eco/spares.tcl eco/eco_lib.tcl constraints/flow.sdc \
+	flow/config.mk $(G21_GRADE)
+	@mkdir -p $(dir $@)
+	@sha256sum $(g21_layout_results)/5_route.odb $(filter-out $<,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "g21: inputs of the spare-cell stage changed"; fi
+
+$(g21_results)/5_route.odb: $(g21_work)/stamps/spares.sha
+	@echo "g21: spare cells on the grade's routed layout"
+	@mkdir -p $(g21_results)
+	rm -f $(g21_results)/5_* $(g21_results)/6_* $(g21_work)/6_final.*
+	cp $(g21_layout_results)/5_route.sdc $(g21_results)/5_route.sdc
+	$(g21_orfs) run RUN_SCRIPT=$(abspath eco/spares.tcl) RUN_LOG_NAME_STEM=5_eco \
+		ECO_START=$(g21_layout_results)/5_route.odb ECO_OUT=$(g21_results)/5_route.odb ECO_SDC=$(abspath constraints/flow.sdc) \
+		ECO_LIB=$(abspath eco/eco_lib.tcl) ECO_SPARES=$(abspath $(G21_SPARES))
+	@grep -q "^eco: database written" $(g21_logs)/5_eco.log || { rm -f $@; echo "g21: the spare-cell stage failed"; exit 1; }
+
+$(g21_results)/6_final.odb: $(g21_results)/5_route.odb
+	@echo "g21: final database and GDS"
+	rm -f $(g21_results)/6_* $(g21_work)/6_final.*
+	$(g21_orfs) do-finish
+	$(g21_orfs) do-gds
+
+$(g21_work)/6_final.gds: $(g21_results)/6_final.odb flow/gds_pins.py
+	python3 flow/gds_pins.py --gds $(g21_results)/6_final.gds --top gaggenau_trk --out $@
+
+$(g21_work)/6_final.def: $(g21_results)/6_final.odb
+	$(g21_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+		ODB_FILE=$< DEF_FILE=$@
+
+$(g21_work)/6_final.v: $(g21_results)/6_final.odb flow/write_netlist.tcl
+	$(g21_orfs) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=write_netlist \
+		NETLIST_ODB=$< NETLIST_FILE=$@
+	@test -s $@ || { echo "g21: no netlist written"; exit 1; }
+
+$(g21_work)/6_final.png: $(g21_work)/6_final.def flow/spare_image.tcl $(G21_SPARES)
+
 G21_POWER_SPLIT := scripts/power_split.tcl
 G20_SIGNOFF_RUN ?= $(G20_DIR)/signoff
 
@@ -17,7 +121,7 @@ define g21_power_analysis
 	    || { echo "$@: no sign-off run with power and activity in $(3)"; exit 1; }
 	@python3 -c 'import json, glob, sys; design = json.load(open(sys.argv[1])); \
 	    files = design["files"] + [name for pattern in design["bench"]["files"] for name in sorted(glob.glob(pattern))]; \
-	    print("\n".join(["-DFUNCTIONAL", "-DUNIT_DELAY="] + files))' $(1) > $(4)/files.f
+	    print("\n".join(["-DFUNCTIONAL", "-DUNIT_DELAY="] + files + sys.argv[2:]))' $(1) $(G21_CELL_MODELS) > $(4)/files.f
 	@workload=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    print([run["plusargs"] for run in design["bench"]["plusargs"] if run["name"] == "test=workload"][0])' $(1)); \
 	echo "$@: workload $$workload in the simulator"; \
@@ -38,6 +142,8 @@ define g21_power_analysis
 	@rm -f $(4)/workload.vcd
 endef
 
+G21_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 G21_SRAMS := g_hyp[0].u_hist.u_ram g_hyp[1].u_hist.u_ram g_hyp[2].u_hist.u_ram \
 	u_packer.g_bank[0].u_ram u_packer.g_bank[1].u_ram u_pilot.u_ram
 
@@ -45,3 +151,9 @@ G21_SRAMS := g_hyp[0].u_hist.u_ram g_hyp[1].u_hist.u_ram g_hyp[2].u_hist.u_ram \
 # $(G20_CONFIG) --out $(G20_SIGNOFF_RUN))
 g21-power-before: $(G20_SRC)/applied $(G20_NETLIST)
 	$(call g21_power_analysis,eco/design_2_0.json,$(G20_NETLIST),$(G20_SIGNOFF_RUN),$(G21_DIR)/power_2_0)
+
+# Equivalence of release 2.1's netlist to its own RTL
+.PHONY: g21-equiv
+g21-equiv: $(G21_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(G21_NETLIST) SYNTH_DIR=$(G21_SYNTH_DIR) EQUIV_DIR=$(G21_DIR)/equiv \
+	    RTL_FILES="$(G21_RTL_FILES)"
