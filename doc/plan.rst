@@ -820,3 +820,360 @@ from the other targets. In the grade both count banks' registers stand
 together beside bank 0, so ``packer_west`` serves them all, and
 ``packer_east`` serves the symbol output registers beside bank 1 and the
 decoder pins.
+
+Release 2.1 power
+-----------------
+
+Release 2.1 is release 2.0 at lower power. Function, registers, ID, reset
+values, clocks, port budgets and throughput are release 2.0's, and so are the
+outline, pins and pin order, so the chip takes it as a drop-in. Its power at
+tt on the workload must be at most 81.0 mW, 10% below release 2.0's
+90.09 mW, with the 18.0 mW of fixed SRAM power in it and sign-off's power
+settings unchanged. Release 2.0's testbench, with its cases at 10 ns, judges
+release 2.1 as it stands.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make g21-power-before`` takes release 2.0's sign-off run (its routed
+layout, extraction and workload activity at tt) and splits each instance's
+power into what the workload costs and what clocking alone costs, by
+timing the power again with every register and macro pin but the clock pins
+held still. The simulator runs the workload on release 2.0's RTL with a
+dump, from which each register's share of clock edges with a new value and
+each SRAM's share of clk_core edges with an access on either port are
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - mW
+   * - Clock network (trunk, tree, five gates, root mux)
+     - 13.35
+   * - Register clock pins
+     - 22.67
+   * - Register data and outputs
+     - 1.94
+   * - Combinational logic and signal buffers
+     - 5.99
+   * - Histogram SRAMs, three, each clk0 and clk1
+     - 2.78 and 2.77
+   * - Count bank SRAMs, two, each clk0 and clk1
+     - 1.93 and 1.94 (bank 0), 1.93 and 1.93 (bank 1)
+   * - Pilot SRAM, clk0 and clk1
+     - 1.89 and 1.88
+   * - SRAM power fixed by the specification
+     - 18.00
+   * - Total
+     - 90.09
+
+The SRAMs' 28.15 mW is charged by the Liberty on every edge of each clock
+pin, selected or not, and none of it follows the data. The registers' power
+is almost all clock pin power (22.67 of 24.61 mW), and so is most of the
+clock network's, whose 396 leaf buffers take 8.55 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Unit
+     - Register clock
+     - Register data
+     - Logic
+     - SRAM
+     - Total
+   * - ``g_hyp[0]``, ``g_hyp[1]``, ``g_hyp[2]``, each
+     - 3.70
+     - 0.42 to 0.46
+     - 0.00
+     - 5.55
+     - 9.67 to 9.71
+   * - ``u_packer``
+     - 3.96
+     - 0.20
+     - 0.00
+     - 7.73
+     - 11.89
+   * - ``u_pilot``
+     - 2.01
+     - 0.26
+     - 0.00
+     - 3.77
+     - 6.04
+   * - ``u_nco``
+     - 2.14
+     - 0.02
+     - 0.00
+     - 0.00
+     - 2.15
+   * - ``u_input``
+     - 1.78
+     - 0.09
+     - 0.00
+     - 0.00
+     - 1.87
+   * - ``u_regs``
+     - 1.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 1.02
+   * - ``u_loop``
+     - 0.64
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.65
+   * - ``u_clocks``
+     - 0.04
+     - 0.03
+     - 0.00
+     - 0.00
+     - 0.06
+   * - Clock network
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 13.35
+   * - Flat logic
+     - 0.00
+     - 0.00
+     - 5.99
+     - 0.00
+     - 5.99
+
+Synthesis flattens the logic and names its cells by number, so
+combinational power is given for the block as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Edges with a new value
+     - Register bits
+     - Clock pin mW
+   * - clk_core, 100 MHz
+     - under 1%
+     - 1,426
+     - 6.66
+   * - clk_core
+     - 1 to 5%
+     - 463
+     - 2.06
+   * - clk_core
+     - 5 to 30%
+     - 874
+     - 4.04
+   * - clk_core
+     - 30% and more
+     - 1,995
+     - 8.13
+   * - clk_cfg, 50 MHz
+     - under 5%
+     - 439
+     - 1.01
+   * - clk_sym, 25 MHz
+     - under 5%
+     - 608
+     - 0.65
+   * - clk_sym
+     - 30% and more
+     - 97
+     - 0.11
+
+The registers that hold in most edges are the configuration copies
+(``u_input.act_*``, ``u_regs``), the NCO's block values, the histogram
+engines' 32-bit counts, the pilot sums and the loop filter, each with its own
+enable. Those that load in most edges are the mapper and lookup pipelines
+(74% of edges, the share of edges with a photon in the workload) and the
+packer's lanes. The power record of release 2.1 lists every register's
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM
+     - clk_core edges with an access
+     - Port 0 alone
+     - Port 1 alone
+   * - Histogram, ``g_hyp[0]`` to ``[2]``
+     - 29.2 to 29.3%
+     - 28.5%
+     - 26.1%
+   * - Count bank 0
+     - 36.5%
+     - 36.4%
+     - 36.4%
+   * - Count bank 1
+     - 33.0%
+     - 32.9%
+     - 32.9%
+   * - Pilot
+     - 5.5%
+     - 0.6%
+     - 4.9%
+
+Levers
+~~~~~~
+
+SRAM clocks stopped between accesses. Each SRAM wrapper puts a clock gate
+in front of each clock pin, and both gates open in a cycle in which either
+port is selected. The macro then sees exactly the edges at which it is
+selected, plus the other port's edges in those cycles, so reads and writes
+are those of release 2.0. The saving is each macro's clock power times the
+share of edges without an access:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM
+     - Clock power, mW
+     - Edges stopped
+     - Saving, mW
+   * - Histogram, three
+     - 5.55 each
+     - 70.8%
+     - 11.78
+   * - Count bank 0
+     - 3.87
+     - 63.6%
+     - 2.46
+   * - Count bank 1
+     - 3.86
+     - 67.0%
+     - 2.59
+   * - Pilot
+     - 3.77
+     - 94.5%
+     - 3.56
+   * - Total
+     - 28.15
+     -
+     - 20.39
+
+The twelve gates are sky130_fd_sc_hd__sdlclkp_4 through the clock gate
+wrapper. The five gates of the divided clocks take 7.6 uW each, so the twelve
+cost about 0.1 mW, and the OR of the two selects is a few cells. The
+estimate is 90.09 - 20.39 + 0.1 = 69.8 mW, 11.2 mW under the target.
+
+A gate for each port with the port's own select would stop 1.3 to 3.4 mW
+more on paper, but it breaks the SRAM model of the testbench, which takes a
+port's select, write and address at the rising edge and acts on them at the
+falling edge: a port that gets no edge keeps its last operation. With such
+gates 9 of the 12 bench runs fail on histogram counts and pilot reads
+(trial in the power record). The shared enable keeps both ports' edges
+together and the model's behaviour that of release 2.0.
+
+Register clock gating is not taken in release 2.1. The table holds 8.72 mW
+of clock pin power in clk_core registers that load in under 5% of edges and
+1.66 mW in the divided domains, so gating them could save about 9 mW with
+the leaf buffers behind the gates. Three things weigh against it here. The
+SRAM gates alone reach the target with 11 mW to spare. Synthesis inferred no
+gate from release 2.0's RTL (a trial with gating asked for built none),
+because every register of the three domains has the domain reset, which
+passes the test mode mux, as its asynchronous clear, and synthesis does not
+take such a clear for a reset. Gates written into the RTL would take about
+60 enables in nine files, each a new branch that the tree must hold within
+0.6 ns of the rest of clk_core and 0.5 ns at the crossings, and their
+function would rest on the testbench alone. Register gating is the next
+lever if the layout falls short. Downsizing and a cheaper tree come after
+it: the combinational logic takes 6 mW, and the tree's leaf buffers are
+sized for slew at ss.
+
+What the gates keep
+~~~~~~~~~~~~~~~~~~~
+
+- Scan. No register is gated, so every chain shifts as in release 2.0. Each
+  gate's test enable is ``scan_en``, so the macros' clocks run during a
+  shift as before. The macros are in no chain, and the wrapper keeps their
+  selects off in test mode, so a capture cycle neither reads nor writes
+  them.
+- Divided clocks. ``trk_clocks`` and its five gates are unchanged, so clk_cfg
+  and clk_sym rise with every second and fourth clk_core edge from the first
+  cycle after reset.
+- Skew and insertion. The new gates are leaves of the clk_core tree, beside
+  the macros' clock pins, and drive one pin each. The tree builder balances
+  the branches behind gates against the rest of the tree. The macros are
+  not registers, so the skew limits of 0.6 ns in a domain and 0.5 ns at a
+  crossing bind no new pin, and the registers' tree is that of release 2.0
+  less six sinks. clk_core's insertion of 2.611 ns at ss in release 2.0 is
+  0.39 ns under its 3.0 ns limit.
+- Enable paths. The gate's latch takes the enable while the clock is low, so
+  the selects must arrive before the gate's rising edge, about 0.3 ns before
+  the macro's pin sees it. In release 2.0 they set up at the macro with its
+  0.98 ns setup. Sign-off times the gates' enables as gating checks in every
+  mode at every corner.
+- Hold at ff. The macros' address, data and select pins see a clock later by
+  the gate's delay, which eats into their hold. Hold repair pads them, and
+  sign-off's bar is +0.10 ns at ff.
+- Read data. Each macro's read data leaves after the falling edge of its
+  gated clock, now later by the gate's delay, and must be set up at the
+  registers at the next rising edge. No path from read data came within 2 ns
+  at 10 ns in release 2.0, and the gate takes about 0.3 ns at ss.
+- Resets. No register or reset changes. A gate's enable is 0 in every cycle
+  without an access, and every select comes from registers that the domain
+  reset clears, so no enable is unknown after reset. The own reset check
+  runs the netlist from unknown values and must see every gate's enable
+  known after reset.
+
+RTL change
+~~~~~~~~~~
+
+``eco/rtl_2_1.patch`` applies to release 2.0's sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change and reason
+   * - ``trk_sram_512x32.sv``, ``trk_sram_256x32.sv``, ``trk_sram_1024x8.sv``
+     - Input ``scan_en``; gates ``u_gate_port0`` and ``u_gate_port1`` in front
+       of ``clk0`` and ``clk1``, both enabled when either port is selected,
+       with ``scan_en`` as test enable. Stops the macro clocks between
+       accesses.
+   * - ``trk_hist_engine.sv``, ``trk_packer.sv``, ``trk_pilot.sv``
+     - Input ``scan_en``, passed to the SRAM wrapper.
+   * - ``gaggenau_trk.sv``
+     - ``scan_en`` to the histogram engines, the pilot unit and the packer.
+
+Equivalence proves release 2.1's synthesized netlist equal to its own RTL
+(sign-off's equivalence check and ``make g21-equiv``). Against release 2.0's
+RTL the macros' clock pins differ by design, so that proof can only name
+them, and the equality of everything else rests on it being the same
+registers and logic, and on release 2.0's testbench passing on release 2.1.
+
+Layout
+~~~~~~
+
+Release 2.1 is synthesized and laid out with release 2.0's flow and
+settings (``flow/grade_100mhz.mk``), with release 2.0's pins fixed, and
+carries release 2.0's spare plan. The gates are placed by the placer beside
+their macro pins, since each drives one pin. Nothing in the clock trunk or
+the divided clocks' gates changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1, estimate
+   * - Power at the workload, at tt (target 81.0 mW)
+     - 90.09 mW
+     - 69.8 mW
+   * - Synthesized cells
+     - 34,790
+     - about 34,810
+   * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
+     - +0.923, +0.158 ns
+     - paths from the selects and read data lose up to 0.3 ns
+   * - clk_core insertion at ss, derated (limit 3.0 ns)
+     - 2.611 ns
+     - the same tree
