@@ -108,10 +108,26 @@ define reset_x
 	grep -q "^reset_x: PASS" $(2) || { echo "check-reset-x: the bench did not finish"; exit 1; }
 endef
 
-check-reset-x: $(RESET_NETLIST)
-	$(call reset_x,$(checks_rtl),$(reset_dir)/rtl.log)
-	$(call reset_x,$(RESET_NETLIST),$(reset_dir)/netlist.log)
-	@echo "check-reset-x: every control output is known after reset, in the RTL and the netlist"
+# With RESET_GATES_FROM (a netlist that names the clock gates), the bench
+# also fails on any clock gate's enable that is X after the reset starts.
+RESET_GATES_FROM ?=
+reset_gates = $(if $(RESET_GATES_FROM),$(reset_dir)/gates_$(1).sv)
+
+# Check that log $(1) watched the gates, where gates are asked for
+define reset_gates_seen
+	$(if $(RESET_GATES_FROM),@grep -E "^reset_x: [1-9][0-9]* clock gate enables watched in [1-9]" $(1) \
+	    || { echo "check-reset-x: no clock gate enable was watched in $(1)"; exit 1; })
+endef
+
+check-reset-x: $(RESET_NETLIST) $(RESET_GATES_FROM)
+	$(if $(RESET_GATES_FROM),@mkdir -p $(reset_dir) && python3 scripts/reset_x/gate_watch.py --netlist $(RESET_GATES_FROM) \
+	    --form rtl --out $(reset_dir)/gates_rtl.sv && python3 scripts/reset_x/gate_watch.py --netlist $(RESET_GATES_FROM) \
+	    --form netlist --out $(reset_dir)/gates_netlist.sv)
+	$(call reset_x,$(checks_rtl) $(call reset_gates,rtl),$(reset_dir)/rtl.log)
+	$(call reset_gates_seen,$(reset_dir)/rtl.log)
+	$(call reset_x,$(RESET_NETLIST) $(call reset_gates,netlist),$(reset_dir)/netlist.log)
+	$(call reset_gates_seen,$(reset_dir)/netlist.log)
+	@echo "check-reset-x: every control output$(if $(RESET_GATES_FROM), and clock gate enable) is known after reset, in the RTL and the netlist"
 
 # The AXI reset leaves bvalid alone in a copy of the register file, which
 # must leave bvalid at X
@@ -141,7 +157,9 @@ reset_swap_to = $(word 2,$(subst =, ,$(RESET_RTL_SWAP)))
 reset-x-rtl-only:
 	@test -n "$(reset_swap_to)" || { echo "$@: RESET_RTL_SWAP=FILE=COPY is missing"; exit 1; }
 	@mkdir -p $(reset_dir)
-	$(call reset_x,$(subst $(reset_swap_from),$(reset_swap_to),$(checks_rtl)),$(reset_dir)/swapped_rtl.log)
+	$(if $(RESET_GATES_FROM),python3 scripts/reset_x/gate_watch.py --netlist $(RESET_GATES_FROM) --form rtl \
+	    --out $(reset_dir)/gates_rtl.sv)
+	$(call reset_x,$(subst $(reset_swap_from),$(reset_swap_to),$(checks_rtl)) $(call reset_gates,rtl),$(reset_dir)/swapped_rtl.log)
 
 # Clock insertion delay and skew at ss and ff
 # CLOCKS_DEF names any DEF with a built tree, CLOCKS_SPEF its parasitics as

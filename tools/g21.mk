@@ -157,3 +157,27 @@ g21-power-before: $(G20_SRC)/applied $(G20_NETLIST)
 g21-equiv: $(G21_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(G21_NETLIST) SYNTH_DIR=$(G21_SYNTH_DIR) EQUIV_DIR=$(G21_DIR)/equiv \
 	    RTL_FILES="$(G21_RTL_FILES)"
+
+# Release 2.1's netlist against release 2.0's RTL. The SRAM clock pins differ
+# by design, so the proof cannot pass; its diagnosis must name only the
+# macros' clock pins.
+G21_EQUIV_2_0 := $(G21_DIR)/equiv_2_0
+G20_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G20_DESIGN)"))["files"]))')
+
+.PHONY: g21-equiv-2-0
+g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied
+	@rm -rf $(G21_EQUIV_2_0) && mkdir -p $(G21_EQUIV_2_0)/in
+	gatesyn ref --top gaggenau_trk --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) -o $(G21_EQUIV_2_0)/in/ref.v \
+	    --findings $(G21_EQUIV_2_0)/in/ref.findings $(G20_RTL_LIST) > $(G21_EQUIV_2_0)/ref.log 2>&1 \
+	    || { tail -20 $(G21_EQUIV_2_0)/ref.log; exit 1; }
+	@golden_x=free; if grep -qE "^x " $(G21_EQUIV_2_0)/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(G21_EQUIV_2_0)/job.yaml
+	cp $(G21_NETLIST) $(G21_EQUIV_2_0)/in/net.v
+	cp -r $(G21_SYNTH_DIR)/stages $(G21_EQUIV_2_0)/in/stages
+	cd "$$(realpath $(G21_EQUIV_2_0))" && { \
+	    eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; \
+	    grep -E "Verdict|diagnosis" eqcheck.out | head -20 || tail -5 eqcheck.out; }
+	@test "$$(cat $(G21_EQUIV_2_0)/status)" = 1 || { echo "$@: eqcheck exit $$(cat $(G21_EQUIV_2_0)/status), not a proven difference"; exit 1; }
+	@grep "diagnosis: points that differ" $(G21_EQUIV_2_0)/eqcheck.out | grep -qE "\(12\): ([^ ,]*u_ram\.u_macro\.clk[01],? (and 8 more)?)+$$" \
+	    || { echo "$@: the points that differ are not the six macros' clock pins alone"; exit 1; }
+	@echo "$@: release 2.1's netlist differs from release 2.0's RTL at the 12 SRAM clock pins alone (eqcheck exit 1)"
