@@ -1024,7 +1024,7 @@ g21-spare-list: $(G21_FINAL)/6_final.def scripts/spare_list.py $(G21_SPARES)
 g21-signoff-checks:
 	@passed=0; failed=0; \
 	for step in "check-scan $(g21_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(G21_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
-	    "check-reset-x $(g21_checks_vars) CHECKS_DESIGN=$(G21_DESIGN) RESET_NETLIST=$(G21_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03" \
+	    "check-reset-x $(g21_checks_vars) CHECKS_DESIGN=$(G21_DESIGN) RESET_NETLIST=$(G21_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b03 RESET_GATES_FROM=$(G21_CHECKS)/layout/6_final.v" \
 	    "check-clocks $(g21_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(G21_SPEF)'" \
 	    "g21-check-floorplan" "g21-check-pin-order" \
 	    "check-power-sources POWER_DEF=$(G21_FINAL)/6_final.def" \
@@ -1077,3 +1077,22 @@ g21-ci-flow:
 	$(layout_check) --def $(G21_LAYOUT)/3_3_place_gp.def || status=1; \
 	signoff run $(G21_CONFIG) --early $(G21_LAYOUT)/3_3_place_gp.def --out $(G21_DIR)/early || status=1; \
 	test $$status -eq 0 || echo "g21-ci-flow: failed"; \
+
+# The gate enables must be watched: with the histogram clear's state left
+# without its reset, the port gates of the histogram SRAMs must be seen with
+# an unknown enable
+G21_RESET_BROKEN := $(G21_CHECKS)/reset_fails/trk_hist_engine.sv
+
+.PHONY: g21-check-reset-x-fails
+g21-check-reset-x-fails: $(G21_SRC)/applied $(G21_NETLIST)
+	@mkdir -p $(dir $(G21_RESET_BROKEN))
+	sed -e "/^ *clear_active *<= 1'b0;$$/d" $(G21_SRC)/rtl/trk_hist_engine.sv > $(G21_RESET_BROKEN)
+	@! cmp -s $(G21_SRC)/rtl/trk_hist_engine.sv $(G21_RESET_BROKEN) || { echo "$@: no clear_active reset to remove"; exit 1; }
+	@$(MAKE) --no-print-directory reset-x-rtl-only CHECKS_DIR=$(G21_CHECKS)/reset_fails CHECKS_DESIGN=$(G21_DESIGN) \
+	    RESET_RTL_SWAP=$(G21_SRC)/rtl/trk_hist_engine.sv=$(G21_RESET_BROKEN) RESET_GATES_FROM=$(G21_NETLIST) \
+	    RESET_PLUSARGS=+block_id=74726b03 > $(G21_CHECKS)/reset_fails.log 2>&1; status=$$?; \
+	grep -m 2 "clock gate" $(G21_CHECKS)/reset_fails.log; \
+	test $$status -ne 0 || { echo "$@: the check passed an unknown gate enable"; exit 1; }; \
+	grep -q "clock gate g_hyp\[0\].u_hist.u_ram.u_gate_port0.u_cell has enable x" $(G21_CHECKS)/reset_fails.log \
+	    || { echo "$@: the check failed, but not on the histogram SRAM's gate"; exit 1; }
+	@echo "$@: the check failed on the unknown gate enable, as it must"
