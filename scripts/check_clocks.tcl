@@ -170,10 +170,34 @@ if { $mode == "shift" } {
   }
 }
 
+# Arrival at the forwarded clock ports, at the output of each port's buffer
+proc report_forwarded { reading } {
+  global tag
+  foreach port {cfg_clk_out sym_clk_out} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet $port]] -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      puts "check_clocks: $tag: MISS: no single driver of port $port"
+      return 1
+    }
+    set arrival [rising_arrival [lindex $drivers 0]]
+    if { $arrival == {} } {
+      puts "check_clocks: $tag: MISS: no clock reaches port $port"
+      return 1
+    }
+    lassign $arrival clock latency
+    puts [format "check_clocks: %s: forwarded clock %s leaves at %.3f ns %s (%s at %s)" $tag $port $latency $reading \
+      $clock [get_full_name [lindex $drivers 0]]]
+  }
+  return 0
+}
+
 # Read the tree with the constraints' late derate first
 # That is the arrival that derated path timing sees at the latest register.
 lassign [collect_sinks] derated_sinks
 incr misses [report_domains $derated_sinks "with the late derate"]
+if { $mode == "func" } {
+  incr misses [report_forwarded "with the late derate"]
+}
 
 # Take the derates off for the tree itself at this corner
 unset_timing_derate
@@ -196,6 +220,9 @@ if { [llength $idle_spares] > 0 } {
   puts "check_clocks: $tag: [llength $idle_spares] spare registers have their clock pin on a spare tie net"
 }
 incr misses [report_domains $sinks "without derates"]
+if { $mode == "func" } {
+  incr misses [report_forwarded "without derates"]
+}
 
 # Write every sink's insertion delay
 set table [open $::env(CLOCKS_TABLE) w]
