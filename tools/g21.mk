@@ -117,8 +117,9 @@ G20_SIGNOFF_RUN ?= $(G20_DIR)/signoff
 # SRAM's share of clock edges with an access, and the power split by clock pin
 define g21_power_analysis
 	@rm -rf $(4) && mkdir -p $(4)/split
-	@test -f $(3)/report.json -a -f $(3)/power/instances.tsv -a -f $(3)/activity/activity.tcl \
-	    || { echo "$@: no sign-off run with power and activity in $(3)"; exit 1; }
+	@for file in power/instances.tsv activity/activity.tcl layout/final.odb parasitics/tt_025C_1v80.spef; do \
+	    test -s $(3)/$$file || { echo "$@: no $$file of a sign-off run in $(3)"; exit 1; }; \
+	done
 	@python3 -c 'import json, glob, sys; design = json.load(open(sys.argv[1])); \
 	    files = design["files"] + [name for pattern in design["bench"]["files"] for name in sorted(glob.glob(pattern))]; \
 	    print("\n".join(["-DFUNCTIONAL", "-DUNIT_DELAY="] + files + sys.argv[2:]))' $(1) $(G21_CELL_MODELS) > $(4)/files.f
