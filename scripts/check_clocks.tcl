@@ -174,7 +174,7 @@ if { $mode == "shift" } {
 proc report_forwarded { reading } {
   global tag
   foreach port {cfg_clk_out sym_clk_out} {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet $port]] -filter "direction == output"]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == output"]
     if { [llength $drivers] != 1 } {
       puts "check_clocks: $tag: MISS: no single driver of port $port"
       return 1
