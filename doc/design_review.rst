@@ -868,3 +868,197 @@ in SIGNOFF PASS with 30 checks (runs/signoff.csv holds its figures).
        give the runs' figures and name the runs.
      - The grade's run record (*Release 2.0 layout runs (100 MHz grade)*), which gives each
        run's figures.
+
+Release 2.1 power
+-----------------
+
+The plan in *Release 2.1 power* (commit 8522c21) and ``eco/rtl_2_1.patch``
+were reviewed against the customer's requirements for release 2.1 and
+against release 2.0's figures in *Release 2.0 layout runs (100 MHz grade)*,
+*Release 2.0 sign-off* and the plan's *100 MHz grade*, *Clocks*, *Resets*
+and *Floorplan*. Read were the patched and the release 2.0 sources, the
+power data of ``make g21-power-before`` (the per-instance split, the
+register load shares and the tables), the synthesis trials with clock
+gating asked for and the per-port gate trial in release 2.1's build folder,
+release 2.0's sign-off run folder (power, activity, timing at ss, tt and
+ff in both modes, report), the clock trunk and tree scripts, the func and
+shift constraints, the SRAM wrappers, the testbench's SRAM model, the
+SRAM and cell Liberty, the own reset and clock checks and their make rules.
+The savings were recomputed from the tables, and the select, read data and
+hold margins from release 2.0's endpoint slacks and the Liberty. No
+synthesis, layout, equivalence, bench or sign-off run was made for the
+review. Changes in the working tree that are not committed were not
+reviewed.
+
+The power split matches sign-off's figure (90.09 mW, of which 28.15 mW are
+SRAM clock pin power and 18.0 mW fixed), the access shares agree with the
+select duty cycles in sign-off's activity (histogram csb0 low 28.5%, csb1
+26.1%, count bank 0 36.4%, bank 1 32.9%, pilot csb1 4.9%), and the saving
+of 20.39 mW and the estimate of 69.8 mW follow from them. Sign-off annotates
+every pin from a run of the netlist on the workload (its list of pins
+without annotation is empty), so the gated clock pins are charged by their
+own edges. The SRAM Liberty charges 9.39 pJ on each clk0 edge in every
+state of csb0 and web0, so the saving is linear in the stopped edges. Every
+term of the twelve enables comes from a register with the domain reset or
+is ANDed with one (``capture_hit``, ``read_drain``, ``clear_active``,
+``capture_valid``, ``count_issue``, ``data_valid``, ``mem_request``,
+``mem_done``, ``memory_issued``, ``map_valid`` through ``act_track_hyp``),
+and the common enable keeps the model's collision check on fresh flags, the
+cause of the per-port trial's failures. The bench's histogram fill is taken
+at the next access edge instead of the next edge, with no access between,
+so its result is unchanged. These raised no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - serious
+     - The clock tree has no step for the twelve new gates. The tree script
+       moves only the five divided-clock gates to the trunk's end and builds
+       trees on ``clk_distribution`` and those five outputs. The new gates'
+       CLK pins stay on ``clk_distribution`` and their outputs are not
+       roots. The sdlclkp_4 Liberty describes the cell by a state table and
+       not as a register. If the builder hangs each
+       gate from a leaf, as the script says it does with the divided gates,
+       each macro pin arrives a gate delay after the leaf (0.23 to 0.34 ns
+       at ss in the Liberty at small loads). On release 2.0's tree, 2.611 ns
+       derated at ss, that is about 2.85 to 2.97 ns against the 3.0 ns
+       limit, and release 2.0's run 3 reached 3.031 ns with a deeper tree.
+       If the builder leaves pins that are not register clocks on the root
+       net, twelve unbuffered branches hang on the trunk's last net, which
+       the script keeps lightly loaded for clk_core's registers, and the
+       gates see the clock a tree depth early. The select paths, +1.242 ns
+       at ss today, then lose that depth. The plan says that the builder
+       balances the branches behind the gates, which no script does. The
+       own clock check collects register clock pins only, so it reports
+       neither the gates nor the 12 macro pins behind them, and "gated
+       branches included" is not checked.
+     - Drive the twelve gates explicitly in the tree script (as sinks of
+       clk_core's tree beside their macros) and stop the stage with an
+       error when a gate's CLK pin is left on ``clk_distribution``. State
+       the expected macro pin insertion. Extend the own clock check to
+       report the gates' CLK pins and the macro clock pins of clk_core
+       (insertion against 3.0 ns derated at ss, skew to the registers that
+       feed them), with a failing case on a DEF in which one gate is moved
+       to ``clk_distribution``.
+     - Own clock check at ss and ff on release 2.1's layout with the macro
+       pins listed. Sign-off timing at ss and ff.
+   * - P2
+     - moderate
+     - The plan says that the own reset check must see every gate's enable
+       known after reset. At the reviewed commit the reset bench samples the
+       block's control outputs only and watches none of the 17 gate
+       enables, neither the five of release 2.0 nor the twelve new ones. The enables' data terms (``hit_in_block``,
+       ``capture_bin``, ``symbol_in``, ``capture_slot``) have no reset and
+       are masked by reset valids only, which a restructured netlist need
+       not keep.
+     - Let the reset bench watch the enable of each of the 17 gates from
+       the reset on, in the RTL and the netlist, and add a failing case (a
+       copy of ``trk_hist_engine.sv`` without the ``clear_active`` reset
+       must fail on the histogram gates).
+     - Own reset check on release 2.1's RTL and layout netlist, and its
+       failing case.
+   * - P3
+     - moderate
+     - Register clock gating, which the requirements expect, is left out on
+       a reason that the trial does not show. The plan says that synthesis
+       built no gate because every register has the domain reset as its
+       clear. The three trials' synthesis note reports 0 gates, "307 with a
+       late or untimed enable", and gives no reset as a cause. Many enabled
+       registers have no reset at all (``capture_data``, ``read_bin``,
+       ``count_raw``, ``lane_tag``, ``mem_read_data``). The trials gave
+       power no weight, read no activity, and did not try
+       ``-shut_in_reset`` or ``-not_by_async_resets``. The table holds
+       8.72 mW of clock pin power in clk_core registers under 5% load and
+       1.66 mW in the divided domains, besides their leaf buffers.
+     - State the cause that synthesis gives, and run a trial with power
+       weighted and the workload's activity read. Report the gated bits,
+       the saving and the setup cost, or give the reason from that run's
+       log. Keep register gating as the lever that is ready if the layout
+       falls short.
+     - The synthesis trial's gating note and equivalence of its netlist to
+       release 2.0's RTL.
+   * - P4
+     - moderate
+     - Equivalence against release 2.0's RTL proves nothing at present. An
+       equivalence run of release 2.1's netlist against release 2.0's RTL,
+       in release 2.1's build folder, compared 491 points and ended
+       NOT-EQUIVALENT at the twelve macro clock pins. It left 164 points
+       that rest on registers without a partner not compared in full. The
+       plan
+       says that the equality of everything else rests on the registers and
+       logic being the same, which is a claim and not a proof. The
+       requirement asks equivalence to prove what it can.
+     - Run equivalence against release 2.0's RTL on a copy of release
+       2.1's netlist in which each new gate's GCLK is its CLK (or with the
+       twelve clock pins let off as compare points), so every register and
+       every other macro pin is proved. State that the gates' function (open
+       in each cycle with a select, closed otherwise) rests on the locked
+       bench and the power figure.
+     - That equivalence run with exit 0, sign-off's equiv and rtl checks.
+   * - P5
+     - moderate
+     - The plan says that the common enable keeps the model's behaviour
+       that of release 2.0, and cites no run of the locked bench on the
+       patched RTL (only the per-port trial, 3 of 12 passing). The model
+       sets read data to X 1 ns after each rising edge. With the gates
+       closed in 70.8% of edges (histograms), 63.6% and 67.0% (count
+       banks) and 94.5% (pilot), the read data keep their last value
+       instead. A fault that takes read data in a cycle without a read,
+       caught in release 2.0 by the X, passes release 2.1's bench.
+     - Cite the 12 runs of the locked bench at 10 ns on the patched RTL and
+       sign-off's gate-level runs. State the change of the X windows. Add an
+       own check, outside the locked bench, that fails when a register
+       takes ``p0_rdata`` or ``p1_rdata`` other than in the cycle after a
+       read of that port.
+     - Bench on release 2.1's RTL (12 of 12), sign-off bench and gatesim,
+       the own read data check.
+   * - P6
+     - minor
+     - Figures in *What the gates keep* differ from the data. The macro's
+       csb setup is 0.103 ns in the Liberty, not 0.98 ns (0.978 ns is
+       clk0's minimum low pulse). Read data paths do come within 2 ns at
+       ss, from the pilot's dout1 to ``expected_slot[6]`` at +1.526 ns and
+       from count bank 1's dout0 to ``count_raw[31]`` at +1.572 ns. The
+       selects lose more than 0.3 ns. They now set up at the gate (GATE
+       setup 0.26 to 0.44 ns at ss) after an OR, so the worst select path
+       (+1.242 ns at bank 0's csb0 from ``count_pending``) lands at about
+       +0.7 to +0.9 ns. Read data lose the gate delay, to about +1.2 ns. Hold at the
+       macro inputs, worst +0.349 ns at ff (bank 0's addr1[3]), loses 0.07
+       to 0.10 ns and needs no padding. All stay within the bars.
+     - Replace the statements by these figures.
+     - Sign-off timing at ss and ff, with the paths to the gates' GATE pins
+       and from the macros' outputs listed.
+   * - P7
+     - minor
+     - A gate that is held open keeps release 2.0's function, and a test
+       enable held at 0 stops the macro clocks only in shift, where the
+       macros do no work. Neither the bench (it counts selects in test mode
+       only) nor the scan check sees either fault, and sign-off's 20
+       control mutants (at least 70% caught) may draw one of the six new
+       ``access`` nets.
+     - Check each macro clock pin's edge count in sign-off's activity
+       against twice the access count of the workload, and let the scan
+       check see the macro clock pins toggle in shift. State in the plan
+       that these faults show only in power.
+     - Sign-off power and activity on release 2.1, the own scan check.
+   * - P8
+     - minor
+     - The plan's *Layout* table gives no expected figure for the own
+       checks that the requirements list (floorplan, scan shift, reset,
+       pin order, feed points, density), and gives clk_core's insertion as
+       "the same tree" although twelve sinks change. Utilization with
+       spares was 45.39% in release 2.0 against the 45.5% top of the
+       window. The twelve gates and six small enable cells add about
+       300 um2 (0.007% of the core), while a fresh layout moved
+       utilization by up to 0.26% in release 2.0's runs (45.65% in run 3
+       against 45.39%).
+     - Add the expected figure and margin of each own check, and the
+       macro pin insertion from P1.
+     - Own checks on release 2.1's layout.
