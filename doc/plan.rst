@@ -1075,13 +1075,16 @@ of clock pin power in clk_core registers that load in under 5% of edges and
 1.66 mW in the divided domains, so gating them could save about 9 mW with
 the leaf buffers behind the gates. Three things weigh against it here. The
 SRAM gates alone reach the target with 11 mW to spare. Synthesis inferred no
-gate from release 2.0's RTL (a trial with gating asked for built none),
-because every register of the three domains has the domain reset, which
-passes the test mode mux, as its asynchronous clear, and synthesis does not
-take such a clear for a reset. Gates written into the RTL would take about
-60 enables in nine files, each a new branch that the tree must hold within
-0.6 ns of the rest of clk_core and 0.5 ns at the crossings, and their
-function would rest on the testbench alone. Register gating is the next
+gate from release 2.0's RTL in two trials, one with gating asked for and one
+with power weighted and the workload's dump read. Both report an enable on
+307 register bits only, all without an asynchronous clear, in sets too small
+to gate. The other registers' enables keep their multiplexers, because their
+asynchronous clear is the domain reset, an internal net that passes the test
+mode mux, which synthesis takes neither for a reset nor for a timed input.
+Gates written into the RTL would take about 60 enables in nine files, each a
+new branch that the tree must hold within 0.6 ns of the rest of clk_core and
+0.5 ns at the crossings, and their function would rest on the testbench
+alone. Register gating is the next
 lever if the layout falls short. Downsizing and a cheaper tree come after
 it: the combinational logic takes 6 mW, and the tree's leaf buffers are
 sized for slew at ss.
@@ -1097,25 +1100,32 @@ What the gates keep
 - Divided clocks. ``trk_clocks`` and its five gates are unchanged, so clk_cfg
   and clk_sym rise with every second and fourth clk_core edge from the first
   cycle after reset.
-- Skew and insertion. The new gates are leaves of the clk_core tree, beside
-  the macros' clock pins, and drive one pin each. The tree builder balances
-  the branches behind gates against the rest of the tree. The macros are
-  not registers, so the skew limits of 0.6 ns in a domain and 0.5 ns at a
-  crossing bind no new pin, and the registers' tree is that of release 2.0
-  less six sinks. clk_core's insertion of 2.611 ns at ss in release 2.0 is
-  0.39 ns under its 3.0 ns limit.
+- Skew and insertion. The new gates are sinks of the clk_core tree and drive
+  one macro pin each. The tree builder balances the time behind a gate
+  against the rest of the tree, and the tree stage stops with an error if a
+  gate is left on the trunk's net. The own clock check counts the macros'
+  clock pins among clk_core's sinks, so they are held to 3.0 ns of insertion
+  derated at ss and 0.6 ns of skew, and it lists each gate and macro pin.
+  If the builder only hung each gate from a leaf, a macro pin would come a
+  gate delay (0.23 to 0.34 ns at ss) after the leaves, about 2.85 to
+  2.97 ns derated on release 2.0's tree, which is close to the limit.
 - Enable paths. The gate's latch takes the enable while the clock is low, so
-  the selects must arrive before the gate's rising edge, about 0.3 ns before
-  the macro's pin sees it. In release 2.0 they set up at the macro with its
-  0.98 ns setup. Sign-off times the gates' enables as gating checks in every
-  mode at every corner.
+  the selects, through one more OR, must set up at the gate's rising edge
+  (0.26 to 0.44 ns of GATE setup at ss), a gate delay before the macro's pin
+  sees it. In release 2.0 they set up at the macro, with 0.103 ns of csb
+  setup, and the worst kept +1.242 ns at ss (count bank 0's csb0 from
+  ``count_pending``). They are expected near +0.7 to +0.9 ns. Sign-off
+  times the gates' enables as gating checks in every mode at every corner.
 - Hold at ff. The macros' address, data and select pins see a clock later by
-  the gate's delay, which eats into their hold. Hold repair pads them, and
-  sign-off's bar is +0.10 ns at ff.
+  the gate's delay unless the tree makes up for it. Their worst hold at ff in
+  release 2.0 is +0.349 ns (count bank 0's addr1[3]), which loses 0.07 to
+  0.10 ns at most. Sign-off's bar is +0.10 ns at ff.
 - Read data. Each macro's read data leaves after the falling edge of its
-  gated clock, now later by the gate's delay, and must be set up at the
-  registers at the next rising edge. No path from read data came within 2 ns
-  at 10 ns in release 2.0, and the gate takes about 0.3 ns at ss.
+  gated clock and must be set up at the registers at the next rising edge.
+  The worst such paths in release 2.0 kept +1.526 ns at ss (pilot dout1 to
+  ``expected_slot[6]``) and +1.572 ns (count bank 1's dout0 to
+  ``count_raw[31]``). A later macro clock takes up to the gate's delay from
+  them, to about +1.2 ns.
 - Resets. No register or reset changes. A gate's enable is 0 in every cycle
   without an access, and every select comes from registers that the domain
   reset clears, so no enable is unknown after reset. The own reset check
@@ -1145,18 +1155,38 @@ RTL change
 
 Equivalence proves release 2.1's synthesized netlist equal to its own RTL
 (sign-off's equivalence check and ``make g21-equiv``). Against release 2.0's
-RTL the macros' clock pins differ by design, so that proof can only name
-them, and the equality of everything else rests on it being the same
-registers and logic, and on release 2.0's testbench passing on release 2.1.
+RTL the macros' clock pins differ by design. ``make g21-equiv-2-0`` proves
+that the netlist as built differs from release 2.0's RTL at the 12 macro
+clock pins alone, and that a copy of it with the 12 SRAM gates taken out and
+their clocks passed through equals release 2.0's RTL, so every register and
+every other macro pin is proved. What the gates do (open in each cycle with
+a select, closed otherwise) rests on the locked testbench and on the power
+figure.
+
+Release 2.0's testbench runs on release 2.1's RTL unchanged. Its SRAM model
+sets read data unknown 1 ns after every rising edge that it receives, so in
+release 2.0 a register that took read data in a cycle without a read took
+an unknown value and failed the bench. With the gates closed, the macros
+receive no edge between accesses and their read data hold the last value,
+so such a fault in release 2.1 shows only where the held value is wrong. The
+bench keeps this weakness. A gate held open keeps release 2.0's function and
+shows only in power. A test enable held at 0 stops the macro clocks in a
+shift, where they do no work, and shows nowhere. The own check of the SRAM
+clocks therefore compares each macro clock pin's edges in sign-off's
+activity with the workload's accesses (see Layout).
 
 Layout
 ~~~~~~
 
 Release 2.1 is synthesized and laid out with release 2.0's flow and
 settings (``flow/grade_100mhz.mk``), with release 2.0's pins fixed, and
-carries release 2.0's spare plan. The gates are placed by the placer beside
-their macro pins, since each drives one pin. Nothing in the clock trunk or
-the divided clocks' gates changes.
+carries release 2.0's spare plan. The gates are placed by the placer, between
+their macro pin and the enable logic. Nothing in the clock trunk or the
+divided clocks' gates changes. The own checks are release 2.0's, with two
+additions: the reset check watches all 17 gates' enables from the reset on,
+and the SRAM clock check requires each macro clock pin to toggle, in
+sign-off's activity, twice for each clk_core edge with an access in the
+workload (within 1%).
 
 .. list-table::
    :header-rows: 1
@@ -1174,6 +1204,15 @@ the divided clocks' gates changes.
    * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
      - +0.923, +0.158 ns
      - paths from the selects and read data lose up to 0.3 ns
-   * - clk_core insertion at ss, derated (limit 3.0 ns)
+   * - clk_core insertion at ss, derated (limit 3.0 ns), with the macro pins
      - 2.611 ns
-     - the same tree
+     - under 2.97 ns, macro pins within 0.6 ns of the registers
+   * - Forwarded clocks at ss, no derate (cfg_clk_out, sym_clk_out)
+     - 1.819, 2.020 ns
+     - the same, since their gates and trunk do not change
+   * - Utilization with spares (window 44.5% to 45.5%)
+     - 45.39%
+     - about 45.40%, with 0.1% to the top, which a fresh placement can use up
+   * - Scan chains, reset, pin order, feed points, density
+     - pass
+     - the same chains and lengths (no register changes), pass
