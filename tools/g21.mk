@@ -105,6 +105,11 @@ $(g21_work)/6_final.v: $(g21_results)/6_final.odb flow/write_netlist.tcl
 	@test -s $@ || { echo "g21: no netlist written"; exit 1; }
 
 $(g21_work)/6_final.png: $(g21_work)/6_final.def flow/spare_image.tcl $(G21_SPARES)
+	QT_QPA_PLATFORM=offscreen $(g21_orfs) run RUN_SCRIPT=$(abspath flow/spare_image.tcl) ECO_SPARES=$(abspath $(G21_SPARES)) \
+		RUN_LOG_NAME_STEM=layout_image OPENROAD_EXE=$(LAYOUT_VIEWER) DEF_FILE=$< IMAGE_FILE=$@
+	@test -s $@ || { echo "g21: no picture written"; exit 1; }
+
+g21-layout: $(g21_work)/6_final.def $(g21_work)/6_final.gds $(g21_work)/6_final.v $(g21_work)/6_final.png
 
 G21_POWER_SPLIT := scripts/power_split.tcl
 G20_SIGNOFF_RUN ?= $(G20_DIR)/signoff
@@ -160,25 +165,40 @@ g21-equiv: $(G21_NETLIST)
 	    RTL_FILES="$(G21_RTL_FILES)"
 
 # Release 2.1's netlist against release 2.0's RTL. The SRAM clock pins differ
-# by design, so the proof cannot pass; its diagnosis must name only the
-# macros' clock pins.
+# by design: the netlist as built must differ at those 12 pins alone, and a
+# copy of it with the 12 SRAM gates taken out and their clocks passed through
+# must be equal, so that every register and every other macro pin is proved.
 G21_EQUIV_2_0 := $(G21_DIR)/equiv_2_0
 G20_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G20_DESIGN)"))["files"]))')
+G21_SRAM_GATES := u_ram\.u_gate_port[01]\.u_cell$$
 
-.PHONY: g21-equiv-2-0
-g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied
-	@rm -rf $(G21_EQUIV_2_0) && mkdir -p $(G21_EQUIV_2_0)/in
-	gatesyn ref --top gaggenau_trk --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) -o $(G21_EQUIV_2_0)/in/ref.v \
-	    --findings $(G21_EQUIV_2_0)/in/ref.findings $(G20_RTL_LIST) > $(G21_EQUIV_2_0)/ref.log 2>&1 \
-	    || { tail -20 $(G21_EQUIV_2_0)/ref.log; exit 1; }
-	@golden_x=free; if grep -qE "^x " $(G21_EQUIV_2_0)/in/ref.findings; then golden_x=dont_care; fi; \
-	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(G21_EQUIV_2_0)/job.yaml
-	cp $(G21_NETLIST) $(G21_EQUIV_2_0)/in/net.v
-	cp -r $(G21_SYNTH_DIR)/stages $(G21_EQUIV_2_0)/in/stages
-	cd "$$(realpath $(G21_EQUIV_2_0))" && { \
+# Prove netlist $(2) against release 2.0's RTL in $(G21_EQUIV_2_0)/$(1)
+define g21_equiv_2_0
+	@rm -rf $(G21_EQUIV_2_0)/$(1) && mkdir -p $(G21_EQUIV_2_0)/$(1)/in
+	cp $(G21_EQUIV_2_0)/ref/ref.v $(G21_EQUIV_2_0)/ref/ref.v.boxes $(G21_EQUIV_2_0)/$(1)/in/
+	cp $(2) $(G21_EQUIV_2_0)/$(1)/in/net.v
+	cp -r $(G21_SYNTH_DIR)/stages $(G21_EQUIV_2_0)/$(1)/in/stages
+	@golden_x=free; if grep -qE "^x " $(G21_EQUIV_2_0)/ref/ref.findings; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml.in > $(G21_EQUIV_2_0)/$(1)/job.yaml
+	cd "$$(realpath $(G21_EQUIV_2_0)/$(1))" && { \
 	    eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; \
 	    grep -E "Verdict|diagnosis" eqcheck.out | head -20 || tail -5 eqcheck.out; }
-	@test "$$(cat $(G21_EQUIV_2_0)/status)" = 1 || { echo "$@: eqcheck exit $$(cat $(G21_EQUIV_2_0)/status), not a proven difference"; exit 1; }
-	@grep "diagnosis: points that differ" $(G21_EQUIV_2_0)/eqcheck.out | grep -qE "\(12\): ([^ ,]*u_ram\.u_macro\.clk[01],? (and 8 more)?)+$$" \
+endef
+
+.PHONY: g21-equiv-2-0
+g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied scripts/bypass_gates.py
+	@rm -rf $(G21_EQUIV_2_0) && mkdir -p $(G21_EQUIV_2_0)/ref
+	gatesyn ref --top gaggenau_trk --lib $(CELL_LIB) $(SRAM_LIBS:%=--lib %) -o $(G21_EQUIV_2_0)/ref/ref.v \
+	    --findings $(G21_EQUIV_2_0)/ref/ref.findings $(G20_RTL_LIST) > $(G21_EQUIV_2_0)/ref.log 2>&1 \
+	    || { tail -20 $(G21_EQUIV_2_0)/ref.log; exit 1; }
+	$(call g21_equiv_2_0,as_built,$(G21_NETLIST))
+	@test "$$(cat $(G21_EQUIV_2_0)/as_built/status)" = 1 \
+	    || { echo "$@: eqcheck exit $$(cat $(G21_EQUIV_2_0)/as_built/status) on the netlist as built, not a proven difference"; exit 1; }
+	@grep "diagnosis: points that differ" $(G21_EQUIV_2_0)/as_built/eqcheck.out | grep -qE "\(12\): ([^ ,]*u_ram\.u_macro\.clk[01],? (and 8 more)?)+$$" \
 	    || { echo "$@: the points that differ are not the six macros' clock pins alone"; exit 1; }
-	@echo "$@: release 2.1's netlist differs from release 2.0's RTL at the 12 SRAM clock pins alone (eqcheck exit 1)"
+	python3 scripts/bypass_gates.py --netlist $(G21_NETLIST) --gates '$(G21_SRAM_GATES)' --count 12 \
+	    --out $(G21_EQUIV_2_0)/bypassed.v | tail -1
+	$(call g21_equiv_2_0,bypassed,$(G21_EQUIV_2_0)/bypassed.v)
+	@test "$$(cat $(G21_EQUIV_2_0)/bypassed/status)" = 0 \
+	    || { echo "$@: eqcheck exit $$(cat $(G21_EQUIV_2_0)/bypassed/status) with the SRAM gates taken out"; exit 1; }
+	@echo "$@: release 2.1's netlist differs from release 2.0's RTL at the 12 SRAM clock pins alone, and equals it with the 12 gates taken out"
