@@ -1,5 +1,36 @@
 # Clock tree hook
 
+# Stop if a macro's clock gate was left on the trunk's net. Such a gate sees
+# the clock a whole tree early, and the macro's selects lose that time.
+set block [ord::get_db_block]
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set macro_loads 0
+  set other_loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      incr macro_loads
+    } else {
+      incr other_loads
+    }
+  }
+  if { $macro_loads == 0 || $other_loads > 0 } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { [$clock_net getName] == "clk_distribution" } {
+    error "clock gate [$inst getName] of a macro is still on clk_distribution after the tree"
+  }
+  incr macro_gates
+}
+puts "Clock tree: $macro_gates macro clock gates hang from the tree"
+
 # Read the constraints again, so that the port budgets count from the mean
 # clock arrival of the tree
 set ::clock_tree_built 1
