@@ -202,3 +202,8 @@ g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied scripts/bypass_gates.py
 	@test "$$(cat $(G21_EQUIV_2_0)/bypassed/status)" = 0 \
 	    || { echo "$@: eqcheck exit $$(cat $(G21_EQUIV_2_0)/bypassed/status) with the SRAM gates taken out"; exit 1; }
 	@echo "$@: release 2.1's netlist differs from release 2.0's RTL at the 12 SRAM clock pins alone, and equals it with the 12 gates taken out"
+
+# Release 2.1, from its sign-off run
+.PHONY: g21-power-after
+g21-power-after: $(G21_SRC)/applied $(G21_NETLIST)
+	$(call g21_power_analysis,$(G21_DESIGN),$(G21_NETLIST),$(G21_DIR)/signoff,$(G21_DIR)/power_2_1)
