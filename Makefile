@@ -1096,3 +1096,23 @@ g21-check-reset-x-fails: $(G21_SRC)/applied $(G21_NETLIST)
 	grep -q "clock gate g_hyp\[0\].u_hist.u_ram.u_gate_port0.u_cell has enable x" $(G21_CHECKS)/reset_fails.log \
 	    || { echo "$@: the check failed, but not on the histogram SRAM's gate"; exit 1; }
 	@echo "$@: the check failed on the unknown gate enable, as it must"
+
+# SRAM clocks
+# Each macro clock pin must toggle, in sign-off's activity of release 2.1,
+# twice for each clk_core edge at which the workload accesses the macro. The
+# check must fail on release 2.0's activity, whose macro clocks never stop.
+G21_SRAM_ACCESS := $(G21_DIR)/power_2_1/sram_access.tsv
+g21_sram_clocks = python3 scripts/check_sram_clocks.py --access $(G21_SRAM_ACCESS) --period-ns $(G21_PERIOD)
+
+.PHONY: g21-check-sram-clocks g21-check-sram-clocks-fails
+g21-check-sram-clocks:
+	@test -s $(G21_SRAM_ACCESS) || { echo "$@: no access shares; run make g21-power-after"; exit 1; }
+	$(g21_sram_clocks) --activity $(G21_DIR)/signoff/activity/activity.tcl
+
+g21-check-sram-clocks-fails:
+	@test -s $(G21_SRAM_ACCESS) || { echo "$@: no access shares; run make g21-power-after"; exit 1; }
+	@! $(g21_sram_clocks) --activity $(G20_DIR)/signoff/activity/activity.tcl > $(G21_DIR)/sram_clocks_fails.log 2>&1 \
+	    || { cat $(G21_DIR)/sram_clocks_fails.log; echo "$@: the check passed release 2.0's free-running macro clocks"; exit 1; }
+	@grep -q "^check_sram_clocks: FAIL, 12 misses" $(G21_DIR)/sram_clocks_fails.log \
+	    || { cat $(G21_DIR)/sram_clocks_fails.log; echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on release 2.0's activity at all 12 macro clock pins, as it must"
