@@ -209,7 +209,13 @@ foreach inst $new_cells {
   dict set placed [$inst getName] [$inst getLocation]
 }
 place_new
+
+# Check the sites without the tie cells' padding. The router's antenna
+# diodes can abut a tie cell of the routed layout, which this stage must not
+# move, and the spares were legalized with the padding above.
+set_placement_padding -masters ${library}conb_1 -left 0 -right 0
 check_placement -verbose
+set_placement_padding -masters ${library}conb_1 -left 1 -right 1
 set moved 0
 foreach inst $new_cells {
   if { [$inst getLocation] != [dict get $placed [$inst getName]] } {
@@ -246,6 +252,7 @@ route_changes spares
 # Fill and power
 filler_placement $::env(FILL_CELLS)
 global_connect
+set_placement_padding -masters ${library}conb_1 -left 0 -right 0
 check_placement -verbose
 
 # Chains and timing as they stand
