@@ -207,3 +207,53 @@ g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied scripts/bypass_gates.py
 .PHONY: g21-power-after
 g21-power-after: $(G21_SRC)/applied $(G21_NETLIST)
 	$(call g21_power_analysis,$(G21_DESIGN),$(G21_NETLIST),$(G21_DIR)/signoff,$(G21_DIR)/power_2_1)
+
+# Read data between accesses
+# Release 2.0's bench runs on release 2.1's RTL in the simulator with a bound
+# module that makes each macro's read data unknown after every clk_core edge
+# that the gates hold back, as release 2.0's free-running macro clocks did in
+# the bench's SRAM model. Every run must pass. The check must fail on a copy
+# of the pilot unit that takes read data in the cycles after its read, which
+# the plain bench passes on release 2.1.
+G21_POISON_DIR := $(G21_DIR)/sram_poison
+
+.PHONY: g21-sram-poison g21-sram-poison-fails
+
+# Run every bench run of design file $(1) on RTL folder $(2) with the bound
+# module in the simulator, logs in $(3); fail unless every run passes
+define g21_poison_runs
+	@rm -rf $(3) && mkdir -p $(3)
+	@python3 -c 'import json, glob, sys; design = json.load(open(sys.argv[1])); \
+	    files = [name.replace("$(G21_SRC)/rtl", sys.argv[2]) for name in design["files"]] \
+	        + [name for pattern in design["bench"]["files"] for name in sorted(glob.glob(pattern))]; \
+	    print("\n".join(["-DFUNCTIONAL", "-DUNIT_DELAY="] + files + sys.argv[3:]))' \
+	    $(1) $(2) $(G21_CELL_MODELS) scripts/sram_poison/sram_poison.sv > $(3)/files.f
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    [print(run["name"].split("=")[1], run["plusargs"]) for run in design["bench"]["plusargs"]]' $(1) > $(3)/runs.txt
+	@failed=0; while read name plusargs; do \
+	    poppy sim -f $(3)/files.f --top gaggenau_trk_tb --threads $(JOBS) $$plusargs > $(3)/$$name.log 2>&1; status=$$?; \
+	    if test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/$$name.log && grep -q "^sram_poison: .*u_pilot" $(3)/$$name.log; then \
+	        echo "  $$name: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "  $$name: FAIL, $$(grep -m1 -E '^ERROR|rror' $(3)/$$name.log)"; \
+	    fi; \
+	done < $(3)/runs.txt; \
+	echo "$$failed" > $(3)/failed
+endef
+
+g21-sram-poison: $(G21_SRC)/applied
+	$(call g21_poison_runs,$(G21_DESIGN),$(G21_SRC)/rtl,$(G21_POISON_DIR)/release)
+	@test "$$(cat $(G21_POISON_DIR)/release/failed)" = 0 || { echo "$@: runs failed with unknown read data between accesses"; exit 1; }
+	@echo "$@: every bench run passes with the read data unknown between accesses"
+
+g21-sram-poison-fails: $(G21_SRC)/applied
+	@rm -rf $(G21_POISON_DIR)/late_read && mkdir -p $(G21_POISON_DIR)/late_read
+	cp $(G21_SRC)/rtl/*.sv $(G21_POISON_DIR)/late_read/
+	sed -i -e 's/^        if (memory_issued && memory_reading) begin$$/        if ((memory_issued || mem_done) \&\& memory_reading) begin/' \
+	    $(G21_POISON_DIR)/late_read/trk_pilot.sv
+	@! cmp -s $(G21_SRC)/rtl/trk_pilot.sv $(G21_POISON_DIR)/late_read/trk_pilot.sv || { echo "$@: no read data capture to change"; exit 1; }
+	$(call g21_poison_runs,$(G21_DESIGN),$(G21_POISON_DIR)/late_read,$(G21_POISON_DIR)/late_read_runs)
+	@test "$$(cat $(G21_POISON_DIR)/late_read_runs/failed)" -gt 0 || { echo "$@: the check passed the late read data capture"; exit 1; }
+	@grep -q "read of 1fa0 returned 000000xx" $(G21_POISON_DIR)/late_read_runs/smoke.log \
+	    || { echo "$@: the check failed, but not on the pilot memory read in smoke"; exit 1; }
+	@echo "$@: the check failed on the late read data capture, as it must"
