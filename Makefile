@@ -1031,7 +1031,7 @@ g21-signoff-checks:
 	    "g21-check-floorplan" "g21-check-pin-order" \
 	    "check-power-sources POWER_DEF=$(G21_FINAL)/6_final.def" \
 	    "metal-density DENSITY_GDS=$(G21_FINAL)/6_final.gds DENSITY_OUT=$(G21_CHECKS)/metal_density.txt" \
-	    "g21-check-sram-clocks"; do \
+	    "g21-check-sram-clocks" "g21-sram-poison"; do \
 	    echo "== release 2.1: $$step"; \
 	    if eval $(g21_env) $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
