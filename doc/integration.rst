@@ -880,8 +880,36 @@ grade)*):
 The skew between ``clk_core`` and each divided clock at crossing registers
 lies between -0.305 and +0.300 ns at ss and -0.096 and +0.095 ns at ff.
 ``scan_clk`` reaches the registers 4.08 to 4.45 ns after its pin at ss and
-1.56 to 1.70 ns at ff without derates. The arrivals at ``cfg_clk_out`` and
-``sym_clk_out`` were not read on the grade; its timing models give them.
+1.56 to 1.70 ns at ff without derates.
+
+The forwarded clocks leave the grade at these times after the ``clk_core``
+pin's edge, at the output of each port's buffer (the own clock check, which
+prints them since release 2.1's work, on the grade's layout with sign-off's
+extraction). The AXI4-Lite budgets (10.0/1.0 ns at the inputs, 8.9/-0.3 ns
+at the outputs) count from ``cfg_clk_out`` and the decoder's (17.8/-0.5 ns)
+from ``sym_clk_out`` at the block's pins, so these arrivals are the skew
+that your neighbours' capture clocks must be balanced against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Arrival (ns)
+     - ss, no derate
+     - ss, derated
+     - ff, no derate
+     - ff, derated
+   * - ``cfg_clk_out`` port
+     - 1.819
+     - 1.910
+     - 0.669
+     - 0.702
+   * - ``sym_clk_out`` port
+     - 2.020
+     - 2.121
+     - 0.752
+     - 0.790
+
 The tree differs from release 1.3's (a skew bound of 0.3 ns in place of 0.15
 ns, see the plan's *Closing the grade*), so a chip tree balanced to release
 1.3's arrivals must be balanced again to these.
