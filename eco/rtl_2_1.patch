@@ -93,7 +93,7 @@ diff -ruN a/rtl/trk_sram_1024x8.sv b/rtl/trk_sram_1024x8.sv
      input  logic       p0_enable,
      input  logic       p0_write,
      input  logic       p0_mask,
-@@ -17,21 +18,44 @@
+@@ -17,21 +18,46 @@
      logic p0_select_n;
      logic p0_write_n;
      logic p1_select_n;
@@ -109,8 +109,10 @@ diff -ruN a/rtl/trk_sram_1024x8.sv b/rtl/trk_sram_1024x8.sv
 +    // Clock both ports in every cycle with an access on either port. The
 +    // macro's Liberty charges each clock edge whether selected or not, and a
 +    // port clocked without the other would keep a stale write in the
-+    // macro's model, so the two gates share one enable.
-+    assign access = ~p0_select_n | ~p1_select_n;
++    // macro's model, so the two gates share one enable. The enable leaves
++    // test_mode out: a constant enable in shift mode would stop the timer's
++    // clock at the gate, and the selects keep the macro idle in test mode.
++    assign access = p0_enable | p1_enable;
 +
 +    trk_clock_gate u_gate_port0 (
 +        .clk        (clk),
@@ -151,7 +153,7 @@ diff -ruN a/rtl/trk_sram_256x32.sv b/rtl/trk_sram_256x32.sv
      input  logic        p0_enable,
      input  logic        p0_write,
      input  logic [3:0]  p0_mask,
-@@ -17,21 +18,44 @@
+@@ -17,21 +18,46 @@
      logic p0_select_n;
      logic p0_write_n;
      logic p1_select_n;
@@ -167,8 +169,10 @@ diff -ruN a/rtl/trk_sram_256x32.sv b/rtl/trk_sram_256x32.sv
 +    // Clock both ports in every cycle with an access on either port. The
 +    // macro's Liberty charges each clock edge whether selected or not, and a
 +    // port clocked without the other would keep a stale write in the
-+    // macro's model, so the two gates share one enable.
-+    assign access = ~p0_select_n | ~p1_select_n;
++    // macro's model, so the two gates share one enable. The enable leaves
++    // test_mode out: a constant enable in shift mode would stop the timer's
++    // clock at the gate, and the selects keep the macro idle in test mode.
++    assign access = p0_enable | p1_enable;
 +
 +    trk_clock_gate u_gate_port0 (
 +        .clk        (clk),
@@ -209,7 +213,7 @@ diff -ruN a/rtl/trk_sram_512x32.sv b/rtl/trk_sram_512x32.sv
      input  logic        p0_enable,
      input  logic        p0_write,
      input  logic [3:0]  p0_mask,
-@@ -17,21 +18,44 @@
+@@ -17,21 +18,46 @@
      logic p0_select_n;
      logic p0_write_n;
      logic p1_select_n;
@@ -225,8 +229,10 @@ diff -ruN a/rtl/trk_sram_512x32.sv b/rtl/trk_sram_512x32.sv
 +    // Clock both ports in every cycle with an access on either port. The
 +    // macro's Liberty charges each clock edge whether selected or not, and a
 +    // port clocked without the other would keep a stale write in the
-+    // macro's model, so the two gates share one enable.
-+    assign access = ~p0_select_n | ~p1_select_n;
++    // macro's model, so the two gates share one enable. The enable leaves
++    // test_mode out: a constant enable in shift mode would stop the timer's
++    // clock at the gate, and the selects keep the macro idle in test mode.
++    assign access = p0_enable | p1_enable;
 +
 +    trk_clock_gate u_gate_port0 (
 +        .clk        (clk),
