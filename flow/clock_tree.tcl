@@ -170,3 +170,39 @@ foreach gate $gates {
 set ::env(CTS_ARGS) [list -clk_nets $roots -max_skew $::env(CTS_MAX_SKEW) -tree_buf sky130_fd_sc_hd__clkinv_16 \
   -sink_clustering_size 30 {*}[env_var_or_empty CTS_TREE_ARGS]]
 puts "Clock tree roots: $roots"
+
+# Build the tree to the macros' clock pins, with their clock gates set aside
+# The tree builder restructures a tree that reaches clock gates: with the 12
+# SRAM gates on clk_distribution it built 297 buffers in up to 7 levels, and
+# every register came 0.35 to 0.45 ns later than without them. Each macro
+# pin is therefore a sink of the tree as in release 2.0, and the gate goes
+# back between the pin and its leaf once the tree is built (clock tree hook).
+set set_aside 0
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set pins {}
+  set other_loads 0
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      lappend pins $iterm
+    } else {
+      incr other_loads
+    }
+  }
+  if { [llength $pins] != 1 || $other_loads > 0 } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set pin [lindex $pins 0]
+  $pin disconnect
+  $pin connect [$clock getNet]
+  $clock disconnect
+  incr set_aside
+}
+puts "Macro clock gates set aside for the tree: $set_aside"

@@ -1,35 +1,55 @@
 # Clock tree hook
 
-# Stop if a macro's clock gate was left on the trunk's net. Such a gate sees
-# the clock a whole tree early, and the macro's selects lose that time.
+# Put each macro's clock gate back in front of its macro pin, on the net
+# that feeds the pin's leaf buffer, so that the gate's delay takes the place
+# of the leaf's. Hung from the leaf itself, the macro pins came 0.30 to
+# 0.36 ns after the registers, up to 3.24 ns derated at ss on the flow's
+# estimate. The gate's output net kept its name, and the pin is found by the
+# gate's name: u_gate_portN drives clkN of u_macro beside it.
 set block [ord::get_db_block]
-set macro_gates 0
+set set_aside {}
 foreach inst [$block getInsts] {
-  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
-    continue
+  if { [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] == "NULL" } {
+    lappend set_aside $inst
   }
-  set macro_loads 0
-  set other_loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if { [$iterm getInst] == $inst } {
-      continue
+}
+set macro_gates 0
+foreach inst $set_aside {
+  set clock [$inst findITerm CLK]
+  if { ![regexp {^(.*)\.u_gate_port([01])\.u_cell$} [$inst getName] -> wrapper port] } {
+    error "clock gate [$inst getName] has no clock and is no SRAM port gate"
+  }
+  set macro [$block findInst $wrapper.u_macro]
+  if { $macro == "NULL" } {
+    error "no macro $wrapper.u_macro for clock gate [$inst getName]"
+  }
+  set pin [$macro findITerm clk$port]
+  set leaf [$pin getNet]
+  if { [$leaf getName] == "clk_distribution" } {
+    error "the tree left [$macro getName] clk$port on clk_distribution"
+  }
+  set leaf_driver {}
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_driver [$iterm getInst]
     }
-    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
-      incr macro_loads
-    } else {
-      incr other_loads
-    }
   }
-  if { $macro_loads == 0 || $other_loads > 0 } {
-    continue
+  if { $leaf_driver == {} || ![string match sky130_fd_sc_hd__*buf_* [[$leaf_driver getMaster] getName]] } {
+    error "the leaf of [$macro getName] clk$port is not driven by a buffer"
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if { [$clock_net getName] == "clk_distribution" } {
-    error "clock gate [$inst getName] of a macro is still on clk_distribution after the tree"
+  set feed [[$leaf_driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect [[$inst findITerm GCLK] getNet]
+  $clock connect $feed
+
+  # Remove the leaf buffer if the macro pin was its only load
+  if { [llength [$leaf getITerms]] == 1 } {
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $leaf
   }
   incr macro_gates
 }
-puts "Clock tree: $macro_gates macro clock gates hang from the tree"
+puts "Clock tree: $macro_gates macro clock gates put back on the nets that feed their leaves"
 
 # Read the constraints again, so that the port budgets count from the mean
 # clock arrival of the tree
