@@ -3,8 +3,8 @@
 
 G21_DIR := build/g21
 
-G21_GRADE := flow/low_power_2_1.mk
-G21_PERIOD := $(shell sed -n 's/^export CLK_CORE_PERIOD_NS = //p' flow/grade_100mhz.mk)
+G21_GRADE := flow/grade_100mhz.mk
+G21_PERIOD := $(shell sed -n 's/^export CLK_CORE_PERIOD_NS = //p' $(G21_GRADE))
 G21_SYNTH_DIR := $(G21_DIR)/synth
 G21_NETLIST := $(G21_SYNTH_DIR)/gaggenau_trk.v
 G21_RTL_FILES := $(patsubst rtl/%,$(G21_SRC)/rtl/%,$(RTL_FILES))
