@@ -97,19 +97,53 @@ endif
 check: rtl-lint synth equiv early
 
 # Whole sign-off run from a clean build
-# The hand-off views come after sign-off, because they take its parasitics.
+# Every release's layout is built first, one after another, because each
+# starts from the one before. The six sign-off runs then go SIGNOFF_PARALLEL
+# at a time with SIGNOFF_JOBS threads each. The hand-off views and own checks
+# follow one release at a time, because they take each run's parasitics and
+# some checks write shared folders.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 4
+signoff_runs = $(CONFIG):build/signoff $(ECO_CONFIG):build/eco/signoff $(ECO12_CONFIG):$(ECO12_DIR)/signoff \
+	$(ECO13_CONFIG):$(ECO13_DIR)/signoff $(G20_CONFIG):$(G20_DIR)/signoff $(G21_CONFIG):$(G21_DIR)/signoff
+
 signoff:
-	rm -rf build/kit build/synth build/equiv build/layout build/checks build/handoff build/signoff
+	rm -rf build/kit build/synth build/equiv build/layout build/checks build/handoff build/signoff build/eco \
+	    $(ECO12_DIR) $(ECO13_DIR) $(G20_DIR) $(G21_DIR)
 	$(MAKE) --no-print-directory synth equiv flow
+	$(MAKE) --no-print-directory eco-source eco-synth eco-layout
+	$(MAKE) --no-print-directory eco12-source eco12-layout
+	$(MAKE) --no-print-directory eco13-source eco13-synth eco13-layout
+	$(MAKE) --no-print-directory g20-source g20-synth g20-layout
+	$(MAKE) --no-print-directory g21-source g21-synth g21-layout
+	@echo "signoff: $(words $(signoff_runs)) sign-off runs, $(SIGNOFF_PARALLEL) at a time with $(SIGNOFF_JOBS) threads each"
+	@printf '%s\n' $(signoff_runs) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'config=$${0%%:*}; out=$${0#*:}; \
+	    start=$$(date +%s); signoff run $$config -j $(SIGNOFF_JOBS) --out $$out > $$out.log 2>&1; echo $$? > $$out.status; \
+	    echo "  $$config: $$(tail -1 $$out.log), $$(( $$(date +%s) - start )) s"' RUN
 	@status=0; \
-	$(SIGNOFF_RUN) --out build/signoff || status=1; \
+	for run in $(signoff_runs); do \
+	    out=$${run#*:}; test "$$(cat $$out.status 2>/dev/null)" = 0 || { echo "signoff: $${run%%:*} did not pass"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=build/signoff/parasitics || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco12-signoff || status=1; \
-	$(MAKE) --no-print-directory eco13-signoff || status=1; \
-	$(MAKE) --no-print-directory g20-signoff || status=1; \
-	$(MAKE) --no-print-directory g21-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_DIR=build/eco/handoff \
+	    HANDOFF_PARASITICS=$(ECO_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO12_FINAL) HANDOFF_DIR=$(ECO12_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(ECO12_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory eco12-spare-list || status=1; \
+	$(MAKE) --no-print-directory eco12-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO13_FINAL) HANDOFF_DIR=$(ECO13_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(ECO13_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory eco13-spare-list || status=1; \
+	$(MAKE) --no-print-directory eco13-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory g20-handoff || status=1; \
+	$(MAKE) --no-print-directory g20-spare-list || status=1; \
+	$(MAKE) --no-print-directory g20-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory g21-handoff || status=1; \
+	$(MAKE) --no-print-directory g21-spare-list || status=1; \
+	$(MAKE) --no-print-directory g21-power-after || status=1; \
+	$(MAKE) --no-print-directory g21-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2, 1.3, 2.0 or 2.1 failed"; \
 	exit $$status
