@@ -208,16 +208,19 @@ g21-equiv-2-0: $(G21_NETLIST) $(G20_SRC)/applied scripts/bypass_gates.py
 g21-power-after: $(G21_SRC)/applied $(G21_NETLIST)
 	$(call g21_power_analysis,$(G21_DESIGN),$(G21_NETLIST),$(G21_DIR)/signoff,$(G21_DIR)/power_2_1)
 
-# Read data between accesses
+# SRAM gates and read data between accesses
 # Release 2.0's bench runs on release 2.1's RTL in the simulator with a bound
-# module that makes each macro's read data unknown after every clk_core edge
-# that the gates hold back, as release 2.0's free-running macro clocks did in
-# the bench's SRAM model. Every run must pass. The check must fail on a copy
-# of the pilot unit that takes read data in the cycles after its read, which
-# the plain bench passes on release 2.1.
+# module that fails where a gate opens in a cycle without a port enable or
+# shift, or stays closed in one with, and that makes each macro's read data
+# unknown after every clk_core edge that the gates hold back, as release
+# 2.0's free-running macro clocks did in the bench's SRAM model. Every run
+# must pass. The check must fail on a copy of the pilot unit that takes read
+# data in the cycles after its read, which the plain bench passes on release
+# 2.1, and on a histogram SRAM gate held open, which sign-off's mutant draw
+# leaves alive.
 G21_POISON_DIR := $(G21_DIR)/sram_poison
 
-.PHONY: g21-sram-poison g21-sram-poison-fails
+.PHONY: g21-sram-poison g21-sram-poison-fails g21-sram-gates-fails
 
 # Run every bench run of design file $(1) on RTL folder $(2) with the bound
 # module in the simulator, logs in $(3); fail unless every run passes
@@ -257,3 +260,14 @@ g21-sram-poison-fails: $(G21_SRC)/applied
 	@grep -q "read of 1fa0 returned 000000xx" $(G21_POISON_DIR)/late_read_runs/smoke.log \
 	    || { echo "$@: the check failed, but not on the pilot memory read in smoke"; exit 1; }
 	@echo "$@: the check failed on the late read data capture, as it must"
+
+g21-sram-gates-fails: $(G21_SRC)/applied
+	@rm -rf $(G21_POISON_DIR)/held_open && mkdir -p $(G21_POISON_DIR)/held_open
+	cp $(G21_SRC)/rtl/*.sv $(G21_POISON_DIR)/held_open/
+	sed -i -e "s/^    assign access = p0_enable | p1_enable;$$/    assign access = 1'b1 | p1_enable;/" $(G21_POISON_DIR)/held_open/trk_sram_512x32.sv
+	@! cmp -s $(G21_SRC)/rtl/trk_sram_512x32.sv $(G21_POISON_DIR)/held_open/trk_sram_512x32.sv || { echo "$@: no gate enable to hold"; exit 1; }
+	$(call g21_poison_runs,$(G21_DESIGN),$(G21_POISON_DIR)/held_open,$(G21_POISON_DIR)/held_open_runs)
+	@test "$$(cat $(G21_POISON_DIR)/held_open_runs/failed)" -gt 0 || { echo "$@: the check passed a gate held open"; exit 1; }
+	@grep -q "u_hist.u_ram.u_poison: port clocks 1 1 at an edge with port enables 0 0" $(G21_POISON_DIR)/held_open_runs/smoke.log \
+	    || { echo "$@: the check failed, but not on the histogram SRAM's gate in smoke"; exit 1; }
+	@echo "$@: the check failed on the histogram SRAM gate held open, as it must"
