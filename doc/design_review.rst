@@ -1062,3 +1062,78 @@ so its result is unchanged. These raised no fault.
      - Add the expected figure and margin of each own check, and the
        macro pin insertion from P1.
      - Own checks on release 2.1's layout.
+
+Status of the release 2.1 findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fix below landed before release 2.1's fifth layout, which is the one
+signed off (``make g21-layout`` on the build inputs of commit c4e79ac, see
+the record *Release 2.1 power*). "Own checks" are ``make
+g21-signoff-checks`` and ``make g21-check-sram-clocks`` on that layout with
+its sign-off run's extraction and activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Change
+     - Run that covers it, and its result
+   * - P1
+     - The gates are moved onto their macro pins before detailed placement
+       (985f715). The tree is built with the gates set aside, so that it
+       reaches the macro pins as in release 2.0, and each gate is then put
+       on the net that feeds its pin's leaf buffer (9e2b4ac). The tree
+       stage stops if a macro pin is left on ``clk_distribution``. The own
+       clock check counts the macro pins among clk_core's sinks, and lists
+       each pin's insertion in its table.
+     - First layout: 1.143 ns of slew at count bank 0's clk1 (sign-off
+       electrical FAIL). Second: gates on their pins, but every register
+       0.35 to 0.45 ns later (3.125 ns derated at ss, crossings 0.517 ns,
+       own clock check FAIL). Fifth: own clock check PASS at ss and ff in
+       both modes, clk_core 2.558 to 2.800 ns derated at ss with the macro
+       pins among them, skew 0.242 ns, crossings -0.391 to +0.393 ns.
+   * - P2
+     - The reset bench watches the enables of all 17 gates in the RTL and
+       the netlist (dbd8cbb, fc6ab5c, 3ba728e).
+     - Own reset check on the fifth layout's netlist and the RTL: PASS, 17
+       enables known in 1,720 samples each. ``make
+       g21-check-reset-x-fails`` (the histogram clear without its reset)
+       fails on the histogram SRAMs' gates, as it must.
+   * - P3
+     - A second synthesis trial with power weighted and the workload's dump
+       read gates nothing either; both report enables on 307 bits only. The
+       plan states that cause and keeps register gating as the next lever
+       (4b757a2).
+     - The trials' gating notes (0 gates). Register gating was not needed:
+       the fifth layout draws 69.29 mW.
+   * - P4
+     - ``make g21-equiv-2-0`` proves a copy of release 2.1's netlist with
+       the 12 SRAM gates taken out equal to release 2.0's RTL, and the
+       netlist as built different at the 12 macro clock pins alone
+       (f94651b).
+     - Equivalent (exit 0) with the gates taken out; 12 points that differ,
+       all macro clock pins, as built.
+   * - P5
+     - The plan cites the bench runs and states the lost unknown read data.
+       ``make g21-sram-poison`` runs the locked bench with the read data
+       unknown after every edge that the gates hold back (81db56d).
+     - 12 of 12 bench runs in the simulator on release 2.1's RTL, and
+       sign-off's bench (15 of 15 items) and gate-level runs (24 of 24).
+       The read data check passes 12 of 12, and fails 5 runs on a pilot
+       unit that takes read data after its read, which the plain bench
+       passes on release 2.1 and fails on release 2.0.
+   * - P6
+     - The plan's figures are those of release 2.0's timing and the Liberty
+       (4b757a2).
+     - Sign-off slack on the fifth layout (see the record).
+   * - P7
+     - ``make g21-check-sram-clocks`` compares each macro clock pin's edges
+       in sign-off's activity with the workload's accesses (adff2d1,
+       b656c09). The plan states which faults show in power only.
+     - PASS on the fifth layout, all 12 pins within 1%; fails on release
+       2.0's activity at all 12 pins, as it must. Not done: a scan check
+       that sees the macro clocks toggle in a shift.
+   * - P8
+     - The plan's *Layout* table gives the expected own-check figures.
+     - Own checks on the fifth layout (see the record).
