@@ -33,6 +33,23 @@ gaggenau_trk_100mhz,setup_slack_ns,0.922713
 gaggenau_trk_100mhz,synth_cells,34790
 gaggenau_trk_100mhz,timed_endpoints,27851
 gaggenau_trk_100mhz,wire_length_um,2.41714e+06
+gaggenau_trk_100mhz_low_power,bench_dropped_photons,0
+gaggenau_trk_100mhz_low_power,bench_loop_latency_cycles,12
+gaggenau_trk_100mhz_low_power,bench_lost_photons,0
+gaggenau_trk_100mhz_low_power,bench_throughput_mphotons_s,100
+gaggenau_trk_100mhz_low_power,cell_area_um2,462891
+gaggenau_trk_100mhz_low_power,core_area_um2,4.38503e+06
+gaggenau_trk_100mhz_low_power,die_area_um2,4.4736e+06
+gaggenau_trk_100mhz_low_power,excepted_endpoints,8
+gaggenau_trk_100mhz_low_power,exceptions,8
+gaggenau_trk_100mhz_low_power,hold_slack_ns,0.153677
+gaggenau_trk_100mhz_low_power,max_delays_ns,5
+gaggenau_trk_100mhz_low_power,period_ns,10
+gaggenau_trk_100mhz_low_power,power_mw,69.2892
+gaggenau_trk_100mhz_low_power,setup_slack_ns,1.14627
+gaggenau_trk_100mhz_low_power,synth_cells,34814
+gaggenau_trk_100mhz_low_power,timed_endpoints,27880
+gaggenau_trk_100mhz_low_power,wire_length_um,2.2816e+06
 gaggenau_trk_eco1,bench_dropped_photons,0
 gaggenau_trk_eco1,bench_loop_latency_cycles,18
 gaggenau_trk_eco1,bench_lost_photons,0
