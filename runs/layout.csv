@@ -19,3 +19,6 @@ eco_1_1,eco_route,41421,455877,45.1,1.227,1.227,0.000,0.154,,0,extracted,
 eco_1_2,eco_spares,42087,461723,45.3,1.210,1.210,0.000,0.154,,0,extracted,
 g20_run_3,final,,,45.65,1.036,1.036,0.000,0.151,,,extracted,
 g20_v2,final,42552,466396,45.39,0.923,0.923,0.000,0.158,,0,extracted,
+g21_run_1,final,,,,,,,,,,extracted,
+g21_run_2,final,42909,470849,,1.030,1.030,0.000,0.140,,0,extracted,
+g21_run_5,final,42405,462891,45.31,1.146,1.146,0.000,0.154,,0,extracted,
