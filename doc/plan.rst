@@ -1023,7 +1023,7 @@ Levers
 
 SRAM clocks stopped between accesses. Each SRAM wrapper puts a clock gate
 in front of each clock pin, and both gates open in a cycle in which either
-port is selected. The macro then sees exactly the edges at which it is
+port is enabled. The macro then sees exactly the edges at which it is
 selected, plus the other port's edges in those cycles, so reads and writes
 are those of release 2.0. The saving is each macro's clock power times the
 share of edges without an access:
@@ -1100,15 +1100,17 @@ What the gates keep
 - Divided clocks. ``trk_clocks`` and its five gates are unchanged, so clk_cfg
   and clk_sym rise with every second and fourth clk_core edge from the first
   cycle after reset.
-- Skew and insertion. The new gates are sinks of the clk_core tree and drive
-  one macro pin each. The tree builder balances the time behind a gate
-  against the rest of the tree, and the tree stage stops with an error if a
-  gate is left on the trunk's net. The own clock check counts the macros'
-  clock pins among clk_core's sinks, so they are held to 3.0 ns of insertion
-  derated at ss and 0.6 ns of skew, and it lists each gate and macro pin.
-  If the builder only hung each gate from a leaf, a macro pin would come a
-  gate delay (0.23 to 0.34 ns at ss) after the leaves, about 2.85 to
-  2.97 ns derated on release 2.0's tree, which is close to the limit.
+- Skew and insertion. Each gate stands beside its macro pin and drives it
+  alone. The tree is built with the gates set aside, so that it reaches the
+  macro pins as release 2.0's does, and each gate then goes on the net that
+  feeds its pin's leaf buffer, so that its delay takes the place of the
+  leaf's. The tree stage stops with an error if a macro pin is left on the
+  trunk's net. The own clock check counts the macros' clock pins among
+  clk_core's sinks, so they are held to 3.0 ns of insertion derated at ss
+  and 0.6 ns of skew. Hung from the leaves themselves, the macro pins came
+  0.30 to 0.36 ns after the registers, up to 3.24 ns on the flow's estimate,
+  and with the gates in the tree the builder made every register 0.35 to
+  0.45 ns later (power record, layout runs).
 - Enable paths. The gate's latch takes the enable while the clock is low, so
   the selects, through one more OR, must set up at the gate's rising edge
   (0.26 to 0.44 ns of GATE setup at ss), a gate delay before the macro's pin
@@ -1145,9 +1147,12 @@ RTL change
      - Change and reason
    * - ``trk_sram_512x32.sv``, ``trk_sram_256x32.sv``, ``trk_sram_1024x8.sv``
      - Input ``scan_en``; gates ``u_gate_port0`` and ``u_gate_port1`` in front
-       of ``clk0`` and ``clk1``, both enabled when either port is selected,
+       of ``clk0`` and ``clk1``, both enabled when either port is enabled,
        with ``scan_en`` as test enable. Stops the macro clocks between
-       accesses.
+       accesses. The enable leaves ``test_mode`` out, because a constant
+       enable in shift mode makes the timer hold the gate's output at 0
+       although ``scan_en`` opens it. The selects keep ``test_mode``, so the
+       macros stay idle in test mode.
    * - ``trk_hist_engine.sv``, ``trk_packer.sv``, ``trk_pilot.sv``
      - Input ``scan_en``, passed to the SRAM wrapper.
    * - ``gaggenau_trk.sv``
@@ -1180,39 +1185,51 @@ Layout
 
 Release 2.1 is synthesized and laid out with release 2.0's flow and
 settings (``flow/grade_100mhz.mk``), with release 2.0's pins fixed, and
-carries release 2.0's spare plan. The gates are placed by the placer, between
-their macro pin and the enable logic. Nothing in the clock trunk or the
-divided clocks' gates changes. The own checks are release 2.0's, with two
+carries release 2.0's spare plan. Each gate is moved onto its macro pin
+before detailed placement, which places it beside the pin, and the tree is
+built as described under *What the gates keep*. Nothing in the clock trunk
+or the divided clocks' gates changes. The own checks are release 2.0's, with two
 additions: the reset check watches all 17 gates' enables from the reset on,
 and the SRAM clock check requires each macro clock pin to toggle, in
 sign-off's activity, twice for each clk_core edge with an access in the
 workload (within 1%).
 
+The last column gives release 2.1's signed-off layout, the fifth of its
+runs (record *Release 2.1 power*).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 2.0
      - Release 2.1, estimate
+     - Release 2.1, sign-off run
    * - Power at the workload, at tt (target 81.0 mW)
      - 90.09 mW
      - 69.8 mW
+     - 69.29 mW
    * - Synthesized cells
      - 34,790
      - about 34,810
+     - 34,814
    * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
      - +0.923, +0.158 ns
      - paths from the selects and read data lose up to 0.3 ns
+     - +1.146, +0.154 ns
    * - clk_core insertion at ss, derated (limit 3.0 ns), with the macro pins
      - 2.611 ns
      - under 2.97 ns, macro pins within 0.6 ns of the registers
+     - 2.800 ns, skew 0.242 ns
    * - Forwarded clocks at ss, no derate (cfg_clk_out, sym_clk_out)
      - 1.819, 2.020 ns
      - the same, since their gates and trunk do not change
+     - 1.883, 2.045 ns
    * - Utilization with spares (window 44.5% to 45.5%)
      - 45.39%
      - about 45.40%, with 0.1% to the top, which a fresh placement can use up
+     - 45.31%
    * - Scan chains, reset, pin order, feed points, density
      - pass
      - the same chains and lengths (no register changes), pass
+     - pass, chains of up to 742 flops
