@@ -915,3 +915,95 @@ ns, see the plan's *Closing the grade*), so a chip tree balanced to release
 1.3's arrivals must be balanced again to these.
 
 Release 1.3's freed gates above do not exist in the grade.
+
+Release 2.1, the grade at lower power
+-------------------------------------
+
+Release 2.1 is release 2.0 with the SRAM clocks stopped in the cycles
+without an access, and it takes release 2.0's slot in the chip's floorplan.
+``make g21-signoff`` (part of ``make signoff``) writes its views into
+``build/g21/handoff`` under release 2.0's names, with
+``gaggenau_trk_spares.csv``.
+
+What stays as in release 2.0: the outline, keep-out, every pin's shape and
+place and the pin order (sign-off's frozen check against release 2.0's final
+DEF), function, registers, ID (0x7472_6B03) and reset behaviour, the clocks
+and their periods, the port budgets, drivers and loads, the power grid, the
+macro places and the 666 spare cells of the same kinds and names.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Power at tt on the workload (18.0 mW of fixed SRAM power in both)
+     - 90.09 mW
+     - 69.29 mW, of it 7.86 mW in the SRAMs' clocks against 28.15 mW
+   * - Static IR drop at that power
+     - 0.252%
+     - 0.225%
+   * - SRAM clocks
+     - every clk_core edge
+     - only edges with an access on either port, through 12 clock gates
+       (sky130_fd_sc_hd__sdlclkp_4) beside the macro pins, with ``scan_en``
+       as test enable
+   * - Netlist, placement, clock tree, wiring
+     - the grade's (34,790 synthesized cells, 42,552 placed)
+     - release 2.1's own (34,814 synthesized, 42,405 placed)
+   * - Setup at ss, hold at ff (both modes)
+     - +0.923, +0.158 ns
+     - +1.146, +0.154 ns
+
+The clocks' arrivals after the ``clk_core`` pin's edge, from the own clock
+check on release 2.1's sign-off run (record *Release 2.1 power*). The macro
+clock pins count among clk_core's sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Arrival (ns)
+     - ss, no derate
+     - ss, derated
+     - ff, no derate
+     - ff, derated
+   * - ``clk_core`` sinks, mean
+     - 2.526
+     - 2.652
+     - 0.995
+     - 1.045
+   * - ``clk_core`` sinks, latest
+     - 2.666
+     - 2.800
+     - 1.030
+     - 1.082
+   * - clk_cfg registers, latest
+     - 2.637
+     - 2.768
+     - 0.993
+     - 1.043
+   * - clk_sym registers, latest
+     - 2.896
+     - 3.040
+     - 1.101
+     - 1.156
+   * - ``cfg_clk_out`` port
+     - 1.883
+     - 1.977
+     - 0.691
+     - 0.725
+   * - ``sym_clk_out`` port
+     - 2.045
+     - 2.147
+     - 0.764
+     - 0.802
+
+The forwarded clocks leave 23 to 64 ps later than in release 2.0 and the
+registers see their clocks up to 0.19 ns later, so a chip tree balanced to
+release 2.0's arrivals must be checked against these. The skew between
+``clk_core`` and each divided clock at crossing registers lies between
+-0.391 and +0.393 ns at ss.
