@@ -1003,7 +1003,7 @@ clock pins count among clk_core's sinks.
      - 0.802
 
 The forwarded clocks leave 23 to 64 ps later than in release 2.0 and the
-registers see their clocks up to 0.19 ns later, so a chip tree balanced to
+registers see their clocks 0.19 to 0.27 ns later, so a chip tree balanced to
 release 2.0's arrivals must be checked against these. The skew between
 ``clk_core`` and each divided clock at crossing registers lies between
 -0.391 and +0.393 ns at ss.
