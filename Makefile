@@ -1100,9 +1100,10 @@ g21-check-pin-order: $(G21_FINAL)/6_final.def
 	@cmp -s $(G21_CHECKS)/pin_order.csv doc/pin_order.csv || { echo "$@: the pin order differs from doc/pin_order.csv"; exit 1; }
 	@echo "$@: the pin order is release 1.3's"
 
-# CI: release 2.1's sources, then its lock, design, bench and mutants
+# CI: release 2.1's sources and the bench 2.1 test patch, then its lock,
+# design, bench and mutants
 g21-ci-signoff:
-	$(MAKE) --no-print-directory g21-source
+	$(MAKE) --no-print-directory g21-source g21-tests-patch-check
 	signoff run $(G21_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(G21_DIR)/ci-signoff
 
 # CI: release 2.1's synthesis to global placement, the placed gates, the
