@@ -6,7 +6,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Move each macro's clock gate onto its macro's clock pin, for the
 # legalizer to place beside it. The placer leaves such a gate between its
-# enable logic and the pin, and a gate 500 um from its pin gave 1.14 ns of
+# enable logic and the pin, and a gate 700 um from its pin gave 1.14 ns of
 # clock slew at the pin.
 set block [ord::get_db_block]
 set moved_gates 0
