@@ -101,8 +101,10 @@ check: rtl-lint synth equiv early
 # starts from the one before. The six sign-off runs then go SIGNOFF_PARALLEL
 # at a time with SIGNOFF_JOBS threads each. The hand-off views and own checks
 # follow one release at a time, because they take each run's parasitics and
-# some checks write shared folders.
-SIGNOFF_PARALLEL ?= 3
+# some checks write shared folders. Three runs side by side with a long bench
+# run beside them ran the machine out of memory, and the router's checker of
+# one run was killed.
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 4
 signoff_runs = $(CONFIG):build/signoff $(ECO_CONFIG):build/eco/signoff $(ECO12_CONFIG):$(ECO12_DIR)/signoff \
 	$(ECO13_CONFIG):$(ECO13_DIR)/signoff $(G20_CONFIG):$(G20_DIR)/signoff $(G21_CONFIG):$(G21_DIR)/signoff
