@@ -79,14 +79,13 @@ after two minutes, and commit 2698cee runs the chain as one job.
 Release 2.1's steps
 -------------------
 
-Release 2.1's steps, ``g21-ci-signoff`` and ``g21-ci-flow``, are not yet in
-CI, so the runs below have 13 steps. Once release 2.1 has its
-``g21-source``, ``g21-ci-signoff`` and ``g21-ci-flow`` targets, you add them
-by appending the two names to ``CI_STEPS``. ``g21-ci-flow`` then joins the
+Runs A and B below were made before release 2.1's steps, ``g21-ci-signoff``
+and ``g21-ci-flow``, were in CI, so they have 13 steps. The two were then
+added by appending their names to ``CI_STEPS``. ``g21-ci-flow`` joins the
 chain after the kit views and the sources, ``g21-ci-signoff`` starts first
 among the sign-off steps, and ``g21-source`` is made with the other sources.
-If the new steps take as long as the grade's did in run A (520 s and
-103 s), CI should take about 12 minutes. This has not been run.
+From run A's step times CI was expected to take about 12 minutes; the run in
+section *With release 2.1's steps* took 11 minutes 49 seconds.
 
 Runs on commit 2698cee
 ----------------------
@@ -250,6 +249,66 @@ commands among them. Sign-off's bench build ran with ``-j 3``, and
 afterwards, showed 7 threads of the simulator. Which tool made each of the other
 bursts was not looked for.
 
-The logs, the step logs and the samples are in ``/var/cache/gtrk/ci21_logs``.
-Not run: CI with release 2.1's steps, and CI on a machine with no other
-work.
+The logs, the step logs and the samples of runs A and B were kept outside
+the repository and are not part of this record.
+
+With release 2.1's steps
+------------------------
+
+Commit c798ff6 adds ``g21-ci-signoff`` (release 2.1's sources, the check of
+the bench 2.1 test patch against the model, and sign-off's lock, design,
+bench and mutants checks) and ``g21-ci-flow`` (release 2.1's synthesis, its
+layout to global placement, the floorplan check and the early check) to
+``CI_STEPS``, the second in the flow chain. ``env HOME= bash .ci/run`` ran
+in a fresh clone of c798ff6 with an empty build folder, from 04:18 to 04:30,
+while the project's folder and the release's clone ran nothing:
+
+::
+
+  15 passed, 0 failed, 703 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Step
+     - Seconds
+     - From (s)
+     - To (s)
+   * - ``g21-ci-signoff``
+     - 634
+     - 2
+     - 636
+   * - ``g20-ci-signoff``
+     - 507
+     - 2
+     - 509
+   * - ``eco13-ci-signoff``
+     - 295
+     - 2
+     - 297
+   * - ``eco12-ci-signoff``
+     - 234
+     - 297
+     - 531
+   * - ``eco-ci-signoff``
+     - 207
+     - 437
+     - 644
+   * - ``ci-signoff``
+     - 194
+     - 509
+     - 703
+   * - chain: ``synth``, ``equiv``, ``early``, ``ci-flow``, ``ci-checks``,
+       ``g20-ci-flow``, ``g21-ci-flow``
+     - 14, 23, 26, 123, 51, 101, 95
+     - 3
+     - 437
+   * - ``rtl-lint``, ``model-test``
+     - 2, 33
+     - 531
+     - 566
+
+The whole run, with the package installation, took 709 s (11 minutes 49
+seconds) of wall time, against 22 to 27 minutes for release 2.0's CI of 13
+steps in turn. ``g21-ci-signoff`` sets the length.
