@@ -120,6 +120,11 @@ base. Each ``drop_count`` ended with::
     TDC_DROPPED 4026531840
     BENCH PASS
 
+``make g21-bench-input-release-2.1`` (commit c4e79ac's build) runs the same
+cases on release 2.1's RTL at 10 ns: the twelve runs passed sign-off's bench
+(15 of 15 items), and ``drop_count`` passed in 1,086 s with the same closing
+counts.
+
 No new case fails on released RTL, so no bug in a released design was found
 and no miss is listed. The six long runs shared the machine with the twelve,
 one thread each, and sign-off reported 45 to 52 s for the twelve runs. In
