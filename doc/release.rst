@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at lower power: the same function, registers, ID
+(0x7472_6B03), reset values, ports, clocks, port budgets and throughput,
+with the SRAM clocks stopped in the cycles without an access. It draws
+69.29 mW at tt on the workload against release 2.0's 90.09 mW (target
+81.0 mW), signed off with ``signoff/gaggenau_trk_100mhz_low_power.toml``.
+It drops into release 2.0's slot: outline, keep-out, pin shapes, pin places
+and pin order are release 2.0's, which sign-off's frozen check compares with
+release 2.0's final DEF. Releases 1.0 to 1.3 and 2.0 build as released:
+their final DEFs equal the reference build's (``make check-release-defs``).
+The release is commit RELEASE_COMMIT (tag ``release-2.1``); its build inputs
+are those of commit 086c53c, on which the release's ``make signoff`` ran,
+and the commits between add records, documents and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it brings
+   * - SRAM clock gates (``eco/rtl_2_1.patch``)
+     - a gate in front of each macro clock pin in the three SRAM wrappers,
+       both gates of a macro open in each cycle with either port enabled,
+       ``scan_en`` as test enable: 20.3 mW less in the SRAMs
+   * - the gates in the layout
+     - each gate moved onto its macro pin before detailed placement, and
+       set aside while the tree is built, then put on the net that feeds
+       its pin's leaf buffer (``flow/detail_place_hook.tcl``,
+       ``flow/clock_tree.tcl``, ``flow/cts_hook.tcl``), so that clk_core's
+       tree stays as release 2.0's
+   * - own checks
+     - the reset check watches all 17 gates' enables, the SRAM clock check
+       compares each macro pin's edges with the workload's accesses, and the
+       SRAM check runs the locked bench with each gate's output checked
+       against its enables and the read data unknown between accesses
+   * - proofs
+     - the netlist equal to release 2.1's RTL, and with the 12 gates taken
+       out equal to release 2.0's RTL (``make g21-equiv``, ``g21-equiv-2-0``)
+   * - bench 2.1 cases (``eco/tests_2_1.patch``)
+     - input-stage cases for release 2.0's open survivors (late pilot photon
+       counted as a hit, ``pilot_in`` stuck at 1, ``DROPPED`` bits 24 to 28
+       in the long run ``drop_count``); all pass on releases 1.0 to 2.0
+   * - CI
+     - the steps run side by side, four at a time, with release 2.1's
+       steps added
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make g21-source`` applies ``eco/rtl_2_1.patch`` on release 2.0's patched
+sources under ``build/g21/src``, ``make g21-synth`` synthesizes them at
+10 ns, ``make g21-layout`` lays release 2.1 out with the grade's settings
+and adds the spares, and ``make g21-signoff`` builds, signs off, writes the
+views into ``build/g21/handoff`` with the spare list, analyses the power and
+runs the own checks. Release 2.0's layout must be built first, because the
+frozen check reads its final DEF. ``make signoff`` builds all six releases.
+
+Results
+~~~~~~~
+
+``make signoff`` on 086c53c in a fresh clone: SIGNOFF PASS for releases 1.0
+to 1.3 and 2.0, all own checks passed on every layout, all views written,
+and the five released final DEFs reproduced. Release 2.1's run in it ended
+with one item of the routing check killed for memory (exit -9), every other
+check passing; ``make g21-signoff`` alone on the same build and ``signoff
+run signoff/gaggenau_trk_100mhz_low_power.toml --release`` both gave SIGNOFF
+PASS (record *Release 2.1 sign-off*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Power at tt on the workload
+     - 90.09 mW
+     - 69.29 mW
+   * - Setup at ss, hold at ff
+     - +0.923, +0.158 ns
+     - +1.146, +0.154 ns
+   * - clk_core insertion at ss, derated; skew
+     - 2.611 ns; 0.230 ns
+     - 2.800 ns; 0.242 ns
+   * - Utilization with spares
+     - 45.39%
+     - 45.31%
+
+Open items:
+
+- Seeds 26 and 27 of the ``trk_input`` aimed draws stay below sign-off's
+  bar, with only equivalent or unreachable survivors.
+- Sign-off's draw on release 2.1 leaves ``read_hit``, ``pilot_in`` stuck at
+  1 (caught by the bench 2.1 cases) and a gate held open (caught by the own
+  SRAM check) alive.
+- The locked bench no longer sees read data taken between accesses, which
+  the own SRAM check covers.
+
 Release 2.0
 -----------
 
