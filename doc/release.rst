@@ -13,7 +13,7 @@ It drops into release 2.0's slot: outline, keep-out, pin shapes, pin places
 and pin order are release 2.0's, which sign-off's frozen check compares with
 release 2.0's final DEF. Releases 1.0 to 1.3 and 2.0 build as released:
 their final DEFs equal the reference build's (``make check-release-defs``).
-The release is commit RELEASE_COMMIT (tag ``release-2.1``); its build inputs
+The release is commit 49100f2 (tag ``release-2.1``); its build inputs
 are those of commit 086c53c, on which the release's ``make signoff`` ran,
 and the commits between add records, documents and CI.
 

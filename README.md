@@ -20,7 +20,7 @@ Specification: [doc/plan.rst](doc/plan.rst); ports and registers:
 Release 2.1 is release 2.0 (the 100 MHz grade) at lower power: the same
 function, registers, ID, clocks and pins, with a clock gate in front of each
 SRAM clock pin, so the macros are clocked only in cycles with an access.
-Release 2.1 is commit RELEASE_COMMIT (tag `release-2.1`); release 2.0 is
+Release 2.1 is commit 49100f2 (tag `release-2.1`); release 2.0 is
 commit 86cd4a6. `make signoff` on commit 086c53c built releases 1.0 to 1.3,
 2.0 and 2.1 from a fresh clone with an empty build folder: **SIGNOFF PASS**
 for five, all own checks passed on each layout, and the released final DEFs
