@@ -14,8 +14,11 @@ and pin order are release 2.0's, which sign-off's frozen check compares with
 release 2.0's final DEF. Releases 1.0 to 1.3 and 2.0 build as released:
 their final DEFs equal the reference build's (``make check-release-defs``).
 The release is commit 49100f2 (tag ``release-2.1``); its build inputs
-are those of commit 086c53c, on which the release's ``make signoff`` ran,
-and the commits between add records, documents and CI.
+are those of commit 086c53c, on which the release's ``make signoff`` ran.
+The commits between add records, documents and CI, set ``make signoff`` to
+two sign-off runs side by side, add a make target for the bench 2.1 cases
+on release 2.1's RTL, and correct one comment line in
+``flow/detail_place_hook.tcl``.
 
 .. list-table::
    :header-rows: 1
