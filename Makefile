@@ -315,7 +315,7 @@ clean:
 POWER_DIE ?= 2330 1920
 POWER_DEF ?= build/layout/6_final.def
 POWER_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-POWER_CONFIG := signoff/gaggenau_trk_settings.toml
+POWER_CONFIG := signoff/gaggenau_trk_sources.toml
 power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(POWER_DIE)
 power_dir := build/checks/power_sources
 
@@ -480,6 +480,7 @@ $(G20_SRC)/applied: $(ECO13_SRC)/applied $(G20_PATCHES)
 
 -include eco/tests_2_0.mk
 -include eco/tests_2_1.mk
+-include eco/tests_3_0.mk
 
 # Synthesis and layout of release 2.0
 include tools/grade.mk

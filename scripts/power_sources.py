@@ -292,7 +292,7 @@ def check_def(path, straps, die, committed):
 
 def main():
     parser = argparse.ArgumentParser(description="Write or check the met5 feed points of the sign-off configuration.")
-    parser.add_argument("--config", default="signoff/gaggenau_trk_block.toml")
+    parser.add_argument("--config", default="signoff/gaggenau_trk_sources.toml")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--floorplan", default="flow/floorplan.py", help="the floorplan generator")
     parser.add_argument("--tech-lef", required=True)

@@ -1,6 +1,6 @@
 # gaggenau_trk sign-off configuration
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "design.json"
 
 # Views of the implementation. The layout's own database is not readable by

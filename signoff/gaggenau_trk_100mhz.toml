@@ -1,7 +1,7 @@
 # gaggenau_trk release 2.0 sign-off configuration: the 100 MHz grade of
 # release 1.3, laid out afresh
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_settings.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_settings.toml"]
 design = "eco/design_2_0.json"
 
 # The layout is the grade's own, from the synthesis that equivalence takes

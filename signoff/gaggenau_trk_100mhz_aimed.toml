@@ -1,6 +1,6 @@
 # gaggenau_trk release 2.0 mutant draws aimed at the register file and the pilot logic, on bench 2.0 at the grade's 10 ns
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design_2_0.json"
 
 # Only design, bench and mutants are run with this file, so the layout views

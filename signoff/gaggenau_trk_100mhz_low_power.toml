@@ -1,6 +1,6 @@
 # gaggenau_trk release 2.1 sign-off configuration: release 2.0 at lower power
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_settings.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_settings.toml"]
 design = "eco/design_2_1.json"
 
 # The layout is release 2.1's own, from the synthesis that equivalence takes

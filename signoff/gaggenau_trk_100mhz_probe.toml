@@ -2,7 +2,7 @@
 # with the grade's constraints (clk_core at 10.0 ns). Only the timing group
 # is run with it (make grade-probe); it signs nothing off.
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_settings.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_settings.toml"]
 design = "eco/design_1_3.json"
 
 [vars]

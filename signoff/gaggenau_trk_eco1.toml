@@ -1,6 +1,6 @@
 # gaggenau_trk release 1.1 sign-off configuration (ECO on release 1.0)
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design.json"
 
 # The layout keeps release 1.0's multipliers in the loop filter, and their

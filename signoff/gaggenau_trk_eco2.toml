@@ -1,6 +1,6 @@
 # gaggenau_trk release 1.2 sign-off configuration (spare cells on release 1.1)
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design_1_2.json"
 
 # Equivalence reads release 1.1's multipliers, as in release 1.1

@@ -1,7 +1,7 @@
 # gaggenau_trk release 1.3 sign-off configuration (metal-only change on
 # release 1.2's spare cells)
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design_1_3.json"
 
 # Equivalence reads release 1.1's multipliers, as in releases 1.1 and 1.2

@@ -1,6 +1,6 @@
 # gaggenau_trk release 1.3 mutant draws aimed at the input stage
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design_1_3.json"
 
 # Only design, bench and mutants are run with this file, so the layout views

@@ -1,6 +1,6 @@
 # Metal-only trial on release 1.2's spares (make eco12-spare-trial)
 
-include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk.limits.toml", "signoff/gaggenau_trk_sources.toml", "signoff/gaggenau_trk_block.toml"]
 design = "eco/design_1_2.json"
 
 [files]
