@@ -226,6 +226,8 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - 0x7472_6B03
      - Block identifier and version: 0x7472_6B03 from release 1.3,
        0x7472_6B02 in releases 1.1 and 1.2, 0x7472_6B01 in release 1.0.
+       The four-hypothesis derivative (release 3.0) reads 0x7472_6B04 (see
+       "Four hypotheses").
    * - 0x004
      - ``CONTROL``
      - RW
@@ -415,6 +417,43 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
 Addresses of hypotheses not built (``h >= HYPOTHESES``) and every address not
 listed give SLVERR, and reads from them return 0. Writes to read-only
 registers are ignored and return OKAY. Writes to the slot counts give SLVERR.
+
+Four hypotheses
+~~~~~~~~~~~~~~~
+
+Release 3.0 is the same block built with four hypotheses. Everything on this
+page holds for it with *h* from 0 to 3, and it differs from releases 1.0 to
+2.1 only in these rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.0 to 2.1
+     - Release 3.0
+   * - ``HYPOTHESES``
+     - 3
+     - 4
+   * - ``ID`` reset value
+     - 0x7472_6B01 to 0x7472_6B03
+     - 0x7472_6B04
+   * - ``CONTROL.track_hyp``
+     - 0 to 2 are tracked, 3 to 7 are taken as 0
+     - 0 to 3 are tracked, 4 to 7 are taken as 0
+   * - ``STATUS.overrun``
+     - [10:8], [11] reads 0
+     - [11:8]
+   * - Addresses 0x160 to 0x170 (hypothesis 3)
+     - SLVERR, reads return 0
+     - ``INV_OFFSET[3]``, ``PEAK[3]``, ``PEAK_COUNT[3]``, ``TOTAL[3]``,
+       ``OUT_OF_WINDOW[3]``
+   * - Addresses 0x180 to 0x1FC (hypotheses 4 to 7)
+     - SLVERR, reads return 0
+     - SLVERR, reads return 0, writes change nothing
+   * - clk_core
+     - 90 MHz (releases 2.0 and 2.1: 100 MHz)
+     - 90 MHz
 
 Configuration that the photon path uses (``track_hyp``, ``pilot_len``,
 ``INV_OFFSET``, the three ``*_INIT`` values) is copied into the clk_core

@@ -1233,3 +1233,343 @@ runs (record *Release 2.1 power*).
      - pass
      - the same chains and lengths (no register changes), pass
      - pass, chains of up to 742 flops
+
+Four-hypothesis derivative
+--------------------------
+
+Release 3.0 is the tracker with four slot-width hypotheses, for links whose
+slot width is less certain. It runs clk_core at 90 MHz with release 1.3's
+time base and keeps release 2.1's SRAM clock gates, so it has four mappers,
+four histogram engines and seven SRAMs (four 512 x 32, one 1024 x 8, two
+256 x 32). It is laid out in an outline of its own. Ports, the register map
+and the cycle behaviour are those of releases 1.3 to 2.1 with *h* running to
+3 (see the interface page, section "Four hypotheses").
+
+RTL
+~~~
+
+The derivative's RTL is release 2.1's with ``eco/rtl_3_0.patch``, applied by
+make to a copy under ``build/h4/src``. The patch changes three values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Value
+     - Release 2.1
+     - Release 3.0
+     - Reason
+   * - ``HYPOTHESES`` (top)
+     - 3
+     - 4
+     - the derivative's purpose
+   * - ``CYCLE_TICKS`` (top)
+     - 1,000
+     - 1,111
+     - the time count steps one clk_core period of 11.111 ns in TDC units,
+       as releases 1.0 to 1.3
+   * - ``BLOCK_ID`` (register file)
+     - 0x7472_6B03
+     - 0x7472_6B04
+     - software tells the derivative apart
+
+Nothing else is needed. Every unit takes ``HYPOTHESES`` as a parameter: the
+mappers and engines are generated for each *h*, the pilot unit selects the
+tracked hypothesis among all of them, the input stage's offset copy runs to
+``HYPOTHESES - 1``, and the register file decodes the hypothesis pages and
+``STATUS.overrun`` from it. The SRAM wrappers and their gates are
+instantiated once for each engine, so the fourth histogram SRAM gets its two
+gates with the others.
+
+Size
+~~~~
+
+Synthesis at 11.111 ns gives 39,520 cells, seven of them the SRAMs and 6,893
+registers (``make h4-synth``; the synthesis estimate meets the clock with
+0.02 ns to spare). The counting build keeps the units apart (``make
+h4-counts``). It builds a repeated unit once for all its places, so each
+mapper counts the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Unit
+     - Cells
+     - Instances
+   * - ``trk_slot_mapper``
+     - 3,691
+     - 4
+   * - ``trk_hist_engine`` with its SRAM wrapper and gates
+     - 1,242 to 1,274
+     - 4
+   * - ``trk_loop_filter``
+     - 9,802
+     - 1
+   * - ``trk_packer`` with two SRAM wrappers
+     - 3,137
+     - 1
+   * - ``trk_nco``
+     - 2,484
+     - 1
+   * - ``trk_axi_regs``
+     - 2,426
+     - 1
+   * - ``trk_input``
+     - 1,885
+     - 1
+   * - ``trk_pilot`` with its SRAM wrapper
+     - 1,652
+     - 1
+   * - ``trk_clocks`` and top-level glue
+     - 224
+     - 1
+   * - Total, units kept apart
+     - 41,393
+     -
+
+The flat netlist has 39,513 standard cells, 4,513 (13%) above the
+requirements' estimate of 35,000 cells at four hypotheses and 4,699 above
+release 2.1's 34,814. One hypothesis costs a mapper and an engine, about 4,950 cells kept
+apart, of which the flat build saves some at the unit boundaries. The
+count is neither padded nor cut: the estimate's 35,000 was near the
+three-hypothesis build, and the loop filter alone is 6,800 cells above the
+first plan's 3,000 (see the trial synthesis record). The placed design will
+hold about 47,000 instances with taps, repair buffers and spares.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from the netlist by the rule of the three-hypothesis
+plan (section Floorplan), which ``flow/floorplan.py`` applies: macro rows
+with 70 um channels, the width of the widest row, and the lowest height at
+which SRAMs, cells at their scan size with a tenth for repair, and taps fill
+at most 45% of the core less the keep-out.
+
+The fourth histogram SRAM joins the pilot SRAM at the west end of the south
+row, so the south row holds four macros and sets the width: 455.3 + 683.1 +
+2 x 479.78 um of macros and five channels make 2,447.96 um, so the die is
+2,450 um wide. The north row keeps the first three histogram SRAMs (2,329.3
+um). The smallest die that holds both rows is again 1,700 um high, and the
+estimate reaches 45% at 2,150 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Area (mm2)
+   * - Core 2,429.72 x 2,127.04 um less the keep-out's 0.083 mm2
+     - 5.085
+   * - Macros, seven
+     - 1.723
+   * - Standard cells, 39,513 of them, each flop at its scan twin's size
+     - 0.464
+   * - Timing repair in global placement, a tenth of the cells
+     - 0.046
+   * - Taps, one for every 28 um of row
+     - 0.055
+   * - Total, 45.0% of 5.085 mm2
+     - 2.288
+
+The die is 2,450 x 2,150 um (5,267,500 um2), an outline ratio of 1.14,
+inside 1 to 1.25. This area is the ``die_area_um2`` goal of the derivative's
+sign-off configuration until the RTL is frozen. A four-macro north row
+(3,082 um) would need a die at least 2,466 um high for the ratio, 7.6 mm2 at
+about 30% utilization, so it was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Row
+     - Lower edge y (um)
+     - Orientation
+     - Macros west to east (x of lower-left, um)
+   * - south
+     - 230
+     - R0
+     - pilot 70, hist 3 595.3, count bank 0 1,350.44, count bank 1 1,900.22
+   * - north
+     - 1,350
+     - MX
+     - hist 0 70, hist 1 823.1, hist 2 1,576.2
+
+The rows follow the data flow. The timestamps enter on the west edge and
+reach the input stage there. The four mappers feed the pilot unit, whose
+SRAM stands at the west end of the south row, and their own engines. Hist 3
+stands beside the pilot SRAM, and hists 0 to 2 stand in the north row, so
+every histogram SRAM's read-data edge faces the central band, where the
+mappers, the pilot unit, the NCO and the loop filter are placed. The count
+banks stand together at the east end of the south row, beside the decoder
+pins that the packer drives, below the keep-out. The south band of 220 um
+below the south row holds the AXI slave and register file above their pins.
+The north row hangs below the keep-out and drops from y 1,360 to 1,350 um so
+that its edges clear the met5 straps (section Floorplan), which leaves a
+central band of 673.5 um, 230 um more than at three hypotheses.
+
+Pins
+~~~~
+
+The pins keep the edges of the three-hypothesis block: the timestamps,
+``tdc_valid`` and ``tdc_drop`` on the west edge on met3, the decoder output,
+``sym_clk_out`` and ``rst_sym_n`` on the east edge below the keep-out (y 10.9
+to 1,780 um) on met3, AXI4-Lite, ``cfg_clk_out`` and scan on the south edge
+on met2, and ``clk_core`` and ``rst_n`` on the north edge at x 2,119.7 and
+2,099.7 um, 30 and 50 um west of the keep-out. ``scan_clk`` enters the south
+edge at x 1,314.2 um below the channel between hist 3 and bank 0. The pin
+placer orders each group along its edge by the cells that the pins meet,
+as at three hypotheses. The order is fixed from the final layout in
+``doc/pin_order_h4.csv``, which the chip integration takes and the pin order
+check holds the layout to.
+
+The edges hold the 274 pins easily: 37 on the 2,127 um west edge, 102 on
+the 1,770 um east stretch, 131 on the 2,430 um south edge and 2 on the north
+edge, against a met2 or met3 pitch of 0.46 or 0.68 um.
+
+Clocks
+~~~~~~
+
+The clock structure is the three-hypothesis one (section Floorplan): the
+mux2i_4 root beside the pin, a trunk of clkinv_16 repeaters west along the
+north band, down the channel between hist 1 and hist 2 and on to the
+distribution point at (1,400, 1,013) um in the middle of the central band,
+the divided clocks' gates fed from the trunk's last net, and the SRAM gates
+moved onto their macro pins and put back on the net that feeds each pin's
+leaf buffer after the tree is built (section Layout of release 2.1).
+
+The trunk is 1,842 um long, 234 um more than at three hypotheses. With the
+850 um span bound the rule that the inversions must come to an even count
+would give it five repeaters, about 0.56 ns more at ss (0.28 ns a stage,
+clock insertion record). The bound is therefore 950 um, which keeps three
+repeaters 921 um apart. A span of double-width met3 and met4 of that length
+adds about 0.02 ns of wire delay to its stage. At three hypotheses the bound
+gives the same two spans and sites, so the released floorplans do not change.
+
+The tree builder works with release 2.0's skew bound of 0.3 ns, because the
+0.15 ns bound of release 1.0 spent latency on balancing (section Closing the
+grade). In release 2.1's sign-off run clk_core's registers are clocked 2.558
+to 2.76 ns after the pin at ss with the late derate, and its latest pin is a
+count bank's macro clock pin behind its gate at 2.800 ns. The derivative's
+trunk adds about 0.02 ns. Its tree spans a die 5% wider and 12% taller, with
+the north row 230 um farther from the distribution point. If that costs the
+tree one more level, about 0.25 ns at ss, clk_core's latest pin lands at
+about 3.07 ns, and otherwise near 2.85 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - clk_core at ss, derated (limit 3.0 ns)
+     - Release 2.1
+     - Release 3.0, estimate
+   * - Registers, earliest to latest
+     - 2.558 to 2.76
+     - 2.58 to 3.03
+   * - Latest pin, a macro clock pin behind its gate
+     - 2.800
+     - 2.82 to 3.07
+
+The insertion limit is the plan's main clock risk. If the clock tree stage reads
+over 2.9 ns derated on placement parasitics, you first look at whether the
+latest register sits at the far end of a tree branch or beside the
+distribution point (padded to balance); the distribution point can then
+move toward the registers' middle, or the tree's leaf clusters grow. The
+divided clocks' gates follow the 500 um rule of ``CLOCK_GATE_FAR``, so the
+crossing skew stays within the limit as at three hypotheses. The skew limits
+are 0.6 ns in a domain and 0.5 ns at every crossing flop, at ss and ff, and
+the divided clocks' insertion limit is 3.5 ns.
+
+Timestamp fan-out
+~~~~~~~~~~~~~~~~~
+
+The stage-1 timestamp ``u_input.in_ts`` is registered once, beside the TDC
+pins. Each mapper registers its own copy at stage 2: the difference from the
+epoch (``diff``) and the inverse with its offset (``inverse``), selected by
+``t_end``. These stage-2 registers are placed by the placer among the
+mapper's adders, between the input stage and its engine, and the mapper's
+pipeline carries the position on toward the engine's SRAM. The fan-out of
+``in_ts``, ``in_accept`` and the NCO's ``epoch``, ``inv`` and ``t_end`` to
+four mappers is thus one register stage. At 90 MHz release 1.3's worst class
+of this kind (``u_nco.t_end`` to the mappers' ``diff`` and ``inverse``) had
+1.23 ns of slack with three mappers over the west half of the die. The fourth
+mapper, toward hist 3, and hist 2 at the east end of the north row add about
+1 mm of buffered wire at the far end, about 0.5 ns at ss, which leaves about
+0.7 ns against the bar of 0.30 ns. If global placement shows this class
+under 0.6 ns, ``t_end`` and the epoch get a register copy for each mapper,
+which keeps the cycle behaviour and is proved by equivalence.
+
+Power grid and IR
+~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's (``flow/pdn.tcl``): met1 rails, met4 stripes at
+27.14 um, met5 straps at 27.2 um that are the block's supply pins, and met5
+over the SRAMs tied to their met4 supply pins. The chip feeds every met5
+strap 1 um inside its west and east ends, and the straps above the keep-out's
+lower edge (y 1,850 um) from the west alone. The derivative's feed points are
+generated for its outline into ``signoff/gaggenau_trk_h4_sources.toml``
+(``make h4-power-sources``).
+
+Sign-off's IR analysis takes 4 mW for each 512 x 32 SRAM and 2 mW for each
+other macro, 22 mW for the seven, against 18 mW at three hypotheses. Of
+release 2.1's 69.29 mW at tt on the workload, 43.42 mW is cells and clock
+network and 7.86 mW the SRAM clock pins behind their gates (power record of
+release 2.1). Scaled by 0.9 for the clock and by 1.15 for the registers, the
+cells draw about 44.9 mW, and the SRAM clock pins with a fourth histogram
+SRAM about 8.5 mW, so the derivative draws about 75.4 mW. The power per area
+falls by 8% and the straps are 5% longer, so the static drop is estimated at
+about 0.23% (release 2.1: 0.224%, limit 3%).
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Scan stitching makes eight chains, each domain on chains of its own where
+that keeps them balanced, about 870 flops a chain for 6,893 registers,
+against 742 at three hypotheses. The scan check also requires every macro
+clock pin to toggle in the shift with ``scan_en`` high, since the SRAM gates'
+test enable is ``scan_en``.
+
+The derivative carries release 2.1's spare plan: the 15 clusters of release
+1.2, 666 cells, each at a target beside the registers that it serves in the
+derivative's own placement (``eco/spare_logic_2_0.csv``). The utilization
+with spares must stay in the window of 44.5% to 45.5%.
+
+Targets and estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off (``signoff/gaggenau_trk_h4.toml``) holds the derivative to its own
+limits (those of the three-hypothesis block without its outline), the
+outline above, setup slack of at least 0.30 ns and hold slack of at least
+0.10 ns, in both modes at ss, tt and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.1 (sign-off run)
+     - Release 3.0, estimate
+   * - Synthesized standard cells
+     - 34,814
+     - 39,513
+   * - Outline
+     - 2,330 x 1,920 um
+     - 2,450 x 2,150 um
+   * - Utilization with spares (window 44.5% to 45.5%)
+     - 45.31%
+     - about 45.1%
+   * - Power at the workload, at tt
+     - 69.29 mW at 100 MHz
+     - about 75 mW at 90 MHz
+   * - Static IR drop (limit 3%)
+     - 0.224%
+     - about 0.23%
+   * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
+     - +1.146, +0.154 ns at 10 ns
+     - about +0.7 ns (the fan-out above), +0.15 ns
+   * - clk_core insertion at ss, derated (limit 3.0 ns)
+     - 2.800 ns
+     - 2.82 to 3.07 ns
+   * - Throughput, loop latency
+     - 100 M photons/s, 12 cycles
+     - 90 M photons/s, 12 cycles

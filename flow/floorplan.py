@@ -66,11 +66,14 @@ REPAIR_GROWTH = 0.10
 CLOCK_PIN_OFFSET = 30.0
 RESET_PIN_OFFSET = 20.0
 DISTRIBUTION_X = 1400.0
-TRUNK_SPAN_MAX = 850.0
+TRUNK_SPAN_MAX = 950.0
 
 # The root mux and the trunk repeaters invert, since a single stage is faster
 # at ss than the two of a buffer. The trunk's wire costs little against a
 # stage, so its spans are long, and the inversions must come to an even count.
+# A span of up to 950 um keeps the four-hypothesis trunk (1,842 um) at three
+# repeaters, as the three-hypothesis one; at 850 um the parity rule would
+# give it five, about 0.56 ns more at ss.
 TRUNK_MUX = "sky130_fd_sc_hd__mux2i_4"
 TRUNK_MUX_INVERTS = True
 TRUNK_BUFFER = "sky130_fd_sc_hd__clkinv_16"
