@@ -57,3 +57,102 @@ $(H4_EQUIV_DIR)/equiv.passed: $(H4_NETLIST) tools/eqcheck.yaml.in
 	    grep -E "Verdict" eqcheck.out || tail -5 eqcheck.out; \
 	    test $$status -eq 0 || { echo "h4-equiv: eqcheck exit $$status"; exit 1; }; }
 	@touch $@
+
+# Layout stages, by the layout include in a make of its own with the
+# derivative's netlist, folder and settings. The floorplan comes from the
+# netlist, and the pins from the floorplan's edges.
+H4_SETTINGS := flow/derivative_h4.mk
+H4_LAYOUT := $(H4_DIR)/layout
+h4_layout = $(MAKE) --no-print-directory LAYOUT_DIR=$(H4_LAYOUT) LAYOUT_NETLIST=$(H4_NETLIST) LAYOUT_GRADE=$(H4_SETTINGS)
+
+.PHONY: h4-layout-floorplan h4-layout-place h4-layout-detail h4-layout-cts h4-layout-route
+
+h4-layout-floorplan: $(H4_NETLIST)
+	$(h4_layout) layout-floorplan
+
+h4-layout-place: $(H4_NETLIST)
+	$(h4_layout) layout-global-place
+
+h4-layout-detail: $(H4_NETLIST)
+	$(h4_layout) layout-place
+
+h4-layout-cts: $(H4_NETLIST)
+	$(h4_layout) layout-cts
+
+h4-layout-route: $(H4_NETLIST)
+	$(h4_layout) layout-route
+
+# Spare cells, as in release 2.1
+# Release 1.2's spare plan (eco/spares.csv) is added to the derivative's
+# routed database by the release 1.2 stage, each cluster at a target beside
+# the registers that it serves in the derivative's placement
+# (eco/spare_logic_2_0.csv).
+H4_FINAL := $(H4_DIR)/final
+H4_SPARES := $(H4_FINAL)/spares.csv
+
+h4_work := $(abspath $(H4_FINAL))
+h4_results := $(h4_work)/results/sky130hd/gaggenau_trk/base
+h4_logs := $(h4_work)/logs/sky130hd/gaggenau_trk/base
+h4_layout_results := $(abspath $(H4_LAYOUT))/results/sky130hd/gaggenau_trk/base
+h4_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(layout_sram:%=$(LAYOUT_KIT)/%.lef)
+
+h4_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(h4_work) GRADE_CONFIG=$(abspath $(H4_SETTINGS)) \
+	FLOORPLAN_DIR=$(abspath $(H4_LAYOUT))/floorplan KIT_DIR=$(abspath $(LAYOUT_KIT)) \
+	SYNTH_NETLIST_FILES=$(abspath $(H4_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS)
+
+.PHONY: h4-layout h4-force
+h4-force:
+
+# The routed layout comes from its own make, which reruns a stage only when
+# its inputs' content changed
+$(H4_LAYOUT)/5_route.def: h4-force $(H4_NETLIST)
+	$(h4_layout) layout-route
+
+$(H4_SPARES): $(H4_LAYOUT)/5_route.def scripts/spare_targets.py scripts/check_floorplan.py eco/spares.csv eco/spare_logic_2_0.csv
+	@mkdir -p $(H4_FINAL)
+	python3 scripts/spare_targets.py --def $< $(h4_lefs:%=--lef %) --clusters eco/spares.csv \
+	    --logic eco/spare_logic_2_0.csv --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(h4_work)/stamps/spares.sha: $(H4_LAYOUT)/5_route.def $(H4_SPARES) eco/spares.tcl eco/eco_lib.tcl constraints/flow.sdc \
+	flow/config.mk $(H4_SETTINGS)
+	@mkdir -p $(dir $@)
+	@sha256sum $(h4_layout_results)/5_route.odb $(filter-out $<,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "h4: inputs of the spare-cell stage changed"; fi
+
+$(h4_results)/5_route.odb: $(h4_work)/stamps/spares.sha
+	@echo "h4: spare cells on the derivative's routed layout"
+	@mkdir -p $(h4_results)
+	rm -f $(h4_results)/5_* $(h4_results)/6_* $(h4_work)/6_final.*
+	cp $(h4_layout_results)/5_route.sdc $(h4_results)/5_route.sdc
+	$(h4_orfs) run RUN_SCRIPT=$(abspath eco/spares.tcl) RUN_LOG_NAME_STEM=5_eco \
+		ECO_START=$(h4_layout_results)/5_route.odb ECO_OUT=$(h4_results)/5_route.odb ECO_SDC=$(abspath constraints/flow.sdc) \
+		ECO_LIB=$(abspath eco/eco_lib.tcl) ECO_SPARES=$(abspath $(H4_SPARES))
+	@grep -q "^eco: database written" $(h4_logs)/5_eco.log || { rm -f $@; echo "h4: the spare-cell stage failed"; exit 1; }
+
+$(h4_results)/6_final.odb: $(h4_results)/5_route.odb
+	@echo "h4: final database and GDS"
+	rm -f $(h4_results)/6_* $(h4_work)/6_final.*
+	$(h4_orfs) do-finish
+	$(h4_orfs) do-gds
+
+$(h4_work)/6_final.gds: $(h4_results)/6_final.odb flow/gds_pins.py
+	python3 flow/gds_pins.py --gds $(h4_results)/6_final.gds --top gaggenau_trk --out $@
+
+$(h4_work)/6_final.def: $(h4_results)/6_final.odb
+	$(h4_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+		ODB_FILE=$< DEF_FILE=$@
+
+$(h4_work)/6_final.v: $(h4_results)/6_final.odb flow/write_netlist.tcl
+	$(h4_orfs) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=write_netlist \
+		NETLIST_ODB=$< NETLIST_FILE=$@
+	@test -s $@ || { echo "h4: no netlist written"; exit 1; }
+
+$(h4_work)/6_final.png: $(h4_work)/6_final.def flow/spare_image.tcl $(H4_SPARES)
+	QT_QPA_PLATFORM=offscreen $(h4_orfs) run RUN_SCRIPT=$(abspath flow/spare_image.tcl) ECO_SPARES=$(abspath $(H4_SPARES)) \
+		RUN_LOG_NAME_STEM=layout_image OPENROAD_EXE=$(LAYOUT_VIEWER) DEF_FILE=$< IMAGE_FILE=$@
+	@test -s $@ || { echo "h4: no picture written"; exit 1; }
+
+h4-layout: $(h4_work)/6_final.def $(h4_work)/6_final.gds $(h4_work)/6_final.v $(h4_work)/6_final.png
