@@ -1118,6 +1118,7 @@ g21-ci-flow:
 	$(layout_check) --def $(G21_LAYOUT)/3_3_place_gp.def || status=1; \
 	signoff run $(G21_CONFIG) --early $(G21_LAYOUT)/3_3_place_gp.def --out $(G21_DIR)/early || status=1; \
 	test $$status -eq 0 || echo "g21-ci-flow: failed"; \
+	exit $$status
 
 # The gate enables must be watched: with the histogram clear's state left
 # without its reset, the port gates of the histogram SRAMs must be seen with
@@ -1189,3 +1190,20 @@ $(H4_SRC)/applied: $(G21_SRC)/applied $(H4_PATCHES)
 
 # Synthesis, equivalence and layout of release 3.0
 include tools/h4.mk
+
+# Release 3.0 feed points
+# The derivative's met5 straps follow its own outline, so its feed points are
+# generated into a file of their own, which only its configuration includes.
+H4_CONFIG := signoff/gaggenau_trk_h4.toml
+H4_POWER_DIE := 2450 2150
+H4_POWER_CONFIG := signoff/gaggenau_trk_h4_sources.toml
+h4_power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(H4_POWER_DIE) \
+	--config $(H4_POWER_CONFIG) --command "make h4-power-sources"
+
+.PHONY: h4-power-sources h4-check-power-sources
+h4-power-sources:
+	$(h4_power_sources)
+	signoff validate $(H4_CONFIG)
+
+h4-check-power-sources:
+	$(h4_power_sources) --check --def $(H4_FINAL)/6_final.def

@@ -1,7 +1,7 @@
 # gaggenau_trk release 3.0 sign-off configuration: the four-hypothesis
 # derivative at 90 MHz, in an outline of its own
 
-include = ["signoff/gaggenau_trk_h4.limits.toml", "signoff/gaggenau_trk_block.toml"]
+include = ["signoff/gaggenau_trk_h4.limits.toml", "signoff/gaggenau_trk_h4_sources.toml", "signoff/gaggenau_trk_block.toml"]
 name = "gaggenau_trk_h4"
 design = "eco/design_3_0.json"
 
