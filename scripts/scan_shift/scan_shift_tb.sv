@@ -13,6 +13,7 @@ module scan_shift_tb;
   logic [chains-1:0] scan_out;
   logic [chains-1:0] sampled;
   logic [15:0]       lfsr [chains];
+  logic              shifting  = 1'b0;
   int                cycles;
   int                trace;
 
@@ -77,6 +78,7 @@ module scan_shift_tb;
     // Let the clock and reset sequencer, which is not scanned, settle on scan_clk
     repeat (settle_cycles) @(negedge scan_clk);
     $display("scan_shift_tb: shifting %0d cycles on %0d chains", cycles, chains);
+    shifting = 1'b1;
 
     // Sample scan_out and drive the next bit at each falling edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -91,6 +93,7 @@ module scan_shift_tb;
         $display("scan_shift_tb: cycle %0d", cycle);
     end
 
+    shifting = 1'b0;
     $fclose(trace);
     $display("scan_shift_tb: done");
     $finish;
