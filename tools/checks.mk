@@ -38,6 +38,10 @@ $(CHECKS_DIR)/layout/%.def: $(checks_results)/%.odb scripts/export_layout.tcl
 # Verilator, in two states from a random start. Its C++ is compiled at -O0,
 # because the default optimization takes the build from two minutes to most
 # of an hour.
+# The shift also counts the rising edges at each clock pin of the SRAM
+# macros that the netlist contains. Each pin must rise exactly once a shift
+# cycle, as scan_clk does, so a clock gate in front of a macro must pass the
+# clock while scan_en is high.
 SCAN_STAGE ?= 3_place
 SCAN_SIMULATOR ?= poppy
 scan_dir := $(CHECKS_DIR)/scan
@@ -45,29 +49,35 @@ scan_netlist := $(CHECKS_DIR)/layout/$(SCAN_STAGE).v
 SCAN_STITCHING_LOG ?= $(checks_logs)/3_1_place_gp_skip_io.log
 scan_stitching_log := $(SCAN_STITCHING_LOG)
 scan_chains = python3 scripts/scan_shift/check_chains.py --stitching-log $(scan_stitching_log)
+scan_clocks = python3 scripts/scan_shift/macro_clocks.py
 scan_bench := tb/models/*.v scripts/scan_shift/scan_shift_tb.sv
 
 ifeq ($(SCAN_SIMULATOR),verilator)
 scan_simulate = verilator --binary --timing --build-jobs $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique --top-module scan_shift_tb \
 	    -Mdir $(2)/obj -o sim -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	    $(1) $(scan_bench) $(cell_models_dir)/primitives.v $(cell_models_dir)/sky130_fd_sc_hd.v \
+	    $(1) $(scan_bench) $(2)/macro_clocks.sv $(cell_models_dir)/primitives.v $(cell_models_dir)/sky130_fd_sc_hd.v \
 	    > $(2)/build.log 2>&1 && \
-	    $(2)/obj/sim +verilator+rand+reset+2 +verilator+seed+$(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt
+	    $(2)/obj/sim +verilator+rand+reset+2 +verilator+seed+$(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt \
+	    +clocks=$(2)/clocks.txt
 else
 scan_simulate = poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(1) $(scan_bench) \
-	    --top scan_shift_tb --seed $(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt
+	    $(2)/macro_clocks.sv --top scan_shift_tb --seed $(CHECKS_SEED) +cycles=$$cycles +trace=$(2)/trace.txt \
+	    +clocks=$(2)/clocks.txt
 endif
 
-# Shift netlist $(1) in folder $(2) and compare the chains
+# Shift netlist $(1) in folder $(2), and compare the chains and the macro clocks
 define scan_shift
 	@rm -rf $(2) && mkdir -p $(2)
 	@cycles=$$($(scan_chains) --cycles) || { echo "$$cycles"; exit 1; }; \
+	$(scan_clocks) watch --netlist $(1) --out $(2)/macro_clocks.sv || exit 1; \
 	echo "check-scan: $(SCAN_SIMULATOR) shifts $$cycles cycles through $(1)"; \
 	$(scan_simulate) > $(2)/sim.log 2>&1; status=$$?; \
 	grep -E "^scan_shift_tb:|rror" $(2)/sim.log; \
 	test $$status -eq 0 || { echo "check-scan: the simulation ended with status $$status"; exit 1; }; \
-	$(scan_chains) --trace $(2)/trace.txt
+	$(scan_chains) --trace $(2)/trace.txt; chains=$$?; \
+	$(scan_clocks) check --netlist $(1) --counts $(2)/clocks.txt --cycles $$cycles; clocks=$$?; \
+	test $$chains -eq 0 -a $$clocks -eq 0
 endef
 
 check-scan: $(scan_netlist) $(scan_stitching_log)
@@ -88,6 +98,28 @@ check-scan-fails: $(scan_netlist) $(scan_stitching_log)
 .PHONY: scan-broken
 scan-broken:
 	$(call scan_shift,$(scan_dir)/broken.v,$(scan_dir)/broken)
+
+# The first clock gate in front of a macro clock pin has its test enable
+# (SCE) tied low, so that pin, and no other, must miss shift cycles
+.PHONY: check-scan-gates-fails scan-gate-stopped
+check-scan-gates-fails: $(scan_netlist) $(scan_stitching_log)
+	@mkdir -p $(scan_dir)
+	@found=$$($(scan_clocks) gate --netlist $(scan_netlist)) || { echo "$$found"; exit 1; }; \
+	set -- $$found; line=$$1; pin=$$2; gate=$$3; \
+	echo "check-scan-gates-fails: SCE of $$gate, in front of $$pin, tied to 1'b0 at line $$line"; \
+	sed -e "$${line}s/\.SCE([^)]*)/.SCE(1'b0)/" $(scan_netlist) > $(scan_dir)/gate_stopped.v; \
+	test "$$(diff $(scan_netlist) $(scan_dir)/gate_stopped.v | grep -c '^>')" -eq 1 \
+	    || { echo "check-scan-gates-fails: line $$line holds no SCE connection to tie"; exit 1; }; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-gate-stopped > $(scan_dir)/gate_stopped.log 2>&1; \
+	status=$$?; cat $(scan_dir)/gate_stopped.log; \
+	test $$status -ne 0 || { echo "check-scan-gates-fails: the check passed a stopped macro clock"; exit 1; }; \
+	grep -qF "macro_clocks: FAIL: $$pin rose " $(scan_dir)/gate_stopped.log \
+	    && grep -q "^macro_clocks: FAIL: 1 of [0-9]* macro clock pins" $(scan_dir)/gate_stopped.log \
+	    || { echo "check-scan-gates-fails: the check failed for another reason"; exit 1; }; \
+	echo "check-scan-gates-fails: the check failed on $$pin alone, as it must"
+
+scan-gate-stopped:
+	$(call scan_shift,$(scan_dir)/gate_stopped.v,$(scan_dir)/gate_stopped)
 
 # Four-state reset of the RTL and the synthesized netlist
 # Every register starts at X. The bench asserts rst_n and s_axi_aresetn as
