@@ -10,6 +10,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_JOBS ?= 2
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CHECK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+HANDOFF_PIN_ORDER ?= doc/pin_order.csv
 FLOW_HOME ?= /opt/orfs/flow
 
 handoff_results := $(HANDOFF_LAYOUT)/results/sky130hd/gaggenau_trk/base
@@ -74,8 +75,8 @@ handoff:
 	    else echo "handoff: $$file is missing or empty"; empty=1; fi; \
 	done; \
 	test $$empty -eq 0 || { echo "handoff: FAIL"; exit 1; }
-	@cmp -s <(tail -n +2 $(HANDOFF_DIR)/pin_order.csv) <(tail -n +2 doc/pin_order.csv) \
-	    || echo "handoff: doc/pin_order.csv differs from this layout's pin order, run make pin-order"
+	@cmp -s <(tail -n +2 $(HANDOFF_DIR)/pin_order.csv) <(tail -n +2 $(HANDOFF_PIN_ORDER)) \
+	    || echo "handoff: $(HANDOFF_PIN_ORDER) differs from this layout's pin order, run make pin-order"
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) handoff-sdc-check
 	@echo "handoff: PASS, $(words $(handoff_files)) views in $(HANDOFF_DIR)"
 
