@@ -1207,3 +1207,83 @@ h4-power-sources:
 
 h4-check-power-sources:
 	$(h4_power_sources) --check --def $(H4_FINAL)/6_final.def
+
+# Release 3.0 sign-off
+# The derivative is laid out afresh from its own synthesis in its own
+# outline. The constraints, own checks and hand-off views are at the
+# constraints' own 90 MHz.
+H4_CHECKS := $(H4_DIR)/checks
+H4_PARASITICS := $(H4_DIR)/signoff/parasitics
+H4_SPEF = ss=$(H4_PARASITICS)/ss_100C_1v60.spef ff=$(H4_PARASITICS)/ff_n40C_1v95.spef
+H4_PIN_ORDER := doc/pin_order_h4.csv
+h4_checks_vars = CHECKS_LAYOUT=$(H4_FINAL) CHECKS_DIR=$(H4_CHECKS)
+
+.PHONY: h4-signoff h4-signoff-checks h4-check-floorplan h4-check-floorplan-fails h4-check-pin-order h4-pin-order \
+	h4-spare-list h4-handoff h4-ci-signoff h4-ci-flow
+
+h4-signoff:
+	rm -rf $(H4_SRC) $(H4_SYNTH_DIR) $(H4_EQUIV_DIR) $(H4_LAYOUT) $(H4_FINAL) $(H4_DIR)/signoff $(H4_CHECKS) $(H4_DIR)/handoff
+	$(MAKE) --no-print-directory h4-source h4-synth h4-layout
+	@status=0; \
+	signoff run $(H4_CONFIG) -j $(JOBS) --out $(H4_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory h4-handoff || status=1; \
+	$(MAKE) --no-print-directory h4-spare-list || status=1; \
+	$(MAKE) --no-print-directory h4-signoff-checks || status=1; \
+	test $$status -eq 0 || echo "h4-signoff: sign-off, the hand-off views or an own check of release 3.0 failed"; \
+	exit $$status
+
+h4-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(H4_FINAL) HANDOFF_DIR=$(H4_DIR)/handoff \
+	    HANDOFF_PARASITICS=$(H4_PARASITICS) HANDOFF_PIN_ORDER=$(H4_PIN_ORDER)
+
+h4-spare-list: $(H4_FINAL)/6_final.def scripts/spare_list.py $(H4_SPARES)
+	@mkdir -p $(H4_DIR)/handoff
+	python3 scripts/spare_list.py --def $< --clusters $(H4_SPARES) --out $(H4_DIR)/handoff/gaggenau_trk_spares.csv
+
+h4-signoff-checks:
+	@passed=0; failed=0; \
+	for step in "check-scan $(h4_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(H4_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log" \
+	    "check-reset-x $(h4_checks_vars) CHECKS_DESIGN=$(H4_DESIGN) RESET_NETLIST=$(H4_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b04 RESET_GATES_FROM=$(H4_CHECKS)/layout/6_final.v" \
+	    "check-clocks $(h4_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(H4_SPEF)'" \
+	    "h4-check-floorplan" "h4-check-pin-order" "h4-check-power-sources" \
+	    "metal-density DENSITY_GDS=$(H4_FINAL)/6_final.gds DENSITY_OUT=$(H4_CHECKS)/metal_density.txt"; do \
+	    echo "== release 3.0: $$step"; \
+	    if eval $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step failed"; \
+	    fi; \
+	done; \
+	echo "release 3.0 own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+h4-check-floorplan: $(H4_FINAL)/6_final.def $(H4_SPARES)
+	$(layout_check) --def $< --stage final --spares $(H4_SPARES)
+
+# The pin order of the derivative's final layout, which the chip takes
+h4-pin-order: $(H4_FINAL)/6_final.def scripts/pin_order.py
+	python3 scripts/pin_order.py --def $< --out $(H4_PIN_ORDER)
+
+h4-check-pin-order: $(H4_FINAL)/6_final.def
+	@mkdir -p $(H4_CHECKS)
+	python3 scripts/pin_order.py --def $< --out $(H4_CHECKS)/pin_order.csv
+	@test -s $(H4_PIN_ORDER) || { echo "$@: $(H4_PIN_ORDER) is missing; run make h4-pin-order"; exit 1; }
+	@cmp -s $(H4_CHECKS)/pin_order.csv $(H4_PIN_ORDER) || { echo "$@: the pin order differs from $(H4_PIN_ORDER)"; exit 1; }
+	@echo "$@: the pin order is $(H4_PIN_ORDER)'s"
+
+# CI: the derivative's sources and test patch, then its lock, design, bench
+# and mutants
+h4-ci-signoff:
+	$(MAKE) --no-print-directory h4-source h4-tests-patch-check
+	signoff run $(H4_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(H4_DIR)/ci-signoff
+
+# CI: the derivative's synthesis and its proof, the flow to global
+# placement, the placed gates, the floorplan check and the early sign-off
+h4-ci-flow:
+	$(MAKE) --no-print-directory h4-source h4-synth h4-equiv
+	@status=0; \
+	$(h4_layout) $(abspath $(H4_LAYOUT))/3_3_place_gp.def $(abspath $(H4_LAYOUT))/3_3_place_gp.checked || status=1; \
+	$(layout_check) --def $(H4_LAYOUT)/3_3_place_gp.def || status=1; \
+	signoff run $(H4_CONFIG) --early $(H4_LAYOUT)/3_3_place_gp.def --out $(H4_DIR)/early || status=1; \
+	test $$status -eq 0 || echo "h4-ci-flow: failed"; \
+	exit $$status
