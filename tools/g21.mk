@@ -119,7 +119,9 @@ G20_SIGNOFF_RUN ?= $(G20_DIR)/signoff
 # Analyse the power of sign-off run $(3) of the release whose design file is
 # $(1) and synthesized netlist $(2), into $(4): the workload in the simulator
 # with a dump, each register's share of clock edges with a new value, each
-# SRAM's share of clock edges with an access, and the power split by clock pin
+# SRAM's share of clock edges with an access, and the power split by clock pin.
+# The clk_core period $(5), the SRAM wrappers $(6) and the limits file $(7)
+# are release 2.0's unless given.
 define g21_power_analysis
 	@rm -rf $(4) && mkdir -p $(4)/split
 	@for file in power/instances.tsv activity/activity.tcl layout/final.odb parasitics/tt_025C_1v80.spef; do \
@@ -135,16 +137,16 @@ define g21_power_analysis
 	    > $(4)/workload.log 2>&1 || { tail -5 $(4)/workload.log; exit 1; }
 	@grep -q "^BENCH PASS" $(4)/workload.log || { echo "$@: the workload did not pass"; exit 1; }
 	python3 scripts/register_activity.py --netlist $(2) --vcd $(4)/workload.vcd \
-	    --clock-rates $(3)/activity/activity.tcl --period-ns $(G20_PERIOD) --out $(4)/registers.tsv
+	    --clock-rates $(3)/activity/activity.tcl --period-ns $(or $(5),$(G20_PERIOD)) --out $(4)/registers.tsv
 	python3 scripts/enable_share.py --vcd $(4)/workload.vcd --clock gaggenau_trk_tb.dut.clk_core \
-	    $(foreach ram,$(G21_SRAMS),--gate $(ram)=!gaggenau_trk_tb.dut.$(ram).p0_select_n,!gaggenau_trk_tb.dut.$(ram).p1_select_n) \
+	    $(foreach ram,$(or $(6),$(G21_SRAMS)),--gate $(ram)=!gaggenau_trk_tb.dut.$(ram).p0_select_n,!gaggenau_trk_tb.dut.$(ram).p1_select_n) \
 	    > $(4)/sram_access.tsv || { cat $(4)/sram_access.tsv; exit 1; }
 	@cat $(4)/sram_access.tsv
 	POWER_RUN=$(abspath $(3)) POWER_OUT=$(abspath $(4))/split openroad -no_splash -no_init -threads $(JOBS) -exit $(G21_POWER_SPLIT) \
 	    > $(4)/split.log 2>&1 || { tail -5 $(4)/split.log; exit 1; }
 	@grep -q "^power_split: port 0 clocks written" $(4)/split.log || { tail -5 $(4)/split.log; exit 1; }
 	python3 scripts/power_table.py --split $(4)/split --registers $(4)/registers.tsv \
-	    --limits signoff/gaggenau_trk.limits.toml --out $(4)/tables.rst
+	    --limits $(or $(7),signoff/gaggenau_trk.limits.toml) --out $(4)/tables.rst
 	@rm -f $(4)/workload.vcd
 endef
 

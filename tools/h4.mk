@@ -156,3 +156,21 @@ $(h4_work)/6_final.png: $(h4_work)/6_final.def flow/spare_image.tcl $(H4_SPARES)
 	@test -s $@ || { echo "h4: no picture written"; exit 1; }
 
 h4-layout: $(h4_work)/6_final.def $(h4_work)/6_final.gds $(h4_work)/6_final.v $(h4_work)/6_final.png
+
+# Power of the derivative's sign-off run, by group, unit and SRAM clock pin,
+# as release 2.1's. The SRAM wrappers are those of the netlist.
+H4_SRAMS = $(shell sed -n 's/^ *sky130_sram_[a-z0-9_]* \\\?\([^ ]*\)\.u_macro .*/\1/p' $(H4_NETLIST) 2>/dev/null)
+
+.PHONY: h4-power
+h4-power: $(H4_SRC)/applied $(H4_NETLIST)
+	@test "$(words $(H4_SRAMS))" = 7 || { echo "$@: $(words $(H4_SRAMS)) SRAM wrappers found in $(H4_NETLIST), not 7"; exit 1; }
+	$(call g21_power_analysis,$(H4_DESIGN),$(H4_NETLIST),$(H4_DIR)/signoff,$(H4_DIR)/power_3_0,$(H4_PERIOD),$(H4_SRAMS),signoff/gaggenau_trk_h4.limits.toml)
+
+# SRAM gates and read data between accesses, as release 2.1's check
+H4_POISON_DIR := $(H4_DIR)/sram_poison
+
+.PHONY: h4-sram-poison
+h4-sram-poison: $(H4_SRC)/applied
+	$(call g21_poison_runs,$(H4_DESIGN),$(H4_SRC)/rtl,$(H4_POISON_DIR)/release)
+	@test "$$(cat $(H4_POISON_DIR)/release/failed)" = 0 || { echo "$@: runs failed with unknown read data between accesses"; exit 1; }
+	@echo "$@: every bench run passes with the read data unknown between accesses"
