@@ -1228,6 +1228,7 @@ h4-signoff:
 	signoff run $(H4_CONFIG) -j $(JOBS) --out $(H4_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory h4-handoff || status=1; \
 	$(MAKE) --no-print-directory h4-spare-list || status=1; \
+	$(MAKE) --no-print-directory h4-power || status=1; \
 	$(MAKE) --no-print-directory h4-signoff-checks || status=1; \
 	test $$status -eq 0 || echo "h4-signoff: sign-off, the hand-off views or an own check of release 3.0 failed"; \
 	exit $$status
@@ -1246,7 +1247,9 @@ h4-signoff-checks:
 	    "check-reset-x $(h4_checks_vars) CHECKS_DESIGN=$(H4_DESIGN) RESET_NETLIST=$(H4_CHECKS)/layout/6_final.v RESET_PLUSARGS=+block_id=74726b04 RESET_GATES_FROM=$(H4_CHECKS)/layout/6_final.v" \
 	    "check-clocks $(h4_checks_vars) CLOCKS_STAGE=6_final CLOCKS_SPEF='$(H4_SPEF)'" \
 	    "h4-check-floorplan" "h4-check-pin-order" "h4-check-power-sources" \
-	    "metal-density DENSITY_GDS=$(H4_FINAL)/6_final.gds DENSITY_OUT=$(H4_CHECKS)/metal_density.txt"; do \
+	    "metal-density DENSITY_GDS=$(H4_FINAL)/6_final.gds DENSITY_OUT=$(H4_CHECKS)/metal_density.txt" \
+	    "h4-check-sram-clocks" "h4-sram-poison" \
+	    "check-scan-gates-fails $(h4_checks_vars) SCAN_STAGE=6_final SCAN_STITCHING_LOG=$(H4_FINAL)/logs/sky130hd/gaggenau_trk/base/5_eco.log"; do \
 	    echo "== release 3.0: $$step"; \
 	    if eval $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -1287,3 +1290,14 @@ h4-ci-flow:
 	signoff run $(H4_CONFIG) --early $(H4_LAYOUT)/3_3_place_gp.def --out $(H4_DIR)/early || status=1; \
 	test $$status -eq 0 || echo "h4-ci-flow: failed"; \
 	exit $$status
+
+# SRAM clocks
+# Each macro clock pin must toggle, in sign-off's activity of release 3.0,
+# twice for each clk_core edge at which the workload accesses the macro.
+H4_SRAM_ACCESS := $(H4_DIR)/power_3_0/sram_access.tsv
+
+.PHONY: h4-check-sram-clocks
+h4-check-sram-clocks:
+	@test -s $(H4_SRAM_ACCESS) || { echo "$@: no access shares; run make h4-power"; exit 1; }
+	python3 scripts/check_sram_clocks.py --access $(H4_SRAM_ACCESS) --period-ns $(H4_PERIOD) \
+	    --activity $(H4_DIR)/signoff/activity/activity.tcl
