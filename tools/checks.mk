@@ -124,19 +124,26 @@ scan-gate-stopped:
 # Four-state reset of the RTL and the synthesized netlist
 # Every register starts at X. The bench asserts rst_n and s_axi_aresetn as
 # the interface asks, and fails on any control output that is X or Z.
+# It releases rst_n twice, and after each release cfg_clk_out, sym_clk_out
+# and the gate outputs of the internal divided clocks must first rise at the
+# fourth clk_core rising edge, then with every second and fourth edge. The
+# netlist run names the gates by their escaped flat names (RESET_X_NETLIST).
 RESET_NETLIST ?= build/synth/gaggenau_trk.v
 RESET_PLUSARGS ?=
 reset_dir := $(CHECKS_DIR)/reset_x
 reset_bench := tb/models/*.v scripts/reset_x/reset_x_tb.sv
+reset_schedule_line := ^reset_x: clk_cfg and clk_sym rose with every second and fourth clk_core edge
+reset_schedule_line += from edge [0-9]+ after the release, [1-9][0-9]* edges watched
 
-# Simulate sources $(1) with log $(2)
+# Simulate sources $(1) with log $(2) and options $(3)
 define reset_x
 	@mkdir -p $(reset_dir)
 	@echo "check-reset-x: $(2)"
-	@poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(1) $(reset_bench) --top reset_x_tb \
-	    --seed $(CHECKS_SEED) -timeout 100000000 $(RESET_PLUSARGS) > $(2) 2>&1; status=$$?; \
-	grep -E "^reset_x:|^ERROR|^FATAL|rror:" $(2) | head -40; \
+	@poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps -nospecify $(cell_models) $(3) $(1) $(reset_bench) \
+	    --top reset_x_tb --seed $(CHECKS_SEED) -timeout 100000000 $(RESET_PLUSARGS) > $(2) 2>&1; status=$$?; \
+	grep -E "^reset_x:|^ERROR|^FATAL|rror:" $(2) | head -60; \
 	test $$status -eq 0 || { echo "check-reset-x: the simulation ended with status $$status"; exit 1; }; \
+	grep -qE "$(reset_schedule_line)" $(2) || { echo "check-reset-x: the divided clocks were not seen on schedule"; exit 1; }; \
 	grep -q "^reset_x: PASS" $(2) || { echo "check-reset-x: the bench did not finish"; exit 1; }
 endef
 
@@ -157,9 +164,10 @@ check-reset-x: $(RESET_NETLIST) $(RESET_GATES_FROM)
 	    --form netlist --out $(reset_dir)/gates_netlist.sv)
 	$(call reset_x,$(checks_rtl) $(call reset_gates,rtl),$(reset_dir)/rtl.log)
 	$(call reset_gates_seen,$(reset_dir)/rtl.log)
-	$(call reset_x,$(RESET_NETLIST) $(call reset_gates,netlist),$(reset_dir)/netlist.log)
+	$(call reset_x,$(RESET_NETLIST) $(call reset_gates,netlist),$(reset_dir)/netlist.log,-DRESET_X_NETLIST)
 	$(call reset_gates_seen,$(reset_dir)/netlist.log)
 	@echo "check-reset-x: every control output$(if $(RESET_GATES_FROM), and clock gate enable) is known after reset, in the RTL and the netlist"
+	@echo "check-reset-x: clk_cfg and clk_sym keep their schedule after every release of rst_n, in the RTL and the netlist"
 
 # The AXI reset leaves bvalid alone in a copy of the register file, which
 # must leave bvalid at X
@@ -192,6 +200,30 @@ reset-x-rtl-only:
 	$(if $(RESET_GATES_FROM),python3 scripts/reset_x/gate_watch.py --netlist $(RESET_GATES_FROM) --form rtl \
 	    --out $(reset_dir)/gates_rtl.sv)
 	$(call reset_x,$(subst $(reset_swap_from),$(reset_swap_to),$(checks_rtl)) $(call reset_gates,rtl),$(reset_dir)/swapped_rtl.log)
+
+# A copy of the clock unit compares the phase with 1 for en_sym, not 3, so
+# clk_sym still first rises at the fourth edge after the release, but then
+# at the sixth, tenth and every fourth edge on
+reset_clocks_rtl := $(filter %/trk_clocks.sv,$(checks_rtl))
+reset_clocks_broken := $(reset_dir)/clocks_broken/trk_clocks.sv
+
+.PHONY: check-reset-clocks-fails
+check-reset-clocks-fails:
+	@test -n "$(reset_clocks_rtl)" || { echo "$@: $(CHECKS_DESIGN) lists no trk_clocks.sv"; exit 1; }
+	@mkdir -p $(dir $(reset_clocks_broken))
+	sed -e "s/(phase == 2'd3)/(phase == 2'd1)/" $(reset_clocks_rtl) > $(reset_clocks_broken)
+	@test "$$(diff $(reset_clocks_rtl) $(reset_clocks_broken) | grep -c '^>')" -eq 1 \
+	    || { echo "$@: no single en_sym compare to change in $(reset_clocks_rtl)"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-rtl-only \
+	    RESET_RTL_SWAP=$(reset_clocks_rtl)=$(reset_clocks_broken) > $(reset_dir)/clocks_broken.log 2>&1; \
+	status=$$?; grep -E "reset_x: (release|FAIL|PASS|sym_clk_out|cfg_clk_out)" $(reset_dir)/clocks_broken.log | head -12; \
+	test $$status -ne 0 || { echo "$@: the check passed a broken clk_sym schedule"; exit 1; }; \
+	grep -q "reset_x: FAIL, the divided clocks missed their schedule" $(reset_dir)/clocks_broken.log \
+	    && grep -q "reset_x: sym_clk_out rose off the schedule" $(reset_dir)/clocks_broken.log \
+	    && ! grep -qE "reset_x: (cfg_clk_out|clk_cfg_regs) (rose|did not|is)" $(reset_dir)/clocks_broken.log \
+	    && ! grep -q " is x at" $(reset_dir)/clocks_broken.log \
+	    || { echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the check failed on the clk_sym schedule alone, as it must"
 
 # Clock insertion delay and skew at ss and ff
 # CLOCKS_DEF names any DEF with a built tree, CLOCKS_SPEF its parasitics as
