@@ -188,7 +188,7 @@ ci-signoff:
 # The project's own checks that need no routed layout, and their failures on
 # broken inputs
 ci-checks:
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-fails
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-fails check-reset-clocks-fails
 	$(MAKE) --no-print-directory check-scan check-scan-fails SCAN_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory check-power-sources check-power-sources-fails POWER_DEF=
@@ -1195,7 +1195,7 @@ include tools/h4.mk
 # The derivative's met5 straps follow its own outline, so its feed points are
 # generated into a file of their own, which only its configuration includes.
 H4_CONFIG := signoff/gaggenau_trk_h4.toml
-H4_POWER_DIE := 2450 2150
+H4_POWER_DIE := 2450 2180
 H4_POWER_CONFIG := signoff/gaggenau_trk_h4_sources.toml
 h4_power_sources = python3 scripts/power_sources.py --tech-lef $(POWER_TECH_LEF) --die $(H4_POWER_DIE) \
 	--config $(H4_POWER_CONFIG) --command "make h4-power-sources"

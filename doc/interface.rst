@@ -117,8 +117,10 @@ Clocks
 ------
 
 clk_cfg and clk_sym are pulses of clk_core, high for half a clk_core period.
-After ``rst_n`` is released they rise on the first clk_core rising edge and
-then on every second (clk_cfg) or every fourth (clk_sym) clk_core rising edge.
+After ``rst_n`` is released they first rise together at the third clk_core
+rising edge after the first one that samples ``rst_n`` high (the fourth
+rising edge after the release), and then on every second (clk_cfg) or every
+fourth (clk_sym) clk_core rising edge.
 While the block is in reset both are held low. ``cfg_clk_out`` and
 ``sym_clk_out`` carry the same pulses to the fabric and the decoder, so a
 receiver samples on their rising edges and the block launches on the same
@@ -182,11 +184,11 @@ fixed for each clock grade:
      - clk_core
      - Step per cycle
      - Guard
-   * - Releases 1.0 to 1.3
+   * - Releases 1.0 to 1.3 and 3.0
      - 90 MHz (11.111 ns)
      - 1,111
      - 17,776
-   * - Release 2.0
+   * - Releases 2.0 and 2.1
      - 100 MHz (10.0 ns)
      - 1,000
      - 16,000
@@ -451,9 +453,10 @@ page holds for it with *h* from 0 to 3, and it differs from releases 1.0 to
    * - Addresses 0x180 to 0x1FC (hypotheses 4 to 7)
      - SLVERR, reads return 0
      - SLVERR, reads return 0, writes change nothing
-   * - clk_core
-     - 90 MHz (releases 2.0 and 2.1: 100 MHz)
-     - 90 MHz
+   * - clk_core, time count step and guard
+     - 90 MHz, 1,111 and 17,776 (releases 2.0 and 2.1: 100 MHz, 1,000 and
+       16,000)
+     - 90 MHz, 1,111 and 17,776
 
 Configuration that the photon path uses (``track_hyp``, ``pilot_len``,
 ``INV_OFFSET``, the three ``*_INIT`` values) is copied into the clk_core
