@@ -1137,3 +1137,136 @@ its sign-off run's extraction and activity.
    * - P8
      - The plan's *Layout* table gives the expected own-check figures.
      - Own checks on the fifth layout (see the record).
+
+Four-hypothesis derivative review
+---------------------------------
+
+The plan in *Four-hypothesis derivative* was reviewed before the
+derivative's first layout run, by a reviewer with no part in it who read
+only the requirements, the plan, the interface page and the derivative's
+limits and sign-off configuration. The findings below were shown with their
+cases. The fixes listed as plan changes landed before the first layout run.
+The covering runs are the derivative's layout runs and sign-off run
+(record *Release 3.0 layout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - serious
+     - clk_core's insertion does not close. The plan's own range (2.82 to
+       3.07 ns) passes the 3.0 ns limit, and it left out that the count
+       banks, whose gated clock pin is release 2.1's latest, stand about
+       235 um farther from the distribution point (0.12 ns). It also
+       counted the rows 230 um farther, where each moves half as much.
+       Tree builder figures are no trigger: release 2.0's 1.34 to 1.44 ns
+       signed off at 2.611 ns.
+     - The estimate now counts the banks' distance (2.96 ns, 3.21 ns with a
+       tree level more) and both rows' moves. The trigger is the own clock
+       check at ss with the late derate and the macro pins, read at the
+       clock tree stage (which reads about 0.14 ns late) and decided on the
+       routed layout. Structures B (a southeast distribution point) and C
+       (the point at the sinks' middle) follow in order.
+     - The clock tree stage of each layout run and the own clock check on
+       the routed layout with sign-off's extraction.
+   * - D2
+     - serious
+     - Crossing skew was not estimated. Release 2.1 used 0.393 of the
+       0.5 ns, and the divided clocks' small gated trees do not follow a
+       level that the clk_core tree gains, so 0.25 ns more on clk_core
+       would take it to about 0.64 ns.
+     - A budget of its own in the plan, with the 0.107 ns that remain, and
+       a matched driver stage for the divided clocks' gates if clk_core's
+       registers move later by more.
+     - Own clock check at every crossing flop, ss and ff, at the clock tree
+       stage and on the routed layout.
+   * - D3
+     - moderate
+     - The floorplan's estimate read 0.31 to 0.39 points under the final
+       utilization of releases 1.3, 2.0 and 2.1. At 2,150 um the
+       derivative would land at 45.42 to 45.50% with its spares, at the
+       top of the 44.5% to 45.5% window.
+     - The outline holds back 0.46 points (the estimate's measured shortfall
+       and the spares), which gives 2,450 x 2,180 um (estimate 44.39%,
+       expected 44.85%), the ``die_area_um2`` goal 5,341,000 um2 and the
+       feed points regenerated. One window each for placement (43% to 45%)
+       and the final layout (44.5% to 45.5%) is stated. The reviewer's
+       reading of 45.003% at 2,150 um came from rounded figures; the
+       generator gives 44.998%.
+     - Floorplan check after global placement and on the final layout.
+   * - D4
+     - moderate
+     - With hist 3 in the south row, the row is macros from x 70 to
+       2,380 um with three 70 um channels. A register file held in the
+       south band would cross it with about 1,300 nets against about
+       1,080 vertical tracks.
+     - The register file is not held in the south band: only the AXI
+       channel registers stand there, and the placer draws the register
+       file into the central band. About 300 nets cross the row. There
+       are no fences in the flow.
+     - Global route of the first placement, overflow at the row's
+       channels.
+   * - D5
+     - moderate
+     - The plan did not give the pin order, and one taken from the final
+       layout could change on a rebuild (release 2.0's placer moved 238
+       pins when left free).
+     - The order is the pin placer's, by the cells that the pins meet, as
+       release 1.0's. Release 2.0's pins moved because its netlist and
+       floorplan changed. The flow runs with a fixed seed and thread count,
+       so a clean build of the same inputs repeats it, and ``make
+       signoff`` checks the order against ``doc/pin_order_h4.csv``. After
+       release the pins are held by ``flow/pins_fixed.tcl``.
+     - Pin order check in ``make signoff`` on a fresh clone.
+   * - D6
+     - minor
+     - The plan counted 274 pins. The edges hold 37 + 102 + 131 + 2 = 272.
+     - Corrected to 272 signal pins.
+     - Pin order check.
+   * - D7
+     - minor
+     - The plan's "about 47,000 instances with taps" contradicts its own
+       tap area (about 45,000 taps).
+     - The plan gives about 46,000 cells without taps and fill and about
+       45,000 taps, and that the size limit of 70,000 counts synthesized
+       cells.
+     - Sign-off's size and placement checks.
+   * - D8
+     - minor
+     - 39,513 cells lie above the architects' range of about 32,000 to
+       39,000, and the plan wrongly said the 35,000 estimate was near the
+       three-hypothesis build.
+     - The plan states the overrun (1.3% over 39,000, 13% over 35,000), its
+       cause (the loop filter's 9,802 cells against a planned 3,000) and
+       that the four hypotheses are the derivative's purpose, so no logic
+       is cut or added to meet a number.
+     - Trial synthesis record; sign-off's size check.
+   * - D9
+     - minor
+     - The interface page's time count table had no row for release 3.0.
+     - Rows for releases 1.0 to 1.3 and 3.0 (1,111 and 17,776) and 2.0 and
+       2.1 (1,000 and 16,000), and the *Four hypotheses* table gives them.
+     - The derivative's bench at 11.111 ns (block close by the time count
+       in ``sparse_latency`` and the drain runs).
+   * - D10
+     - minor
+     - The spare plan has no cluster for hypothesis 3 (about 990
+       registers), and release 2.1's checks name 17 gates and 12 macro
+       pins where the derivative has 19 and 14.
+     - The spares are carried as in release 2.1, as the plan requires, and
+       hypothesis 3 is served by the nearest clusters, which the plan now
+       says. The checks find gates, macros and pins in the netlist.
+     - Spare list of the hand-off; own scan, reset and SRAM clock checks on
+       the derivative's layout.
+
+The reviewer also worked through the outline, the pins against the edges,
+the trunk, the divided clocks' 3.5 ns insertion (about 2.3 ns), the
+timestamp fan-out (about 0.48 ns left against the bar, inside the plan's
+range), the IR drop with seven macros (about 0.229%), the scan chains and
+the limits, and found no fault there.

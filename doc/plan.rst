@@ -1329,13 +1329,16 @@ mapper counts the same:
      -
 
 The flat netlist has 39,513 standard cells, 4,513 (13%) above the
-requirements' estimate of 35,000 cells at four hypotheses and 4,699 above
-release 2.1's 34,814. One hypothesis costs a mapper and an engine, about 4,950 cells kept
-apart, of which the flat build saves some at the unit boundaries. The
-count is neither padded nor cut: the estimate's 35,000 was near the
-three-hypothesis build, and the loop filter alone is 6,800 cells above the
-first plan's 3,000 (see the trial synthesis record). The placed design will
-hold about 47,000 instances with taps, repair buffers and spares.
+requirements' estimate of 35,000 cells at four hypotheses, 1.3% above the
+39,000 at the top of the range that the architects accept, and 4,699 above
+release 2.1's 34,814. One hypothesis costs a mapper and an engine, about
+4,950 cells kept apart. The overrun is the loop filter's: its four
+multiplies take 9,802 cells against the first plan's 3,000 (trial synthesis
+record). The derivative's hypothesis count is its purpose, so the count
+stands as synthesized, neither padded nor cut, and sign-off's size check
+holds it to the limit of 70,000 synthesized cells. The placed design will
+hold about 46,000 cells without taps and fill (repair and hold buffers, the
+clock tree and the 666 spares), and about 45,000 taps.
 
 Floorplan
 ~~~~~~~~~
@@ -1344,14 +1347,21 @@ The outline follows from the netlist by the rule of the three-hypothesis
 plan (section Floorplan), which ``flow/floorplan.py`` applies: macro rows
 with 70 um channels, the width of the widest row, and the lowest height at
 which SRAMs, cells at their scan size with a tenth for repair, and taps fill
-at most 45% of the core less the keep-out.
+at most 45% of the core less the keep-out. At three hypotheses that estimate
+read 0.31 to 0.39 points under the final utilization of releases 1.3, 2.0
+and 2.1, which the clock tree and hold buffers take, and the 666 spares add
+0.11 points. The derivative's outline therefore holds back 0.46 points
+(``FLOORPLAN_ALLOWANCE`` in ``flow/derivative_h4.mk``), so that its final
+layout lands near the middle of the 44.5% to 45.5% window and not at its top.
+The released outlines are sized without it and do not change.
 
 The fourth histogram SRAM joins the pilot SRAM at the west end of the south
 row, so the south row holds four macros and sets the width: 455.3 + 683.1 +
 2 x 479.78 um of macros and five channels make 2,447.96 um, so the die is
 2,450 um wide. The north row keeps the first three histogram SRAMs (2,329.3
-um). The smallest die that holds both rows is again 1,700 um high, and the
-estimate reaches 45% at 2,150 um:
+um). The smallest die that holds both rows is again 1,700 um high. The
+estimate falls to 45.0% at 2,150 um and to 44.39% at 2,180 um, the first
+height at which it and the allowance stay within 45%:
 
 .. list-table::
    :header-rows: 1
@@ -1359,8 +1369,8 @@ estimate reaches 45% at 2,150 um:
 
    * - Part
      - Area (mm2)
-   * - Core 2,429.72 x 2,127.04 um less the keep-out's 0.083 mm2
-     - 5.085
+   * - Core 2,429.72 x 2,156.96 um less the keep-out's 0.083 mm2
+     - 5.157
    * - Macros, seven
      - 1.723
    * - Standard cells, 39,513 of them, each flop at its scan twin's size
@@ -1368,15 +1378,20 @@ estimate reaches 45% at 2,150 um:
    * - Timing repair in global placement, a tenth of the cells
      - 0.046
    * - Taps, one for every 28 um of row
-     - 0.055
-   * - Total, 45.0% of 5.085 mm2
-     - 2.288
+     - 0.056
+   * - Total, 44.39% of 5.157 mm2
+     - 2.289
+   * - Expected after the clock tree, hold repair and spares, with the
+       allowance
+     - 44.85%
 
-The die is 2,450 x 2,150 um (5,267,500 um2), an outline ratio of 1.14,
+The die is 2,450 x 2,180 um (5,341,000 um2), an outline ratio of 1.124,
 inside 1 to 1.25. This area is the ``die_area_um2`` goal of the derivative's
-sign-off configuration until the RTL is frozen. A four-macro north row
-(3,082 um) would need a die at least 2,466 um high for the ratio, 7.6 mm2 at
-about 30% utilization, so it was not taken.
+sign-off configuration until the RTL is frozen. After global placement the
+floorplan check holds the placed design to 43% to 45%, and after the spares
+the final layout to 44.5% to 45.5%, as at three hypotheses. A four-macro
+north row (3,082 um) would need a die at least 2,466 um high for the ratio,
+7.6 mm2 at about 30% utilization, so it was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -1391,7 +1406,7 @@ about 30% utilization, so it was not taken.
      - R0
      - pilot 70, hist 3 595.3, count bank 0 1,350.44, count bank 1 1,900.22
    * - north
-     - 1,350
+     - 1,390
      - MX
      - hist 0 70, hist 1 823.1, hist 2 1,576.2
 
@@ -1402,11 +1417,23 @@ stands beside the pilot SRAM, and hists 0 to 2 stand in the north row, so
 every histogram SRAM's read-data edge faces the central band, where the
 mappers, the pilot unit, the NCO and the loop filter are placed. The count
 banks stand together at the east end of the south row, beside the decoder
-pins that the packer drives, below the keep-out. The south band of 220 um
-below the south row holds the AXI slave and register file above their pins.
-The north row hangs below the keep-out and drops from y 1,360 to 1,350 um so
-that its edges clear the met5 straps (section Floorplan), which leaves a
-central band of 673.5 um, 230 um more than at three hypotheses.
+pins that the packer drives, below the keep-out. The north row hangs one
+channel below the keep-out at y 1,390 um, where its edges clear the met5
+straps, which leaves a central band of 713.5 um, 270 um more than at three
+hypotheses. The distribution point in its middle lies at y 1,033 um, 135 um
+north of the three-hypothesis one, so both rows stand about 135 um farther
+from it.
+
+The south row is now a wall of macros from x 70 to 2,380 um with three
+70 um channels. The AXI slave's channel registers stand in the south band
+above their pins, but the register file is not held there: it has about
+1,300 nets to the units in the central band, against about 115 to its pins,
+so the placer draws it into the central band above the south row. The nets
+that must cross the south row are then the AXI channel's, the write ports
+of hist 3 and the count banks (about 140, on the macros' south edges),
+``scan_clk`` and the scan ports, about 300 in all, against about 1,080
+vertical met2 and met4 tracks in the channels and at the row's ends. Global
+routing of the first placement must show no overflow there.
 
 Pins
 ~~~~
@@ -1414,18 +1441,24 @@ Pins
 The pins keep the edges of the three-hypothesis block: the timestamps,
 ``tdc_valid`` and ``tdc_drop`` on the west edge on met3, the decoder output,
 ``sym_clk_out`` and ``rst_sym_n`` on the east edge below the keep-out (y 10.9
-to 1,780 um) on met3, AXI4-Lite, ``cfg_clk_out`` and scan on the south edge
+to 1,810 um) on met3, AXI4-Lite, ``cfg_clk_out`` and scan on the south edge
 on met2, and ``clk_core`` and ``rst_n`` on the north edge at x 2,119.7 and
 2,099.7 um, 30 and 50 um west of the keep-out. ``scan_clk`` enters the south
-edge at x 1,314.2 um below the channel between hist 3 and bank 0. The pin
-placer orders each group along its edge by the cells that the pins meet,
-as at three hypotheses. The order is fixed from the final layout in
-``doc/pin_order_h4.csv``, which the chip integration takes and the pin order
-check holds the layout to.
+edge at x 1,314.2 um below the channel between hist 3 and bank 0.
 
-The edges hold the 274 pins easily: 37 on the 2,127 um west edge, 102 on
-the 1,770 um east stretch, 131 on the 2,430 um south edge and 2 on the north
-edge, against a met2 or met3 pitch of 0.46 or 0.68 um.
+Along each edge the pin placer orders the pins by the placed cells that they
+meet, as in release 1.0, whose order the chip took. The derivative has an
+abstract of its own, so its order is not bound to the three-hypothesis one.
+The flow runs with a fixed seed and thread count, so a clean build of the
+same inputs places every pin again at the same place, and the pin order
+check of ``make signoff`` fails if it does not. The order of the signed-off
+layout is written to ``doc/pin_order_h4.csv``, which the chip takes. A
+change of the netlist or the floorplan after release must then keep the pins
+in place, as release 2.0 did with ``flow/pins_fixed.tcl``.
+
+The edges hold the 272 signal pins easily: 37 on the 2,157 um west edge, 102
+on the 1,800 um east stretch, 131 on the 2,430 um south edge and 2 on the
+north edge, against a met2 or met3 pitch of 0.46 or 0.68 um.
 
 Clocks
 ~~~~~~
@@ -1433,16 +1466,16 @@ Clocks
 The clock structure is the three-hypothesis one (section Floorplan): the
 mux2i_4 root beside the pin, a trunk of clkinv_16 repeaters west along the
 north band, down the channel between hist 1 and hist 2 and on to the
-distribution point at (1,400, 1,013) um in the middle of the central band,
+distribution point at (1,400, 1,033) um in the middle of the central band,
 the divided clocks' gates fed from the trunk's last net, and the SRAM gates
 moved onto their macro pins and put back on the net that feeds each pin's
 leaf buffer after the tree is built (section Layout of release 2.1).
 
-The trunk is 1,842 um long, 234 um more than at three hypotheses. With the
+The trunk is 1,852 um long, 244 um more than at three hypotheses. With the
 850 um span bound the rule that the inversions must come to an even count
 would give it five repeaters, about 0.56 ns more at ss (0.28 ns a stage,
 clock insertion record). The bound is therefore 950 um, which keeps three
-repeaters 921 um apart. A span of double-width met3 and met4 of that length
+repeaters 926 um apart. A span of double-width met3 and met4 of that length
 adds about 0.02 ns of wire delay to its stage. At three hypotheses the bound
 gives the same two spans and sites, so the released floorplans do not change.
 
@@ -1450,11 +1483,11 @@ The tree builder works with release 2.0's skew bound of 0.3 ns, because the
 0.15 ns bound of release 1.0 spent latency on balancing (section Closing the
 grade). In release 2.1's sign-off run clk_core's registers are clocked 2.558
 to 2.76 ns after the pin at ss with the late derate, and its latest pin is a
-count bank's macro clock pin behind its gate at 2.800 ns. The derivative's
-trunk adds about 0.02 ns. Its tree spans a die 5% wider and 12% taller, with
-the north row 230 um farther from the distribution point. If that costs the
-tree one more level, about 0.25 ns at ss, clk_core's latest pin lands at
-about 3.07 ns, and otherwise near 2.85 ns:
+count bank's macro clock pin behind its gate at 2.800 ns. For the derivative
+the trunk adds about 0.03 ns. The count banks stand about 255 um farther
+from the distribution point (120 um east, 135 um south of it), about
+0.13 ns of buffered wire at 0.5 ns a millimetre, and the rows 135 um. If the
+tree also needs one more level, about 0.25 ns at ss:
 
 .. list-table::
    :header-rows: 1
@@ -1465,20 +1498,42 @@ about 3.07 ns, and otherwise near 2.85 ns:
      - Release 3.0, estimate
    * - Registers, earliest to latest
      - 2.558 to 2.76
-     - 2.58 to 3.03
-   * - Latest pin, a macro clock pin behind its gate
+     - 2.6 to 2.9, or to 3.15 with a level more
+   * - Latest pin, a count bank's clock pin behind its gate
      - 2.800
-     - 2.82 to 3.07
+     - 2.96, or 3.21 with a level more
 
-The insertion limit is the plan's main clock risk. If the clock tree stage reads
-over 2.9 ns derated on placement parasitics, you first look at whether the
-latest register sits at the far end of a tree branch or beside the
-distribution point (padded to balance); the distribution point can then
-move toward the registers' middle, or the tree's leaf clusters grow. The
-divided clocks' gates follow the 500 um rule of ``CLOCK_GATE_FAR``, so the
-crossing skew stays within the limit as at three hypotheses. The skew limits
-are 0.6 ns in a domain and 0.5 ns at every crossing flop, at ss and ff, and
-the divided clocks' insertion limit is 3.5 ns.
+The estimate reaches the limit without a level more and passes it with one,
+so clk_core's insertion is the plan's main clock risk. It is judged by the
+own clock check at ss with the late derate, with the macro pins and gated
+branches included, never by the tree builder's own latency figures. On the
+clock tree stage's database the check estimates the wires from placement
+and reads later than on the routed layout with sign-off's extraction: 3.02
+against 2.880 ns at three hypotheses (clock insertion record, attempt C).
+A structure whose latest pin reads up to 3.1 ns at the clock tree stage is
+therefore routed, and the routed reading decides. Three structures are
+planned, in this order:
+
+A. As above.
+
+B. If the latest pins are the count banks' and the decoder stage's at the
+   southeast, a second distribution point for the southeast, fed from the
+   trunk's last net by a driver of its own, as the far divided-clock gates
+   are.
+
+C. If the latest pins are spread over the die's far corners, the
+   distribution point at the middle of the sinks' extent (about x 1,225 um),
+   with the trunk's span bound raised so that it keeps three repeaters.
+
+Crossing skew has a budget of its own. In release 2.1 it reached 0.393 ns
+of the 0.5 ns limit at ss, with clk_cfg at 2.726 to 2.768 ns and clk_sym at
+2.792 to 3.040 ns derated, level with clk_core. The divided clocks' gates
+stand beside the distribution point or among their loads, and their trees
+are small, so they do not follow a level that the clk_core tree gains. If
+clk_core's registers move later by more than the 0.107 ns that remain, the
+gates' drivers get a matched stage, so that the divided clocks move with
+clk_core. The own clock check reads the skew at every crossing flop at ss
+and ff. The divided clocks' insertion limit of 3.5 ns keeps about 0.5 ns.
 
 Timestamp fan-out
 ~~~~~~~~~~~~~~~~~
@@ -1493,8 +1548,9 @@ pipeline carries the position on toward the engine's SRAM. The fan-out of
 four mappers is thus one register stage. At 90 MHz release 1.3's worst class
 of this kind (``u_nco.t_end`` to the mappers' ``diff`` and ``inverse``) had
 1.23 ns of slack with three mappers over the west half of the die. The fourth
-mapper, toward hist 3, and hist 2 at the east end of the north row add about
-1 mm of buffered wire at the far end, about 0.5 ns at ss, which leaves about
+mapper, toward hist 3, and the longer reach to the rows allow for up to 1 mm
+more of buffered wire at the far end, about 0.5 ns at ss, and a clock tree
+with a level more can skew the pair by up to 0.25 ns, which leaves 0.5 to
 0.7 ns against the bar of 0.30 ns. If global placement shows this class
 under 0.6 ns, ``t_end`` and the epoch get a register copy for each mapper,
 which keeps the cycle behaviour and is proved by equivalence.
@@ -1524,15 +1580,23 @@ Scan and spares
 ~~~~~~~~~~~~~~~
 
 Scan stitching makes eight chains, each domain on chains of its own where
-that keeps them balanced, about 870 flops a chain for 6,893 registers,
-against 742 at three hypotheses. The scan check also requires every macro
-clock pin to toggle in the shift with ``scan_en`` high, since the SRAM gates'
-test enable is ``scan_en``.
+that keeps them balanced, about 860 flops a chain for 6,893 registers,
+against 742 at three hypotheses, so a shift takes about 35 us at 25 MHz. The
+scan check also requires every macro clock pin (14 of them) to rise once in
+each shift cycle with ``scan_en`` high, since the SRAM gates' test enable is
+``scan_en``, and it is seen to fail with one gate's test enable tied low.
+The checks find the gates, macros and pins in the netlist, so they count 19
+gates and 14 macro pins at four hypotheses.
 
 The derivative carries release 2.1's spare plan: the 15 clusters of release
 1.2, 666 cells, each at a target beside the registers that it serves in the
-derivative's own placement (``eco/spare_logic_2_0.csv``). The utilization
-with spares must stay in the window of 44.5% to 45.5%.
+derivative's own placement (``eco/spare_logic_2_0.csv``). The plan has a
+cluster for each of hypotheses 0 to 2 and none for hypothesis 3, whose
+mapper and engine (about 990 registers) are served by the nearest clusters,
+those of the input stage and the pilot unit at the west. The spare list of
+the hand-off gives each cluster's place, so a metal change to hypothesis 3
+can pick its cells. The utilization with spares must stay in the window of
+44.5% to 45.5%.
 
 Targets and estimates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1554,10 +1618,10 @@ outline above, setup slack of at least 0.30 ns and hold slack of at least
      - 39,513
    * - Outline
      - 2,330 x 1,920 um
-     - 2,450 x 2,150 um
+     - 2,450 x 2,180 um
    * - Utilization with spares (window 44.5% to 45.5%)
      - 45.31%
-     - about 45.1%
+     - about 44.85%
    * - Power at the workload, at tt
      - 69.29 mW at 100 MHz
      - about 75 mW at 90 MHz
@@ -1566,10 +1630,13 @@ outline above, setup slack of at least 0.30 ns and hold slack of at least
      - about 0.23%
    * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
      - +1.146, +0.154 ns at 10 ns
-     - about +0.7 ns (the fan-out above), +0.15 ns
+     - about +0.5 to +0.7 ns (the fan-out above), +0.15 ns
    * - clk_core insertion at ss, derated (limit 3.0 ns)
      - 2.800 ns
-     - 2.82 to 3.07 ns
+     - 2.96 ns, 3.21 ns with a tree level more (structures B and C)
+   * - Crossing skew at ss (limit 0.5 ns)
+     - 0.393 ns
+     - 0.393 ns unless the clk_core tree gains a level
    * - Throughput, loop latency
      - 100 M photons/s, 12 cycles
      - 90 M photons/s, 12 cycles

@@ -8,3 +8,10 @@
 # derivative's tree spans a larger die, so it takes the 0.3 ns bound from the
 # start.
 export CTS_MAX_SKEW = 0.3
+
+# Floorplan
+# The floorplan's estimate read 0.31 to 0.39 points under the final
+# utilization of releases 1.3, 2.0 and 2.1 (clock tree and hold buffers),
+# and the 666 spares add 0.11 points, so the outline is sized with 0.46 points
+# held back and the final layout lands near the middle of its window.
+export FLOORPLAN_ALLOWANCE = 0.0046

@@ -398,6 +398,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", required=True)
     parser.add_argument("--cell-lef", required=True, help="cell LEF, for the cell area")
+    parser.add_argument("--allowance", type=float, default=0.0,
+                        help="share of the core less the keep-out that the layout adds after the estimate")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -428,7 +430,7 @@ def main():
     while True:
         die, core, keepout = outline(die_width, die_height, site)
         utilization = estimate_utilization(core, keepout, macros, cell_area, tap_area, site)
-        if utilization <= UTILIZATION_TARGET:
+        if utilization + args.allowance <= UTILIZATION_TARGET:
             break
         die_height += ROW_GRID
     if die_width / die_height < OUTLINE_RATIO[0]:
@@ -473,6 +475,9 @@ def main():
     print("scan clock route %g um from x %g, %d buffers %g um apart"
           % (scan["length"], scan["pin"][0], len(scan["buffers"]), scan["spacing"]))
     print("utilization after repair about %.1f%% (target %.0f%%)" % (100 * utilization, 100 * UTILIZATION_TARGET))
+    if args.allowance:
+        print("with the layout's allowance of %.2f%%, about %.1f%%" % (100 * args.allowance,
+                                                                      100 * (utilization + args.allowance)))
     print(f"floorplan written to {args.out}")
 
 

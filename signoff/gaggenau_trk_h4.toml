@@ -20,10 +20,11 @@ gds = "$layout/6_final.gds"
 # five 70 um channels, 2,447.96 um) sets the width at 2,450 um, and the
 # height grows in 10 um steps until SRAMs, cells at their scan size with a
 # tenth for repair, and taps fill at most 45% of the core less the PLL
-# keep-out: 2,150 um, a ratio of 1.14
+# keep-out, less the 0.46 points that the layout and its spares add after
+# the estimate (flow/derivative_h4.mk): 2,180 um, a ratio of 1.124
 [[goal]]
 figure = "die_area_um2"
-max = 5267500
+max = 5341000
 
 # The plan's margins
 [[goal]]
