@@ -49,10 +49,15 @@ else
 layout_kit_ready := $(KIT_STAMP)
 endif
 
-$(layout_floorplan)/floorplan.json: $(LAYOUT_NETLIST) flow/floorplan.py $(layout_kit_ready)
+# A settings file may give the share that the layout adds to the floorplan's
+# estimate (FLOORPLAN_ALLOWANCE)
+layout_allowance = $(if $(LAYOUT_GRADE),$(shell sed -n 's/^export FLOORPLAN_ALLOWANCE = //p' $(LAYOUT_GRADE)))
+
+$(layout_floorplan)/floorplan.json: $(LAYOUT_NETLIST) flow/floorplan.py $(layout_kit_ready) $(LAYOUT_GRADE)
 	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --tech-lef $(layout_tech_lef) \
 		--cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-		$(foreach name,$(layout_sram),--macro-lef $(LAYOUT_KIT)/$(name).lef) --out $(layout_floorplan)
+		$(foreach name,$(layout_sram),--macro-lef $(LAYOUT_KIT)/$(name).lef) \
+		$(if $(layout_allowance),--allowance $(layout_allowance)) --out $(layout_floorplan)
 
 $(layout_stamps)/synth.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) $(layout_kit_ready) layout-force
 	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_GATE_SDC) constraints/shift_ports.sdc $(layout_kit_files) flow/config.mk $(LAYOUT_GRADE))
