@@ -80,6 +80,23 @@ set gate_driver [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clki
 [$gate_driver findITerm Y] connect $gate_net
 $gate_driver setLocation [$box xMin] $row_y
 $gate_driver setPlacementStatus PLACED
+
+# Delay the near gates by one buffer stage where a settings file asks for it
+# (CLOCK_GATE_NEAR_DELAY, a buffer master). Their trees are shallower than
+# clk_core's, so they can run ahead of the far gates of their own domain.
+set delay_stage {}
+if { [env_var_or_empty CLOCK_GATE_NEAR_DELAY] != "" } {
+  set delayed_net [odb::dbNet_create $block clk_gates_delayed]
+  $delayed_net setSigType CLOCK
+  set delay_stage [odb::dbInst_create $block [$db findMaster $::env(CLOCK_GATE_NEAR_DELAY)] clk_gate_delay]
+  [$delay_stage findITerm A] connect $tap_net
+  [$delay_stage findITerm X] connect $delayed_net
+  [$gate_driver findITerm A] disconnect
+  [$gate_driver findITerm A] connect $delayed_net
+  $delay_stage setLocation [$box xMin] [expr { [$box yMax] + 2 * [$box dy] }]
+  $delay_stage setPlacementStatus PLACED
+  puts "Near clock gates delayed by $::env(CLOCK_GATE_NEAR_DELAY)"
+}
 set x [$box xMax]
 foreach cell $near_gates {
   set clock [$cell findITerm CLK]
@@ -91,7 +108,7 @@ foreach cell $near_gates {
 
 # Drive the far gates from the trunk's end, each placed among its loads.
 # Gates within a short way of each other share a driver.
-set drivers [list $gate_driver]
+set drivers [concat [list $gate_driver] $delay_stage]
 set groups {}
 foreach far $far_gates {
   lassign $far cell x y

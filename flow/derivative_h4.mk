@@ -15,3 +15,12 @@ export CTS_MAX_SKEW = 0.3
 # and the 666 spares add 0.11 points, so the outline is sized with 0.46 points
 # held back and the final layout lands near the middle of its window.
 export FLOORPLAN_ALLOWANCE = 0.0046
+
+# Divided clocks
+# At four hypotheses the loop filter's registers lie beside the trunk's end,
+# so the clk_sym loop gate stands there with the AXI register file's, while
+# the decoder output stage's gate stands 1.8 mm away at the southeast. One
+# buffer stage in front of the near gates keeps the loop filter's clk_sym
+# registers level with the output stage's and with clk_core (the first
+# clock tree read a clk_sym skew of 0.699 ns, limit 0.6).
+export CLOCK_GATE_NEAR_DELAY = sky130_fd_sc_hd__clkbuf_4
