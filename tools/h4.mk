@@ -122,15 +122,52 @@ $(h4_work)/stamps/spares.sha: $(H4_LAYOUT)/5_route.def $(H4_SPARES) eco/spares.t
 	@sha256sum $(h4_layout_results)/5_route.odb $(filter-out $<,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "h4: inputs of the spare-cell stage changed"; fi
 
-$(h4_results)/5_route.odb: $(h4_work)/stamps/spares.sha
+$(h4_results)/5_spares.odb: $(h4_work)/stamps/spares.sha
 	@echo "h4: spare cells on the derivative's routed layout"
 	@mkdir -p $(h4_results)
-	rm -f $(h4_results)/5_* $(h4_results)/6_* $(h4_work)/6_final.*
+	rm -f $(h4_results)/5_* $(h4_results)/6_* $(h4_work)/6_final.* $(h4_work)/5_spares.def
 	cp $(h4_layout_results)/5_route.sdc $(h4_results)/5_route.sdc
 	$(h4_orfs) run RUN_SCRIPT=$(abspath eco/spares.tcl) RUN_LOG_NAME_STEM=5_eco \
-		ECO_START=$(h4_layout_results)/5_route.odb ECO_OUT=$(h4_results)/5_route.odb ECO_SDC=$(abspath constraints/flow.sdc) \
+		ECO_START=$(h4_layout_results)/5_route.odb ECO_OUT=$(h4_results)/5_spares.odb ECO_SDC=$(abspath constraints/flow.sdc) \
 		ECO_LIB=$(abspath eco/eco_lib.tcl) ECO_SPARES=$(abspath $(H4_SPARES))
 	@grep -q "^eco: database written" $(h4_logs)/5_eco.log || { rm -f $@; echo "h4: the spare-cell stage failed"; exit 1; }
+
+# Antenna check of a routed DEF by the stock OpenROAD, into folder $(2)
+# The router's check passed an SRAM pin that sign-off's check failed, on a
+# net that reaches the pin through a via under the macro's edge. The stock
+# tool's check reads the DEF as sign-off does and finds it.
+h4_antenna_lefs = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(h4_lefs)
+
+define h4_antenna_probe
+	@rm -rf $(2) && mkdir -p $(2)
+	cd $(2) && PROBE_LEFS="$(abspath $(h4_antenna_lefs))" PROBE_DEF=$(abspath $(1)) PROBE_REPORT=$(abspath $(2))/antenna.rpt \
+	    timeout 1800 openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) $(abspath flow/antenna_probe.tcl) \
+	    > $(abspath $(2))/antenna.log 2>&1 || { tail -5 $(abspath $(2))/antenna.log; exit 1; }
+	python3 scripts/antenna_pins.py --report $(2)/antenna.rpt --log $(2)/antenna.log --out $(2)/pins.txt
+endef
+
+$(h4_work)/5_spares.def: $(h4_results)/5_spares.odb
+	$(h4_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_spares_def \
+		ODB_FILE=$< DEF_FILE=$@
+
+$(h4_work)/antenna_spares/pins.txt: $(h4_work)/5_spares.def flow/antenna_probe.tcl scripts/antenna_pins.py
+	$(call h4_antenna_probe,$<,$(h4_work)/antenna_spares)
+
+# Closure on the routed database: drivers of nets within a tenth of the slew
+# limit are upsized, and SRAM pins that break an antenna rule are buffered
+$(h4_work)/stamps/closure.sha: $(h4_results)/5_spares.odb $(h4_work)/antenna_spares/pins.txt eco/closure_3_0.tcl eco/eco_lib.tcl
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "h4: inputs of the closure stage changed"; fi
+
+$(h4_results)/5_route.odb: $(h4_work)/stamps/closure.sha
+	@echo "h4: closure on the derivative's routed layout"
+	rm -f $(h4_results)/5_route.odb $(h4_results)/6_* $(h4_work)/6_final.*
+	$(h4_orfs) run RUN_SCRIPT=$(abspath eco/closure_3_0.tcl) RUN_LOG_NAME_STEM=5_closure \
+		ECO_START=$(h4_results)/5_spares.odb ECO_OUT=$(h4_results)/5_route.odb ECO_SDC=$(abspath constraints/flow.sdc) \
+		ECO_LIB=$(abspath eco/eco_lib.tcl) ECO_SLEW_LIMIT=1.0 ECO_SLEW_MARGIN=0.1 \
+		ECO_ANTENNA_PINS=$(h4_work)/antenna_spares/pins.txt
+	@grep -q "^eco: database written" $(h4_logs)/5_closure.log || { rm -f $@; echo "h4: the closure stage failed"; exit 1; }
 
 $(h4_results)/6_final.odb: $(h4_results)/5_route.odb
 	@echo "h4: final database and GDS"
@@ -155,7 +192,13 @@ $(h4_work)/6_final.png: $(h4_work)/6_final.def flow/spare_image.tcl $(H4_SPARES)
 		RUN_LOG_NAME_STEM=layout_image OPENROAD_EXE=$(LAYOUT_VIEWER) DEF_FILE=$< IMAGE_FILE=$@
 	@test -s $@ || { echo "h4: no picture written"; exit 1; }
 
-h4-layout: $(h4_work)/6_final.def $(h4_work)/6_final.gds $(h4_work)/6_final.v $(h4_work)/6_final.png
+# The final DEF must pass the stock tool's antenna check
+$(h4_work)/antenna_final/pins.txt: $(h4_work)/6_final.def flow/antenna_probe.tcl scripts/antenna_pins.py
+	$(call h4_antenna_probe,$<,$(h4_work)/antenna_final)
+	@test ! -s $@ || { echo "h4: pins of the final layout break an antenna rule"; rm -f $@; exit 1; }
+
+h4-layout: $(h4_work)/6_final.def $(h4_work)/6_final.gds $(h4_work)/6_final.v $(h4_work)/6_final.png \
+	$(h4_work)/antenna_final/pins.txt
 
 # Power of the derivative's sign-off run, by group, unit and SRAM clock pin,
 # as release 2.1's. The SRAM wrappers are those of the netlist.
