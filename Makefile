@@ -98,8 +98,8 @@ check: rtl-lint synth equiv early
 
 # Whole sign-off run from a clean build
 # Every release's layout is built first, one after another, because each
-# starts from the one before. The six sign-off runs then go SIGNOFF_PARALLEL
-# at a time with SIGNOFF_JOBS threads each. The hand-off views and own checks
+# starts from the one before. The seven sign-off runs then go
+# SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS threads each. The hand-off views and own checks
 # follow one release at a time, because they take each run's parasitics and
 # some checks write shared folders. Three runs side by side with a long bench
 # run beside them ran the machine out of memory, and the router's checker of
@@ -107,17 +107,19 @@ check: rtl-lint synth equiv early
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 4
 signoff_runs = $(CONFIG):build/signoff $(ECO_CONFIG):build/eco/signoff $(ECO12_CONFIG):$(ECO12_DIR)/signoff \
-	$(ECO13_CONFIG):$(ECO13_DIR)/signoff $(G20_CONFIG):$(G20_DIR)/signoff $(G21_CONFIG):$(G21_DIR)/signoff
+	$(ECO13_CONFIG):$(ECO13_DIR)/signoff $(G20_CONFIG):$(G20_DIR)/signoff $(G21_CONFIG):$(G21_DIR)/signoff \
+	$(H4_CONFIG):$(H4_DIR)/signoff
 
 signoff:
 	rm -rf build/kit build/synth build/equiv build/layout build/checks build/handoff build/signoff build/eco \
-	    $(ECO12_DIR) $(ECO13_DIR) $(G20_DIR) $(G21_DIR)
+	    $(ECO12_DIR) $(ECO13_DIR) $(G20_DIR) $(G21_DIR) $(H4_DIR)
 	$(MAKE) --no-print-directory synth equiv flow
 	$(MAKE) --no-print-directory eco-source eco-synth eco-layout
 	$(MAKE) --no-print-directory eco12-source eco12-layout
 	$(MAKE) --no-print-directory eco13-source eco13-synth eco13-layout
 	$(MAKE) --no-print-directory g20-source g20-synth g20-layout
 	$(MAKE) --no-print-directory g21-source g21-synth g21-layout
+	$(MAKE) --no-print-directory h4-source h4-synth h4-layout
 	@echo "signoff: $(words $(signoff_runs)) sign-off runs, $(SIGNOFF_PARALLEL) at a time with $(SIGNOFF_JOBS) threads each"
 	@printf '%s\n' $(signoff_runs) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'config=$${0%%:*}; out=$${0#*:}; \
 	    start=$$(date +%s); signoff run $$config -j $(SIGNOFF_JOBS) --out $$out > $$out.log 2>&1; echo $$? > $$out.status; \
@@ -146,8 +148,12 @@ signoff:
 	$(MAKE) --no-print-directory g21-spare-list || status=1; \
 	$(MAKE) --no-print-directory g21-power-after || status=1; \
 	$(MAKE) --no-print-directory g21-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory h4-handoff || status=1; \
+	$(MAKE) --no-print-directory h4-spare-list || status=1; \
+	$(MAKE) --no-print-directory h4-power || status=1; \
+	$(MAKE) --no-print-directory h4-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
-	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2, 1.3, 2.0 or 2.1 failed"; \
+	test $$status -eq 0 || echo "signoff: sign-off, the hand-off views or an own check of release 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 or 3.0 failed"; \
 	exit $$status
 
 # The project's own checks on the final layout, with sign-off's parasitics
