@@ -789,7 +789,7 @@ class Run:
                      'NCO_INV_LO', 'NCO_INV_HI', 'NCO_T_END', 'NCO_BLOCK', 'LOOP_ERROR',
                      'LOOP_SUMS', 'LOOP_BACKGROUND', 'LOOP_RATE', 'BANK'):
             self.read(REG[name])
-        for h in range(tm.HYPOTHESES):
+        for h in range(self.model.hypotheses):
             for offset in (PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
                 self.read(hyp_reg(h, offset))
 
@@ -1076,7 +1076,7 @@ def case_smoke(seed):
     run.read(REG['INV_INIT_HI'], expect=tm.RESET_INV_INIT >> 32)
     run.read(REG['STATUS'])
     run.read(0x01C, expect=(0, tm.SLVERR))
-    run.read(hyp_reg(tm.HYPOTHESES, PEAK), expect=(0, tm.SLVERR))
+    run.read(hyp_reg(run.model.hypotheses, PEAK), expect=(0, tm.SLVERR))
     run.read(hyp_reg(1, 0x14), expect=(0, tm.SLVERR))
     run.read(0x2400, expect=(0, tm.SLVERR))
     run.write(REG['ACCEPTED'], 0x1234)
@@ -1085,9 +1085,9 @@ def case_smoke(seed):
     run.write(0x034, 1, expect=tm.SLVERR)
     run.write(REG['CONTROL'], 0xFFFFFFFE)
     run.read(REG['CONTROL'], expect=0x7F70)
-    run.write(hyp_reg(tm.HYPOTHESES, INV_OFFSET), 0x0FFFF000, expect=tm.SLVERR)
-    run.write(hyp_reg(tm.HYPOTHESES - 1, INV_OFFSET), 0x0FFFF000)
-    run.read(hyp_reg(tm.HYPOTHESES - 1, INV_OFFSET), expect=0xFFFFF000)
+    run.write(hyp_reg(run.model.hypotheses, INV_OFFSET), 0x0FFFF000, expect=tm.SLVERR)
+    run.write(hyp_reg(run.model.hypotheses - 1, INV_OFFSET), 0x0FFFF000)
+    run.read(hyp_reg(run.model.hypotheses - 1, INV_OFFSET), expect=0xFFFFF000)
     run.read(REG['ACCEPTED'], expect=0)
 
     # AW and W apart, in both orders, to registers and to the pilot sequence
@@ -1125,7 +1125,7 @@ def case_smoke(seed):
     for after in (150, 420):
         run.run_until(close + after, source)
         with run.exact():
-            during += [run.read(hyp_reg(h, offset)) for h in range(tm.HYPOTHESES)
+            during += [run.read(hyp_reg(h, offset)) for h in range(run.model.hypotheses)
                        for offset in (PEAK, PEAK_COUNT, TOTAL)]
     run.run_while(lambda: not source.exhausted(), source)
     if not all(close + 2 < op.handshake < close + tm.DRAIN_RESULT for op in during):
@@ -1140,6 +1140,8 @@ def case_smoke(seed):
         tdc_loss_checks(run)
     if bench_since(run.bench, '2.0'):
         hypothesis_checks(run)
+    if run.model.hypotheses > 3:
+        switch_checks(run)
     return finish(run, marks=True)
 
 
@@ -1218,7 +1220,7 @@ def case_reset_core(seed):
 
     # From release 1.1, rst_n while a pilot-sequence write holds the SRAM port and a
     # read taken with it waits. Both end in SLVERR.
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         entry = 12
 
         def attempt(trial, trial_source, lead):
@@ -1337,7 +1339,7 @@ def case_reset_axi(seed):
 
     # From release 1.1, a register read waits through a third reset, and must be taken
     # at the first clk_cfg edge after the release.
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         run.run(60, source)
         run.run_while(lambda: not run.model.en_cfg, source)
         run.set_pin('s_axi_aresetn', 0)
@@ -1381,7 +1383,7 @@ def case_reset_axi(seed):
 
     # From release 1.1, a Doppler rate and gains written while tracking wait for a
     # commit, which this run never writes, so the loop keeps the old ones.
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         run.write(REG['DOPPLER_HI'], 0x100)
         run.write(REG['GAINS'], gains(1, 14))
         run.finish_axi(source)
@@ -1524,7 +1526,7 @@ def case_bin_hits(seed):
         raise CaseError('bin_hits: drain of hypothesis 0 gave %s' % (result,))
     run.note('hits A %d, B %d, C %d; hypothesis 0 peak bin %x count %d total %d' % (
         (hits['A'], hits['B'], hits['C']) + result))
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         earlier_frame_checks(run)
     if run.bench != '1.0':
         strobe_checks(run)
@@ -1620,11 +1622,11 @@ def case_drain_overrun(seed):
     if run.bench != '1.0':
         with run.exact():
             pairs = [run.write_beside_read(REG['STATUS'], 1 << (8 + h), REG['STATUS'])
-                     for h in range(tm.HYPOTHESES)]
+                     for h in range(run.model.hypotheses)]
         run.finish_axi()
         shown = ' '.join('%x' % (read.rdata >> 8) for _, read in pairs)
         if [read.rdata >> 8 for _, read in pairs] != [overrun & ~((2 << h) - 1)
-                                                      for h in range(tm.HYPOTHESES)]:
+                                                      for h in range(run.model.hypotheses)]:
             raise CaseError('drain_overrun: the cleared flags read %s' % shown)
         run.note('bench 1.2: overrun flags %s read at the edges of their clears' % shown)
 
@@ -1643,10 +1645,12 @@ def case_drain_overrun(seed):
 
     # The bench may have twelve runs at most, all taken, so the checks of pilot_miss,
     # a sticky flag like overrun, follow in this run from release 1.1.
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         pilot_miss_checks(run)
     if run.bench != '1.0':
         overrun_all(run, width, pilot_len)
+    if run.model.hypotheses > 3:
+        overrun_3_checks(run, width, pilot_len)
     return finish(run)
 
 
@@ -1654,11 +1658,13 @@ def case_drain_overrun(seed):
 # so that each overrun flag is set and cleared alone
 def overrun_all(run, width, pilot_len):
     model = run.model
+    hypotheses = model.hypotheses
     run.write(REG['CONTROL'], control(0, 0, pilot_len))
     run.finish_axi()
     settle(run)
     pilots = Session.pilot_table(run.rng, range(2), pilot_len)
-    session = Session(run, width, pilot_len, kp=8, ki=30, pilots=pilots, offsets=(0, 60, -60))
+    offsets = (0, 60, -60, 30)[:hypotheses]
+    session = Session(run, width, pilot_len, kp=8, ki=30, pilots=pilots, offsets=offsets)
     end = session.block_end(1) + 40 * PERIOD_UNITS
     source = Tdc(session.grid.photons(run.rng, session.frame_time(0), end,
                                       background=0.1 / PERIOD_UNITS, pilot_mean=9.5,
@@ -1666,17 +1672,19 @@ def overrun_all(run, width, pilot_len):
     run.run_while(lambda: not source.exhausted(), source)
     settle(run)
     overrun = model.overrun
-    if overrun != 7:
+    every = (1 << hypotheses) - 1
+    if overrun != every:
         raise CaseError('drain_overrun: overrun flags %x with every window taken' % overrun)
     with run.exact():
         pairs = [run.write_beside_read(REG['STATUS'], 1 << (8 + h), REG['STATUS'])
-                 for h in range(tm.HYPOTHESES)]
+                 for h in range(hypotheses)]
     run.finish_axi()
     shown = ' '.join('%x' % (read.rdata >> 8) for _, read in pairs)
-    if [read.rdata >> 8 for _, read in pairs] != [6, 4, 0]:
+    if [read.rdata >> 8 for _, read in pairs] != [every & ~((2 << h) - 1) for h in range(hypotheses)]:
         raise CaseError('drain_overrun: the cleared flags read %s' % shown)
-    run.note('bench 1.2: offsets 0, 60 and -60 set all three overrun flags, which read %s at '
-             'the edges of their clears' % shown)
+    run.note('bench 1.2: offsets %s and %d set all %s overrun flags, which read %s at '
+             'the edges of their clears' % (', '.join('%d' % offset for offset in offsets[:-1]),
+                                            offsets[-1], NUMBER_WORDS[hypotheses], shown))
 
 
 # STATUS.pilot_miss, from release 1.1
@@ -2011,7 +2019,7 @@ def pilot_miss_checks(run):
 # STATUS.tdc_loss, from release 1.3
 
 def tdc_loss_built(run):
-    return run.model.release == '1.3'
+    return run.model.logic == '1.3'
 
 
 def loss_flag(op):
@@ -2443,11 +2451,11 @@ def wrap_checks(run):
         if block % 64 == 63 or block >= WRAP_BLOCKS - 6:
             with run.exact():
                 reads = [run.read(REG['BANK']), run.read(REG['NCO_BLOCK']),
-                         run.read(hyp_reg(block % tm.HYPOTHESES, PEAK))]
+                         run.read(hyp_reg(block % run.model.hypotheses, PEAK))]
             run.finish_axi(source)
             shown.append(' '.join('%x' % op.rdata for op in reads))
     settle(run)
-    for h in range(tm.HYPOTHESES):
+    for h in range(run.model.hypotheses):
         run.read(hyp_reg(h, PEAK))
     run.read(REG['BANK'])
     run.read(REG['NCO_BLOCK'])
@@ -2522,7 +2530,14 @@ UNUSED = (0x01C, 0x034, 0x038, 0x03C, 0x054, 0x05C, 0x094, 0x0FC, 0x114, 0x118, 
           0x2400, 0x3018, 0x3FFC, 0x0006, 0x1001)
 
 
+# the unused addresses less the registers of the hypotheses built (INV_OFFSET[3] is 0x160)
+def unused_addresses(hypotheses):
+    return [addr for addr in UNUSED
+            if not (0x100 <= addr < hyp_reg(hypotheses, 0) and addr & 0x1F <= OUT_OF_WINDOW)]
+
+
 REG_NAMES = dict((addr, name) for name, addr in REG.items())
+NUMBER_WORDS = {3: 'three', 4: 'four'}
 
 
 def scramble(value):
@@ -2562,7 +2577,7 @@ def register_decode_checks(run):
     run.finish_axi()
 
     # writes and reads of unused addresses answer SLVERR
-    for addr in UNUSED:
+    for addr in unused_addresses(model.hypotheses):
         run.write(addr, scramble(addr) & ~1, expect=tm.SLVERR)
         run.read(addr, expect=(0, tm.SLVERR))
     run.write(count_addr(5), 0x55, expect=tm.SLVERR)
@@ -2680,8 +2695,10 @@ def case_pilot_write(seed):
     settle(run, 20)
     run.read_results()
     run.finish_axi()
-    if run.model.release != '1.0':
+    if run.model.logic != '1.0':
         register_decode_checks(run)
+    if run.model.hypotheses > 3:
+        page_4_checks(run)
     if run.bench != '1.0':
         beside_checks(run)
     if bench_since(run.bench, '1.3'):
@@ -2758,7 +2775,7 @@ def memory_pairs(run):
 # Writes and reads of every unused word whose address differs from a register's in
 # one bit of 2 to 7, and writes to the read-only registers
 def decode_neighbours(run):
-    registers = set(REG.values()) | {hyp_reg(h, offset) for h in range(tm.HYPOTHESES)
+    registers = set(REG.values()) | {hyp_reg(h, offset) for h in range(run.model.hypotheses)
                                      for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL,
                                                     OUT_OF_WINDOW)}
     unused = sorted({addr ^ (1 << bit) for addr in registers for bit in range(2, 8)}
@@ -2915,13 +2932,15 @@ def pending_write_cut(run):
              'and is cut before its access' % delay)
 
 
-# pilot_len 65 to 127 is taken as 64, and track_hyp 3 to 7 as 0
+# pilot_len 65 to 127 is taken as 64, and a track_hyp of no built hypothesis as 0
 def clamp_checks(run):
     model = run.model
-    run.note('bench 1.2: pilot_len 65 to 127 and track_hyp 3 to 7 at tracking starts, with')
+    run.note('bench 1.2: pilot_len 65 to 127 and track_hyp %d to 7 at tracking starts, with'
+             % model.hypotheses)
     run.note('the block end time, the pilot and data counts and the drains')
     width, pilot_len, hyp = 100.0, 96, 5
     offsets = (4000, 0, -2500)
+    unbuilt = (3, 4, 6, 7) if model.hypotheses == 3 else (4, 5, 6, 7)
     pilots = Session.pilot_table(run.rng, [0], 8)
 
     # stop tracking and let the drain of the backlog end
@@ -2971,7 +2990,7 @@ def clamp_checks(run):
     run.read(REG['CONTROL'], expect=control(1, hyp, pilot_len))
     run.read(REG['PILOT_COUNT'])
     run.read(REG['DATA_COUNT'])
-    for h in range(tm.HYPOTHESES):
+    for h in range(run.model.hypotheses):
         for offset in (PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
             run.read(hyp_reg(h, offset))
     run.finish_axi()
@@ -2981,7 +3000,7 @@ def clamp_checks(run):
         raise CaseError('%s: pilot_len 96 or track_hyp 5 not taken as 64 and 0' % run.name)
 
     # block end times at other lengths and hypotheses, each from a fresh start
-    for pilot_len, hyp in ((65, 3), (80, 4), (97, 6), (127, 7), (64, 0)):
+    for pilot_len, hyp in tuple(zip((65, 80, 97, 127), unbuilt)) + ((64, 0),):
         run.write(REG['CONTROL'], control(0, hyp, pilot_len))
         run.write(REG['CONTROL'], control(1, hyp, pilot_len))
         run.finish_axi()
@@ -2993,8 +3012,9 @@ def clamp_checks(run):
     run.write(REG['CONTROL'], control(0, 0, 8))
     run.finish_axi()
     settle(run, 40)
-    run.note('pilot_len 96 with track_hyp 5, then 65, 80, 97 and 127 with track_hyp 3, 4, 6')
-    run.note('and 7, give the block end of pilot_len 64')
+    run.note('pilot_len 96 with track_hyp 5, then 65, 80, 97 and 127 with track_hyp %d, %d, %d'
+             % unbuilt[:3])
+    run.note('and %d, give the block end of pilot_len 64' % unbuilt[3])
     restart_sums(run, pilots)
 
 
@@ -3181,7 +3201,7 @@ def traffic(run, session, t0, t1, background=1.1):
 
 
 def read_hypotheses(run):
-    for h in range(tm.HYPOTHESES):
+    for h in range(run.model.hypotheses):
         for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
             run.read(hyp_reg(h, offset))
 
@@ -3201,7 +3221,7 @@ def hypothesis_checks(run):
 
     width, pilot_len, hyp = 25.0, 16, 1
     tracked = -0x395A5A5
-    offsets = (tracked + 1701, tracked, tracked - 1698)
+    offsets = (tracked + 1701, tracked, tracked - 1698, tracked + 851)[:model.hypotheses]
     pilots = Session.pilot_table(run.rng, range(2), pilot_len)
     session = Session(run, width, pilot_len, hyp=hyp, kp=4, ki=21, offsets=offsets,
                       pilots=pilots, phase=0.07)
@@ -3212,7 +3232,8 @@ def hypothesis_checks(run):
 
     # The second configuration, written in the data symbols after block 0 with no
     # photon presented, so that the path is empty while tracking
-    second = dict(hyp=2, pilot_len=8, offsets=(0x0000BB8, -0x0001770, 0x0003A98),
+    second = dict(hyp=2, pilot_len=8,
+                  offsets=(0x0000BB8, -0x0001770, 0x0003A98, -0x0002EE0)[:model.hypotheses],
                   width=width * (1.0 + 2e-6))
     second_width = width_q24(second['width'])
     writes = [(REG['CONTROL'], control(1, second['hyp'], second['pilot_len'])),
@@ -3592,7 +3613,7 @@ def counter_checks(run):
     run.run(20)
     for name in ('ACCEPTED', 'PILOT_COUNT', 'TDC_DROPPED', 'DATA_COUNT'):
         run.read(REG[name], expect=getattr(model, name.lower()))
-    for h in range(tm.HYPOTHESES):
+    for h in range(run.model.hypotheses):
         run.read(hyp_reg(h, OUT_OF_WINDOW), expect=model.engines[h].out_of_window)
     run.finish_axi()
     if model.accepted < 1 << 20 or model.dropped < 1 << 20 or model.tdc_dropped < 1 << 24:
@@ -3731,6 +3752,337 @@ def past_photons(run, epoch):
         len(past), past[0].mapping[0]))
 
 
+# Release 3.0 checks
+
+# Hypothesis 3 tracked with an offset of its own. Block 0 has pilot photons on both
+# halves of their slots, block 1 a sixteenth of a slot late, so that its commit
+# saturates the width correction (ki_shift 17). Between the two, while hypothesis 3
+# tracks, its page is read and written: INV_OFFSET[3] takes a value 10 below
+# hypothesis 1's, which the path must not use before the next start, and the read-only
+# registers ignore their writes. At 0.25 ns slots an offset of 100,000 moves a window
+# by some 38 slots a block, so in block 1 only engine 3's window holds the pilot
+# photons, and engine 1's would hold them too with the new offset.
+TRACK_OFFSETS = (0, 200000, -200000, 100000)
+TRACK_WRITTEN = 199990
+
+# Block 0 ends among photons one a cycle, so that the first past T_end closes it. A
+# close left to the time count would come some 16 cycles later and put the photons
+# between into the bank that the swap makes readable, whose counts are read in block 1.
+ACROSS_PHOTONS = 36
+
+
+def read_pages(run):
+    return {(h, offset): run.read(hyp_reg(h, offset)) for h in range(run.model.hypotheses)
+            for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW)}
+
+
+def track_blocks(run, session, blocks, late, across=()):
+    pilot_len = session.grid.pilot_len
+    width = session.nco_width / float(1 << 24)
+    grid = Transmitter(round(session.epoch_time) + width / 16.0, width, pilot_len,
+                       session.pilots)
+
+    # pilot photons on both halves of their slots, or on the late half in the last block
+    arrivals = []
+    for block in range(blocks):
+        halves = (0.0,) if late and block == blocks - 1 else (-0.25, 0.25)
+        for symbol in range(pilot_len):
+            for half in halves:
+                x = (65536 * block + 256 * symbol + session.pilots[(block << 6) | symbol]
+                     + 0.5 + half + run.rng.gauss(0, 0.01))
+                arrivals.append((grid.time(x), ('pilot', x)))
+
+    # background off the pilot symbols, then one photon a cycle
+    start = grid.block_end_time(blocks - 1) + 30 * PERIOD_UNITS
+    t = session.frame_time(0)
+    while t < start - 20 * PERIOD_UNITS:
+        x = grid.position(t)
+        if 256 * pilot_len + 2 < x % 65536 < 65534:
+            arrivals.append((t, ('bg', x)))
+        t += run.rng.expovariate(0.05 / PERIOD_UNITS)
+    for n in range(100):
+        t = start + n * PERIOD_UNITS + run.rng.uniform(0, 1000)
+        arrivals.append((t, ('data', grid.position(t))))
+
+    # one photon a cycle across the end of the blocks in across
+    for block in across:
+        end = grid.block_end_time(block)
+        for n in range(ACROSS_PHOTONS):
+            t = end + (n - 4) * PERIOD_UNITS + run.rng.uniform(0, 1000)
+            arrivals.append((t, ('across', grid.position(t))))
+    arrivals.sort(key=lambda item: item[0])
+    return grid, Tdc(arrivals)
+
+
+def track_3_checks(run):
+    model = run.model
+    pilot_len, hyp = 16, 3
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run)
+    pilots = Session.pilot_table(run.rng, range(2), pilot_len)
+    session = Session(run, 25.0, pilot_len, hyp=hyp, kp=4, ki=17, offsets=TRACK_OFFSETS,
+                      pilots=pilots)
+    grid, source = track_blocks(run, session, 2, late=True, across=(0,))
+
+    # the slot counts of the photons across the end of block 0
+    closes = len(model.closes)
+    run.run_while(lambda: len(model.closes) == closes, source)
+    close = model.closes[-1]['edge']
+    run.run_until(close + 40, source)
+    across = [photon for photon in run.presented() if photon.cycle > session.accept_cycle
+              and run.info.get(photon.index, ('',))[0] == 'across']
+    if not any(photon.cycle + 9 < close for photon in across) or not any(
+            photon.cycle + 9 > close + tm.CLOSE_GUARD_CYCLES for photon in across):
+        raise CaseError('%s: block 0 does not close among the photons across its end' % run.name)
+    slots = sorted({photon.tags[1] for photon in across if photon.cls == 'd'})
+    counts = [run.read(count_addr(slot)) for slot in slots]
+    run.finish_axi(source)
+    run.note('from release 3.0: block 0 closed at %d among %d photons one a cycle across its end, '
+             'the' % (close, len(across)))
+    run.note('counts of their %d slots read from cycle %d' % (len(slots), counts[0].start))
+
+    # hypothesis 3's page once the drain of block 0 has ended
+    run.run_while(lambda: not (model.block == 1 and model.block_open() and not any(
+        engine.busy() for engine in model.engines)), source)
+    first = run.cycle
+    for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+        run.read(hyp_reg(hyp, offset))
+    run.write(hyp_reg(hyp, INV_OFFSET), TRACK_WRITTEN)
+    for offset in (PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+        run.write(hyp_reg(hyp, offset), scramble(0x900 + offset))
+    for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+        run.read(hyp_reg(hyp, offset))
+    run.finish_axi(source)
+    if run.cycle + 20 > run.cycle_at(grid.time(65536)):
+        raise CaseError('%s: the page of hypothesis 3 is written after block 1 starts' % run.name)
+    if tuple(model.copy_offsets) != TRACK_OFFSETS or model.tracked_hyp() != hyp:
+        raise CaseError('%s: the path copies changed while tracking: %s' % (
+            run.name, model.copy_offsets))
+    run.note('from release 3.0: hypothesis 3 tracked with offsets %s, its page read and '
+             'written from' % ', '.join('%d' % offset for offset in TRACK_OFFSETS))
+    run.note('cycle %d to %d, INV_OFFSET[3] set to %d; a width step at block 1' % (
+        first, run.cycle, TRACK_WRITTEN))
+
+    # the width step and the drain of block 1
+    run.run_while(lambda: not source.exhausted(), source)
+    settle(run)
+    pages = read_pages(run)
+    for name in ('NCO_WIDTH_LO', 'NCO_INV_LO', 'LOOP_ERROR', 'LOOP_RATE', 'NCO_BLOCK'):
+        run.read(REG[name])
+    run.finish_axi()
+    commit = [commit for commit in model.commits if commit['block'] == 1][-1]
+    if commit['rate'] != (1 << 23) - 1:
+        raise CaseError('%s: block 1 commits rate %d' % (run.name, commit['rate']))
+    totals = [engine.total for engine in model.engines]
+    if not totals[hyp] or any(totals[:hyp]):
+        raise CaseError('%s: block 1 drains to totals %s' % (run.name, totals))
+
+    # the data photons after the step stay within an eighth of a slot of the grid
+    worst, checked = 0.0, 0
+    for photon in run.presented():
+        info = run.info.get(photon.index)
+        if photon.cycle < session.accept_cycle or not info or info[0] != 'data' or photon.cls != 'd':
+            continue
+        epoch_int, inverse = photon.mapping
+        mapped = ((photon.ts - epoch_int) & tm.MASK32) * inverse / float(1 << 32)
+        worst = max(worst, abs(mapped - info[1]))
+        checked += 1
+    if not checked or worst > 1.0 / 8:
+        raise CaseError('%s: tags off the grid by %.4f slots after the step' % (run.name, worst))
+    run.note('rate %d at block 1, %d data photons after it within %.4f slots of the grid, '
+             'totals %s' % (commit['rate'], checked, worst, ' '.join('%d' % total for total in totals)))
+    run.note('from release 3.0: TOTAL[1] read after the drain of block 1 on hypothesis 3 in '
+             'cycle %d' % pages[(1, TOTAL)].start)
+    run.note('from release 3.0: TOTAL[3] read after the drain of block 1 on hypothesis 3 in '
+             'cycle %d' % pages[(3, TOTAL)].start)
+
+    # a restart takes the offset written while tracking
+    run.write(REG['CONTROL'], control(0, hyp, pilot_len))
+    run.finish_axi()
+    settle(run)
+    session = Session(run, 25.0, pilot_len, hyp=hyp, kp=4, ki=17, offsets=TRACK_OFFSETS[:hyp],
+                      pilots=pilots, write_pilots=False)
+    _, source = track_blocks(run, session, 2, late=False)
+    run.run_while(lambda: not source.exhausted(), source)
+    settle(run)
+    read_pages(run)
+    run.finish_axi()
+    totals = [engine.total for engine in model.engines]
+    if not totals[1] or totals[1] != totals[hyp] or totals[0] or totals[2]:
+        raise CaseError('%s: the restart drains block 1 to totals %s' % (run.name, totals))
+    run.note('after a restart with INV_OFFSET[3] at %d, block 1 drains to totals %s' % (
+        TRACK_WRITTEN, ' '.join('%d' % total for total in totals)))
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run, 40)
+
+
+# track_hyp switched between 2 and 3 in mid-traffic, at about one photon a cycle. In
+# the data symbols of block 0, CONTROL is written with the other hypothesis, which the
+# path must not take while tracking. After the drain of block 1, tracking is turned
+# off and on again with photons in flight: the start waits for the path to empty and
+# takes the new hypothesis. Hypotheses 2 and 3 lie 300,000 apart, so from block 1 on
+# only the tracked one's window holds the pilot photons, and the others take only
+# background.
+SWITCH_OFFSETS = (-150000, 150000, 0, 300000)
+SWITCH_ORDER = (2, 3, 2)
+
+
+# turn tracking off and on again with hypothesis hyp, at once and with the epoch of
+# the start found on a copy
+def restart_tracking(run, source, hyp, pilot_len):
+    model = run.model
+
+    def restart(trial, trial_source, epoch):
+        with trial.exact():
+            trial.write(REG['EPOCH_INIT'], epoch)
+            trial.write(REG['CONTROL'], control(0, hyp, pilot_len))
+            on = trial.write(REG['CONTROL'], control(1, hyp, pilot_len))
+        trial.finish_axi(trial_source)
+        return on
+
+    probe, probe_source = copy.deepcopy((run, source))
+    restart(probe, probe_source, 0)
+    probe.run_while(lambda: not any(event[1] == 'tracking start' and event[0] >= run.cycle
+                                    for event in probe.model.events), probe_source)
+    start = [event[0] for event in probe.model.events if event[1] == 'tracking start'][-1]
+    accept = start + tm.NCO_START_CYCLES + 1
+    epoch_time = run.clock_time(accept + 10)
+    on = restart(run, source, int(round(epoch_time)) & tm.MASK32)
+    taken = max(on.handshake, on.data_handshake)
+    run.run_until(accept, source)
+    if [event[0] for event in model.events if event[1] == 'tracking start'][-1] != start:
+        raise CaseError('%s: tracking restarted elsewhere' % run.name)
+    if not taken < start - 1 or model.tracked_hyp() != hyp:
+        raise CaseError('%s: the restart with hypothesis %d found the path empty' % (run.name, hyp))
+    return epoch_time, taken, start
+
+
+def switch_checks(run):
+    model = run.model
+    width, pilot_len = 25.0, 16
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run)
+    pilots = Session.pilot_table(run.rng, range(2), pilot_len)
+    session = Session(run, width, pilot_len, hyp=SWITCH_ORDER[0], kp=4, ki=21,
+                      offsets=SWITCH_OFFSETS, pilots=pilots, phase=0.06)
+    grid = session.grid
+    lines = []
+    for phase, hyp in enumerate(SWITCH_ORDER):
+        last = phase == len(SWITCH_ORDER) - 1
+        after = 60 if last else 2000
+        source = Tdc(grid.photons(run.rng, grid.time(0), grid.block_end_time(1) + after * PERIOD_UNITS,
+                                  background=1.1 / PERIOD_UNITS, pilot_mean=2.5, data_mean=0.3,
+                                  jitter=0.3))
+
+        # the other hypothesis written in the data symbols of block 0
+        if not last:
+            other = SWITCH_ORDER[phase + 1]
+            run.run_until(run.cycle_at(grid.time(256 * 100)), source)
+            written = run.write(REG['CONTROL'], control(1, other, pilot_len))
+            run.read(REG['CONTROL'], expect=control(1, other, pilot_len))
+            run.finish_axi(source)
+            if model.tracked_hyp() != hyp:
+                raise CaseError('%s: the path took track_hyp %d while tracking' % (run.name, other))
+
+        # the drain of block 1
+        run.run_until(run.cycle_at(grid.block_end_time(1)) + 600, source)
+        pages = read_pages(run)
+        run.finish_axi(source)
+        totals = [engine.total for engine in model.engines]
+        if totals[hyp] <= 2 * max(total for h, total in enumerate(totals) if h != hyp):
+            raise CaseError('%s: block 1 on hypothesis %d drains to totals %s' % (
+                run.name, hyp, totals))
+        text = 'hypothesis %d: block 1 drains to totals %s' % (
+            hyp, ' '.join('%d' % total for total in totals))
+        if last:
+            lines.append(text)
+            break
+        text += ', CONTROL written with %d at %d, TOTAL[%d] read in cycle %d' % (
+            other, written.start, hyp, pages[(hyp, TOTAL)].start)
+        lines.append(text)
+
+        # off and on again with photons in flight, then the new hypothesis's grid
+        epoch_time, taken, start = restart_tracking(run, source, other, pilot_len)
+        lines.append('tracking enabled again at %d with photons in flight, started at %d' % (
+            taken, start))
+        grid = Transmitter(round(epoch_time) + 0.06 * width, width, pilot_len, pilots)
+    settle(run)
+    run.note('from release 3.0: track_hyp switched between 2 and 3 in mid-traffic, offsets %s'
+             % ', '.join('%d' % offset for offset in SWITCH_OFFSETS))
+    for text in lines:
+        run.note(text)
+    pages = [line for line in lines if line.startswith('hypothesis 3:')][0]
+    run.note('from release 3.0: TOTAL[3] read after the drain of block 1 on hypothesis 3 in '
+             'mid-traffic in cycle %s' % pages.split()[-1])
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run, 40)
+
+
+# The backlog of overrun_all with hypothesis 3 tracked and the others far from it, so
+# that engine 3 alone overruns. STATUS shows bit 11 alone, a clear of the other
+# overrun bits leaves it, and its own clear takes it.
+OVERRUN_OFFSETS = (197000, -203000, 97000, -3000)
+
+
+def overrun_3_checks(run, width, pilot_len):
+    model = run.model
+    hyp = 3
+    run.write(REG['CONTROL'], control(0, 0, pilot_len))
+    run.finish_axi()
+    settle(run)
+    pilots = Session.pilot_table(run.rng, range(2), pilot_len)
+    session = Session(run, width, pilot_len, hyp=hyp, kp=8, ki=30, pilots=pilots,
+                      offsets=OVERRUN_OFFSETS)
+    end = session.block_end(1) + 40 * PERIOD_UNITS
+    source = Tdc(session.grid.photons(run.rng, session.frame_time(0), end,
+                                      background=0.1 / PERIOD_UNITS, pilot_mean=9.5,
+                                      data_mean=0.0, jitter=0.25), depth=1024)
+    run.run_while(lambda: not source.exhausted(), source)
+    settle(run)
+    if model.overrun != 1 << hyp:
+        raise CaseError('%s: overrun flags %x with hypothesis 3 tracked alone' % (
+            run.name, model.overrun))
+    with run.exact():
+        status = run.read(REG['STATUS'])
+        pairs = [run.write_beside_read(REG['STATUS'], mask << 8, REG['STATUS'])
+                 for mask in ((1 << hyp) - 1, 1 << hyp)]
+    read_pages(run)
+    run.finish_axi()
+    shown = ' '.join('%x' % (read.rdata >> 8) for read in [status] + [read for _, read in pairs])
+    if [read.rdata >> 8 for read in [status] + [read for _, read in pairs]] != [8, 8, 0]:
+        raise CaseError('%s: the overrun flags of engine 3 read %s' % (run.name, shown))
+    run.note('from release 3.0: hypothesis 3 tracked with offsets %s, so that engine 3 alone'
+             % ', '.join('%d' % offset for offset in OVERRUN_OFFSETS))
+    run.note('overruns; its flag reads %s before, at the clear of bits 8 to 10 and at its own'
+             % shown)
+    run.note('from release 3.0: STATUS read after engine 3 alone overran in cycle %d'
+             % status.start)
+
+
+# Every word of hypothesis 4's page, which is not built: writes and reads answer SLVERR
+# and read 0, and no page that is built takes the writes
+def page_4_checks(run):
+    model = run.model
+    hypotheses = model.hypotheses
+    for h in range(hypotheses):
+        run.write(hyp_reg(h, INV_OFFSET), scramble(0xA00 + h) & tm.MASK28)
+    reads = []
+    for offset in (INV_OFFSET, PEAK, PEAK_COUNT, TOTAL, OUT_OF_WINDOW):
+        run.write(hyp_reg(hypotheses, offset), scramble(0xA10 + offset), expect=tm.SLVERR)
+        reads.append(run.read(hyp_reg(hypotheses, offset), expect=(0, tm.SLVERR)))
+    read_pages(run)
+    run.finish_axi()
+    run.note('from release 3.0: writes and reads of the five words of hypothesis %d, then the'
+             % hypotheses)
+    run.note('pages of hypotheses 0 to %d' % (hypotheses - 1))
+    run.note('from release 3.0: first read of the page of hypothesis %d in cycle %d' % (
+        hypotheses, reads[0].start))
+
+
 def case_sparse_latency(seed):
     # Slots of about 1 ns. The last pilot photon of blocks 0 and 1 lies early in the last
     # pilot symbol (slot 6), nothing arrives until the block end, then one photon a cycle.
@@ -3854,6 +4206,8 @@ def case_width_step(seed):
                                                 commit['step'] / 4096.0, -shift))
     run.note('%d data photons after the block lie within %.4f slots of the grid' % (
         checked, worst))
+    if run.model.hypotheses > 3:
+        track_3_checks(run)
     return finish(run)
 
 
@@ -3922,7 +4276,7 @@ def case_limits(seed):
     # From release 1.1, 32,760 more photons 1 to 15 slots after the expected one of the
     # last pilot symbol set bits 3 to 14 of the background sum (0x7FF8). They follow the
     # late photons, so the release 1.0 part of the backlog keeps its cycles.
-    background = 32760 if run.model.release != '1.0' else 0
+    background = 32760 if run.model.logic != '1.0' else 0
     last = pilot_len - 1
     offsets = [offset for offset in range(1, 16) if pilots[last] + offset < 256]
     if background and not offsets:
@@ -4062,7 +4416,8 @@ def main():
     parser.add_argument('names', nargs='*', help='runs to write (all by default)')
     parser.add_argument('--out', help='folder of the cases (tests/cases for release 1.0)')
     parser.add_argument('--release', choices=tm.RELEASES, default='1.0',
-                        help='release whose behaviour the expectations follow')
+                        help='release whose behaviour the expectations follow; 3.0 has four '
+                             'hypotheses')
     parser.add_argument('--bench', choices=BENCHES, default='1.0',
                         help='testbench the cases are written for: 1.0 for the released one, '
                              '1.2 for the bench with drawn AXI timing; 2.1 adds the long run '

@@ -1244,3 +1244,111 @@ def test_block_edge_photons(period, period_ns):
     assert all(any((slot - expected + 16) & 0xFF < 32 for slot in slots) for expected in range(256))
     assert all(photon.tags[0] >> 8 == 0 and not photon.past for photon in early)
     assert [engine.total for engine in run.model.engines] == [0, 0, 0]
+
+
+# Release 3.0: four hypotheses
+
+def four_run(seed=7):
+    import gen_cases
+    run = gen_cases.Run('probe', seed, [], release='3.0')
+    run.bench = '2.1'
+    run.master = gen_cases.AxiMaster(gen_cases.Draws(seed), holds=True)
+    run.bring_up()
+    return run
+
+
+def test_release_3_0_has_four_hypotheses_and_its_id():
+    model = tm.TrkModel(release='3.0')
+    assert (model.hypotheses, model.logic, len(model.engines)) == (4, '1.3', 4)
+    assert model._read_register(0x000) == 0x74726B04
+    assert tm.TrkModel(release='1.3').hypotheses == 3
+
+
+@pytest.mark.parametrize('release', ['1.3', '3.0'])
+def test_only_the_built_hypothesis_pages_decode(release):
+    model = tm.TrkModel(release=release)
+    pages = [h for h in range(8) if model._decode(0x100 + 0x20 * h) == 'register']
+    assert pages == list(range(model.hypotheses))
+    assert all(model._decode(0x100 + 0x20 * h + 0x14) == 'none' for h in range(8))
+
+
+def test_unused_addresses_leave_out_the_page_of_hypothesis_3():
+    import gen_cases
+    assert 0x160 in gen_cases.unused_addresses(3) and 0x180 in gen_cases.unused_addresses(3)
+    assert 0x160 not in gen_cases.unused_addresses(4) and 0x180 in gen_cases.unused_addresses(4)
+    assert 0x17C in gen_cases.unused_addresses(4)
+
+
+@pytest.mark.parametrize('release, tracked', [('1.3', 0), ('3.0', 3)])
+def test_track_hyp_3_is_taken_as_0_unless_built(release, tracked):
+    import gen_cases
+    run = gen_cases.Run('probe', 3, [], release=release)
+    run.bring_up()
+    run.write(gen_cases.REG['CONTROL'], gen_cases.control(0, 3, 16))
+    run.finish_axi()
+    run.run(4)
+    assert run.model.copy_hyp == 3 and run.model.tracked_hyp() == tracked
+
+
+@pytest.mark.parametrize('release', ['1.3', '3.0'])
+def test_bit_11_of_a_status_write_clears_only_the_overrun_of_hypothesis_3(release):
+    model = tm.TrkModel(release=release)
+    every = (1 << model.hypotheses) - 1
+    model.overrun = every
+    model._write_register(0x008, 0x800)
+    model.overrun = (model.overrun & ~model.overrun_clear) | model.overrun_set
+    assert model.overrun == 0x7
+
+
+def test_hypothesis_3_tracks_through_a_close_and_a_width_step():
+    import gen_cases
+    run = four_run()
+    run.run(600)
+    gen_cases.track_3_checks(run)
+    notes = [text for text in run.comments if text.startswith('from release 3.0: TOTAL')]
+    print('\n'.join(run.comments))
+    assert len(notes) == 2
+    assert [commit['block'] for commit in run.model.commits[-2:]] == [0, 1]
+    assert any(commit.get('rate') == (1 << 23) - 1 for commit in run.model.commits)
+
+
+def test_the_page_of_hypothesis_4_answers_slverr():
+    import gen_cases
+    run = four_run()
+    run.run(600)
+    gen_cases.page_4_checks(run)
+    answers = [(op.kind, op.addr, op.resp) for op in run.master.done if 0x180 <= op.addr < 0x1A0]
+    assert len(answers) == 10 and {resp for _, _, resp in answers} == {tm.SLVERR}
+
+
+def test_track_hyp_switches_between_2_and_3_at_the_restarts():
+    import gen_cases
+    run = four_run()
+    run.run(600)
+    gen_cases.switch_checks(run)
+    starts = [line for line in run.comments if line.startswith('tracking enabled again')]
+    print('\n'.join(run.comments))
+    assert len(starts) == 2 and run.model.copy_hyp == 0
+
+
+def test_switch_check_catches_a_path_that_takes_track_hyp_while_tracking(monkeypatch):
+    import gen_cases
+    monkeypatch.setattr(tm.TrkModel, 'tracked_hyp', lambda self: (self.control >> 4) & 7)
+    run = four_run()
+    run.run(600)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.switch_checks(run)
+
+
+def test_release_3_0_case_follows_the_format(tmp_path):
+    import gen_cases
+    name = 'pilot_write'
+    gen_cases.generate((name, 100 + gen_cases.RUN_NAMES.index(name), str(tmp_path), None, '3.0',
+                        '2.1'))
+    assert format_errors(str(tmp_path / name / 'stim.txt'), GRADE) == []
+    with open(tmp_path / name / 'stim.txt') as f:
+        text = f.read()
+    assert re.search(r'^\d+ rd 0000 74726b04 0 ', text, re.M)
+    pages = re.findall(r'^\d+ (wr|rd) 01[89][0-9a-f] [0-9a-f]{8} (?:[0-9a-f] )?2 ', text, re.M)
+    print('release 3.0 %s: %d SLVERR accesses to the page of hypothesis 4' % (name, len(pages)))
+    assert len(pages) >= 10

@@ -26,9 +26,12 @@ TDC_LOSS_BIT = 6
 
 # releases and their ID values; 1.1 adds STATUS.pilot_miss and 1.3 STATUS.tdc_loss.
 # Release 1.2 has the logic and ID of release 1.1, so its cases are those of 1.1.
-RELEASES = ('1.0', '1.1', '1.3')
-ID_VALUES = {'1.0': 0x74726B01, '1.1': 0x74726B02, '1.3': 0x74726B03}
+# Release 3.0 has release 1.3's logic with a fourth hypothesis.
+RELEASES = ('1.0', '1.1', '1.3', '3.0')
+ID_VALUES = {'1.0': 0x74726B01, '1.1': 0x74726B02, '1.3': 0x74726B03, '3.0': 0x74726B04}
 ID_VALUE = ID_VALUES['1.0']
+LOGIC = {'3.0': '1.3'}
+RELEASE_HYPOTHESES = {'3.0': 4}
 
 MASK4 = 0xF
 MASK8 = 0xFF
@@ -211,19 +214,20 @@ class Engine:
 
 
 class TrkModel:
-    def __init__(self, hypotheses=HYPOTHESES, seed=1, release='1.0'):
+    def __init__(self, hypotheses=None, seed=1, release='1.0'):
         if release not in RELEASES:
             raise ValueError('unknown release %s' % release)
         self.release = release
+        self.logic = LOGIC.get(release, release)
         self.id_value = ID_VALUES[release]
-        self.hypotheses = hypotheses
+        self.hypotheses = hypotheses or RELEASE_HYPOTHESES.get(release, HYPOTHESES)
         self.cycle = 0
         self.trace = None
         self.memory_edge = 0
         rng = random.Random(seed)
 
         # keep SRAM contents across resets, None for unknown words
-        self.bins = [[None] * BINS for _ in range(hypotheses)]
+        self.bins = [[None] * BINS for _ in range(self.hypotheses)]
         self.pilot_mem = [None] * 1024
         self.count_mem = [[rng.randrange(1 << 32) for _ in range(256)] for _ in range(2)]
 
@@ -500,9 +504,9 @@ class TrkModel:
         for engine in self.engines:
             fields += [int(engine.op != CLEAR and not engine.clear_pending),
                        int(engine.op == DRAIN)]
-        if self.release != '1.0':
+        if self.logic != '1.0':
             fields.append(self.pilot_miss)
-        if self.release == '1.3':
+        if self.logic == '1.3':
             fields.append(self.tdc_loss)
         return '%d %s' % (edge, ' '.join('%x' % int(value) for value in fields))
 
@@ -586,7 +590,7 @@ class TrkModel:
         else:
             self.now = (self.now + NOW_STEP) & MASK32
         self.tdc_dropped = (self.tdc_dropped + self.stage1_drop) & MASK32
-        tdc_loss_set = self.release == '1.3' and self.stage1_drop != 0
+        tdc_loss_set = self.logic == '1.3' and self.stage1_drop != 0
 
         # shift the pipeline
         self.pipe = [None, photon, photon2] + self.pipe[2:6] + [photon7] + self.pipe[7:12]
@@ -706,7 +710,7 @@ class TrkModel:
 
     def _close_stage10(self, edge, engine_busy, tracking):
         # flag a block without early or late pilot photons
-        if (self.release != '1.0' and tracking and self.pilot_len() != 0
+        if (self.logic != '1.0' and tracking and self.pilot_len() != 0
                 and self.sums[0] == 0 and self.sums[1] == 0):
             self.pilot_miss_set = 1
 
@@ -1204,9 +1208,9 @@ class TrkModel:
             self.control = data & 0x7F71
         elif addr == 0x008:
             self.overrun_clear |= (data >> 8) & ((1 << self.hypotheses) - 1)
-            if self.release != '1.0':
+            if self.logic != '1.0':
                 self.pilot_miss_clear |= (data >> PILOT_MISS_BIT) & 1
-            if self.release == '1.3':
+            if self.logic == '1.3':
                 self.tdc_loss_clear |= (data >> TDC_LOSS_BIT) & 1
         elif addr == 0x00C:
             self.gains = data & 0x3F0F
