@@ -203,7 +203,7 @@ ci-checks:
 # A release's steps are named PREFIX-ci-signoff and PREFIX-ci-flow, and its
 # sources PREFIX-source
 CI_STEPS := rtl-lint model-test ci-signoff synth equiv early ci-flow ci-checks eco-ci-signoff eco12-ci-signoff eco13-ci-signoff \
-	g20-ci-signoff g20-ci-flow g21-ci-signoff g21-ci-flow
+	g20-ci-signoff g20-ci-flow g21-ci-signoff g21-ci-flow h4-ci-signoff h4-ci-flow
 
 # Steps side by side
 # make runs four steps at once. The flow steps form one chain, a step at a

@@ -22,3 +22,8 @@ g20_v2,final,42552,466396,45.39,0.923,0.923,0.000,0.158,,0,extracted,
 g21_run_1,final,,,,,,,,,,extracted,
 g21_run_2,final,42909,470849,,1.030,1.030,0.000,0.140,,0,extracted,
 g21_run_5,final,42405,462891,45.31,1.146,1.146,0.000,0.154,,0,extracted,
+h4_run_1,global_place,46063,502160,44.25,-0.014,,-0.014,-0.241,0.0996,,ideal,
+h4_run_1,detail_place,46039,502542,,-0.417,-0.417,-0.751,-0.244,,,ideal,
+h4_run_1,cts,,,44.2,0.968,0.968,0.000,0.151,,,estimated,
+h4_run_2,detail_route,,,,,,,0.157,,0,estimated,38
+h4_run_2,final,48017,531104,,1.145,1.145,0.000,0.156,,0,extracted,

@@ -101,3 +101,20 @@ gaggenau_trk_eco3,setup_slack_ns,1.20953
 gaggenau_trk_eco3,synth_cells,34469
 gaggenau_trk_eco3,timed_endpoints,27854
 gaggenau_trk_eco3,wire_length_um,2.30956e+06
+gaggenau_trk_h4,bench_dropped_photons,0
+gaggenau_trk_h4,bench_loop_latency_cycles,16
+gaggenau_trk_h4,bench_lost_photons,0
+gaggenau_trk_h4,bench_throughput_mphotons_s,90.001
+gaggenau_trk_h4,cell_area_um2,531104
+gaggenau_trk_h4,core_area_um2,5.24081e+06
+gaggenau_trk_h4,die_area_um2,5.341e+06
+gaggenau_trk_h4,excepted_endpoints,8
+gaggenau_trk_h4,exceptions,8
+gaggenau_trk_h4,hold_slack_ns,0.155925
+gaggenau_trk_h4,max_delays_ns,5
+gaggenau_trk_h4,period_ns,11.111
+gaggenau_trk_h4,power_mw,77.0511
+gaggenau_trk_h4,setup_slack_ns,1.14498
+gaggenau_trk_h4,synth_cells,39513
+gaggenau_trk_h4,timed_endpoints,32217
+gaggenau_trk_h4,wire_length_um,2.68049e+06
