@@ -57,11 +57,11 @@ def option(words, name):
     return words[index + 1]
 
 
-def read_grid(pdn_path):
+def read_grid(pdn_path, layer=LAYER):
     commands = read_tcl_commands(pdn_path)
-    stripes = [words for words in commands if words[0] == "add_pdn_stripe" and option(words, "-layer") == LAYER]
+    stripes = [words for words in commands if words[0] == "add_pdn_stripe" and option(words, "-layer") == layer]
     if len(stripes) != 1:
-        fail(f"{pdn_path} has {len(stripes)} {LAYER} stripe commands, expected one")
+        fail(f"{pdn_path} has {len(stripes)} {layer} stripe commands, expected one")
     stripe = stripes[0]
     grid_name = option(stripe, "-grid")
     grids = [words for words in commands if words[0] == "define_pdn_grid" and option(words, "-name") == grid_name]
@@ -73,11 +73,11 @@ def read_grid(pdn_path):
     for key in ("-width", "-pitch", "-offset"):
         value = option(stripe, key)
         if value is None:
-            fail(f"the {LAYER} stripe in {pdn_path} has no {key}")
+            fail(f"the {layer} stripe in {pdn_path} has no {key}")
         try:
             grid[key[1:]] = float(value)
         except ValueError:
-            fail(f"the {LAYER} stripe's {key} is not a number: {value}")
+            fail(f"the {layer} stripe's {key} is not a number: {value}")
     spacing = option(stripe, "-spacing")
 
     # The grid puts its first strap at the offset and the other net half a
@@ -121,7 +121,26 @@ def load_floorplan(path):
     return module
 
 
-def make_straps(grid, core, keepout, spacing):
+# Outer edges of each net's upright stripes, where they pass the core's
+def stripe_reach(stripes, core):
+    reach = {}
+    half = stripes["width"] / 2
+    k = 0
+    while True:
+        placed = False
+        for index, net in enumerate(stripes["nets"]):
+            x = core[0] + stripes["offset"] + k * stripes["pitch"] + index * stripes["step"]
+            if x - half > core[2] + 1e-6:
+                continue
+            placed = True
+            west, east = reach.get(net, (core[0], core[2]))
+            reach[net] = (round(min(west, x - half), 4), round(max(east, x + half), 4))
+        if not placed:
+            return reach
+        k += 1
+
+
+def make_straps(grid, core, keepout, spacing, reach):
     straps = []
     base = core[1] + grid["offset"]
     half = grid["width"] / 2
@@ -134,10 +153,13 @@ def make_straps(grid, core, keepout, spacing):
                 continue
             placed = True
 
-            # A strap that comes within spacing of the keep-out stops there
+            # A strap that comes within spacing of the keep-out stops there.
+            # Otherwise it spans the core, and runs on over an upright
+            # stripe of its net that the core's edge cuts, to cover the via.
             blocked = y + half + spacing > keepout[1] and y - half - spacing < keepout[3] and keepout[0] < core[2]
-            east = round(keepout[0] - spacing, 4) if blocked else core[2]
-            straps.append({"net": net, "y": y, "west": core[0], "east": east, "width": grid["width"],
+            west, east = reach.get(net, (core[0], core[2]))
+            east = round(keepout[0] - spacing, 4) if blocked else east
+            straps.append({"net": net, "y": y, "west": west, "east": east, "width": grid["width"],
                            "both_ends": not blocked})
         if not placed:
             break
@@ -318,7 +340,11 @@ def main():
         f"offset {number(grid['offset'])} um, {grid['nets'][0]} first")
 
     # Make the straps and their feed points
-    straps = make_straps(grid, core, keepout, spacing)
+    reach = stripe_reach(read_grid(args.pdn, "met4"), core)
+    for net, (west, east) in sorted(reach.items()):
+        if west < core[0] or east > core[2]:
+            say(f"{net} straps reach x {number(west)} to {number(east)} um over their met4 stripes")
+    straps = make_straps(grid, core, keepout, spacing, reach)
     if not straps:
         fail("the grid gives no strap inside the core")
     points = make_points(straps)
