@@ -1270,3 +1270,69 @@ the trunk, the divided clocks' 3.5 ns insertion (about 2.3 ns), the
 timestamp fan-out (about 0.48 ns left against the bar, inside the plan's
 range), the IR drop with seven macros (about 0.229%), the scan chains and
 the limits, and found no fault there.
+
+Status of the derivative findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each plan change landed before the derivative's first layout run (commit
+5824a7d). The covering runs are those of the record *Release 3.0 layout
+runs*: run 2 with its closure stage, signed off by ``signoff run
+signoff/gaggenau_trk_h4.toml --record`` (SIGNOFF PASS, 29 checks), and the
+own checks of ``make h4-signoff-checks`` on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Change
+     - Run that covers it, and its result
+   * - D1
+     - Insertion estimate with the banks' distance, the own clock check as
+       the trigger, structures B and C in order.
+     - Clock tree stage of run 1: clk_core 2.835 to 3.019 ns derated on
+       placement wires, latest a count bank's gated pin. Routed, sign-off's
+       extraction: 2.607 to 2.874 ns at ss, skew 0.267 ns. Structure A
+       sufficed.
+   * - D2
+     - Crossing skew budget and a driver stage for the divided clocks.
+     - Run 1 failed the clk_sym skew (0.699 ns), not a crossing. Run 2 put
+       one clkbuf_4 in front of the gates beside the trunk's end (the
+       plan's matched stage): clk_sym skew 0.325 ns, crossings -0.439 to
+       +0.424 ns at ss and -0.148 to +0.128 ns at ff on the routed layout.
+   * - D3
+     - Outline with 0.46 points held back (2,450 x 2,180 um).
+     - Global placement 44.25% (43% to 45%), final with spares 44.81%
+       (44.5% to 45.5%); the plan expected 44.85%.
+   * - D4
+     - Register file left to the central band.
+     - The AXI channel registers stand at (1,292, 714) um above the channel
+       between hist 3 and bank 0, the register file's at (1,272, 970) um.
+       Global routing: 38 tracks over on met2 at its end, most at that
+       channel's mouth; detailed routing 0 violations. One AXI write data
+       net through that channel needed a larger driver in the closure
+       stage (1.142 ns of slew).
+   * - D5
+     - Pin order rule stated.
+     - ``doc/pin_order_h4.csv`` written from the signed-off layout; the own
+       pin order check passes on it. The repeat on a clean build is checked
+       by ``make signoff``.
+   * - D6
+     - 272 signal pins.
+     - Pin order check: 272 pins.
+   * - D7
+     - Cell counts separated from taps.
+     - 48,017 placed cells without taps and fill; sign-off's size check on
+       39,513 synthesized cells passes.
+   * - D8
+     - The overrun is stated with its cause.
+     - Trial synthesis record.
+   * - D9
+     - Time count rows for every release.
+     - The derivative's bench at 11.111 ns, 15 of 15 items.
+   * - D10
+     - Spares carried as in release 2.1, hypothesis 3 served by the
+       nearest clusters.
+     - Own checks: 19 gate enables known after reset, 14 macro clock pins
+       rising in each of 1,830 shift cycles, the check failing with one
+       gate's test enable at 0; the spare list of the hand-off.

@@ -1007,3 +1007,171 @@ registers see their clocks 0.19 to 0.27 ns later, so a chip tree balanced to
 release 2.0's arrivals must be checked against these. The skew between
 ``clk_core`` and each divided clock at crossing registers lies between
 -0.391 and +0.393 ns at ss.
+
+Release 3.0, four hypotheses
+----------------------------
+
+Release 3.0 is the block with four slot-width hypotheses and seven SRAMs at
+90 MHz, in an outline of its own, so the chip gives it a slot of its own.
+``make h4-signoff`` (part of ``make signoff``) writes its views into
+``build/h4/handoff`` under the names of the sections above, with
+``gaggenau_trk_spares.csv`` (666 spare cells in 15 clusters). Ports, their
+budgets, drivers and loads, the register map (with hypothesis 3's page,
+see the interface page, section "Four hypotheses"), the resets and the scan
+access are those of releases 1.0 to 1.3, and the ID reads 0x7472_6B04.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,450 x 2,180 um with the PLL keep-out of 300 x 300 um at its
+northeast corner (x 2,150 to 2,450 um, y 1,880 to 2,180 um). The core spans
+x 10.12 to 2,439.84 um and y 10.88 to 2,167.84 um. The seven SRAMs stand in
+two rows (plan, section *Four-hypothesis derivative*). The pins keep the
+edges and layers of the table in Pins above, at these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Interface
+     - Pins
+     - Edge
+     - Span (um)
+   * - TDC (``tdc_*``)
+     - 37
+     - west, met3
+     - y 634.1 to 999.9
+   * - Decoder (``sym_*``, ``sym_clk_out``, ``rst_sym_n``)
+     - 102
+     - east, met3
+     - y 11.2 to 653.1
+   * - AXI4-Lite (``s_axi_*``) and ``cfg_clk_out``
+     - 112
+     - south, met2
+     - x 1,249.6 to 1,703.2
+   * - Scan and test (``scan_*``, ``test_mode``)
+     - 19
+     - south, met2
+     - x 708.6 to 1,981.0
+   * - ``clk_core``, ``rst_n``
+     - 2
+     - north, met2
+     - x 2,119.9 and 2,099.7
+
+``doc/pin_order_h4.csv`` lists every pin with its position, as
+``doc/pin_order.csv`` does for the three-hypothesis block; ``make
+h4-pin-order`` writes it from the final layout and the own pin order check
+holds the layout to it.
+
+Power
+~~~~~
+
+The met5 straps are those of the Power section on this outline: 79 VDD
+straps from y 38.08 to 2,159.68 um and 79 VSS straps from y 24.48 to
+2,146.08 um, 27.2 um apart on each net. 68 VDD and 69 VSS straps cross the
+block and are fed 1 um inside both ends (x 11.12 um, and x 2,438.84 um on
+VDD or 2,438.95 um on VSS, whose straps run on over the last met4 stripe
+to x 2,439.95 um). The 21 straps above y 1,880 um end at the keep-out
+(x 2,148.4 um) and are fed from the west alone. ``make h4-power-sources``
+writes these points into ``signoff/gaggenau_trk_h4_sources.toml`` and ``make
+h4-check-power-sources`` holds them to the grid and the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (tt_025C_1v80, the workload)
+     - Release 2.1
+     - Release 3.0
+   * - Total power, with the specification's macro power
+     - 69.29 mW
+     - 77.05 mW
+   * - Macro power that the specification adds (4 mW a 512 x 32, 2 mW
+       each other SRAM)
+     - 18.0 mW
+     - 22.0 mW
+   * - SRAM clock pins behind their gates
+     - 7.86 mW
+     - 8.96 mW
+   * - Static IR drop in each rail (limit 3%)
+     - 0.225%
+     - 0.247% (4.44 mV on VDD)
+
+The release 3.0 figures come from its sign-off run (record *Release 3.0
+layout runs*), with the feed points before the VSS east points moved 0.11 um
+onto the straps' ends. SRAM power and the drop rest on typical views and are
+estimates.
+
+Clocks
+~~~~~~
+
+The arrivals after the ``clk_core`` pin's edge, from the own clock check on
+release 3.0's sign-off extraction. The macro clock pins count among
+clk_core's sinks. Beside them stand the port budgets that the chip's
+neighbours give, which count from the forwarded clocks' ports (AXI4-Lite
+from ``cfg_clk_out``, decoder from ``sym_clk_out``) and, for the TDC, from
+the ``clk_core`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Arrival (ns)
+     - ss, no derate
+     - ss, derated
+     - ff, no derate
+     - ff, derated
+   * - ``clk_core`` sinks, mean
+     - 2.624
+     - 2.756
+     - 1.032
+     - 1.083
+   * - ``clk_core`` sinks, latest
+     - 2.737
+     - 2.874
+     - 1.079
+     - 1.133
+   * - clk_cfg registers, latest
+     - 2.934
+     - 3.081
+     - 1.125
+     - 1.181
+   * - clk_sym registers, latest
+     - 2.908
+     - 3.054
+     - 1.123
+     - 1.179
+   * - ``cfg_clk_out`` port
+     - 1.927
+     - 2.023
+     - 0.720
+     - 0.756
+   * - ``sym_clk_out`` port
+     - 2.209
+     - 2.319
+     - 0.840
+     - 0.882
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface budget (ns)
+     - Input delay, max and min
+     - Output delay, max and min
+   * - TDC, from the ``clk_core`` pin
+     - 4.6, 0.8
+     -
+   * - AXI4-Lite, from ``cfg_clk_out``
+     - 10.0, 1.0
+     - 8.9, -0.3
+   * - Decoder, from ``sym_clk_out``
+     -
+     - 17.8, -0.5
+
+The divided clocks reach their registers 0.17 to 0.42 ns after clk_core at
+ss, because the gates beside the trunk's end stand one buffer stage later
+than in release 2.1. The skew between ``clk_core`` and each divided clock at
+crossing registers lies between -0.439 and +0.424 ns at ss and -0.148 and
++0.128 ns at ff. In shift mode ``scan_clk`` reaches the registers 4.49 to
+4.94 ns after its pin at ss and 1.73 to 1.88 ns at ff without derates.

@@ -1598,45 +1598,78 @@ the hand-off gives each cluster's place, so a metal change to hypothesis 3
 can pick its cells. The utilization with spares must stay in the window of
 44.5% to 45.5%.
 
+Layout
+~~~~~~
+
+The derivative is synthesized and laid out with the flow of releases 1.0
+and 2.1 and the settings of ``flow/derivative_h4.mk``: the tree's skew bound
+of 0.3 ns, the floorplan's allowance, and one clkbuf_4 in front of the
+divided clocks' gates that stand beside the trunk's end. That stage keeps
+the loop filter's clk_sym registers, which lie beside the trunk's end at
+four hypotheses, level with the decoder output stage's at the southeast
+corner, whose gate stands 1.8 mm away. Without it the first layout's
+clk_sym skew was 0.699 ns.
+
+After the spare cells, a closure stage (``eco/closure_3_0.tcl``) works on
+the routed database. It upsizes the driver of every net whose slew comes
+within a tenth of the 1.0 ns limit, and puts a buffer beside every SRAM
+input pin that the stock OpenROAD antenna check fails on the routed DEF.
+The router's own check credits a driver's diffusion to an SRAM pin that it
+reaches through a via under the macro's edge, where sign-off's check does
+not. On the signed-off layout the stage upsized one driver and buffered one
+pin.
+
 Targets and estimates
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off (``signoff/gaggenau_trk_h4.toml``) holds the derivative to its own
 limits (those of the three-hypothesis block without its outline), the
 outline above, setup slack of at least 0.30 ns and hold slack of at least
-0.10 ns, in both modes at ss, tt and ff.
+0.10 ns, in both modes at ss, tt and ff. The last column gives the
+derivative's signed-off layout, run 2 with its closure stage (record
+*Release 3.0 layout runs*), and the own checks on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 2.1 (sign-off run)
      - Release 3.0, estimate
+     - Release 3.0, sign-off run
    * - Synthesized standard cells
      - 34,814
+     - 39,513
      - 39,513
    * - Outline
      - 2,330 x 1,920 um
      - 2,450 x 2,180 um
+     - 2,450 x 2,180 um
    * - Utilization with spares (window 44.5% to 45.5%)
      - 45.31%
      - about 44.85%
+     - 44.81%
    * - Power at the workload, at tt
      - 69.29 mW at 100 MHz
      - about 75 mW at 90 MHz
+     - 77.05 mW
    * - Static IR drop (limit 3%)
      - 0.224%
      - about 0.23%
+     - 0.247%
    * - Setup at ss, hold at ff (bars +0.30, +0.10 ns)
      - +1.146, +0.154 ns at 10 ns
      - about +0.5 to +0.7 ns (the fan-out above), +0.15 ns
+     - +1.145 ns (fan-out +1.268), +0.156 ns
    * - clk_core insertion at ss, derated (limit 3.0 ns)
      - 2.800 ns
      - 2.96 ns, 3.21 ns with a tree level more (structures B and C)
+     - 2.874 ns, structure A
    * - Crossing skew at ss (limit 0.5 ns)
      - 0.393 ns
      - 0.393 ns unless the clk_core tree gains a level
+     - 0.439 ns, with the near gates one stage later
    * - Throughput, loop latency
      - 100 M photons/s, 12 cycles
      - 90 M photons/s, 12 cycles
+     - 90.0 M photons/s, 16 cycles on bench 2.1's workload at 11.111 ns
