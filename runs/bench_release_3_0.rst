@@ -101,7 +101,10 @@ reset checks, since these take the first hypothesis that is not built.
 Runs
 ----
 
-Every target below ran on the working tree of f9e0960. The last four take
+Every target below ran on the working tree of f9e0960, with the model and
+cases as committed in d1c1e59 and 4b618ed. CI's ``h4-ci-signoff`` ran the
+patch check, bench and draw again on 90b3fde (record *Continuous
+integration, release 3.0*). The last four take
 ``H4_DIR=build/h4tb``, and the test patch targets use ``JOBS=2`` to ``6``.
 
 .. list-table::
@@ -209,8 +212,8 @@ copies fail first at other reads of the same group of page reads. The
 tracking, and shows 25 errors, the most the bench prints. The ``overrun``
 copy fails first at the clears of the older overrun checks, because the
 fault also shows there. The ``page`` copy fails first at the unused address
-0x180 of the release 1.1 decode checks. The target's own check was seen to fail on a
-copy whose case passes (the ``track`` fault run with ``pilot_write``) and on
+0x180 of the release 1.1 decode checks. The target's own check was seen to
+fail on a copy whose case passes (the ``track`` fault run with ``pilot_write``) and on
 a noted read that the fault does not reach (the ``offset`` fault with the
 read of ``TOTAL[3]``).
 
@@ -319,7 +322,9 @@ Not run or not checked
 
 - Sign-off's draw ran with its configured seed only. No aimed draw and no
   other seed ran on the derivative.
-- Gate-level simulation and coverage of the derivative's runs were not run.
+- Gate-level simulation and coverage were not run by these targets. The
+  derivative's sign-off run on its final layout ran both (gatesim 24 of 24
+  items, coverage 3 of 3; record *Release 3.0 layout runs*).
 - ``drop_count`` is outside sign-off's twelve runs, so sign-off's draw does
   not run it, and a sign-off run from ``signoff/gaggenau_trk_h4.toml`` would
   stop it after 10 minutes.
