@@ -1097,9 +1097,10 @@ h4-check-power-sources`` holds them to the grid and the final DEF.
      - 0.225%
      - 0.247% (4.44 mV on VDD)
 
-The release 3.0 figures come from its sign-off run (record *Release 3.0
-layout runs*), with the feed points before the VSS east points moved 0.11 um
-onto the straps' ends. SRAM power and the drop rest on typical views and are
+The release 3.0 figures come from its sign-off runs (records *Release 3.0
+layout runs* and *Release 3.0 sign-off*), which gave the same drop with the
+feed points before and after the VSS east points moved 0.11 um onto the
+straps' ends. SRAM power and the drop rest on typical views and are
 estimates.
 
 Clocks

@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the four-hypothesis derivative of release 2.1: four mappers,
+four histogram engines and seven SRAMs, at 90 MHz with release 1.3's time
+base, in an outline of its own (2,450 x 2,180 um), for links whose slot
+width is less certain. Its function, ports, budgets and registers are those
+of releases 1.3 to 2.1 with hypothesis 3's page added, and its ID reads
+0x7472_6B04 (interface page, section "Four hypotheses"). It keeps release
+2.1's SRAM clock gates and release 1.2's spare cells. It is signed off with
+``signoff/gaggenau_trk_h4.toml``, which includes the specification's limits
+for four hypotheses. Releases 1.0 to 2.1 build as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What it brings
+   * - RTL patch (``eco/rtl_3_0.patch``)
+     - ``HYPOTHESES`` 4, ``CYCLE_TICKS`` 1,111, ID 0x7472_6B04; nothing
+       else, since every unit takes the hypothesis count as a parameter
+   * - sign-off configurations
+     - each release includes its own locked limits beside the shared
+       settings, and the feed points of its outline
+       (``gaggenau_trk_sources.toml``, ``gaggenau_trk_h4_sources.toml``);
+       every released configuration merges to the same keys and values as
+       before
+   * - floorplan and clocks
+     - the outline derived at 45% less the 0.46 points that the layout adds,
+       the fourth histogram SRAM beside the pilot SRAM, a trunk of three
+       repeaters on 926 um spans, one buffer stage in front of the divided
+       clocks' gates beside the trunk's end (``flow/derivative_h4.mk``)
+   * - closure stage (``eco/closure_3_0.tcl``)
+     - on the routed database: slow nets' drivers upsized, SRAM pins that the
+       stock antenna check fails buffered at the pin
+   * - cases (``eco/tests_3_0.patch``)
+     - bench 2.1's runs at four hypotheses and 11.111 ns, with hypothesis 3
+       tracked through a block close and a width step, its page while it
+       tracks, ``track_hyp`` switched between 2 and 3, engine 3 overrunning
+       and hypothesis 4's page, each seen failing on a planted fault
+   * - own checks
+     - the scan check counts every macro clock pin's edges in the shift, the
+       reset check holds the divided clocks to their schedule after every
+       release, both with failing cases; the feed point check follows the
+       grid builder's strap ends
+   * - CI
+     - the derivative's lock, design, bench and mutants, and its synthesis,
+       proof and flow to global placement; ``g21-ci-flow`` now fails when
+       its checks fail
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make h4-source`` applies ``eco/rtl_3_0.patch`` and ``eco/tests_3_0.patch``
+to a copy of release 2.1's sources under ``build/h4/src``, ``make h4-synth``
+synthesizes them at 11.111 ns, ``make h4-layout`` lays the derivative out,
+adds the spares and runs the closure stage, and ``make h4-signoff`` builds,
+signs off, writes the views into ``build/h4/handoff`` with the spare list,
+analyses the power and runs the own checks. ``make signoff`` builds all
+seven releases.
+
+Results
+~~~~~~~
+
+``make signoff`` on d99b95c in a fresh clone: SIGNOFF PASS for all seven
+releases in one run, all own checks passed on every layout, all views
+written, and the released final DEFs reproduced. ``signoff run
+signoff/gaggenau_trk_h4.toml --release`` on the same build: SIGNOFF PASS,
+30 checks (record *Release 3.0 sign-off*). The release is the commit tagged
+``release-3.0``; its build inputs are those of d99b95c, and the commits
+between add records, documents and the list of released final DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - Synthesized cells; outline
+     - 34,814; 2,330 x 1,920 um
+     - 39,513; 2,450 x 2,180 um
+   * - Power at tt on the workload; IR drop
+     - 69.29 mW; 0.225%
+     - 77.05 mW; 0.247%
+   * - Setup at ss, hold at ff
+     - +1.146, +0.154 ns
+     - +1.145, +0.156 ns
+   * - clk_core insertion at ss, derated; crossings
+     - 2.800 ns; 0.393 ns
+     - 2.874 ns; 0.439 ns
+   * - Utilization with spares
+     - 45.31%
+     - 44.81%
+
+Open items:
+
+- Sign-off's draw leaves ``read_hit`` alive, equivalent by reasoning.
+- ``drop_count`` stays outside sign-off's twelve runs.
+- The router's antenna check differs from sign-off's on SRAM pins; the
+  derivative's flow checks its DEF with the stock tool.
+
 Release 2.1
 -----------
 

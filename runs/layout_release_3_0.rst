@@ -284,7 +284,8 @@ What failed or went unchecked
 - The feed point check first failed on the final layout: its model of the
   grid ended every strap at the core's edge, where the VSS straps run
   0.11 um further over the last met4 stripe. The model was corrected and the
-  feed points were written again, 0.11 um east on the VSS straps; sign-off's
-  IR figure above is from the points before that change.
+  feed points were written again, 0.11 um east on the VSS straps. The
+  sign-off run of the release build on d99b95c, with the new points, gave
+  the same IR drop (0.247%, record *Release 3.0 sign-off*).
 - The clock tree's first structure (A of the plan) passed clk_core's
   insertion; structures B and C were not needed and not tried.

@@ -19,15 +19,16 @@ Specification: [doc/plan.rst](doc/plan.rst); ports and registers:
 
 ## Status
 
-Release 2.1 (commit 49100f2, tag `release-2.1`) is the released
-three-hypothesis block at 100 MHz. Release 3.0 is the four-hypothesis
-derivative at 90 MHz in an outline of its own. Its layout is signed off:
-`signoff run signoff/gaggenau_trk_h4.toml --record` gave **SIGNOFF PASS**
-(29 checks) on the build inputs of commit 4b618ed, and its own checks pass
-([runs/layout_release_3_0.rst](runs/layout_release_3_0.rst)). Release 3.0
-is not released yet: `make signoff` of all seven releases from a fresh
-clone, the `--release` run and the tag have not been run. Nothing is in
-[signoff/pending](signoff/pending).
+Release 3.0 is the four-hypothesis derivative at 90 MHz in an outline of
+its own; release 2.1 (commit 49100f2) is the three-hypothesis block at
+100 MHz. Release 3.0 is the commit tagged `release-3.0` (RELEASE_COMMIT).
+`make signoff` on commit d99b95c built releases 1.0 to 1.3, 2.0, 2.1 and
+3.0 from a fresh clone with an empty build folder: **SIGNOFF PASS** for all
+seven in that one run, all own checks passed on each layout, and the
+released final DEFs were reproduced. `signoff run
+signoff/gaggenau_trk_h4.toml --release` passed
+([runs/signoff_release_3_0.rst](runs/signoff_release_3_0.rst)). Nothing is
+in [signoff/pending](signoff/pending).
 
 | Target | Limit | 2.1 | 3.0 | Run |
 |---|---|---|---|---|
@@ -45,7 +46,8 @@ clone, the `--release` run and the tag have not been run. Nothing is in
 
 The 2.1 column comes from the runs on 086c53c
 ([runs/power_release_2_1.rst](runs/power_release_2_1.rst)), the 3.0 column
-from the runs on 4b618ed.
+from the runs on 4b618ed and d99b95c
+([runs/layout_release_3_0.rst](runs/layout_release_3_0.rst)).
 
 Signed off: every check of `signoff` in both modes at ss, tt and ff on
 sign-off's own extraction, with equivalence against each release's
@@ -55,8 +57,6 @@ drawn), current density in the straps, and capture timing in test mode.
 
 ### Open weaknesses
 
-- Release 3.0's feed points moved 0.11 um after its sign-off run (VSS east
-  ends); its `ir` figure is from the points before.
 - The router's antenna check passes SRAM pins that sign-off fails; the
   derivative's closure stage checks the DEF with the stock tool.
 - The locked bench prints "track_hyp 3 is not built" on release 3.0; no check
