@@ -70,8 +70,8 @@ Results
 releases in one run, all own checks passed on every layout, all views
 written, and the released final DEFs reproduced. ``signoff run
 signoff/gaggenau_trk_h4.toml --release`` on the same build: SIGNOFF PASS,
-30 checks (record *Release 3.0 sign-off*). The release is the commit tagged
-``release-3.0``; its build inputs are those of d99b95c, and the commits
+30 checks (record *Release 3.0 sign-off*). The release is commit dfe4c5c (tag
+``release-3.0``); its build inputs are those of d99b95c, and the commits
 between add records, documents and the list of released final DEFs.
 
 .. list-table::

@@ -21,7 +21,7 @@ Specification: [doc/plan.rst](doc/plan.rst); ports and registers:
 
 Release 3.0 is the four-hypothesis derivative at 90 MHz in an outline of
 its own; release 2.1 (commit 49100f2) is the three-hypothesis block at
-100 MHz. Release 3.0 is the commit tagged `release-3.0` (RELEASE_COMMIT).
+100 MHz. Release 3.0 is the commit tagged `release-3.0` (commit dfe4c5c).
 `make signoff` on commit d99b95c built releases 1.0 to 1.3, 2.0, 2.1 and
 3.0 from a fresh clone with an empty build folder: **SIGNOFF PASS** for all
 seven in that one run, all own checks passed on each layout, and the
