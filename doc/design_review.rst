@@ -690,7 +690,8 @@ inputs +3.75 ns, the AXI outputs +5.42 ns, the decoder outputs +15.3 ns,
 modes (clk_core insertion 2.752 ns derated at ss, skew 0.194 ns, crossings
 -0.367 to +0.312 ns). Utilization with spares reads 45.35%, the met4 and
 met5 stripes equal release 1.3's, and the bench's workload run gives a loop
-latency of 16 cycles with no photon dropped or lost. These raised no fault.
+latency figure of 16 cycles (a lower bound, plan, Loop budget) with no photon
+dropped or lost. These raised no fault.
 
 Not checked: equivalence, the gate-level bench, DRC, LVS and antennas, the
 hand-off views (the grade had none yet), and SRAM timing beyond the typical
@@ -846,8 +847,8 @@ in SIGNOFF PASS with 30 checks (runs/signoff.csv holds its figures).
        cases at 1,000 units a cycle, with the case of G2 in
        ``sparse_latency``; the released cases stay at 11.111 ns.
      - ``make g20-bench`` (b03939c): 12 of 12. Sign-off run, bench: 15 of
-       15 items, 100 M photons/s, loop latency 12 cycles, none dropped or
-       lost.
+       15 items, 100 M photons/s, loop latency figure 12 cycles (a lower
+       bound, plan, Loop budget), none dropped or lost.
    * - G4
      - Commit 2788fa2: goals ``setup_slack_ns`` >= 0.30 and
        ``hold_slack_ns`` >= 0.10 in the grade's configuration.

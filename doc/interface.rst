@@ -170,11 +170,12 @@ All others are data photons, tagged with the tracked hypothesis's symbol,
 slot and sub-slot.
 
 Block close. A pilot block closes at the first photon stamped at or after its
-end time ``T_end`` (``NCO_T_END``). If none arrives, a time count closes it
-once the count has passed ``T_end`` by 16 clk_core periods. The count takes
-the timestamp of every photon presented with ``tdc_valid`` and advances by one
-period in 10 ps units in every cycle without one. The step and the guard are
-fixed for each clock grade:
+end time ``T_end`` (``NCO_T_END``). If none arrives, a time count *now* closes
+it once ``now - T_end`` is at least 17,776 (16,000 in releases 2.0 and 2.1),
+the guard of 16 clk_core periods. The count takes the timestamp of every
+photon presented with ``tdc_valid`` and advances by one period in 10 ps units
+in every cycle without one. No block closes while tracking is 0. The step and
+the guard are fixed for each clock grade:
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,15 @@ period. A 90 MHz release clocked at 10 ns runs 11% ahead of the TDC between
 photons, so after a gap of more than about 1.6 us it closes a block before
 ``T_end`` and counts that block's last pilot photons as late.
 
+The guard keeps a block's pilot photons in the block only if the delay from
+each photon's timestamp to the cycle in which the TDC presents it varies by
+less than 10 clk_core cycles (the guard, less the five cycles by which a
+photon must precede the one that closes the block, less one). A pilot photon
+presented less than five cycles before a photon stamped past the guard, or
+after it, counts as late: it goes to ``OUT_OF_WINDOW[h]`` and
+``PILOT_COUNT`` and not into the block's sums. A photon that reaches stage 7
+(plan, "Photon path") at the edge at which the block closes is late too.
+
 Decoder output. Data photons are placed in lanes 0 to 3 in arrival order.
 The photons that reach the packer during the four clk_core cycles that start
 with one clk_sym rising edge form one group, which appears on ``sym_data``
@@ -212,6 +222,8 @@ Register map
 All registers are 32 bits wide at word-aligned addresses. Writes must have
 ``wstrb`` = 1111; any other strobe gives SLVERR and changes nothing. Fields
 not listed read as 0 and ignore writes. RW fields read back what was written.
+The photon counters count at a photon's stage-*k* edge, the clk_core edge
+*k* - 1 edges after the one that samples it at the pins (plan, "Photon path").
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +309,13 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - ``ACCEPTED``
      - RO
      - 0
-     - Accepted photons.
+     - Accepted photons, counted at stage 2.
    * - 0x044
      - ``DROPPED``
      - RO
      - 0
-     - Photons presented with ``tdc_valid`` and not accepted.
+     - Photons presented with ``tdc_valid`` and not accepted, counted at
+       stage 2.
    * - 0x048
      - ``TDC_DROPPED``
      - RO
@@ -312,12 +325,12 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - ``PILOT_COUNT``
      - RO
      - 0
-     - Accepted photons classified as pilot.
+     - Accepted photons classified as pilot, counted at stage 10.
    * - 0x050
      - ``DATA_COUNT``
      - RO
      - 0
-     - Accepted photons classified as data.
+     - Accepted photons classified as data, counted at stage 10.
    * - 0x060
      - ``NCO_EPOCH``
      - RO
@@ -347,8 +360,8 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - ``NCO_BLOCK``
      - RO
      - 0
-     - [3:0] index of the open block. [15:8] commits since tracking was
-       enabled, modulo 256.
+     - [3:0] index of the open block. [15:8] NCO commits (one per closed
+       block) since tracking was enabled, modulo 256.
    * - 0x080
      - ``LOOP_ERROR``
      - RO
@@ -402,7 +415,8 @@ not listed read as 0 and ignore writes. RW fields read back what was written.
      - ``OUT_OF_WINDOW[h]``
      - RO
      - 0
-     - Pilot photons of hypothesis *h* not counted in a bin.
+     - Pilot photons of hypothesis *h* not counted in a bin, counted at
+       stage 10.
    * - 0x1000 to 0x1FFC
      - pilot sequence
      - RW
@@ -471,6 +485,10 @@ was turned off, therefore waits for the path to empty. The new session takes
 the configuration written before the enable, whether it was written while
 tracking or after tracking was turned off and in whatever order, because each
 such write takes effect at least two clk_core edges before the start.
+The block open when tracking falls never closes, so it is never drained: its
+bins are cleared at the next start, and the slot counts of its data photons
+stay in the accumulating bank and are read with the next session's first
+block.
 
 Pilot miss
 ----------
@@ -494,9 +512,9 @@ values above 64 taken as 64. It follows the register only while tracking is
 off and no photon is in flight, so a write of ``pilot_len`` while tracking
 does not change it. The background sum does not take part, so a block with
 only background photons sets the bit. A block that closes while the clk_sym
-domain is in reset sets it too. Tracking is taken as it stands before the
-edge, so a close mark that reaches stage 10 at the edge at which tracking
-falls still sets the bit, and one that reaches it later does not.
+domain is in reset sets it by the same rule. Tracking is taken as it stands
+before the edge, so a close mark that reaches stage 10 at the edge at which
+tracking falls still sets the bit, and one that reaches it later does not.
 
 A write of 1 to bit 5 of ``STATUS`` clears the bit at the first clk_core edge
 after the clk_cfg edge at which the write takes effect. If a block sets the
@@ -568,7 +586,7 @@ Where requests meet
        result, forwarded inside the engine, so the bin gains exactly 2.
    * - A pilot photon arrives while its engine drains or clears
      - The photon is counted in ``OUT_OF_WINDOW[h]`` and ``overrun[h]`` is
-       set. The bin is not changed.
+       set. The bin is not changed. The discriminator still counts it.
    * - A pilot photon of a block that has already closed
      - Counted in ``OUT_OF_WINDOW[h]`` of every hypothesis, and in
        ``PILOT_COUNT``. Not used by the discriminator.
@@ -581,10 +599,12 @@ Where requests meet
        ``BANK`` before and after.
    * - A slot that was not hit since its bank started accumulating
      - Reads 0 once that bank is readable, whatever the SRAM holds.
-   * - A pilot-sequence write while tracking is enabled or photons are in
-       flight
-     - SLVERR, and the entry is unchanged. With tracking off and the path
-       empty the write is made, and the lookup port is idle.
+   * - A pilot-sequence write while ``CONTROL.track_en`` or
+       ``STATUS.tracking`` is 1, or photons are in flight
+     - SLVERR, and the entry is unchanged. The two bits differ while an
+       enable waits for the path to empty and for one edge after a disable.
+       With both at 0 and the path empty the write is made, and the lookup
+       port is idle.
    * - A pilot-sequence read while tracking
      - Allowed. It uses the memory's other port.
    * - A pilot-sequence read and write pending together, of any entries
@@ -647,7 +667,9 @@ What each reset does
        except that every histogram bin is cleared after release (512 clk_core
        cycles). Photons presented during the clear are dropped. The slot
        counts read 0 until written, and the pilot sequence must be written
-       again only if the SRAM lost power.
+       again only if the SRAM lost power. Until the first COMMIT, or clk_sym
+       reset, after ``rst_n`` the loop filter uses the reset values of
+       ``GAINS`` and ``DOPPLER_*`` (kp_shift 2, ki_shift 22, *D* 0).
    * - ``s_axi_aresetn``
      - Synchronous in clk_cfg. Resets the AXI channel state and the register
        file, but not the counters or status kept in the other domains, so
@@ -658,11 +680,17 @@ What each reset does
        the channel state.
    * - ``rst_sym_n``
      - Synchronous in clk_sym, delayed until the photons in flight have been
-       output. Resets the loop filter (including its Doppler accumulator) and
-       the decoder output stage, and leaves ``pilot_miss``, ``tdc_loss`` and
-       ``overrun[h]`` as they are. While in reset, the loop filter's gains and
-       Doppler rate follow ``GAINS`` and ``DOPPLER_*`` as they stand, so they
-       need no commit after the reset.
+       output. Resets the loop filter (including its Doppler accumulator,
+       ``LOOP_ERROR``, ``LOOP_SUMS``, ``LOOP_BACKGROUND`` and ``LOOP_RATE``)
+       and the decoder output stage, and leaves ``pilot_miss``, ``tdc_loss``
+       and ``overrun[h]`` as they are. At the clk_sym edge at which the domain
+       enters reset and at each later edge in reset, but not at the edge at
+       which it leaves, the loop filter is reset and its gains and Doppler
+       rate take ``GAINS`` and ``DOPPLER_*`` as they stand before the edge.
+       So a final result due at the entering edge is discarded and its block
+       commits without a correction, and a ``GAINS`` or ``DOPPLER_*`` write
+       that takes effect at the last edge in reset (the first that samples
+       ``rst_sym_n`` at 1) or later needs a COMMIT.
 
 Slot counts
 -----------
@@ -670,6 +698,7 @@ Slot counts
 Every data photon adds 1 to the count of its slot in the accumulating bank.
 The banks swap when a pilot block closes. The bank that stops accumulating
 becomes readable at 0x2000 to 0x23FC, and the other one starts accumulating
-from zero. Reading all 256 counts takes at least 768 clk_cfg cycles
-(17 us), so below a slot width of about 0.27 ns a whole bank cannot be read
-between two swaps, and software reads a part of it.
+from zero. Reading all 256 counts takes at least 1,024 clk_cfg cycles (four
+per read), so below a slot width of about 0.35 ns (0.31 ns in releases 2.0
+and 2.1) a whole bank cannot be read between two swaps, and software reads a
+part of it.

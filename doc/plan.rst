@@ -83,7 +83,9 @@ clk_core copy of ``track_en``, ``nco_ready`` is 1 once ``t_end_valid`` has
 been 1 since tracking started, and ``sym_stop`` is 1 while the clk_sym domain
 is in reset or has a reset request. A photon is *in flight* from the cycle in which
 it is accepted at stage 1 until its last SRAM write at stage 12, or until it
-leaves the lanes.
+leaves the lanes. A pilot photon that writes no bin is in flight until it
+reaches stage 10. ``ACCEPTED`` and ``DROPPED`` count a photon at its stage-2
+edge.
 
 Mapping. At stage 2, with *t* the stage-1 timestamp:
 
@@ -118,7 +120,8 @@ Classification (stage 7), with the tracked hypothesis's fields:
 
 A pilot photon that is not in block is *late*. It is counted in every
 hypothesis's out-of-window count and in ``PILOT_COUNT``, and nothing else.
-``PILOT_COUNT`` and ``DATA_COUNT`` count a photon at its stage-10 edge.
+``PILOT_COUNT``, ``DATA_COUNT`` and ``OUT_OF_WINDOW[h]`` count a photon at its
+stage-10 edge.
 Classification does not look at tracking, so photons still in flight when
 tracking falls are classified against the open block.
 
@@ -171,11 +174,16 @@ Pilot blocks and the discriminator
 ----------------------------------
 
 The open block has index *b* and end time ``T_end``, computed by the NCO.
-It closes at the first of:
+While tracking is 1 it closes at the first of:
 
 - a photon with ``past`` = 1 at stage 6, which closes it at stage 7, and
-- the time count ``now`` passing ``T_end`` + 17,776 (16 clk_core periods in
-  10 ps units), checked at stage 7.
+- the time count ``now``, once ``now - T_end`` is at least 17,776 (16,000 in
+  releases 2.0 and 2.1; 16 clk_core periods in 10 ps units), checked at
+  stage 7.
+
+No block closes while tracking is 0, so the block open when tracking falls
+is never drained: the next start clears its bins (see Clear), and the slot
+counts of its data photons stay in the accumulating bank.
 
 ``now`` is a 32-bit register that takes the timestamp of every photon
 presented with ``tdc_valid`` at stage 2, accepted or not, and otherwise grows
@@ -183,10 +191,13 @@ by 1,111 per cycle. The time count closes a block only once ``now`` has taken
 a timestamp since tracking started, because until then it bears no relation
 to the TDC's time. The guard of 16 cycles is longer than the path from stage
 2 to stage 7, so no photon that belongs to the block is still in flight when
-it closes on time.
+it closes on time, as long as the delay from each photon's timestamp to the
+cycle in which it is presented varies by less than 10 cycles; otherwise a
+pilot photon can count as late (interface, "Photon input and output").
 
 A close is marked in the pipeline and travels with the photons, so every
-in-block photon reaches stage 10 before it. The discriminator keeps the early
+in-block photon reaches stage 10 before it. A photon that reaches stage 7 at
+the edge at which the block closes is late. The discriminator keeps the early
 sum *E*\ :sub:`s`, the late sum *L*\ :sub:`s` and the background sum
 *B*\ :sub:`s` (16 bits each, saturating). When the close mark reaches stage
 10 the sums are copied to the final sums and cleared. The block index then
@@ -308,8 +319,12 @@ take the ``*_INIT`` registers), one shared serial multiplier computes:
 - ``T_end = ((E + P_end * W) >> 24) mod 2^32``, with ``P_end = 65,536 b +
   256 L``, plus 2\ :sup:`20` for block 0 after the first block;
 
-and then sets ``t_end_valid``. One Newton step takes 95 cycles on the serial
-multiplier, so ``t_end_valid`` is set 118 cycles after a commit and 593
+and then sets ``t_end_valid``. ``T_end`` takes the clk_core copy of
+``pilot_len`` as it stands when its step starts, after the Newton steps.
+After tracking stops that copy follows ``CONTROL``, so a ``T_end`` step
+still running may use a new ``pilot_len``, and ``NCO_T_END`` has no meaning
+until the next start computes it again. One Newton step takes 95 cycles on
+the serial multiplier, so ``t_end_valid`` is set 118 cycles after a commit and 593
 cycles after tracking start, far less than the data between two blocks. *I*\ :sub:`ref`
 enters the mapping only through the next correction, so every change to the
 current NCO values happens at a commit.
@@ -344,7 +359,10 @@ Counted in clk_core edges from the last pilot photon of a block at stage 1.
 
 A photon sampled at the pins 15 to 18 edges after the last pilot photon is
 the first to use the final correction. The limit is 24. A close does not
-enter this path.
+enter this path. The bench's workload figure is the latest photon that it
+sees without the final correction, plus one, and it sees a photon as without
+it only where the correction changes that photon's tag, so the figure is a
+lower bound on this latency and depends on where the workload's photons fall.
 
 Packer
 ------
@@ -426,7 +444,12 @@ edge at which the request is set and no photon is in flight, so every photon
 already accepted is output first. The request is cleared at a clk_sym edge
 at which ``rst_sym_n`` is 1 and the domain is in reset, and the domain leaves
 reset at the clk_sym edge after that. A pulse of one clk_sym cycle therefore
-still resets the domain.
+still resets the domain. The loop filter is reset, and its gains and Doppler
+rate follow the registers, at the clk_sym edge at which the domain enters
+reset and at each later edge in reset, but not at the edge at which it
+leaves. So a final result due at the entering edge is discarded and its
+block commits without a correction, and a ``GAINS`` or ``DOPPLER_*`` write
+that takes effect at the last edge in reset or later needs a COMMIT.
 
 The photon path uses clk_core copies of ``track_hyp``, ``pilot_len``, the
 offsets and the ``*_INIT`` values, which follow the register file only while
@@ -802,7 +825,7 @@ in proportion, to about 0.25%.
 
 If repair for speed grows the area past the window, area is recovered on
 paths with slack (downsizing, buffer removal) before a miss is listed. The
-loop latency is counted in edges (at most 19, see Loop budget) and the
+loop latency is counted in edges (at most 18, see Loop budget) and the
 throughput is one photon per clk_core cycle, so the grade carries 100 M
 photons/s with the latency unchanged.
 
@@ -1669,7 +1692,8 @@ derivative's signed-off layout, run 2 with its closure stage (record
      - 0.393 ns
      - 0.393 ns unless the clk_core tree gains a level
      - 0.439 ns, with the near gates one stage later
-   * - Throughput, loop latency
-     - 100 M photons/s, 12 cycles
-     - 90 M photons/s, 12 cycles
-     - 90.0 M photons/s, 16 cycles on bench 2.1's workload at 11.111 ns
+   * - Throughput; loop latency (Loop budget)
+     - 100 M photons/s; at most 18 cycles
+     - 90 M photons/s; at most 18 cycles
+     - 90.0 M photons/s on bench 2.1's workload at 11.111 ns; at most 18
+       cycles

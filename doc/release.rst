@@ -288,9 +288,9 @@ Figures
    * - Synthesized, placed cells
      - 34,469; 42,081
      - 34,790; 42,552
-   * - Throughput, loop latency
-     - 90.001 M photons/s, 16 cycles
-     - 100 M photons/s, 12 cycles
+   * - Throughput; loop latency (plan, Loop budget)
+     - 90.001 M photons/s; at most 18 cycles
+     - 100 M photons/s; at most 18 cycles
    * - Power on the workload at tt (estimate), static IR drop
      - 82.2 mW, 0.22%
      - 90.1 mW, 0.25%
@@ -408,9 +408,8 @@ Figures
      - 0.372 ns and 0.198 ns (limit 0.5 ns)
    * - Scan chains
      - 5,894 flops; chains 3 and 7 at 745 and 738, a full load 745 cycles
-   * - Bench throughput, loop latency
-     - 90.001 M photons/s, 16 cycles (the bench's AXI traffic changed; 17
-       with release 1.2's bench)
+   * - Bench throughput; loop latency (plan, Loop budget)
+     - 90.001 M photons/s; at most 18 cycles
    * - Power on the workload (estimate), static IR drop
      - 82.2 mW, 0.22%
 
@@ -529,9 +528,8 @@ Figures
      - 0.372 ns and 0.198 ns (limit 0.5 ns)
    * - Scan chains
      - 5,891 flops, as in release 1.1; the spare registers are on none
-   * - Bench throughput, loop latency
-     - 90.001 M photons/s, 17 cycles (the completed bench starts AXI
-       operations at other cycles; 18 in release 1.1)
+   * - Bench throughput; loop latency (plan, Loop budget)
+     - 90.001 M photons/s; at most 18 cycles
    * - Aimed mutant draws on ``trk_axi_regs`` and ``trk_pilot``
      - 29 survivors of 725 (74 with release 1.1's bench)
    * - Power on the workload (estimate), static IR drop
@@ -716,8 +714,8 @@ nothing open and ended::
      - 2.880 ns (limit 3.0 ns)
    * - Crossing skew at ss and ff
      - 0.371 ns and 0.198 ns (limit 0.5 ns)
-   * - Bench throughput, loop latency
-     - 90.001 M photons/s, 18 cycles
+   * - Bench throughput; loop latency (plan, Loop budget)
+     - 90.001 M photons/s; at most 18 cycles
    * - Power on the workload (estimate), static IR drop
      - 83.4 mW, 0.23% (4.09 mV)
    * - Cells: synthesized, placed, routed

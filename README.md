@@ -38,7 +38,7 @@ in [signoff/pending](signoff/pending).
 | Power at tt on the workload | | 69.29 mW | 77.05 mW | sign-off `power` |
 | Static IR drop | 3% | 0.225% | 0.247% | sign-off `ir` |
 | Throughput; dropped, lost | one a cycle; 0 | 100 M/s; 0, 0 | 90 M/s; 0, 0 | bench `workload` |
-| Loop latency | 24 cycles | 12 | 16 | bench `workload` |
+| Loop latency (first photon with the final correction) | 24 cycles | at most 18 | at most 18 | plan, Loop budget; bench `workload` gives 12 and 16, a lower bound |
 | Setup at ss, hold at ff | +0.30, +0.10 ns | +1.146, +0.154 ns | +1.145, +0.156 ns | sign-off `slack` |
 | clk_core insertion at ss, derated | 3.0 ns | 2.800 ns | 2.874 ns | own clock check |
 | Skew in a domain; at crossings | 0.6; 0.5 ns | 0.249; 0.393 ns | 0.325; 0.439 ns | own clock check |
@@ -68,6 +68,8 @@ drawn), current density in the straps, and capture timing in test mode.
 - With the SRAM clocks stopped, the locked bench no longer sees read data
   taken between accesses; the own SRAM check does.
 - The RTL comparison rests 150 of 20,982 points (3.0) on random cycles.
+- No run measures the loop latency as the plan defines it; the bench's
+  `workload` figure is a lower bound.
 - The 3.0 test patch is 15.2 Mbyte, since every case changes.
 
 ## Building
