@@ -199,7 +199,7 @@ period. A 90 MHz release clocked at 10 ns runs 11% ahead of the TDC between
 photons, so after a gap of more than about 1.6 us it closes a block before
 ``T_end`` and counts that block's last pilot photons as late.
 
-The guard keeps a block's pilot photons in the block only if the delay from
+The guard keeps a block's pilot photons in the block if the delay from
 each photon's timestamp to the cycle in which the TDC presents it varies by
 less than 10 clk_core cycles (the guard, less the five cycles by which a
 photon must precede the one that closes the block, less one). A pilot photon
@@ -689,8 +689,8 @@ What each reset does
        rate take ``GAINS`` and ``DOPPLER_*`` as they stand before the edge.
        So a final result due at the entering edge is discarded and its block
        commits without a correction, and a ``GAINS`` or ``DOPPLER_*`` write
-       that takes effect at the last edge in reset (the first that samples
-       ``rst_sym_n`` at 1) or later needs a COMMIT.
+       that takes effect at the last edge in reset (the first edge in reset
+       that samples ``rst_sym_n`` at 1) or later needs a COMMIT.
 
 Slot counts
 -----------
